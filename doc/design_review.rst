@@ -1,0 +1,187 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL, each time against the requirements
+and the plan alone, by working concrete cases through it. Every case below held
+for the plan and was fixed before the RTL was written, the first set in the
+plan and the second in the specification. Tests are named by the testbench's
+``+test=`` plusarg.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 30 16
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - The mask read for a beat had to be issued before the partition knew
+       that the slot held a pixel beat, and reading in every slot kept one bank
+       busy while ingress was idle, so a load made ahead of the pixels never
+       completed.
+     - serious
+     - T2 registers ``px_next`` for the slot behind. The partition enables the
+       read and steps the position from its own port register, and idle slots
+       read nothing.
+     - test=mask
+   * - DR-2
+     - A configuration write applied at P1 reached the offset and factor
+       registers before the two beats ahead of it had passed, so they used the
+       new values.
+     - serious
+     - The configuration slot travels down the pipeline with its address and
+       data, and each stage writes its own registers as it passes.
+     - test=config
+   * - DR-3
+     - The factor computed for one beat was applied six slots later whatever
+       that beat's region, so a light region was thinned after a heavy one.
+     - serious
+     - The limiter returns the region with the factor. Each partition keeps a
+       64-entry factor table read by the beat's own region, with a
+       write-through bypass.
+     - test=limiter
+   * - DR-4
+     - The loop counted registers and the latency counted edges. Counted alike
+       the latency was 8, leaving one spare cycle, not two.
+     - serious
+     - Both count registers, port registers included, which gives a latency
+       of 8 and a loop of 7.
+       Latency is taken on a pass with offset 0.
+     - test=workload, test=offset
+   * - DR-5
+     - With all levels at 3 in one pass, a 16-bit count wrapped after 1,366
+       beats of one region, and the pass then looked empty.
+     - serious
+     - When any count of the region has bit 15 set, all eight are written back
+       halved.
+     - test=wrap
+   * - DR-6
+     - A core reset alone cleared the FIFO's read pointer and replayed old
+       entries, and a fabric reset alone moved the Gray write pointer by two
+       bits at once.
+     - serious
+     - The FIFO resets as one unit, each reset synchronized into both domains.
+       ``ml_tready`` stays low until both are out of reset, and the router
+       drops entries until the start of a packet.
+     - test=core_reset, test=fab_reset, test=reset_sweep, crossings check
+   * - DR-7
+     - The coverage macros were never cleared, and registers behind a clock
+       gate got no edge during reset.
+     - serious
+     - A region-valid vector cleared by reset makes an unwritten region read
+       as zero. Clock gates are forced open while their domain is in reset.
+     - test=core_reset, test=reset_sweep, four-state reset simulation
+   * - DR-8
+     - An offset change in mid-line lost or repeated 16 pixels, and the tail of
+       each line waited in the delay line for the next.
+     - serious
+     - Offset writes act from the next line start, where the delay lines are
+       cleared. Values above ``NOZZLE_OFFSET_MAX`` are clamped, and the
+       upstream leaves a blank margin at each line end.
+     - test=offset
+   * - DR-9
+     - The partitions left reset two edges after the top, so the credit count
+       could reach 18 against a buffer of 16. A surplus credit overran it too.
+     - serious
+     - Every core register gets the same reset depth. Credits are ignored in
+       reset and never exceed ``EG_CREDITS``, and the serializer is reset with
+       ``core_rst_n``.
+     - test=credits, test=core_reset
+   * - DR-10
+     - With 8-bit boundaries a rank of 255 reached all seven, so pass 7 could
+       not be emptied.
+     - minor
+     - Boundaries are 9 bits, 0 to 256.
+     - test=config
+   * - DR-11
+     - A load written one half per cycle could leave a word half new and half
+       old when a line read it in between.
+     - minor
+     - The queue pairs the halves and writes both macros of the bank in one
+       cycle.
+     - test=mask
+   * - DR-12
+     - Ink 7's egress had only the 5 um bottom margin, and a 10 um channel
+       with one ink's egress was at 94% of what global route allows.
+     - serious
+     - 12 um channels in the south-west arm and under ink 7, 10 um along the
+       notch edges. The box grows to about 310 x 510 um.
+     - global route of the top on the first floorplan
+   * - DR-13
+     - M6 and M8 are both horizontal, so the top's M8 grid met VDD in one
+       partition and VSS or a gap in the next.
+     - serious
+     - Vertical M7 straps, a pair about every 10 um, cross every partition's
+       M6 supply pins.
+     - grid check and IR of the top
+   * - DR-14
+     - 140 x 70 um gave 47.8% utilization with the estimated cells, and 70 um
+       is not a whole number of rows.
+     - minor
+     - The outline is sized to 52% from the cell area, in whole rows and
+       sites.
+     - utilization check of the placed partition
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 30 16
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - After halving, the counts sent to the limiter no longer measured
+       coverage. Light and solid inks looked alike, and right after reset a
+       solid area reported almost nothing.
+     - serious
+     - Each partition sends, per pixel beat, the sum of the beat's drop levels
+       before thinning, and the limiter sums the eight inks per beat. The
+       halved counts serve the balancer only.
+     - test=limiter
+   * - R2-2
+     - Once two boundaries had crossed, the balancer's step widened the heavy
+       pass, so the error grew.
+     - serious
+     - A boundary moves only while it stays at least one from its neighbours,
+       and no step is taken while the configured boundaries are out of order.
+     - test=balance
+   * - R2-3
+     - An unpaired mask half (a fabric reset after a low half, or a packet of
+       odd length) lost a credit or was paired with the wrong half, and enough
+       of them hung every mask load.
+     - serious
+     - A newer low half replaces a waiting one, and a high half without its
+       low half is dropped. Each returns its credit.
+     - test=fab_reset
+   * - R2-4
+     - An asynchronous reset assertion fed synchronous-reset registers in a
+       running domain, a race that could lose a mask credit or make
+       ``ml_tready`` metastable.
+     - serious
+     - Two ordinary flops follow every reset synchronizer before any
+       synchronous-reset use. They are counted in the minimum reset length.
+     - test=reset_sweep
+   * - R2-5
+     - No rule said which drops the thinning factor removes, and the obvious
+       threshold on the rank emptied pass 7.
+     - serious
+     - A drop is kept when the bit-reversed low nibble of its rank is below
+       the factor, which thins passes of equal width evenly.
+     - test=config
+   * - R2-6
+     - A pixel beat in the slot right after a ``POSITION`` or ``TILE`` write
+       read the old mask address.
+     - serious
+     - When the port register holds such a write, the SRAM address and the next
+       position are formed from the written value.
+     - test=config

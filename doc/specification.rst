@@ -1,0 +1,691 @@
+Specification of the mask allocator
+===================================
+
+The mask allocator takes the halftoned pixel stream of eight inks and assigns
+every drop of every ink to one of eight passes, the head rows of the press that
+print the same ink over one another. For each drop it reads a stochastic rank
+from a mask tile and compares it with seven pass boundaries. The passes are
+then thinned to the total-ink limit of the region and aligned to the nozzle
+offsets of their head rows.
+
+The block is built in ASAP7 as eight identical hardened partitions, one per
+ink (``mpa_ink``), and a top level (``mpa_top``). The top holds the ingress
+port, the configuration decoder, the mask-load port and router, the
+area-coverage limiter and the egress credit counters. What can be seen at the
+ports and in the registers is defined in *Interface of the mask allocator*.
+This document is the plan that the RTL, the floorplan and the constraints
+follow.
+
+Function and throughput
+-----------------------
+
+One ingress beat carries 16 pixels of each of the eight inks, 2 bits a pixel
+(256 bits), with a region tag. Each partition processes its ink's 32 bits of
+every beat in one ``core_clk`` cycle, and the eight partitions advance in
+lockstep. The partitions never stall. Flow control is done once, at the
+ingress, from the egress credits.
+
+At 1.0604 GHz the block moves 16 x 1.0604 x 10\ :sup:`9` = 16.97 Gpixel/s per
+ink. The press needs 16.67 Gpixel/s per ink:
+
+* A web of 1.6 m at 2,400 dpi is 151,181 pixels, or 9,449 beats a line.
+* At 70 m/min and 2,400 dpi the press prints 110,236 lines a second.
+* 151,181 x 110,236 = 16.67 x 10\ :sup:`9` pixels a second.
+
+With the blank margin that the upstream adds at every line end
+(``NOZZLE_OFFSET_MAX`` pixels, two beats at the planned 32) a line takes 9,451
+slots. The core clock gives 9,619 slots per line time, so the line uses 98.2%
+of them. The remaining 168 slots a line are left for configuration beats and
+for gaps in the egress credits.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+============  ============  ====================  ==================================
+clock         port, edge    period                used by
+============  ============  ====================  ==================================
+``core_clk``  notch corner  943 ps (1.0604 GHz)   every partition, the top datapath
+``fab_clk``   west          1,250 ps (800 MHz)    write side of the mask-load FIFO
+============  ============  ====================  ==================================
+
+The two clocks are asynchronous to each other. In scan shift both run at 10 ns.
+
+Reset structure
+~~~~~~~~~~~~~~~
+
+``core_rst_n`` and ``fab_rst_n`` are asynchronous and active low. ASAP7 has no
+scan flop with an asynchronous reset, so every register other than the
+synchronizers uses a synchronous reset. The structure is the same for both
+resets:
+
+* Each reset is synchronized into its own domain and into the other domain by
+  the wrapper ``mpa_sync``. The synchronizer asserts asynchronously and
+  releases through its two stages.
+* Each synchronizer output passes two ordinary flops in the destination domain
+  before any register uses it as a synchronous reset. An asynchronous assertion
+  can arrive at any point of a cycle, so without these flops it would reach the
+  synchronous-reset registers of a running domain as a race (this could lose a
+  mask credit or make ``ml_tready`` metastable). With them, assertion is
+  synchronous too.
+* The core reset then reaches every core register through one more stage. In a
+  partition that stage is the ``rst_n`` port register. In the top it is a
+  register fed, like the partitions' ``rst_n`` ports, from the second ordinary
+  flop, and replicated by area. Every core register
+  therefore enters and leaves reset on the same edge, in the top and in all
+  eight partitions. Assertion clears them at the fourth ``core_clk`` edge after
+  ``core_rst_n`` falls.
+* While its domain is in reset, every clock gate is forced open so that gated
+  registers see the reset. The force is taken from the same reset stage as the
+  registers behind the gate.
+
+``core_rst_n`` clears the core domain and both sides of the mask-load FIFO.
+``fab_rst_n`` clears both sides of the FIFO, after which the router drops
+entries until the start of a packet, and pixel traffic goes on. No port accepts
+a transfer while the logic behind it is in reset (``in_ready`` and
+``ml_tready`` are low, and egress credits are ignored). The outcome of each reset is given in *Interface of the mask
+allocator*, section Resets.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+The minimum length of either reset, alone or with the other, is 10 ns. We
+require the reset to be held until its assertion has reached every register in
+both domains, so that no register depends on a synchronizer stretching a short
+pulse. For the bound every stage is counted as a full cycle of its clock,
+including the synchronizer stages (although the synchronizer asserts
+asynchronously) and the clock-gate latch (although it opens in the low phase
+before the clearing edge):
+
+======================================  ==============  ==============
+stage                                   ``core_clk``    ``fab_clk``
+======================================  ==============  ==============
+synchronizer, two stages                2               2
+ordinary flops after the synchronizer   2               2
+reset pipeline stage                    1               1
+clock-gate latch                        1               1
+clearing edge                           1               1
+total edges after the fall              7               7
+time, 7 periods                         6.60 ns         8.75 ns
+======================================  ==============  ==============
+
+The first edge comes within one period of the fall, so seven edges take at
+most seven periods. The fabric domain has no pipeline stage of its own, but we
+count one to keep both columns alike. The slower domain sets the bound at 8.75 ns, and 10 ns
+(eight ``fab_clk`` cycles, over ten ``core_clk`` cycles) leaves one
+``fab_clk`` cycle of margin. The same length covers both synchronizers of each
+reset, because they run in parallel.
+
+Modes
+~~~~~
+
+=========  ================  =============  ===========================
+mode       clock periods     ``scan_en``,   resets
+                             ``test_mode``
+=========  ================  =============  ===========================
+``func``   943 and 1,250 ps  0 and 0        functional
+``shift``  10 ns both        1 and 1        held inactive (high)
+=========  ================  =============  ===========================
+
+Every clock gate is an ICG cell behind the wrapper ``mpa_clock_gate``, with its
+test enable driven by ``scan_en | test_mode``.
+
+Pipeline and latency
+--------------------
+
+A slot is one ``core_clk`` cycle at the ingress. The partitions never stall, so
+a slot keeps its place from the ingress to the egress.
+
+=====  =============  ======================================================
+stage  where          register at the end of the stage
+=====  =============  ======================================================
+T1     top, north     ingress port register (``in_*``)
+T2     top, hub       configuration decode and distribution, ``px_next``
+P1     partition      port register (``px_*``, ``cfg_*``), SRAM address
+P2     partition      mask read, bank select, rank register (128 bits),
+                      ``cov_value`` port register
+P3     partition      rank compare, pass index (16 x 3 bits) and drop level
+P4     partition      thinning, per-pass drop vectors
+P5     partition      nozzle-offset alignment
+P6     partition      egress port register (``eg_*``)
+=====  =============  ======================================================
+
+Both latency figures count the registers on the path, port registers
+included:
+
+* Ingress to egress. A beat accepted at edge 0 passes T1, T2 and P1 to P6,
+  eight registers, and is on ``egN_data`` after edge 7. The serializer samples
+  it at edge 8, so the latency is 8 cycles against a limit of 9. It is counted
+  per beat on a pass with offset 0, because the nozzle offset is a configured
+  alignment on top of the latency. The spare cycle is kept for an egress
+  retiming stage in the top, added to every ink alike if the far partitions
+  cannot meet the egress budget.
+* Cross-ink loop. The path from a partition's coverage to the factor applied
+  passes seven registers: the ``cov_value`` port register, the top's capture,
+  the eight-ink sum, the factor, the top's output register, the partition's
+  ``thin_*`` port register and the P4 register of a later beat of the same
+  region, which reads the new factor through the bypass of the factor table.
+  That is 7 cycles against a limit of 8, the same for every ink whatever its
+  distance from the limiter.
+
+The SRAMs must capture a beat's address at the edge at which P1 captures the
+beat. T2 therefore also registers ``px_next``, the flag that the slot behind is
+a pixel beat, formed from the ingress handshake. The partition drives the mask
+read enable and the position step from its own port register, and a slot
+without a pixel beat reads nothing.
+
+A configuration beat takes a slot and travels down the pipeline as a bubble
+that carries ``cfg_addr`` and ``cfg_data``. Each stage writes its own registers
+as the slot passes (position and tile at P1, boundaries at P3, factor and
+balancer settings at P4, offsets at P5), so a write takes effect exactly
+between the beats around it. When the port register holds a ``POSITION`` or
+``TILE`` write, the SRAM address and the next position are formed from the
+written value, so a pixel beat in the next slot already reads the new address.
+
+The top's testbench prints ``FIGURE ink_pixels_per_cycle``,
+``FIGURE latency_cycles`` and ``FIGURE loop_cycles`` from the sustained
+workload. The goals are at least 16, at most 9 and at most 8. The plan gives
+16, 8 and 7, and the reference model's counts must be met exactly.
+
+Partition units
+---------------
+
+The exact rules are given in *Interface of the mask allocator*, section Pixel
+processing in a partition. In outline:
+
+* Ingress unpacker. It takes the ink's 32 bits and the 6-bit region, applies
+  configuration writes and keeps the position (beat in line, line) of the next
+  pixel beat, from which the mask word address is formed.
+* Mask reader. The 512 x 128-bit tile sits in four ``fakeram_256x64`` macros.
+  A read takes both halves of one bank and selects the bank ahead of the rank
+  register (see Memories below).
+* Mask write queue. Mask writes arrive from the top as 64-bit halves
+  (``mw_*``) under credits (``mw_credit``). The queue pairs the low and the
+  high half of a word and writes both macros of the bank in one cycle in which
+  that bank is not read, so a pixel beat reads a whole old or a whole new word.
+  A read always wins. Consecutive beats of a line alternate banks, so a write
+  waits at most three cycles, at a line end. A newer low half replaces a waiting
+  one, and a high half without its low half is dropped. Either returns its
+  credit, so an unpaired half (a fabric reset after a low half, or a packet of
+  odd length) never holds a credit for good.
+* Rank-compare array. 112 comparators (16 pixels x 7 boundaries) of the 8-bit
+  rank against 9-bit boundaries (0 to 256). The pass is the number of
+  boundaries at or below the rank, which is defined for boundaries in any
+  order. A boundary at 256 empties the passes above it.
+* Density balancer. It keeps the coverage counts (64 regions x 8 passes x
+  16 bits) in two ``fakeregfile_64x64`` macros and updates them by one
+  read-modify-write per beat, with a bypass for back-to-back beats of one
+  region. It adds the drop levels per pass before thinning. When any of the
+  region's counts has bit 15 set, all eight are written back halved, so they
+  never wrap and keep their ratios. A 64-bit region-valid vector, cleared by
+  reset, makes an unwritten region read as zero. The balancer steps the seven
+  boundaries toward equal pass loading. A boundary moves only while it stays at
+  least one from its neighbours, and no step is taken while the configured
+  boundaries are out of order, so a step always narrows the heavier of the
+  two passes that the boundary separates.
+* Pass packer. It thins each drop by the factor of the beat's own region, read
+  from a 64-entry factor table that the limiter's returns write (write-through
+  bypass, cleared to no thinning by reset). A drop is kept when the bit-reversed
+  low nibble of its rank is below the factor, which thins passes of equal width
+  by the same share. The packer then delays each pass by its nozzle offset.
+  Offset writes act from the next line start, where the delay lines are
+  cleared.
+
+For every pixel beat the partition sends ``cov_value``, the sum of the beat's
+16 drop levels before thinning. This figure measures the ink that the beat
+carries. The halved counts serve the balancer only.
+
+Top units
+---------
+
+* Ingress port and flow control. ``in_ready`` is registered and is high only
+  when every ink holds an egress credit for the beat that may be accepted.
+  Credits are counted per ink (``EG_CREDITS``, 16). The count never exceeds
+  ``EG_CREDITS``, and credits are ignored while the core domain is in reset.
+* Configuration decoder. It decodes configuration beats into writes to the
+  limiter's table and to one or more partitions.
+* Mask-load port and router. The AXI4-Stream port runs on ``fab_clk`` into an
+  8-entry FIFO (``ML_FIFO_DEPTH``). Each entry carries first-beat, last,
+  destination ink and data, so the core side restarts the tile address at every
+  packet. The FIFO is reset as one unit. Both pointers are cleared while
+  either reset is asserted, ``ml_tready`` stays low until both domains are out of
+  reset, and after any reset the router drops entries until the start of a
+  packet. The router sends halves to a partition under that ink's
+  ``MASK_CREDITS`` (4).
+* Area-coverage limiter. It sums the eight ``cov_value`` of a beat, compares
+  the total with the region's limit (64-entry table) and returns a factor per
+  ink with the region it belongs to.
+
+Memories
+--------
+
+The SRAM release withdraws the 256 x 128 single-port shape, so the mask tile is
+rebanked. The reasons and the check are described in *Rebanking of the mask
+tile*.
+
+=================  =====================  =====  ===================  ==========
+memory             macro                  count  footprint            IR power
+=================  =====================  =====  ===================  ==========
+mask tile          ``fakeram_256x64``     4      16.72 x 42 um,       3.0 mW
+                                                 702.24 um2
+coverage counts    ``fakeregfile_64x64``  2      8.36 x 28 um,        1.5 mW
+                                                 234.08 um2
+=================  =====================  =====  ===================  ==========
+
+* A partition holds 4 x 702.24 + 2 x 234.08 = 3,277 um2 of macros, and the
+  block holds 48 macros.
+* In the mask tile the bank is bit 0 of the word address, and each bank is a
+  low half (bits 63:0, pixels 0 to 7) and a high half (bits 127:64, pixels 8
+  to 15). A read enables
+  both halves of one bank. A 2:1 bank mux sits ahead of the rank register, so
+  the read stays single-cycle with no added stage. Consecutive beats of a line
+  alternate banks.
+* Of the coverage macros, one holds passes 0 to 3 and the other passes 4 to 7,
+  addressed by region. Both are 1R1W. The kit's model of
+  ``fakeregfile_64x64`` has the wrong ports, so we write our own 1R1W model.
+* Every macro sits behind a wrapper (``mpa_mask_ram``, ``mpa_cov_ram``).
+* The SRAM Liberty is a single typical view, so every SRAM timing figure is an
+  estimate. Those instances get a 10% derate.
+
+Sizing parameter
+----------------
+
+``NOZZLE_OFFSET_MAX`` is the largest nozzle offset in pixels. It sets the depth
+of the packer's delay lines and the width of its shifters, and so most of the
+partition's register count. It is planned at 32 and accepted from 16 to 48,
+with 16 pixels per cycle in every case. It will be set from the cell count of
+the first synthesis, against the utilization and the outline below.
+
+Ports
+-----
+
+Top (``mpa_top``):
+
+=================  ======================================================  ===========
+interface          ports                                                   edge
+=================  ======================================================  ===========
+ingress            ``in_valid``, ``in_ready``, ``in_cfg``,                 north
+                   ``in_region[5:0]``, ``in_data[255:0]``
+mask load          ``ml_tvalid``, ``ml_tready``, ``ml_tlast``,             west
+                   ``ml_tdest[2:0]``, ``ml_tdata[63:0]``
+egress, ink N      ``egN_valid``, ``egN_data[255:0]``, ``egN_credit``      notch edges
+core clock         ``core_clk``                                            notch corner
+fabric clock       ``fab_clk``                                             west
+resets             ``core_rst_n``, ``fab_rst_n``                           west
+test               ``scan_en``, ``test_mode``, ``scan_in[18:0]``,          west
+                   ``scan_out[18:0]``
+=================  ======================================================  ===========
+
+Partition (``mpa_ink``):
+
+=================  ======================================================  ======
+interface          ports                                                   edge
+=================  ======================================================  ======
+pixels             ``px_valid``, ``px_next``, ``px_region[5:0]``,          north
+                   ``px_data[31:0]``
+configuration      ``cfg_valid``, ``cfg_addr``, ``cfg_data``               north
+mask write         ``mw_valid``, ``mw_addr[9:0]``, ``mw_data[63:0]``,      north
+                   ``mw_credit``
+limiter            ``cov_valid``, ``cov_value``, ``thin_valid``,           north
+                   ``thin_region[5:0]``, ``thin_factor``
+egress             ``eg_valid``, ``eg_data[255:0]``                        south
+clock, reset       ``core_clk``, ``rst_n``                                 north
+test               ``scan_en``, ``test_mode``, ``scan_in[1:0]``,           north
+                   ``scan_out[1:0]``
+=================  ======================================================  ======
+
+Every partition input is captured by a port register, and every partition
+output is driven by one.
+
+Floorplan
+---------
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The first estimate, to be replaced from the first synthesis, is 24,000 cells
+at about 0.13 um2 each:
+
+* The standard cells take 24,000 x 0.13 = 3,120 um2 (estimate).
+* At 52% utilization they need 3,120 / 0.52 = 6,000 um2.
+* With 3,277 um2 of macros the partition needs about 9,300 um2.
+
+We take 66.15 um of height, which is 245 rows of 0.27 um, and 2,593 sites of
+0.054 um, 140.02 um. That is 9,262 um2, of which 5,985 um2 are free of macros,
+for 52.1% with the estimated cells. Utilization is standard-cell area (fill and
+decap aside) over core area less the macros' footprint, on the final layout,
+and must be within one point of 52%. The outline is resized in whole rows and
+sites once synthesis gives the cell area.
+
+Block outline
+~~~~~~~~~~~~~
+
+The block is an L around the head-data serializer, which takes the south-east
+quarter of the bounding box. All partitions are the same hardened block in the
+same orientation (R0), laid out as wide rows, three to a quadrant::
+
+     +--------------+--------------+   north edge: in_* over the hub
+     | hub          | ink 0        |   west edge: ml_*, fab_clk, resets, test
+     | ink 3        | ink 1        |
+     | ink 4        | ink 2        |
+     +--------------+==============+   notch north edge: eg0 to eg3
+     | ink 5        ||                 notch west edge: eg4 to eg7
+     | ink 6        ||  serializer
+     | ink 7        ||
+     +--------------+
+
+The hub row is a partition's size and holds the top logic: the ingress
+registers under the north edge, the mask-load FIFO beside the west edge, the
+decoder and the limiter. The egress credit counters and their port registers
+sit at the notch.
+
+The channels are sized by the egress wires they carry:
+
+* 12 um under each row of the south-west arm (inks 5, 6 and 7), each carrying
+  one ink's 258 egress wires east to the notch west edge
+* 20 um between the two columns of the north half, carrying the egress of
+  inks 3 and 4 down to the notch corner (two inks at 10 um each)
+* 10 um between the other rows and along both notch edges
+* 5 um outer margins
+
+Width, west to east: 5 + 140 + 20 + 140 + 5 = 310 um. The south-west arm is
+5 + 140 + 10 = 155 um wide up to the notch, so the notch north edge is
+310 - 155 = 155 um long.
+
+Height, north to south, on the first estimate of the partition:
+
+====================================  ============  ========
+part                                  sum           um
+====================================  ============  ========
+north margin                          5             5.00
+hub, inks 3 and 4 (or inks 0 to 2)    3 x 66.15     198.45
+two channels between them             2 x 10        20.00
+channel under ink 4, or along the     10            10.00
+notch north edge
+inks 5, 6 and 7                       3 x 66.15     198.45
+channels under them                   3 x 12        36.00
+south margin                          5             5.00
+total                                               472.90
+====================================  ============  ========
+
+We plan the bounding box at about 310 x 510 um. The 37 um over the sum is kept
+as reserve for the partition outline, about 6 um a row, until the first
+synthesis fixes it. With the reserve spread over the rows the notch is the
+south-east quarter, about 155 x 255 um.
+
+Egress pins at the notch
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each notch edge carries four inks of 258 pins (``egN_valid``,
+``egN_data[255:0]``, ``egN_credit``), 4 x 258 = 1,032 pins, on two layers:
+
+==================  ========  ============  ================  ==================
+edge                length    layers        pins per layer    pitch per pin
+==================  ========  ============  ================  ==================
+notch north edge    155 um    M5, M7        516               0.30 um
+notch west edge     255 um    M4, M6        516               0.49 um
+==================  ========  ============  ================  ==================
+
+The north edge has about six M5 tracks (0.048 um) or five M7 tracks (0.064 um)
+per pin. In the north-east arm the egress of inks 0, 1 and 2 drops on M7 over
+the rows below into the notch north edge. In the south-west arm it runs east in
+the channel under each row. Inks 3 and 4 come down the channel between the
+columns to the notch corner. Pin pitch and channel load are checked by global
+route of the top on the first floorplan.
+
+The top's die is the bounding box, with a placement and routing blockage over
+the notch. The notch-edge pins therefore lie inside the die, on the blockage's
+edge.
+
+Partition floorplan
+~~~~~~~~~~~~~~~~~~~
+
+* The four mask macros stand along the north edge in two facing pairs. The
+  ``fakeram_256x64`` pins are all on its left edge (M4), so one macro of each
+  pair is mirrored (MY) to face the other across a logic column. The low halves
+  of both banks face one column and the high halves the other, so each column
+  forms the bank mux and eight ranks locally.
+* The compare array and the packer sit below the macros, in the 24 um between
+  the macros' 42 um and the south edge.
+* The egress port register runs along the south edge, next to its 258 pins.
+* The coverage macros and the balancer sit at the east end.
+* The input pins (pixels, configuration, mask write, limiter, clock, reset and
+  test) are on the north edge between the mask macros and the coverage macros,
+  next to their port registers.
+
+The macros block M1 to M4, so M5 and M6 route over them.
+
+Clock tree
+----------
+
+``core_clk`` enters at the notch corner, the middle of the L. The top builds a
+balanced trunk to the eight partition clock pins and to the hub, allowing for
+the partitions' own insertion delay, so the partition registers and the top's
+registers see the clock together. Skew across the hierarchy, measured flat, is
+at most 100 ps. Sign-off also holds the top's registers on port paths close to
+the mean arrival (5% of the period).
+
+``fab_clk`` enters on the west edge and only drives the write side of the
+mask-load FIFO beside it, so its tree is local.
+
+Power grid
+----------
+
+* Partitions have supply straps on M5 and M6, with their supply pins on M6.
+  The M5 straps connect to the macros' M4 supply rails.
+* The top's grid is M8 and M9 over vertical M7 straps, a pair about every
+  10 um, taking about 13% of M7. The M7 straps cross every M6 supply pin of
+  every partition, wherever the partition is placed.
+* M6 and M8 are both horizontal. Without the M7 straps an M8 pattern would land
+  on VDD in one partition and on VSS or a gap in the next, because the
+  partitions' offsets in the top are not a multiple of its pitch.
+* The 3% static IR limit is shared, because the drops of the two levels add:
+  1.0% inside a partition from its M6 pins, and 2.0% in the top from the
+  sources to the partition pins. Macros count 3.0 mW (``fakeram_256x64``) and
+  1.5 mW (``fakeregfile_64x64``) each.
+
+Routing layers and cells
+------------------------
+
+=============  ==============  ==================  ============  ===========
+level          signal layers   supply              cell ceiling  SLVT
+=============  ==============  ==================  ============  ===========
+``mpa_ink``    M1 to M6        M5, M6              48,000        at most 32%
+``mpa_top``    M1 to M7        M7 straps, M8, M9   30,000        at most 32%
+=============  ==============  ==================  ============  ===========
+
+The cell ceilings are twice the estimates (24,000 and 15,000 cells).
+
+Timing
+------
+
+Setup is checked at SS, 0.63 V, 100 C, and hold at SS and at FF. Extracted
+parasitics are used throughout.
+
+==========================  ==================================================
+item                        value
+==========================  ==================================================
+``core_clk`` period         943 ps (func), 10 ns (shift)
+``fab_clk`` period          1,250 ps (func), 10 ns (shift)
+uncertainty                 28 ps setup, 8 ps hold
+on-chip variation           5% derate, early and late, on cells and nets
+SRAM instances              10% derate (typical-only Liberty)
+crossings                   ``set_max_delay`` of at most 943 ps, no hold check
+==========================  ==================================================
+
+Top port budgets
+~~~~~~~~~~~~~~~~
+
+Budgets are counted from the mean clock arrival at the registers. Every
+``-min`` is 0.
+
+====================================  =========  ==========  ==========
+ports                                 clock      func        shift
+====================================  =========  ==========  ==========
+``in_*`` (in and out)                 core_clk   380 ps      3.0 ns
+``eg*`` (out and in)                  core_clk   330 ps      3.0 ns
+``ml_*`` (in and out)                 fab_clk    625 ps      3.0 ns
+``scan_*``, ``test_mode``             core_clk   380 ps      3.0 ns
+====================================  =========  ==========  ==========
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's budgets follow from the top's floorplan. The figures below
+for clock-to-output and setup are estimates at the slow corner. Wire is taken
+at about 0.5 ps/um, buffered on M5 to M7.
+
+========================================  =====  ==========  ==========  ==========
+ports                                     dir    func max    shift max   min
+========================================  =====  ==========  ==========  ==========
+``px_*``, ``cfg_*``, ``mw_valid``,        in     450 ps      3.0 ns      0
+``mw_addr``, ``mw_data``, ``thin_*``,
+``rst_n``
+``cov_*``, ``mw_credit``                  out    450 ps      3.0 ns      0
+``eg_*``                                  out    550 ps      3.0 ns      0
+``scan_in``, ``scan_en``, ``test_mode``   in     380 ps      3.0 ns      0
+``scan_out``                              out    380 ps      3.0 ns      0
+========================================  =====  ==========  ==========  ==========
+
+Inputs from the hub. The farthest pins are those of ink 7, up to about 400 um
+of wire from the hub's registers. The top's share of the cycle is:
+
+==============================================  =========
+part                                            ps
+==============================================  =========
+register clock-to-output (estimate)             60
+400 um of buffered wire                         200
+skew between the two registers, at most         100
+5% derate on the above                          15
+detours and the fan-out to eight partitions     75
+total, the input delay                          450
+==============================================  =========
+
+This leaves the partition 943 - 28 - 450 = 465 ps from its pin to its port
+register, where an input buffer and a setup time (about 100 ps, estimate) are
+needed.
+
+Outputs to the hub (``cov_*``, ``mw_credit``). The return path has the same
+wire and skew, and it ends in a top register setup of about 30 ps (estimate).
+With the 5% derate that is 345 ps, and we keep the budget at 450 ps for the same detours. The
+partition has 465 ps for clock-to-output and its output buffer.
+
+Egress. The partition's egress register drives the top's notch port without
+another register, and the serializer takes 330 ps at the port. The farthest
+ink is ink 3, up to about 300 um from its south edge down the channel between
+the columns to its notch pins:
+
+==============================================  =========
+part                                            ps
+==============================================  =========
+the top's egress budget at the notch            330
+300 um of buffered wire                         150
+the top's port buffer (estimate)                20
+partition registers against the top's mean      50
+arrival, half the skew limit
+total, the output delay                         550
+==============================================  =========
+
+The partition then has 943 - 28 - 550 = 365 ps for the egress register's
+clock-to-output and its pin buffer. If a far partition still misses it, the
+spare latency cycle takes an egress retiming stage in the top, for every ink
+alike.
+
+Scan ports are quasi-static in ``func`` and get the top's 380 ps. In ``shift``
+every port has 3.0 ns.
+
+Crossings
+~~~~~~~~~
+
+The only paths between ``core_clk`` and ``fab_clk`` are:
+
+* the mask-load FIFO's Gray write pointer into ``core_clk`` and Gray read
+  pointer into ``fab_clk``, each through an ``mpa_sync``
+* the FIFO's data, written on ``fab_clk`` and read on ``core_clk`` only after
+  its pointer has passed the synchronizer
+* the reset synchronizers, from the asynchronous reset ports and from the other
+  domain's reset
+
+Each is bounded by ``set_max_delay -ignore_clock_latency`` of at most 943 ps
+with ``set_false_path -hold``, each with its reason written beside it. The
+bound keeps a Gray pointer's bits within one destination cycle of each other,
+and keeps the FIFO data ahead of the pointer that announces it.
+
+Scan
+----
+
+Every register is on a scan chain except the two stages of each synchronizer.
+One chain holds one clock domain only, so no lockup latch is needed. The top
+has 19 chains:
+
+==========  ===================  ========================================
+chains      clock                registers
+==========  ===================  ========================================
+0 to 15     ``core_clk``         two per partition, 2i and 2i+1 for ink i
+16, 17      ``core_clk``         the top's core registers
+18          ``fab_clk``          the top's fabric registers
+==========  ===================  ========================================
+
+Risks
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - risk
+     - how the design answers it
+   * - Rank fan-out. 128 rank bits and 63 boundary bits feed 112 comparators.
+     - The rank register is split between the two mask columns, each feeding
+       the comparators of its eight pixels. The boundaries are quasi-static
+       registers with their own buffer trees.
+   * - Notch edges. 2,064 egress pins on two edges.
+     - Two layers an edge, 12 um channels in the south-west arm, 20 um between
+       the columns and 10 um along the notch. Checked by global route of the
+       top on the first floorplan.
+   * - Far arm. Ink 7 is about 400 um and ink 2 about 300 um from the limiter.
+     - Every hop of the pixel distribution and of the cross-ink loop has a full
+       cycle, the partition budgets allow 400 um of wire, and the loop has the
+       same depth for every ink. One latency cycle is spare for egress
+       retiming.
+   * - Coverage read-modify-write in one cycle.
+     - SRAM clock-to-output, the valid and bypass muxes, the 16-bit add, the
+       halving mux and the write setup form one path. The coverage macros sit
+       next to the balancer at the east end. The SRAM figures on this path are
+       estimates (typical-only view, 10% derate).
+   * - Channels of the north half. Inks 3 and 4 send their egress east in
+       10 um channels, the load that *Design review*, DR-12, found at 94% of
+       what global route allows. The hub's nets to inks 0, 1 and 2 (181 signal
+       pins a partition besides the egress) cross to the east column in the
+       same channels and the north margin.
+     - The top drives the nets that every ink shares (pixel flags and region,
+       configuration address and data, mask-write address and data, the
+       limiter's region, reset and test) once, as buffered trees, which leaves
+       51 nets for each ink. Global route of the top on the first floorplan
+       checks these channels, and the height reserve lets them grow to 12 um.
+   * - Partition size. The cell count is an estimate.
+     - ``NOZZLE_OFFSET_MAX`` is set from the first synthesis, and the outline
+       keeps 37 um of height in reserve.
+   * - Clock skew along the L.
+     - The clock enters at the notch corner, the middle of the L, and the trunk
+       is balanced against the partitions' insertion delay.
+   * - The top's grid against partitions at arbitrary offsets.
+     - Vertical M7 straps about every 10 um cross every partition's M6 pins.
+   * - Resets of one domain in mid-traffic.
+     - The FIFO resets as one unit, synchronized resets pass two ordinary flops
+       before use, every core register leaves reset on the same edge, and
+       unpaired mask halves return their credits.
+
+Estimates
+---------
+
+These figures are estimates and will be replaced by measured ones:
+
+* the partition's cell count and area (24,000 cells, 0.13 um2 a cell), and so
+  its outline and the 37 um height reserve
+* the wire delay of about 0.5 ps/um and the clock-to-output, setup and buffer
+  delays in the port budgets
+* every SRAM timing figure, because the SRAM Liberty is a single typical view
+* the macro powers of 3.0 and 1.5 mW used for IR

@@ -1,0 +1,28 @@
+kind = "block"
+kit = "asap7"
+cells = 48000
+
+# Scan shift at 100 MHz
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.943
+uncertainty_ns = [0.008, 0.028]
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[limits]
+ir_drop_pct = 1.0
+
+# Macro power for the drop analysis
+[power]
+macro_mw.fakeram_256x64 = 3.0
+macro_mw.fakeregfile_64x64 = 1.5
