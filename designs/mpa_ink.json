@@ -1,0 +1,71 @@
+{
+  "top": "mpa_ink",
+  "files": [
+    "rtl/mpa_pkg.sv",
+    "rtl/mpa_clock_gate.sv",
+    "rtl/mpa_mask_ram.sv",
+    "rtl/mpa_cov_ram.sv",
+    "rtl/mpa_unpacker.sv",
+    "rtl/mpa_mask_queue.sv",
+    "rtl/mpa_mask_reader.sv",
+    "rtl/mpa_rank_compare.sv",
+    "rtl/mpa_factor_table.sv",
+    "rtl/mpa_balancer.sv",
+    "rtl/mpa_packer.sv",
+    "rtl/mpa_ink.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "mpa_tb",
+    "files": [
+      "rtl/mpa_sync.sv",
+      "rtl/mpa_reset.sv",
+      "rtl/mpa_ingress.sv",
+      "rtl/mpa_ml_fifo.sv",
+      "rtl/mpa_ml_router.sv",
+      "rtl/mpa_limiter.sv",
+      "rtl/mpa_top.sv",
+      "tb/mpa_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "instance": "dut.u_ink0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/mpa_model.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mpa_ink.mk",
+    "sdc": [
+      "constraints/mpa_ink.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

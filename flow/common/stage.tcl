@@ -1,0 +1,127 @@
+# DESIGN LOADING
+proc read_kit {corner} {
+  global tech_lef cell_lefs macros
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs [asap7_macro_files $macros lef]] {
+    read_lef $lef
+  }
+  foreach lib [concat [asap7_cell_libs $corner] [asap7_macro_files $macros lib]] {
+    read_liberty $lib
+  }
+}
+
+proc load_stage {name} {
+  global build
+  read_db $build/$name.odb
+}
+
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb
+  write_def $build/$name.def
+}
+
+proc read_constraints {} {
+  global sdc platform_dir dont_use_cells
+  read_sdc $sdc
+  source $platform_dir/setRC.tcl
+  set_dont_use $dont_use_cells
+}
+
+# CHECKS
+# Each stops the run, so that make keeps no output of a stage that failed.
+proc check_constrained {} {
+  with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
+  if {[string trim $text] ne ""} {
+    puts $text
+    error "unconstrained endpoints or other timing setup faults"
+  }
+}
+
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {![$inst isPlaced]} {
+      error "macro $name is not placed"
+    }
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    if {$grid > 0 && ($x0 % $grid || $y0 % $grid)} {
+      error "macro $name is off the manufacturing grid"
+    }
+    if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+      error "macro $name lies outside the core"
+    }
+    foreach {other ox0 oy0 ox1 oy1} $boxes {
+      if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} {
+        error "macros $name and $other overlap"
+      }
+    }
+    lappend boxes $name $x0 $y0 $x1 $y1
+  }
+}
+
+proc check_supplies {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+      if {[$iterm getNet] eq "NULL"} {
+        error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+      }
+    }
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+}
+
+# FIGURES
+# Standard-cell area with taps and without fill and decap, over the core less the macros.
+proc report_utilization {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
+  set macro_area 0.0
+  set cell_area 0.0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW CORE_WELLTAP}} {
+      set cell_area [expr {$cell_area + $area}]
+      incr cells
+    }
+  }
+  set free [expr {$core_area - $macro_area}]
+  puts [format "core %.1f um2, macros %.1f um2, free %.1f um2" $core_area $macro_area $free]
+  puts [format "standard cells %d, %.1f um2, utilization %.2f%%" $cells $cell_area [expr {100.0 * $cell_area / $free}]]
+  return [expr {100.0 * $cell_area / $free}]
+}
+
+# SLVT share of the standard cells, held to the limit of every level
+proc report_vt_mix {{slvt_limit 32.0}} {
+  set counts {L 0 R 0 SL 0}
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavor]} {
+      dict incr counts $flavor
+      incr total
+    }
+  }
+  puts [format "Vt mix over %d cells: LVT %.1f%%, RVT %.1f%%, SLVT %.1f%%" $total \
+    [expr {100.0 * [dict get $counts L] / $total}] [expr {100.0 * [dict get $counts R] / $total}] \
+    [expr {100.0 * [dict get $counts SL] / $total}]]
+  if {100.0 * [dict get $counts SL] / $total > $slvt_limit} {
+    error "SLVT cells are over $slvt_limit% of the standard cells"
+  }
+}

@@ -1,0 +1,66 @@
+include = "signoff/mpa_ink.limits.toml"
+design = "designs/mpa_ink.json"
+
+[files]
+synth = "build/mpa_ink/synth.v"
+def = "build/mpa_ink/final.def"
+gds = "build/mpa_ink/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mpa_ink.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mpa_ink.sdc"]
+
+# Partition port budgets, against the mean clock arrival at the registers
+[[timing.port]]
+name = ["px_*", "cfg_*", "mw_valid", "mw_addr*", "mw_data*", "thin_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["cov_*", "mw_credit"]
+modes = ["func"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["eg_*"]
+modes = ["func"]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = ["scan_in*", "scan_en", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/sim/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops and chains are put in after the floorplan, and the clock gates' test enable is off in the functional mode"
