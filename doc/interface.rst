@@ -13,7 +13,7 @@ name                   value    meaning
 =====================  =======  ==============================================
 ``EG_CREDITS``         16       egress credits per ink, the serializer's buffer
 ``MASK_CREDITS``       4        mask-write credits per ink, in 64-bit halves
-``NOZZLE_OFFSET_MAX``  32       largest nozzle offset in pixels (16 to 48)
+``NOZZLE_OFFSET_MAX``  48       largest nozzle offset in pixels (16 to 48)
 ``ML_FIFO_DEPTH``      8        entries of the mask-load FIFO
 =====================  =======  ==============================================
 
@@ -194,8 +194,9 @@ All seven use the boundaries from before the step. No step is taken unless
 ``B1 <= B2 <= ... <= B7``, so boundaries that the configuration wrote out of
 order stop the balancer until they are rewritten. A step caused by the pixel
 beat in slot ``s`` applies to the pixel beats from slot ``s + 4`` on. A
-``BOUNDARY`` write in slot ``s + 3`` lands on the same edge as that step and
-wins for its own boundary.
+``BOUNDARY`` write in slot ``s + 3`` lands on the same edge as that step. The
+step's conditions are judged on the boundaries from before that edge, without
+the write, and the write then overrides the step for its own boundary.
 
 Coverage and the limiter
 ------------------------
@@ -250,6 +251,9 @@ port                   dir  meaning
 ``egN_data[255:0]``    out  pass ``p`` in bits ``32p+31:32p``
 ``egN_credit``         in   one credit returned per cycle in which it is high
 =====================  ===  ==================================================
+
+While ``egN_valid`` is low, ``egN_data`` holds the last beat. It is undefined
+until the first beat after a reset.
 
 The top counts credits per ink. A pixel beat takes one credit of every ink when
 it is accepted, and each high cycle of ``egN_credit`` returns one. A pulse in the
