@@ -1,0 +1,94 @@
+source flow/mpa_top/setup.tcl
+load_top floorplan
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TOP GRID
+# Rails on M1 and M2 in the hub and channels, vertical M7 straps over everything, and an
+# M8 and M9 mesh above them. The M7 straps reach the top's rails through stacked vias, so
+# the top needs no straps of its own on M5 and M6, where the partitions route.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M7 -width $strap_width -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 20.0 -offset 5.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M7 M8}
+
+# The kit's rules want V6 and V8 cuts further apart than pdngen's default arrays.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITIONS
+# Each partition's M6 supply pins meet the M7 straps wherever they cross. The default V6
+# array puts cuts 34 nm apart, under the kit's 45 nm spacing.
+define_pdn_grid -name partitions -macro -cells mpa_ink -voltage_domains CORE -grid_over_boundary
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen
+
+# GRID CHECK
+check_supplies
+
+# Every M6 supply strap of every partition must carry at least one V6 cut of its own net.
+# The abstract also has short stubs at the strap ends, inside the strap, which are skipped.
+set block [ord::get_db_block]
+set unfed {}
+set strap_count 0
+foreach net_name {VDD VSS} {
+  set cuts {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} continue
+      set via [$sbox getTechVia]
+      if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+      if {[[$via getBottomLayer] getName] eq "M6"} {
+        lappend cuts [$sbox getBox]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "mpa_ink"} continue
+    set shapes {}
+    foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] ne "M6"} continue
+        set box [odb::Rect]
+        $box init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+        [$inst getTransform] apply $box
+        lappend shapes $box
+      }
+    }
+    foreach box $shapes {
+      set stub 0
+      foreach other $shapes {
+        if {$other ne $box && [$other contains $box] && [$other area] > [$box area]} {
+          set stub 1
+        }
+      }
+      if {$stub} continue
+      incr strap_count
+      set fed 0
+      foreach cut $cuts {
+        if {[$box contains $cut]} {
+          set fed 1
+          break
+        }
+      }
+      if {!$fed} {
+        lappend unfed "[$inst getName]/$net_name at y [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}]"
+      }
+    }
+  }
+}
+puts "grid: [expr {$strap_count - [llength $unfed]}] of $strap_count partition supply straps joined to the M7 straps"
+if {[llength $unfed]} {
+  error "grid: partition supply straps without a via: [lrange $unfed 0 9]"
+}
+
+save_stage pdn

@@ -1,0 +1,46 @@
+set design mpa_top
+set macros {fakeram_256x64 fakeregfile_64x64}
+set sdc constraints/mpa_top.sdc
+set build $::env(BUILD_DIR)
+set partition_lef $::env(INK_LEF)
+set partition_lib $::env(INK_LIB)
+
+source flow/common/asap7.tcl
+source flow/common/stage.tcl
+set_thread_count 4
+
+# CELL CHOICE
+# The reset synchronizers assert at once, so their flops keep the asynchronous clear.
+set dont_use_cells [lsearch -all -inline -not $dont_use_cells DFFASRHQN*]
+
+# ROUTING
+# M8 and M9 carry only the grid.
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# M7 STRAPS
+# The floorplan keeps egress pins off these tracks, and the grid draws them.
+set strap_width 0.64
+set strap_pitch 10.0
+set strap_offset 2.0
+
+# Reads the kit at the slow corner, the partition's views, and a saved stage or the netlist.
+# The SRAM views are read too, because the constraints derate them by name.
+proc load_top {stage} {
+  global build partition_lef partition_lib signal_layers clock_layers
+  read_kit SS
+  read_lef $partition_lef
+  read_liberty $partition_lib
+  if {$stage eq "synth"} {
+    read_verilog $build/synth.v
+    link_design mpa_top
+  } else {
+    load_stage $stage
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+  }
+  read_constraints
+
+  # The platform gives M8 and M9 no resistance, which stops the drop analysis.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
