@@ -9,7 +9,8 @@ synthesis_summary = grep -E 'FLOW-040|^cells |^Vt mix' $(1)
 # laypnr 0.25.0 runs the flow's own Tcl, which holds only OpenROAD commands.
 # The thread count is pinned in the flow's setup, so runs repeat exactly.
 LAYOUT := laypnr
-run_layout = $(LAYOUT) -exit -no_splash -log $(2) $(1)
+# tools/layout.tcl holds the options that laypnr has beyond OpenROAD's commands.
+run_layout = LAYOUT_OPTIONS=tools/layout.tcl $(LAYOUT) -exit -no_splash -log $(2) $(1)
 
 # A constraint or query that names nothing only warns in the layout tool; these
 # messages fail the step.
