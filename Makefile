@@ -15,5 +15,6 @@ FORCE:
 
 include tools/tools.mk
 include $(sort $(wildcard flow/*.mk))
+include checks/checks.mk
 
 all: ink

@@ -242,7 +242,7 @@ proc next_on_chain {net {depth 0}} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "A"} continue
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "A"} continue
     set step [next_on_chain [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
     if {[llength $step] == 2} {
       return $step

@@ -4,9 +4,12 @@ INK_DESIGN := designs/mpa_ink.json
 INK_RTL ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(INK_DESIGN))
 INK_SDC := constraints/mpa_ink.sdc
 INK_MACROS := fakeram_256x64 fakeregfile_64x64
-INK_COMMON := tools/tools.mk flow/common/asap7.tcl flow/common/stage.tcl flow/mpa_ink/setup.tcl $(INK_SDC)
+INK_VIEWS := $(INK_BUILD)/views
+PYTHON_EXE ?= python3
+INK_VIEW_CORNERS := SS TT FF
+INK_COMMON := tools/tools.mk tools/layout.tcl flow/common/asap7.tcl flow/common/stage.tcl flow/mpa_ink/setup.tcl $(INK_SDC)
 
-.PHONY: ink ink-ci ink-early ink-synth ink-floorplan ink-pdn ink-scan ink-place ink-clock ink-eco ink-picture ink-equiv ink-clean
+.PHONY: ink ink-ci ink-early ink-synth ink-floorplan ink-pdn ink-scan ink-place ink-clock ink-route ink-final ink-gds ink-views ink-eco ink-picture ink-final-picture ink-equiv ink-signoff ink-clean
 
 ink: ink-place ink-picture
 ink-synth: $(INK_BUILD)/synth.v
@@ -15,12 +18,19 @@ ink-pdn: $(INK_BUILD)/pdn.def
 ink-scan: $(INK_BUILD)/scan.def
 ink-place: $(INK_BUILD)/place.def
 ink-clock: $(INK_BUILD)/clock.def
+ink-route: $(INK_BUILD)/route.def
+ink-final: $(INK_BUILD)/final.def
+ink-gds: $(INK_BUILD)/final.gds
+ink-views: $(INK_VIEWS)/mpa_ink.lef $(INK_VIEWS)/mpa_ink.gds
 ink-eco: $(INK_BUILD)/eco.def
 ink-picture: $(INK_BUILD)/place.png
+ink-final-picture: $(INK_BUILD)/final.png
 ink-equiv: $(INK_BUILD)/equiv/passed
 ink-ci: ink-place ink-equiv
 ink-early: ink-place
 	signoff run signoff/mpa_ink.toml --early $(INK_BUILD)/place.def
+ink-signoff: ink-gds
+	signoff run signoff/mpa_ink.toml
 ink-clean:
 	rm -rf $(INK_BUILD)
 
@@ -36,11 +46,21 @@ $(INK_BUILD)/scan.key: $(INK_BUILD)/pdn.def flow/mpa_ink/scan.tcl flow/common/sc
 	$(update_key)
 $(INK_BUILD)/place.key: $(INK_BUILD)/scan.def flow/mpa_ink/place.tcl flow/common/scan_stitch.tcl $(INK_COMMON) FORCE
 	$(update_key)
-$(INK_BUILD)/clock.key: $(INK_BUILD)/place.def flow/mpa_ink/clock.tcl $(INK_COMMON) FORCE
+$(INK_BUILD)/clock.key: $(INK_BUILD)/place.def flow/mpa_ink/clock.tcl flow/common/scan_restitch.tcl $(INK_COMMON) FORCE
+	$(update_key)
+$(INK_BUILD)/route.key: $(INK_BUILD)/clock.def flow/mpa_ink/route.tcl $(INK_COMMON) FORCE
+	$(update_key)
+$(INK_BUILD)/final.key: $(INK_BUILD)/route.def flow/mpa_ink/finish.tcl $(INK_COMMON) FORCE
+	$(update_key)
+$(INK_BUILD)/gds.key: $(INK_BUILD)/final.def flow/common/gds.py flow/common/asap7.tcl FORCE
+	$(update_key)
+$(INK_BUILD)/views.key: $(INK_BUILD)/final.def flow/mpa_ink/views.tcl $(INK_COMMON) FORCE
 	$(update_key)
 $(INK_BUILD)/eco.key: $(INK_BUILD)/clock.def flow/mpa_ink/eco.tcl $(INK_COMMON) FORCE
 	$(update_key)
 $(INK_BUILD)/picture.key: $(INK_BUILD)/place.def flow/common/picture.tcl FORCE
+	$(update_key)
+$(INK_BUILD)/final_picture.key: $(INK_BUILD)/final.def flow/common/picture.tcl FORCE
 	$(update_key)
 $(INK_BUILD)/equiv.key: $(INK_BUILD)/place.v $(INK_RTL) tools/equivalence.sh tools/tools.mk FORCE
 	$(update_key)
@@ -66,8 +86,44 @@ $(INK_BUILD)/place.def: $(INK_BUILD)/place.key
 
 $(INK_BUILD)/clock.def: $(INK_BUILD)/clock.key
 	$(call ink_layout_stage,clock)
+$(INK_BUILD)/route.def: $(INK_BUILD)/route.key
+	$(call ink_layout_stage,route)
+	@grep -E '^slack|Total +[0-9]|violations' $(INK_BUILD)/logs/route.log | tail -12
+$(INK_BUILD)/final.def: $(INK_BUILD)/final.key
+	$(call ink_layout_stage,finish)
+	@grep -E '^slack|^standard cells|^Vt mix' $(INK_BUILD)/logs/finish.log
+$(INK_BUILD)/final.v $(INK_BUILD)/final.spef: $(INK_BUILD)/final.def
 $(INK_BUILD)/eco.def: $(INK_BUILD)/eco.key
 	$(call ink_layout_stage,eco)
+
+# GDS
+# The kit's cells are merged into the routed layout. The SRAMs have no layout
+# in the kit and stay empty cells, which sign-off takes as black boxes.
+$(INK_BUILD)/final.gds: $(INK_BUILD)/gds.key
+	rm -f $@
+	$(PYTHON_EXE) flow/common/gds.py --def $(INK_BUILD)/final.def --out $@ \
+	  --macros "$(INK_MACROS)" --empty 'fake.*' > $(INK_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -20 $(INK_BUILD)/logs/gds.log; rm -f $@; exit 1; }
+
+# VIEWS FOR THE TOP
+# Liberty at each corner, each in a session of its own and from constraints
+# without the driving cell, which the model would count into every arc.
+$(INK_VIEWS)/mpa_ink.lef: $(INK_BUILD)/views.key
+	@mkdir -p $(INK_VIEWS) $(INK_BUILD)/logs
+	rm -f $@
+	grep -v set_driving_cell $(INK_SDC) > $(INK_VIEWS)/mpa_ink.sdc
+	for corner in $(INK_VIEW_CORNERS); do \
+	  CORNER=$$corner BUILD_DIR=$(INK_BUILD) \
+	    $(call run_layout,flow/mpa_ink/views.tcl,$(INK_BUILD)/logs/views_$$corner.log) > /dev/null 2>&1 \
+	    || { tail -20 $(INK_BUILD)/logs/views_$$corner.log; exit 1; }; \
+	done
+	cp $(INK_BUILD)/final.v $(INK_VIEWS)/mpa_ink.v
+	cp $(INK_BUILD)/final.spef $(INK_VIEWS)/mpa_ink.spef
+	test -s $(INK_VIEWS)/mpa_ink.lef
+$(foreach corner,$(INK_VIEW_CORNERS),$(INK_VIEWS)/mpa_ink_$(corner).lib): $(INK_VIEWS)/mpa_ink.lef ;
+$(INK_VIEWS)/mpa_ink.gds: $(INK_BUILD)/final.gds
+	@mkdir -p $(INK_VIEWS)
+	cp $< $@
 
 define ink_layout_stage
 	@mkdir -p $(INK_BUILD)/logs
@@ -81,6 +137,9 @@ endef
 $(INK_BUILD)/place.png: $(INK_BUILD)/picture.key
 	DEF=$(INK_BUILD)/place.def IMAGE=$@ MACROS="$(INK_MACROS)" \
 	  $(call run_picture,flow/common/picture.tcl) > $(INK_BUILD)/logs/picture.log 2>&1
+$(INK_BUILD)/final.png: $(INK_BUILD)/final_picture.key
+	DEF=$(INK_BUILD)/final.def IMAGE=$@ MACROS="$(INK_MACROS)" \
+	  $(call run_picture,flow/common/picture.tcl) > $(INK_BUILD)/logs/final_picture.log 2>&1
 
 # EQUIVALENCE
 # The placed netlist, scan and repair buffers included, against the RTL.

@@ -64,3 +64,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops and chains are put in after the floorplan, and the clock gates' test enable is off in the functional mode"
+
+# Only the low nine bits of the line number enter the 512-word mask address,
+# so a POSITION write's line bits 9 to 15 reach no register and no output.
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[25]", "cfg_data[26]", "cfg_data[27]", "cfg_data[28]", "cfg_data[29]", "cfg_data[30]", "cfg_data[31]"]
+reason = "bits 9 to 15 of the line number of a POSITION write do not enter the 512-word mask address, so synthesis removes them"

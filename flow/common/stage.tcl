@@ -1,3 +1,10 @@
+# TOOL OPTIONS
+# Settings that only the installed layout tool takes come from the tool layer.
+set hold_repair_options {}
+if {[info exists ::env(LAYOUT_OPTIONS)]} {
+  source $::env(LAYOUT_OPTIONS)
+}
+
 # DESIGN LOADING
 proc read_kit {corner} {
   global tech_lef cell_lefs macros
@@ -7,6 +14,21 @@ proc read_kit {corner} {
   }
   foreach lib [concat [asap7_cell_libs $corner] [asap7_macro_files $macros lib]] {
     read_liberty $lib
+  }
+}
+
+# Several corners in one session, for repair; the views and reports take one each.
+proc read_kit_corners {corners} {
+  global tech_lef cell_lefs macros
+  define_corners {*}$corners
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs [asap7_macro_files $macros lef]] {
+    read_lef $lef
+  }
+  foreach corner $corners {
+    foreach lib [concat [asap7_cell_libs $corner] [asap7_macro_files $macros lib]] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -123,5 +145,13 @@ proc report_vt_mix {{slvt_limit 32.0}} {
     [expr {100.0 * [dict get $counts SL] / $total}]]
   if {100.0 * [dict get $counts SL] / $total > $slvt_limit} {
     error "SLVT cells are over $slvt_limit% of the standard cells"
+  }
+}
+
+# Worst setup and hold slack at each loaded corner
+proc report_corner_slacks {corners} {
+  foreach corner $corners {
+    puts [format "slack %s: setup %.1f ps, hold %.1f ps" $corner \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
   }
 }

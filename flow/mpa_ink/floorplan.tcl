@@ -43,7 +43,7 @@ foreach inst [get_cells -filter "ref_name == fakeram_256x64"] {
     set orient R0
   }
   place_macro -macro_name $name -location [list $x [expr {$height - $ram_height}]] \
-    -orientation $orient -exact
+    -orientation $orient
 }
 
 # COVERAGE MACROS
@@ -53,7 +53,7 @@ set file_gap 2.16
 set y [expr {$height - $file_height}]
 foreach name [lsort [lmap inst [get_cells -filter "ref_name == fakeregfile_64x64"] { get_full_name $inst }]] {
   place_macro -macro_name $name -location [list [expr {$width - $file_width}] $y] \
-    -orientation R0 -exact
+    -orientation R0
   set y [expr {$y - $file_height - $file_gap}]
 }
 
@@ -68,26 +68,6 @@ check_macros
 # Taps every 25 um; a 2 um halo keeps rows off the macros' edges and pins.
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x 2 -halo_width_y 2
-
-# PINS
-# The macros reach the north edge, so north pins sit over the two logic columns
-# and the balancer's strip. Mask writes enter over the low column, whose queue
-# pairs the halves, pixels and configuration over the high column, and the
-# limiter loop over the balancer. The egress register lines the south edge.
-set low_column [list [expr {$ram_width + 0.5}] [expr {$ram_width + $column_width - 0.5}]]
-set high_column [list [expr {3 * $ram_width + $column_width + 0.5}] [expr {3 * $ram_width + 2 * $column_width - 0.5}]]
-set east_strip [list [expr {4 * $ram_width + 2 * $column_width + 0.5}] [expr {$width - $file_width - 0.5}]]
-proc edge_region {edge span} { format "%s:%.2f-%.2f" $edge {*}$span }
-
-set_io_pin_constraint -region [edge_region top $low_column] \
-  -pin_names [get_ports {mw_valid mw_addr[*] mw_data[*] mw_credit}]
-set_io_pin_constraint -region [edge_region top $high_column] \
-  -pin_names [get_ports {px_valid px_next px_region[*] px_data[*] cfg_valid cfg_addr[*] cfg_data[*]
-                         core_clk rst_n scan_en test_mode scan_in[*] scan_out[*]}]
-set_io_pin_constraint -region [edge_region top $east_strip] \
-  -pin_names [get_ports {cov_valid cov_value[*] thin_valid thin_region[*] thin_factor[*]}]
-set_io_pin_constraint -region bottom:* -pin_names [get_ports {eg_valid eg_data[*]}]
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1
 
 report_utilization
 save_stage floorplan

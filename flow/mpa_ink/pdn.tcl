@@ -25,11 +25,72 @@ add_pdn_connect -grid core -layers {M5 M6}
 # MACRO GRIDS
 # The SRAMs' supply pins are M4 bars across each macro. The core's M5 straps run
 # over them and drop a via onto every bar that they cross.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macros \
+define_pdn_grid -name mask_rams -voltage_domains CORE -macro -cells fakeram_256x64 \
   -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
-add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid mask_rams -layers {M4 M5}
+
+# A register file is 8.4 um wide, so the core's straps cross it only twice,
+# and at 1.5 mW its supply dropped 1.1%. It gets M5 straps of its own, a pair
+# every 1.08 um, which join its M4 bars to the core's M6 straps.
+define_pdn_grid -name register_files -voltage_domains CORE -macro -cells fakeregfile_64x64 \
+  -orient {R0} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
 
 pdngen
+
+# PINS
+# The pins are placed once the grid stands, between the M5 straps, which reach
+# both edges. The macros reach the north edge, so north pins sit over the two
+# logic columns and the balancer's strip. Mask writes enter over the low
+# column, whose queue pairs the halves, pixels and configuration over the high
+# column, and the limiter loop over the balancer. The egress register lines the
+# south edge.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set width [expr {double([[$block getDieArea] dx]) / $units}]
+proc macro_spans {block master} {
+  set units [$block getDbUnitsPerMicron]
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    set box [$inst getBBox]
+    lappend spans [list [expr {double([$box xMin]) / $units}] [expr {double([$box xMax]) / $units}]]
+  }
+  lsort -real -index 0 $spans
+}
+set masks [macro_spans $block fakeram_256x64]
+set files [macro_spans $block fakeregfile_64x64]
+set low_column [list [expr {[lindex $masks 0 1] + 0.5}] [expr {[lindex $masks 1 0] - 0.5}]]
+set high_column [list [expr {[lindex $masks 2 1] + 0.5}] [expr {[lindex $masks 3 0] - 0.5}]]
+set east_strip [list [expr {[lindex $masks 3 1] + 0.5}] [expr {[lindex $files 0 0] - 0.5}]]
+proc edge_region {edge span} { format "%s:%.2f-%.2f" $edge {*}$span }
+
+set strap_keepout 0.1
+set excluded {}
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+      set x0 [expr {double([$wire xMin]) / $units - $strap_keepout}]
+      set x1 [expr {double([$wire xMax]) / $units + $strap_keepout}]
+      foreach edge {top bottom} {
+        lappend excluded -exclude [format "%s:%.3f-%.3f" $edge $x0 $x1]
+      }
+    }
+  }
+}
+
+set_io_pin_constraint -region [edge_region top $low_column] \
+  -pin_names [get_ports {mw_valid mw_addr[*] mw_data[*] mw_credit}]
+set_io_pin_constraint -region [edge_region top $high_column] \
+  -pin_names [get_ports {px_valid px_next px_region[*] px_data[*] cfg_valid cfg_addr[*] cfg_data[*]
+                         core_clk rst_n scan_en test_mode scan_in[*] scan_out[*]}]
+set_io_pin_constraint -region [edge_region top $east_strip] \
+  -pin_names [get_ports {cov_valid cov_value[*] thin_valid thin_region[*] thin_factor[*]}]
+set_io_pin_constraint -region bottom:* -pin_names [get_ports {eg_valid eg_data[*]}]
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1 {*}$excluded
 
 check_supplies
 save_stage pdn

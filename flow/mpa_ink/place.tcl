@@ -11,6 +11,29 @@ global_placement -timing_driven -density $place_density -random_seed 1
 # SCAN CHAINS
 source flow/common/scan_stitch.tcl
 
+# PORT BUFFERS
+# An input that reaches logic, and not only its port register, gets a buffer
+# of its own, so that the outside drives one known pin.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || $name eq "core_clk"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set reaches_logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![regexp {^(SDF|DFF|ICG|BUF)} [$master getName]]} {
+      set reaches_logic 1
+    }
+  }
+  if {$reaches_logic} {
+    regsub -all {[][]} $name _ label
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] \
+      -buffer_name port_buffer_$label -net_name port_$label
+  }
+}
+
 # REPAIR AND LEGALIZATION
 # scan_en is held by case analysis in the functional mode, so its tree is asked for.
 estimate_parasitics -placement

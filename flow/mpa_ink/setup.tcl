@@ -8,9 +8,11 @@ source flow/common/stage.tcl
 set_thread_count 6
 
 # OUTLINE
-# 245 rows of 0.27 um; the width is set for 52% utilization of the placed design.
+# 245 rows of 0.27 um. The width keeps utilization within 52% +-1 both placed
+# and on the final layout, where the tree, hold cells and repairs add about
+# 1.8 points, so it must be checked again when the netlist changes.
 set core_rows 245
-set core_sites 2037
+set core_sites 2116
 
 # MACROS
 # Bank and half of each mask macro, from its place in the mask reader
@@ -19,6 +21,15 @@ set mask_ram_pattern {g_bank\\?\[([01])\\?\]\.u_(low|high)\.}
 # ROUTING
 set signal_layers M2-M6
 set clock_layers M4-M6
+set bottom_routing_layer M2
+set top_routing_layer M6
+set layer_adjustment 0.25
+
+# HOLD REPAIR
+# The HB delay cells are barred from synthesis and kept for hold alone. They
+# give about twice the delay of a buffer of the same area, and the SRAM inputs
+# take several each.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # SCAN
 set scan_ports {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
@@ -27,3 +38,4 @@ set chain_out_buffer BUFx2_ASAP7_75t_R
 
 # PLACEMENT
 set place_density 0.62
+set port_buffer BUFx2_ASAP7_75t_R

@@ -1,0 +1,49 @@
+source flow/mpa_ink/setup.tcl
+
+read_kit_corners {SS FF}
+load_stage clock
+set ::clock_tree_built 1
+read_constraints
+file mkdir $build/reports
+
+# GLOBAL ROUTE
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_corner_slacks {SS FF}
+
+# REPAIR ON GLOBAL ROUTES
+repair_design
+repair_timing -setup -setup_margin 5
+# The hold margin covers the few picoseconds by which flat timing of the top
+# reads worse than the partition alone. Every picosecond more costs delay
+# cells that the utilization target has no room for.
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 6 {*}$hold_repair_options
+set_dont_use $dont_use_cells
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement
+
+estimate_parasitics -global_routing
+check_constrained
+report_corner_slacks {SS FF}
+
+# ANTENNAS
+# The kit has neither antenna rules nor a diode cell, so the check should find
+# nothing. Anything found is bridged on the global routes.
+if {[check_antennas -report_file $build/reports/antenna_global.rpt] > 0} {
+  repair_antennas -jumper_only
+  check_antennas -report_file $build/reports/antenna_repaired.rpt
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc $build/reports/route_drc.rpt \
+  -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer \
+  -or_seed 1 -verbose 1
+check_antennas -report_file $build/reports/antenna_detailed.rpt
+
+save_stage route
