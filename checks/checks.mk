@@ -1,20 +1,66 @@
 # OWN CHECKS
-# Each prints its verdict and exits non-zero on a miss or when it cannot run.
+# Each prints its figures and a last line NAME: PASS or NAME: FAIL, and exits
+# non-zero on a miss or when it cannot run.
 NETLISTS ?= $(wildcard build/mpa_ink/synth.v build/mpa_ink/place.v build/mpa_ink/final.v build/mpa_top/synth.v build/mpa_top/place.v build/mpa_top/final.v)
 CHECK_BUILD := build/checks
 run_floorplan_check = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init
 
-.PHONY: check-macros check-floorplan check-selftest
+# The newest netlist of a level, or its final netlist when there is none yet.
+latest_netlist = $(firstword $(wildcard build/$(1)/final.v build/$(1)/place.v build/$(1)/synth.v) build/$(1)/final.v)
+SLVT_NETLISTS ?= $(call latest_netlist,mpa_ink) $(call latest_netlist,mpa_top)
+CI_NETLISTS := build/mpa_ink/synth.v build/mpa_ink/place.v build/mpa_top/synth.v
+
+INK_FLOORPLAN_DEF ?= build/mpa_ink/place.def
+TOP_FLOORPLAN_DEF ?= build/mpa_top/place.def
+TOP_CHANNEL_DEF ?= $(firstword $(wildcard build/mpa_top/final.def) $(TOP_FLOORPLAN_DEF))
+PARTITION_LEF ?= build/mpa_ink/views/mpa_ink.lef
+TOP_PARTITION_LEF ?= build/mpa_top/views/mpa_ink.lef
+
+.PHONY: check-macros check-floorplan check-floorplan-top check-scan-ink check-scan-top check-reset \
+  check-slvt check-slvt-ci check-channels check-ir check-selftest signoff
 
 check-macros:
 	tclsh checks/macros.tcl $(NETLISTS)
 
-check-floorplan: build/mpa_ink/place.def
-	LEVEL=mpa_ink DEF=build/mpa_ink/place.def $(run_floorplan_check) checks/floorplan.tcl \
+check-floorplan: $(INK_FLOORPLAN_DEF)
+	LEVEL=mpa_ink DEF=$(INK_FLOORPLAN_DEF) $(run_floorplan_check) checks/floorplan.tcl \
 	  | grep '^floorplan' ; exit $${PIPESTATUS[0]}
 
-# Each check must fail on a known bad input.
-check-selftest: build/mpa_ink/place.def
+# The top's setup reads the partition's abstract and timing view.
+check-floorplan-top:
+	LEVEL=mpa_top DEF=$(TOP_FLOORPLAN_DEF) EXTRA_LEF=$(TOP_PARTITION_LEF) INK_LEF=$(TOP_PARTITION_LEF) \
+	  INK_LIB=$(INK_VIEWS)/mpa_ink_SS.lib $(run_floorplan_check) checks/floorplan.tcl \
+	  | grep '^floorplan' ; exit $${PIPESTATUS[0]}
+
+# SCAN SHIFT
+SCAN_INK_NETLIST ?= build/mpa_ink/final.v
+check-scan-ink:
+	bash scripts/scan_shift.sh mpa_ink $(SCAN_INK_NETLIST)
+
+check-scan-top:
+	bash scripts/scan_shift.sh mpa_top
+
+# RESET
+check-reset:
+	bash scripts/reset_check.sh
+
+# SLVT SHARE
+check-slvt:
+	python3 checks/slvt.py $(SLVT_NETLISTS)
+
+check-slvt-ci:
+	python3 checks/slvt.py $(CI_NETLISTS)
+
+# TOP FLOORPLAN AND DROP SHARES
+check-channels:
+	tclsh checks/channels.tcl $(TOP_CHANNEL_DEF) $(PARTITION_LEF) mpa_ink
+
+check-ir:
+	python3 checks/ir_shares.py build/signoff
+
+# SELF-TESTS
+# Each check must fail on a known bad input, and for the reason planted in it.
+check-selftest: build/mpa_ink/place.def build/mpa_ink/place.v
 	@mkdir -p $(CHECK_BUILD)
 	! tclsh checks/macros.tcl tests/cases/withdrawn_macro.v
 	DEF=build/mpa_ink/place.def BAD_DEF=$(CHECK_BUILD)/bad_place.def \
@@ -22,8 +68,25 @@ check-selftest: build/mpa_ink/place.def
 	! LEVEL=mpa_ink DEF=$(CHECK_BUILD)/bad_place.def $(run_floorplan_check) checks/floorplan.tcl \
 	  > $(CHECK_BUILD)/bad_floorplan.log 2>&1
 	grep -q 'floorplan: FAIL' $(CHECK_BUILD)/bad_floorplan.log
-	@echo "selftest: both checks fail on their bad inputs"
+	! python3 checks/slvt.py tests/cases/slvt_heavy.v > $(CHECK_BUILD)/bad_slvt.log 2>&1
+	grep -q '^slvt: FAIL above 32% or unchecked: tests/cases/slvt_heavy.v 50.0%' $(CHECK_BUILD)/bad_slvt.log
+	! tclsh checks/channels.tcl tests/cases/channels_apart.def tests/cases/channels_partition.lef mpa_ink \
+	  > $(CHECK_BUILD)/bad_channels.log 2>&1
+	grep -q '^channels: FAIL u_ink6 to u_ink7, north-south, 19.980 um' $(CHECK_BUILD)/bad_channels.log
+	! python3 checks/ir_shares.py tests/cases/ir_reports > $(CHECK_BUILD)/bad_ir.log 2>&1
+	grep -q '^ir: FAIL mpa_ink 1.300% > 1.0%' $(CHECK_BUILD)/bad_ir.log
+	! bash scripts/reset_check.sh tests/cases/reset_removed.patch > $(CHECK_BUILD)/bad_reset.log 2>&1
+	grep -q '^reset: FAIL [1-9][0-9]* of [0-9]* samples unknown' $(CHECK_BUILD)/bad_reset.log
+	python3 tests/cases/scan_link_cut.py build/mpa_ink/place.v $(CHECK_BUILD)/scan_cut.v > $(CHECK_BUILD)/scan_cut.log
+	! WORK_NAME=cut-trace bash scripts/scan_shift.sh mpa_ink $(CHECK_BUILD)/scan_cut.v > $(CHECK_BUILD)/bad_scan_trace.log 2>&1
+	grep -q '^scan: FAIL chain [01] has 0 next links' $(CHECK_BUILD)/bad_scan_trace.log
+	! TRACE_NETLISTS=build/mpa_ink/place.v WORK_NAME=cut-shift bash scripts/scan_shift.sh mpa_ink \
+	  $(CHECK_BUILD)/scan_cut.v > $(CHECK_BUILD)/bad_scan_shift.log 2>&1
+	grep -q '^scan: FAIL [1-9][0-9]* wrong bits' $(CHECK_BUILD)/bad_scan_shift.log
+	@echo "selftest: every check fails on its bad input"
 
-.PHONY: ci
-ci:
-	bash scripts/ci.sh
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command on each level in
+# turn, then the own checks on the final layouts.
+signoff:
+	bash scripts/signoff.sh

@@ -20,6 +20,7 @@ set targets [dict create \
     keep_out 2.0 \
     top_layer M6 \
     chains 2 \
+    unscanned {} \
     south_pins {eg_valid eg_data*} \
     north_pins * \
     orient {fakeram_256x64 {MY R0} fakeregfile_64x64 {R0}}] \
@@ -27,7 +28,8 @@ set targets [dict create \
     utilization {} \
     keep_out 0.0 \
     top_layer M7 \
-    chains 3 \
+    chains 19 \
+    unscanned {*sync.*} \
     south_pins {} \
     north_pins {in_*} \
     orient {mpa_ink {R0}}]]
@@ -217,6 +219,12 @@ foreach inst [$block getInsts] {
   if {[regexp {^SDF} $master_name]} {
     incr flops
   } elseif {[regexp {^(DFF|DHL|DLL)} $master_name] && ![regexp {^DFFASRHQN} $master_name]} {
+    # Synchronizer stages stay off the chains.
+    set exempt 0
+    foreach pattern [dict get $target unscanned] {
+      if {[string match $pattern [$inst getName]]} { set exempt 1 }
+    }
+    if {$exempt} continue
     incr plain
     if {$plain <= 5} {
       fail "register [$inst getName] ($master_name) is not a scan flop"
@@ -225,11 +233,15 @@ foreach inst [$block getInsts] {
 }
 
 proc next_on_chain {net {depth 0}} {
-  # The flop whose SI the net drives, or the scan_out port, through at most
-  # four buffers or inverters that repair has put on the way.
+  # The flop whose SI the net drives, a partition's scan input, or the scan_out
+  # port, through the buffers or inverters that repair has put on the way. At the
+  # top a long chain section can hold a dozen of them.
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "SI"} {
       return [list inst [$iterm getInst]]
+    }
+    if {[[[$iterm getInst] getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} {
+      return [list partition $iterm]
     }
   }
   foreach bterm [$net getBTerms] {
@@ -237,7 +249,7 @@ proc next_on_chain {net {depth 0}} {
       return [list port [$bterm getName]]
     }
   }
-  if {$depth >= 4} {
+  if {$depth >= 16} {
     return {}
   }
   foreach iterm [$net getITerms] {
@@ -265,11 +277,22 @@ foreach bterm [$block getBTerms] {
   set step [next_on_chain $net]
   set visited [dict create]
   set ending ""
+  set through {}
   while {[llength $step] == 2} {
     lassign $step kind object
     if {$kind eq "port"} {
       set ending $object
       break
+    }
+    if {$kind eq "partition"} {
+      set partition [$object getInst]
+      set out [$partition findITerm [string map {scan_in scan_out} [[$object getMTerm] getName]]]
+      if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+        break
+      }
+      lappend through [$partition getName]
+      set step [next_on_chain [$out getNet]]
+      continue
     }
     if {[dict exists $visited [$object getName]]} {
       fail "chain from $name loops at [$object getName]"
@@ -289,7 +312,8 @@ foreach bterm [$block getBTerms] {
   }
   incr chains
   incr chained $length
-  puts "floorplan: chain $name -> $ending, $length flops"
+  set via [expr {[llength $through] > 0 ? ", through [join $through {, }]" : ""}]
+  puts "floorplan: chain $name -> $ending, $length flops$via"
 }
 if {$chains != [dict get $target chains]} {
   fail "$chains chains, not [dict get $target chains]"

@@ -1,0 +1,54 @@
+#!/usr/bin/env python3
+import json
+import re
+import sys
+
+# Static drop shares of the 3% per rail, from the sign-off reports of each level.
+SHARES = (("mpa_ink", 1.0), ("mpa_top", 2.0))
+TOTAL_PCT = 3.0
+FIGURE = re.compile(r"^ir_drop_pct(_\w+)?$")
+
+
+def drop_pct(path):
+    try:
+        with open(path) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError) as error:
+        return None, f"{path} cannot be read ({error})"
+    figures = dict(report.get("figures", {}))
+    figures.update(report.get("checks", {}).get("ir", {}).get("figures", {}))
+    drops = {name: value for name, value in figures.items() if FIGURE.match(name) and isinstance(value, (int, float))}
+    if not drops:
+        status = report.get("checks", {}).get("ir", {}).get("status", "not run")
+        return None, f"{path} has no ir_drop_pct figure (ir check {status})"
+    return max(drops.values()), None
+
+
+def main():
+    root = sys.argv[1] if len(sys.argv) > 1 else "build/signoff"
+    misses = []
+    total = 0.0
+    measured = 0
+    for level, limit in SHARES:
+        drop, problem = drop_pct(f"{root}/{level}/report.json")
+        if problem:
+            print(f"ir: {problem}")
+            misses.append(f"{level} unmeasured")
+            continue
+        total += drop
+        measured += 1
+        print(f"ir: {level} {drop:.3f}% against its share of {limit:.1f}%")
+        if drop > limit:
+            misses.append(f"{level} {drop:.3f}% > {limit:.1f}%")
+    if measured == len(SHARES):
+        print(f"ir: partition and top together {total:.3f}% against {TOTAL_PCT:.1f}%")
+        if total > TOTAL_PCT:
+            misses.append(f"sum {total:.3f}% > {TOTAL_PCT:.1f}%")
+    if misses:
+        print(f"ir: FAIL {', '.join(misses)}")
+        sys.exit(1)
+    print("ir: PASS")
+
+
+if __name__ == "__main__":
+    main()

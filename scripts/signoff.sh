@@ -1,0 +1,76 @@
+#!/bin/bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+logs=build/signoff-own
+mkdir -p "$logs"
+
+passed=()
+failed=()
+
+step() {
+  local name=$1
+  shift
+  local log=$logs/$name.log
+  local start=$SECONDS
+  echo "=== $name: $*"
+  "$@" > "$log" 2>&1
+  local status=$?
+  local verdict
+  verdict=$(grep -E '^(SIGNOFF [A-Z]+|[a-z-]+: (PASS|FAIL))' "$log" | tail -1)
+  echo "${verdict:-(no verdict line)} [exit $status, $((SECONDS - start)) s, $log]"
+  # The sign-off command exits 0 on OPEN and PARTIAL, which are not a pass.
+  if [ $status -eq 0 ] && { [ -z "$verdict" ] || [[ $verdict == *PASS ]]; }; then
+    passed+=("$name")
+    return 0
+  fi
+  [ $status -eq 0 ] || tail -15 "$log"
+  failed+=("$name")
+  return 1
+}
+
+skip() {
+  echo "=== $1: not run, $2"
+  failed+=("$1(not run)")
+}
+
+# BUILD
+# Each level from its sources to GDS. Make rebuilds a stage only when the content
+# of one of its inputs has changed, so a clean checkout builds everything.
+ink_built=0
+top_built=0
+step build-ink make ink-final ink-gds ink-views && ink_built=1
+if [ $ink_built -eq 1 ]; then
+  step build-top make top-final top-gds && top_built=1
+else
+  skip build-top "the partition did not build"
+fi
+
+# SIGN-OFF COMMAND
+# One whole run at a time, the partition before the top that uses its views.
+if [ $ink_built -eq 1 ]; then
+  step signoff-ink signoff run signoff/mpa_ink.toml
+else
+  skip signoff-ink "the partition did not build"
+fi
+if [ $top_built -eq 1 ]; then
+  step signoff-top signoff run signoff/mpa_top.toml
+else
+  skip signoff-top "the top did not build"
+fi
+
+# OWN CHECKS
+# These run whatever the builds gave, and fail on any file that is missing.
+final_netlists="build/mpa_ink/final.v build/mpa_top/final.v"
+step macros make --no-print-directory check-macros NETLISTS="$final_netlists"
+step floorplan-ink make --no-print-directory -o build/mpa_ink/final.def check-floorplan INK_FLOORPLAN_DEF=build/mpa_ink/final.def
+step floorplan-top make --no-print-directory check-floorplan-top TOP_FLOORPLAN_DEF=build/mpa_top/final.def
+step scan-ink bash scripts/scan_shift.sh mpa_ink
+step scan-top bash scripts/scan_shift.sh mpa_top
+step reset bash scripts/reset_check.sh
+step slvt python3 checks/slvt.py $final_netlists
+step channels tclsh checks/channels.tcl build/mpa_top/final.def build/mpa_ink/views/mpa_ink.lef mpa_ink
+step ir python3 checks/ir_shares.py build/signoff
+step flat-timing make --no-print-directory top-flat
+
+echo "signoff: ${#passed[@]} passed, ${#failed[@]} failed${failed[*]:+: ${failed[*]}}"
+[ ${#failed[@]} -eq 0 ]
