@@ -37,14 +37,24 @@
       "rtl/mpa_ml_router.sv",
       "rtl/mpa_limiter.sv",
       "rtl/mpa_top.sv",
+      "model/mpa_model.sv",
       "tb/mpa_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "instance": "dut.u_ink0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mask",
+      "+test=config +seed=1",
+      "+test=config +seed=2",
+      "+test=offset",
+      "+test=limiter",
+      "+test=balance",
+      "+test=wrap",
+      "+test=credits",
+      "+test=core_reset",
+      "+test=fab_reset +seed=1",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/specification.rst",

@@ -49,13 +49,23 @@
   "bench": {
     "top": "mpa_tb",
     "files": [
+      "model/mpa_model.sv",
       "tb/mpa_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mask",
+      "+test=config +seed=1",
+      "+test=config +seed=2",
+      "+test=offset",
+      "+test=limiter",
+      "+test=balance",
+      "+test=wrap",
+      "+test=credits",
+      "+test=core_reset",
+      "+test=fab_reset +seed=1",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/specification.rst",

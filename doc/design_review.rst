@@ -97,7 +97,7 @@ First review
        not be emptied.
      - minor
      - Boundaries are 9 bits, 0 to 256.
-     - test=config
+     - test=balance
    * - DR-11
      - A load written one half per cycle could leave a word half new and half
        old when a line read it in between.
@@ -177,7 +177,7 @@ Second review
      - serious
      - A drop is kept when the bit-reversed low nibble of its rank is below
        the factor, which thins passes of equal width evenly.
-     - test=config
+     - test=limiter
    * - R2-6
      - A pixel beat in the slot right after a ``POSITION`` or ``TILE`` write
        read the old mask address.

@@ -15,6 +15,7 @@ configuration decoder, the mask-load port and the area-coverage limiter.
 
    specification
    interface
+   verification
    rebanking
    integration
    design_review

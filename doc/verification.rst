@@ -1,0 +1,259 @@
+Verification
+============
+
+The top-level testbench ``mpa_tb`` (``tb/mpa_tb.sv``) drives ``mpa_top`` at its
+ports only and checks every output in every cycle against a reference model
+(``model/mpa_model.sv``). Both were written from *Interface of the mask
+allocator*, not from the RTL. The bench runs in Verilator
+(``--binary --timing``) and in the four-state simulator without changes, and
+each run ends with ``BENCH PASS`` or with ``BENCH FAIL`` and an error.
+
+Reference model
+---------------
+
+The model is a class, ``mpa_model``, that the bench calls once per
+``core_clk`` edge with what the ingress accepted at that edge and the levels
+of the eight ``egN_credit`` pins. It works on slots: slot ``s`` is the beat
+accepted at edge ``s``, or nothing. Within one slot it does, in this order:
+
+* the credit count of each ink and the ``in_ready`` value that follows the edge;
+* the work of a pixel beat of this slot, with the state as it stands;
+* the feedback of the pixel beat three slots back (its factor into the factor
+  table, its boundary step), so that it reaches the beats from slot ``s + 4``;
+* the register writes of a configuration beat of this slot, so that a
+  ``BOUNDARY`` write lands on the same edge as a step and wins.
+
+For every pixel beat it predicts the egress word of each ink, which is on the
+port after edge ``s + 7``. The timing it keeps is that of *Interface of the
+mask allocator*, section *Timing of a beat*:
+
+==================================  ==========
+event                               edge
+==================================  ==========
+beat accepted                       ``s``
+mask word read (SRAM address)       ``s + 2``
+egress port register loaded         ``s + 7``
+sampled by the serializer           ``s + 8``
+factor and boundary step in force   slot ``s + 4``
+core registers cleared              fourth edge after ``core_rst_n`` falls
+==================================  ==========
+
+The mask tiles are kept in the model as a list of forms per word. A load
+gives no sign at the ports of when it lands, so a word stays "old or new" for
+400 core cycles after its high half is accepted on the mask-load port, and a
+word in flight at a reset stays so until it is loaded again. A beat that reads
+such a word must match one of the forms exactly, which is the check that a
+word is never read half old and half new. Once the egress shows the new form,
+later reads must show it too. The model refuses to predict such a read while
+the balancer is on or an offset is set, because the rest of the line would
+then depend on which form was read.
+
+Testbench
+---------
+
+The bench contains:
+
+* a stimulus queue of slots (pixel beats, configuration beats, idle cycles),
+  driven at the falling edge of ``core_clk``, with random data on the ingress
+  whenever ``in_valid`` is low;
+* one serializer model per ink, with a buffer of ``EG_CREDITS`` beats, a drain
+  rate and stalls set by the run, and a credit pulse for every beat drained. It
+  is held in reset with ``core_rst_n``;
+* an AXI4-Stream master for the mask-load port on ``fab_clk`` (1.25 ns), which
+  restarts its packet after either reset, as the interface requires;
+* a reset driver that places every reset edge at least a picosecond away from
+  every clock edge, and close-to-edge placement where a run asks for it;
+* a watchdog of 400 us, and a limit of 4,000 cycles on any beat waiting at a port.
+
+``core_clk`` runs at ``+period_ns``, 0.943 ns when it is not given. Our own
+random generator is seeded by ``+seed``, so a run gives the same stimulus in
+both simulators. ``+trace`` prints every accepted slot, the reset edges and the
+mask-load beats.
+
+==============================  ================================================
+check                           when
+==============================  ================================================
+``in_ready`` equals the model   every cycle while the core runs
+``in_ready`` low                from the fourth edge after ``core_rst_n`` falls
+                                until it rises, at most 16 edges after release
+``egN_valid`` equals the model  every cycle, every ink
+``egN_data`` equals the model   every cycle with a beat, every ink
+serializer never overrun        every cycle, every ink
+``ml_tready`` low               from the fourth ``fab_clk`` edge after either
+                                reset falls, while that reset is low
+mask-load source rule           a beat offered stays until it is taken, except
+                                across a reset
+no unknown value                ``in_ready``, ``egN_valid``, ``ml_tready``
+latency and loop                equal to the model (8 and 7) where measured
+==============================  ================================================
+
+No output is judged before the first reset has acted, so that the bench also
+serves gate-level runs from a random start.
+
+Runs
+----
+
+Times are for Verilator on one core, RTL, ``+period_ns=0.943``. All twelve
+take about 10 s together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 58 18 10
+
+   * - run
+     - what it covers
+     - findings
+     - time
+   * - ``+test=workload``
+     - Sustained workload: whole tiles of a blue-noise mask, lines of 128
+       beats with a blank margin, five regions with their own limits, offsets
+       0, 16 and 32, the balancer on, credits returned at once. Probe groups
+       of the probe region measure the loop at the ports. Prints the figures.
+     - DR-4
+     - 1.2 s
+   * - ``+test=mask``
+     - A tile loaded while the ingress is idle, then streamed. Every word
+       reloaded while lines read it (each rank moved by 128), each read wholly
+       old or wholly new. A packet of 1,030 beats: beats from 1,024 on dropped.
+     - DR-1, DR-11
+     - 0.6 s
+   * - ``+test=config +seed=1``, ``+seed=2``
+     - Random writes of every register and field, invalid addresses, ink
+       masks and top writes, with unused bits set, between back-to-back
+       pixel beats. Random stalls of the serializers, so that credits run out
+       and return. A ``POSITION`` or ``TILE`` write followed in the next slot
+       by a pixel beat that must read the new word and not the old one.
+     - DR-2, R2-6
+     - 0.9 s, 1.2 s
+   * - ``+test=offset``
+     - Latency and loop with offsets all 0, all at ``NOZZLE_OFFSET_MAX`` and
+       mixed. Offset writes in mid-line, writes above the maximum (33, 40,
+       63), random offsets, line lengths and ``POSITION`` restarts, lines with
+       and without the blank margin.
+     - DR-4, DR-8
+     - 0.1 s
+   * - ``+test=limiter``
+     - Regions alternating above and below their limits, every beat, every
+       second and third, and at random, with limit writes in between. Factor
+       14 on a ramp mask with boundaries at 32 to 224: every pass keeps 28 of
+       32 drops. After 20,000 beats of one region, a solid beat gives 8/16 and
+       a light one 12/16 to the probe behind it.
+     - DR-3, R2-1, R2-5
+     - 1.8 s
+   * - ``+test=balance``
+     - A boundary at 256 (and a write of 300) empties pass 7, at 255 it does
+       not, at 0 pass 0 is empty. Boundaries out of order stop the balancer
+       until rewritten. Boundaries from 1 to 7 spread without ever crossing
+       (checked per beat at the ports).
+     - DR-10, R2-2
+     - 0.2 s
+   * - ``+test=wrap``
+     - One region past 65,536 drops in pass 7, then 9,600 in pass 6. Halving
+       leaves pass 7 the larger, wrapping would leave it the smaller, and the
+       first steps of the balancer show which.
+     - DR-5
+     - 0.2 s
+   * - ``+test=credits``
+     - Credits exhausted and returning at several drain rates. Surplus
+       credits while every credit is home, then a full buffer that a counted
+       surplus would overrun. Credits pulsed during core resets, then a
+       serializer that holds every beat.
+     - DR-9
+     - 0.3 s
+   * - ``+test=core_reset``
+     - Core resets alone, both resets together, and fabric resets alone, in
+       mid-traffic with the balancer on and limits and factors set in all 64
+       regions. Lengths of 10 ns and more, random phase. A beat waits at the
+       ingress, so the first cycle after each reset carries an access.
+     - DR-6, DR-7, DR-9
+     - 0.3 s
+   * - ``+test=fab_reset``
+     - Fabric resets alone in mid-packet while pixel traffic goes on, 64 of
+       them with the FIFO full and the fall just before a ``fab_clk`` edge. A
+       fabric reset after a low half was sent (six on one ink), packets of odd
+       length, a high half with no low half, then many loads of every ink.
+     - DR-6, R2-3
+     - 1.4 s
+   * - ``+test=reset_sweep``
+     - Each reset alone and both together at 10 ns, started 0 to 15 core
+       cycles after a mask beat is taken, across the crossing of the FIFO.
+       Resets asserted and released 1 to 13 ps from a clock edge while the
+       router pops. Every tile reloaded and read afterwards.
+     - DR-6, DR-7, R2-4
+     - 1.5 s
+   * - (all)
+     - ``in_ready`` in every cycle, egress of every ink against the model,
+       serializer overrun, mask-load rules, no unknown control output after
+       reset.
+     - DR-7, DR-9
+     -
+
+The three figures come from ``+test=workload``:
+
+==========================  ========  ======  =====
+figure                      measured  model   goal
+==========================  ========  ======  =====
+``ink_pixels_per_cycle``    16.00     16      >= 16
+``latency_cycles``          8         8       <= 9
+``loop_cycles``             7         7       <= 8
+==========================  ========  ======  =====
+
+Latency is taken at the ports, from the acceptance edge of each pixel beat to
+the edge at which its egress beat is sampled. The loop is the slot distance
+from a heavy beat of the probe region to the first light beat of that region
+that the egress shows thinned, plus 3. Both are checked against the model in
+every run that measures them.
+
+Points settled for the model
+----------------------------
+
+The interface leaves these open. We chose as follows.
+
+* A credit pulse sampled at edge ``e`` is in the count from edge ``e + 1``,
+  through the port register. The count after an edge is
+  ``min(EG_CREDITS, count - taken + returned)``. Surplus credits are sent only
+  while every credit is home and nothing is accepted, where both readings of
+  the clamp agree.
+* ``in_ready`` is high exactly when every ink holds a credit after the edge,
+  outside reset. After the core reset is released it may rise at any edge up
+  to 16 edges later, and the model runs from the edge at which it rises.
+* All core registers clear on the fourth ``core_clk`` edge after
+  ``core_rst_n`` falls, the edge from which ``in_ready`` is low.
+* ``ml_tready`` may stay high for up to three ``fab_clk`` edges after either
+  reset falls, since it is registered. Beats taken then may be lost, and the
+  master restarts its packet.
+* A mask word is certain to hold its new value 400 core cycles after its high
+  half is taken. Until then it may read old or new. The tile keeps its
+  content through either reset; only writes in flight are uncertain.
+* ``ml_tdest`` is read per beat, and the beat index counts from the start of
+  the packet whatever the destination. The one run that changes
+  ``ml_tdest`` within a packet is built so that reading it per packet gives
+  the same tiles.
+* The line wrap compares the position for equality with ``LINE_BEATS``, as the
+  interface states, so a position beyond a shortened line runs on to 65,535
+  before it wraps. The wrap after a beat uses the ``LINE_BEATS`` in force for
+  that beat.
+* A ``BOUNDARY`` write above 256 is held as 256. Such writes are made only
+  with the balancer off and are rewritten before it is turned on, because
+  the interface does not say whether a step starts from the written or the
+  read value.
+* A boundary step takes its direction from the counts after its own beat, and
+  its guards and the order check from the boundaries just before the edge at
+  which it lands, which include writes up to slot ``s + 2``.
+* ``egN_data`` is not judged while ``egN_valid`` is low.
+
+The specified balancer does not settle on equal passes. Its counts are
+cumulative and its steps land four slots late, so it overshoots. From
+boundaries at 1 to 7 on a uniform mask the widest pass falls from 249 to
+about 90 of the 256 ranks within 250 beats and then wanders between about 80
+and 115. The ``balance`` run therefore checks that no pass holds more than
+half of the drops of the last line after 800 beats, and that no two
+boundaries ever cross.
+
+What the bench does not check
+-----------------------------
+
+* That the mask macros are enabled only for pixel beats and writes. This needs
+  the macro pins, which the top-level bench does not reach.
+* That ``ml_tready`` and ``in_ready`` come straight from registers.
+* Scan shift and the scan chains, which are simulated by their own script.
