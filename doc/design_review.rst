@@ -74,7 +74,8 @@ First review
        gate got no edge during reset.
      - serious
      - A region-valid vector cleared by reset makes an unwritten region read
-       as zero. Clock gates are forced open while their domain is in reset.
+       as zero. Clock gates in front of registers with a reset are forced
+       open while their domain is in reset.
      - test=core_reset, test=reset_sweep, four-state reset simulation
    * - DR-8
      - An offset change in mid-line lost or repeated 16 pixels, and the tail of

@@ -77,9 +77,12 @@ resets:
   therefore enters and leaves reset on the same edge, in the top and in all
   eight partitions. Assertion clears them at the fourth ``core_clk`` edge after
   ``core_rst_n`` falls.
-* While its domain is in reset, every clock gate is forced open so that gated
-  registers see the reset. The force is taken from the same reset stage as the
-  registers behind the gate.
+* While its domain is in reset, every clock gate in front of registers with a
+  reset is forced open so that those registers see the reset. The force is
+  taken from the same reset stage as the registers behind the gate. The
+  storage rows of the mask-load FIFO have no reset, and their gates open only
+  for a push, because the read side can still pop for a core edge or two after
+  the write side has entered reset.
 
 ``core_rst_n`` clears the core domain and both sides of the mask-load FIFO.
 ``fab_rst_n`` clears both sides of the FIFO, after which the router drops

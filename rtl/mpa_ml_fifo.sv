@@ -72,13 +72,16 @@ module mpa_ml_fifo
   end
 
   // STORAGE
+  // The row gates are not forced open by the reset, because the rows have none. The read
+  // side runs on for a core edge or two after the write side has entered reset, and an
+  // open gate would overwrite the entries it can still pop with the beat on offer.
   for (genvar entry = 0; entry < ML_FIFO_DEPTH; entry++) begin : g_entry
     logic                   row_clock;
     logic [ENTRY_WIDTH-1:0] row;
 
     mpa_clock_gate u_gate (
       .clock       (fab_clk),
-      .enable      ((push & write_pointer[ADDRESS_WIDTH-1:0] == ADDRESS_WIDTH'(entry)) | ~fabric_reset_n),
+      .enable      (push & write_pointer[ADDRESS_WIDTH-1:0] == ADDRESS_WIDTH'(entry)),
       .test_enable (test_enable),
       .gated_clock (row_clock)
     );
