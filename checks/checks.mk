@@ -90,3 +90,8 @@ check-selftest: build/mpa_ink/place.def build/mpa_ink/place.v
 # turn, then the own checks on the final layouts.
 signoff:
 	bash scripts/signoff.sh
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
