@@ -1,4 +1,6 @@
 # Functional mode unless the caller names shift (SIGNOFF_MODE from sign-off, or MODE from the flow).
+# The layout flow names flow: functional timing with the test ports left free, so that
+# repair also sees the shift paths.
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -8,12 +10,12 @@ if {[info exists ::SIGNOFF_MODE]} {
 } else {
   set mode func
 }
-if {$mode ni {func shift}} {
+if {$mode ni {func shift flow}} {
   error "mpa_top.sdc: unknown mode $mode"
 }
 
 # CLOCKS
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
   set core_period 943
   set fabric_period 1250
 } else {
@@ -39,7 +41,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fake
 # Scan enable and test mode are low in functional mode and high while scan shifts.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports {scan_en test_mode}] ;# scan and test logic idle
-} else {
+} elseif {$mode eq "shift"} {
   set_case_analysis 1 [get_ports {scan_en test_mode}] ;# chains shifting, clock gates open
 }
 
@@ -64,7 +66,7 @@ set fabric_test_inputs [get_ports {scan_in[18]}]
 set fabric_test_outputs [get_ports {scan_out[18]}]
 set reset_inputs [get_ports {core_rst_n fab_rst_n}]
 
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
   set ingress_budget 380
   set egress_budget 330
   set mask_budget 625
@@ -103,6 +105,13 @@ set_input_delay {*}$fabric_outside -max $test_budget $fabric_test_inputs
 set_input_delay {*}$fabric_outside -min 0 $fabric_test_inputs
 set_output_delay {*}$fabric_outside -max $test_budget $fabric_test_outputs
 set_output_delay {*}$fabric_outside -min 0 $fabric_test_outputs
+
+# In the flow's own mode the test ports are free, so scan enable and test mode also reach
+# the fabric side's flops and clock gates from a core-clock input. Both are static in
+# each signed-off mode, so that crossing is not timed.
+if {$mode eq "flow"} {
+  set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks fab_clk] ;# static in func and shift
+}
 
 # RESETS
 # Both resets are asynchronous to both clocks. Each is asserted at once and released through a

@@ -6,21 +6,29 @@ TOP_DESIGN := designs/mpa_top.json
 TOP_RTL ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
 TOP_SDC := constraints/mpa_top.sdc
 
-# Partition views from the partition's own flow.
+# Partition views from the partition's own flow. The top places and routes against a
+# copy of its abstract whose obstructions end at the outline.
 TOP_VIEWS ?= $(INK_VIEWS)
-TOP_PARTITION := INK_LEF=$(TOP_VIEWS)/mpa_ink.lef INK_LIB=$(TOP_VIEWS)/mpa_ink_SS.lib
+TOP_ABSTRACT := $(TOP_BUILD)/views/mpa_ink.lef
+TOP_PARTITION := INK_LEF=$(TOP_ABSTRACT) INK_LIB=$(TOP_VIEWS)/mpa_ink_SS.lib
 TOP_COMMON := tools/tools.mk tools/mpa_top.mk flow/common/asap7.tcl flow/common/stage.tcl \
-  flow/mpa_top/setup.tcl $(TOP_SDC) $(TOP_VIEWS)/mpa_ink.lef $(TOP_VIEWS)/mpa_ink_SS.lib
+  flow/mpa_top/setup.tcl $(TOP_SDC) $(TOP_ABSTRACT) $(TOP_VIEWS)/mpa_ink_SS.lib
 
-.PHONY: top top-views top-synth top-floorplan top-pdn top-place top-clock top-picture top-clean
+.PHONY: top-flat top top-views top-synth top-floorplan top-pdn top-scan top-place top-clock top-route top-final top-gds top-signoff top-picture top-clean
 
 top: top-place top-picture
-top-views: $(TOP_VIEWS)/mpa_ink.lef
+top-views: $(TOP_ABSTRACT)
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.def
 top-pdn: $(TOP_BUILD)/pdn.def
+top-scan: $(TOP_BUILD)/scan.def
 top-place: $(TOP_BUILD)/place.def
 top-clock: $(TOP_BUILD)/clock.def
+top-route: $(TOP_BUILD)/route.def
+top-final: $(TOP_BUILD)/final.def
+top-gds: $(TOP_BUILD)/final.gds
+top-signoff: top-gds
+	signoff run signoff/mpa_top.toml
 top-picture: $(TOP_BUILD)/floorplan.png $(TOP_BUILD)/congestion.png
 top-clean:
 	rm -rf $(TOP_BUILD)
@@ -33,12 +41,25 @@ $(TOP_BUILD)/floorplan.key: $(TOP_BUILD)/synth.v flow/mpa_top/floorplan.tcl $(TO
 	$(update_key)
 $(TOP_BUILD)/pdn.key: $(TOP_BUILD)/floorplan.def flow/mpa_top/pdn.tcl $(TOP_COMMON) FORCE
 	$(update_key)
-$(TOP_BUILD)/place.key: $(TOP_BUILD)/pdn.def flow/mpa_top/place.tcl $(TOP_COMMON) FORCE
+$(TOP_BUILD)/scan.key: $(TOP_BUILD)/pdn.def flow/mpa_top/scan.tcl $(TOP_DESIGN) $(TOP_COMMON) FORCE
 	$(update_key)
-$(TOP_BUILD)/clock.key: $(TOP_BUILD)/place.def flow/mpa_top/clock.tcl $(TOP_COMMON) FORCE
+$(TOP_BUILD)/place.key: $(TOP_BUILD)/scan.def flow/mpa_top/place.tcl flow/mpa_top/scan_chains.tcl $(TOP_COMMON) FORCE
 	$(update_key)
-$(TOP_BUILD)/picture.key: $(TOP_BUILD)/pdn.def $(TOP_BUILD)/groute.def flow/mpa_top/picture.tcl $(TOP_VIEWS)/mpa_ink.lef FORCE
+$(TOP_BUILD)/clock.key: $(TOP_BUILD)/place.def flow/mpa_top/clock.tcl $(TOP_COMMON) $(TOP_VIEWS)/mpa_ink_FF.lib FORCE
 	$(update_key)
+$(TOP_BUILD)/route.key: $(TOP_BUILD)/clock.def flow/mpa_top/route.tcl $(TOP_COMMON) $(TOP_VIEWS)/mpa_ink_FF.lib FORCE
+	$(update_key)
+$(TOP_BUILD)/final.key: $(TOP_BUILD)/route.def flow/mpa_top/finish.tcl $(TOP_COMMON) $(TOP_VIEWS)/mpa_ink_FF.lib FORCE
+	$(update_key)
+$(TOP_BUILD)/gds.key: $(TOP_BUILD)/final.def $(TOP_ABSTRACT) $(TOP_VIEWS)/mpa_ink.gds flow/common/gds.py FORCE
+	$(update_key)
+$(TOP_BUILD)/picture.key: $(TOP_BUILD)/pdn.def $(TOP_BUILD)/groute.def flow/mpa_top/picture.tcl $(TOP_ABSTRACT) FORCE
+	$(update_key)
+
+# PARTITION ABSTRACT
+$(TOP_ABSTRACT): $(TOP_VIEWS)/mpa_ink.lef flow/mpa_top/partition_abstract.py
+	@mkdir -p $(dir $@)
+	python3 flow/mpa_top/partition_abstract.py $< $@
 
 # SYNTHESIS
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.key
@@ -54,26 +75,61 @@ $(TOP_BUILD)/floorplan.def: $(TOP_BUILD)/floorplan.key
 $(TOP_BUILD)/pdn.def: $(TOP_BUILD)/pdn.key
 	$(call top_stage,pdn)
 	@grep -E '^grid:' $(TOP_BUILD)/logs/pdn.log
+$(TOP_BUILD)/scan.def: $(TOP_BUILD)/scan.key
+	$(call top_stage,scan)
+	@grep -E '^scan:' $(TOP_BUILD)/logs/scan.log
 $(TOP_BUILD)/place.def: $(TOP_BUILD)/place.key
 	$(call top_stage,place)
 	@grep -E '^(tns|wns|worst slack) |^Vt mix|^standard cells' $(TOP_BUILD)/logs/place.log
+	@grep -E '^scan:' $(TOP_BUILD)/logs/place.log
 	@sed -n '/Final congestion report/,/^Total/p' $(TOP_BUILD)/logs/place.log
 
 $(TOP_BUILD)/clock.def: $(TOP_BUILD)/clock.key
 	$(call top_stage,clock)
-	@sed -n '/^tns max/,/^$$/p' $(TOP_BUILD)/logs/clock.log
+	@grep -E '^(clock|slack|Vt mix|standard cells)' $(TOP_BUILD)/logs/clock.log
+$(TOP_BUILD)/route.def: $(TOP_BUILD)/route.key
+	$(call top_stage,route)
+	@grep -E '^slack|^Total +[0-9]|violations' $(TOP_BUILD)/logs/route.log | tail -12
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/final.key
+	$(call top_stage,finish)
+	@grep -E '^slack|^standard cells|^Vt mix' $(TOP_BUILD)/logs/finish.log
+$(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.def
 
+# GDS
+# The routed top with the kit's cells and the partition's own GDS merged in.
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.key
+	rm -f $@
+	$(PYTHON_EXE) flow/common/gds.py --def $(TOP_BUILD)/final.def --out $@ \
+	  --macros "fakeram_256x64 fakeregfile_64x64" --lef $(TOP_ABSTRACT) \
+	  --gds $(TOP_VIEWS)/mpa_ink.gds --empty 'fake.*' > $(TOP_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/gds.log; rm -f $@; exit 1; }
+
+# FLAT TIMING
+# Both levels' final netlists and parasitics as one design, in each mode at SS and FF,
+# one corner a session. The summary lines hold setup, hold and the flops' clock skew.
+TOP_FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+top-flat: $(TOP_BUILD)/final.def $(INK_BUILD)/final.def
+	@mkdir -p $(TOP_BUILD)/logs
+	for run in $(TOP_FLAT_RUNS); do \
+	  FLAT_MODE=$${run%_*} FLAT_CORNER=$${run#*_} TOP_BUILD=$(TOP_BUILD) INK_BUILD=$(INK_BUILD) \
+	    $(call run_layout,flow/mpa_top/flat_timing.tcl,$(TOP_BUILD)/logs/flat_$$run.log) > /dev/null 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/logs/flat_$$run.log; exit 1; }; \
+	done
+	@grep -h '^flat' $(foreach run,$(TOP_FLAT_RUNS),$(TOP_BUILD)/logs/flat_$(run).log)
+
+# The layout stages time the functional mode with the test ports free (MODE=flow in
+# the constraints), so that hold repair covers the shift paths too.
 define top_stage
 	@mkdir -p $(TOP_BUILD)/logs
 	rm -f $@
-	BUILD_DIR=$(TOP_BUILD) $(TOP_PARTITION) $(call run_layout,flow/mpa_top/$(1).tcl,$(TOP_BUILD)/logs/$(1).log) \
+	MODE=flow BUILD_DIR=$(TOP_BUILD) $(TOP_PARTITION) $(call run_layout,flow/mpa_top/$(1).tcl,$(TOP_BUILD)/logs/$(1).log) \
 	  > /dev/null 2>&1 || { tail -30 $(TOP_BUILD)/logs/$(1).log; rm -f $@; exit 1; }
 	@$(call check_layout_log,$(TOP_BUILD)/logs/$(1).log) || { rm -f $@; exit 1; }
 endef
 
 # PICTURES
 $(TOP_BUILD)/floorplan.png $(TOP_BUILD)/congestion.png &: $(TOP_BUILD)/picture.key
-	BUILD_DIR=$(TOP_BUILD) INK_LEF=$(TOP_VIEWS)/mpa_ink.lef STAGE=pdn IMAGE=$(TOP_BUILD)/floorplan.png \
+	BUILD_DIR=$(TOP_BUILD) INK_LEF=$(TOP_ABSTRACT) STAGE=pdn IMAGE=$(TOP_BUILD)/floorplan.png \
 	  $(call run_picture,flow/mpa_top/picture.tcl) > $(TOP_BUILD)/logs/picture_floorplan.log 2>&1
-	BUILD_DIR=$(TOP_BUILD) INK_LEF=$(TOP_VIEWS)/mpa_ink.lef STAGE=groute IMAGE=$(TOP_BUILD)/congestion.png \
+	BUILD_DIR=$(TOP_BUILD) INK_LEF=$(TOP_ABSTRACT) STAGE=groute IMAGE=$(TOP_BUILD)/congestion.png \
 	  $(call run_picture,flow/mpa_top/picture.tcl) > $(TOP_BUILD)/logs/picture_congestion.log 2>&1

@@ -1,12 +1,18 @@
 Runs
 ====
 
-Partition ``mpa_ink``, from the placed layout onwards. Slacks are the flow's
-own figures on extracted parasitics (SS setup, FF hold, functional mode)
-unless a sign-off run is named. TNS was 0 at SS and FF in every run that
-reached the final stage. Utilization is that of the floorplan check, placed
-and final, whose target is 51 to 53%. DRC counts the router's violations and,
-for sign-off runs, the deck's markers beyond those of a stock block.
+Partition ``mpa_ink``, from the placed layout onwards, and the top ``mpa_top``
+(runs top-01 to top-22). Slacks are the flow's own figures (SS setup, FF
+hold, functional mode), on extracted parasitics from the final stage on and on
+placement estimates before it, unless a sign-off run is named. In the
+partition TNS was 0 at SS and FF in every run that reached the final stage,
+and at the top in every such run with a positive WNS. Utilization is that of
+the floorplan check in the partition, placed and final, whose target is 51 to
+53%, and the sign-off figure (cells, taps and macros over the core) at the
+top. Overflow counts gcell edges at the first global route of the stage named
+(of the route stage for final and sign-off rows).
+DRC counts the router's violations and, for sign-off runs, the deck's markers
+beyond those of a stock block. The top's die is its bounding box.
 
 =======  ======================================  ============  ========  ========  ========  ===========  ==========  ==================
 run      change                                  stage         WNS (ps)  hold      overflow  DRC          die (um2)   utilization
@@ -25,6 +31,28 @@ ink-11   2119 sites                              final         32.5      5.3    
 ink-12   2118 sites                              final         45.6      6.1       0         0            7566        51.02, 53.12
 ink-13   2116 sites                              sign-off 2    49.1      1.7       0         0, 0         7559        51.09, 52.87
 ink-14   M5 straps over the register files       sign-off 3    49.5      2.2       0         0, 0         7559        51.09, 52.87
+top-01   first floorplan                         place check   --        --        22,922    --           --          --
+top-02   12 um column channel, arm pins moved    place check   --        --        18,276    --           --          --
+top-03   arm egress as unbuffered M7 drops       place check   --        --        32        --           --          --
+top-04   routed partition's views                place         53.7      --        46        --           118458      --
+top-05   scan chains, test ports free            place         -601.1    --        32        --           118458      --
+top-06   scan enable untimed to the fabric side  place         23.3      --        62        --           118458      --
+top-07   tree with the partitions' insertion     clock         11.1      -4.7      --        --           118458      --
+top-08   BUFx4 at every partition clock pin      clock         -42.3     5.0       --        --           118458      --
+top-09   BUFx12f at every partition clock pin    clock         -7.5      4.8       --        --           118458      --
+top-10   clock buffer for ink 2 alone            clock         14.7      4.7       --        --           118458      --
+top-11   first detailed route                    route         --        --        26        11,301       118458      --
+top-12   abstract obstructions at the outline    final         48.5      -4.8      14        0            118458      --
+top-13   12 um channel under ink 3               final         -108.6    4.0       10        0            118934      --
+top-14   setup margin 30 ps                      final         65.8      5.4       8         0            118934      --
+top-15   notch 12 um beside the west column      final         -5.5      6.7       4         0            118934      --
+top-16   global route derate 0.15                sign-off 1    90.3      6.6       6         0, 0         118934      52.97
+top-17   egress drivers under inks 0 to 2        sign-off 2    75.9      5.6       3         0, 0         118934      53.15
+top-18   soft blockages at the channel ends      final         61.8      -1.8      3         0            118934      --
+top-19   a buffer on every input port            final         72.0      5.9       2         0            118934      --
+top-20   FIFO row gates in the RTL               final         -95.9     6.6       1         0            118934      --
+top-21   setup margin 60 ps                      sign-off 3    105.1     6.7       1         0, 0         118934      53.11
+top-22   channels rounded down to the grid       sign-off 4    95.0      0.4       2         0, 0         118458      53.33
 =======  ======================================  ============  ========  ========  ========  ===========  ==========  ==================
 
 Records:
@@ -35,3 +63,10 @@ Records:
   ink-07).
 * ``ink_signoff.rst``: the three sign-off runs, the core width and the
   register files' supply (ink-07 to ink-14).
+* ``top_floorplan.rst``: global route overflow of the first floorplans and the
+  grid check against the partitions' supply straps (top-01 to top-04).
+* ``top_clock_route.rst``: scan, the clock tree against the partitions'
+  insertion delay, the partition abstract at the first route, overflow and
+  setup from run to run, egress drivers and port buffers (top-05 to top-22).
+* ``top_signoff.rst``: the top's four sign-off runs and the flat timing across
+  the hierarchy (top-16, top-17, top-21, top-22).

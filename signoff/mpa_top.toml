@@ -17,7 +17,7 @@ sdc = ["constraints/mpa_top.sdc"]
 # Hardened partition, eight copies
 [[macro]]
 name = "mpa_ink"
-lef = "build/mpa_ink/views/mpa_ink.lef"
+lef = "build/mpa_top/views/mpa_ink.lef"
 gds = "build/mpa_ink/views/mpa_ink.gds"
 lib = { slow = "build/mpa_ink/views/mpa_ink_SS.lib", typical = "build/mpa_ink/views/mpa_ink_TT.lib", fast = "build/mpa_ink/views/mpa_ink_FF.lib" }
 
@@ -58,7 +58,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan flops and chains are put in after the floorplan, and the clock gates' test enable is off in the functional mode"
 
-# Feed points of the supply bumps, on the M9 straps under each 16 um pad
+# Feed points of the supply bumps, three on the M9 strap under each 16 um pad. Each rail has
+# a bump every 40 um across and 50 um along the straps, and none over the notch.
 [power]
 sources.VDD = [
   ["M9", 15.0, 19.0], ["M9", 15.0, 25.0], ["M9", 15.0, 31.0],
@@ -88,11 +89,6 @@ sources.VDD = [
   ["M9", 95.0, 319.0], ["M9", 95.0, 325.0], ["M9", 95.0, 331.0],
   ["M9", 95.0, 369.0], ["M9", 95.0, 375.0], ["M9", 95.0, 381.0],
   ["M9", 95.0, 419.0], ["M9", 95.0, 425.0], ["M9", 95.0, 431.0],
-  ["M9", 135.0, 19.0], ["M9", 135.0, 25.0], ["M9", 135.0, 31.0],
-  ["M9", 135.0, 69.0], ["M9", 135.0, 75.0], ["M9", 135.0, 81.0],
-  ["M9", 135.0, 119.0], ["M9", 135.0, 125.0], ["M9", 135.0, 131.0],
-  ["M9", 135.0, 169.0], ["M9", 135.0, 175.0], ["M9", 135.0, 181.0],
-  ["M9", 135.0, 219.0], ["M9", 135.0, 225.0], ["M9", 135.0, 231.0],
   ["M9", 135.0, 269.0], ["M9", 135.0, 275.0], ["M9", 135.0, 281.0],
   ["M9", 135.0, 319.0], ["M9", 135.0, 325.0], ["M9", 135.0, 331.0],
   ["M9", 135.0, 369.0], ["M9", 135.0, 375.0], ["M9", 135.0, 381.0],
@@ -105,14 +101,6 @@ sources.VDD = [
   ["M9", 215.0, 319.0], ["M9", 215.0, 325.0], ["M9", 215.0, 331.0],
   ["M9", 215.0, 369.0], ["M9", 215.0, 375.0], ["M9", 215.0, 381.0],
   ["M9", 215.0, 419.0], ["M9", 215.0, 425.0], ["M9", 215.0, 431.0],
-  ["M9", 255.0, 269.0], ["M9", 255.0, 275.0], ["M9", 255.0, 281.0],
-  ["M9", 255.0, 319.0], ["M9", 255.0, 325.0], ["M9", 255.0, 331.0],
-  ["M9", 255.0, 369.0], ["M9", 255.0, 375.0], ["M9", 255.0, 381.0],
-  ["M9", 255.0, 419.0], ["M9", 255.0, 425.0], ["M9", 255.0, 431.0],
-  ["M9", 295.0, 269.0], ["M9", 295.0, 275.0], ["M9", 295.0, 281.0],
-  ["M9", 295.0, 319.0], ["M9", 295.0, 325.0], ["M9", 295.0, 331.0],
-  ["M9", 295.0, 369.0], ["M9", 295.0, 375.0], ["M9", 295.0, 381.0],
-  ["M9", 295.0, 419.0], ["M9", 295.0, 425.0], ["M9", 295.0, 431.0],
 ]
 sources.VSS = [
   ["M9", 45.0, 44.0], ["M9", 45.0, 50.0], ["M9", 45.0, 56.0],
@@ -157,9 +145,4 @@ sources.VSS = [
   ["M9", 245.0, 344.0], ["M9", 245.0, 350.0], ["M9", 245.0, 356.0],
   ["M9", 245.0, 394.0], ["M9", 245.0, 400.0], ["M9", 245.0, 406.0],
   ["M9", 245.0, 444.0], ["M9", 245.0, 450.0], ["M9", 245.0, 456.0],
-  ["M9", 285.0, 244.0], ["M9", 285.0, 250.0], ["M9", 285.0, 256.0],
-  ["M9", 285.0, 294.0], ["M9", 285.0, 300.0], ["M9", 285.0, 306.0],
-  ["M9", 285.0, 344.0], ["M9", 285.0, 350.0], ["M9", 285.0, 356.0],
-  ["M9", 285.0, 394.0], ["M9", 285.0, 400.0], ["M9", 285.0, 406.0],
-  ["M9", 285.0, 444.0], ["M9", 285.0, 450.0], ["M9", 285.0, 456.0],
 ]

@@ -1,37 +1,87 @@
 source flow/mpa_top/setup.tcl
-load_top place
+load_top_corners place
 set reports $build/reports
 
 # CLOCK TREES
-# core_clk enters at the notch corner and fab_clk on the west edge. The partitions' clock
-# pins are sinks whose own insertion delay comes from their timing views; the trunk to
-# them is balanced against it once those views come from routed partitions.
+# core_clk enters at the notch corner. Its tree takes the eight partition clock pins and
+# the hub's registers as sinks, and counts each pin with the partition's own insertion
+# delay from its timing view, so that the partitions' registers are clocked with the
+# top's. The trunk runs on M5 and above, whose resistance is well under the platform's
+# single clock wire figure. fab_clk feeds the mask-load FIFO in the hub alone.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} -max_skew 30
-estimate_parasitics -placement
-report_clock_skew
-report_clock_latency
+  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+  -max_skew 30 -max_slew 55
 
 # PORT BUDGETS
-# The budgets count from the mean arrival at the registers, so the constraints are read
-# again now that the tree stands.
+# Budgets now count from the mean arrival of the built tree.
 set ::clock_tree_built 1
 read_constraints
+estimate_parasitics -placement
+
+# PARTITION CLOCK PINS
+# The egress of inks 0 to 2 has no repeater and no room for a hold cell. Where a partition's
+# egress drop is short (ink 2 sits right over the notch edge), its outputs come too early at
+# FF, so that partition gets one more buffer beside its clock pin, about 20 ps at SS and
+# 10 ps at FF. The far drops need the time for setup at SS and keep the balanced clock.
+set ink_clock_buffer BUFx12f_ASAP7_75t_R
+set egress_hold_margin 10.0
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "mpa_ink"} continue
+  set name [$inst getName]
+  regexp {(\d+)$} $name -> index
+  if {![[[$inst findITerm eg_valid] getNet] isDoNotTouch]} continue
+  set worst {}
+  foreach port [get_ports "eg${index}_valid eg${index}_data*"] {
+    set slack [get_property $port slack_min]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  puts [format "clock: %s egress hold slack %.1f ps before the tree is trimmed" $name $worst]
+  if {$worst >= $egress_hold_margin} continue
+  lassign [[$inst findITerm core_clk] getAvgXY] found x y
+  insert_buffer -buffer_cell $ink_clock_buffer -load_pins [get_pins $name/core_clk] \
+    -buffer_name clkbuf_$name -net_name clknet_$name \
+    -location [list [expr {$x / double($units)}] [expr {$y / double($units) + 1.0}]]
+  puts "clock: $name clocked one buffer later"
+}
+detailed_placement
+estimate_parasitics -placement
+
+proc report_tree {corners} {
+  foreach corner $corners {
+    puts "clock latency at $corner, partitions' own insertion delay included"
+    report_clock_latency -corner $corner -include_internal_latency
+    report_clock_skew -corner $corner -include_internal_latency
+    report_clock_skew -hold -corner $corner -include_internal_latency
+  }
+}
+report_tree {SS FF}
 
 # REPAIR
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 5
+# Both corners are loaded, so hold is repaired at SS and FF alike. The test ports are
+# free in the flow's mode, so the shift paths get their hold cells too.
+# Setup repair aims 60 ps past the target, because the long paths between the hub and
+# the far partitions moved by up to 100 ps from one layout to the next.
+repair_timing -setup -setup_margin 60 -skip_pin_swap
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 5 {*}$hold_repair_options
+set_dont_use $dont_use_cells
 detailed_placement
 check_placement
+check_macros
 check_supplies
 
 # CLOCKED TIMING
 estimate_parasitics -placement
 check_constrained
+report_tree {SS FF}
+report_corner_slacks {SS FF}
 report_tns
-report_wns
-report_worst_slack -min
+report_tns -min
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $reports/clock_setup.rpt

@@ -30,26 +30,31 @@ set column_step 0.432
 set margin 5.0
 set column_channel 12.0
 set west_x [snap_up $margin $column_step]
-set east_x [snap_up [expr {$west_x + $ink_width + $column_channel}] $column_step]
+set east_x [snap_down [expr {$west_x + $ink_width + $column_channel}] $column_step]
 set die_width [snap_up [expr {$east_x + $ink_width + $margin}] $column_step]
 
 # ROWS
+# Channels between partitions round down to the row and column grid, so that none is
+# wider than the 12 um that the specification allows.
 # The southwest arm carries one ink's egress under each row, so its channels are wider.
+# So does the channel under ink 3, whose egress runs east there beside ink 4's feeds.
 set row_height 0.27
 set channel 10.0
 set arm_channel 12.0
 set y_ink7 [snap_up $arm_channel $row_height]
-set y_ink6 [snap_up [expr {$y_ink7 + $ink_height + $arm_channel}] $row_height]
-set y_ink5 [snap_up [expr {$y_ink6 + $ink_height + $arm_channel}] $row_height]
-set y_ink4 [snap_up [expr {$y_ink5 + $ink_height + $arm_channel}] $row_height]
-set y_ink3 [snap_up [expr {$y_ink4 + $ink_height + $channel}] $row_height]
+set y_ink6 [snap_down [expr {$y_ink7 + $ink_height + $arm_channel}] $row_height]
+set y_ink5 [snap_down [expr {$y_ink6 + $ink_height + $arm_channel}] $row_height]
+set y_ink4 [snap_down [expr {$y_ink5 + $ink_height + $arm_channel}] $row_height]
+set y_ink3 [snap_down [expr {$y_ink4 + $ink_height + $arm_channel}] $row_height]
 set y_hub [snap_up [expr {$y_ink3 + $ink_height + $channel}] $row_height]
 set die_height [snap_up [expr {$y_hub + $ink_height + $margin}] $row_height]
 
 # NOTCH
-# The serializer takes the southeast corner, up to 10 um from the nearest partitions.
+# The serializer takes the southeast corner, 10 um below the nearest partitions and 12 um
+# beside them, since the west notch edge takes four inks' egress from the channels.
 set notch_margin 10.0
-set notch_x [snap_up [expr {$west_x + $ink_width + $notch_margin}] $column_step]
+set notch_side_margin 12.0
+set notch_x [snap_down [expr {$west_x + $ink_width + $notch_side_margin}] $column_step]
 set notch_y [snap_down [expr {$y_ink4 - $notch_margin}] $row_height]
 
 puts "floorplan: die $die_width x $die_height um, notch from x $notch_x and below y $notch_y"

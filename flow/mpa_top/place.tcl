@@ -1,17 +1,69 @@
 source flow/mpa_top/setup.tcl
-load_top pdn
+load_top scan
 set reports $build/reports
 file mkdir $reports
 
 # NORTHEAST EGRESS
 # The egress of inks 0 to 2 drops straight down on M7 over the rows below, where no repeater
-# can stand. Buffered, these nets were pulled into the channel between the columns.
-set_dont_touch [get_nets -of_objects [get_pins {u_ink0/eg_* u_ink1/eg_* u_ink2/eg_*}]]
+# can stand. Buffered by repair, these nets were pulled into the channel between the columns,
+# so repair leaves them alone and each gets one driver under its pin below.
+set egress_pins [get_pins {u_ink0/eg_* u_ink1/eg_* u_ink2/eg_*}]
+set_dont_touch [get_nets -of_objects $egress_pins]
 
 # GLOBAL PLACEMENT
 # The top's cells fill a small share of the hub and channels, so a low density keeps them
 # near their pins instead of spreading them over every channel of the L.
 global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1 -random_seed 1
+
+# SCAN CHAINS
+source flow/mpa_top/scan_chains.tcl
+
+# EGRESS DRIVERS
+# A partition's egress output drives at most 23 fF, and ink 0's drop to the notch edge is
+# 160 um of M7. Each of these outputs gets one strong buffer in the channel right under
+# its pin, which drives the drop. Buffers and both nets stay as placed here.
+set egress_buffer BUFx12f_ASAP7_75t_R
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set egress_buffers {}
+foreach pin $egress_pins {
+  set net [get_nets -of_objects $pin]
+  unset_dont_touch $net
+  set iterm [[$block findInst [get_name [get_property $pin instance]]] findITerm [get_property $pin lib_pin_name]]
+  lassign [$iterm getAvgXY] found x y
+  lappend egress_buffers [insert_buffer -buffer_cell $egress_buffer -net [get_full_name $net] \
+    -location [list [expr {$x / double($units)}] [expr {$y / double($units) - 1.5}]] \
+    -buffer_name egress_buffer -net_name egress_drop]
+}
+detailed_placement
+set_dont_touch $egress_buffers
+set_dont_touch [get_nets -of_objects $egress_pins]
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $egress_buffers -filter "direction == output"]]
+puts "egress: [llength $egress_buffers] drop buffers"
+
+# PORT BUFFERS
+# Every input but the clocks drives one buffer of its own, so that the outside drives one
+# known pin. They are kept from repair, which otherwise takes some out again.
+set port_buffer BUFx2_ASAP7_75t_R
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || $name in {core_clk fab_clk}} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set buffered 1
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 0
+    }
+  }
+  if {$buffered} continue
+  regsub -all {[][]} $name _ label
+  lappend port_buffers [insert_buffer -buffer_cell $port_buffer -net [$net getName] \
+    -buffer_name port_buffer_$label -net_name port_$label]
+}
+set_dont_touch $port_buffers
+puts "ports: [llength $port_buffers] input buffers"
 
 # REPAIR AND LEGALIZATION
 # The long nets to the far partitions get their repeaters here, in the channels.
@@ -49,7 +101,7 @@ save_stage place
 
 # GLOBAL ROUTE
 # A check of the channels and notch edges, mainly for the southwest arm's egress.
-set_global_routing_layer_adjustment M2-M7 0.2
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -allow_congestion -verbose -congestion_report_file $reports/congestion.rpt
 write_guides $build/groute.guide
 estimate_parasitics -global_routing

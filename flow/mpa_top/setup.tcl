@@ -7,7 +7,7 @@ set partition_lib $::env(INK_LIB)
 
 source flow/common/asap7.tcl
 source flow/common/stage.tcl
-set_thread_count 4
+set_thread_count 6
 
 # CELL CHOICE
 # The reset synchronizers assert at once, so their flops keep the asynchronous clear.
@@ -17,6 +17,23 @@ set dont_use_cells [lsearch -all -inline -not $dont_use_cells DFFASRHQN*]
 # M8 and M9 carry only the grid.
 set signal_layers M2-M7
 set clock_layers M4-M7
+set bottom_routing_layer M2
+set top_routing_layer M7
+set layer_adjustment 0.15
+
+# HOLD REPAIR
+# The HB delay cells are barred from synthesis and kept for hold alone.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# SCAN
+# Chains 0 to 15 run through the partitions. The top's own flops form chains 16
+# and 17 on core_clk and chain 18 on fab_clk.
+set scan_chains {
+  {scan_in[16] scan_out[16] core_clk}
+  {scan_in[17] scan_out[17] core_clk}
+  {scan_in[18] scan_out[18] fab_clk}
+}
+set chain_out_buffer BUFx2_ASAP7_75t_R
 
 # M7 STRAPS
 # The floorplan keeps egress pins off these tracks, and the grid draws them.
@@ -31,6 +48,23 @@ proc load_top {stage} {
   read_kit SS
   read_lef $partition_lef
   read_liberty $partition_lib
+  load_top_design $stage
+}
+
+# The same at the slow and the fast corner, for repair after the clock tree.
+# Each corner takes the partition's own view of it.
+proc load_top_corners {stage} {
+  global partition_lef partition_lib
+  read_kit_corners {SS FF}
+  read_lef $partition_lef
+  foreach corner {SS FF} {
+    read_liberty -corner $corner [string map [list _SS.lib _$corner.lib] $partition_lib]
+  }
+  load_top_design $stage
+}
+
+proc load_top_design {stage} {
+  global build signal_layers clock_layers
   if {$stage eq "synth"} {
     read_verilog $build/synth.v
     link_design mpa_top

@@ -1,0 +1,46 @@
+source flow/mpa_top/setup.tcl
+load_top_corners clock
+set ::clock_tree_built 1
+read_constraints
+set reports $build/reports
+
+# GLOBAL ROUTE
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_corner_slacks {SS FF}
+
+# REPAIR ON GLOBAL ROUTES
+repair_design
+# Setup repair aims 60 ps past the target, because the long paths between the hub and
+# the far partitions moved by up to 100 ps from one layout to the next.
+repair_timing -setup -setup_margin 60 -skip_pin_swap
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 12 {*}$hold_repair_options
+set_dont_use $dont_use_cells
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_incremental.rpt
+check_placement
+
+estimate_parasitics -global_routing
+check_constrained
+report_corner_slacks {SS FF}
+
+# ANTENNAS
+# The kit has no antenna rules, so the check should find nothing. Anything found is
+# bridged on the global routes.
+if {[check_antennas -report_file $reports/antenna_global.rpt] > 0} {
+  repair_antennas -jumper_only
+  check_antennas -report_file $reports/antenna_repaired.rpt
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/route_drc.rpt \
+  -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer \
+  -or_seed 1 -verbose 1
+check_antennas -report_file $reports/antenna_detailed.rpt
+
+save_stage route

@@ -1,0 +1,129 @@
+Top sign-off runs and flat timing
+=================================
+
+Runs top-16, top-17, top-21 and top-22 (see the run index). Each sign-off run
+was a whole run of the sign-off command on the top, with the partition's
+views of its routed layout (abstract, Liberty at SS, TT and FF, GDS).
+
+What passed
+-----------
+
+Every layout check passed in all four runs: placement, grid, macros, routing
+(no router violation), DRC on the merged GDS (no marker beyond the 17 rules
+that stock blocks break, on 250 of the 1,248 windows of 10 um) and LVS (metal
+and vias traced to every pin, the partition traced to its pins only). So did
+the logic checks (structure, crossings, equivalence, the RTL check with scan
+enable and test mode held low) and every timing check: slack in both modes at
+SS, TT and FF, clocks, constraints, exceptions and the SDC. From sign-off 3
+on, the testbench built, and bench, coverage, gate simulation, mutants, power
+and the three bench goals passed too (16 pixels per cycle, latency 8 cycles,
+loop 7 cycles).
+
+======================  ==========  ==========  ==========  ==========
+figure                  sign-off 1  sign-off 2  sign-off 3  sign-off 4
+======================  ==========  ==========  ==========  ==========
+layout                  top-16      top-17      top-21      top-22
+setup at SS (ps)        90.3        75.9        105.1       95.0
+hold at FF (ps)         6.6         5.6         6.7         0.4
+clock skew (ps)         43.7        47.1        35.8        22.3
+clock latency (ps)      501         422         439         423
+port register skew      20.8        30.3        13.5        12.4
+clock pin slew (ps)     32.7        38.3        35.6        34.9
+placed cells            18,735      20,166      19,460      19,564
+cell area (um2)         2,268       2,473       2,430       2,436
+wall time (min)         23.3        18.3        19.9        16.7
+peak memory (GB)        9.9         10.2        11.2        11.2
+======================  ==========  ==========  ==========  ==========
+
+The die is 251.4 x 473.0 um in the first three runs and 251.0 x 472.0 um in
+the fourth (118,934 and 118,458 um2 of bounding box, 60,469 um2 of it
+partitions). The clock figures count the top's own registers only. Port
+registers were within 30 ps of the mean arrival, against the limit of 47 ps
+(5% of the period). The top's own power in sign-off 3 was 3.96 mW; the
+partitions count only with what their Liberty view states.
+
+What failed, and why
+--------------------
+
+* Electrical, sign-off 1. The unbuffered M7 drops of inks 0 to 2 loaded the
+  partition's egress outputs with up to 32.5 fF and gave 792 ps of slew at SS,
+  against 23 fF and 320 ps. The same 771 outputs, and the eight credit
+  inputs, met logic with no buffer at the port. The flow now puts a driver
+  under every such partition pin (see the route record).
+* Electrical, sign-off 2. Eight inputs (the egress credits among them) still
+  reached logic directly. Every input but the clocks now drives one buffer of
+  its own, kept from repair.
+* Bench, coverage, gate simulation, mutants, power, IR and goals, sign-off 1
+  and 2. The testbench did not build then (its model package was not in the
+  bench's file list), so there was no workload.
+* IR, sign-off 3. Feed points of the configuration lay over the notch and
+  beyond the die's east edge, on no M9 strap:
+
+  .. code-block:: text
+
+     error drop/VDD: power.sources: ['M9', 135.0, 19.0] lies on no wire of VDD
+     error drop/VSS: power.sources: ['M9', 285.0, 244.0] lies on no wire of VSS
+
+  The feed points were written for a larger die. They now follow the M9
+  straps of this one: three points on the strap under each bump, a bump of
+  each rail every 40 um across and 50 um along the straps, none over the
+  notch.
+* Levels, every run. The partition's own sign-off report said OPEN, and from
+  sign-off 3 on it also predated a change of the mask-load FIFO's RTL.
+
+Sign-off 2 to 4 ran with ``--record`` and wrote the top's figures to
+``runs/signoff.csv``. Sign-off 4 ended with 27 checks passed and two
+failed, IR and levels:
+
+.. code-block:: text
+
+   fail drop/VDD: 4.8471 % (at most 2), 33.9 mV at load_slew14710 (41.283, 471.69)
+   fail mpa_ink: build/signoff/mpa_ink/report.json says OPEN, but changed since: rtl/mpa_ml_fifo.sv
+   SIGNOFF FAIL mpa_top (not signed off): 27 passed; failed: ir, levels
+
+The drop is local to the top 20 um of the hub. Everywhere else VDD drops less
+than 4 mV (0.6%), and VSS passes. The whole top row of the hub sits at the
+same voltage, 33.9 mV down. Over the hub the M7 straps end at 471.18 um,
+0.8 um short of the north edge, where the ingress pins stand, while over the
+northeast arm they reach 471.72 um. The top row's VDD rail then seems to be
+fed along M1 and M2 from the arm alone. This was not checked further. A core inset of a row or two at the north
+edge, or straps that reach the top rail between the pins, should cure it. The
+worst hold in sign-off 4 was 0.4 ps at FF, on ``in_data[32]`` into its
+ingress register.
+
+Flat timing
+-----------
+
+``make top-flat`` links both levels' final netlists as one design, reads each
+partition copy's SPEF under its instance, and times each mode at SS and at FF
+in a session of its own. On the layout of top-22:
+
+=====  ======  =========  ========  ==========================
+mode   corner  setup      hold      flop clock arrival (late)
+=====  ======  =========  ========  ==========================
+func   SS      40.3 ps    4.4 ps    429.1 to 483.7 ps
+func   FF      293.2 ps   2.6 ps    234.7 to 273.8 ps
+shift  SS      627.6 ps   4.4 ps    429.1 to 483.7 ps
+shift  FF      794.9 ps   2.6 ps    234.7 to 273.8 ps
+=====  ======  =========  ========  ==========================
+
+The skew across the hierarchy, over the clock pins of all 27,383 flops on
+core_clk in the top and the eight partitions, is 54.6 ps at SS and 39.1 ps at
+FF, against the limit of 100 ps. With the early arrival at the first flop
+against the late one at the last (derates without reconvergence credit) it is
+120.0 and 71.5 ps. Clock gates and SRAMs are left out, since both are clocked
+ahead on purpose. The worst setup path lies inside a partition and equals the
+partition's own figure. The worst hold at FF is a scan shift link in the
+top's limiter.
+
+The scan shift simulation of the same netlists passed on all 19 chains
+(29,164 bits compared, none wrong).
+
+Not run or not judged
+---------------------
+
+* The flat timing reads the partition's final netlist and SPEF of its last
+  routed layout. The partition's sign-off and views were not rerun after the
+  FIFO change, which lies in the top alone.
+* The top's global route still reports overflow on a few gcell edges (see the
+  route record), which the detailed router clears.
