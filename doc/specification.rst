@@ -298,8 +298,11 @@ Sizing parameter
 ``NOZZLE_OFFSET_MAX`` is the largest nozzle offset in pixels. It sets the depth
 of the packer's delay lines and the width of its shifters, and so most of the
 partition's register count. It is planned at 32 and accepted from 16 to 48,
-with 16 pixels per cycle in every case. It will be set from the cell count of
-the first synthesis, against the utilization and the outline below.
+with 16 pixels per cycle in every case. The first synthesis gave 10,876,
+11,924 and 12,420 cells at 16, 32 and 48, so we set it to 48, the value nearest
+the planned 24,000 cells. The range cannot reach the estimate, and the outline
+follows the real count instead (see the run record "Partition size and the
+nozzle-offset range").
 
 Ports
 -----
@@ -361,6 +364,29 @@ for 52.1% with the estimated cells. Utilization is standard-cell area (fill and
 decap aside) over core area less the macros' footprint, on the final layout,
 and must be within one point of 52%. The outline is resized in whole rows and
 sites once synthesis gives the cell area.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen at the commit named in the README. The outline that 52%
+utilization gives, measured on the routed layouts of runs ink-14 and top-22:
+
+=====================  ==============================  ==================
+item                   size                            area
+=====================  ==============================  ==================
+partition              114.264 x 66.15 um              7,558.6 um2
+                       (2,116 sites by 245 rows)
+top bounding box       250.992 x 471.96 um             118,458 um2
+serializer notch       119.664 x 235.98 um             28,238 um2
+top die (the L)        bounding box less the notch     90,220 um2
+=====================  ==============================  ==================
+
+The partition's utilization is 51.09% placed and 52.87% final. Every channel
+between partitions is 11.88 um, the 12 um of the plan rounded down to the
+placement grid. The planning figures below assumed the estimated partition and
+a 20 um channel between the columns, which the 12 um limit does not allow: the
+column channel is 11.88 um like the others, and the egress of inks 0 to 2
+drops over the rows below on M7 instead of using it.
 
 Block outline
 ~~~~~~~~~~~~~
