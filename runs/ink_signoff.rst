@@ -96,3 +96,36 @@ least 2.2 ps at sign-off.
 Not run or not passed: the testbench does not build yet, so bench, gate-level
 simulation, coverage, mutants, power and the drop analysis stand open in
 ``signoff/pending``. The deck ran on 36 of the die's 84 windows.
+
+Sign-off 4 (ink-15)
+-------------------
+
+The same layout as ink-14, after the testbench and its model joined the
+design's bench list and after the last RTL change, which touched the top's
+mask-load FIFO only. The whole run passed:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  power        3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   SIGNOFF PASS mpa_ink: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+=====================  =========
+figure                 ink-15
+=====================  =========
+setup slack, SS        49.45 ps
+hold slack, FF         2.2 ps
+power (workload)       40.82 mW
+static IR drop         0.394 %
+coverage               100 % of lines and branches
+=====================  =========
+
+The run before it failed only the record check, since the bench figures and
+the power were not yet in ``runs/signoff.csv``; this run wrote them with
+``--record``. Power and drop rest on the SRAMs' stated power and are
+estimates. The mutant check left four survivors, which are listed in the
+verification note.

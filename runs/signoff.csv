@@ -1,4 +1,7 @@
 name,figure,value
+mpa_ink,bench_ink_pixels_per_cycle,16
+mpa_ink,bench_latency_cycles,8
+mpa_ink,bench_loop_cycles,7
 mpa_ink,cell_area_um2,2263.47
 mpa_ink,core_area_um2,7558.56
 mpa_ink,die_area_um2,7558.56
@@ -6,6 +9,7 @@ mpa_ink,excepted_endpoints,0
 mpa_ink,exceptions,2
 mpa_ink,hold_slack_ns,0.002201
 mpa_ink,period_ns,0.943
+mpa_ink,power_mw,40.8203
 mpa_ink,setup_slack_ns,0.04945
 mpa_ink,synth_cells,12414
 mpa_ink,timed_endpoints,14510
