@@ -2,7 +2,7 @@ Runs
 ====
 
 Partition ``mpa_ink``, from the placed layout onwards, and the top ``mpa_top``
-(runs top-01 to top-22). Slacks are the flow's own figures (SS setup, FF
+(runs top-01 to top-23). Slacks are the flow's own figures (SS setup, FF
 hold, functional mode), on extracted parasitics from the final stage on and on
 placement estimates before it, unless a sign-off run is named. In the
 partition TNS was 0 at SS and FF in every run that reached the final stage,
@@ -53,6 +53,7 @@ top-19   a buffer on every input port            final         72.0      5.9    
 top-20   FIFO row gates in the RTL               final         -95.9     6.6       1         0            118934      --
 top-21   setup margin 60 ps                      sign-off 3    105.1     6.7       1         0, 0         118934      53.11
 top-22   channels rounded down to the grid       sign-off 4    95.0      0.4       2         0, 0         118458      53.33
+top-23   rows two short of the north edge        final         75.7      1.6       3         0            118458      --
 =======  ======================================  ============  ========  ========  ========  ===========  ==========  ==================
 
 Records:
@@ -68,5 +69,6 @@ Records:
 * ``top_clock_route.rst``: scan, the clock tree against the partitions'
   insertion delay, the partition abstract at the first route, overflow and
   setup from run to run, egress drivers and port buffers (top-05 to top-22).
-* ``top_signoff.rst``: the top's four sign-off runs and the flat timing across
-  the hierarchy (top-16, top-17, top-21, top-22).
+* ``top_signoff.rst``: the top's four sign-off runs, the drop at the north
+  edge of the hub, and the flat timing across the hierarchy (top-16, top-17,
+  top-21 to top-23).

@@ -1,9 +1,10 @@
 Top sign-off runs and flat timing
 =================================
 
-Runs top-16, top-17, top-21 and top-22 (see the run index). Each sign-off run
-was a whole run of the sign-off command on the top, with the partition's
-views of its routed layout (abstract, Liberty at SS, TT and FF, GDS).
+Runs top-16, top-17, top-21 and top-22 (see the run index), and top-23 for
+the drop at the north edge of the hub. Each sign-off run was a whole run of
+the sign-off command on the top, with the partition's views of its routed
+layout (abstract, Liberty at SS, TT and FF, GDS).
 
 What passed
 -----------
@@ -83,13 +84,59 @@ failed, IR and levels:
 
 The drop is local to the top 20 um of the hub. Everywhere else VDD drops less
 than 4 mV (0.6%), and VSS passes. The whole top row of the hub sits at the
-same voltage, 33.9 mV down. Over the hub the M7 straps end at 471.18 um,
-0.8 um short of the north edge, where the ingress pins stand, while over the
-northeast arm they reach 471.72 um. The top row's VDD rail then seems to be
-fed along M1 and M2 from the arm alone. This was not checked further. A core inset of a row or two at the north
-edge, or straps that reach the top rail between the pins, should cure it. The
-worst hold in sign-off 4 was 0.4 ps at FF, on ``in_data[32]`` into its
-ingress register.
+same voltage, 33.9 mV down. The cause and its cure are described below under
+the north edge of the hub (top-23). The worst hold in sign-off 4 was 0.4 ps at
+FF, on ``in_data[32]`` into its ingress register.
+
+North edge of the hub
+---------------------
+
+Run top-23 took the VDD drop of sign-off 4 back to the grid. Up to top-22 the
+rows filled the die to its north edge, so the top row's VDD rail (y 471.69 um)
+and a VSS rail on the edge itself (471.96 um) ran under the ingress pins,
+which stand on M5 from 471.56 um up. The grid generator leaves out a stacked
+via from M2 to M7 wherever it would cross a pin, and each of the twelve VDD
+straps over the hub has an ingress pin within 0.3 um of its centre. None of
+them got a via on the 471.69 um rail, and each was trimmed back to its last
+via, at 471.15 um. In the final DEF of top-22 that rail carried stacked
+vias only at the thirteen straps over the northeast arm (x 127 to 247 um),
+and the hub's end of it was fed along the 18 nm M1 and M2 rails for up to
+120 um. The VSS rail on the edge was fed over the hub only by the straps at
+x 2 and 122 um, which is where the 1.73% of VSS came from:
+
+.. code-block:: text
+
+   fail drop/VDD: 4.8471 % (at most 2), 33.9 mV at load_slew14710 (41.283, 471.69)
+   pass drop/VSS: 1.7326 % (at most 2), 12.1 mV at rebuffer203 (72.522, 471.96)
+
+The core now stops two rows (0.54 um) short of the north edge, and the die,
+the pins and the partitions stay where they were. The top rail is the VSS
+rail at 471.42 um, and both it and the VDD rail at 471.15 um take a stacked
+via at every strap, below the pins. The grid check still joins 208 of 208
+partition supply straps, and the channel check still passes (widest channel
+11.88 um).
+
+We judged top-23 with two partial sign-off runs, power and IR first, then
+slack, electrical, routing and grid, which passed in full:
+
+==========================  ====================  ====================
+figure                      top-22 (sign-off 4)   top-23 (partial)
+==========================  ====================  ====================
+VDD drop                    4.85% (33.9 mV)       0.62% (4.35 mV)
+VSS drop                    1.73% (12.1 mV)       0.71% (4.98 mV)
+top's own power (mW)        4.03                  3.94
+setup at SS (ps)            95.0                  90.7
+hold at FF (ps)             0.4                   3.1
+router violations           0                     0
+==========================  ====================  ====================
+
+The worst VDD drop now lies at a clock buffer in the middle of the die
+(``clkbuf_8_0__f_core_clk`` at 120.7, 274.1 um), and the worst VSS drop at
+130.3, 361.8 um. The worst setup at SS is ``in_cfg`` into an ingress credit
+counter, and the worst hold at FF is ``in_region[3]`` into its ingress
+register. The IR check of the partial run failed only on the pending row of
+the VDD drop, which has since been removed. Placement, DRC, LVS, the bench,
+the other sign-off checks and the flat timing below were not rerun on top-23.
 
 Flat timing
 -----------
