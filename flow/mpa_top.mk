@@ -133,3 +133,10 @@ $(TOP_BUILD)/floorplan.png $(TOP_BUILD)/congestion.png &: $(TOP_BUILD)/picture.k
 	  $(call run_picture,flow/mpa_top/picture.tcl) > $(TOP_BUILD)/logs/picture_floorplan.log 2>&1
 	BUILD_DIR=$(TOP_BUILD) INK_LEF=$(TOP_ABSTRACT) STAGE=groute IMAGE=$(TOP_BUILD)/congestion.png \
 	  $(call run_picture,flow/mpa_top/picture.tcl) > $(TOP_BUILD)/logs/picture_congestion.log 2>&1
+
+# README PICTURE
+# The routed top, drawn at 1 um a pixel for the README.
+.PHONY: top-readme-picture
+top-readme-picture: $(TOP_BUILD)/final.def flow/mpa_top/picture.tcl
+	BUILD_DIR=$(TOP_BUILD) INK_LEF=$(TOP_ABSTRACT) STAGE=final RESOLUTION=1.0 IMAGE=doc/images/mpa_top.png \
+	  $(call run_picture,flow/mpa_top/picture.tcl) > $(TOP_BUILD)/logs/picture_readme.log 2>&1

@@ -18,4 +18,10 @@ if {$stage eq "groute"} {
   set display {}
 }
 
-save_image -resolution 0.4 {*}$display $::env(IMAGE)
+# The README's picture is drawn coarser.
+if {[info exists ::env(RESOLUTION)]} {
+  set resolution $::env(RESOLUTION)
+} else {
+  set resolution 0.4
+}
+save_image -resolution $resolution {*}$display $::env(IMAGE)
