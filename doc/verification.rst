@@ -136,10 +136,13 @@ take about 10 s together.
      - Regions alternating above and below their limits, every beat, every
        second and third, and at random, with limit writes in between. Factor
        14 on a ramp mask with boundaries at 32 to 224: every pass keeps 28 of
-       32 drops. After 20,000 beats of one region, a solid beat gives 8/16 and
-       a light one 12/16 to the probe behind it.
+       32 drops. A limit write behind a region's last pixel beat, followed
+       by idle or configuration slots and then beats of that region, which
+       must keep the factor of that last beat (16 or 4). After 20,000 beats of
+       one region, a solid beat gives 8/16 and a light one 12/16 to the probe
+       behind it.
      - DR-3, R2-1, R2-5
-     - 1.8 s
+     - 1.7 s
    * - ``+test=balance``
      - A boundary at 256 (and a write of 300) empties pass 7, at 255 it does
        not, at 0 pass 0 is empty. Boundaries out of order stop the balancer
@@ -164,16 +167,22 @@ take about 10 s together.
      - Core resets alone, both resets together, and fabric resets alone, in
        mid-traffic with the balancer on and limits and factors set in all 64
        regions. Lengths of 10 ns and more, random phase. A beat waits at the
-       ingress, so the first cycle after each reset carries an access.
+       ingress, so the first cycle after each reset carries an access. Last,
+       every region thinned to 4/16 and a core reset, after which the first
+       beat of each region must keep every drop.
      - DR-6, DR-7, DR-9
-     - 0.3 s
+     - 0.2 s
    * - ``+test=fab_reset``
      - Fabric resets alone in mid-packet while pixel traffic goes on, 64 of
        them with the FIFO full and the fall just before a ``fab_clk`` edge. A
        fabric reset after a low half was sent (six on one ink), packets of odd
        length, a high half with no low half, then many loads of every ink.
+       Last, pixel beats that read word 0 on every cycle keep bank 0 busy, so
+       the mask-write credits of ink 0 run out and a packet start waits in the
+       router. A fabric reset must drop it: a later high half for word 0 of
+       ink 0 finds no low half and leaves the word as it was.
      - DR-6, R2-3
-     - 1.4 s
+     - 1.3 s
    * - ``+test=reset_sweep``
      - Each reset alone and both together at 10 ns, started 0 to 15 core
        cycles after a mask beat is taken, across the crossing of the FIFO.
@@ -257,3 +266,16 @@ What the bench does not check
   the macro pins, which the top-level bench does not reach.
 * That ``ml_tready`` and ``in_ready`` come straight from registers.
 * Scan shift and the scan chains, which are simulated by their own script.
+
+Three mutants of the last mutation run are left alive on purpose, because no
+functional stimulus at the ports can show them:
+
+* ``rtl/mpa_clock_gate.sv:9``, the clock inverted at one clock gate of the
+  factor table. The row then loads at the falling edge before the rising edge
+  at which it should, from the same inputs, and the read passes the new factor
+  through in that cycle anyway.
+* ``rtl/mpa_ink.sv:84``, ``scan_en`` stuck at 0 in the test enable of a clock
+  gate. ``scan_en`` is 0 in functional mode.
+* ``rtl/mpa_mask_reader.sv:97``, the reset inverted in the enable of a gate
+  that only saves power. The registers behind it load nothing that an output
+  uses.

@@ -1374,6 +1374,24 @@ module mpa_tb;
           fail($sformatf("ink %0d pass %0d kept %0d of 32 drops at factor 14, expected 28", i, p, kept));
       end
 
+    // limit changed behind a region's last pixel beat
+    // The slots after the write carry no pixel beat, so the factor of the
+    // region must stay the one of that beat (16 or 4) until its next beat.
+    for (int k = 0; k < 8; k++) begin
+      region = 40 + k;
+      set_limit(region, (k % 2 == 0) ? 384 : 96);
+      pixel(region, solid(3));
+      set_limit(region, (k % 2 == 0) ? 96 : 384);
+      if (k < 4)
+        idle(2 + 3 * k);
+      else
+        repeat (2 + k)
+          set_limit(50, pick(0, 511));
+      for (int n = 0; n < 3; n++)
+        pixel(region, solid(3));
+    end
+    flush();
+
     // R2-1: the factor follows the ink of each beat, also after 20,000
     // beats of one region have halved its counts many times
     clear_measures();
@@ -1621,6 +1639,23 @@ module mpa_tb;
     end
     chunk();
     flush();
+
+    // factors of every region cleared by a core reset
+    // Every region is thinned to 4/16 first. After the reset, the first beat of
+    // each region comes before any factor of its own can land.
+    reset_credit_noise = 0;
+    ser_drain = 1000;
+    for (int r = 0; r < REGIONS; r++)
+      set_limit(r, 100);
+    for (int r = 0; r < REGIONS; r++)
+      pixel(r, solid(3));
+    flush();
+    reset_pulse(1, 0, 10000);
+    wait_running();
+    short_lines();
+    for (int r = 0; r < REGIONS; r++)
+      pixel(REGIONS - 1 - r, solid(3));
+    flush();
   endtask
 
   // EGRESS CREDITS
@@ -1838,6 +1873,76 @@ module mpa_tb;
     verify_tiles(64);
     verify_tiles(64);
     stop_background();
+    held_start_reset();
+  endtask
+
+  // PACKET START HELD IN THE ROUTER ACROSS A FABRIC RESET
+  // Every pixel beat reads word 0, so bank 0 is never free for a mask write
+  // and the four halves of ink 0's first packet keep all its credits. The next
+  // packet's first half then waits in the router, and a fabric reset must drop
+  // it together with the FIFO.
+  bit hold_run = 0;
+
+  task automatic hold_bank();
+    while (hold_run)
+      pixel(pick(0, 63), solid(3));
+  endtask
+
+  task automatic held_start_reset();
+    mpa_packet p;
+    ml_gap = 0;
+    ser_drain = 1000;
+    ser_stall_until = 0;
+
+    // FIFO pointers back to entry 0, so the held half sits in entry 0
+    reset_pulse(0, 1, 10000);
+    settle_resets();
+    write_reg(A_TILE, ALL, 0, 9);
+    write_reg(A_LINE, ALL, 0, 0);
+    write_reg(A_POSITION, ALL, 0, 0);
+    hold_run = 1;
+    fork
+      hold_bank();
+    join_none
+    cycles(20);
+
+    // credits of inks 0 and 1 used up, then a one-beat packet and a packet for ink 0
+    // The entry behind the held half is a packet start too. A head that the reset
+    // failed to clear is reloaded from the read side at the first edges of the
+    // reset, and it would be dropped there if that entry were not a start.
+    new_content(0, 2);
+    load(0, 2);
+    new_content(1, 2);
+    load(1, 2);
+    p = new();
+    p.dest.push_back(0);
+    p.half.push_back({rand32(), rand32()});
+    ml_q.push_back(p);
+    new_content(0, 2);
+    load(0, 2);
+    wait_loads_sent();
+    cycles(20);
+    reset_pulse(0, 1, 10000);
+    settle_resets();
+
+    // a high half for ink 0 word 0 with no low half before it. The data repeats
+    // ink 2's word 0, so steering by packet would change no tile either.
+    p = new();
+    p.dest.push_back(2);
+    p.half.push_back(intended[2][0][63:0]);
+    p.dest.push_back(0);
+    p.half.push_back(intended[2][0][127:64]);
+    ml_q.push_back(p);
+    wait_loads_sent();
+    cycles(20);
+    hold_run = 0;
+    drain();
+
+    // banks free: the queued words land and the high half is dropped
+    cycles(200);
+    for (int n = 0; n < 32; n++)
+      pixel(pick(0, 63), solid(3));
+    flush();
   endtask
 
   // RESETS ACROSS THE MASK-LOAD FIFO
