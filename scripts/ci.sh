@@ -26,7 +26,7 @@ step() {
 }
 
 # FUNCTION
-step bench-top signoff run signoff/mpa_top.toml --only lock,design,bench --out build/ci/signoff-top
+step bench-top signoff run signoff/mpa_top.toml --only lock,design,bench,coverage --out build/ci/signoff-top
 step bench-ink signoff run signoff/mpa_ink.toml --only lock,design,bench --out build/ci/signoff-ink
 step mutants-top signoff run signoff/mpa_top.toml --only mutants --out build/ci/mutants-top
 
