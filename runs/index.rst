@@ -31,6 +31,7 @@ ink-11   2119 sites                              final         32.5      5.3    
 ink-12   2118 sites                              final         45.6      6.1       0         0            7566        51.02, 53.12
 ink-13   2116 sites                              sign-off 2    49.1      1.7       0         0, 0         7559        51.09, 52.87
 ink-14   M5 straps over the register files       sign-off 3    49.5      2.2       0         0, 0         7559        51.09, 52.87
+ink-15   bench in the design, last RTL change    sign-off 4    49.5      2.2       0         0, 0         7559        51.09, 52.87
 top-01   first floorplan                         place check   --        --        22,922    --           --          --
 top-02   12 um column channel, arm pins moved    place check   --        --        18,276    --           --          --
 top-03   arm egress as unbuffered M7 drops       place check   --        --        32        --           --          --
@@ -54,6 +55,7 @@ top-20   FIFO row gates in the RTL               final         -95.9     6.6    
 top-21   setup margin 60 ps                      sign-off 3    105.1     6.7       1         0, 0         118934      53.11
 top-22   channels rounded down to the grid       sign-off 4    95.0      0.4       2         0, 0         118458      53.33
 top-23   rows two short of the north edge        final         75.7      1.6       3         0            118458      --
+top-24   partitions' own power counted           sign-off 5    90.7      3.1       3         0, 0         118458      --
 =======  ======================================  ============  ========  ========  ========  ===========  ==========  ==================
 
 Records:

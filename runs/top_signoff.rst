@@ -174,3 +174,37 @@ Not run or not judged
   FIFO change, which lies in the top alone.
 * The top's global route still reports overflow on a few gcell edges (see the
   route record), which the detailed router clears.
+
+Sign-off 5 (top-24): the partitions' own power
+-----------------------------------------------
+
+Sign-off 5 and 6 ran whole on the top-23 layout after the partition's own
+sign-off had passed (ink-15). The level check then passes, and each partition
+counts with the 40.82 mW of its own workload instead of nothing, so the top's
+grid carries about 330 mW:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 4.6594 % (at most 2), 32.6 mV at u_ink0 (164.492, 416.565)
+           fail drop/VSS: 4.5603 % (at most 2), 31.9 mV at u_ink7 (39, 27.692)
+   PASS  mutants      2 of 2 items passed
+   figures: ... power_mw=330.5 ... setup_slack_ns=0.090731 hold_slack_ns=0.003058
+
+Every other check passed in both runs. Sign-off 5 also failed the level
+check, because its pending row had been written while the partition was still
+open. Sign-off 6, with the drop listed and that row removed, ended OPEN on
+the drop alone.
+
+The drop of top-23's partial run (0.62%) left the partitions' power out. We
+have not yet traced where the 32 mV builds up. The M8 and M9 straps, 1.6 um
+wide with a pair every 20 um, are the first suspect, since 2.0 um is the
+widest that these layers allow and only a denser pitch can add metal. A trial
+at 4.8 um stopped in the grid stage:
+
+.. code-block:: text
+
+   [ERROR PDN-0107] Width (4.8000 um) specified for layer M8 is greater than maximum width (2.0000 um).
+
+The next run halves the pitch of both layers and moves the bump points onto
+the new straps. It was not run.
