@@ -381,6 +381,15 @@ serializer notch       119.664 x 235.98 um             28,238 um2
 top die (the L)        bounding box less the notch     90,220 um2
 =====================  ==============================  ==================
 
+.. image:: images/mpa_ink.png
+   :width: 480
+   :alt: Routed partition: mask macros in facing pairs along the north edge
+
+The picture is the routed partition of run ink-15, drawn by
+``make ink-readme-picture``: the four mask macros along the north edge in two
+facing pairs, the coverage register files at the east end, and the egress
+register along the south edge.
+
 The partition's utilization is 51.09% placed and 52.87% final. Every channel
 between partitions is 11.88 um, the 12 um of the plan rounded down to the
 placement grid. The planning figures below assumed the estimated partition and

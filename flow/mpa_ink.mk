@@ -152,3 +152,10 @@ $(INK_BUILD)/equiv/passed: $(INK_BUILD)/equiv.key
 	  > $(INK_BUILD)/logs/equiv.log 2>&1 || { tail -5 $(INK_BUILD)/logs/equiv.log; exit 1; }
 	@tail -1 $(INK_BUILD)/logs/equiv.log
 	@touch $@
+
+# README PICTURE
+# The routed partition, drawn at 0.25 um a pixel for the README.
+.PHONY: ink-readme-picture
+ink-readme-picture: $(INK_BUILD)/final.def flow/common/picture.tcl
+	DEF=$(INK_BUILD)/final.def IMAGE=doc/images/mpa_ink.png MACROS="$(INK_MACROS)" RESOLUTION=0.25 \
+	  $(call run_picture,flow/common/picture.tcl) > $(INK_BUILD)/logs/picture_readme.log 2>&1

@@ -6,6 +6,10 @@ foreach lef [concat $cell_lefs [asap7_macro_files $::env(MACROS) lef]] {
 }
 read_def $::env(DEF)
 
-foreach layer {M1 M2 M3 M4 M5} {
+# The README's picture is drawn coarser.
+if {[info exists ::env(RESOLUTION)]} {
+  set resolution $::env(RESOLUTION)
+} else {
+  set resolution 0.05
 }
-save_image -resolution 0.05 $::env(IMAGE)
+save_image -resolution $resolution $::env(IMAGE)
