@@ -16,7 +16,9 @@ def drop_pct(path):
     except (OSError, ValueError) as error:
         return None, f"{path} cannot be read ({error})"
     figures = dict(report.get("figures", {}))
-    figures.update(report.get("checks", {}).get("ir", {}).get("figures", {}))
+    # A check's own figures carry their value in a table.
+    for name, entry in report.get("checks", {}).get("ir", {}).get("figures", {}).items():
+        figures[name] = entry.get("value") if isinstance(entry, dict) else entry
     drops = {name: value for name, value in figures.items() if FIGURE.match(name) and isinstance(value, (int, float))}
     if not drops:
         status = report.get("checks", {}).get("ir", {}).get("status", "not run")

@@ -74,3 +74,4 @@ Records:
 * ``top_signoff.rst``: the top's four sign-off runs, the drop at the north
   edge of the hub, and the flat timing across the hierarchy (top-16, top-17,
   top-21 to top-23).
+* ``make_signoff.rst``: ``make signoff`` from a clean checkout.
