@@ -74,7 +74,7 @@ check-selftest: build/mpa_ink/place.def build/mpa_ink/place.v
 	  > $(CHECK_BUILD)/bad_channels.log 2>&1
 	grep -q '^channels: FAIL u_ink6 to u_ink7, north-south, 19.980 um' $(CHECK_BUILD)/bad_channels.log
 	! python3 checks/ir_shares.py tests/cases/ir_reports > $(CHECK_BUILD)/bad_ir.log 2>&1
-	grep -q '^ir: FAIL mpa_ink 1.300% > 1.0%' $(CHECK_BUILD)/bad_ir.log
+	grep -q '^ir: FAIL mpa_ink 0.700% > 0.6%, mpa_top 2.500% > 2.4%, sum 3.200% > 3.0%' $(CHECK_BUILD)/bad_ir.log
 	! bash scripts/reset_check.sh tests/cases/reset_removed.patch > $(CHECK_BUILD)/bad_reset.log 2>&1
 	grep -q '^reset: FAIL [1-9][0-9]* of [0-9]* samples unknown' $(CHECK_BUILD)/bad_reset.log
 	python3 tests/cases/scan_link_cut.py build/mpa_ink/place.v $(CHECK_BUILD)/scan_cut.v > $(CHECK_BUILD)/scan_cut.log

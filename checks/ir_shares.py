@@ -2,9 +2,12 @@
 import json
 import re
 import sys
+import tomllib
 
-# Static drop shares of the 3% per rail, from the sign-off reports of each level.
-SHARES = (("mpa_ink", 1.0), ("mpa_top", 2.0))
+# Static drop shares of the 3% per rail (requirements, Power): each level's share is its
+# ir_drop_pct in its sign-off limits, and the measured drops of both levels must also sum
+# to at most 3% per rail.
+LEVELS = ("mpa_ink", "mpa_top")
 TOTAL_PCT = 3.0
 FIGURE = re.compile(r"^ir_drop_pct(_\w+)?$")
 
@@ -26,12 +29,26 @@ def drop_pct(path):
     return max(drops.values()), None
 
 
+def shares(limits_dir):
+    found = []
+    for level in LEVELS:
+        path = f"{limits_dir}/{level}.limits.toml"
+        try:
+            with open(path, "rb") as handle:
+                found.append((level, float(tomllib.load(handle)["limits"]["ir_drop_pct"])))
+        except (OSError, ValueError, KeyError, TypeError, tomllib.TOMLDecodeError) as error:
+            print(f"ir: FAIL no ir_drop_pct share in {path} ({error})")
+            sys.exit(1)
+    return found
+
+
 def main():
     root = sys.argv[1] if len(sys.argv) > 1 else "build/signoff"
+    limits_dir = sys.argv[2] if len(sys.argv) > 2 else "signoff"
     misses = []
     total = 0.0
     measured = 0
-    for level, limit in SHARES:
+    for level, limit in shares(limits_dir):
         drop, problem = drop_pct(f"{root}/{level}/report.json")
         if problem:
             print(f"ir: {problem}")
@@ -42,7 +59,7 @@ def main():
         print(f"ir: {level} {drop:.3f}% against its share of {limit:.1f}%")
         if drop > limit:
             misses.append(f"{level} {drop:.3f}% > {limit:.1f}%")
-    if measured == len(SHARES):
+    if measured == len(LEVELS):
         print(f"ir: partition and top together {total:.3f}% against {TOTAL_PCT:.1f}%")
         if total > TOTAL_PCT:
             misses.append(f"sum {total:.3f}% > {TOTAL_PCT:.1f}%")

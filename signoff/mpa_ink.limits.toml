@@ -20,9 +20,14 @@ top_layer = "M6"
 top_supply_layer = "M6"
 
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 0.6
 
 # Macro power for the drop analysis
 [power]
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeregfile_64x64 = 1.5
+
+# Outline at RTL freeze: 114.264 x 66.15 um for 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7560

@@ -69,7 +69,7 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 2.4
 
 [[goal]]
 figure = "bench_ink_pixels_per_cycle"
@@ -82,3 +82,8 @@ max = 9
 [[goal]]
 figure = "bench_loop_cycles"
 max = 8
+
+# Outline at RTL freeze: bounding box of 250.992 x 471.96 um around the notch
+[[goal]]
+figure = "die_area_um2"
+max = 118460
