@@ -520,8 +520,10 @@ Power grid
   on VDD in one partition and on VSS or a gap in the next, because the
   partitions' offsets in the top are not a multiple of its pitch.
 * The 3% static IR limit is shared, because the drops of the two levels add:
-  1.0% inside a partition from its M6 pins, and 2.0% in the top from the
-  sources to the partition pins. Macros count 3.0 mW (``fakeram_256x64``) and
+  0.6% inside a partition from its M6 pins, and 2.4% in the top from the
+  bump feed points to the partition pins. The first split was 1.0% and 2.0%,
+  and it moved at RTL freeze once the signed-off partition measured 0.394%.
+  Macros count 3.0 mW (``fakeram_256x64``) and
   1.5 mW (``fakeregfile_64x64``) each.
 
 Routing layers and cells
