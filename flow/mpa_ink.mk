@@ -46,11 +46,11 @@ $(INK_BUILD)/scan.key: $(INK_BUILD)/pdn.def flow/mpa_ink/scan.tcl flow/common/sc
 	$(update_key)
 $(INK_BUILD)/place.key: $(INK_BUILD)/scan.def flow/mpa_ink/place.tcl flow/common/scan_stitch.tcl $(INK_COMMON) FORCE
 	$(update_key)
-$(INK_BUILD)/clock.key: $(INK_BUILD)/place.def flow/mpa_ink/clock.tcl flow/common/scan_restitch.tcl $(INK_COMMON) FORCE
+$(INK_BUILD)/clock.key: $(INK_BUILD)/place.def flow/mpa_ink/clock.tcl flow/common/scan_restitch.tcl flow/common/scan_stitch.tcl $(INK_COMMON) FORCE
 	$(update_key)
 $(INK_BUILD)/route.key: $(INK_BUILD)/clock.def flow/mpa_ink/route.tcl $(INK_COMMON) FORCE
 	$(update_key)
-$(INK_BUILD)/final.key: $(INK_BUILD)/route.def flow/mpa_ink/finish.tcl $(INK_COMMON) FORCE
+$(INK_BUILD)/final.key: $(INK_BUILD)/route.def flow/mpa_ink/finish.tcl flow/common/finish.tcl $(INK_COMMON) FORCE
 	$(update_key)
 $(INK_BUILD)/gds.key: $(INK_BUILD)/final.def flow/common/gds.py flow/common/asap7.tcl FORCE
 	$(update_key)
@@ -58,11 +58,11 @@ $(INK_BUILD)/views.key: $(INK_BUILD)/final.def flow/mpa_ink/views.tcl $(INK_COMM
 	$(update_key)
 $(INK_BUILD)/eco.key: $(INK_BUILD)/clock.def flow/mpa_ink/eco.tcl $(INK_COMMON) FORCE
 	$(update_key)
-$(INK_BUILD)/picture.key: $(INK_BUILD)/place.def flow/common/picture.tcl FORCE
+$(INK_BUILD)/picture.key: $(INK_BUILD)/place.def flow/common/picture.tcl flow/common/asap7.tcl FORCE
 	$(update_key)
-$(INK_BUILD)/final_picture.key: $(INK_BUILD)/final.def flow/common/picture.tcl FORCE
+$(INK_BUILD)/final_picture.key: $(INK_BUILD)/final.def flow/common/picture.tcl flow/common/asap7.tcl FORCE
 	$(update_key)
-$(INK_BUILD)/equiv.key: $(INK_BUILD)/place.v $(INK_RTL) tools/equivalence.sh tools/tools.mk FORCE
+$(INK_BUILD)/equiv.key: $(INK_BUILD)/place.v $(INK_RTL) tools/equivalence.sh tools/tools.mk flow/common/asap7.tcl FORCE
 	$(update_key)
 
 # SYNTHESIS

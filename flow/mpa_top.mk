@@ -11,7 +11,7 @@ TOP_SDC := constraints/mpa_top.sdc
 TOP_VIEWS ?= $(INK_VIEWS)
 TOP_ABSTRACT := $(TOP_BUILD)/views/mpa_ink.lef
 TOP_PARTITION := INK_LEF=$(TOP_ABSTRACT) INK_LIB=$(TOP_VIEWS)/mpa_ink_SS.lib
-TOP_COMMON := tools/tools.mk tools/mpa_top.mk flow/common/asap7.tcl flow/common/stage.tcl \
+TOP_COMMON := tools/tools.mk tools/mpa_top.mk tools/layout.tcl flow/common/asap7.tcl flow/common/stage.tcl \
   flow/mpa_top/setup.tcl $(TOP_SDC) $(TOP_ABSTRACT) $(TOP_VIEWS)/mpa_ink_SS.lib
 
 .PHONY: top-flat top top-views top-synth top-floorplan top-pdn top-scan top-place top-clock top-route top-final top-gds top-signoff top-picture top-clean
@@ -41,19 +41,19 @@ $(TOP_BUILD)/floorplan.key: $(TOP_BUILD)/synth.v flow/mpa_top/floorplan.tcl $(TO
 	$(update_key)
 $(TOP_BUILD)/pdn.key: $(TOP_BUILD)/floorplan.def flow/mpa_top/pdn.tcl $(TOP_COMMON) FORCE
 	$(update_key)
-$(TOP_BUILD)/scan.key: $(TOP_BUILD)/pdn.def flow/mpa_top/scan.tcl $(TOP_DESIGN) $(TOP_COMMON) FORCE
+$(TOP_BUILD)/scan.key: $(TOP_BUILD)/pdn.def flow/mpa_top/scan.tcl flow/common/scan_swap.tcl $(TOP_DESIGN) $(TOP_COMMON) FORCE
 	$(update_key)
-$(TOP_BUILD)/place.key: $(TOP_BUILD)/scan.def flow/mpa_top/place.tcl flow/mpa_top/scan_chains.tcl $(TOP_COMMON) FORCE
+$(TOP_BUILD)/place.key: $(TOP_BUILD)/scan.def flow/mpa_top/place.tcl flow/mpa_top/scan_chains.tcl flow/common/scan_stitch.tcl $(TOP_COMMON) FORCE
 	$(update_key)
 $(TOP_BUILD)/clock.key: $(TOP_BUILD)/place.def flow/mpa_top/clock.tcl $(TOP_COMMON) $(TOP_VIEWS)/mpa_ink_FF.lib FORCE
 	$(update_key)
 $(TOP_BUILD)/route.key: $(TOP_BUILD)/clock.def flow/mpa_top/route.tcl $(TOP_COMMON) $(TOP_VIEWS)/mpa_ink_FF.lib FORCE
 	$(update_key)
-$(TOP_BUILD)/final.key: $(TOP_BUILD)/route.def flow/mpa_top/finish.tcl $(TOP_COMMON) $(TOP_VIEWS)/mpa_ink_FF.lib FORCE
+$(TOP_BUILD)/final.key: $(TOP_BUILD)/route.def flow/mpa_top/finish.tcl flow/common/finish.tcl $(TOP_COMMON) $(TOP_VIEWS)/mpa_ink_FF.lib FORCE
 	$(update_key)
 $(TOP_BUILD)/gds.key: $(TOP_BUILD)/final.def $(TOP_ABSTRACT) $(TOP_VIEWS)/mpa_ink.gds flow/common/gds.py FORCE
 	$(update_key)
-$(TOP_BUILD)/picture.key: $(TOP_BUILD)/pdn.def $(TOP_BUILD)/groute.def flow/mpa_top/picture.tcl $(TOP_ABSTRACT) FORCE
+$(TOP_BUILD)/picture.key: $(TOP_BUILD)/pdn.def $(TOP_BUILD)/groute.def flow/mpa_top/picture.tcl flow/common/asap7.tcl $(TOP_ABSTRACT) FORCE
 	$(update_key)
 
 # PARTITION ABSTRACT

@@ -1,9 +1,9 @@
 # SCAN CHAINS BY CLOCK LEAF
-# Run after the clock tree. The chains are stitched again so that flops on one
-# leaf of the tree follow each other, since a link between two leaves, and most
-# of all between two clock gates, costs hold buffers at the fast corner. The
-# groups are split by x between the chains and snake down and up columns of
-# chain_column um, as at placement.
+# Run after the clock tree, ahead of the stitch. The chains are ordered again so
+# that flops on one leaf of the tree follow each other, since a link between two
+# leaves, and most of all between two clock gates, costs hold buffers at the fast
+# corner. The groups are split by x between the chains and snake down and up
+# columns of chain_column um, as at placement.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set column [expr {round($chain_column * $units)}]
@@ -15,14 +15,12 @@ foreach inst [$block getInsts] {
   [$inst findITerm SI] disconnect
   lappend flops $inst
 }
-set out_buffers {}
 for {set index 1} {$index <= [llength $scan_ports]} {incr index} {
   set buffer [$block findInst scan_out_buffer_$index]
   if {$buffer eq "NULL"} {
     error "scan output buffer $index is missing"
   }
   [$buffer findITerm A] disconnect
-  lappend out_buffers $buffer
 }
 
 # Buffers that repair put on the old links now drive nothing.
@@ -94,19 +92,9 @@ foreach group $ranked {
   incr taken [lindex $group 3]
 }
 
-proc port_net {block name} {
-  set port [$block findBTerm $name]
-  set net [$port getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
-    $port connect $net
-  }
-  return $net
-}
-
-# STITCH
-foreach ports $scan_ports buffer $out_buffers members [lrange $chain_groups 0 end] {
-  lassign $ports in_name out_name
+# ORDER
+set chain_order {}
+foreach ports $scan_ports members $chain_groups {
   set left [lindex $members 0 1]
   set keyed {}
   foreach group $members {
@@ -115,8 +103,7 @@ foreach ports $scan_ports buffer $out_buffers members [lrange $chain_groups 0 en
     set along [expr {$band % 2 ? $y : -$y}]
     lappend keyed [list $leaf $band $along [expr {$band % 2}]]
   }
-  set previous [port_net $block $in_name]
-  set length 0
+  set chain_flops {}
   foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
     lassign $entry leaf band along upward
     set order [lsort -integer -index 2 [dict get $groups $leaf]]
@@ -124,21 +111,9 @@ foreach ports $scan_ports buffer $out_buffers members [lrange $chain_groups 0 en
       set order [lreverse $order]
     }
     foreach member $order {
-      set inst [lindex $member 0]
-      [$inst findITerm SI] connect $previous
-      set qn [$inst findITerm QN]
-      set previous [$qn getNet]
-      if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "scan_[$inst getName]"]
-        $qn connect $previous
-      }
-      set last $inst
-      incr length
+      lappend chain_flops [lindex $member 0]
     }
   }
-  [$buffer findITerm A] connect $previous
-  lassign [$last getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts "scan: chain $in_name to $out_name restitched by clock leaf, $length flops"
+  lappend chain_order [list {*}$ports $chain_flops]
 }
+puts "scan: chains ordered by clock leaf, [dict size $groups] leaves"

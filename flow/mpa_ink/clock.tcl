@@ -127,6 +127,7 @@ detailed_placement
 
 # SCAN CHAINS
 source flow/common/scan_restitch.tcl
+source flow/common/scan_stitch.tcl
 
 # PORT BUDGETS
 # Budgets now count from the mean arrival of the built tree.

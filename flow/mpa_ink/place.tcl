@@ -9,12 +9,41 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -density $place_density -random_seed 1
 
 # SCAN CHAINS
+# The flops are split by x into one chain per port pair, and each chain snakes
+# down and up columns of chain_column um from the north edge, where its ports
+# are.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set column [expr {round($chain_column * $units)}]
+set flops {}
+foreach inst [$block getInsts] {
+  if {![regexp {^SDFHx[0-9]_} [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  lappend flops [list $inst $x $y]
+}
+set flops [lsort -integer -index 1 $flops]
+set share [expr {([llength $flops] + [llength $scan_ports] - 1) / [llength $scan_ports]}]
+
+set chain_order {}
+set index 0
+foreach ports $scan_ports {
+  set members [lrange $flops [expr {$index * $share}] [expr {($index + 1) * $share - 1}]]
+  incr index
+  set left [lindex $members 0 1]
+  set keyed {}
+  foreach flop $members {
+    lassign $flop inst x y
+    set band [expr {($x - $left) / $column}]
+    lappend keyed [list $inst $band [expr {$band % 2 ? $y : -$y}]]
+  }
+  set ordered [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
+  lappend chain_order [list {*}$ports [lmap entry $ordered { lindex $entry 0 }]]
+}
 source flow/common/scan_stitch.tcl
 
 # PORT BUFFERS
 # An input that reaches logic, and not only its port register, gets a buffer
 # of its own, so that the outside drives one known pin.
-set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getIoType] ne "INPUT" || $name eq "core_clk"} continue

@@ -17,6 +17,7 @@ global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pa
 
 # SCAN CHAINS
 source flow/mpa_top/scan_chains.tcl
+source flow/common/scan_stitch.tcl
 
 # EGRESS DRIVERS
 # A partition's egress output drives at most 23 fF, and ink 0's drop to the notch edge is

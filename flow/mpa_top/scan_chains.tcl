@@ -1,7 +1,6 @@
-# SCAN CHAINS
-# Sourced after global placement. Each chain holds the scan flops of one clock and is
-# stitched by nearest neighbour from its input port. SDFH has only QN, so the shifted
-# data inverts at every stage.
+# SCAN CHAIN ORDER
+# Sourced after global placement. Each chain holds the scan flops of one clock and runs
+# by nearest neighbour from its input port.
 set block [ord::get_db_block]
 
 # Port that clocks a pin, traced back through clock gates and buffers
@@ -26,16 +25,6 @@ proc clock_source {iterm} {
     set net $next
   }
   return ""
-}
-
-proc port_net {block name} {
-  set port [$block findBTerm $name]
-  set net [$port getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
-    $port connect $net
-  }
-  return $net
 }
 
 proc port_location {block name} {
@@ -101,56 +90,13 @@ foreach clock [dict keys $domains] {
     dict set members $port [lrange $walk [expr {$index * $share}] [expr {($index + 1) * $share - 1}]]
     incr index
   }
+  puts "scan: [llength $walk] flops on $clock for [join $ports]"
 }
 
-# STITCH
-set index 0
+# ORDER
+set chain_order {}
 foreach chain $scan_chains {
-  lassign $chain in_name out_name clock
-  incr index
+  lassign $chain in_name out_name
   set ordered [nearest_order [dict get $members $in_name] [port_location $block $in_name]]
-
-  # The port was tied low in the source; the tie cell goes.
-  set out_net [port_net $block $out_name]
-  foreach iterm [$out_net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set driver [$iterm getInst]
-    $iterm disconnect
-    set still_driving 0
-    foreach other [$driver getITerms] {
-      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { incr still_driving }
-    }
-    if {!$still_driving && [[$driver getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW}} {
-      odb::dbInst_destroy $driver
-    }
-  }
-
-  set previous [port_net $block $in_name]
-  foreach flop $ordered {
-    set inst [lindex $flop 0]
-    [$inst findITerm SI] connect $previous
-    set qn [$inst findITerm QN]
-    set previous [$qn getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "scan_[$inst getName]"]
-      $qn connect $previous
-    }
-  }
-
-  # The last flop drives the port through a buffer, so that the port net keeps its name.
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $chain_out_buffer] "scan_out_buffer_$index"]
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm Y] connect $out_net
-  lassign [[lindex $ordered end 0] getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts "scan: chain $in_name to $out_name on $clock, [llength $ordered] flops, last [[lindex $ordered end 0] getName]"
+  lappend chain_order [list $in_name $out_name [lmap flop $ordered { lindex $flop 0 }]]
 }
-
-# Every scan flop must be on a chain.
-foreach inst [$block getInsts] {
-  if {[regexp {^SDFHx[0-9]_} [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
-    error "scan: [$inst getName] is on no chain"
-  }
-}
-global_connect
