@@ -26,7 +26,7 @@ top-place: $(TOP_BUILD)/place.def
 top-clock: $(TOP_BUILD)/clock.def
 top-route: $(TOP_BUILD)/route.def
 top-final: $(TOP_BUILD)/final.def
-top-gds: $(TOP_BUILD)/final.gds
+top-gds: $(TOP_BUILD)/final.gds $(TOP_BUILD)/bumps.toml
 top-signoff: top-gds
 	signoff run signoff/mpa_top.toml
 top-picture: $(TOP_BUILD)/floorplan.png $(TOP_BUILD)/congestion.png
@@ -103,6 +103,15 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.key
 	  --macros "fakeram_256x64 fakeregfile_64x64" --lef $(TOP_ABSTRACT) \
 	  --gds $(TOP_VIEWS)/mpa_ink.gds --empty 'fake.*' > $(TOP_BUILD)/logs/gds.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/gds.log; rm -f $@; exit 1; }
+
+# BUMP FEED POINTS
+# Sign-off compares the committed list with this one, so the list follows the bump plan.
+$(TOP_BUILD)/bumps.toml: flow/mpa_top/bumps.py
+	@mkdir -p $(dir $@)
+	python3 $< $@
+.PHONY: top-bumps
+top-bumps: $(TOP_BUILD)/bumps.toml
+	cp $< signoff/mpa_top.bumps.toml
 
 # FLAT TIMING
 # Both levels' final netlists and parasitics as one design, in each mode at SS and FF,

@@ -15,8 +15,14 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M7 -width $strap_width -pitch $strap_pitch -offset $strap_offset
-add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 20.0 -offset 5.0
+
+# M8 and M9 are as thin as M7 (0.4 ohm a square), and each bump feeds its pad through
+# them alone. At 1.6 um every 20 um per net the top dropped 4.7%, so both layers take
+# the widest strap that the kit allows, one of each net every 10 um: VSS on 5 um plus
+# multiples of 10 um, VDD on multiples of 10 um. flow/mpa_top/bumps.py places the bump
+# feed points on these straps.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -pitch 10.0 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -pitch 10.0 -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M7 M8}
 
