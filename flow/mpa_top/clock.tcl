@@ -20,12 +20,13 @@ read_constraints
 estimate_parasitics -placement
 
 # PARTITION CLOCK PINS
-# The egress of inks 0 to 2 has no repeater and no room for a hold cell. Where a partition's
-# egress drop is short (ink 2 sits right over the notch edge), its outputs come too early at
-# FF, so that partition gets one more buffer beside its clock pin, about 20 ps at SS and
-# 10 ps at FF. The far drops need the time for setup at SS and keep the balanced clock.
+# The egress of inks 0 to 2 drops on M7 from the partition's south edge to the notch's
+# north edge, with one driver and no room for a hold cell. A drop shorter than 20 um (ink 2
+# sits 10 um over the notch edge) leaves its outputs at the port too early for the hold
+# budget at FF, so such a partition is clocked one buffer later, about 20 ps at SS and
+# 10 ps at FF. The longer drops need that time for setup at SS and keep the balanced clock.
 set ink_clock_buffer BUFx12f_ASAP7_75t_R
-set egress_hold_margin 10.0
+set short_drop 20.0
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
@@ -33,15 +34,12 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   regexp {(\d+)$} $name -> index
   if {![[[$inst findITerm eg_valid] getNet] isDoNotTouch]} continue
-  set worst {}
-  foreach port [get_ports "eg${index}_valid eg${index}_data*"] {
-    set slack [get_property $port slack_min]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-  }
-  puts [format "clock: %s egress hold slack %.1f ps before the tree is trimmed" $name $worst]
-  if {$worst >= $egress_hold_margin} continue
+  lassign [[$inst findITerm eg_valid] getAvgXY] found pin_x pin_y
+  set port [$block findBTerm eg${index}_valid]
+  set port_box [[lindex [$port getBPins] 0] getBBox]
+  set drop [expr {($pin_y - [$port_box yMax]) / double($units)}]
+  puts [format "clock: %s egress drop %.1f um" $name $drop]
+  if {$drop >= $short_drop} continue
   lassign [[$inst findITerm core_clk] getAvgXY] found x y
   insert_buffer -buffer_cell $ink_clock_buffer -load_pins [get_pins $name/core_clk] \
     -buffer_name clkbuf_$name -net_name clknet_$name \
