@@ -27,7 +27,10 @@ add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M7 M8}
 
 # The kit's rules want V6 and V8 cuts further apart than pdngen's default arrays.
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+# A stack from the M7 straps down to every M2 rail spans the strap's width on M3 to M6, and
+# with a stack every row it took the vertical tracks beside each strap, where the global
+# route overflowed in the hub. The top's own cells draw a few mW, so two columns serve.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS

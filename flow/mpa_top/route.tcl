@@ -7,6 +7,7 @@ set reports $build/reports
 # GLOBAL ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+set_global_routing_layer_adjustment $upper_layers $upper_layer_adjustment
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 
 estimate_parasitics -global_routing

@@ -20,6 +20,10 @@ set clock_layers M4-M7
 set bottom_routing_layer M2
 set top_routing_layer M7
 set layer_adjustment 0.15
+# The top's cells have their pins on M1 and M2, so M5 to M7 need less room kept for pin
+# access than the layers below.
+set upper_layers M5-M7
+set upper_layer_adjustment 0.10
 
 # HOLD REPAIR
 # The HB delay cells are barred from synthesis and kept for hold alone.
