@@ -14,10 +14,9 @@ INK_FLOORPLAN_DEF ?= build/mpa_ink/place.def
 TOP_FLOORPLAN_DEF ?= build/mpa_top/place.def
 TOP_CHANNEL_DEF ?= $(firstword $(wildcard build/mpa_top/final.def) $(TOP_FLOORPLAN_DEF))
 PARTITION_LEF ?= build/mpa_ink/views/mpa_ink.lef
-TOP_PARTITION_LEF ?= build/mpa_top/views/mpa_ink.lef
 
 .PHONY: check-macros check-floorplan check-floorplan-top check-scan-ink check-scan-top check-reset \
-  check-slvt check-slvt-ci check-channels check-ir check-selftest signoff
+  check-slvt check-slvt-ci check-channels check-ir check-handoff check-pin-order check-selftest signoff
 
 check-macros:
 	tclsh checks/macros.tcl $(NETLISTS)
@@ -28,7 +27,7 @@ check-floorplan: $(INK_FLOORPLAN_DEF)
 
 # The top's setup reads the partition's abstract and timing view.
 check-floorplan-top:
-	LEVEL=mpa_top DEF=$(TOP_FLOORPLAN_DEF) EXTRA_LEF=$(TOP_PARTITION_LEF) INK_LEF=$(TOP_PARTITION_LEF) \
+	LEVEL=mpa_top DEF=$(TOP_FLOORPLAN_DEF) EXTRA_LEF=$(PARTITION_LEF) INK_LEF=$(PARTITION_LEF) \
 	  INK_LIB=$(INK_VIEWS)/mpa_ink_SS.lib $(run_floorplan_check) checks/floorplan.tcl \
 	  | grep '^floorplan' ; exit $${PIPESTATUS[0]}
 
@@ -58,6 +57,17 @@ check-channels:
 check-ir:
 	python3 checks/ir_shares.py build/signoff
 
+# HAND-OFF
+# The hand-off views read back, lowest level first, and the committed pin order
+# against the final layouts.
+run_handoff_check = $(PYTHON_EXE) checks/handoff.py $(HANDOFF) $(HANDOFF_LEVELS)
+check-handoff:
+	$(run_handoff_check)
+
+check-pin-order:
+	$(call pin_order,$(INK_BUILD)/final.def --expect $(PIN_ORDER_DIR)/mpa_ink.txt)
+	$(call pin_order,$(TOP_BUILD)/final.def --expect $(PIN_ORDER_DIR)/mpa_top.txt)
+
 # SELF-TESTS
 # Each check must fail on a known bad input, and for the reason planted in it.
 check-selftest: build/mpa_ink/place.def build/mpa_ink/place.v
@@ -83,6 +93,10 @@ check-selftest: build/mpa_ink/place.def build/mpa_ink/place.v
 	! TRACE_NETLISTS=build/mpa_ink/place.v WORK_NAME=cut-shift bash scripts/scan_shift.sh mpa_ink \
 	  $(CHECK_BUILD)/scan_cut.v > $(CHECK_BUILD)/bad_scan_shift.log 2>&1
 	grep -q '^scan: FAIL [1-9][0-9]* wrong bits' $(CHECK_BUILD)/bad_scan_shift.log
+	! $(PYTHON_EXE) checks/handoff.py tests/cases/handoff_extra_pin pin_case > $(CHECK_BUILD)/bad_handoff.log 2>&1
+	grep -q "^handoff: FAIL pin_case LEF pins against the netlist: 0 ports missing \[\], 1 extra \['spare'\]" $(CHECK_BUILD)/bad_handoff.log
+	! $(call pin_order,tests/cases/pin_order_moved.def --expect tests/cases/pin_order_moved.txt) > $(CHECK_BUILD)/bad_pin_order.log 2>&1
+	grep -q "^pin-order: FAIL mpa_ink against tests/cases/pin_order_moved.txt, 1 in all, first eg_valid" $(CHECK_BUILD)/bad_pin_order.log
 	@echo "selftest: every check fails on its bad input"
 
 # SIGN-OFF

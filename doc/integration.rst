@@ -58,6 +58,11 @@ port            edge                    requirement
 ``fab_rst_n``   west                    asynchronous, active low, at least 10 ns
 ==============  ======================  ================================================
 
+* ``core_clk`` is the chip's core clock, which the serializer shares. It enters
+  at the notch corner, next to the serializer, and the block's tree takes it
+  to the eight partitions and the hub. ``fab_clk`` is the clock of the fabric
+  that loads the masks, and drives only the write side of the mask-load FIFO
+  beside the west edge.
 * Either reset may be asserted alone or with the other, at any time. The
   minimum length of 10 ns covers both synchronizers of the reset, the two flops
   that follow each of them, the reset pipeline and the clock-gate latch. The
@@ -67,9 +72,32 @@ port            edge                    requirement
   registers. The block's clock tree is balanced internally, and its insertion
   delay is part of the Liberty views, so the chip's tree must deliver
   ``core_clk`` to the neighbours' registers in step with that arrival.
-* In scan shift both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are 1,
-  and both resets must be held high. The block has 19 scan chains, each on one
-  clock (chain 18 on ``fab_clk``, the rest on ``core_clk``).
+
+Test
+----
+
+============  ===================  ===================  ===============================
+mode          ``scan_en``,         clocks               resets
+              ``test_mode``
+============  ===================  ===================  ===============================
+``func``      0 and 0              943 and 1,250 ps     functional
+``shift``     1 and 1              10 ns both           held inactive (high)
+============  ===================  ===================  ===============================
+
+Every register is on a scan chain except the two stages of each synchronizer,
+and every chain holds one clock domain, so the chains need no lockup latch.
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The kit's scan flop
+has only an inverted output, so a chain may invert. The lengths are those of
+the layouts handed off (top run top-23):
+
+==========  ============  ==============================================  ===========
+chains      clock         registers                                       flops
+==========  ============  ==============================================  ===========
+0 to 15     ``core_clk``  two per partition, 2i and 2i+1 for ink i        1,602 and
+                                                                          1,625
+16, 17      ``core_clk``  the top's core registers                        778 and 777
+18          ``fab_clk``   the top's fabric registers                      558
+==========  ============  ==============================================  ===========
 
 Port budgets
 ------------
@@ -86,13 +114,44 @@ ports                                  clock      budget outside the block
 ``scan_*``, ``test_mode``              core_clk   380 ps in functional mode
 =====================================  =========  ===================================
 
+The ingress inputs and ``in_ready`` are registered at the north edge, over the
+hub. Each ink's egress leaves its partition's port register and crosses the
+top through buffers only, down the channels to the notch. The credits come in
+through a port register near the notch, and the mask-load port lands in the
+FIFO's write side beside the west edge. Flat timing of both levels
+(``make top-flat``, top-23 layout) gives these worst slacks against the
+budgets:
+
+===============  ================  ==============
+ports            setup at SS       hold at FF
+===============  ================  ==============
+``in_*`` in      101.9 ps          8.5 ps
+``in_ready``     169.6 ps          121.1 ps
+``egN_credit``   244.2 ps          50.4 ps
+``egN_*`` out    116.5 ps          27.2 ps
+``ml_*`` in      248.2 ps          14.0 ps
+``ml_tready``    407.8 ps          46.5 ps
+===============  ================  ==============
+
 Outline and pins
 ----------------
 
 The block is an L around the serializer, which takes the south-east quarter of
-the bounding box. The notch is free of the block's cells, wires and supply
-straps. The planned bounding box is derived in *Specification of the mask
-allocator*, section Block outline, and the LEF that the hand-off builds is the binding outline.
+the bounding box. The die is 250.992 x 471.96 um, and the notch runs from
+x = 131.328 um to the east edge and from the south edge to y = 235.98 um
+(119.664 x 235.98 um). The derivation is in *Specification of the mask
+allocator*, section Block outline.
+
+The LEF abstract is a rectangle of the bounding box, because LEF has no other
+outline for a block. Its obstructions cover the L and leave the notch free,
+except for a band 0.2 um wide along the notch's two inner edges. The block's
+wires to its egress pins end up to 0.17 um inside the notch there, so the
+serializer must keep its own layout out of that band. The block's cells,
+straps and signal wires stay out of the rest of the notch. Along the outer
+edges the block's shapes (half rails, cell layers and the wire ends at edge
+pins) stand up to 27 nm outside the bounding box. The GDS also holds the die
+area on layer 235/0 and the notch's placement blockage on layer 31/0, which
+are not process layers.
 
 =====================  =====================================================
 edge                   ports
@@ -107,34 +166,91 @@ notch west edge        ``eg4_*`` to ``eg7_*``
 notch corner           ``core_clk``
 =====================  =====================================================
 
-Each notch edge carries 1,032 egress pins on two layers. The pin order is part
-of the hand-off.
-
 The block routes signals on M1 to M7 and uses M8 and M9 for its supply grid.
-Its IR analysis takes the supply at its own M9 grid as ideal and uses the whole
-3% static drop inside the block, so any drop in the chip's grid ahead of it
-comes on top.
+
+Serializer interface at the notch
+---------------------------------
+
+Each notch edge carries four inks, 1,032 egress pins, on two layers. Each ink
+keeps the partition's own bit order along the edge, so that its wires run
+straight. On the layout handed off:
+
+========  ================  ======  ===========================================
+inks      edge              layers  placement along the edge
+========  ================  ======  ===========================================
+0 to 2    notch north       M7      interleaved bit by bit, x = 132.9 to
+                                    225.3 um
+3         notch north       M5      at the corner end, x = 132.4 to 159.8 um
+4 to 7    notch west        M4, M6  a quarter each, ink 4 at the corner, bits
+                                    alternating between the layers
+========  ================  ======  ===========================================
+
+``core_clk`` is on M6 on the notch west edge, 0.57 um below the corner. The
+position and order of every pin are in the pin-order files (see Hand-off).
+
+Supply
+------
+
+``VDD`` and ``VSS`` are pins on the block's M9 straps, which run north to
+south over the whole block and stop at the notch. The grid's rail and strap
+ends on the edges are pins too, on M1, M2 and M8. The chip feeds them from
+bumps above the straps, VDD and VSS bumps in alternate columns, with no bump
+over the notch. The IR analysis takes the feed points under each bump as ideal
+sources, so the drop in the package and the bumps comes on top. Today's feed
+points, three on the M9 strap under each 16 um pad, are listed under
+``[power]`` in ``signoff/mpa_top.toml``. The M8 and M9 grid is being made
+denser, and the bump pitch and feed points will be set again with it.
+
+The static IR limit of 3% per rail is shared between the levels: 0.6% inside
+each partition, from its M6 pins, and 2.4% in the top, from the bump feed
+points to the partition pins.
 
 Hand-off
 --------
 
-``make handoff`` will build these views from a clean checkout, once the target
-exists:
+``make handoff`` builds the views of both levels into ``build/handoff/mpa_ink``
+and ``build/handoff/mpa_top`` from the final layouts, and reads every view back
+at the end (``make check-handoff``). No view is committed.
 
-==================  =========================================================
-view                contents
-==================  =========================================================
-GDS                 the top with the eight partitions merged, and the
-                    partition alone
-LEF                 abstracts of the top and of the partition
-Liberty             timing models at SS, TT and FF, each written at its own
-                    corner
-netlist             the final Verilog netlist of each level
-SPEF                extracted parasitics of each level
-SDC                 the block's constraints, by mode (``func``, ``shift``)
-pin order           the ports of the top, by edge and layer
-rebanking note      *Rebanking of the mask tile*
-==================  =========================================================
+=========================  ================================================================
+file                       contents
+=========================  ================================================================
+``LEVEL.gds``              the layout; the top's has the eight partitions merged in
+``LEVEL.lef``              abstract: size, pins on their layers, supply pins, obstructions
+                           cut back to the outline, and for the top the notch as above
+``LEVEL_SS.lib``,          timing models at each corner, each written in a session of its
+``_TT``, ``_FF``           own from the functional constraints without the driving cell
+``LEVEL.v``                the final netlist, with scan; the top's instantiates ``mpa_ink``
+``LEVEL_SS.spef``,         extracted parasitics. The kit's extraction has one corner, so
+``_TT``, ``_FF``           the three hold the same extraction
+``LEVEL_func.sdc``,        the constraints of each mode, written out whole. Each port
+``LEVEL_shift.sdc``        budget names the register nearest the mean clock arrival as its
+                           reference pin, so they read on the final netlist alone
+``LEVEL_pins.txt``         the pin order, as in the committed files below
+=========================  ================================================================
+
+The read-back compares the netlist's ports with the LEF pins, the Liberty
+pins and each SPEF's ports, compares the GDS top cell and extent with the LEF,
+checks that the layout has no metal where the LEF leaves a layer free, and
+reads the LEF, the Liberty views and each mode's SDC on the netlist without an
+error or an unmatched object.
+
+The timing models carry the block's insertion delay as clock-tree arcs, so
+they must be timed with propagated clocks. Their setup and hold arcs include
+the block's 5% derate, but their clock-to-output arcs do not. Timed at SS
+against flat timing of the top-23 layout, in a comparison outside the flow,
+the top's model was within 1.4 ps on every input and 9 to 30 ps optimistic on
+the outputs. With the derate set on the model's delays, the outputs come out
+7 to 22 ps pessimistic, close to the clock reconvergence credit of 7 to 21 ps
+that flat timing gives on those paths.
+
+The pin order of each level is committed in ``doc/pins/mpa_ink.txt`` and
+``doc/pins/mpa_top.txt``: every port with its interface, side, layer, position
+along the edge and order along the edge. ``make pin-order`` writes both from
+the final layouts, and ``make check-pin-order`` fails when a committed file no
+longer matches its layout.
+
+*Rebanking of the mask tile* belongs to the hand-off as well.
 
 What is estimated
 -----------------
@@ -145,8 +261,3 @@ What is estimated
   macro.
 * The macro powers used for the IR analysis (3.0 mW per ``fakeram_256x64``,
   1.5 mW per ``fakeregfile_64x64``) are planning figures.
-* The outline is planned from an estimated cell count until the first
-  synthesis sets it.
-
-No measured figure is given here yet. Results will be recorded with the runs
-that produce them.

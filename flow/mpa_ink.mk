@@ -54,7 +54,7 @@ $(INK_BUILD)/final.key: $(INK_BUILD)/route.def flow/mpa_ink/finish.tcl flow/comm
 	$(update_key)
 $(INK_BUILD)/gds.key: $(INK_BUILD)/final.def flow/common/gds.py flow/common/asap7.tcl FORCE
 	$(update_key)
-$(INK_BUILD)/views.key: $(INK_BUILD)/final.def flow/mpa_ink/views.tcl $(INK_COMMON) FORCE
+$(INK_BUILD)/views.key: $(INK_BUILD)/final.def flow/mpa_ink/views.tcl flow/common/abstract_outline.py $(INK_COMMON) FORCE
 	$(update_key)
 $(INK_BUILD)/eco.key: $(INK_BUILD)/clock.def flow/mpa_ink/eco.tcl $(INK_COMMON) FORCE
 	$(update_key)
@@ -108,6 +108,8 @@ $(INK_BUILD)/final.gds: $(INK_BUILD)/gds.key
 # VIEWS FOR THE TOP
 # Liberty at each corner, each in a session of its own and from constraints
 # without the driving cell, which the model would count into every arc.
+# The abstract's obstructions are cut back to the outline at once, because
+# the top's router finds no way into an edge pin that they overhang.
 $(INK_VIEWS)/mpa_ink.lef: $(INK_BUILD)/views.key
 	@mkdir -p $(INK_VIEWS) $(INK_BUILD)/logs
 	rm -f $@
@@ -117,6 +119,7 @@ $(INK_VIEWS)/mpa_ink.lef: $(INK_BUILD)/views.key
 	    $(call run_layout,flow/mpa_ink/views.tcl,$(INK_BUILD)/logs/views_$$corner.log) > /dev/null 2>&1 \
 	    || { tail -20 $(INK_BUILD)/logs/views_$$corner.log; exit 1; }; \
 	done
+	python3 flow/common/abstract_outline.py $@
 	cp $(INK_BUILD)/final.v $(INK_VIEWS)/mpa_ink.v
 	cp $(INK_BUILD)/final.spef $(INK_VIEWS)/mpa_ink.spef
 	test -s $(INK_VIEWS)/mpa_ink.lef

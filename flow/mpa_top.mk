@@ -6,10 +6,9 @@ TOP_DESIGN := designs/mpa_top.json
 TOP_RTL ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
 TOP_SDC := constraints/mpa_top.sdc
 
-# Partition views from the partition's own flow. The top places and routes against a
-# copy of its abstract whose obstructions end at the outline.
+# Partition views from the partition's own flow
 TOP_VIEWS ?= $(INK_VIEWS)
-TOP_ABSTRACT := $(TOP_BUILD)/views/mpa_ink.lef
+TOP_ABSTRACT := $(TOP_VIEWS)/mpa_ink.lef
 TOP_PARTITION := INK_LEF=$(TOP_ABSTRACT) INK_LIB=$(TOP_VIEWS)/mpa_ink_SS.lib
 TOP_COMMON := tools/tools.mk tools/mpa_top.mk tools/layout.tcl flow/common/asap7.tcl flow/common/stage.tcl \
   flow/mpa_top/setup.tcl $(TOP_SDC) $(TOP_ABSTRACT) $(TOP_VIEWS)/mpa_ink_SS.lib
@@ -17,7 +16,7 @@ TOP_COMMON := tools/tools.mk tools/mpa_top.mk tools/layout.tcl flow/common/asap7
 .PHONY: top-flat top top-views top-synth top-floorplan top-pdn top-scan top-place top-clock top-route top-final top-gds top-signoff top-picture top-clean
 
 top: top-place top-picture
-top-views: $(TOP_ABSTRACT)
+top-views: $(TOP_BUILD)/views/mpa_top.lef
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.def
 top-pdn: $(TOP_BUILD)/pdn.def
@@ -53,13 +52,11 @@ $(TOP_BUILD)/final.key: $(TOP_BUILD)/route.def flow/mpa_top/finish.tcl flow/comm
 	$(update_key)
 $(TOP_BUILD)/gds.key: $(TOP_BUILD)/final.def $(TOP_ABSTRACT) $(TOP_VIEWS)/mpa_ink.gds flow/common/gds.py FORCE
 	$(update_key)
+$(TOP_BUILD)/views.key: $(TOP_BUILD)/final.def flow/mpa_top/views.tcl flow/common/abstract_outline.py $(TOP_COMMON) \
+  $(TOP_VIEWS)/mpa_ink_TT.lib $(TOP_VIEWS)/mpa_ink_FF.lib FORCE
+	$(update_key)
 $(TOP_BUILD)/picture.key: $(TOP_BUILD)/pdn.def $(TOP_BUILD)/groute.def flow/mpa_top/picture.tcl flow/common/asap7.tcl $(TOP_ABSTRACT) FORCE
 	$(update_key)
-
-# PARTITION ABSTRACT
-$(TOP_ABSTRACT): $(TOP_VIEWS)/mpa_ink.lef flow/mpa_top/partition_abstract.py
-	@mkdir -p $(dir $@)
-	python3 flow/mpa_top/partition_abstract.py $< $@
 
 # SYNTHESIS
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.key
@@ -112,6 +109,24 @@ $(TOP_BUILD)/bumps.toml: flow/mpa_top/bumps.py
 .PHONY: top-bumps
 top-bumps: $(TOP_BUILD)/bumps.toml
 	cp $< signoff/mpa_top.bumps.toml
+
+# VIEWS FOR THE CHIP
+# As for the partition: Liberty at each corner in a session of its own, from the
+# functional constraints without the driving cell. The abstract's obstructions
+# end at the outline and leave the serializer's notch free.
+TOP_VIEW_CORNERS := SS TT FF
+$(TOP_BUILD)/views/mpa_top.lef: $(TOP_BUILD)/views.key
+	@mkdir -p $(TOP_BUILD)/views $(TOP_BUILD)/logs
+	rm -f $@
+	grep -v set_driving_cell $(TOP_SDC) > $(TOP_BUILD)/views/mpa_top.sdc
+	for corner in $(TOP_VIEW_CORNERS); do \
+	  CORNER=$$corner MODE=func BUILD_DIR=$(TOP_BUILD) $(TOP_PARTITION) \
+	    $(call run_layout,flow/mpa_top/views.tcl,$(TOP_BUILD)/logs/views_$$corner.log) > /dev/null 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/logs/views_$$corner.log; exit 1; }; \
+	  $(call check_layout_log,$(TOP_BUILD)/logs/views_$$corner.log) || exit 1; \
+	done
+	python3 flow/common/abstract_outline.py $@ --def $(TOP_BUILD)/final.def
+$(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_BUILD)/views/mpa_top_$(corner).lib): $(TOP_BUILD)/views/mpa_top.lef ;
 
 # FLAT TIMING
 # Both levels' final netlists and parasitics as one design, in each mode at SS and FF,

@@ -17,7 +17,7 @@ sdc = ["constraints/mpa_top.sdc"]
 # Hardened partition, eight copies
 [[macro]]
 name = "mpa_ink"
-lef = "build/mpa_top/views/mpa_ink.lef"
+lef = "build/mpa_ink/views/mpa_ink.lef"
 gds = "build/mpa_ink/views/mpa_ink.gds"
 lib = { slow = "build/mpa_ink/views/mpa_ink_SS.lib", typical = "build/mpa_ink/views/mpa_ink_TT.lib", fast = "build/mpa_ink/views/mpa_ink_FF.lib" }
 

@@ -1,4 +1,5 @@
 source flow/mpa_ink/setup.tcl
+set_thread_count 3
 set corner $::env(CORNER)
 set views $build/views
 

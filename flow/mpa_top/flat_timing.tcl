@@ -39,6 +39,31 @@ report_checks -path_delay min -group_path_count 10 -format end
 report_checks -path_delay max -fields {fanout capacitance slew input_pins} -digits 1
 report_checks -path_delay min -fields {fanout capacitance slew input_pins} -digits 1
 
+# PORTS
+# Worst slack of each interface's ports against its budget, the partitions' egress
+# registers included.
+proc port_slack {delay args} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay {*}$args -sort_by_slack] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set interfaces [list \
+  "ingress in" [list -from [get_ports {in_valid in_cfg in_region[*] in_data[*]}]] \
+  "ingress out" [list -to [get_ports in_ready]] \
+  "egress in" [list -from [get_ports {eg*_credit}]] \
+  "egress out" [list -to [get_ports {eg*_valid eg*_data[*]}]] \
+  "mask load in" [list -from [get_ports {ml_tvalid ml_tlast ml_tdest[*] ml_tdata[*]}]] \
+  "mask load out" [list -to [get_ports ml_tready]]]
+foreach {name ports} $interfaces {
+  puts [format "flat %s %s: %s, setup %.1f ps, hold %.1f ps" $mode $corner $name \
+    [port_slack max {*}$ports] [port_slack min {*}$ports]]
+}
+
 # SKEW
 # Clock arrival at the clock pin of every flop on core_clk, in the top and in every
 # partition. Clock gates and SRAMs are left out, since both are clocked early on purpose.

@@ -1,0 +1,18 @@
+source flow/mpa_top/setup.tcl
+set_thread_count 3
+
+# The port budgets name the register nearest the mean clock arrival, so the
+# constraints are read on the routed layout with its parasitics, at the slow
+# and the fast corner, and written out resolved.
+read_kit_corners {SS FF}
+read_lef $partition_lef
+foreach corner {SS FF} {
+  read_liberty -corner $corner [string map [list _SS.lib _$corner.lib] $partition_lib]
+}
+load_stage final
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/final.spef
+}
+set ::clock_tree_built 1
+read_sdc $sdc
+write_sdc -no_timestamp $::env(SDC_OUT)
