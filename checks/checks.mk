@@ -85,6 +85,13 @@ check-selftest: build/mpa_ink/place.def build/mpa_ink/place.v
 	grep -q '^channels: FAIL u_ink6 to u_ink7, north-south, 19.980 um' $(CHECK_BUILD)/bad_channels.log
 	! python3 checks/ir_shares.py tests/cases/ir_reports > $(CHECK_BUILD)/bad_ir.log 2>&1
 	grep -q '^ir: FAIL mpa_ink 0.700% > 0.6%, mpa_top 2.500% > 2.4%, sum 3.200% > 3.0%' $(CHECK_BUILD)/bad_ir.log
+	python3 scripts/ir_path.py --network tests/cases/ir_path_chain.net --sources tests/cases/ir_path_sources.toml \
+	  --net VDD --supply 0.7 --block-power mpa_ink=0.7 > $(CHECK_BUILD)/ir_path_chain.log 2>&1
+	grep -q '^ir-path: VDD 36.87 mV at u_ink0, M9 2.51, V8 0.03, M8 7.52, V7 0.05, M7 18.80, V6 1.37, M6 pins 6.60' \
+	  $(CHECK_BUILD)/ir_path_chain.log
+	! python3 scripts/ir_path.py --network tests/cases/ir_path_floating.net --sources tests/cases/ir_path_sources.toml \
+	  --net VDD --supply 0.7 --block-power mpa_ink=0.7 > $(CHECK_BUILD)/bad_ir_path.log 2>&1
+	grep -q '^ir-path: FAIL VDD: u_ink1 has no path to a feed point' $(CHECK_BUILD)/bad_ir_path.log
 	! bash scripts/reset_check.sh tests/cases/reset_removed.patch > $(CHECK_BUILD)/bad_reset.log 2>&1
 	grep -q '^reset: FAIL [1-9][0-9]* of [0-9]* samples unknown' $(CHECK_BUILD)/bad_reset.log
 	python3 tests/cases/scan_link_cut.py build/mpa_ink/place.v $(CHECK_BUILD)/scan_cut.v > $(CHECK_BUILD)/scan_cut.log

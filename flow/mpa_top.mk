@@ -164,3 +164,27 @@ $(TOP_BUILD)/floorplan.png $(TOP_BUILD)/congestion.png &: $(TOP_BUILD)/picture.k
 top-readme-picture: $(TOP_BUILD)/final.def flow/mpa_top/picture.tcl
 	BUILD_DIR=$(TOP_BUILD) INK_LEF=$(TOP_ABSTRACT) STAGE=final RESOLUTION=1.0 IMAGE=doc/images/mpa_top.png \
 	  $(call run_picture,flow/mpa_top/picture.tcl) > $(TOP_BUILD)/logs/picture_readme.log 2>&1
+
+# IR DROP PATH
+# Splits each rail's worst partition-pin drop of a sign-off run by layer and via level,
+# along the path from its feed point, and predicts the drop of the grid's what-ifs on the
+# same model. The defaults read the last whole top run and the partition's own power.
+IR_RUN ?= build/signoff/mpa_top
+IR_DIR ?= $(IR_RUN)/ir
+ODB ?= $(IR_RUN)/layout/final.odb
+IR_POWER ?= $(IR_RUN)/power/instances.tsv
+IR_BLOCK_POWER ?= mpa_ink=build/signoff/mpa_ink/report.json
+IR_NETS ?= VDD VSS
+IR_SUPPLY ?= 0.7
+IR_PATH_BUILD ?= build/ir_path
+
+.PHONY: ir-path
+ir-path:
+	@mkdir -p $(IR_PATH_BUILD)
+	ODB=$(ODB) NETS="$(IR_NETS)" OUT=$(IR_PATH_BUILD)/network.txt \
+	  openroad -no_splash -no_init -threads 1 -exit scripts/ir_network.tcl > $(IR_PATH_BUILD)/network.log 2>&1 \
+	  || { tail -5 $(IR_PATH_BUILD)/network.log; exit 1; }
+	python3 scripts/ir_path.py --network $(IR_PATH_BUILD)/network.txt --sources signoff/mpa_top.bumps.toml \
+	  $(foreach net,$(IR_NETS),--net $(net)) --supply $(IR_SUPPLY) --block-power $(IR_BLOCK_POWER) \
+	  $(if $(IR_POWER),--power $(IR_POWER)) --ir-dir $(IR_DIR) --predict > $(IR_PATH_BUILD)/report.txt; \
+	  status=$$?; cat $(IR_PATH_BUILD)/report.txt; exit $$status

@@ -71,7 +71,7 @@ Records:
 * ``top_clock_route.rst``: scan, the clock tree against the partitions'
   insertion delay, the partition abstract at the first route, overflow and
   setup from run to run, egress drivers and port buffers (top-05 to top-22).
-* ``top_signoff.rst``: the top's four sign-off runs, the drop at the north
-  edge of the hub, and the flat timing across the hierarchy (top-16, top-17,
-  top-21 to top-23).
+* ``top_signoff.rst``: the top's sign-off runs, the drop at the north edge
+  of the hub, the flat timing across the hierarchy, and where the drop with
+  the partitions' power builds up (top-16, top-17, top-21 to top-24).
 * ``make_signoff.rst``: ``make signoff`` from a clean checkout.

@@ -208,3 +208,90 @@ at 4.8 um stopped in the grid stage:
 
 The next run halves the pitch of both layers and moves the bump points onto
 the new straps. It was not run.
+
+Where the drop of sign-off 5 builds up
+--------------------------------------
+
+``make ir-path`` reads a sign-off run's database and IR results, extracts the
+M6 to M9 grid of each rail, solves it as a resistor network of its own and
+follows the largest voltage rise from the worst partition pin back to a feed
+point. It sets the network up as the sign-off's IR check does: the kit's
+0.38 ohm a square on M6 and 0.401 on M7 to M9, 8.2 ohm a cut on V6 and V7
+and 6.3 on V8, one node at each point of ``[power] sources``, and each
+partition's supply pin as one node tied without resistance to the centre of
+every one of its pin shapes. It lumps each via array into one resistor at
+its centre and leaves out the top's M1 to M5, whose cells (3.94 mW) hang on
+the nearest stacked via. On the top-24 database, with 40.82 mW in each
+partition:
+
+==========  ========  ========
+part        VDD (mV)  VSS (mV)
+==========  ========  ========
+M9          8.05      2.20
+V8          0.20      0.34
+M8          3.21      6.12
+V7          0.26      0.09
+M7          1.99      0.03
+V6          2.51      0.36
+M6 pins     14.64     21.62
+model       30.85     30.76
+sign-off    32.60     31.90
+==========  ========  ========
+
+The worst pins are those of the sign-off, u_ink0 on VDD and u_ink7 on VSS.
+The model reads 1.75 mV (5.4%) low on VDD and 1.14 mV (3.6%) low on VSS. On
+the other partitions it is within 0.9 mV of the sign-off on VSS, but 2.4 to
+4.6 mV low on VDD.
+
+* Half of the VDD drop and 70% of the VSS drop lie inside the partition's
+  outline, on its M6 pins (0.288 um, 1.32 ohm/um). The abstract has a 32 nm
+  stub at each end of every M6 strap, so the sign-off draws the partition's
+  current at three points of each strap, its ends and its middle. The
+  regular M7 straps miss the ends. The VDD path runs 5.7 um from u_ink0's
+  west end to the V6 at x 137 um with 2 mA, and the VSS path runs from
+  u_ink7's east end (119.4 um) to x 92 um.
+* Next comes the feed. The three VDD feed points of a bump lie between two
+  M8 crossings, 4 um from them at best, and the middle one feeds nothing. The
+  VDD path's 8 mV of M9 are 4 um of strap from (135, 431) to the crossing at
+  y 435 um, carrying 8 mA. VSS loses 6.1 mV on 7 um of M8 between the V8 at
+  x 85 um and the M7 strap at x 92 um.
+* The via arrays cost little: V7 and V8 together stay under 0.6 mV. V6, six
+  cuts a crossing, costs 2.5 mV on VDD.
+
+A one-off check read the sign-off's own network. OpenROAD's write_pg_spice,
+in a set-up of our own with the same resistances, feed points and powers,
+wrote every resistor and then stopped with ``map::at`` before the current
+sources. Solved with the same feed points and powers, that network read 34.15 mV at u_ink0 and 32.87 mV at u_ink7 (the
+run: 32.62 and 31.92), and its steepest path took the same legs: M6 16.71,
+V6 3.51, V7 0.86, M8 3.17, V8 1.37 and M9 8.54 mV on VDD, and M6 17.28, V6
+2.39, V7 0.35, M8 12.03, V8 0.23 and M9 0.59 mV on VSS, there from the east
+end of the same strap to the V8 at x 125 um.
+
+The same model predicts these grids. They are predictions of the model, not
+sign-off figures, and none was laid out or run:
+
+===============================================  ========  ========
+grid                                             VDD       VSS
+===============================================  ========  ========
+as built                                         4.41%     4.39%
+(a) M8 and M9 2.0 um, every 10 um per net        2.70%     2.66%
+(b) feed points every 2 um under a 16 um pad     4.18%     4.16%
+(c) M7 straps 1.28 um, vias grown with them      3.97%     4.00%
+(a) and (b)                                      2.65%     2.18%
+(a), (b) and (c)                                 2.41%     1.93%
+(d) M7 straps over partition ends and middle     3.25%     3.51%
+(a), (b) and (d)                                 1.57%     1.50%
+===============================================  ========  ========
+
+In (a) VDD keeps its strap phase and VSS moves by 5 um, so the VSS bumps,
+30 um from the VDD bumps, sit over a VDD strap and their feed points go on
+the VSS strap 5 um away. Vias are put at every crossing with the cut density
+of the built arrays. (b) alone helps little, because a 16 um pad reaches no
+M8 crossing at today's 20 um pitch. None of (a) to (c) touches the M6 pins,
+so at least 12 mV stays there, and (a) to (c) together still leave VDD at
+the share, by a model that reads low. V6 cuts near the pin shapes' ends and
+middle (d) attack that part: with (a) and (b) they leave 6.2 mV on VDD's M6
+pins and 11.0 mV in all. The straps of (d) were placed 0.4 and 1.4 um inside
+each partition's edges without checking their spacing to the regular M7
+straps. Wider M7 straps (c) also take twice the M7 tracks, and M7 is the
+top's last routing layer.
