@@ -188,3 +188,14 @@ ir-path:
 	  $(foreach net,$(IR_NETS),--net $(net)) --supply $(IR_SUPPLY) --block-power $(IR_BLOCK_POWER) \
 	  $(if $(IR_POWER),--power $(IR_POWER)) --ir-dir $(IR_DIR) --predict > $(IR_PATH_BUILD)/report.txt; \
 	  status=$$?; cat $(IR_PATH_BUILD)/report.txt; exit $$status
+
+# CELL COUNT BY KIND
+# Placed cells of each level's final layout, by the step that put them in.
+.PHONY: cells
+cells: $(TOP_BUILD)/final.def $(INK_BUILD)/final.def
+	@mkdir -p $(TOP_BUILD)/logs
+	for level in $(INK_BUILD) $(TOP_BUILD); do \
+	  ODB=$$level/final.odb $(call run_layout,scripts/cell_kinds.tcl,$$level/logs/cells.log) > /dev/null 2>&1 \
+	    || { tail -5 $$level/logs/cells.log; exit 1; }; \
+	  echo "$$level"; grep '^cells:' $$level/logs/cells.log; \
+	done
