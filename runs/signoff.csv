@@ -17,16 +17,16 @@ mpa_ink,wire_length_um,95344.8
 mpa_top,bench_ink_pixels_per_cycle,16
 mpa_top,bench_latency_cycles,8
 mpa_top,bench_loop_cycles,7
-mpa_top,cell_area_um2,2413.95
+mpa_top,cell_area_um2,2378.67
 mpa_top,core_area_um2,118323
 mpa_top,die_area_um2,118458
 mpa_top,excepted_endpoints,336
 mpa_top,exceptions,10
-mpa_top,hold_slack_ns,0.003058
+mpa_top,hold_slack_ns,0.009986
 mpa_top,max_delays_ns,0.943
 mpa_top,period_ns,0.943
-mpa_top,power_mw,330.505
-mpa_top,setup_slack_ns,0.090731
+mpa_top,power_mw,330.444
+mpa_top,setup_slack_ns,0.079991
 mpa_top,synth_cells,4617
 mpa_top,timed_endpoints,15408
-mpa_top,wire_length_um,462972
+mpa_top,wire_length_um,461504

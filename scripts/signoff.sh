@@ -71,6 +71,7 @@ step slvt python3 checks/slvt.py $final_netlists
 step channels tclsh checks/channels.tcl build/mpa_top/final.def build/mpa_ink/views/mpa_ink.lef mpa_ink
 step ir python3 checks/ir_shares.py build/signoff
 step flat-timing make --no-print-directory top-flat
+step pin-order make --no-print-directory check-pin-order
 
 echo "signoff: ${#passed[@]} passed, ${#failed[@]} failed${failed[*]:+: ${failed[*]}}"
 [ ${#failed[@]} -eq 0 ]
