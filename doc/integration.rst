@@ -88,7 +88,7 @@ Every register is on a scan chain except the two stages of each synchronizer,
 and every chain holds one clock domain, so the chains need no lockup latch.
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The kit's scan flop
 has only an inverted output, so a chain may invert. The lengths are those of
-the layouts handed off (top run top-23):
+the layouts handed off (top run top-26):
 
 ==========  ============  ==============================================  ===========
 chains      clock         registers                                       flops
@@ -119,19 +119,19 @@ hub. Each ink's egress leaves its partition's port register and crosses the
 top through buffers only, down the channels to the notch. The credits come in
 through a port register near the notch, and the mask-load port lands in the
 FIFO's write side beside the west edge. Flat timing of both levels
-(``make top-flat``, top-23 layout) gives these worst slacks against the
+(``make top-flat``, top-26 layout) gives these worst slacks against the
 budgets:
 
-===============  ================  ==============
-ports            setup at SS       hold at FF
-===============  ================  ==============
-``in_*`` in      101.9 ps          8.5 ps
-``in_ready``     169.6 ps          121.1 ps
-``egN_credit``   244.2 ps          50.4 ps
-``egN_*`` out    116.5 ps          27.2 ps
-``ml_*`` in      248.2 ps          14.0 ps
-``ml_tready``    407.8 ps          46.5 ps
-===============  ================  ==============
+===================  ================  ==============
+ports                setup at SS       hold at FF
+===================  ================  ==============
+``in_*`` in          105.0 ps          6.7 ps
+``in_ready``         91.4 ps           137.3 ps
+``egN_credit``       221.7 ps          22.9 ps
+``egN_*`` out        119.1 ps          18.0 ps
+``ml_*`` in          254.9 ps          13.8 ps
+``ml_tready``        408.9 ps          47.3 ps
+===================  ================  ==============
 
 Outline and pins
 ----------------
@@ -191,19 +191,27 @@ position and order of every pin are in the pin-order files (see Hand-off).
 Supply
 ------
 
-``VDD`` and ``VSS`` are pins on the block's M9 straps, which run north to
-south over the whole block and stop at the notch. The grid's rail and strap
-ends on the edges are pins too, on M1, M2 and M8. The chip feeds them from
-bumps above the straps, VDD and VSS bumps in alternate columns, with no bump
-over the notch. The IR analysis takes the feed points under each bump as ideal
-sources, so the drop in the package and the bumps comes on top. Today's feed
-points, three on the M9 strap under each 16 um pad, are listed under
-``[power]`` in ``signoff/mpa_top.toml``. The M8 and M9 grid is being made
-denser, and the bump pitch and feed points will be set again with it.
+``VDD`` and ``VSS`` are pins on the block's M9 straps, 2.0 um wide, which run
+north to south over the whole block, one of each net every 10 um (VDD on
+multiples of 10 um, VSS 5 um beside), and stop at the notch. M8 carries the
+same pattern east to west. The grid's rail and strap ends on the edges are pins
+too, on M1, M2 and M8.
+
+The block expects one bump of each rail every 40 um across and 50 um up, the
+rails staggered by half a step each way: VDD bumps at x = 15 + 40i and
+y = 25 + 50j um, VSS bumps at x = 40 + 40i and y = 50 + 50j um, each on a
+16 um pad, none over the notch (39 VDD and 42 VSS bumps). Every pad covers two
+M9 straps of its own net. The IR analysis feeds each pad at points 2 um apart
+along both straps, taken as ideal sources, so the drop in the package and the
+bumps comes on top. ``flow/mpa_top/bumps.py`` writes these points into
+``signoff/mpa_top.bumps.toml``, and a chip whose bump map differs must run the
+drop analysis again.
 
 The static IR limit of 3% per rail is shared between the levels: 0.6% inside
 each partition, from its M6 pins, and 2.4% in the top, from the bump feed
-points to the partition pins.
+points to the partition pins. Sign-off measured 0.394% in the partition (run
+ink-15) and 2.11% on VDD and 1.95% on VSS in the top (run top-26), 2.51% in
+all, each partition drawing the 40.82 mW of its own sign-off run.
 
 Hand-off
 --------

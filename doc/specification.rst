@@ -502,7 +502,15 @@ Clock tree
 balanced trunk to the eight partition clock pins and to the hub, allowing for
 the partitions' own insertion delay, so the partition registers and the top's
 registers see the clock together. Skew across the hierarchy, measured flat, is
-at most 100 ps. Sign-off also holds the top's registers on port paths close to
+at most 100 ps.
+
+The egress of inks 0 to 2 drops on M7 from the partition's south edge to the
+notch's north edge, with one driver under the partition pin and no room for a
+hold cell. A partition whose drop is shorter than 20 um is clocked through one
+more buffer beside its clock pin, about 20 ps at SS and 10 ps at FF, so that
+its outputs meet the port's hold budget at FF. Only ink 2, 9.9 um over the
+notch edge, has such a drop. The longer drops of inks 0 and 1 need the time
+for setup at SS and keep the balanced clock. Sign-off also holds the top's registers on port paths close to
 the mean arrival (5% of the period).
 
 ``fab_clk`` enters on the west edge and only drives the write side of the
@@ -516,6 +524,11 @@ Power grid
 * The top's grid is M8 and M9 over vertical M7 straps, a pair about every
   10 um, taking about 13% of M7. The M7 straps cross every M6 supply pin of
   every partition, wherever the partition is placed.
+* M8 and M9 have the resistance of M7 (0.4 ohm a square), so both take the
+  widest strap the kit allows, 2.0 um, one of each net every 10 um. Each
+  supply bump lands on a 16 um pad that covers two M9 straps of its net. The
+  bump plan and its feed points are given in *Integration of the mask
+  allocator*, section Supply.
 * M6 and M8 are both horizontal. Without the M7 straps an M8 pattern would land
   on VDD in one partition and on VSS or a gap in the next, because the
   partitions' offsets in the top are not a multiple of its pitch.

@@ -2,7 +2,7 @@ Runs
 ====
 
 Partition ``mpa_ink``, from the placed layout onwards, and the top ``mpa_top``
-(runs top-01 to top-23). Slacks are the flow's own figures (SS setup, FF
+(runs top-01 to top-26). Slacks are the flow's own figures (SS setup, FF
 hold, functional mode), on extracted parasitics from the final stage on and on
 placement estimates before it, unless a sign-off run is named. In the
 partition TNS was 0 at SS and FF in every run that reached the final stage,
@@ -32,6 +32,7 @@ ink-12   2118 sites                              final         45.6      6.1    
 ink-13   2116 sites                              sign-off 2    49.1      1.7       0         0, 0         7559        51.09, 52.87
 ink-14   M5 straps over the register files       sign-off 3    49.5      2.2       0         0, 0         7559        51.09, 52.87
 ink-15   bench in the design, last RTL change    sign-off 4    49.5      2.2       0         0, 0         7559        51.09, 52.87
+ink-16   area recovery at the route stage        final         43.4      5.7       0         0            7559        51.09, 52.87
 top-01   first floorplan                         place check   --        --        22,922    --           --          --
 top-02   12 um column channel, arm pins moved    place check   --        --        18,276    --           --          --
 top-03   arm egress as unbuffered M7 drops       place check   --        --        32        --           --          --
@@ -56,6 +57,14 @@ top-21   setup margin 60 ps                      sign-off 3    105.1     6.7    
 top-22   channels rounded down to the grid       sign-off 4    95.0      0.4       2         0, 0         118458      53.33
 top-23   rows two short of the north edge        final         75.7      1.6       3         0            118458      --
 top-24   partitions' own power counted           sign-off 5    90.7      3.1       3         0, 0         118458      --
+top-25   M8/M9 2.0 um every 10 um, bump pads     sign-off ir   47.8      1.5       3         0            118458      --
+top-26a  clock buffer by an egress drop < 20 um  final         70.0      2.8       2         0            118458      --
+top-26b  placer keeps no buffer                  final         82.4      7.7       3         0            118458      --
+top-26c  setup margin 20 ps                      final         22.4      4.1       2         0            118458      --
+top-26d  rail via stacks of two columns          final         66.4      7.5       1         0            118458      --
+top-26e  10% reserve on M5 to M7                 final         71.3      9.3       0         0            118458      --
+top-26f  soft blockages at channel crossings     final         80.5      -1.3      1         0            118458      --
+top-26   hand-off abstract, all of top-26a to e  sign-off 6    80.0      10.0      0         0, 0         118458      53.11
 =======  ======================================  ============  ========  ========  ========  ===========  ==========  ==================
 
 Records:
@@ -74,4 +83,7 @@ Records:
 * ``top_signoff.rst``: the top's sign-off runs, the drop at the north edge
   of the hub, the flat timing across the hierarchy, and where the drop with
   the partitions' power builds up (top-16, top-17, top-21 to top-24).
+* ``top_closure.rst``: the top's drop with the partitions' power, global
+  route overflow, the partition clock rule, cells by kind, and the partition
+  area with taps counted (top-25, top-26, top-26a to top-26f, ink-16).
 * ``make_signoff.rst``: ``make signoff`` from a clean checkout.
