@@ -64,6 +64,28 @@ IR power of the mask         4 x 3.0 = 12 mW             96 mW
   half within one column's reach.
 * Power. We use 3.0 mW a macro for the IR analysis.
 
+Coverage
+--------
+
+=====================================  ==============================================
+point                                  test or run
+=====================================  ==============================================
+no netlist holds the withdrawn shape   ``make check-macros`` on every netlist of both
+                                       levels, and sign-off's macros check
+banking on four 256x64 macros          testbench runs ``mask`` and ``workload``,
+                                       every beat compared with the model
+single-cycle read, no added stage      run ``workload``: latency 8 cycles, equal to
+                                       the model; partition sign-off ink-15 (setup
+                                       +49.45 ps at SS, an estimate through the SRAM)
+whole-word writes, read wins           run ``mask``: every word reloaded while lines
+                                       read it, each rank moved by 128, so a word
+                                       read half old and half new matches no
+                                       candidate and fails the run
+=====================================  ==============================================
+
+The bound of three cycles that a write waits along a line has no assertion of
+its own. The runs only show that every load completes.
+
 Check
 -----
 
