@@ -104,6 +104,9 @@ check-selftest: build/mpa_ink/place.def build/mpa_ink/place.v
 	grep -q "^handoff: FAIL pin_case LEF pins against the netlist: 0 ports missing \[\], 1 extra \['spare'\]" $(CHECK_BUILD)/bad_handoff.log
 	! $(call pin_order,tests/cases/pin_order_moved.def --expect tests/cases/pin_order_moved.txt) > $(CHECK_BUILD)/bad_pin_order.log 2>&1
 	grep -q "^pin-order: FAIL mpa_ink against tests/cases/pin_order_moved.txt, 1 in all, first eg_valid" $(CHECK_BUILD)/bad_pin_order.log
+	! python3 scripts/model_compare.py tests/cases/model_check_flat.txt tests/cases/model_check_model.txt \
+	  > $(CHECK_BUILD)/bad_model_check.log 2>&1
+	grep -q '^model-check: FAIL no flat figure for mask load out in tests/cases/model_check_flat.txt' $(CHECK_BUILD)/bad_model_check.log
 	@echo "selftest: every check fails on its bad input"
 
 # SIGN-OFF

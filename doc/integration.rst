@@ -245,12 +245,34 @@ error or an unmatched object.
 
 The timing models carry the block's insertion delay as clock-tree arcs, so
 they must be timed with propagated clocks. Their setup and hold arcs include
-the block's 5% derate, but their clock-to-output arcs do not. Timed at SS
-against flat timing of the top-23 layout, in a comparison outside the flow,
-the top's model was within 1.4 ps on every input and 9 to 30 ps optimistic on
-the outputs. With the derate set on the model's delays, the outputs come out
-7 to 22 ps pessimistic, close to the clock reconvergence credit of 7 to 21 ps
-that flat timing gives on those paths.
+the block's 5% derate, but their clock-to-output arcs do not, so the models
+must be timed with the 5% cell-delay derate of the block's constraints. That
+derate leaves setup and hold arcs as they are.
+
+``make model-check`` times the top's SS model alone, with the functional
+constraints, their driving cell and derate included, and compares the worst
+slack of each interface with flat timing of both levels (``make top-flat``),
+both at SS. The budgets count from a register that the model does not
+contain, so the model's port delays are set from that register's early and
+late clock arrival in the flat run. On the top-26 layout:
+
+=================  ==========  ==========  ==========  ==========  ==========  ==========
+ports              setup flat  setup       flat less   hold flat   hold        flat less
+                               model       model                   model       model
+=================  ==========  ==========  ==========  ==========  ==========  ==========
+``in_*`` in        105.0 ps    105.9 ps    -0.9 ps     35.7 ps     34.9 ps     0.8 ps
+``in_ready``       91.4 ps     80.8 ps     10.6 ps     265.9 ps    258.4 ps    7.5 ps
+``egN_credit``     221.7 ps    222.5 ps    -0.8 ps     60.8 ps     59.3 ps     1.5 ps
+``egN_*`` out      119.1 ps    102.9 ps    16.2 ps     41.0 ps     37.2 ps     3.8 ps
+``ml_*`` in        254.9 ps    255.5 ps    -0.6 ps     35.1 ps     34.2 ps     0.9 ps
+``ml_tready``      408.9 ps    400.7 ps    8.2 ps      109.4 ps    102.8 ps    6.6 ps
+=================  ==========  ==========  ==========  ==========  ==========  ==========
+
+A negative difference is a model more optimistic than flat timing. The inputs
+agree within 1.5 ps, the model reading at most 0.9 ps optimistic on setup. The
+outputs are 4 to 16 ps pessimistic, part of which is the clock reconvergence
+credit that flat timing takes and a model cannot. Timed once with the derate
+removed, the model read 9 to 34 ps optimistic on the outputs.
 
 The pin order of each level is committed in ``doc/pins/mpa_ink.txt`` and
 ``doc/pins/mpa_top.txt``: every port with its interface, side, layer, position

@@ -141,6 +141,28 @@ top-flat: $(TOP_BUILD)/final.def $(INK_BUILD)/final.def
 	done
 	@grep -h '^flat' $(foreach run,$(TOP_FLAT_RUNS),$(TOP_BUILD)/logs/flat_$(run).log)
 
+# MODEL AGAINST FLAT TIMING
+# The top's slow-corner model timed alone, by the same port groups as flat timing, and each
+# group's slack set against the flat figure. A flat log of make top-flat is reused while it
+# is newer than both layouts and the scripts.
+TOP_FLAT_LOG := $(TOP_BUILD)/logs/flat_func_SS.log
+$(TOP_FLAT_LOG): $(TOP_BUILD)/final.def $(INK_BUILD)/final.def flow/mpa_top/flat_timing.tcl \
+  flow/mpa_top/port_groups.tcl $(TOP_SDC)
+	@mkdir -p $(dir $@)
+	FLAT_MODE=func FLAT_CORNER=SS TOP_BUILD=$(TOP_BUILD) INK_BUILD=$(INK_BUILD) \
+	  $(call run_layout,flow/mpa_top/flat_timing.tcl,$@) > /dev/null 2>&1 || { tail -20 $@; exit 1; }
+
+.PHONY: model-check
+model-check: $(TOP_FLAT_LOG) $(TOP_BUILD)/views/mpa_top_SS.lib flow/mpa_top/model_timing.tcl \
+  flow/mpa_top/port_groups.tcl scripts/model_compare.py
+	@mkdir -p $(TOP_BUILD)/model
+	grep -v get_cells $(TOP_SDC) > $(TOP_BUILD)/model/mpa_top.sdc
+	BUILD_DIR=$(TOP_BUILD) FLAT_LOG=$(TOP_FLAT_LOG) \
+	  $(call run_layout,flow/mpa_top/model_timing.tcl,$(TOP_BUILD)/logs/model_SS.log) > /dev/null 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/model_SS.log; exit 1; }
+	@$(call check_layout_log,$(TOP_BUILD)/logs/model_SS.log)
+	python3 scripts/model_compare.py $(TOP_FLAT_LOG) $(TOP_BUILD)/logs/model_SS.log
+
 # The layout stages time the functional mode with the test ports free (MODE=flow in
 # the constraints), so that hold repair covers the shift paths too.
 define top_stage

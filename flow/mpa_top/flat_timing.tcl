@@ -42,26 +42,19 @@ report_checks -path_delay min -fields {fanout capacitance slew input_pins} -digi
 # PORTS
 # Worst slack of each interface's ports against its budget, the partitions' egress
 # registers included.
-proc port_slack {delay args} {
-  set worst ""
-  foreach path [find_timing_paths -path_delay $delay {*}$args -sort_by_slack] {
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-set interfaces [list \
-  "ingress in" [list -from [get_ports {in_valid in_cfg in_region[*] in_data[*]}]] \
-  "ingress out" [list -to [get_ports in_ready]] \
-  "egress in" [list -from [get_ports {eg*_credit}]] \
-  "egress out" [list -to [get_ports {eg*_valid eg*_data[*]}]] \
-  "mask load in" [list -from [get_ports {ml_tvalid ml_tlast ml_tdest[*] ml_tdata[*]}]] \
-  "mask load out" [list -to [get_ports ml_tready]]]
+source flow/mpa_top/port_groups.tcl
 foreach {name ports} $interfaces {
   puts [format "flat %s %s: %s, setup %.1f ps, hold %.1f ps" $mode $corner $name \
     [port_slack max {*}$ports] [port_slack min {*}$ports]]
+}
+
+# BUDGET REFERENCE
+# The register nearest the mean clock arrival, from which every port budget counts, with its
+# early and late arrival. Timing of the top's model sets its port delays from these.
+foreach clock {core_clk fab_clk} {
+  set pin [lindex [at_mean_arrival $clock] end]
+  puts [format "flat %s %s: %s reference %s, early %.2f ps, late %.2f ps" $mode $corner $clock \
+    [get_full_name $pin] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
 }
 
 # SKEW
