@@ -5,7 +5,7 @@ The plan was reviewed twice before the RTL, each time against the requirements
 and the plan alone, by working concrete cases through it. Every case below held
 for the plan and was fixed before the RTL was written, the first set in the
 plan and the second in the specification. Tests are named by the testbench's
-``+test=`` plusarg.
+``+test=`` plusarg, and the assertions of its bound checks by their label.
 
 First review
 ------------
@@ -28,7 +28,7 @@ First review
      - T2 registers ``px_next`` for the slot behind. The partition enables the
        read and steps the position from its own port register, and idle slots
        read nothing.
-     - test=mask
+     - test=mask, assertion mask_enable
    * - DR-2
      - A configuration write applied at P1 reached the offset and factor
        registers before the two beats ahead of it had passed, so they used the
@@ -76,7 +76,8 @@ First review
      - A region-valid vector cleared by reset makes an unwritten region read
        as zero. Clock gates in front of registers with a reset are forced
        open while their domain is in reset.
-     - test=core_reset, test=reset_sweep, four-state reset simulation
+     - test=core_reset, test=reset_sweep, four-state reset simulation,
+       assertion gate_reset
    * - DR-8
      - An offset change in mid-line lost or repeated 16 pixels, and the tail of
        each line waited in the delay line for the next.

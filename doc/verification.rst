@@ -68,7 +68,12 @@ The bench contains:
 ``core_clk`` runs at ``+period_ns``, 0.943 ns when it is not given. Our own
 random generator is seeded by ``+seed``, so a run gives the same stimulus in
 both simulators. ``+trace`` prints every accepted slot, the reset edges and the
-mask-load beats.
+mask-load beats. ``+test_pins`` raises ``scan_en`` alone for 3 ns and then
+``test_mode`` alone for 3 ns, inside the power-up reset of both domains, for
+the bound checks below. In the RTL these pins only open the clock gates. Inside
+that reset every gate is open anyway, except those of the FIFO rows, whose
+content the reset discards, so the ports do not change. On a netlist with scan
+chains they would shift the chains, so only the bound checks use it.
 
 ==============================  ================================================
 check                           when
@@ -213,6 +218,98 @@ from a heavy beat of the probe region to the first light beat of that region
 that the egress shows thinned, plus 3. Both are checked against the model in
 every run that measures them.
 
+Bound checks
+------------
+
+The bench itself stays at the ports, because the sign-off also runs it on the
+netlists, and its design check refuses a bench that reaches inside the design.
+The checks that need internal pins are in ``tb/mpa_checks.sv``. The top's
+sign-off configuration builds the bench with this file as a second bench
+(``[[extra_bench]]``), which runs on the RTL only and counts for coverage and
+mutants, but not at a release. The file binds its checkers to ``mpa_top``, to
+the kit's clock-gating cell (``ICGx1_ASAP7_75t_R``) and to the mask macro model
+(``fakeram_256x64``), not to our wrappers. The mutant check simulates a
+flattened copy of the design in which only these keep their module names, and
+a checker bound to a wrapper would silently drop out there.
+
+The checker on ``mpa_top`` rebuilds the core reset from ``core_rst_n`` as the
+specification gives it (two synchronizer stages, two flops and the stage of
+each unit), so it knows the cycles in which every core register is in reset. It
+also records the pixel beats accepted at the ingress: a beat accepted at edge
+``s`` is read from the macros at edge ``s + 2``, unless the core is cleared at
+edge ``s`` or ``s + 1``. A debug run that compared this reset with the
+partitions' own reset stage agreed in every cycle of ``core_reset``,
+``reset_sweep`` and ``mask``.
+
+====================  ========================  =============================================
+assertion             bound to                  holds
+====================  ========================  =============================================
+``gate_clock``        every ICG cell            The cell's clock pin carries ``core_clk`` or
+                                                ``fab_clk`` as it is: it rises only while
+                                                one of them is high.
+``gate_test_enable``  every ICG cell            ``SE`` equals ``scan_en | test_mode`` at the
+                                                top's pins.
+``gate_reset``        every ICG cell on         The gate is open in every cycle in which the
+                      ``core_clk``              core is in reset.
+``mask_enable``       ``mpa_top``, counting     A mask macro is read only at the edge at which
+                      at every mask macro       a pixel beat is due, and written only in pairs.
+                                                The macros never take more writes than the
+                                                mask-load port has taken beats.
+``mask_read``         ``mpa_top``, counting     At the edge at which a pixel beat is due, 16
+                      at every mask macro       macros are read: both halves of one bank in
+                                                each partition.
+====================  ========================  =============================================
+
+What the cell makes of its pins is the kit's model, which no fault of our RTL
+can change, so the gated clock itself is not checked. With the clock pin on a
+clock of the top, a gate follows that clock while its latched enable is high
+and stays low otherwise.
+
+``gate_reset`` is stricter than the specification, which asks for the force
+only in front of registers with a reset. The gates of the rank register have
+it although their registers have none, and the check would have to leave them
+out for a design that drops it there. The gates of the FIFO rows run on
+``fab_clk`` and are not held to it, since they open only for a push.
+
+The second bench has three runs, ``+test=mask``, ``+test=config +seed=1`` and
+``+test=core_reset``, each with ``+test_pins``. They take 1.8 s, 4.3 s and
+0.6 s, two to three times their time without the checkers. All twelve runs of
+the bench also pass with the checkers and ``+test_pins``.
+
+Each assertion that answers a survivor or DR-1 was seen to fail once on a copy
+of the RTL with one fault put in by hand, which was not kept. The copies were
+simulated like the second bench, with ``+test=mask +test_pins``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 48
+
+   * - fault
+     - assertion
+     - first message
+   * - ``.CLK (!clock)`` in ``mpa_clock_gate``
+     - ``gate_clock``
+     - ``u_ink0.u_mask_queue.u_low_gate.u_cell``: clock pin follows neither
+       core_clk nor fab_clk (4 ns)
+   * - ``scan_en`` dropped from ``test_enable`` in ``mpa_ink``
+     - ``gate_test_enable``
+     - ``u_ink0.u_mask_queue.u_low_gate.u_cell``: test enable 0 with scan_en 1
+       and test_mode 0 (4 ns). Without ``+test_pins`` the run passes.
+   * - ``reset`` inverted in the enable of ``u_low_gate`` in
+       ``mpa_mask_reader``
+     - ``gate_reset``
+     - ``u_ink0.u_mask_reader.u_low_gate.u_cell``: core clock gate closed
+       while the core is in reset (11 ns)
+   * - the mask read enabled in every slot (``reading`` without
+       ``read_enable`` in ``mpa_mask_reader``), the failing case of DR-1
+     - ``mask_enable``
+     - 16 macros read, 0 written, pixel beat not due, 0 macro writes for 0
+       mask beats (4 ns)
+   * - a waiting mask word blocking the read of its partition (``reading``
+       also requires ``!write_valid`` in ``mpa_mask_reader``)
+     - ``mask_read``
+     - 14 macros read for a pixel beat, expected 16 (2,448 ns)
+
 Points settled for the model
 ----------------------------
 
@@ -262,20 +359,27 @@ boundaries ever cross.
 What the bench does not check
 -----------------------------
 
-* That the mask macros are enabled only for pixel beats and writes. This needs
-  the macro pins, which the top-level bench does not reach.
+* Anything at internal pins on a netlist. The bound checks run on the RTL
+  only.
 * That ``ml_tready`` and ``in_ready`` come straight from registers.
 * Scan shift and the scan chains, which are simulated by their own script.
 
-Three mutants of the last mutation run are left alive on purpose, because no
-functional stimulus at the ports can show them:
+The mutant check of the top (``--only mutants``, with the second bench) catches
+30 of 30 drawn mutants and 20 of 20 in control logic, and proves one more
+equivalent. Three of them, the survivors of the runs before the bound checks,
+are caught only by the second bench, in ``+test=core_reset +test_pins``:
 
-* ``rtl/mpa_clock_gate.sv:9``, the clock inverted at one clock gate of the
-  factor table. The row then loads at the falling edge before the rising edge
-  at which it should, from the same inputs, and the read passes the new factor
-  through in that cycle anyway.
-* ``rtl/mpa_ink.sv:84``, ``scan_en`` stuck at 0 in the test enable of a clock
-  gate. ``scan_en`` is 0 in functional mode.
-* ``rtl/mpa_mask_reader.sv:97``, the reset inverted in the enable of a gate
-  that only saves power. The registers behind it load nothing that an output
-  uses.
+* ``rtl/mpa_clock_gate.sv:9``, the clock inverted at the clock pin of the gate
+  of factor-table row 59 of ink 2, by ``gate_clock``. At the ports nothing
+  changes, because the row loads at the falling edge from the same inputs and
+  the bypass shows the new factor in that cycle anyway.
+* ``rtl/mpa_ink.sv:84``, ``scan_en`` stuck at 0 in the test enable of the
+  partition's gates, by ``gate_test_enable`` once ``+test_pins`` raises
+  ``scan_en`` alone.
+* ``rtl/mpa_mask_reader.sv:97``, the reset inverted in the enable of the rank
+  register's gate in ink 6, by ``gate_reset``. The gate then opens in every
+  cycle outside reset and stays shut in reset, and the registers behind it
+  load nothing that an output uses.
+
+The design's own bench alone catches 28 of 30 and 19 of 20, which is what
+binds at a release, since the release leaves the second bench out.

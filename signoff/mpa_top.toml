@@ -29,6 +29,13 @@ model = ["rtl/sim/fakeram_256x64.v"]
 name = "fakeregfile_64x64"
 model = ["rtl/sim/fakeregfile_64x64.v"]
 
+# Bound checks of the clock gates and the mask macro enables. They reach inside
+# the design, so they run in a bench of their own, on the RTL only.
+[[extra_bench]]
+top = "mpa_tb"
+files = ["model/mpa_model.sv", "tb/mpa_checks.sv", "tb/mpa_tb.sv"]
+plusargs = ["+test=mask +test_pins", "+test=config +seed=1 +test_pins", "+test=core_reset +test_pins"]
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"

@@ -125,6 +125,7 @@ module mpa_tb;
   longint   fab_edge_no = 0;
   string test = "workload";
   bit    trace = 0;
+  bit    test_pins = 0;
   int    errors = 0;
   bit    concluded = 0;
 
@@ -830,10 +831,30 @@ module mpa_tb;
       fail("the core did not come out of reset");
   endtask
 
+  // The test inputs only open the clock gates. Inside a reset of both domains
+  // every gate but those of the FIFO rows is open anyway and the FIFO is
+  // emptied, so raising them there leaves the ports as they are.
+  task automatic pulse_test_pins();
+    #3ns;
+    step_off_edges(3);
+    scan_en = 1;
+    #3ns;
+    step_off_edges(3);
+    scan_en = 0;
+    test_mode = 1;
+    #3ns;
+    step_off_edges(3);
+    test_mode = 0;
+  endtask
+
   task automatic power_up();
     #1.013ns;
     core_rst_n = 0;
     fab_rst_n = 0;
+    if (test_pins)
+      fork
+        pulse_test_pins();
+      join_none
     #12.3ns;
     core_rst_n = 1;
     #0.371ns;
@@ -1992,6 +2013,7 @@ module mpa_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
+    test_pins = $test$plusargs("test_pins");
     if ($value$plusargs("period_ns=%f", period_ns))
       core_period_ps = int'(period_ns * 1000.0);
     core_high_ps = core_period_ps / 2;
