@@ -15,7 +15,7 @@ TOP_FLOORPLAN_DEF ?= build/mpa_top/place.def
 TOP_CHANNEL_DEF ?= $(firstword $(wildcard build/mpa_top/final.def) $(TOP_FLOORPLAN_DEF))
 PARTITION_LEF ?= build/mpa_ink/views/mpa_ink.lef
 
-.PHONY: check-macros check-floorplan check-floorplan-top check-scan-ink check-scan-top check-reset \
+.PHONY: check-macros check-floorplan check-floorplan-top check-scan-ink check-scan-top check-reset check-bound \
   check-slvt check-slvt-ci check-channels check-ir check-handoff check-pin-order check-selftest signoff
 
 check-macros:
@@ -42,6 +42,11 @@ check-scan-top:
 # RESET
 check-reset:
 	bash scripts/reset_check.sh
+
+# BOUND CHECKS
+# The second bench's runs, with checks bound to every clock gate and mask macro.
+check-bound:
+	bash scripts/bound_check.sh
 
 # SLVT SHARE
 check-slvt:
@@ -94,6 +99,8 @@ check-selftest: build/mpa_ink/place.def build/mpa_ink/place.v
 	grep -q '^ir-path: FAIL VDD: u_ink1 has no path to a feed point' $(CHECK_BUILD)/bad_ir_path.log
 	! bash scripts/reset_check.sh tests/cases/reset_removed.patch > $(CHECK_BUILD)/bad_reset.log 2>&1
 	grep -q '^reset: FAIL [1-9][0-9]* of [0-9]* samples unknown' $(CHECK_BUILD)/bad_reset.log
+	! bash scripts/bound_check.sh tests/cases/faults/mask_read_idle.patch > $(CHECK_BUILD)/bad_bound.log 2>&1
+	grep -q 'failed (exit 1): .*tb/mpa_checks.sv:[0-9]*: 16 macros read, 0 written, pixel beat not due' $(CHECK_BUILD)/bad_bound.log
 	python3 tests/cases/scan_link_cut.py build/mpa_ink/place.v $(CHECK_BUILD)/scan_cut.v > $(CHECK_BUILD)/scan_cut.log
 	! WORK_NAME=cut-trace bash scripts/scan_shift.sh mpa_ink $(CHECK_BUILD)/scan_cut.v > $(CHECK_BUILD)/bad_scan_trace.log 2>&1
 	grep -q '^scan: FAIL chain [01] has 0 next links' $(CHECK_BUILD)/bad_scan_trace.log

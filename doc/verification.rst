@@ -276,9 +276,14 @@ The second bench has three runs, ``+test=mask``, ``+test=config +seed=1`` and
 0.6 s, two to three times their time without the checkers. All twelve runs of
 the bench also pass with the checkers and ``+test_pins``.
 
-Each assertion that answers a survivor or DR-1 was seen to fail once on a copy
-of the RTL with one fault put in by hand, which was not kept. The copies were
-simulated like the second bench, with ``+test=mask +test_pins``:
+``make check-bound`` (``scripts/bound_check.sh``) runs the second bench's
+three runs in the simulator, outside the sign-off command, and fails on any
+failed assertion. Four of the faults below are kept as patches in
+``tests/cases/faults``. The sign-off configuration plants each in a copy of
+the project as a ``[[fault]]`` and expects ``make check-bound`` to fail with
+the assertion's message, and ``make check-selftest`` runs the check once on
+the DR-1 patch. The fifth fault was put in by hand on a copy of the RTL and
+not kept. The first messages, with ``+test=mask +test_pins``:
 
 .. list-table::
    :header-rows: 1

@@ -43,6 +43,7 @@ step early-top signoff run signoff/mpa_top.toml --early build/mpa_top/synth.v --
 step macros make check-macros
 step slvt make check-slvt-ci
 step reset make check-reset
+step bound make check-bound
 step scan-ink make check-scan-ink SCAN_INK_NETLIST=build/mpa_ink/place.v
 step selftest make check-selftest
 

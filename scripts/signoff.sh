@@ -67,6 +67,7 @@ step floorplan-top make --no-print-directory check-floorplan-top TOP_FLOORPLAN_D
 step scan-ink bash scripts/scan_shift.sh mpa_ink
 step scan-top bash scripts/scan_shift.sh mpa_top
 step reset bash scripts/reset_check.sh
+step bound bash scripts/bound_check.sh
 step slvt python3 checks/slvt.py $final_netlists
 step channels tclsh checks/channels.tcl build/mpa_top/final.def build/mpa_ink/views/mpa_ink.lef mpa_ink
 step ir python3 checks/ir_shares.py build/signoff

@@ -69,3 +69,24 @@ reason = "the top's scan flops and chains are put in after the floorplan, and th
 [[rebuilt]]
 committed = "signoff/mpa_top.bumps.toml"
 built = "build/mpa_top/bumps.toml"
+
+# Faults that only the bound checks catch, run by scripts/bound_check.sh
+[[fault]]
+patch = "tests/cases/faults/gate_clock_inverted.patch"
+command = "bash scripts/bound_check.sh"
+says = "clock pin follows neither core_clk nor fab_clk"
+
+[[fault]]
+patch = "tests/cases/faults/gate_test_enable_cut.patch"
+command = "bash scripts/bound_check.sh"
+says = "test enable 0 with scan_en 1 and test_mode 0"
+
+[[fault]]
+patch = "tests/cases/faults/gate_reset_inverted.patch"
+command = "bash scripts/bound_check.sh"
+says = "core clock gate closed while the core is in reset"
+
+[[fault]]
+patch = "tests/cases/faults/mask_read_idle.patch"
+command = "bash scripts/bound_check.sh"
+says = "pixel beat not due"
