@@ -19,7 +19,7 @@ step() {
   verdict=$(grep -E '^(SIGNOFF [A-Z]+|[a-z-]+: (PASS|FAIL))' "$log" | tail -1)
   echo "${verdict:-(no verdict line)} [exit $status, $((SECONDS - start)) s, $log]"
   # The sign-off command exits 0 on OPEN and PARTIAL, which are not a pass.
-  if [ $status -eq 0 ] && { [ -z "$verdict" ] || [[ $verdict == *PASS ]] || [[ $verdict == "SIGNOFF PASS"* ]]; }; then
+  if [ $status -eq 0 ] && { [ -z "$verdict" ] || [[ $verdict =~ ^[a-z-]+:\ PASS ]] || [[ $verdict == "SIGNOFF PASS"* ]]; }; then
     passed+=("$name")
     return 0
   fi

@@ -77,3 +77,20 @@ puts [format "flat %s %s: earliest %s at %.1f ps, latest %s at %.1f ps" $mode $c
   [lindex $late 0 0] [lindex $late 0 1] [lindex $late end 0] [lindex $late end 1]]
 puts [format "flat %s %s: early arrival %.1f to %.1f ps, late less early %.1f ps" $mode $corner \
   [lindex $early 0 1] [lindex $early end 1] [expr {[lindex $late end 1] - [lindex $early 0 1]}]]
+
+# VERDICT
+# Setup and hold at or above 0 and the flops' skew within 100 ps, or the run fails.
+set max_skew [expr {[info exists ::env(FLAT_MAX_SKEW)] ? $::env(FLAT_MAX_SKEW) : 100.0}]
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+set skew [expr {[llength $late] ? [lindex $late end 1] - [lindex $late 0 1] : -1}]
+set misses {}
+if {$setup < 0} { lappend misses [format "setup %.1f ps" $setup] }
+if {$hold < 0} { lappend misses [format "hold %.1f ps" $hold] }
+if {$skew < 0} { lappend misses "no flop on core_clk" }
+if {$skew > $max_skew} { lappend misses [format "skew %.1f ps over %.1f ps" $skew $max_skew] }
+if {[llength $misses]} {
+  puts "flat $mode $corner: FAIL [join $misses {, }]"
+  error "flat timing missed"
+}
+puts "flat $mode $corner: PASS"
