@@ -86,4 +86,6 @@ Records:
 * ``top_closure.rst``: the top's drop with the partitions' power, global
   route overflow, the partition clock rule, cells by kind, and the partition
   area with taps counted (top-25, top-26, top-26a to top-26f, ink-16).
-* ``make_signoff.rst``: ``make signoff`` from a clean checkout.
+* ``make_signoff.rst``: ``make signoff`` from a clean checkout, twice.
+* ``release.rst``: release 1.0, ``make signoff``, ``make handoff`` and the
+  release bars from a fresh clone.

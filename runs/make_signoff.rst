@@ -28,3 +28,25 @@ With both mended the run reads 12 passed and 2 failed, the top's sign-off
 (OPEN on its drop) and the IR shares, which are the open items in
 ``signoff/pending``. The run was not repeated after the fixes; the two scripts
 were run again on its reports.
+
+Second clean run
+----------------
+
+``make signoff`` ran again on a fresh clone of commit ``a549a09``, with no
+build folder, in 2,128 s. Both levels rebuilt to the same final DEFs, byte
+for byte, as the layouts signed off in ink-15 and top-26:
+
+.. code-block:: text
+
+   SIGNOFF PASS mpa_ink: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults [574 s]
+   SIGNOFF PASS mpa_top: 32 passed; not applicable: frozen, antenna [1320 s]
+   macros, floorplan (both levels), scan (both levels), reset, bound, slvt,
+   channels, ir, flat-timing: PASS
+   pin-order: PASS mpa_top, 2443 ports as in doc/pins/mpa_top.txt
+   signoff: 15 passed, 1 failed: pin-order
+
+The one failure was the summary's own: it took a check's PASS only at the end
+of a line, and the pin-order check writes the level's port count after it.
+The same review found that flat timing printed its figures without judging
+them. Both were mended in ``fd838b0``, and the release run below was made
+from that commit.

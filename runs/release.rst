@@ -1,0 +1,74 @@
+Release 1.0
+===========
+
+Release 1.0 is commit ``fd838b0``. From a fresh clone of it, with no build
+folder, we ran ``make signoff``, then ``make handoff``, then the sign-off
+command with ``--release`` on each level, in that order and in one clone.
+
+make signoff
+------------
+
+2,042 s in all. The partition rebuilt to GDS and views in 42 s and the top to
+its merged GDS in 125 s. Both final DEFs are byte for byte those of ink-15 and
+top-26.
+
+.. code-block:: text
+
+   SIGNOFF PASS mpa_ink: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults [486 s]
+   SIGNOFF PASS mpa_top: 32 passed; not applicable: frozen, antenna [1310 s]
+   macros: PASS     floorplan: PASS (both levels)   scan: PASS (both levels)
+   reset: PASS      bound: PASS                     slvt: PASS
+   channels: PASS   ir: PASS                        pin-order: PASS (both levels)
+   flat func SS: setup 40.3 ps, hold 28.5 ps, skew 54.3 ps: PASS
+   flat func FF: setup 280.5 ps, hold 5.4 ps, skew 40.9 ps: PASS
+   signoff: 16 passed, 0 failed
+
+The sign-off figures equal those recorded in ``runs/signoff.csv``:
+
+==================  ===========  ===========
+figure              mpa_ink      mpa_top
+==================  ===========  ===========
+setup at SS         +49.45 ps    +80.0 ps
+hold at FF          +2.2 ps      +10.0 ps
+static IR drop      0.394 %      2.114 %
+power               40.82 mW     330.44 mW
+die area            7,558.6 um2  118,458 um2
+cells (synthesis)   12,414       4,617
+==================  ===========  ===========
+
+The flat-timing step prints no line of the summary's form and passes on its
+exit status, which fails on a negative slack or more than 100 ps of skew.
+
+make handoff
+------------
+
+57 s, from the layouts that ``make signoff`` had built. It wrote 12 views a
+level into ``build/handoff`` (74 MB for the partition and 266 MB for the top)
+and read them back:
+
+.. code-block:: text
+
+   handoff: ok mpa_top SDC shift clocks core_clk, fab_clk
+   handoff: PASS mpa_ink, mpa_top
+
+Release bars
+------------
+
+``signoff run signoff/NAME.toml --release`` on each level, after the two
+steps above (the partition 545 s, the top 1,235 s):
+
+.. code-block:: text
+
+   SIGNOFF PASS mpa_ink: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  faults       4 of 4 items passed, 74 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mpa_top: 32 passed; not applicable: frozen, antenna
+
+At a release the mutant check counts the design's own bench alone. The top
+then catches 28 of 30 drawn mutants and 19 of 20 in control logic (bars 85 %
+and 70 %), against 30 and 20 with the second bench. The two that only the
+second bench catches are the inverted clock-gate clock and ``scan_en``
+stuck at 0.
+
+Not run for the release: a drop analysis with the chip's own bump map, and
+the partition's mutant check with the second bench.
