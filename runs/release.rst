@@ -66,9 +66,9 @@ steps above (the partition 545 s, the top 1,235 s):
 
 At a release the mutant check counts the design's own bench alone. The top
 then catches 28 of 30 drawn mutants and 19 of 20 in control logic (bars 85 %
-and 70 %), against 30 and 20 with the second bench. The two that only the
-second bench catches are the inverted clock-gate clock and ``scan_en``
-stuck at 0.
+and 70 %), against 30 and 20 with the second bench. The three survivors are the ones that only the second bench
+catches: the inverted clock-gate clock and ``scan_en`` stuck at 0 among the
+30, and the inverted reset in the rank register's gate enable among the 20.
 
 Not run for the release: a drop analysis with the chip's own bump map, and
 the partition's mutant check with the second bench.
