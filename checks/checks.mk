@@ -75,6 +75,8 @@ check-pin-order:
 
 # SELF-TESTS
 # Each check must fail on a known bad input, and for the reason planted in it.
+ir_split = python3 scripts/ir_split.py --ir-dir tests/cases/ir_split/$(1) --def tests/cases/ir_split/layout.def \
+  --lef tests/cases/ir_split/block.lef --net VDD
 check-selftest: build/mpa_ink/place.def build/mpa_ink/place.v
 	@mkdir -p $(CHECK_BUILD)
 	! tclsh checks/macros.tcl tests/cases/withdrawn_macro.v
@@ -90,13 +92,13 @@ check-selftest: build/mpa_ink/place.def build/mpa_ink/place.v
 	grep -q '^channels: FAIL u_ink6 to u_ink7, north-south, 19.980 um' $(CHECK_BUILD)/bad_channels.log
 	! python3 checks/ir_shares.py tests/cases/ir_reports > $(CHECK_BUILD)/bad_ir.log 2>&1
 	grep -q '^ir: FAIL mpa_ink 0.700% > 0.6%, mpa_top 2.500% > 2.4%, sum 3.200% > 3.0%' $(CHECK_BUILD)/bad_ir.log
-	python3 scripts/ir_path.py --network tests/cases/ir_path_chain.net --sources tests/cases/ir_path_sources.toml \
-	  --net VDD --supply 0.7 --block-power mpa_ink=0.7 > $(CHECK_BUILD)/ir_path_chain.log 2>&1
-	grep -q '^ir-path: VDD 36.87 mV at u_ink0, M9 2.51, V8 0.03, M8 7.52, V7 0.05, M7 18.80, V6 1.37, M6 pins 6.60' \
-	  $(CHECK_BUILD)/ir_path_chain.log
-	! python3 scripts/ir_path.py --network tests/cases/ir_path_floating.net --sources tests/cases/ir_path_sources.toml \
-	  --net VDD --supply 0.7 --block-power mpa_ink=0.7 > $(CHECK_BUILD)/bad_ir_path.log 2>&1
-	grep -q '^ir-path: FAIL VDD: u_ink1 has no path to a feed point' $(CHECK_BUILD)/bad_ir_path.log
+	$(call ir_split,good) > $(CHECK_BUILD)/ir_split.log 2>&1
+	grep -q '^ir-path: VDD 56.22 mV at u_block, path 56.22 mV (+0.0%) from M6 (8.000, 10.000): M9 2.41, V8 3.15, M8 8.02, V7 4.10, M7 25.06, V6 8.20, M6 5.28' \
+	  $(CHECK_BUILD)/ir_split.log
+	! $(call ir_split,no_path) > $(CHECK_BUILD)/bad_ir_split.log 2>&1
+	grep -q '^ir-path: FAIL VDD: no path from a source to the pins of u_block' $(CHECK_BUILD)/bad_ir_split.log
+	! $(call ir_split,off) > $(CHECK_BUILD)/bad_ir_split_off.log 2>&1
+	grep -q '^ir-path: FAIL split off by more than 5%: VDD path 56.22 mV against 59.22 mV' $(CHECK_BUILD)/bad_ir_split_off.log
 	! bash scripts/reset_check.sh tests/cases/reset_removed.patch > $(CHECK_BUILD)/bad_reset.log 2>&1
 	grep -q '^reset: FAIL [1-9][0-9]* of [0-9]* samples unknown' $(CHECK_BUILD)/bad_reset.log
 	! bash scripts/bound_check.sh tests/cases/faults/mask_read_idle.patch > $(CHECK_BUILD)/bad_bound.log 2>&1

@@ -188,28 +188,18 @@ top-readme-picture: $(TOP_BUILD)/final.def flow/mpa_top/picture.tcl
 	  $(call run_picture,flow/mpa_top/picture.tcl) > $(TOP_BUILD)/logs/picture_readme.log 2>&1
 
 # IR DROP PATH
-# Splits each rail's worst partition-pin drop of a sign-off run by layer and via level,
-# along the path from its feed point, and predicts the drop of the grid's what-ifs on the
-# same model. The defaults read the last whole top run and the partition's own power.
+# Splits each rail's worst drop of a sign-off run by layer and via level, along the path
+# from the worst instance's pins to a feed point. It reads the run's own currents and
+# solves nothing. The partition's pins come from the run's copy of its abstract.
 IR_RUN ?= build/signoff/mpa_top
 IR_DIR ?= $(IR_RUN)/ir
-ODB ?= $(IR_RUN)/layout/final.odb
-IR_POWER ?= $(IR_RUN)/power/instances.tsv
-IR_BLOCK_POWER ?= mpa_ink=build/signoff/mpa_ink/report.json
+IR_DEF ?= $(IR_RUN)/layout/final.def
+IR_LEF ?= $(IR_RUN)/macros/mpa_ink/signoff_view.lef
 IR_NETS ?= VDD VSS
-IR_SUPPLY ?= 0.7
-IR_PATH_BUILD ?= build/ir_path
 
 .PHONY: ir-path
 ir-path:
-	@mkdir -p $(IR_PATH_BUILD)
-	ODB=$(ODB) NETS="$(IR_NETS)" OUT=$(IR_PATH_BUILD)/network.txt \
-	  openroad -no_splash -no_init -threads 1 -exit scripts/ir_network.tcl > $(IR_PATH_BUILD)/network.log 2>&1 \
-	  || { tail -5 $(IR_PATH_BUILD)/network.log; exit 1; }
-	python3 scripts/ir_path.py --network $(IR_PATH_BUILD)/network.txt --sources signoff/mpa_top.bumps.toml \
-	  $(foreach net,$(IR_NETS),--net $(net)) --supply $(IR_SUPPLY) --block-power $(IR_BLOCK_POWER) \
-	  $(if $(IR_POWER),--power $(IR_POWER)) --ir-dir $(IR_DIR) --predict > $(IR_PATH_BUILD)/report.txt; \
-	  status=$$?; cat $(IR_PATH_BUILD)/report.txt; exit $$status
+	python3 scripts/ir_split.py --ir-dir $(IR_DIR) --def $(IR_DEF) --lef $(IR_LEF) $(foreach net,$(IR_NETS),--net $(net))
 
 # CELL COUNT BY KIND
 # Placed cells of each level's final layout, by the step that put them in.

@@ -60,6 +60,54 @@ by the model's prediction. They were not laid out, since the top passes with
 0.29 points in hand on VDD. With the partition's 0.394%, the rails drop 2.51%
 and 2.34% in all, against 3.0%.
 
+The part rows and the model row of the table above, the split of top-24 in
+the first paragraph of this section, and the prediction for extra M7 straps
+came from an earlier ``make ir-path``. That script built and solved its own
+copy of the grid, and it has since been removed, because the project does
+not repeat the sign-off's drop analysis. The figures are kept as they were
+recorded, and no what-if of the grid can be predicted now.
+
+``make ir-path`` now reads a sign-off run's own results and solves nothing.
+It takes the worst instance from the voltage file and walks from its pins to
+a feed point over the solved grid in the current file. A wire edge's drop is
+its current times its resistance, which is the run's ohms a square times the
+edge's length over the width of its shape in the exported layout (M7 to M9
+straps, the partition's M6 pins). A via edge takes its array's cut
+resistance, shared evenly among the array's edges. The pins of a partition all hang on its one supply terminal, so each
+pin node sits at the worst voltage, and the walk starts from the one whose
+path of least summed drop is largest. Sign-off 6 on top-26, read this way
+(mV):
+
+=========  =====  =====
+part       VDD    VSS
+=========  =====  =====
+M9         0.81   1.96
+V8         0.15   0.10
+M8         4.43   0.54
+V7         0.09   0.03
+M7         1.19   0.02
+V6         0.65   0.28
+M6 pins    7.02   10.36
+path       14.33  13.28
+sign-off   14.80  13.65
+=========  =====  =====
+
+The reading must come within 5% of the sign-off's drop, or ``make ir-path``
+fails. It reads 3.1% low on VDD and 2.7% low on VSS. On VDD the path runs
+from u_ink0's east stub at (245.576, 444.777) 8.4 um along the pin to the
+M7 strap at x = 237 um, up to the M8 strap at y = 440 um, down the M9 strap
+at x = 240 um to M8 at y = 430 um, and west on it to the bump's strap at
+x = 220 um. On VSS it runs from u_ink7's east stub at (119.432, 34.263)
+17 um along the pin to the M7 strap at x = 102 um, and north on the M9 strap
+at x = 95 um. It passes through another of u_ink7's pins (y = 55.863 um,
+0.42 mV of the M6 figure) on its way to a bump.
+
+Other pins of the same partition read lower (12.95 mV on VDD and 10.62 mV on
+VSS at the least), because the sign-off's solver lays a mesh of its own
+inside every via array, and the widths of the layout do not describe it.
+Paths that cross more of that mesh read up to 1.9 mV (VDD) and 3.0 mV (VSS)
+low.
+
 Global route
 ------------
 

@@ -258,6 +258,11 @@ the other partitions it is within 0.9 mV of the sign-off on VSS, but 2.4 to
 * The via arrays cost little: V7 and V8 together stay under 0.6 mV. V6, six
   cuts a crossing, costs 2.5 mV on VDD.
 
+The figures of this section came from the earlier ``make ir-path``, which
+solved its own copy of the grid. That script has been removed. The present
+``make ir-path`` reads the sign-off run's own currents (*Closing the top*,
+section Static IR drop).
+
 A one-off check read the sign-off's own network. OpenROAD's write_pg_spice,
 in a set-up of our own with the same resistances, feed points and powers,
 wrote every resistor and then stopped with ``map::at`` before the current
