@@ -85,6 +85,11 @@ check-selftest: build/mpa_ink/place.def build/mpa_ink/place.v
 	! LEVEL=mpa_ink DEF=$(CHECK_BUILD)/bad_place.def $(run_floorplan_check) checks/floorplan.tcl \
 	  > $(CHECK_BUILD)/bad_floorplan.log 2>&1
 	grep -q 'floorplan: FAIL' $(CHECK_BUILD)/bad_floorplan.log
+	DEF=build/mpa_ink/place.def BAD_DEF=$(CHECK_BUILD)/tapped_place.def \
+	  $(run_floorplan_check) tests/cases/floorplan_taps.tcl > $(CHECK_BUILD)/taps.log 2>&1
+	! LEVEL=mpa_ink DEF=$(CHECK_BUILD)/tapped_place.def $(run_floorplan_check) checks/floorplan.tcl \
+	  > $(CHECK_BUILD)/bad_taps.log 2>&1
+	grep -q 'floorplan: FAIL utilization 53.5[0-9]% outside 51.0 to 53.0%' $(CHECK_BUILD)/bad_taps.log
 	! python3 checks/slvt.py tests/cases/slvt_heavy.v > $(CHECK_BUILD)/bad_slvt.log 2>&1
 	grep -q '^slvt: FAIL above 32% or unchecked: tests/cases/slvt_heavy.v 50.0%' $(CHECK_BUILD)/bad_slvt.log
 	! tclsh checks/channels.tcl tests/cases/channels_apart.def tests/cases/channels_partition.lef mpa_ink \

@@ -64,7 +64,8 @@ proc area_um2 {box} {
 }
 
 # UTILIZATION
-# Standard-cell area, taps, fill and decap aside, over the core less the macros.
+# Standard-cell area, taps and end caps included, fill and decap aside, over the
+# core less the macros.
 set cell_area 0.0
 set macro_area 0.0
 set macro_boxes {}
@@ -75,7 +76,7 @@ foreach inst [$block getInsts] {
     lappend macro_boxes $inst
     continue
   }
-  if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
 }
 set free_area [expr {[area_um2 $core] - $macro_area}]
