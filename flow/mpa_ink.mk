@@ -48,7 +48,9 @@ $(INK_BUILD)/place.key: $(INK_BUILD)/scan.def flow/mpa_ink/place.tcl flow/common
 	$(update_key)
 $(INK_BUILD)/clock.key: $(INK_BUILD)/place.def flow/mpa_ink/clock.tcl flow/common/scan_restitch.tcl flow/common/scan_stitch.tcl $(INK_COMMON) FORCE
 	$(update_key)
-$(INK_BUILD)/route.key: $(INK_BUILD)/clock.def flow/mpa_ink/route.tcl $(INK_COMMON) FORCE
+$(INK_BUILD)/groute.key: $(INK_BUILD)/clock.def flow/mpa_ink/groute.tcl $(INK_COMMON) FORCE
+	$(update_key)
+$(INK_BUILD)/route.key: $(INK_BUILD)/groute.def flow/mpa_ink/route.tcl $(INK_COMMON) FORCE
 	$(update_key)
 $(INK_BUILD)/final.key: $(INK_BUILD)/route.def flow/mpa_ink/finish.tcl flow/common/finish.tcl $(INK_COMMON) FORCE
 	$(update_key)
@@ -86,6 +88,8 @@ $(INK_BUILD)/place.def: $(INK_BUILD)/place.key
 
 $(INK_BUILD)/clock.def: $(INK_BUILD)/clock.key
 	$(call ink_layout_stage,clock)
+$(INK_BUILD)/groute.def: $(INK_BUILD)/groute.key
+	$(call ink_layout_stage,groute)
 $(INK_BUILD)/route.def: $(INK_BUILD)/route.key
 	$(call ink_layout_stage,route)
 	@grep -E '^slack|Total +[0-9]|violations' $(INK_BUILD)/logs/route.log | tail -12

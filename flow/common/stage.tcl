@@ -50,6 +50,63 @@ proc read_constraints {} {
   set_dont_use $dont_use_cells
 }
 
+# TIE CELLS ON MACROS
+# Repair gives every pin of a wide constant bus into a macro a tie cell of its
+# own, for the wire and pin count of the net. A constant net never switches and
+# the ties have no capacitance limit, so one tie of each kind serves all the
+# pins of one macro. The shared net is kept whole from then on.
+proc merge_macro_ties {} {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ni {CORE_TIEHIGH CORE_TIELOW}} continue
+    set output {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { set output $iterm }
+    }
+    if {$output eq {} || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    set macros {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $output} continue
+      set load [$iterm getInst]
+      if {![[$load getMaster] isBlock]} {
+        set macros {}
+        break
+      }
+      lappend macros [$load getName]
+    }
+    if {[llength [lsort -unique $macros]] != 1 || [llength [$net getBTerms]]} continue
+    dict lappend groups [list [$master getName] [lindex $macros 0]] $inst
+  }
+  set removed 0
+  dict for {key ties} $groups {
+    set keep [lindex $ties 0]
+    set shared {}
+    foreach iterm [$keep getITerms] {
+      if {[$iterm isOutputSignal]} { set shared [$iterm getNet] }
+    }
+    foreach tie [lrange $ties 1 end] {
+      foreach iterm [$tie getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        foreach load [$net getITerms] {
+          if {$load eq $iterm} continue
+          $load disconnect
+          $load connect $shared
+        }
+        $iterm disconnect
+        odb::dbNet_destroy $net
+      }
+      odb::dbInst_destroy $tie
+      incr removed
+    }
+    $shared setDoNotTouch 1
+  }
+  puts "ties: $removed merged into [dict size $groups] on macros"
+}
+
 # CHECKS
 # Each stops the run, so that make keeps no output of a stage that failed.
 proc check_constrained {} {
@@ -150,6 +207,10 @@ proc report_vt_mix {{slvt_limit 32.0}} {
 
 # Worst setup and hold slack at each loaded corner
 proc report_corner_slacks {corners} {
+  if {[llength $corners] == 1} {
+    puts [format "slack %s: setup %.1f ps, hold %.1f ps" $corners [worst_slack -max] [worst_slack -min]]
+    return
+  }
   foreach corner $corners {
     puts [format "slack %s: setup %.1f ps, hold %.1f ps" $corner \
       [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]

@@ -1,6 +1,10 @@
 source flow/mpa_ink/setup.tcl
 
-read_kit_corners {SS FF}
+# The fast corner alone. Hold binds there, and the tree is balanced there: built at
+# SS, its gated branches came out 20 to 40 ps ahead of the free ones at FF, where
+# the port registers then sat late against the mean arrival that the input
+# budgets count from, at two or three delay cells an input.
+read_kit FF
 load_stage place
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -26,10 +30,13 @@ foreach inst [$block getInsts] {
 # CLOCK TREE
 # The tree runs on M5, whose resistance is well under the platform's single
 # clock wire figure. Skew is bounded so that the tree does not spend it on timing.
+# Sign-off holds clock pins to 60 ps of slew at the typical corner, about 1.3
+# times the slew at FF, so the tree aims at 40 ps here (53 ps at TT measured).
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -max_skew 30 -max_slew 55
+  -max_skew 30 -max_slew 40
+repair_clock_tree -no_timing -max_skew 15
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM gets a leaf buffer of its own, since its clock pins take 25 fF
@@ -135,13 +142,14 @@ set ::clock_tree_built 1
 read_sdc $sdc
 estimate_parasitics -placement
 
-# REPAIR
-# Both corners are loaded, so hold is repaired at SS and FF alike. The SRAM
-# inputs ask for 50 ps of hold at every corner, from their typical view.
+# AREA
+# Every path meets at FF, so this repair only sizes cells down and takes out
+# buffers that timing-driven placement put in by its wire estimates (in ink-17,
+# 438 buffers out and 559 cells smaller). The global-route stage then repairs
+# setup at SS on global routes (255 buffers back). Without this pass two trial
+# layouts kept 0.3 and 0.5 points more utilization. Hold is repaired in the
+# route stage, with the fast corner alone.
 repair_timing -setup
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 6 {*}$hold_repair_options
-set_dont_use $dont_use_cells
 detailed_placement
 check_placement
 check_macros
@@ -151,7 +159,7 @@ check_supplies
 estimate_parasitics -placement
 check_constrained
 report_clock_skew
-report_corner_slacks {SS FF}
+report_corner_slacks FF
 report_tns
 report_tns -min
 report_checks -path_delay max -group_path_count 10 -format end

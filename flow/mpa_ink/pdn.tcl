@@ -10,13 +10,17 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2 over every row, M5 straps upright and M6 straps across,
-# each pair every 5.4 um. The partition's supply pins are its M6 straps, which
-# the top's M7 straps cross.
+# Rails on M1 and M2 over every row, M5 straps upright every 3.6 um and M6 straps
+# across every 5.4 um. The partition's supply pins are its M6 straps, which the
+# top's M7 straps cross. The row pieces between the macros are 10 um long and a
+# rail is fed only where an M5 strap crosses it. With M5 every 5.4 um, the west
+# end of the high column hung 4.3 um from the nearest strap, and two clock buffers
+# there dropped VSS 0.70% against 0.6%. At 3.6 um from an offset of 1.836 um, no
+# rail end in the columns is over 2.4 um from a strap.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 3.6 -offset 1.836
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

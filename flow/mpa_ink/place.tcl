@@ -67,6 +67,7 @@ foreach bterm [$block getBTerms] {
 # scan_en is held by case analysis in the functional mode, so its tree is asked for.
 estimate_parasitics -placement
 repair_design -case_ports
+merge_macro_ties
 detailed_placement
 check_placement
 check_macros

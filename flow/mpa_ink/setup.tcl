@@ -9,10 +9,14 @@ set_thread_count 6
 
 # OUTLINE
 # 245 rows of 0.27 um. The width keeps utilization within 52% +-1 both placed
-# and on the final layout, where the tree, hold cells and repairs add about
-# 1.8 points, so it must be checked again when the netlist changes.
+# and on the final layout, so it must be checked again when the netlist changes.
+# The rows stand one M1 track (36 nm) inside the south and north edges, since the
+# kit's cells and the rails and via stacks on the first and last rows reach up to
+# 23 nm past a row. The die is then 72 nm taller, and two sites narrower to stay
+# within its area.
 set core_rows 245
-set core_sites 2116
+set core_sites 2114
+set row_inset 0.036
 
 # MACROS
 # Bank and half of each mask macro, from its place in the mask reader
@@ -30,6 +34,7 @@ set layer_adjustment 0.25
 # give about twice the delay of a buffer of the same area, and the SRAM inputs
 # take several each.
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set hold_margin 6
 
 # SCAN
 set scan_ports {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}

@@ -1,0 +1,29 @@
+source flow/mpa_ink/setup.tcl
+
+read_kit_corners {SS FF}
+load_stage clock
+set ::clock_tree_built 1
+read_constraints
+file mkdir $build/reports
+
+# GLOBAL ROUTE
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_corner_slacks {SS FF}
+
+# REPAIR ON GLOBAL ROUTES
+# Setup at both corners here, hold at the fast corner alone in the route stage.
+repair_design
+repair_timing -setup -setup_margin 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement
+
+estimate_parasitics -global_routing
+check_constrained
+report_corner_slacks {SS FF}
+save_stage groute
