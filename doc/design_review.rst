@@ -28,7 +28,8 @@ First review
      - T2 registers ``px_next`` for the slot behind. The partition enables the
        read and steps the position from its own port register, and idle slots
        read nothing.
-     - test=mask, assertion mask_enable
+     - test=mask, assertions mask_enable and mask_read on every macro of
+       each partition
    * - DR-2
      - A configuration write applied at P1 reached the offset and factor
        registers before the two beats ahead of it had passed, so they used the
@@ -106,7 +107,8 @@ First review
      - minor
      - The queue pairs the halves and writes both macros of the bank in one
        cycle.
-     - test=mask
+     - test=mask, test=write_wait, assertions mask_write_order and
+       mask_write_wait
    * - DR-12
      - Ink 7's egress had only the 5 um bottom margin, and a 10 um channel
        with one ink's egress was at 94% of what global route allows.

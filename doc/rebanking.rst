@@ -81,10 +81,11 @@ whole-word writes, read wins           run ``mask``: every word reloaded while l
                                        read it, each rank moved by 128, so a word
                                        read half old and half new matches no
                                        candidate and fails the run
+a write waits at most three cycles     assertion ``mask_write_wait`` of the bound
+along a line                           checks, in every partition, and run
+                                       ``write_wait``, whose longest wait is three
+                                       cycles (``make check-bound``)
 =====================================  ==============================================
-
-The bound of three cycles that a write waits along a line has no assertion of
-its own. The runs only show that every load completes.
 
 Check
 -----

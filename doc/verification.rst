@@ -223,14 +223,19 @@ Bound checks
 
 The bench itself stays at the ports, because the sign-off also runs it on the
 netlists, and its design check refuses a bench that reaches inside the design.
-The checks that need internal pins are in ``tb/mpa_checks.sv``. The top's
-sign-off configuration builds the bench with this file as a second bench
+The checks that need internal pins are in ``tb/mpa_checks.sv``. Both sign-off
+configurations build the bench with this file as a second bench
 (``[[extra_bench]]``), which runs on the RTL only and counts for coverage and
-mutants, but not at a release. The file binds its checkers to ``mpa_top``, to
-the kit's clock-gating cell (``ICGx1_ASAP7_75t_R``) and to the mask macro model
-(``fakeram_256x64``), not to our wrappers. The mutant check simulates a
-flattened copy of the design in which only these keep their module names, and
-a checker bound to a wrapper would silently drop out there.
+mutants, but not at a release. The partition's configuration lists the top's
+RTL with it, so that the partitions sit in the top as in the top's own runs.
+The file binds its checkers to ``mpa_top``, to the kit's clock-gating cell
+(``ICGx1_ASAP7_75t_R``), to the mask macro model (``fakeram_256x64``) and to
+``mpa_ink``, not to our wrappers. The mutant check simulates a flattened copy
+of the design in which only these keep their module names, and a checker bound
+to a wrapper would silently drop out there. ``mpa_ink`` is the top of the
+partition's flattened copy, but inside the top's it is flattened too, so the
+checker bound to it, and with it ``mask_write_order`` and ``mask_write_wait``,
+counts in the partition's mutant check and not in the top's.
 
 The checker on ``mpa_top`` rebuilds the core reset from ``core_rst_n`` as the
 specification gives it (two synchronizer stages, two flops and the stage of
@@ -239,7 +244,12 @@ also records the pixel beats accepted at the ingress: a beat accepted at edge
 ``s`` is read from the macros at edge ``s + 2``, unless the core is cleared at
 edge ``s`` or ``s + 1``. A debug run that compared this reset with the
 partitions' own reset stage agreed in every cycle of ``core_reset``,
-``reset_sweep`` and ``mask``.
+``reset_sweep`` and ``mask``. Each macro checker takes its partition, bank and
+half from its instance path (``u_inkN``, ``g_bank[B]``, ``u_low`` or
+``u_high``), which the flattened copies keep, and stops the run when one is
+missing. It stamps every read and write with the time of its edge, and the
+checkers on ``mpa_top`` and ``mpa_ink`` judge the stamps at the falling edge,
+for each partition on its own.
 
 ====================  ========================  =============================================
 assertion             bound to                  holds
@@ -251,14 +261,39 @@ assertion             bound to                  holds
                                                 top's pins.
 ``gate_reset``        every ICG cell on         The gate is open in every cycle in which the
                       ``core_clk``              core is in reset.
-``mask_enable``       ``mpa_top``, counting     A mask macro is read only at the edge at which
-                      at every mask macro       a pixel beat is due, and written only in pairs.
-                                                The macros never take more writes than the
-                                                mask-load port has taken beats.
-``mask_read``         ``mpa_top``, counting     At the edge at which a pixel beat is due, 16
-                      at every mask macro       macros are read: both halves of one bank in
-                                                each partition.
+``mask_enable``       ``mpa_top``, stamped      In each partition, every mask macro is read
+                      at every mask macro       only at an edge at which a pixel beat is due,
+                                                and written only together with the other half
+                                                of its bank, at the same row. A partition's
+                                                macros never take more writes than the
+                                                mask-load port has taken beats for its ink
+                                                (``ml_tdest``).
+``mask_read``         ``mpa_top``, stamped      At an edge at which a pixel beat is due, each
+                      at every mask macro       partition reads both halves of one bank and
+                                                no other macro.
+``mask_write_order``  every ``mpa_ink``         Every word written is the complete word that
+                                                has waited longest, by row and bank.
+``mask_write_wait``   every ``mpa_ink``         Along a line, a word is written at most three
+                                                edges after it can first be written.
 ====================  ========================  =============================================
+
+The two write checks follow the halves taken at the partition's ``mw_*``
+port and pair them by the rules of *Interface of the mask allocator*, section
+Mask write queue in a partition. A word can first be written at the second
+edge after its high half is taken, one edge for the port register and one for
+the queue, and the bound of three edges is that of *Rebanking of the mask
+tile*, section Writes. A core reset drops every half and word in the
+partition, at the edge at which it clears the core.
+
+Along a line the reads alternate banks, and a bank is read at two edges in a
+row only where a line ends on bank 0 and the next starts there. A word that
+saw more than one such repeat while it waited is counted as off a line and
+not judged. Configuration slots and idle slots read nothing and leave both
+banks free. With at most one repeat, the longest wait is three edges. It needs
+lines of three beats, in which bank 0 repeats at every third edge, and two
+bank-0 words that reach the partition back to back: the first waits over one
+repeat, and the second waits one edge behind it and then over the next
+repeat. The check therefore holds the design to the bound with no margin.
 
 What the cell makes of its pins is the kit's model, which no fault of our RTL
 can change, so the gated clock itself is not checked. With the clock pin on a
@@ -271,49 +306,110 @@ it although their registers have none, and the check would have to leave them
 out for a design that drops it there. The gates of the FIFO rows run on
 ``fab_clk`` and are not held to it, since they open only for a push.
 
-The second bench has three runs, ``+test=mask``, ``+test=config +seed=1`` and
-``+test=core_reset``, each with ``+test_pins``. They take 1.8 s, 4.3 s and
-0.6 s, two to three times their time without the checkers. All twelve runs of
-the bench also pass with the checkers and ``+test_pins``.
+The second bench has four runs: ``+test=mask``, ``+test=config +seed=1`` and
+``+test=core_reset``, each with ``+test_pins``, and ``+test=write_wait``,
+which only this bench runs. It loads tiles while lines of three beats
+(``LINE_BEATS`` 2, ``TILE`` 3) are read back to back, in packets of three words
+that rewrite words 0 to 2 as they are, so that words 2 and 0, both on bank 0,
+reach a partition one after the other. In the other runs no word waits more
+than one edge, because their lines have an even number of beats or no load
+meets a line. In Verilator, with the partition's flattened copy in the top's
+RTL, the four runs take 2.5 s, 6.5 s, 1.1 s and 1.3 s of CPU. All twelve runs
+of the bench also pass with the checkers and ``+test_pins``.
 
 ``make check-bound`` (``scripts/bound_check.sh``) runs the second bench's
-three runs in the simulator, outside the sign-off command, and fails on any
-failed assertion. Four of the faults below are kept as patches in
-``tests/cases/faults``. The sign-off configuration plants each in a copy of
-the project as a ``[[fault]]`` and expects ``make check-bound`` to fail with
-the assertion's message, and ``make check-selftest`` runs the check once on
-the DR-1 patch. The fifth fault was put in by hand on a copy of the RTL and
-not kept. The first messages, with ``+test=mask +test_pins``:
+four runs in the simulator with ``+bound_figures``, outside the sign-off
+command, and fails on any failed assertion. With that plusarg every partition's
+checker prints its words written and its longest wait when the run ends, and
+the script adds them up. The longest wait is three edges in five of the eight
+partitions of ``write_wait`` and at most one in the other runs:
+
+.. code-block:: text
+
+   bound: +test=mask +test_pins passed
+   bound: +test=config +seed=1 +test_pins passed
+   bound: +test=core_reset +test_pins passed
+   bound: +test=write_wait passed
+   bound: 4 runs in 28 s, logs in build/checks/bound
+   bound: 6656 mask words written, longest wait 3 cycles along a line (at most 3), 0 words off a line
+   bound: PASS
+
+The nine faults below are kept as patches in ``tests/cases/faults``. The top's
+sign-off configuration plants each in a copy of the project as a ``[[fault]]``
+and expects ``make check-bound`` to fail with the assertion's message, and
+``make check-selftest`` runs the check once on the DR-1 patch. The first
+messages come from ``+test=mask +test_pins``. The last column gives the runs of
+the four that the bench fails on its own, without the checkers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 16 48
+   :widths: 32 15 38 15
 
-   * - fault
+   * - fault (patch)
      - assertion
      - first message
-   * - ``.CLK (!clock)`` in ``mpa_clock_gate``
+     - bench alone
+   * - ``.CLK (!clock)`` in ``mpa_clock_gate`` (``gate_clock_inverted``)
      - ``gate_clock``
-     - ``u_ink0.u_mask_queue.u_low_gate.u_cell``: clock pin follows neither
-       core_clk nor fab_clk (4 ns)
+     - ``u_ingress.u_t1_gate.u_cell``: clock pin follows neither core_clk nor
+       fab_clk (3.8 ns)
+     - all four
    * - ``scan_en`` dropped from ``test_enable`` in ``mpa_ink``
+       (``gate_test_enable_cut``)
      - ``gate_test_enable``
-     - ``u_ink0.u_mask_queue.u_low_gate.u_cell``: test enable 0 with scan_en 1
-       and test_mode 0 (4 ns). Without ``+test_pins`` the run passes.
+     - ``u_ink0.u_unpacker.u_settings_gate.u_cell``: test enable 0 with
+       scan_en 1 and test_mode 0 (4.2 ns). Without ``+test_pins`` the run
+       passes.
+     - none
    * - ``reset`` inverted in the enable of ``u_low_gate`` in
-       ``mpa_mask_reader``
+       ``mpa_mask_reader`` (``gate_reset_inverted``)
      - ``gate_reset``
      - ``u_ink0.u_mask_reader.u_low_gate.u_cell``: core clock gate closed
-       while the core is in reset (11 ns)
+       while the core is in reset (10.8 ns)
+     - none
    * - the mask read enabled in every slot (``reading`` without
        ``read_enable`` in ``mpa_mask_reader``), the failing case of DR-1
+       (``mask_read_idle``)
      - ``mask_enable``
-     - 16 macros read, 0 written, pixel beat not due, 0 macro writes for 0
-       mask beats (4 ns)
-   * - a waiting mask word blocking the read of its partition (``reading``
-       also requires ``!write_valid`` in ``mpa_mask_reader``)
+     - ink 0: macros read with no pixel beat due (bank 0 low, bank 0 high)
+       (5.7 ns)
+     - none
+   * - ink 5 alone reads in every slot (its ``px_next`` tied high in
+       ``mpa_top``), DR-1 in one partition (``ink5_read_idle``)
+     - ``mask_enable``
+     - ink 5: macros read with no pixel beat due (bank 0 low, bank 0 high)
+       (19.8 ns)
+     - ``config``, ``core_reset``
+   * - a waiting mask word blocks the read of its partition (``reading``
+       also requires ``!write_valid`` in ``mpa_mask_reader``,
+       ``mask_read_blocked``)
      - ``mask_read``
-     - 14 macros read for a pixel beat, expected 16 (2,448 ns)
+     - ink 0: none read for a pixel beat, expected both halves of one bank
+       (2,448 ns)
+     - ``mask``, ``write_wait``
+   * - the two high macros swap their read enables (``mpa_mask_reader``,
+       ``mask_halves_crossed``)
+     - ``mask_read``
+     - ink 0: bank 0 low, bank 1 high read for a pixel beat, expected both
+       halves of one bank (2,307 ns)
+     - all four, at the egress five edges later
+   * - a word also held for an edge after each read of its bank
+       (``mpa_mask_reader``, ``mask_write_held``)
+     - ``mask_write_wait``
+     - ink 0: word 0 waits more than 3 cycles along a line (2,451 ns)
+     - ``write_wait``, where the loads then stall
+   * - the queue takes the row of its other entry (``mpa_mask_queue``,
+       ``mask_write_wrong_row``)
+     - ``mask_write_order``
+     - ink 0: word 0 written, word 2 has waited longest (37 ns)
+     - all four
+
+The checks of release 1.0 counted the macros of all partitions together. They
+stay silent on ``mask_halves_crossed``, because every partition still reads two
+macros for a beat, and we ran them on it once: ``+test=mask +test_pins``
+failed only on the bench's egress compare (``expected 80003030 seen
+XXXX3030`` at 2,311 ns). ``ink5_read_idle`` they would also have caught, as a
+count of 2 with no beat due, but not named the partition.
 
 Points settled for the model
 ----------------------------
@@ -369,10 +465,11 @@ What the bench does not check
 * That ``ml_tready`` and ``in_ready`` come straight from registers.
 * Scan shift and the scan chains, which are simulated by their own script.
 
-The mutant check of the top (``--only mutants``, with the second bench) catches
-30 of 30 drawn mutants and 20 of 20 in control logic, and proves one more
-equivalent. Three of them, the survivors of the runs before the bound checks,
-are caught only by the second bench, in ``+test=core_reset +test_pins``:
+The mutant check of the top (``--only bench,mutants``, with the second bench,
+run ``so-top-mut``) catches 30 of 30 drawn mutants and 20 of 20 in control
+logic, and proves one more equivalent. Three of them, the survivors of the
+runs before the bound checks, are caught only by the second bench, in
+``+test=core_reset +test_pins``:
 
 * ``rtl/mpa_clock_gate.sv:9``, the clock inverted at the clock pin of the gate
   of factor-table row 59 of ink 2, by ``gate_clock``. At the ports nothing
@@ -388,3 +485,20 @@ are caught only by the second bench, in ``+test=core_reset +test_pins``:
 
 The design's own bench alone catches 28 of 30 and 19 of 20, which is what
 binds at a release, since the release leaves the second bench out.
+
+The partition's mutant check runs the second bench too (``--only
+lock,design,bench,mutants``, run ``so-ink-mut``):
+
+==========================  ================  ================
+mutants caught              all (bar 85 %)    control (bar 70 %)
+==========================  ================  ================
+design's own bench alone    27 of 30          19 of 20
+with the second bench       28 of 30          19 of 20
+==========================  ================  ================
+
+The second bench adds ``rtl/mpa_mask_reader.sv:68``, the high macro of bank 1
+enabled in every cycle, which ``mask_enable`` catches in ``+test=core_reset
++test_pins``. Three survive both benches: a register bit of factor-table row
+23 inverted (``rtl/mpa_factor_table.sv:48``), and bit 13 stuck at 0 in two beat
+counters, of the unpacker (``rtl/mpa_unpacker.sv:172``) and of the balancer
+(``rtl/mpa_balancer.sv:85``), which no run takes that far.

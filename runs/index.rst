@@ -89,3 +89,5 @@ Records:
 * ``make_signoff.rst``: ``make signoff`` from a clean checkout, twice.
 * ``release.rst``: release 1.0, ``make signoff``, ``make handoff`` and the
   release bars from a fresh clone.
+* ``bound_checks.rst``: the mask write bound and the per-partition DR-1
+  checks in the second bench, which the partition's sign-off now runs too.

@@ -39,14 +39,14 @@ while read -r file; do
 done < "$work/files.f"
 
 # RUNS
-# The runs of the second bench in the sign-off configuration, with the checks bound
-# to every clock-gating cell and mask macro.
-runs=("+test=mask +test_pins" "+test=config +seed=1 +test_pins" "+test=core_reset +test_pins")
+# The runs of the second bench in the sign-off configurations, with the checks bound
+# to every clock-gating cell, mask macro and partition.
+runs=("+test=mask +test_pins" "+test=config +seed=1 +test_pins" "+test=core_reset +test_pins" "+test=write_wait")
 failed=0
 for index in "${!runs[@]}"; do
   log=$work/run$index.log
   # shellcheck disable=SC2086
-  timeout 300 tools/simulate.sh mpa_tb "$work/files.f" -v "$cells" ${runs[$index]} +period_ns=0.943 > "$log" 2>&1
+  timeout 300 tools/simulate.sh mpa_tb "$work/files.f" -v "$cells" ${runs[$index]} +bound_figures +period_ns=0.943 > "$log" 2>&1
   status=$?
   if [ $status -eq 0 ] && grep -q '^BENCH PASS' "$log" && ! grep -qiE 'assertion failed|BENCH FAIL|error' "$log"; then
     echo "bound: ${runs[$index]} passed"
@@ -58,4 +58,11 @@ for index in "${!runs[@]}"; do
 done
 echo "bound: ${#runs[@]} runs in $((SECONDS - start)) s, logs in $work"
 [ $failed -eq 0 ] || fail "$failed of ${#runs[@]} runs"
+
+# MASK WRITE WAITS
+# Each partition's checker prints its words and longest wait at the end of a run.
+figures=$(cat "$work"/run*.log | grep -c '^bound: ink')
+[ "$figures" -eq $((8 * ${#runs[@]})) ] || fail "$figures of $((8 * ${#runs[@]})) partition checkers reported"
+cat "$work"/run*.log | awk '/^bound: ink/ { words += $5; if ($9 > longest) longest = $9; off += $14 }
+  END { printf "bound: %d mask words written, longest wait %d cycles along a line (at most 3), %d words off a line\n", words, longest, off }'
 echo "bound: PASS"

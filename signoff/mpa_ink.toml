@@ -59,6 +59,16 @@ model = ["rtl/sim/fakeram_256x64.v"]
 name = "fakeregfile_64x64"
 model = ["rtl/sim/fakeregfile_64x64.v"]
 
+# Bound checks of the partition's clock gates, mask macro enables and mask
+# write waits, in the top's second bench. They reach inside the design, so
+# they run in a bench of their own, on the RTL only.
+[[extra_bench]]
+top = "mpa_tb"
+files = ["rtl/mpa_sync.sv", "rtl/mpa_reset.sv", "rtl/mpa_ingress.sv", "rtl/mpa_ml_fifo.sv",
+         "rtl/mpa_ml_router.sv", "rtl/mpa_limiter.sv", "rtl/mpa_top.sv", "model/mpa_model.sv",
+         "tb/mpa_checks.sv", "tb/mpa_tb.sv"]
+plusargs = ["+test=mask +test_pins", "+test=config +seed=1 +test_pins", "+test=core_reset +test_pins", "+test=write_wait"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

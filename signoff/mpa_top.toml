@@ -29,12 +29,13 @@ model = ["rtl/sim/fakeram_256x64.v"]
 name = "fakeregfile_64x64"
 model = ["rtl/sim/fakeregfile_64x64.v"]
 
-# Bound checks of the clock gates and the mask macro enables. They reach inside
-# the design, so they run in a bench of their own, on the RTL only.
+# Bound checks of the clock gates, the mask macro enables and the mask write
+# waits. They reach inside the design, so they run in a bench of their own, on
+# the RTL only.
 [[extra_bench]]
 top = "mpa_tb"
 files = ["model/mpa_model.sv", "tb/mpa_checks.sv", "tb/mpa_tb.sv"]
-plusargs = ["+test=mask +test_pins", "+test=config +seed=1 +test_pins", "+test=core_reset +test_pins"]
+plusargs = ["+test=mask +test_pins", "+test=config +seed=1 +test_pins", "+test=core_reset +test_pins", "+test=write_wait"]
 
 # Clock-domain crossings
 [[crossing]]
@@ -70,7 +71,7 @@ reason = "the top's scan flops and chains are put in after the floorplan, and th
 committed = "signoff/mpa_top.bumps.toml"
 built = "build/mpa_top/bumps.toml"
 
-# Faults that only the bound checks catch, run by scripts/bound_check.sh
+# Faults planted for the bound checks, run by scripts/bound_check.sh
 [[fault]]
 patch = "tests/cases/faults/gate_clock_inverted.patch"
 command = "bash scripts/bound_check.sh"
@@ -89,4 +90,29 @@ says = "core clock gate closed while the core is in reset"
 [[fault]]
 patch = "tests/cases/faults/mask_read_idle.patch"
 command = "bash scripts/bound_check.sh"
-says = "pixel beat not due"
+says = "ink 0: macros read with no pixel beat due"
+
+[[fault]]
+patch = "tests/cases/faults/ink5_read_idle.patch"
+command = "bash scripts/bound_check.sh"
+says = "ink 5: macros read with no pixel beat due"
+
+[[fault]]
+patch = "tests/cases/faults/mask_read_blocked.patch"
+command = "bash scripts/bound_check.sh"
+says = "ink 0: none read for a pixel beat, expected both halves of one bank"
+
+[[fault]]
+patch = "tests/cases/faults/mask_halves_crossed.patch"
+command = "bash scripts/bound_check.sh"
+says = "ink 0: bank 0 low, bank 1 high read for a pixel beat"
+
+[[fault]]
+patch = "tests/cases/faults/mask_write_held.patch"
+command = "bash scripts/bound_check.sh"
+says = "ink 0: word 0 waits more than 3 cycles along a line"
+
+[[fault]]
+patch = "tests/cases/faults/mask_write_wrong_row.patch"
+command = "bash scripts/bound_check.sh"
+says = "ink 0: word 0 written, word 2 has waited longest"

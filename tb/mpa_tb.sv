@@ -1118,6 +1118,39 @@ module mpa_tb;
     flush();
   endtask
 
+  // Lines of three beats read words 8l to 8l + 2 of lines 0 to 7.
+  task automatic short_line_pixel(int n, bit [255:0] data);
+    if (n % 24 == 0)
+      write_reg(A_POSITION, ALL, 0, 0);
+    pixel(pick(0, 63), data);
+  endtask
+
+  // Mask loads while lines of three beats are read back to back. Such a line
+  // ends on bank 0 and the next starts there, so a waiting word can find its
+  // bank read at two edges in a row. Packets of three words rewrite words 0 to 2
+  // as they are, so that words 2 and 0, both on bank 0, reach the partition one
+  // after the other: the second then waits behind the first. Only the second
+  // bench runs this test.
+  task automatic test_write_wait();
+    int n;
+    load_all(64, 0);
+    write_reg(A_TILE, ALL, 0, 3);
+    write_reg(A_LINE, ALL, 0, 2);
+    for (int i = 0; i < INKS; i++)
+      for (int k = 0; k < 16; k++)
+        load(i, 3);
+    n = 0;
+    while ((ml_q.size() > 0 || ml_cur != null) && n < STALL_LIMIT) begin
+      short_line_pixel(n, solid(3));
+      n++;
+    end
+    if (n == STALL_LIMIT)
+      fail("mask loads still waiting after the lines of the run");
+    for (int k = 0; k < 48; k++)
+      short_line_pixel(k, solid(3));
+    flush();
+  endtask
+
   // CONFIGURATION BETWEEN BACK-TO-BACK BEATS
   function int random_region();
     return chance(500) ? pick(0, 7) : pick(0, 62);
@@ -2035,6 +2068,7 @@ module mpa_tb;
     case (test)
       "workload":    test_workload();
       "mask":        test_mask();
+      "write_wait":  test_write_wait();
       "config":      test_config();
       "offset":      test_offset();
       "limiter":     test_limiter();
