@@ -116,6 +116,12 @@ check-selftest: build/mpa_ink/place.def build/mpa_ink/place.v
 	grep -q '^scan: FAIL [1-9][0-9]* wrong bits' $(CHECK_BUILD)/bad_scan_shift.log
 	! $(PYTHON_EXE) checks/handoff.py tests/cases/handoff_extra_pin pin_case > $(CHECK_BUILD)/bad_handoff.log 2>&1
 	grep -q "^handoff: FAIL pin_case LEF pins against the netlist: 0 ports missing \[\], 1 extra \['spare'\]" $(CHECK_BUILD)/bad_handoff.log
+	$(PYTHON_EXE) tests/cases/handoff_outline.py $(CHECK_BUILD)/handoff_outline > /dev/null
+	! $(PYTHON_EXE) checks/handoff.py $(CHECK_BUILD)/handoff_outline outline_case > $(CHECK_BUILD)/bad_handoff_outline.log 2>&1
+	grep -q '^handoff: outline_case GDS M1 drawing 19/0 (0,-0.009;2.16,0.009): 9 nm south of the outline' $(CHECK_BUILD)/bad_handoff_outline.log
+	grep -q '^handoff: outline_case GDS M4 drawing 40/0 (1.96,0.2;2.165,0.224): 5 nm east of the outline' $(CHECK_BUILD)/bad_handoff_outline.log
+	grep -q '^handoff: FAIL outline_case GDS extent .* past the LEF outline (0,0;2.16,1.08) on 2 layers, by up to 9 nm (M1 drawing)' \
+	  $(CHECK_BUILD)/bad_handoff_outline.log
 	! $(call pin_order,tests/cases/pin_order_moved.def --expect tests/cases/pin_order_moved.txt) > $(CHECK_BUILD)/bad_pin_order.log 2>&1
 	grep -q "^pin-order: FAIL mpa_ink against tests/cases/pin_order_moved.txt, 1 in all, first eg_valid" $(CHECK_BUILD)/bad_pin_order.log
 	! python3 scripts/model_compare.py tests/cases/model_check_flat.txt tests/cases/model_check_model.txt \

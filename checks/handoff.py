@@ -10,8 +10,7 @@ CORNERS = ["SS", "TT", "FF"]
 MODES = ["func", "shift"]
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 LAYER_MAP = os.path.join(PLATFORM, "KLayout", "asap7.lyt")
-# Half rails, cell layers and the wire ends at edge pins stand up to 27 nm past the outline.
-OUTLINE_TOLERANCE = 0.05
+LAYER_NAMES = os.path.join(PLATFORM, "KLayout", "asap7.lyp")
 SUPPLY = {"VDD", "VSS"}
 
 
@@ -49,6 +48,10 @@ def lef_view(path, level):
     size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
     if not size:
         raise Fault(f"{path} has no SIZE")
+    origin = re.search(r"^\s*ORIGIN\s+(-?[\d.]+)\s+(-?[\d.]+)\s*;", body, re.M)
+    foreign = re.search(r"^\s*FOREIGN\s+\S+(?:\s+(-?[\d.]+)\s+(-?[\d.]+)(?:\s+(\w+))?)?\s*;", body, re.M)
+    if foreign and foreign.group(3) not in (None, "N"):
+        raise Fault(f"{path}: FOREIGN with orientation {foreign.group(3)} cannot be checked")
     ports, supplies, shapes, obstructions = {}, set(), {}, {}
     for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, re.M | re.S):
         name, content = pin.group(1), pin.group(2)
@@ -73,6 +76,8 @@ def lef_view(path, level):
             obstructions.setdefault(layer, []).append([float(value) for value in token.group(2).split()])
     return {
         "size": (float(size.group(1)), float(size.group(2))),
+        "origin": (float(origin.group(1)), float(origin.group(2))) if origin else (0.0, 0.0),
+        "foreign": (float(foreign.group(1)), float(foreign.group(2))) if foreign and foreign.group(1) else (0.0, 0.0),
         "ports": ports,
         "supplies": supplies,
         "shapes": shapes,
@@ -151,6 +156,16 @@ def gds_layers():
             for name, number in re.findall(r"'(M\d+)\s*:\s*(\d+/\d+)'", text)}
 
 
+def layer_names():
+    """Names of the kit's GDS layers, such as "M1 drawing", by layer and datatype."""
+    text = read(LAYER_NAMES)
+    names = {}
+    for name, number, datatype in re.findall(
+            r"<name>\s*\d+\s*/\s*\d+\s+([^<]*?)\s*</name>\s*<source>(\d+)/(\d+)@", text):
+        names[(int(number), int(datatype))] = name
+    return names
+
+
 def check_gds(path, level, lef):
     layout = db.Layout()
     layout.read(present(path))
@@ -158,17 +173,42 @@ def check_gds(path, level, lef):
     if len(tops) != 1 or tops[0].name != level:
         raise Fault(f"{path} has top cells {[cell.name for cell in tops]}, not {level} alone")
     top = tops[0]
-    box = top.dbbox()
+    print(f"handoff: ok {level} GDS top cell {level}")
+
+    # OUTLINE
+    # The SIZE box starts at -ORIGIN in the LEF's coordinates, and the GDS origin lies at
+    # the FOREIGN point in them. Every layer must stay inside the box, to the database unit.
+    dbu = layout.dbu
     width, height = lef["size"]
-    off = max(abs(box.left), abs(box.bottom), abs(box.right - width), abs(box.top - height))
-    if off > OUTLINE_TOLERANCE:
-        raise Fault(f"GDS extent {box} against the LEF SIZE {width} x {height}, {off:.3f} um apart")
-    print(f"handoff: ok {level} GDS top cell {level}, extent within {off * 1000:.0f} nm of the LEF SIZE")
+    shift_x = -lef["origin"][0] - lef["foreign"][0]
+    shift_y = -lef["origin"][1] - lef["foreign"][1]
+    to_box = lambda rect: db.Box(*(int(round((value - lef["foreign"][index % 2]) / dbu))
+                                   for index, value in enumerate(rect)))
+    corners = (shift_x, shift_y, shift_x + width, shift_y + height)
+    outline_box = db.Box(*(int(round(value / dbu)) for value in corners))
+    names = layer_names()
+    past = []
+    layers = sorted((layout.get_info(index).layer, layout.get_info(index).datatype, index)
+                    for index in layout.layer_indexes())
+    for number, datatype, index in layers:
+        box = top.bbox(index)
+        if box.empty() or outline_box.contains(box.p1) and outline_box.contains(box.p2):
+            continue
+        sides = [(outline_box.bottom - box.bottom, "south"), (box.top - outline_box.top, "north"),
+                 (outline_box.left - box.left, "west"), (box.right - outline_box.right, "east")]
+        sides = [(amount * dbu * 1000, side) for amount, side in sides if amount > 0]
+        name = names.get((number, datatype), "unnamed")
+        where = ", ".join(f"{amount:g} nm {side}" for amount, side in sides)
+        print(f"handoff: {level} GDS {name} {number}/{datatype} {box.to_dtype(dbu)}: {where} of the outline")
+        past.append((max(amount for amount, _ in sides), name))
+    if past:
+        worst, name = max(past)
+        raise Fault(f"GDS extent {top.dbbox()} past the LEF outline {outline_box.to_dtype(dbu)} "
+                    f"on {len(past)} layers, by up to {worst:g} nm ({name})")
+    print(f"handoff: ok {level} GDS extent {top.dbbox()} within the LEF outline {outline_box.to_dtype(dbu)}")
 
     # Metal that the abstract leaves free must hold no shape of the layout.
-    dbu = layout.dbu
-    to_box = lambda rect: db.Box(*(int(round(value / dbu)) for value in rect))
-    outline = db.Region(db.Box(0, 0, int(round(width / dbu)), int(round(height / dbu))))
+    outline = db.Region(outline_box)
     for name, (number, datatype) in sorted(gds_layers().items()):
         free = outline - db.Region([to_box(rect) for rect in lef["obstructions"].get(name, [])]) \
             - db.Region([to_box(rect) for rect in lef["shapes"].get(name, [])])
@@ -199,30 +239,48 @@ def openroad(level, folder, step, below):
         raise Fault(f"OpenROAD read of {step} failed (exit {run.returncode}): {tail}")
 
 
+# Each part of a level is checked on its own, so that one fault does not hide the others.
 def check_level(folder, level, below):
     lef = lef_view(os.path.join(folder, f"{level}.lef"), level)
-    netlist = netlist_view(os.path.join(folder, f"{level}.v"), level)
-    compare(level, "LEF pins against the netlist", netlist["ports"], lef["ports"])
-    if lef["supplies"] != SUPPLY:
-        raise Fault(f"LEF supply pins {sorted(lef['supplies'])}, not {sorted(SUPPLY)}")
-    for corner in CORNERS:
-        liberty = liberty_view(os.path.join(folder, f"{level}_{corner}.lib"), level)
-        compare(level, f"Liberty {corner} pins against the netlist", netlist["ports"], liberty["ports"])
-        if liberty["supplies"] != SUPPLY:
-            raise Fault(f"Liberty {corner} supply pins {sorted(liberty['supplies'])}, not {sorted(SUPPLY)}")
-    for corner in CORNERS:
-        path = os.path.join(folder, f"{level}_{corner}.spef")
-        spef = spef_view(path)
-        if spef["design"] != level:
-            raise Fault(f"{path} is of design {spef['design']}")
-        compare(level, f"SPEF {corner} ports against the netlist", netlist["ports"], spef["ports"])
-    check_gds(os.path.join(folder, f"{level}.gds"), level, lef)
-    for mode in MODES:
-        text = read(os.path.join(folder, f"{level}_{mode}.sdc"))
-        if re.search(r"^\s*source\b", text, re.M):
-            raise Fault(f"SDC {mode} sources another file")
-    for step in ["views"] + MODES:
-        openroad(level, folder, step, below)
+    faults = []
+
+    # PORTS
+    try:
+        netlist = netlist_view(os.path.join(folder, f"{level}.v"), level)
+        compare(level, "LEF pins against the netlist", netlist["ports"], lef["ports"])
+        if lef["supplies"] != SUPPLY:
+            raise Fault(f"LEF supply pins {sorted(lef['supplies'])}, not {sorted(SUPPLY)}")
+        for corner in CORNERS:
+            liberty = liberty_view(os.path.join(folder, f"{level}_{corner}.lib"), level)
+            compare(level, f"Liberty {corner} pins against the netlist", netlist["ports"], liberty["ports"])
+            if liberty["supplies"] != SUPPLY:
+                raise Fault(f"Liberty {corner} supply pins {sorted(liberty['supplies'])}, not {sorted(SUPPLY)}")
+        for corner in CORNERS:
+            path = os.path.join(folder, f"{level}_{corner}.spef")
+            spef = spef_view(path)
+            if spef["design"] != level:
+                raise Fault(f"{path} is of design {spef['design']}")
+            compare(level, f"SPEF {corner} ports against the netlist", netlist["ports"], spef["ports"])
+    except Fault as fault:
+        faults.append(fault)
+
+    # LAYOUT
+    try:
+        check_gds(os.path.join(folder, f"{level}.gds"), level, lef)
+    except Fault as fault:
+        faults.append(fault)
+
+    # CONSTRAINTS AND READS
+    try:
+        for mode in MODES:
+            text = read(os.path.join(folder, f"{level}_{mode}.sdc"))
+            if re.search(r"^\s*source\b", text, re.M):
+                raise Fault(f"SDC {mode} sources another file")
+        for step in ["views"] + MODES:
+            openroad(level, folder, step, below)
+    except Fault as fault:
+        faults.append(fault)
+    return faults
 
 
 def main():
@@ -233,12 +291,14 @@ def main():
     below = []
     for level in levels:
         try:
-            check_level(os.path.join(root, level), level, below)
+            faults = [f"{fault}" for fault in check_level(os.path.join(root, level), level, below)]
         except Fault as fault:
-            print(f"handoff: FAIL {level} {fault}")
-            failures.append(level)
+            faults = [f"{fault}"]
         except (OSError, ValueError, AttributeError) as error:
-            print(f"handoff: FAIL {level} cannot be checked: {error}")
+            faults = [f"cannot be checked: {error}"]
+        for fault in faults:
+            print(f"handoff: FAIL {level} {fault}")
+        if faults:
             failures.append(level)
         below.append(os.path.join(root, level, level))
     if failures:

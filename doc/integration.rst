@@ -147,11 +147,11 @@ outline for a block. Its obstructions cover the L and leave the notch free,
 except for a band 0.2 um wide along the notch's two inner edges. The block's
 wires to its egress pins end up to 0.17 um inside the notch there, so the
 serializer must keep its own layout out of that band. The block's cells,
-straps and signal wires stay out of the rest of the notch. Along the outer
-edges the block's shapes (half rails, cell layers and the wire ends at edge
-pins) stand up to 27 nm outside the bounding box. The GDS also holds the die
-area on layer 235/0 and the notch's placement blockage on layer 31/0, which
-are not process layers.
+straps and signal wires stay out of the rest of the notch. Every layer of the
+GDS lies within the bounding box: the rows start 0.54 um above the south edge
+and stop 0.54 um short of the north edge, and the pins on the outer edges end
+on the edge line. The GDS also holds the die area on layer 235/0 and the
+notch's placement blockage on layer 31/0, which are not process layers.
 
 =====================  =====================================================
 edge                   ports
@@ -194,8 +194,9 @@ Supply
 ``VDD`` and ``VSS`` are pins on the block's M9 straps, 2.0 um wide, which run
 north to south over the whole block, one of each net every 10 um (VDD on
 multiples of 10 um, VSS 5 um beside), and stop at the notch. M8 carries the
-same pattern east to west. The grid's rail and strap ends on the edges are pins
-too, on M1, M2 and M8.
+same pattern east to west, 0.54 um further north (VDD at y = 10.54 um and every
+10 um on). The grid's rail and strap ends on the edges are pins too, on M1, M2
+and M8.
 
 The block expects one bump of each rail every 40 um across and 50 um up, the
 rails staggered by half a step each way: VDD bumps at x = 15 + 40i and
@@ -238,10 +239,12 @@ file                       contents
 =========================  ================================================================
 
 The read-back compares the netlist's ports with the LEF pins, the Liberty
-pins and each SPEF's ports, compares the GDS top cell and extent with the LEF,
-checks that the layout has no metal where the LEF leaves a layer free, and
-reads the LEF, the Liberty views and each mode's SDC on the netlist without an
-error or an unmatched object.
+pins and each SPEF's ports, compares the GDS top cell with the LEF macro,
+checks that every GDS layer lies within the LEF outline (the SIZE box placed
+by ORIGIN and FOREIGN, to the database unit) and that the layout has no metal
+where the LEF leaves a layer free, and reads the LEF, the Liberty views and
+each mode's SDC on the netlist without an error or an unmatched object. A
+layer past the outline is reported with the distance on each side.
 
 The timing models carry the block's insertion delay as clock-tree arcs, so
 they must be timed with propagated clocks. Their setup and hold arcs include

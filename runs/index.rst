@@ -2,7 +2,7 @@ Runs
 ====
 
 Partition ``mpa_ink``, from the placed layout onwards, and the top ``mpa_top``
-(runs top-01 to top-26). Slacks are the flow's own figures (SS setup, FF
+(runs top-01 to top-27). Slacks are the flow's own figures (SS setup, FF
 hold, functional mode), on extracted parasitics from the final stage on and on
 placement estimates before it, unless a sign-off run is named. In the
 partition TNS was 0 at SS and FF in every run that reached the final stage,
@@ -65,6 +65,9 @@ top-26d  rail via stacks of two columns          final         66.4      7.5    
 top-26e  10% reserve on M5 to M7                 final         71.3      9.3       0         0            118458      --
 top-26f  soft blockages at channel crossings     final         80.5      -1.3      1         0            118458      --
 top-26   hand-off abstract, all of top-26a to e  sign-off 6    80.0      10.0      0         0, 0         118458      53.11
+top-27a  rows from one above the south edge      final         -127.4    3.7       0         0            118458      --
+top-27b  top-27, M8 back on the die's grid       final         73.8      5.4       0         0            118458      --
+top-27   rows from two above the south edge      final         77.5      2.0       0         0            118458      --
 =======  ======================================  ============  ========  ========  ========  ===========  ==========  ==================
 
 Records:
@@ -91,3 +94,5 @@ Records:
   release bars from a fresh clone.
 * ``bound_checks.rst``: the mask write bound and the per-partition DR-1
   checks in the second bench, which the partition's sign-off now runs too.
+* ``top_outline.rst``: the top's layout brought inside its outline, and the
+  hand-off read-back held to the outline exactly (top-27a, top-27b, top-27).

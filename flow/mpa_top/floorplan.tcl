@@ -64,9 +64,13 @@ puts "floorplan: die $die_width x $die_height um, notch from x $notch_x and belo
 # obstructions, because pins on the inner edges of a polygon die are flagged by the router's checker.
 # The rows stop two short of the north edge. The grid gets no stacked vias under the ingress
 # pins, so a VDD rail there would be fed along M1 and M2 from the northeast arm alone.
+# They start two rows above the south edge, because a rail on the edge, the cells' base
+# layers under it and the grid's via stacks on it reach 27 nm past the outline. An even
+# count keeps every rail on its own net.
 set north_inset [expr {2 * $row_height}]
+set south_inset [expr {2 * $row_height}]
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width [expr {$die_height - $north_inset}]]
+  -core_area [list 0 $south_inset $die_width [expr {$die_height - $north_inset}]]
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

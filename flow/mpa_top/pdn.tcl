@@ -20,7 +20,8 @@ add_pdn_stripe -grid top -layer M7 -width $strap_width -pitch $strap_pitch -offs
 # them alone. At 1.6 um every 20 um per net the top dropped 4.7%, so both layers take
 # the widest strap that the kit allows, one of each net every 10 um: VSS on 5 um plus
 # multiples of 10 um, VDD on multiples of 10 um. flow/mpa_top/bumps.py places the bump
-# feed points on these straps.
+# feed points on these straps. Offsets count from the core, which starts 0.54 um above
+# the south edge, so on the die the M8 straps lie 0.54 um north of these figures.
 add_pdn_stripe -grid top -layer M8 -width 2.0 -pitch 10.0 -offset 5.0
 add_pdn_stripe -grid top -layer M9 -width 2.0 -pitch 10.0 -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}
