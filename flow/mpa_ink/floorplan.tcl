@@ -182,9 +182,17 @@ foreach row [lsort -integer [dict keys $pieces]] {
   }
 }
 
+# Every other cell of the kit has a substrate label 35 to 48 nm past its right
+# side, so the end caps on the die's east edge stay, to keep the labels inside.
+set east_edge [[$block getDieArea] xMax]
 set removed 0
 foreach row [dict keys $taps] {
   set keep [lmap tap [dict get $kept $row] { lindex $tap 1 }]
+  foreach tap [dict get $taps $row] {
+    if {[[[lindex $tap 1] getBBox] xMax] == $east_edge} {
+      lappend keep [lindex $tap 1]
+    }
+  }
   foreach tap [dict get $taps $row] {
     if {[lindex $tap 1] ni $keep} {
       odb::dbInst_destroy [lindex $tap 1]
