@@ -50,7 +50,9 @@ $(INK_BUILD)/clock.key: $(INK_BUILD)/place.def flow/mpa_ink/clock.tcl flow/commo
 	$(update_key)
 $(INK_BUILD)/groute.key: $(INK_BUILD)/clock.def flow/mpa_ink/groute.tcl $(INK_COMMON) FORCE
 	$(update_key)
-$(INK_BUILD)/route.key: $(INK_BUILD)/groute.def flow/mpa_ink/route.tcl $(INK_COMMON) FORCE
+$(INK_BUILD)/hold.key: $(INK_BUILD)/groute.def flow/mpa_ink/hold.tcl $(INK_COMMON) FORCE
+	$(update_key)
+$(INK_BUILD)/route.key: $(INK_BUILD)/hold.def flow/mpa_ink/route.tcl $(INK_COMMON) FORCE
 	$(update_key)
 $(INK_BUILD)/final.key: $(INK_BUILD)/route.def flow/mpa_ink/finish.tcl flow/common/finish.tcl $(INK_COMMON) FORCE
 	$(update_key)
@@ -90,6 +92,8 @@ $(INK_BUILD)/clock.def: $(INK_BUILD)/clock.key
 	$(call ink_layout_stage,clock)
 $(INK_BUILD)/groute.def: $(INK_BUILD)/groute.key
 	$(call ink_layout_stage,groute)
+$(INK_BUILD)/hold.def: $(INK_BUILD)/hold.key
+	$(call ink_layout_stage,hold)
 $(INK_BUILD)/route.def: $(INK_BUILD)/route.key
 	$(call ink_layout_stage,route)
 	@grep -E '^slack|Total +[0-9]|violations' $(INK_BUILD)/logs/route.log | tail -12

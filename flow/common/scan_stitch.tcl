@@ -39,6 +39,18 @@ foreach chain $chain_order {
   }
 
   set previous [port_net $block $in_name]
+  if {[info exists chain_in_delay]} {
+    set delay [$block findInst scan_in_delay_$index]
+    if {$delay eq "NULL"} {
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $chain_in_delay] scan_in_delay_$index]
+      [$delay findITerm A] connect $previous
+      [$delay findITerm Y] connect [odb::dbNet_create $block delayed_scan_in_$index]
+      $delay setLocation {*}[[lindex $flops 0] getLocation]
+      $delay setPlacementStatus PLACED
+      $delay setDoNotTouch 1
+    }
+    set previous [[$delay findITerm Y] getNet]
+  }
   foreach inst $flops {
     [$inst findITerm SI] connect $previous
     set qn [$inst findITerm QN]

@@ -144,11 +144,11 @@ estimate_parasitics -placement
 
 # AREA
 # Every path meets at FF, so this repair only sizes cells down and takes out
-# buffers that timing-driven placement put in by its wire estimates (in ink-17,
-# 438 buffers out and 559 cells smaller). The global-route stage then repairs
-# setup at SS on global routes (255 buffers back). Without this pass two trial
-# layouts kept 0.3 and 0.5 points more utilization. Hold is repaired in the
-# route stage, with the fast corner alone.
+# buffers that timing-driven placement put in by its wire estimates (in ink-21,
+# 386 buffers out and 497 cells smaller). The global-route stage then repairs
+# setup at SS on global routes (9 buffers back, 594 cells larger). Without this
+# pass two trial layouts kept 0.3 and 0.5 points more utilization. Hold is
+# repaired on global routes, one corner at a time.
 repair_timing -setup
 detailed_placement
 check_placement

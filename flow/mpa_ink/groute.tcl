@@ -12,6 +12,10 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+# The budgets count from the register nearest the mean arrival, which the SDC
+# picks when it is read: read again on global routes, it picks what sign-off
+# picks on extracted wires, not what it took on ideal ones.
+read_sdc $sdc
 report_corner_slacks {SS FF}
 
 # REPAIR ON GLOBAL ROUTES

@@ -1,13 +1,8 @@
 source flow/mpa_ink/setup.tcl
 
-# The port budgets count from the register nearest the mean clock arrival. With
-# both corners loaded, one register serves both, and at FF it stood up to 10 ps
-# before the one that sign-off, one corner at a time, takes. Hold was then
-# repaired for misses that sign-off does not see, at two cells an input. So hold
-# is repaired here with the fast corner alone, where it binds; SS hold at the
-# ports has over 40 ps to spare.
+# Hold at FF, after the hold stage's repair at SS.
 read_kit FF
-load_stage groute
+load_stage hold
 set ::clock_tree_built 1
 read_constraints
 file mkdir $build/reports
@@ -17,11 +12,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
+# The budgets count from the register nearest the mean arrival, which the SDC
+# picks when it is read: read again on global routes, it picks what sign-off
+# picks on extracted wires, not what it took on ideal ones.
+read_sdc $sdc
 
 # HOLD REPAIR ON GLOBAL ROUTES
-# The SRAM inputs ask for 50 ps of hold at every corner, from their typical view.
-# The margin covers the few picoseconds by which flat timing of the top reads
-# worse than the partition alone.
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 set_dont_use $dont_use_cells

@@ -34,12 +34,17 @@ set layer_adjustment 0.25
 # give about twice the delay of a buffer of the same area, and the SRAM inputs
 # take several each.
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-set hold_margin 6
+set hold_margin 10
 
 # SCAN
 set scan_ports {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
 set chain_column 10.0
 set chain_out_buffer BUFx2_ASAP7_75t_R
+# A scan input reaches its first flop with no logic between, against an input
+# budget of 0 ps, and the register that the budget counts from can move by
+# several picoseconds from one extraction to the next (scan_in[0] missed hold by
+# 5 ps in ink-19). A delay cell ahead of each chain keeps that path clear of it.
+set chain_in_delay HB4xp67_ASAP7_75t_R
 
 # PLACEMENT
 set place_density 0.62
