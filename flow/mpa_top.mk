@@ -46,7 +46,9 @@ $(TOP_BUILD)/place.key: $(TOP_BUILD)/scan.def flow/mpa_top/place.tcl flow/mpa_to
 	$(update_key)
 $(TOP_BUILD)/clock.key: $(TOP_BUILD)/place.def flow/mpa_top/clock.tcl $(TOP_COMMON) $(TOP_VIEWS)/mpa_ink_FF.lib FORCE
 	$(update_key)
-$(TOP_BUILD)/route.key: $(TOP_BUILD)/clock.def flow/mpa_top/route.tcl $(TOP_COMMON) $(TOP_VIEWS)/mpa_ink_FF.lib FORCE
+$(TOP_BUILD)/repair.key: $(TOP_BUILD)/clock.def flow/mpa_top/repair.tcl $(TOP_COMMON) FORCE
+	$(update_key)
+$(TOP_BUILD)/route.key: $(TOP_BUILD)/repair.def flow/mpa_top/route.tcl $(TOP_COMMON) $(TOP_VIEWS)/mpa_ink_FF.lib FORCE
 	$(update_key)
 $(TOP_BUILD)/final.key: $(TOP_BUILD)/route.def flow/mpa_top/finish.tcl flow/common/finish.tcl $(TOP_COMMON) $(TOP_VIEWS)/mpa_ink_FF.lib FORCE
 	$(update_key)
@@ -84,6 +86,9 @@ $(TOP_BUILD)/place.def: $(TOP_BUILD)/place.key
 $(TOP_BUILD)/clock.def: $(TOP_BUILD)/clock.key
 	$(call top_stage,clock)
 	@grep -E '^(clock|slack|Vt mix|standard cells)' $(TOP_BUILD)/logs/clock.log
+$(TOP_BUILD)/repair.def: $(TOP_BUILD)/repair.key
+	$(call top_stage,repair)
+	@grep -E '^slack' $(TOP_BUILD)/logs/repair.log
 $(TOP_BUILD)/route.def: $(TOP_BUILD)/route.key
 	$(call top_stage,route)
 	@grep -E '^slack|^Total +[0-9]|violations' $(TOP_BUILD)/logs/route.log | tail -12

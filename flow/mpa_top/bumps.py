@@ -4,7 +4,7 @@ import sys
 
 # DIE AND NOTCH
 # From flow/mpa_top/floorplan.tcl. No bump stands over the serializer's notch.
-DIE_WIDTH = 250.992
+DIE_WIDTH = 250.56
 DIE_HEIGHT = 471.96
 NOTCH_X = 131.328
 NOTCH_Y = 235.98

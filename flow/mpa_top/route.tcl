@@ -1,5 +1,5 @@
 source flow/mpa_top/setup.tcl
-load_top_corners clock
+load_top_fast repair
 set ::clock_tree_built 1
 read_constraints
 set reports $build/reports
@@ -9,17 +9,16 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 set_global_routing_layer_adjustment $upper_layers $upper_layer_adjustment
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
-
 estimate_parasitics -global_routing
-report_corner_slacks {SS FF}
+read_sdc $sdc
+report_corner_slacks FF
 
-# REPAIR ON GLOBAL ROUTES
-repair_design
-# Setup repair aims 60 ps past the target, because the long paths between the hub and
-# the far partitions moved by up to 100 ps from one layout to the next.
-repair_timing -setup -setup_margin 60 -skip_pin_swap
+# HOLD REPAIR ON GLOBAL ROUTES
+# With the fast corner alone, hold repair took itself back for the setup that it
+# cost at FF, where setup has some 200 ps in hand. The slow corner's setup on the
+# few ports that it pads is checked by the finish stage and flat timing.
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 12 {*}$hold_repair_options
+repair_timing -hold -hold_margin 16 -allow_setup_violations {*}$hold_repair_options
 set_dont_use $dont_use_cells
 global_route -start_incremental
 detailed_placement
@@ -28,7 +27,7 @@ check_placement
 
 estimate_parasitics -global_routing
 check_constrained
-report_corner_slacks {SS FF}
+report_corner_slacks FF
 
 # ANTENNAS
 # The kit has no antenna rules, so the check should find nothing. Anything found is

@@ -55,6 +55,15 @@ proc load_top {stage} {
   load_top_design $stage
 }
 
+# The same at the fast corner alone, for hold repair as sign-off times it.
+proc load_top_fast {stage} {
+  global partition_lef partition_lib
+  read_kit FF
+  read_lef $partition_lef
+  read_liberty [string map {_SS.lib _FF.lib} $partition_lib]
+  load_top_design $stage
+}
+
 # The same at the slow and the fast corner, for repair after the clock tree.
 # Each corner takes the partition's own view of it.
 proc load_top_corners {stage} {
