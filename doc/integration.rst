@@ -88,13 +88,13 @@ Every register is on a scan chain except the two stages of each synchronizer,
 and every chain holds one clock domain, so the chains need no lockup latch.
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The kit's scan flop
 has only an inverted output, so a chain may invert. The lengths are those of
-the layouts handed off (top run top-26):
+the layouts handed off (top run top-28):
 
 ==========  ============  ==============================================  ===========
 chains      clock         registers                                       flops
 ==========  ============  ==============================================  ===========
-0 to 15     ``core_clk``  two per partition, 2i and 2i+1 for ink i        1,602 and
-                                                                          1,625
+0 to 15     ``core_clk``  two per partition, 2i and 2i+1 for ink i        1,641 and
+                                                                          1,586
 16, 17      ``core_clk``  the top's core registers                        778 and 777
 18          ``fab_clk``   the top's fabric registers                      558
 ==========  ============  ==============================================  ===========
@@ -119,27 +119,27 @@ hub. Each ink's egress leaves its partition's port register and crosses the
 top through buffers only, down the channels to the notch. The credits come in
 through a port register near the notch, and the mask-load port lands in the
 FIFO's write side beside the west edge. Flat timing of both levels
-(``make top-flat``, top-26 layout) gives these worst slacks against the
+(``make top-flat``, top-28 layout) gives these worst slacks against the
 budgets:
 
 ===================  ================  ==============
 ports                setup at SS       hold at FF
 ===================  ================  ==============
-``in_*`` in          105.0 ps          6.7 ps
-``in_ready``         91.4 ps           137.3 ps
-``egN_credit``       221.7 ps          22.9 ps
-``egN_*`` out        119.1 ps          18.0 ps
-``ml_*`` in          254.9 ps          13.8 ps
-``ml_tready``        408.9 ps          47.3 ps
+``in_*`` in          112.8 ps          3.7 ps
+``in_ready``         128.8 ps          139.8 ps
+``egN_credit``       286.1 ps          9.8 ps
+``egN_*`` out        89.3 ps           11.2 ps
+``ml_*`` in          249.6 ps          13.5 ps
+``ml_tready``        412.3 ps          45.8 ps
 ===================  ================  ==============
 
 Outline and pins
 ----------------
 
 The block is an L around the serializer, which takes the south-east quarter of
-the bounding box. The die is 250.992 x 471.96 um, and the notch runs from
+the bounding box. The die is 250.56 x 471.96 um, and the notch runs from
 x = 131.328 um to the east edge and from the south edge to y = 235.98 um
-(119.664 x 235.98 um). The derivation is in *Specification of the mask
+(119.232 x 235.98 um). The derivation is in *Specification of the mask
 allocator*, section Block outline.
 
 The LEF abstract is a rectangle of the bounding box, because LEF has no other
@@ -179,7 +179,7 @@ straight. On the layout handed off:
 inks      edge              layers  placement along the edge
 ========  ================  ======  ===========================================
 0 to 2    notch north       M7      interleaved bit by bit, x = 132.9 to
-                                    225.3 um
+                                    225.7 um
 3         notch north       M5      at the corner end, x = 132.4 to 159.8 um
 4 to 7    notch west        M4, M6  a quarter each, ink 4 at the corner, bits
                                     alternating between the layers
@@ -245,6 +245,14 @@ by ORIGIN and FOREIGN, to the database unit) and that the layout has no metal
 where the LEF leaves a layer free, and reads the LEF, the Liberty views and
 each mode's SDC on the netlist without an error or an unmatched object. A
 layer past the outline is reported with the distance on each side.
+
+Both levels' GDS lie within their outlines, with no allowance. A row on an
+edge would put the kit's cells, its rails and the grid's via stacks up to
+27 nm past it, so the partition's rows stand 36 nm inside its south and north
+edges and the top's start two rows above its south edge. Every kit cell but
+the tap carries a substrate label 35 to 48 nm past its right side, so the
+partition keeps its end caps on its east edge. The partition's die is
+114.156 x 66.222 um.
 
 The timing models carry the block's insertion delay as clock-tree arcs, so
 they must be timed with propagated clocks. Their setup and hold arcs include

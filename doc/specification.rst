@@ -381,16 +381,41 @@ serializer notch       119.664 x 235.98 um             28,238 um2
 top die (the L)        bounding box less the notch     90,220 um2
 =====================  ==============================  ==================
 
+Outline at release 1.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rows of both levels are kept off the south and north edges, because the
+kit's cells and the rails and via stacks on a row at an edge reach up to 27 nm
+past it. In the partition the rows stand one M1 track (36 nm) inside both
+edges, which makes the die 72 nm taller, and it loses two sites of width to
+stay within the locked area. The top's rows start two rows above the south
+edge. The top follows the partition's width:
+
+=====================  ==============================  ==================
+item                   size                            area
+=====================  ==============================  ==================
+partition              114.156 x 66.222 um             7,559.6 um2
+                       (2,114 sites by 245 rows,
+                       core 114.156 x 66.15 um)
+top bounding box       250.56 x 471.96 um              118,254 um2
+serializer notch       119.232 x 235.98 um             28,136 um2
+top die (the L)        bounding box less the notch     90,118 um2
+=====================  ==============================  ==================
+
+Utilization counts every standard cell, taps and end caps included, and the
+partition stands at 51.36% placed and 52.36% final (run ink-21).
+
 .. image:: images/mpa_ink.png
    :width: 480
    :alt: Routed partition: mask macros in facing pairs along the north edge
 
-The picture is the routed partition of run ink-15, drawn by
+The picture is the routed partition of run ink-21, drawn by
 ``make ink-readme-picture``: the four mask macros along the north edge in two
 facing pairs, the coverage register files at the east end, and the egress
 register along the south edge.
 
-The partition's utilization is 51.09% placed and 52.87% final. Every channel
+At RTL freeze the partition's utilization, taps left out, was 51.09% placed
+and 52.87% final (run ink-15). Every channel
 between partitions is 11.88 um, the 12 um of the plan rounded down to the
 placement grid. The planning figures below assumed the estimated partition and
 a 20 um channel between the columns, which the 12 um limit does not allow: the

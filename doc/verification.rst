@@ -502,3 +502,29 @@ enabled in every cycle, which ``mask_enable`` catches in ``+test=core_reset
 23 inverted (``rtl/mpa_factor_table.sv:48``), and bit 13 stuck at 0 in two beat
 counters, of the unpacker (``rtl/mpa_unpacker.sv:172``) and of the balancer
 (``rtl/mpa_balancer.sv:85``), which no run takes that far.
+
+Sign-off checks that do not apply
+---------------------------------
+
+The sign-off command reports some checks as not applicable to a level, with
+the reason below (from the reports of the release runs). None of them is
+waived: each has nothing to judge in this design.
+
+==========  ======================  ==================================================
+level       check                   reason given by the report
+==========  ======================  ==================================================
+both        ``antenna``             the kit has no antenna rules
+both        ``frozen``              the configuration freezes nothing (no ECO has been
+                                    made, so no placement is held to a frozen one)
+mpa_ink     ``rebuilt``             no ``[[rebuilt]]`` view is listed (the top lists
+                                    its bump plan)
+mpa_ink     ``levels``              no macro is a hardened block with a GDS and no
+                                    netlist (the partition holds only SRAMs)
+mpa_ink     ``faults``              no ``[[fault]]`` is listed for this run (the planted
+                                    faults run with the top, which binds the checks)
+==========  ======================  ==================================================
+
+A run with ``--record`` writes its figures to ``runs/signoff.csv`` and reports
+``record`` as not applicable, since it compares nothing. The kit's lack of
+antenna rules is also why the flows' antenna checks find nothing: the kit has
+no diode cell either.

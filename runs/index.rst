@@ -2,17 +2,18 @@ Runs
 ====
 
 Partition ``mpa_ink``, from the placed layout onwards, and the top ``mpa_top``
-(runs top-01 to top-27). Slacks are the flow's own figures (SS setup, FF
-hold, functional mode), on extracted parasitics from the final stage on and on
+(runs top-01 to top-28). Slacks are the flow's own figures (SS setup, FF hold,
+functional mode), on extracted parasitics from the final stage on and on
 placement estimates before it, unless a sign-off run is named. In the
 partition TNS was 0 at SS and FF in every run that reached the final stage,
 and at the top in every such run with a positive WNS. Utilization is that of
 the floorplan check in the partition, placed and final, whose target is 51 to
-53%, and the sign-off figure (cells, taps and macros over the core) at the
-top. Overflow counts gcell edges at the first global route of the stage named
-(of the route stage for final and sign-off rows).
-DRC counts the router's violations and, for sign-off runs, the deck's markers
-beyond those of a stock block. The top's die is its bounding box.
+53% (taps counted from ink-17 on, left out before), and the sign-off figure
+(cells, taps and macros over the core) at the top. Overflow counts gcell edges
+at the first global route of the stage named (of the route stage for final and
+sign-off rows). DRC counts the router's violations and, for sign-off runs, the
+deck's markers beyond those of a stock block. The top's die is its bounding
+box.
 
 =======  ======================================  ============  ========  ========  ========  ===========  ==========  ==================
 run      change                                  stage         WNS (ps)  hold      overflow  DRC          die (um2)   utilization
@@ -33,6 +34,11 @@ ink-13   2116 sites                              sign-off 2    49.1      1.7    
 ink-14   M5 straps over the register files       sign-off 3    49.5      2.2       0         0, 0         7559        51.09, 52.87
 ink-15   bench in the design, last RTL change    sign-off 4    49.5      2.2       0         0, 0         7559        51.09, 52.87
 ink-16   area recovery at the route stage        final         43.4      5.7       0         0            7559        51.09, 52.87
+ink-17   taps by kit rule, FF tree, area pass    sign-off 5    44.2      4.9       0         0, 0         7560        51.38, 52.24
+ink-18   M5 every 3.6 um, taps on both wells     sign-off 6    30.8      7.2       0         0, 0         7560        51.45, 52.46
+ink-19   end caps on the east edge kept          sign-off 7    --        -5.0 SS   0         0            7560        51.36, 52.07
+ink-20   hold at SS and FF, margin 10 ps         slack only    35.3      -2.4      0         0            7560        51.36, 52.37
+ink-21   SDC read again on global routes         sign-off 8    26.5      7.9       0         0, 0         7560        51.36, 52.36
 top-01   first floorplan                         place check   --        --        22,922    --           --          --
 top-02   12 um column channel, arm pins moved    place check   --        --        18,276    --           --          --
 top-03   arm egress as unbuffered M7 drops       place check   --        --        32        --           --          --
@@ -96,3 +102,8 @@ Records:
   checks in the second bench, which the partition's sign-off now runs too.
 * ``top_outline.rst``: the top's layout brought inside its outline, and the
   hand-off read-back held to the outline exactly (top-27a, top-27b, top-27).
+* ``ink_utilization.rst``: the partition's utilization with taps counted, the
+  taps, ties, hold cells and clock tree read and cut, and the outline kept
+  inside the die (ink-17 to ink-21).
+* ``top_reclose.rst``: the top closed again on the new partition, with setup
+  and hold repaired one corner at a time (top-28a, top-28).
