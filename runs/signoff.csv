@@ -2,31 +2,31 @@ name,figure,value
 mpa_ink,bench_ink_pixels_per_cycle,16
 mpa_ink,bench_latency_cycles,8
 mpa_ink,bench_loop_cycles,7
-mpa_ink,cell_area_um2,2263.47
-mpa_ink,core_area_um2,7558.56
-mpa_ink,die_area_um2,7558.56
+mpa_ink,cell_area_um2,2225.87
+mpa_ink,core_area_um2,7551.42
+mpa_ink,die_area_um2,7559.64
 mpa_ink,excepted_endpoints,0
 mpa_ink,exceptions,2
-mpa_ink,hold_slack_ns,0.002201
+mpa_ink,hold_slack_ns,0.007909
 mpa_ink,period_ns,0.943
-mpa_ink,power_mw,40.8203
-mpa_ink,setup_slack_ns,0.04945
+mpa_ink,power_mw,40.6272
+mpa_ink,setup_slack_ns,0.026481
 mpa_ink,synth_cells,12414
 mpa_ink,timed_endpoints,14510
-mpa_ink,wire_length_um,95344.8
+mpa_ink,wire_length_um,95719.2
 mpa_top,bench_ink_pixels_per_cycle,16
 mpa_top,bench_latency_cycles,8
 mpa_top,bench_loop_cycles,7
-mpa_top,cell_area_um2,2378.67
-mpa_top,core_area_um2,118323
-mpa_top,die_area_um2,118458
+mpa_top,cell_area_um2,2794.17
+mpa_top,core_area_um2,117984
+mpa_top,die_area_um2,118254
 mpa_top,excepted_endpoints,336
 mpa_top,exceptions,10
-mpa_top,hold_slack_ns,0.009986
+mpa_top,hold_slack_ns,0.00982
 mpa_top,max_delays_ns,0.943
 mpa_top,period_ns,0.943
-mpa_top,power_mw,330.444
-mpa_top,setup_slack_ns,0.079991
-mpa_top,synth_cells,4617
+mpa_top,power_mw,329.319
+mpa_top,setup_slack_ns,0.051998
+mpa_top,synth_cells,4621
 mpa_top,timed_endpoints,15408
-mpa_top,wire_length_um,461504
+mpa_top,wire_length_um,459272
