@@ -6,3 +6,9 @@
 # pads ends that meet it narrowly, which took about 550 more delay cells in the
 # partition's route stage.
 set hold_repair_options {-hold_missed_only}
+
+# The built clock tree is evened out to the given skew, in ps, without regard
+# to the data paths. OpenROAD has no such step.
+proc even_clock_tree {max_skew} {
+  repair_clock_tree -no_timing -max_skew $max_skew
+}
