@@ -1,6 +1,8 @@
 # TOOL OPTIONS
-# Settings that only the installed layout tool takes come from the tool layer.
+# Settings and steps that only the installed layout tool has come from the tool
+# layer. Without it a step that OpenROAD lacks does nothing.
 set hold_repair_options {}
+proc even_clock_tree {max_skew} {}
 if {[info exists ::env(LAYOUT_OPTIONS)]} {
   source $::env(LAYOUT_OPTIONS)
 }

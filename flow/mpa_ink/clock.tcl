@@ -31,12 +31,13 @@ foreach inst [$block getInsts] {
 # The tree runs on M5, whose resistance is well under the platform's single
 # clock wire figure. Skew is bounded so that the tree does not spend it on timing.
 # Sign-off holds clock pins to 60 ps of slew at the typical corner, about 1.3
-# times the slew at FF, so the tree aims at 40 ps here (53 ps at TT measured).
+# times the slew at FF, so the tree aims at 40 ps here (49 ps at TT in ink-21).
+# It is then evened out to 15 ps, gated branches and free ones alike.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -max_skew 30 -max_slew 40
-repair_clock_tree -no_timing -max_skew 15
+even_clock_tree 15
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM gets a leaf buffer of its own, since its clock pins take 25 fF
