@@ -210,9 +210,9 @@ drop analysis again.
 
 The static IR limit of 3% per rail is shared between the levels: 0.6% inside
 each partition, from its M6 pins, and 2.4% in the top, from the bump feed
-points to the partition pins. Sign-off measured 0.394% in the partition (run
-ink-15) and 2.11% on VDD and 1.95% on VSS in the top (run top-26), 2.51% in
-all, each partition drawing the 40.82 mW of its own sign-off run.
+points to the partition pins. Sign-off measured 0.391% in the partition (run
+ink-21) and 2.12% on VDD and 1.92% on VSS in the top (run top-28), 2.51% in
+all, each partition drawing the 40.63 mW of its own sign-off run.
 
 Hand-off
 --------
@@ -265,25 +265,26 @@ constraints, their driving cell and derate included, and compares the worst
 slack of each interface with flat timing of both levels (``make top-flat``),
 both at SS. The budgets count from a register that the model does not
 contain, so the model's port delays are set from that register's early and
-late clock arrival in the flat run. On the top-26 layout:
+late clock arrival in the flat run. On the top-28 layout:
 
 =================  ==========  ==========  ==========  ==========  ==========  ==========
 ports              setup flat  setup       flat less   hold flat   hold        flat less
                                model       model                   model       model
 =================  ==========  ==========  ==========  ==========  ==========  ==========
-``in_*`` in        105.0 ps    105.9 ps    -0.9 ps     35.7 ps     34.9 ps     0.8 ps
-``in_ready``       91.4 ps     80.8 ps     10.6 ps     265.9 ps    258.4 ps    7.5 ps
-``egN_credit``     221.7 ps    222.5 ps    -0.8 ps     60.8 ps     59.3 ps     1.5 ps
-``egN_*`` out      119.1 ps    102.9 ps    16.2 ps     41.0 ps     37.2 ps     3.8 ps
-``ml_*`` in        254.9 ps    255.5 ps    -0.6 ps     35.1 ps     34.2 ps     0.9 ps
-``ml_tready``      408.9 ps    400.7 ps    8.2 ps      109.4 ps    102.8 ps    6.6 ps
+``in_*`` in        112.8 ps    114.2 ps    -1.4 ps     21.2 ps     19.5 ps     1.7 ps
+``in_ready``       128.8 ps    108.3 ps    20.5 ps     248.8 ps    232.5 ps    16.3 ps
+``egN_credit``     286.1 ps    287.4 ps    -1.3 ps     43.1 ps     41.5 ps     1.6 ps
+``egN_*`` out      89.3 ps     57.6 ps     31.7 ps     43.8 ps     29.7 ps     14.1 ps
+``ml_*`` in        249.6 ps    250.2 ps    -0.6 ps     33.0 ps     32.3 ps     0.7 ps
+``ml_tready``      412.3 ps    404.4 ps    7.9 ps      106.1 ps    99.7 ps     6.4 ps
 =================  ==========  ==========  ==========  ==========  ==========  ==========
 
 A negative difference is a model more optimistic than flat timing. The inputs
-agree within 1.5 ps, the model reading at most 0.9 ps optimistic on setup. The
-outputs are 4 to 16 ps pessimistic, part of which is the clock reconvergence
-credit that flat timing takes and a model cannot. Timed once with the derate
-removed, the model read 9 to 34 ps optimistic on the outputs.
+agree within 1.7 ps, the model reading at most 1.4 ps optimistic on setup. The
+outputs are 6 to 32 ps pessimistic, part of which is the clock reconvergence
+credit that flat timing takes and a model cannot. On the top-26 layout, timed
+once with the derate removed, the model read 9 to 34 ps optimistic on the
+outputs.
 
 The pin order of each level is committed in ``doc/pins/mpa_ink.txt`` and
 ``doc/pins/mpa_top.txt``: every port with its interface, side, layer, position
