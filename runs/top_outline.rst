@@ -125,6 +125,9 @@ inside its outline:
 
 A fault in one part of a level (ports, layout, constraints and reads) no
 longer stops the others, so the partition's other views were still read back.
+The partition was brought inside its outline afterwards, in ink-19
+(``ink_utilization.rst``), and the top laid out again on it (top-28,
+``top_reclose.rst``); the release run of 1.0.1 reads both back.
 ``make check-selftest`` fails the check on a generated block whose M1 rail
 stands 9 nm over its south edge and whose M4 pin stands 5 nm over its east
 edge.
