@@ -98,8 +98,11 @@ serves gate-level runs from a random start.
 Runs
 ----
 
-Times are for Verilator on one core, RTL, ``+period_ns=0.943``. All twelve
-take about 10 s together.
+Times are the Verilator wall times of run ``so-top-bench`` (``--only
+lock,design,bench`` on the top), RTL, one core, ``+period_ns=0.943``. All
+twelve take 10.8 s together. On this machine the same run can take up to
+half as long again from one sign-off run to the next, so times compare only
+within one run.
 
 .. list-table::
    :header-rows: 1
@@ -127,16 +130,19 @@ take about 10 s together.
        masks and top writes, with unused bits set, between back-to-back
        pixel beats. Random stalls of the serializers, so that credits run out
        and return. A ``POSITION`` or ``TILE`` write followed in the next slot
-       by a pixel beat that must read the new word and not the old one.
+       by a pixel beat that must read the new word and not the old one. Last,
+       a line of more than 65,000 beats entered by a ``POSITION`` write two
+       beats before its end, with and without an idle slot behind the write.
+       The fourth beat must read beat 0 of the next line.
      - DR-2, R2-6
-     - 0.9 s, 1.2 s
+     - 1.3 s, 1.9 s
    * - ``+test=offset``
      - Latency and loop with offsets all 0, all at ``NOZZLE_OFFSET_MAX`` and
        mixed. Offset writes in mid-line, writes above the maximum (33, 40,
        63), random offsets, line lengths and ``POSITION`` restarts, lines with
        and without the blank margin.
      - DR-4, DR-8
-     - 0.1 s
+     - 0.3 s
    * - ``+test=limiter``
      - Regions alternating above and below their limits, every beat, every
        second and third, and at random, with limit writes in between. Factor
@@ -145,22 +151,24 @@ take about 10 s together.
        by idle or configuration slots and then beats of that region, which
        must keep the factor of that last beat (16 or 4). After 20,000 beats of
        one region, a solid beat gives 8/16 and a light one 12/16 to the probe
-       behind it.
+       behind it. Within those beats the balancer interval is 14 from beat
+       8,000 to 16,400, with an idle slot at beat 12,000, and the model must
+       step the boundaries at beat 16,384.
      - DR-3, R2-1, R2-5
-     - 1.7 s
+     - 1.8 s
    * - ``+test=balance``
      - A boundary at 256 (and a write of 300) empties pass 7, at 255 it does
        not, at 0 pass 0 is empty. Boundaries out of order stop the balancer
        until rewritten. Boundaries from 1 to 7 spread without ever crossing
        (checked per beat at the ports).
      - DR-10, R2-2
-     - 0.2 s
+     - 0.3 s
    * - ``+test=wrap``
      - One region past 65,536 drops in pass 7, then 9,600 in pass 6. Halving
        leaves pass 7 the larger, wrapping would leave it the smaller, and the
        first steps of the balancer show which.
      - DR-5
-     - 0.2 s
+     - 0.3 s
    * - ``+test=credits``
      - Credits exhausted and returning at several drain rates. Surplus
        credits while every credit is home, then a full buffer that a counted
@@ -173,10 +181,12 @@ take about 10 s together.
        mid-traffic with the balancer on and limits and factors set in all 64
        regions. Lengths of 10 ns and more, random phase. A beat waits at the
        ingress, so the first cycle after each reset carries an access. Last,
-       every region thinned to 4/16 and a core reset, after which the first
-       beat of each region must keep every drop.
+       every region thinned to 11/16 and then to 4/16, each followed by a
+       second beat of every region that is thinned by the factor held in its
+       row. A core reset then clears the factors, and the first beat of each
+       region must keep every drop.
      - DR-6, DR-7, DR-9
-     - 0.2 s
+     - 0.4 s
    * - ``+test=fab_reset``
      - Fabric resets alone in mid-packet while pixel traffic goes on, 64 of
        them with the FIFO full and the fall just before a ``fab_clk`` edge. A
@@ -194,7 +204,7 @@ take about 10 s together.
        Resets asserted and released 1 to 13 ps from a clock edge while the
        router pops. Every tile reloaded and read afterwards.
      - DR-6, DR-7, R2-4
-     - 1.5 s
+     - 1.3 s
    * - (all)
      - ``in_ready`` in every cycle, egress of every ink against the model,
        serializer overrun, mask-load rules, no unknown control output after
@@ -465,9 +475,9 @@ What the bench does not check
 * That ``ml_tready`` and ``in_ready`` come straight from registers.
 * Scan shift and the scan chains, which are simulated by their own script.
 
-The mutant check of the top (``--only bench,mutants``, with the second bench,
-run ``so-top-mut``) catches 30 of 30 drawn mutants and 20 of 20 in control
-logic, and proves one more equivalent. Three of them, the survivors of the
+The mutant check of the top (``--only mutants``, with the second bench, run
+``so-top-mut``) catches 30 of 30 drawn mutants and 20 of 20 in control logic,
+and proves one more equivalent. Three of them, the survivors of the
 runs before the bound checks, are caught only by the second bench, in
 ``+test=core_reset +test_pins``:
 
@@ -492,16 +502,34 @@ lock,design,bench,mutants``, run ``so-ink-mut``):
 ==========================  ================  ================
 mutants caught              all (bar 85 %)    control (bar 70 %)
 ==========================  ================  ================
-design's own bench alone    27 of 30          19 of 20
-with the second bench       28 of 30          19 of 20
+design's own bench alone    29 of 30          20 of 20
+with the second bench       30 of 30          20 of 20
 ==========================  ================  ================
 
 The second bench adds ``rtl/mpa_mask_reader.sv:68``, the high macro of bank 1
 enabled in every cycle, which ``mask_enable`` catches in ``+test=core_reset
-+test_pins``. Three survive both benches: a register bit of factor-table row
-23 inverted (``rtl/mpa_factor_table.sv:48``), and bit 13 stuck at 0 in two beat
-counters, of the unpacker (``rtl/mpa_unpacker.sv:172``) and of the balancer
-(``rtl/mpa_balancer.sv:85``), which no run takes that far.
++test_pins``. Three more survived both benches until the runs were extended
+as the run table gives. Each needs a state that no run reached:
+
+* ``rtl/mpa_factor_table.sv:48``, bit 1 of factor-table row 23 inverted.
+  ``core_reset`` thinned every region to 4/16 before its last reset but read
+  no row back before it, and at the reset value of 16 the inverted bit gives
+  18, which also keeps every drop. Other runs thinned region 23 only at
+  random. The second beat of every region at factors 11 and 4 now reads each
+  row with every bit below bit 4 once set and once clear (bit 4 is set in the
+  reset value that the beats after the reset read), and ``+test=core_reset``
+  fails at the egress compare.
+* ``rtl/mpa_unpacker.sv:172``, bit 13 of the position stuck at 0 when a
+  ``POSITION`` write has no pixel beat in the slot behind it. The address
+  takes at most the nine low bits of ``beat``, so the high bits show only at
+  the wrap of a line longer than 8,192 beats. The long line of
+  ``+test=config`` catches it, with the idle slot behind the write.
+* ``rtl/mpa_balancer.sv:85``, bit 13 of the step schedule's beat count stuck
+  at 0 in slots without a pixel beat. It shows only at an interval of 14 or
+  15, once more than 8,192 pixel beats have passed since reset and a slot
+  without one has followed. Only ``+test=config`` wrote such intervals, and
+  it sends fewer than 2,600 pixel beats. With interval 14 across beat 16,384,
+  ``+test=limiter`` misses the step there and fails at the egress compare.
 
 Sign-off checks that do not apply
 ---------------------------------

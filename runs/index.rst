@@ -107,3 +107,5 @@ Records:
   inside the die (ink-17 to ink-21).
 * ``top_reclose.rst``: the top closed again on the new partition, with setup
   and hold repaired one corner at a time (top-28a, top-28).
+* ``mutant_survivors.rst``: the partition's three mutant survivors, caught by
+  three extended runs of the bench (``so-ink-mut``, ``so-top-mut``).

@@ -664,6 +664,8 @@ module mpa_tb;
     stim_q.push_back(s);
   endtask
 
+  int pixels_sent = 0;                      // since power-up, whatever the resets
+
   task automatic pixel(int region, bit [255:0] data, int tag = 0);
     slot_t s;
     s.idle = 0;
@@ -672,6 +674,7 @@ module mpa_tb;
     s.data = data;
     s.tag = tag;
     push(s);
+    pixels_sent++;
   endtask
 
   function bit [255:0] cfg_data(int addr, bit [7:0] inks, bit top, bit [31:0] value);
@@ -1289,6 +1292,65 @@ module mpa_tb;
     ser_drain = saved;
   endtask
 
+  // A line of more than 65,000 beats, entered by a POSITION write two beats
+  // before its end. The third beat ends the line and the fourth must read beat
+  // 0 of the next line, which needs every high bit of the position and of
+  // LINE_BEATS, although the address takes only the low four. With an idle
+  // slot behind the write the first beat takes the position from its register,
+  // without one from the write's bypass.
+  task automatic long_line_check(bit gap);
+    int saved;
+    int last;
+    int line;
+    int base;
+    int expect_word [4];
+    int stale_word;
+    bit [255:0] want;
+    bit [255:0] stale;
+    drain();
+    saved = ser_drain;
+    ser_drain = 1000;
+    ser_stall_until = 0;
+    cycles(30);
+
+    last = pick(65026, 65535);
+    line = pick(0, 65535);
+    for (int k = 0; k < 3; k++)
+      expect_word[k] = tile_address(line, last - 2 + k, 4);
+    expect_word[3] = tile_address(line + 1, 0, 4);
+    stale_word = tile_address(line, last + 1, 4);
+
+    address_checks++;
+    base = 100000 + address_checks * 16;
+    write_reg(A_BALANCE, ALL, 0, 0);
+    offsets(0, 0, 0, 0, 0, 0, 0, 0);
+    write_reg(A_TILE, ALL, 0, 4);
+    write_reg(A_LINE, ALL, 0, last);
+    write_reg(A_POSITION, ALL, 0, {16'(line), 16'(last - 2)});
+    if (gap)
+      idle(1);
+    for (int k = 0; k < 4; k++)
+      pixel(63, solid(3), base + k);
+    flush();
+
+    for (int k = 0; k < 4; k++) begin
+      if (!tag_beat.exists(base + k)) begin
+        fail("long line beat not seen");
+        continue;
+      end
+      for (int i = 0; i < INKS; i++) begin
+        want = model.plain_egress(i, intended[i][expect_word[k]], '1);
+        stale = model.plain_egress(i, intended[i][stale_word], '1);
+        if (tag_seen[(base + k) * 8 + i] !== want)
+          fail($sformatf("ink %0d: beat %0d of a line of %0d beats did not read word %0d", i,
+                         k < 3 ? last - 2 + k : 0, last + 1, expect_word[k]));
+        else if (k == 3 && want === stale)
+          fail("long line check cannot tell the words apart");
+      end
+    end
+    ser_drain = saved;
+  endtask
+
   task automatic test_config();
     load_all(TILE_WORDS, 0);
     set_limit(63, 511);
@@ -1306,6 +1368,8 @@ module mpa_tb;
       else
         pixel(random_region(), halftone(pick(0, 1000), 1));
     end
+    long_line_check(0);
+    long_line_check(1);
     flush();
   endtask
 
@@ -1384,6 +1448,7 @@ module mpa_tb;
     int region;
     int kept;
     int got;
+    int steps;
     load_all(16, 1);
     short_lines();
     write_reg(A_POSITION, ALL, 0, 0);
@@ -1448,11 +1513,30 @@ module mpa_tb;
 
     // R2-1: the factor follows the ink of each beat, also after 20,000
     // beats of one region have halved its counts many times
+    // The step schedule counts pixel beats since reset in 15 bits. From beat
+    // 8,000 to 16,400 the interval is 14, so the only step due is at beat
+    // 16,384, and an idle slot at beat 12,000 finds bit 13 of the count set.
     clear_measures();
     set_limit(30, 200);
     write_reg(A_BALANCE, ALL, 0, 1 | (4 << 4));
-    for (int n = 0; n < 20000; n++)
+    for (int n = 0; n < 20000; n++) begin
+      if (pixels_sent == 8000) begin
+        drain();
+        cycles(8);
+        steps = model.steps_taken[0];
+        write_reg(A_BALANCE, ALL, 0, 1 | (14 << 4));
+      end
+      if (pixels_sent == 12000)
+        idle(1);
+      if (pixels_sent == 16400) begin
+        drain();
+        cycles(8);
+        if (model.steps_taken[0] == steps)
+          fail("no boundary step at beat 16384 with interval 14");
+        write_reg(A_BALANCE, ALL, 0, 1 | (4 << 4));
+      end
       pixel(30, solid(3));
+    end
     for (int g = 0; g < 8; g++) begin
       pixel(30, solid(3));
       repeat (3)
@@ -1667,6 +1751,7 @@ module mpa_tb;
   endtask
 
   task automatic test_core_reset();
+    int     factor_limits [2] = '{264, 100};  // factors 11 and 4 at 384 drops
     int     kind;
     int     length;
     longint pause;
@@ -1694,15 +1779,24 @@ module mpa_tb;
     chunk();
     flush();
 
-    // factors of every region cleared by a core reset
-    // Every region is thinned to 4/16 first. After the reset, the first beat of
-    // each region comes before any factor of its own can land.
+    // factors of every region held, then cleared by a core reset
+    // Every region is thinned to 11/16 and then to 4/16, and the second beat of
+    // a region, 64 slots after its first, is thinned by the factor held in its
+    // row. Between them, bits 0 to 3 of every row are once set and once
+    // clear. After the reset, the first beat of each region comes before any
+    // factor of its own can land.
     reset_credit_noise = 0;
     ser_drain = 1000;
-    for (int r = 0; r < REGIONS; r++)
-      set_limit(r, 100);
-    for (int r = 0; r < REGIONS; r++)
-      pixel(r, solid(3));
+    write_reg(A_BALANCE, ALL, 0, 0);
+    offsets(0, 0, 0, 0, 0, 0, 0, 0);
+    foreach (factor_limits[f]) begin
+      for (int r = 0; r < REGIONS; r++)
+        set_limit(r, factor_limits[f]);
+      for (int r = 0; r < REGIONS; r++)
+        pixel(r, solid(3));
+      for (int r = 0; r < REGIONS; r++)
+        pixel(r, solid(3));
+    end
     flush();
     reset_pulse(1, 0, 10000);
     wait_running();
