@@ -1,3 +1,84 @@
+Release 1.0.1
+=============
+
+Release 1.0.1 is commit ``4e6ae4a``. From a fresh clone of it, with no build
+folder, we ran ``make signoff``, then ``make handoff``, then the sign-off
+command with ``--release`` on each level, in that order and in one clone.
+
+make signoff
+------------
+
+2,435 s in all. The partition rebuilt to GDS and views in 63 s and the top to
+its merged GDS in 150 s. Both final DEFs are byte for byte those of ink-21 and
+top-28.
+
+.. code-block:: text
+
+   SIGNOFF PASS mpa_ink: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults [626 s]
+   SIGNOFF PASS mpa_top: 32 passed; not applicable: frozen, antenna [1507 s]
+   macros: PASS     floorplan: PASS (both levels)   scan: PASS (both levels)
+   reset: PASS      bound: PASS                     slvt: PASS
+   channels: PASS   ir: PASS                        pin-order: PASS (both levels)
+   flat func SS: setup 13.8 ps, hold 21.2 ps, skew 72.1 ps
+   flat func FF: setup 258.8 ps, hold 3.7 ps, skew 45.9 ps
+   signoff: 16 passed, 0 failed
+
+==================  ===========  ============  ===========  ============
+figure              mpa_ink 1.0  mpa_ink       mpa_top 1.0  mpa_top
+                                 1.0.1                      1.0.1
+==================  ===========  ============  ===========  ============
+setup at SS         +49.45 ps    +26.5 ps      +80.0 ps     +52.0 ps
+hold at FF          +2.2 ps      +7.9 ps       +10.0 ps     +9.8 ps
+static IR drop      0.394 %      0.391 %       2.114 %      2.118 %
+power               40.82 mW     40.63 mW      330.44 mW    329.32 mW
+die area            7,558.6 um2  7,559.6 um2   118,458 um2  118,254 um2
+cells (synthesis)   12,414       12,414        4,617        4,621
+utilization, taps   53.76 %      52.36 %       --           --
+counted (final)
+GDS past outline    23 nm        none          27 nm        none
+==================  ===========  ============  ===========  ============
+
+The utilization row is the floorplan check's, which counts taps since this
+release; 1.0 measured 52.87 % without them. The GDS row is the hand-off
+read-back's worst distance past the LEF outline.
+
+make handoff
+------------
+
+71 s, from the layouts that ``make signoff`` had built. It wrote the views of
+both levels into ``build/handoff`` and read them back, every GDS layer within
+its outline:
+
+.. code-block:: text
+
+   handoff: ok mpa_ink GDS extent (0,0;114.156,66.222) within the LEF outline (0,0;114.156,66.222)
+   handoff: ok mpa_top GDS extent (0,0;250.56,471.96) within the LEF outline (0,0;250.56,471.96)
+   handoff: PASS mpa_ink, mpa_top
+
+Release bars
+------------
+
+``signoff run signoff/NAME.toml --release`` on each level, after the two
+steps above (the partition 539 s, the top 1,347 s):
+
+.. code-block:: text
+
+   SIGNOFF PASS mpa_ink: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS mpa_top: 32 passed; not applicable: frozen, antenna
+   PASS  faults       9 of 9 items passed, 110 s
+   PASS  record       18 of 18 items passed, 0 s
+
+At a release the mutant check counts the design's own bench alone. The
+partition then caught 27 of 30 drawn mutants and 19 of 20 in control logic
+(bars 85 % and 70 %), the top 28 of 30 and 19 of 20, its survivors the three that only the second
+bench catches, as at 1.0. The partition's survivors were the
+three named in the README and the mask reader's enable stuck on, which only
+the second bench catches; runs extended after the release catch the three
+(``mutant_survivors.rst``).
+
+Not run for the release: a drop analysis with the chip's own bump map.
+
 Release 1.0
 ===========
 
