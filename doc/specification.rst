@@ -545,7 +545,10 @@ Power grid
 ----------
 
 * Partitions have supply straps on M5 and M6, with their supply pins on M6.
-  The M5 straps connect to the macros' M4 supply rails.
+  The M5 straps connect to the macros' M4 supply rails. They stand every
+  3.6 um, so that no rail end in the 10 um rows between the macros lies over
+  2.4 um from one; at 5.4 um one end lay 4.3 um away and two clock buffers
+  there dropped 0.70 % against the partition's 0.6 % (run ink-17).
 * The top's grid is M8 and M9 over vertical M7 straps, a pair about every
   10 um, taking about 13% of M7. The M7 straps cross every M6 supply pin of
   every partition, wherever the partition is placed.
