@@ -206,8 +206,15 @@ For every pixel beat each partition sends ``cov_value``, the sum of the beat's
 values into ``T`` (0 to 384), reads ``L = LIMIT[r]`` and returns to every ink,
 with the region::
 
-    f = 16                    when T <= L
-    f = floor(16 L / T)       otherwise
+    f = 16                            when T <= L
+    f = 0                             when T > L and L = 0
+    f = max(1, floor(16 L / T))       when T > L and L > 0
+
+A limit of 0 blanks the region. Any other limit keeps at least one drop in
+sixteen, the drops whose bit-reversed rank nibble is 0, so that a small limit
+under heavy beats prints a light tint and not a void (from release 1.1; until
+1.0.1 the third line was ``floor(16 L / T)``, which is 0 whenever
+``T > 16 L``).
 
 The figure is per beat, so it measures the ink that the beat itself carries and
 does not depend on the balancer's counts or their halving.
@@ -342,3 +349,20 @@ clocks run at 100 MHz, both are 1, and both resets are held high. The top has
 19 chains: ``scan_in[2i+1:2i]`` and ``scan_out[2i+1:2i]`` are the two chains
 of partition ``i``, chains 16 and 17 hold the top's ``core_clk`` registers and
 chain 18 its ``fab_clk`` registers.
+
+Change history
+--------------
+
+=========  ================================================================
+release    change
+=========  ================================================================
+1.0        first release
+1.0.1      no change of function (layout and records)
+1.1        the limiter's factor is at least 1 when ``T > L`` and ``L > 0``
+           (section Coverage and the limiter). Until then a region with a
+           small limit under heavy beats (``L = 5``, ``T = 384``, say) got
+           ``f = 0`` and lost every drop of every ink: a visible void where
+           the press should print a light tint. ``L = 0`` still blanks a
+           region. Ports, latencies, the cross-ink loop and the factor table
+           are unchanged.
+=========  ================================================================

@@ -259,7 +259,9 @@ Top units
   ``MASK_CREDITS`` (4).
 * Area-coverage limiter. It sums the eight ``cov_value`` of a beat, compares
   the total with the region's limit (64-entry table) and returns a factor per
-  ink with the region it belongs to.
+  ink with the region it belongs to. From release 1.1 a region whose limit is
+  not 0 keeps a factor of at least 1 (*Interface of the mask allocator*,
+  section Coverage and the limiter).
 
 Memories
 --------
@@ -770,3 +772,23 @@ These figures are estimates and will be replaced by measured ones:
   delays in the port budgets
 * every SRAM timing figure, because the SRAM Liberty is a single typical view
 * the macro powers of 3.0 and 1.5 mW used for IR
+
+Change history
+--------------
+
+=========  ================================================================
+release    change
+=========  ================================================================
+1.0        first release: RTL, both layouts and sign-off
+1.0.1      both outlines met by the GDS, taps thinned, the top closed again;
+           no change of function
+1.1        a nonzero region limit keeps at least one drop in sixteen
+           (``f = max(1, floor(16 L / T))`` when ``T > L`` and ``L > 0``).
+           Reason: with a small limit and heavy beats the factor was 0 and
+           the region printed a void where a light tint was meant. The
+           change is the limiter's alone, in the top; the partition, the
+           ports, the latencies (8 and 7 cycles) and the factor table do not
+           change. It goes into the routed top of 1.0.1 by an ECO that keeps
+           every placed cell where it is (*Integration of the mask
+           allocator*, section Release 1.1 ECO).
+=========  ================================================================
