@@ -11,7 +11,7 @@ SLVT_NETLISTS ?= $(call latest_netlist,mpa_ink) $(call latest_netlist,mpa_top)
 CI_NETLISTS := build/mpa_ink/synth.v build/mpa_ink/place.v build/mpa_top/synth.v
 
 INK_FLOORPLAN_DEF ?= build/mpa_ink/place.def
-TOP_FLOORPLAN_DEF ?= build/mpa_top/place.def
+TOP_FLOORPLAN_DEF ?= build/mpa_top/base/place.def
 TOP_CHANNEL_DEF ?= $(firstword $(wildcard build/mpa_top/final.def) $(TOP_FLOORPLAN_DEF))
 PARTITION_LEF ?= build/mpa_ink/views/mpa_ink.lef
 

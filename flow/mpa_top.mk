@@ -6,6 +6,14 @@ TOP_DESIGN := designs/mpa_top.json
 TOP_RTL ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
 TOP_SDC := constraints/mpa_top.sdc
 
+# RELEASE 1.0.1 LAYOUT
+# The top is laid out once, from the RTL of release 1.0.1, and later releases change it
+# by ECO on that routed database. The released limiter is kept in archive/, so a clean
+# checkout rebuilds the released layout exactly without reading history.
+TOP_BASE := $(TOP_BUILD)/base
+TOP_BASE_RELEASE := archive/release-1.0.1
+TOP_BASE_RTL := $(subst rtl/mpa_limiter.sv,$(TOP_BASE_RELEASE)/mpa_limiter.sv,$(TOP_RTL))
+
 # Partition views from the partition's own flow
 TOP_VIEWS ?= $(INK_VIEWS)
 TOP_ABSTRACT := $(TOP_VIEWS)/mpa_ink.lef
@@ -13,17 +21,19 @@ TOP_PARTITION := INK_LEF=$(TOP_ABSTRACT) INK_LIB=$(TOP_VIEWS)/mpa_ink_SS.lib
 TOP_COMMON := tools/tools.mk tools/mpa_top.mk tools/layout.tcl flow/common/asap7.tcl flow/common/stage.tcl \
   flow/mpa_top/setup.tcl $(TOP_SDC) $(TOP_ABSTRACT) $(TOP_VIEWS)/mpa_ink_SS.lib
 
-.PHONY: top-flat top top-views top-synth top-floorplan top-pdn top-scan top-place top-clock top-route top-final top-gds top-signoff top-picture top-clean
+.PHONY: top-flat top top-views top-synth top-floorplan top-pdn top-scan top-place top-clock top-route top-base \
+  top-base-check top-final top-gds top-signoff top-picture top-clean
 
 top: top-place top-picture
 top-views: $(TOP_BUILD)/views/mpa_top.lef
 top-synth: $(TOP_BUILD)/synth.v
-top-floorplan: $(TOP_BUILD)/floorplan.def
-top-pdn: $(TOP_BUILD)/pdn.def
-top-scan: $(TOP_BUILD)/scan.def
-top-place: $(TOP_BUILD)/place.def
-top-clock: $(TOP_BUILD)/clock.def
-top-route: $(TOP_BUILD)/route.def
+top-floorplan: $(TOP_BASE)/floorplan.def
+top-pdn: $(TOP_BASE)/pdn.def
+top-scan: $(TOP_BASE)/scan.def
+top-place: $(TOP_BASE)/place.def
+top-clock: $(TOP_BASE)/clock.def
+top-route: $(TOP_BASE)/route.def
+top-base: $(TOP_BASE)/final.def
 top-final: $(TOP_BUILD)/final.def
 top-gds: $(TOP_BUILD)/final.gds $(TOP_BUILD)/bumps.toml
 top-signoff: top-gds
@@ -34,68 +44,83 @@ top-clean:
 
 # STAGE KEYS
 # Each stage runs again only when the content of one of its inputs changes.
-$(TOP_BUILD)/synth.key: $(TOP_RTL) $(TOP_DESIGN) $(TOP_SDC) $(TOP_VIEWS)/mpa_ink_SS.lib tools/mpa_top_synth.tcl tools/mpa_top.mk flow/common/asap7.tcl FORCE
+TOP_SYNTH_INPUTS := $(TOP_DESIGN) $(TOP_SDC) $(TOP_VIEWS)/mpa_ink_SS.lib tools/mpa_top_synth.tcl tools/mpa_top.mk flow/common/asap7.tcl
+$(TOP_BUILD)/synth.key: $(TOP_RTL) $(TOP_SYNTH_INPUTS) FORCE
 	$(update_key)
-$(TOP_BUILD)/floorplan.key: $(TOP_BUILD)/synth.v flow/mpa_top/floorplan.tcl $(TOP_COMMON) FORCE
+$(TOP_BASE)/synth.key: $(TOP_BASE_RTL) $(TOP_SYNTH_INPUTS) FORCE
 	$(update_key)
-$(TOP_BUILD)/pdn.key: $(TOP_BUILD)/floorplan.def flow/mpa_top/pdn.tcl $(TOP_COMMON) FORCE
+$(TOP_BASE)/floorplan.key: $(TOP_BASE)/synth.v flow/mpa_top/floorplan.tcl $(TOP_COMMON) FORCE
 	$(update_key)
-$(TOP_BUILD)/scan.key: $(TOP_BUILD)/pdn.def flow/mpa_top/scan.tcl flow/common/scan_swap.tcl $(TOP_DESIGN) $(TOP_COMMON) FORCE
+$(TOP_BASE)/pdn.key: $(TOP_BASE)/floorplan.def flow/mpa_top/pdn.tcl $(TOP_COMMON) FORCE
 	$(update_key)
-$(TOP_BUILD)/place.key: $(TOP_BUILD)/scan.def flow/mpa_top/place.tcl flow/mpa_top/scan_chains.tcl flow/common/scan_stitch.tcl $(TOP_COMMON) FORCE
+$(TOP_BASE)/scan.key: $(TOP_BASE)/pdn.def flow/mpa_top/scan.tcl flow/common/scan_swap.tcl $(TOP_DESIGN) $(TOP_COMMON) FORCE
 	$(update_key)
-$(TOP_BUILD)/clock.key: $(TOP_BUILD)/place.def flow/mpa_top/clock.tcl $(TOP_COMMON) $(TOP_VIEWS)/mpa_ink_FF.lib FORCE
+$(TOP_BASE)/place.key: $(TOP_BASE)/scan.def flow/mpa_top/place.tcl flow/mpa_top/scan_chains.tcl flow/common/scan_stitch.tcl $(TOP_COMMON) FORCE
 	$(update_key)
-$(TOP_BUILD)/repair.key: $(TOP_BUILD)/clock.def flow/mpa_top/repair.tcl $(TOP_COMMON) FORCE
+$(TOP_BASE)/clock.key: $(TOP_BASE)/place.def flow/mpa_top/clock.tcl $(TOP_COMMON) $(TOP_VIEWS)/mpa_ink_FF.lib FORCE
 	$(update_key)
-$(TOP_BUILD)/route.key: $(TOP_BUILD)/repair.def flow/mpa_top/route.tcl $(TOP_COMMON) $(TOP_VIEWS)/mpa_ink_FF.lib FORCE
+$(TOP_BASE)/repair.key: $(TOP_BASE)/clock.def flow/mpa_top/repair.tcl $(TOP_COMMON) FORCE
 	$(update_key)
-$(TOP_BUILD)/final.key: $(TOP_BUILD)/route.def flow/mpa_top/finish.tcl flow/common/finish.tcl $(TOP_COMMON) $(TOP_VIEWS)/mpa_ink_FF.lib FORCE
+$(TOP_BASE)/route.key: $(TOP_BASE)/repair.def flow/mpa_top/route.tcl $(TOP_COMMON) $(TOP_VIEWS)/mpa_ink_FF.lib FORCE
+	$(update_key)
+$(TOP_BASE)/final.key: $(TOP_BASE)/route.def flow/mpa_top/finish.tcl flow/common/finish.tcl $(TOP_COMMON) $(TOP_VIEWS)/mpa_ink_FF.lib FORCE
 	$(update_key)
 $(TOP_BUILD)/gds.key: $(TOP_BUILD)/final.def $(TOP_ABSTRACT) $(TOP_VIEWS)/mpa_ink.gds flow/common/gds.py FORCE
 	$(update_key)
 $(TOP_BUILD)/views.key: $(TOP_BUILD)/final.def flow/mpa_top/views.tcl flow/common/abstract_outline.py $(TOP_COMMON) \
   $(TOP_VIEWS)/mpa_ink_TT.lib $(TOP_VIEWS)/mpa_ink_FF.lib FORCE
 	$(update_key)
-$(TOP_BUILD)/picture.key: $(TOP_BUILD)/pdn.def $(TOP_BUILD)/groute.def flow/mpa_top/picture.tcl flow/common/asap7.tcl $(TOP_ABSTRACT) FORCE
+$(TOP_BUILD)/picture.key: $(TOP_BASE)/pdn.def $(TOP_BASE)/groute.def flow/mpa_top/picture.tcl flow/common/asap7.tcl $(TOP_ABSTRACT) FORCE
 	$(update_key)
 
 # SYNTHESIS
-$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.key
-	@mkdir -p $(TOP_BUILD)/logs
-	printf '%s\n' $(TOP_RTL) > $(TOP_BUILD)/files.txt
-	$(call run_top_synthesis,$(TOP_BUILD)/files.txt,$(TOP_SDC),$(TOP_BUILD),$(TOP_VIEWS)/mpa_ink_SS.lib) \
-	  > $(TOP_BUILD)/logs/synth.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/synth.log; exit 1; }
-	@$(call synthesis_summary,$(TOP_BUILD)/logs/synth.log)
+# The current RTL gives the netlist that sign-off compares with; the released RTL gives
+# the one that the layout was built from.
+$(TOP_BUILD)/synth.v: SYNTH_RTL = $(TOP_RTL)
+$(TOP_BASE)/synth.v: SYNTH_RTL = $(TOP_BASE_RTL)
+$(TOP_BUILD)/synth.v $(TOP_BASE)/synth.v: %/synth.v: %/synth.key
+	@mkdir -p $*/logs
+	printf '%s\n' $(SYNTH_RTL) > $*/files.txt
+	$(call run_top_synthesis,$*/files.txt,$(TOP_SDC),$*,$(TOP_VIEWS)/mpa_ink_SS.lib) \
+	  > $*/logs/synth.log 2>&1 || { tail -20 $*/logs/synth.log; exit 1; }
+	@$(call synthesis_summary,$*/logs/synth.log)
 
-# LAYOUT STAGES
-$(TOP_BUILD)/floorplan.def: $(TOP_BUILD)/floorplan.key
+# LAYOUT STAGES OF RELEASE 1.0.1
+$(TOP_BASE)/floorplan.def: $(TOP_BASE)/floorplan.key
 	$(call top_stage,floorplan)
-$(TOP_BUILD)/pdn.def: $(TOP_BUILD)/pdn.key
+$(TOP_BASE)/pdn.def: $(TOP_BASE)/pdn.key
 	$(call top_stage,pdn)
-	@grep -E '^grid:' $(TOP_BUILD)/logs/pdn.log
-$(TOP_BUILD)/scan.def: $(TOP_BUILD)/scan.key
+	@grep -E '^grid:' $(TOP_BASE)/logs/pdn.log
+$(TOP_BASE)/scan.def: $(TOP_BASE)/scan.key
 	$(call top_stage,scan)
-	@grep -E '^scan:' $(TOP_BUILD)/logs/scan.log
-$(TOP_BUILD)/place.def: $(TOP_BUILD)/place.key
+	@grep -E '^scan:' $(TOP_BASE)/logs/scan.log
+$(TOP_BASE)/place.def: $(TOP_BASE)/place.key
 	$(call top_stage,place)
-	@grep -E '^(tns|wns|worst slack) |^Vt mix|^standard cells' $(TOP_BUILD)/logs/place.log
-	@grep -E '^scan:' $(TOP_BUILD)/logs/place.log
-	@sed -n '/Final congestion report/,/^Total/p' $(TOP_BUILD)/logs/place.log
+	@grep -E '^(tns|wns|worst slack) |^Vt mix|^standard cells' $(TOP_BASE)/logs/place.log
+	@grep -E '^scan:' $(TOP_BASE)/logs/place.log
+	@sed -n '/Final congestion report/,/^Total/p' $(TOP_BASE)/logs/place.log
 
-$(TOP_BUILD)/clock.def: $(TOP_BUILD)/clock.key
+$(TOP_BASE)/clock.def: $(TOP_BASE)/clock.key
 	$(call top_stage,clock)
-	@grep -E '^(clock|slack|Vt mix|standard cells)' $(TOP_BUILD)/logs/clock.log
-$(TOP_BUILD)/repair.def: $(TOP_BUILD)/repair.key
+	@grep -E '^(clock|slack|Vt mix|standard cells)' $(TOP_BASE)/logs/clock.log
+$(TOP_BASE)/repair.def: $(TOP_BASE)/repair.key
 	$(call top_stage,repair)
-	@grep -E '^slack' $(TOP_BUILD)/logs/repair.log
-$(TOP_BUILD)/route.def: $(TOP_BUILD)/route.key
+	@grep -E '^slack' $(TOP_BASE)/logs/repair.log
+$(TOP_BASE)/route.def: $(TOP_BASE)/route.key
 	$(call top_stage,route)
-	@grep -E '^slack|^Total +[0-9]|violations' $(TOP_BUILD)/logs/route.log | tail -12
-$(TOP_BUILD)/final.def: $(TOP_BUILD)/final.key
+	@grep -E '^slack|^Total +[0-9]|violations' $(TOP_BASE)/logs/route.log | tail -12
+$(TOP_BASE)/final.def: $(TOP_BASE)/final.key
 	$(call top_stage,finish)
-	@grep -E '^slack|^standard cells|^Vt mix' $(TOP_BUILD)/logs/finish.log
-$(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.def
+	@grep -E '^slack|^standard cells|^Vt mix' $(TOP_BASE)/logs/finish.log
+$(TOP_BASE)/final.v $(TOP_BASE)/final.spef $(TOP_BASE)/final.odb: $(TOP_BASE)/final.def
+
+# The rebuilt layout against the DEF of the release.
+top-base-check: $(TOP_BASE)/final.def
+	@expected=$$(cat $(TOP_BASE_RELEASE)/mpa_top_final.def.sha256); \
+	actual=$$(sha256sum < $< | cut -d' ' -f1); \
+	echo "release 1.0.1 top DEF: expected $$expected"; \
+	echo "release 1.0.1 top DEF: rebuilt  $$actual"; \
+	if [ "$$expected" = "$$actual" ]; then echo "top-base-check: PASS"; else echo "top-base-check: FAIL"; exit 1; fi
 
 # GDS
 # The routed top with the kit's cells and the partition's own GDS merged in.
@@ -171,18 +196,18 @@ model-check: $(TOP_FLAT_LOG) $(TOP_BUILD)/views/mpa_top_SS.lib flow/mpa_top/mode
 # The layout stages time the functional mode with the test ports free (MODE=flow in
 # the constraints), so that hold repair covers the shift paths too.
 define top_stage
-	@mkdir -p $(TOP_BUILD)/logs
+	@mkdir -p $(TOP_BASE)/logs
 	rm -f $@
-	MODE=flow BUILD_DIR=$(TOP_BUILD) $(TOP_PARTITION) $(call run_layout,flow/mpa_top/$(1).tcl,$(TOP_BUILD)/logs/$(1).log) \
-	  > /dev/null 2>&1 || { tail -30 $(TOP_BUILD)/logs/$(1).log; rm -f $@; exit 1; }
-	@$(call check_layout_log,$(TOP_BUILD)/logs/$(1).log) || { rm -f $@; exit 1; }
+	MODE=flow BUILD_DIR=$(TOP_BASE) $(TOP_PARTITION) $(call run_layout,flow/mpa_top/$(1).tcl,$(TOP_BASE)/logs/$(1).log) \
+	  > /dev/null 2>&1 || { tail -30 $(TOP_BASE)/logs/$(1).log; rm -f $@; exit 1; }
+	@$(call check_layout_log,$(TOP_BASE)/logs/$(1).log) || { rm -f $@; exit 1; }
 endef
 
 # PICTURES
 $(TOP_BUILD)/floorplan.png $(TOP_BUILD)/congestion.png &: $(TOP_BUILD)/picture.key
-	BUILD_DIR=$(TOP_BUILD) INK_LEF=$(TOP_ABSTRACT) STAGE=pdn IMAGE=$(TOP_BUILD)/floorplan.png \
+	BUILD_DIR=$(TOP_BASE) INK_LEF=$(TOP_ABSTRACT) STAGE=pdn IMAGE=$(TOP_BUILD)/floorplan.png \
 	  $(call run_picture,flow/mpa_top/picture.tcl) > $(TOP_BUILD)/logs/picture_floorplan.log 2>&1
-	BUILD_DIR=$(TOP_BUILD) INK_LEF=$(TOP_ABSTRACT) STAGE=groute IMAGE=$(TOP_BUILD)/congestion.png \
+	BUILD_DIR=$(TOP_BASE) INK_LEF=$(TOP_ABSTRACT) STAGE=groute IMAGE=$(TOP_BUILD)/congestion.png \
 	  $(call run_picture,flow/mpa_top/picture.tcl) > $(TOP_BUILD)/logs/picture_congestion.log 2>&1
 
 # README PICTURE
