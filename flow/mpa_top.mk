@@ -114,6 +114,38 @@ $(TOP_BASE)/final.def: $(TOP_BASE)/final.key
 	@grep -E '^slack|^standard cells|^Vt mix' $(TOP_BASE)/logs/finish.log
 $(TOP_BASE)/final.v $(TOP_BASE)/final.spef $(TOP_BASE)/final.odb: $(TOP_BASE)/final.def
 
+# RELEASE 1.1 ECO
+# The changed registers' cones from the new netlist go into the routed 1.0.1 top. The
+# patch is computed by simulation of both netlists at the typical corner's cell functions,
+# and the patched netlist is compared with the new one again before the layout is saved.
+ASAP7_LIB_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lib/NLDM
+ASAP7_LEF_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lef
+TOP_ECO_LIBERTY := $(foreach vt,LVT RVT SLVT,$(foreach group,SIMPLE AO OA,$(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_211120.lib.gz) \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+TOP_ECO_LEF := $(TOP_ABSTRACT) $(ASAP7_LEF_DIR)/fakeram_256x64.lef $(ASAP7_LEF_DIR)/fakeregfile_64x64.lef
+TOP_ECO := $(TOP_BUILD)/eco
+eco_patch = python3 scripts/eco_patch.py --new $(TOP_BUILD)/synth.v --liberty $(TOP_ECO_LIBERTY) --lef $(TOP_ECO_LEF) \
+  --hold scan_en test_mode --inserted 'scan_out*'
+
+$(TOP_BUILD)/eco.key: $(TOP_BASE)/final.def $(TOP_BUILD)/synth.v scripts/eco_patch.py flow/mpa_top/eco.tcl \
+  flow/common/finish.tcl $(TOP_COMMON) $(TOP_VIEWS)/mpa_ink_FF.lib FORCE
+	$(update_key)
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/eco.key
+	@mkdir -p $(TOP_ECO) $(TOP_BUILD)/logs
+	rm -f $@
+	$(eco_patch) --database $(TOP_BASE)/final.v --invert INVx1_ASAP7_75t_R --prefix eco \
+	  --tcl $(TOP_ECO)/patch.tcl --points $(TOP_ECO)/points.txt --report $(TOP_ECO)/patch.txt > $(TOP_BUILD)/logs/eco_patch.log
+	@grep -E 'changed|copied|swept' $(TOP_BUILD)/logs/eco_patch.log
+	MODE=flow BUILD_DIR=$(TOP_BUILD) BASE_DIR=$(TOP_BASE) ECO_PATCH=$(TOP_ECO)/patch.tcl ECO_POINTS=$(TOP_ECO)/points.txt \
+	  $(TOP_PARTITION) $(call run_layout,flow/mpa_top/eco.tcl,$(TOP_BUILD)/logs/eco.log) \
+	  > /dev/null 2>&1 || { tail -30 $(TOP_BUILD)/logs/eco.log; rm -f $@; exit 1; }
+	@$(call check_layout_log,$(TOP_BUILD)/logs/eco.log) || { rm -f $@; exit 1; }
+	@grep -E '^eco: [0-9a-z ]*(added|moved|again)|^slack|^standard cells' $(TOP_BUILD)/logs/eco.log
+	$(eco_patch) --database $(TOP_BUILD)/final.v --check > $(TOP_BUILD)/logs/eco_check.log || { cat $(TOP_BUILD)/logs/eco_check.log; rm -f $@; exit 1; }
+	@tail -2 $(TOP_BUILD)/logs/eco_check.log
+$(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.def
+
 # The rebuilt layout against the DEF of the release.
 top-base-check: $(TOP_BASE)/final.def
 	@expected=$$(cat $(TOP_BASE_RELEASE)/mpa_top_final.def.sha256); \
