@@ -77,6 +77,9 @@ check-pin-order:
 # Each check must fail on a known bad input, and for the reason planted in it.
 ir_split = python3 scripts/ir_split.py --ir-dir tests/cases/ir_split/$(1) --def tests/cases/ir_split/layout.def \
   --lef tests/cases/ir_split/block.lef --net VDD
+eco_case = python3 scripts/eco_patch.py --new tests/cases/eco_patch/new.v \
+  --liberty $(foreach name,SIMPLE_RVT_TT_nldm_211120 AO_RVT_TT_nldm_211120 INVBUF_RVT_TT_nldm_220122,$(ASAP7_LIB_DIR)/asap7sc7p5t_$(name).lib.gz) \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
 check-selftest: build/mpa_ink/place.def build/mpa_ink/place.v
 	@mkdir -p $(CHECK_BUILD)
 	! tclsh checks/macros.tcl tests/cases/withdrawn_macro.v
@@ -127,6 +130,9 @@ check-selftest: build/mpa_ink/place.def build/mpa_ink/place.v
 	! python3 scripts/model_compare.py tests/cases/model_check_flat.txt tests/cases/model_check_model.txt \
 	  > $(CHECK_BUILD)/bad_model_check.log 2>&1
 	grep -q '^model-check: FAIL no flat figure for mask load out in tests/cases/model_check_flat.txt' $(CHECK_BUILD)/bad_model_check.log
+	$(eco_case) --database tests/cases/eco_patch/new.v --check > $(CHECK_BUILD)/eco_check.log 2>&1
+	! $(eco_case) --database tests/cases/eco_patch/database.v --check > $(CHECK_BUILD)/bad_eco_check.log 2>&1
+	grep -q '^eco-check: differs at state\[0\]/D' $(CHECK_BUILD)/bad_eco_check.log
 	@echo "selftest: every check fails on its bad input"
 
 # SIGN-OFF
