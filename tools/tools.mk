@@ -20,6 +20,9 @@ check_layout_log = ! grep -E '$(subst $() ,|,$(layout_fatal_messages))' $(1)
 # PICTURES
 # The layout tool draws nothing, so OpenROAD renders the DEF off screen.
 run_picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init $(1)
+# Highlighting needs the GUI's own commands, so such a picture runs the GUI off screen and
+# its script ends with exit.
+run_gui_picture = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -no_init $(1)
 
 # SIMULATION
 SIMULATOR := poppy
