@@ -76,3 +76,13 @@ pin-order: $$(INK_BUILD)/final.def $$(TOP_BUILD)/final.def
 	@mkdir -p $(PIN_ORDER_DIR)
 	$(call pin_order,$(INK_BUILD)/final.def) > $(PIN_ORDER_DIR)/mpa_ink.txt
 	$(call pin_order,$(TOP_BUILD)/final.def) > $(PIN_ORDER_DIR)/mpa_top.txt
+
+# VIEWS OF RELEASE 1.0.1
+# An ECO release keeps the partition's views and the top's abstract and pin order of the
+# release it starts from. Their hashes from the 1.0.1 release run are kept in archive/.
+HANDOFF_RELEASE_SUMS = $(TOP_BASE_RELEASE)/handoff.sha256
+compare_release = cd $(1) && sha256sum -c $(abspath $(2)) && echo "handoff-release: PASS" \
+  || { echo "handoff-release: FAIL against $(2)"; exit 1; }
+.PHONY: check-handoff-release
+check-handoff-release: $(call handoff_views,$(HANDOFF_LEVELS))
+	$(call compare_release,$(HANDOFF),$(HANDOFF_RELEASE_SUMS))

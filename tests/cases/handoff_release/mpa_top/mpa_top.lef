@@ -1,0 +1,2 @@
+MACRO mpa_top
+END mpa_top
