@@ -133,8 +133,11 @@ check-selftest: build/mpa_ink/place.def build/mpa_ink/place.v
 	$(eco_case) --database tests/cases/eco_patch/new.v --check > $(CHECK_BUILD)/eco_check.log 2>&1
 	! $(eco_case) --database tests/cases/eco_patch/database.v --check > $(CHECK_BUILD)/bad_eco_check.log 2>&1
 	grep -q '^eco-check: differs at state\[0\]/D' $(CHECK_BUILD)/bad_eco_check.log
-	! ($(call compare_release,tests/cases/handoff_release,$(HANDOFF_RELEASE_SUMS))) > $(CHECK_BUILD)/bad_handoff_release.log 2>&1
+	rm -rf $(CHECK_BUILD)/handoff_release && cp -r tests/cases/handoff_release $(CHECK_BUILD)/handoff_release
+	! ($(call compare_release,$(CHECK_BUILD)/handoff_release,$(HANDOFF_RELEASE_SUMS),$(HANDOFF_RELEASE_GDS))) \
+	  > $(CHECK_BUILD)/bad_handoff_release.log 2>&1
 	grep -q '^mpa_top/mpa_top.lef: FAILED' $(CHECK_BUILD)/bad_handoff_release.log
+	grep -q '^gds-digest: FAIL mpa_ink/mpa_ink.gds ends inside a record' $(CHECK_BUILD)/bad_handoff_release.log
 	@echo "selftest: every check fails on its bad input"
 
 # SIGN-OFF
