@@ -265,10 +265,16 @@ package mpa_model_pkg;
       e.land = cycle + FEEDBACK_SLOTS - 1;
       e.is_step = 0;
       e.region = region;
+      // A limit other than 0 keeps at least one drop in sixteen.
       if (total <= limit[region])
         e.factor = FACTOR_FULL;
-      else
+      else if (limit[region] == 0)
+        e.factor = 0;
+      else begin
         e.factor = (FACTOR_FULL * limit[region]) / total;
+        if (e.factor < 1)
+          e.factor = 1;
+      end
       events.push_back(e);
 
       beats_seen++;
