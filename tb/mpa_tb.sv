@@ -1558,6 +1558,174 @@ module mpa_tb;
         fail($sformatf("probe %0d after a %s beat kept %0d drops, expected %0d", t,
                        t % 2 == 1 ? "solid" : "light", got, kept));
     end
+
+    // factor at the edges of the limit rule
+    write_reg(A_BALANCE, ALL, 0, 0);
+    limit_floor();
+  endtask
+
+  // FACTOR AT THE EDGES OF THE LIMIT RULE
+  // A probe is a solid beat four slots after the beat under test, in the same
+  // region. With ramp words each ink keeps exactly f of its 16 drops, so the
+  // probe shows the factor that the partitions received.
+  int floor_tag = 0;
+  int floor_probes = 0;
+
+  function bit [255:0] beat_of_total(int total);
+    bit [255:0] d;
+    int         k;
+    d = 0;
+    while (total > 0) begin
+      k = pick(0, 127);
+      if (d[2 * k +: 2] != 3) begin
+        d[2 * k +: 2] = d[2 * k +: 2] + 1;
+        total--;
+      end
+    end
+    return d;
+  endfunction
+
+  function void check_probe(string label, int tag, int from_tag, int distance, int factor);
+    int kept;
+    if (!tag_slot.exists(tag) || !tag_slot.exists(from_tag) || !tag_seen.exists(tag * 8)) begin
+      fail($sformatf("%s: probe beat not seen", label));
+      return;
+    end
+    if (tag_slot[tag] - tag_slot[from_tag] != distance) begin
+      fail($sformatf("%s: probe %0d slots after its beat, expected %0d", label,
+                     tag_slot[tag] - tag_slot[from_tag], distance));
+      return;
+    end
+    for (int i = 0; i < INKS; i++) begin
+      kept = 0;
+      for (int p = 0; p < PASSES; p++)
+        kept += pass_drops(tag, i, p);
+      if (kept != factor) begin
+        fail($sformatf("%s: ink %0d thinned by factor %0d, expected %0d", label, i, kept, factor));
+        return;
+      end
+    end
+    floor_probes++;
+  endfunction
+
+  // Every case is checked before the next, so that a wrong factor is reported
+  // before the model's misses can end the run.
+  task automatic floor_case(int region, int limit, int total, int factor);
+    floor_tag += 2;
+    set_limit(region, limit);
+    pixel(region, beat_of_total(total), floor_tag);
+    idle(3);
+    pixel(region, solid(3), floor_tag + 1);
+    flush();
+    check_probe($sformatf("limit %0d, total %0d", limit, total), floor_tag + 1, floor_tag, 4, factor);
+  endtask
+
+  // A LIMIT write at a slot from -2 to 3 around a full beat in slot 0. The
+  // probe in slot 4 shows the factor of that beat, and a second probe in slot
+  // 8 the factor of the first, which every write precedes.
+  task automatic write_case(int region, int old_limit, int old_factor, int new_limit, int new_factor,
+                            int write_slot);
+    string label;
+    floor_tag += 4;
+    label = $sformatf("LIMIT write in slot %0d, limit %0d to %0d", write_slot, old_limit, new_limit);
+    set_limit(region, old_limit);
+    idle(2);
+    if (write_slot == -2) begin
+      set_limit(region, new_limit);
+      idle(1);
+    end
+    if (write_slot == -1)
+      set_limit(region, new_limit);
+    pixel(region, solid(3), floor_tag);
+    for (int k = 1; k <= 3; k++)
+      if (k == write_slot)
+        write_reg(region, 8'h00, 1, new_limit, floor_tag + 3);
+      else
+        idle(1);
+    pixel(region, solid(3), floor_tag + 1);
+    idle(3);
+    pixel(region, solid(3), floor_tag + 2);
+    flush();
+    if (write_slot > 0 && tag_slot.exists(floor_tag + 3) && tag_slot[floor_tag + 3] - tag_slot[floor_tag] != write_slot)
+      fail($sformatf("%s: write taken in slot %0d", label, tag_slot[floor_tag + 3] - tag_slot[floor_tag]));
+    check_probe(label, floor_tag + 1, floor_tag, 4, write_slot < 0 ? new_factor : old_factor);
+    check_probe({label, ", second probe"}, floor_tag + 2, floor_tag, 8, new_factor);
+  endtask
+
+  task automatic limit_floor();
+    clear_measures();
+
+    // limit 0, and a total of 0
+    floor_case(5, 0, 0, 16);
+    floor_case(5, 0, 1, 0);
+    floor_case(5, 0, 0, 16);
+    floor_case(5, 0, 384, 0);
+    floor_case(5, 1, 0, 16);
+
+    // 16 L against T around 16, 32 and 368
+    floor_case(6, 1, 1, 16);
+    floor_case(6, 1, 2, 8);
+    floor_case(6, 1, 15, 1);
+    floor_case(6, 1, 16, 1);
+    floor_case(6, 1, 17, 1);
+    floor_case(6, 1, 384, 1);
+    floor_case(7, 2, 16, 2);
+    floor_case(7, 2, 31, 1);
+    floor_case(7, 2, 32, 1);
+    floor_case(7, 2, 33, 1);
+    floor_case(7, 5, 384, 1);
+    floor_case(8, 23, 367, 1);
+    floor_case(8, 23, 368, 1);
+    floor_case(8, 23, 369, 1);
+    floor_case(8, 23, 384, 1);
+    floor_case(8, 24, 384, 1);
+    floor_case(8, 25, 384, 1);
+
+    // the upper end of the rule
+    floor_case(9, 47, 384, 1);
+    floor_case(9, 48, 384, 2);
+    floor_case(9, 100, 101, 15);
+    floor_case(9, 100, 100, 16);
+    floor_case(9, 200, 384, 8);
+    floor_case(9, 383, 384, 15);
+    floor_case(9, 384, 384, 16);
+    floor_case(9, 511, 384, 16);
+
+    // the limit is bits 8:0 of the write
+    floor_case(10, 'h200, 384, 0);
+    floor_case(10, 'h201, 384, 1);
+
+    // LIMIT writes in the slots around a full beat
+    for (int slot = -2; slot <= 3; slot++) begin
+      if (slot == 0)
+        continue;
+      write_case(11, 0, 0, 1, 1, slot);
+      write_case(12, 1, 1, 0, 0, slot);
+      write_case(13, 384, 16, 23, 1, slot);
+    end
+
+    // a write on each side of the beat
+    floor_tag += 4;
+    set_limit(14, 384);
+    idle(2);
+    set_limit(14, 1);
+    pixel(14, solid(3), floor_tag);
+    set_limit(14, 0);
+    idle(2);
+    pixel(14, solid(3), floor_tag + 1);
+    idle(3);
+    pixel(14, solid(3), floor_tag + 2);
+    flush();
+    check_probe("LIMIT writes in slots -1 and 1, limit 1 then 0", floor_tag + 1, floor_tag, 4, 1);
+    check_probe("LIMIT writes in slots -1 and 1, second probe", floor_tag + 2, floor_tag, 8, 0);
+    $display("limit rule: %0d probes showed the expected factor", floor_probes);
+  endtask
+
+  task automatic test_limit_floor();
+    load_all(16, 1);
+    short_lines();
+    write_reg(A_POSITION, ALL, 0, 0);
+    limit_floor();
   endtask
 
   // BALANCER AND BOUNDARIES
@@ -2166,6 +2334,7 @@ module mpa_tb;
       "config":      test_config();
       "offset":      test_offset();
       "limiter":     test_limiter();
+      "limit_floor": test_limit_floor();
       "balance":     test_balance();
       "wrap":        test_wrap();
       "core_reset":  test_core_reset();
