@@ -126,6 +126,7 @@ module mpa_limiter
   // The factor is the largest step j of 1 to 16 with j T <= 16 L, which is 16 whenever
   // T <= L and floor(16 L / T) otherwise, without a divider. The tests hold for every step
   // up to the factor and for none above it, so the factor is read at the last one that holds.
+  // No step holds when T > 16 L. A limit other than 0 then still keeps a factor of 1.
   assign scaled_limit = {sum_limit, 4'b0000};
 
   always_comb begin
@@ -141,6 +142,9 @@ module mpa_limiter
       if (fits[step] && !fits[step+1]) begin
         factor = factor | 5'(step);
       end
+    end
+    if (!fits[1] && sum_limit != '0) begin
+      factor = 5'd1;
     end
   end
 
