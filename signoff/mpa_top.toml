@@ -147,3 +147,9 @@ says = "ink 0: word 0 waits more than 3 cycles along a line"
 patch = "tests/cases/faults/mask_write_wrong_row.patch"
 command = "bash scripts/bound_check.sh"
 says = "ink 0: word 0 written, word 2 has waited longest"
+
+# The limiter's floor of one drop in sixteen, in the limiter run of the bench
+[[fault]]
+patch = "tests/cases/faults/limit_floor_removed.patch"
+command = "bash scripts/bench_run.sh +test=limiter"
+says = "limit 1, total 17: ink 0 thinned by factor 0, expected 1"
