@@ -294,6 +294,43 @@ longer matches its layout.
 
 *Rebanking of the mask tile* belongs to the hand-off as well.
 
+Release 1.1 ECO
+---------------
+
+Release 1.1 changes the limiter's factor (*Interface of the mask allocator*,
+section Coverage and the limiter). The partition does not change, and the top
+is not laid out again: the change goes into the routed top of release 1.0.1
+by a scripted ECO, and every cell of that layout stays where it is.
+
+* The released top is laid out again from the release's limiter, kept in
+  ``archive/release-1.0.1``, into ``build/mpa_top/base``. ``make
+  top-base-check`` compares its DEF with the release's hash.
+* The top is synthesised from the current RTL (``build/mpa_top/synth.v``),
+  which is the netlist that sign-off's equivalence check compares with.
+* ``scripts/eco_patch.py`` simulates the base's final netlist and the new
+  netlist from the same random register states and inputs, 65,536 patterns
+  at once, with ``scan_en`` and ``test_mode`` held low. Each register input,
+  macro input and output port whose function differs is a changed point. The
+  fan-in cone of each changed point is copied from the new netlist down to
+  the first nets whose function, or its complement, the database already has
+  (a complement takes an inverter), and the gates that fed only the old
+  function are swept. A net with fewer than 64 ones or zeros in its patterns
+  is never taken as a match.
+* ``flow/mpa_top/eco.tcl`` applies the patch through odb on the base's
+  routed database, places the new cells at the mean of their pins and lets
+  the detailed placer move only them, with every start cell locked. Fillers
+  are put back under their own names wherever no new cell lands. Only nets
+  that gained or lost a pin lose their wires, and the incremental global
+  route and the detailed router route them again. Fill, supply connection,
+  extraction, the GDS and the views follow as in the flow.
+* The patched netlist is simulated against the new one once more
+  (``eco-check``), and sign-off then proves it equal (``equiv``) and judges
+  the change against the base in its ``frozen`` check: ports, pins, pin
+  order, outline, placement, clock tree, and the supply layers M8 and M9 with
+  the vias V7 and V8.
+* ``make check-handoff-release`` holds the partition's views and the top's
+  LEF and pin order to those of release 1.0.1.
+
 What is estimated
 -----------------
 

@@ -242,6 +242,14 @@ $(TOP_BUILD)/floorplan.png $(TOP_BUILD)/congestion.png &: $(TOP_BUILD)/picture.k
 	BUILD_DIR=$(TOP_BASE) INK_LEF=$(TOP_ABSTRACT) STAGE=groute IMAGE=$(TOP_BUILD)/congestion.png \
 	  $(call run_picture,flow/mpa_top/picture.tcl) > $(TOP_BUILD)/logs/picture_congestion.log 2>&1
 
+# ECO PICTURE
+# The patched region of the routed top, the new cells highlighted, for the ECO record.
+.PHONY: top-eco-picture
+top-eco-picture: $(TOP_BUILD)/final.def flow/mpa_top/eco_picture.tcl
+	BUILD_DIR=$(TOP_BUILD) INK_LEF=$(TOP_ABSTRACT) ECO_PREFIX=eco IMAGE=doc/images/mpa_top_eco.png \
+	  $(call run_gui_picture,flow/mpa_top/eco_picture.tcl) > $(TOP_BUILD)/logs/picture_eco.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/picture_eco.log; exit 1; }
+
 # README PICTURE
 # The routed top, drawn at 1 um a pixel for the README.
 .PHONY: top-readme-picture
