@@ -13,10 +13,10 @@ foreach corner {SS FF} {
 }
 read_db $base/final.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set ::clock_tree_built 1
 read_constraints
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-set ::clock_tree_built 1
 set block [ord::get_db_block]
 
 # PATCH PROCEDURES
