@@ -153,9 +153,19 @@ within one run.
        one region, a solid beat gives 8/16 and a light one 12/16 to the probe
        behind it. Within those beats the balancer interval is 14 from beat
        8,000 to 16,400, with an idle slot at beat 12,000, and the model must
-       step the boundaries at beat 16,384.
+       step the boundaries at beat 16,384. Then 64 probes of the factor at
+       the edges of the 1.1 rule: limits 0 and 1, a total of 0, ``16 L``
+       just under, at and over ``T`` (limits 1, 2, 23 to 25, 47 and 48),
+       limits 100 to 511 near the top of the rule, bit 9 of a ``LIMIT``
+       write ignored, and ``LIMIT`` writes two slots before to three slots
+       after a full beat of the region (0 to 1, 1 to 0, 384 to 23). A
+       probe is a solid beat four slots behind the beat under test, whose
+       kept drops show the factor that every partition received. The same
+       probes run alone as ``+test=limit_floor``. On the 1.0.1 limiter the
+       run fails at ``limit 1, total 17: ink 0 thinned by factor 0,
+       expected 1``.
      - DR-3, R2-1, R2-5
-     - 1.8 s
+     - 2.5 s
    * - ``+test=balance``
      - A boundary at 256 (and a write of 300) empties pass 7, at 255 it does
        not, at 0 pass 0 is empty. Boundaries out of order stop the balancer
@@ -421,6 +431,11 @@ failed only on the bench's egress compare (``expected 80003030 seen
 XXXX3030`` at 2,311 ns). ``ink5_read_idle`` they would also have caught, as a
 count of 2 with no beat due, but not named the partition.
 
+A tenth fault, ``limit_floor_removed``, takes the 1.1 floor out of the
+limiter again. Sign-off plants it and expects ``bash scripts/bench_run.sh
++test=limiter`` to fail with ``limit 1, total 17: ink 0 thinned by factor 0,
+expected 1``, which it does, and the run passes without it.
+
 Points settled for the model
 ----------------------------
 
@@ -542,8 +557,9 @@ waived: each has nothing to judge in this design.
 level       check                   reason given by the report
 ==========  ======================  ==================================================
 both        ``antenna``             the kit has no antenna rules
-both        ``frozen``              the configuration freezes nothing (no ECO has been
-                                    made, so no placement is held to a frozen one)
+mpa_ink     ``frozen``              the configuration freezes nothing (the partition
+                                    is not changed by the 1.1 ECO); the top's
+                                    ``frozen`` is judged from release 1.1 on
 mpa_ink     ``rebuilt``             no ``[[rebuilt]]`` view is listed (the top lists
                                     its bump plan)
 mpa_ink     ``levels``              no macro is a hardened block with a GDS and no
