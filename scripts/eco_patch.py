@@ -506,7 +506,7 @@ def main():
             sys.exit(f"eco: {instance} ({cell}) of the new netlist has no counterpart in the database")
         if arguments.invert and (MASK ^ value) in by_value:
             name = f"{arguments.prefix}_{len(added)}"
-            added.append((name, arguments.invert, f"inverse of {pick(by_value[MASK ^ value])}"))
+            added.append((name, arguments.invert, f"inverter of database net {pick(by_value[MASK ^ value])}"))
             output = f"{arguments.prefix}_net_{len(nets_made)}"
             nets_made.append(output)
             realized[net] = ("new", output)
@@ -599,7 +599,7 @@ def main():
             output.write(f"eco: changed {point[0]}/{point[1]}\n")
         output.write(f"eco: cone gates copied {len(added)}\n")
         for name, cell, instance in added:
-            output.write(f"eco: added {name} {cell} (new netlist {instance})\n")
+            output.write(f"eco: added {name} {cell} ({instance if instance.startswith('inverter') else 'new netlist ' + instance})\n")
         output.write(f"eco: gates swept {len(removed)}\n")
         for instance in removed:
             output.write(f"eco: removed {instance} {database.netlist.instances[instance][0]}\n")
