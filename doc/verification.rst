@@ -165,7 +165,8 @@ within one run.
        run fails at ``limit 1, total 17: ink 0 thinned by factor 0,
        expected 1``.
      - DR-3, R2-1, R2-5
-     - 2.5 s
+     - 1.8 s before the 1.1 probes; 2.5 s with them, in a later run on a
+       loaded machine (13.2 s for all twelve there)
    * - ``+test=balance``
      - A boundary at 256 (and a write of 300) empties pass 7, at 255 it does
        not, at 0 pass 0 is empty. Boundaries out of order stop the balancer
