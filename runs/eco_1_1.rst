@@ -104,13 +104,13 @@ The touched paths all end at ``factor_value[0]``. The ECO stage times them on
 the flow's extraction, on the start database before the patch and on the
 patched one after it:
 
-=========================================  ==============  ==============
-path to ``factor_value[0]/D``               top-28          top-29
-=========================================  ==============  ==============
-setup at SS                                 +181.3 ps       +130.2 ps
-hold at FF                                  +101.6 ps       +100.9 ps
-worst setup start                           ``sum_total[1]``  ``sum_limit[1]``
-=========================================  ==============  ==============
+==============================  ==================  ==================
+path to ``factor_value[0]/D``   top-28              top-29
+==============================  ==================  ==================
+setup at SS                     +181.3 ps           +130.2 ps
+hold at FF                      +101.6 ps           +100.9 ps
+worst setup start               ``sum_total[1]``    ``sum_limit[1]``
+==============================  ==================  ==================
 
 The slowest path now runs from ``sum_limit[1]`` through the adder chain of
 the comparison, one new inverter, ``eco_14``, ``eco_1`` and ``eco_0``. No
@@ -119,4 +119,56 @@ repair was needed, and none was run.
 Sign-off
 --------
 
-Filled in from sign-off 8 of the top below.
+Sign-off 8 of the top ran whole on top-29, with ``[frozen]`` starting from
+the rebuilt 1.0.1 DEF, ``files.synth`` the new netlist, and the partition's
+sign-off run again whole on the unchanged ink-21 layout first (sign-off 9,
+SIGNOFF PASS with the figures of sign-off 8). Excerpts:
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed, 144 s
+           note: placement: frozen.except allows 6 changes
+   PASS  equiv        6 of 6 items passed, 59 s
+   PASS  rtl          6 of 6 items passed, 196 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 117 s
+   SIGNOFF PASS mpa_top: 32 passed; not applicable: antenna, record
+
+``frozen`` found no change in ports, pins, pin order, outline, placement,
+clock tree, M8, M9, V7 or V8, and the six removed gates listed under
+``except`` all matched a change. The ECO's goals, set from the patch before
+the run:
+
+===================  ===========  ========
+figure               goal         top-29
+===================  ===========  ========
+``cells_added``      at most 25   20
+``cells_removed``    at most 6    6
+``cells_resized``    at most 5    0
+``cells_moved``      at most 0    0
+``nets_rerouted``    at most 110  71
+===================  ===========  ========
+
+==========================  ============  ============
+figure                      top-28        top-29
+==========================  ============  ============
+setup at SS                 +52.0 ps      +51.9 ps
+hold at FF                  +9.8 ps       +9.8 ps
+flat setup at SS            +13.8 ps      +13.8 ps
+flat hold at FF             +3.7 ps       +4.5 ps
+core-clock skew, flat SS    72.1 ps       72.1 ps
+static IR drop (VDD)        2.118 %       2.118 %
+power                       329.32 mW     329.32 mW
+cells (synthesis)           4,621         4,619
+placed cells                21,193        21,207
+SLVT share                  20.9 %        20.9 %
+==========================  ============  ============
+
+The top-28 column is release 1.0.1's sign-off and flat runs; the flat
+figures of both columns were read in one session each with ``make top-flat``
+on each layout. Flat hold at FF moved by 0.8 ps on the ingress input that
+binds it, through the wires that the router moved. ``runs/signoff.csv`` was
+written again by this run.
+
+Not done: no repair ran after the patch, since no touched path missed, and
+no spare cells were used, since none were placed in 1.0.1.

@@ -2,7 +2,7 @@ Runs
 ====
 
 Partition ``mpa_ink``, from the placed layout onwards, and the top ``mpa_top``
-(runs top-01 to top-28). Slacks are the flow's own figures (SS setup, FF hold,
+(runs top-01 to top-29). Slacks are the flow's own figures (SS setup, FF hold,
 functional mode), on extracted parasitics from the final stage on and on
 placement estimates before it, unless a sign-off run is named. In the
 partition TNS was 0 at SS and FF in every run that reached the final stage,
@@ -74,6 +74,9 @@ top-26   hand-off abstract, all of top-26a to e  sign-off 6    80.0      10.0   
 top-27a  rows from one above the south edge      final         -127.4    3.7       0         0            118458      --
 top-27b  top-27, M8 back on the die's grid       final         73.8      5.4       0         0            118458      --
 top-27   rows from two above the south edge      final         77.5      2.0       0         0            118458      --
+top-28a  on the ink-21 partition                 final         -141.1    --        --        0            118254      --
+top-28   repair one corner a session             sign-off 7    57.9      10.3      0         0, 0         118254      53.85
+top-29   release 1.1 ECO on top-28               sign-off 8    57.9      10.3      --        0, 0         118254      53.85
 =======  ======================================  ============  ========  ========  ========  ===========  ==========  ==================
 
 Records:
@@ -107,5 +110,7 @@ Records:
   inside the die (ink-17 to ink-21).
 * ``top_reclose.rst``: the top closed again on the new partition, with setup
   and hold repaired one corner at a time (top-28a, top-28).
+* ``eco_1_1.rst``: the release 1.1 change put into the routed top of 1.0.1 by
+  ECO, with its cells, nets, frozen figures and touched paths (top-29).
 * ``mutant_survivors.rst``: the partition's three mutant survivors, caught by
   three extended runs of the bench (``so-ink-mut``, ``so-top-mut``).

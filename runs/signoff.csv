@@ -17,7 +17,7 @@ mpa_ink,wire_length_um,95719.2
 mpa_top,bench_ink_pixels_per_cycle,16
 mpa_top,bench_latency_cycles,8
 mpa_top,bench_loop_cycles,7
-mpa_top,cell_area_um2,2794.17
+mpa_top,cell_area_um2,2795
 mpa_top,core_area_um2,117984
 mpa_top,die_area_um2,118254
 mpa_top,excepted_endpoints,336
@@ -26,7 +26,7 @@ mpa_top,hold_slack_ns,0.00982
 mpa_top,max_delays_ns,0.943
 mpa_top,period_ns,0.943
 mpa_top,power_mw,329.319
-mpa_top,setup_slack_ns,0.051998
-mpa_top,synth_cells,4621
+mpa_top,setup_slack_ns,0.051924
+mpa_top,synth_cells,4619
 mpa_top,timed_endpoints,15408
-mpa_top,wire_length_um,459272
+mpa_top,wire_length_um,459411
