@@ -99,8 +99,9 @@ Records:
   route overflow, the partition clock rule, cells by kind, and the partition
   area with taps counted (top-25, top-26, top-26a to top-26f, ink-16).
 * ``make_signoff.rst``: ``make signoff`` from a clean checkout, twice.
-* ``release.rst``: release 1.0, ``make signoff``, ``make handoff`` and the
-  release bars from a fresh clone.
+* ``release.rst``: releases 1.1, 1.0.1 and 1.0: ``make signoff``, ``make
+  handoff`` and the release bars from a fresh clone, and for 1.1 the views
+  compared with 1.0.1's.
 * ``bound_checks.rst``: the mask write bound and the per-partition DR-1
   checks in the second bench, which the partition's sign-off now runs too.
 * ``top_outline.rst``: the top's layout brought inside its outline, and the

@@ -1,3 +1,96 @@
+Release 1.1
+===========
+
+Release 1.1 is commit ``728be20``. From a fresh clone of it, with no build
+folder, we ran ``make signoff``, then ``make handoff`` and ``make
+check-handoff-release``, then the sign-off command with ``--release`` on each
+level, in that order and in one clone. The first hour shared the machine with
+a CI run, which slowed the sign-off runs.
+
+make signoff
+------------
+
+4,740 s in all. The partition rebuilt to GDS and views in 61 s, and the top,
+release 1.0.1's layout and then the ECO, to its merged GDS in 177 s. The
+partition's DEF is byte for byte that of ink-21, the rebuilt 1.0.1 top that
+of top-28 (the release's hash), and the patched top that of top-29.
+
+.. code-block:: text
+
+   SIGNOFF PASS mpa_ink: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults [1860 s]
+   SIGNOFF PASS mpa_top: 33 passed; not applicable: antenna [2566 s]
+   PASS  frozen       11 of 11 items passed, 162 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 105 s
+   top-base-check: PASS
+   macros: PASS     floorplan: PASS (both levels)   scan: PASS (both levels)
+   reset: PASS      bound: PASS                     slvt: PASS
+   channels: PASS   ir: PASS                        pin-order: PASS (both levels)
+   flat func SS: setup 13.8 ps, hold 21.5 ps, skew 72.1 ps
+   flat func FF: setup 267.9 ps, hold 4.5 ps, skew 45.9 ps
+   signoff: 17 passed, 0 failed
+
+==================  ==============  ============  =====================
+figure              mpa_ink 1.0.1   mpa_top       mpa_top 1.1 (ECO)
+                    and 1.1         1.0.1
+==================  ==============  ============  =====================
+setup at SS         +26.5 ps        +52.0 ps      +51.9 ps
+hold at FF          +7.9 ps         +9.8 ps       +9.8 ps
+static IR drop      0.391 %         2.118 %       2.118 %
+power               40.63 mW        329.32 mW     329.32 mW
+cells (synthesis)   12,414          4,621         4,619
+ECO cells           --              --            20 added, 6 removed,
+                                                  0 moved, 0 resized
+ECO nets rerouted   --              --            71
+==================  ==============  ============  =====================
+
+make handoff
+------------
+
+58 s. Every view of both levels written and read back, each GDS within its
+outline; then the views that 1.1 keeps compared with release 1.0.1's:
+
+.. code-block:: text
+
+   handoff: ok mpa_ink GDS extent (0,0;114.156,66.222) within the LEF outline (0,0;114.156,66.222)
+   handoff: ok mpa_top GDS extent (0,0;250.56,471.96) within the LEF outline (0,0;250.56,471.96)
+   handoff: PASS mpa_ink, mpa_top
+   mpa_top/mpa_top.lef: OK
+   mpa_top/mpa_top_pins.txt: OK
+   GDS with dates set to zero: OK
+   handoff-release: PASS
+
+All eleven other views of the partition also read OK. The top's netlist,
+SPEF, GDS and Liberty views are new; its LEF and pin order equal 1.0.1's byte
+for byte.
+
+Release bars
+------------
+
+``signoff run signoff/NAME.toml --release`` on each level, after the steps
+above (the partition 1,551 s, the top 2,467 s, each with its own ``--out``):
+
+.. code-block:: text
+
+   SIGNOFF PASS mpa_ink: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   PASS  frozen       11 of 11 items passed, 172 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 111 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mpa_top: 33 passed; not applicable: antenna
+
+At a release the mutant check counts the design's own bench alone. The
+partition caught 29 of 30 and 20 of 20 (its survivor the mask reader's enable
+stuck on, which only the second bench catches), the top 28 of 30 and 19 of
+20, its survivors the three that only the second bench catches, as at 1.0.1.
+
+CI (``.ci/run`` from a clean clone of ``728be20``, empty home) passed 14 of 14
+steps in 47 minutes, while the release run above shared the machine; its
+bench compiles took most of that (790 s and 744 s for the two bench steps).
+
+Not run for the release: a drop analysis with the chip's own bump map.
+
 Release 1.0.1
 =============
 
