@@ -78,9 +78,16 @@ patched netlist was simulated against the new one again after the layout
 Routing
 -------
 
-The patch touched 55 nets: 20 new, 6 that lost their last pin and 29 that
-gained or lost a pin. These lost their wires, and the incremental global
-route and the detailed router routed them again; the router reached 0
+The patch touched 55 nets: 20 new (``eco_net_0`` to ``eco_net_19``), 6 that
+lost their last pin and are gone (``_03680_``, ``_03681_``, ``_03727_``,
+``_03747_``, ``_03834_``, ``_03921_``) and 29 that gained or lost a pin
+(``_02044_`` to ``_02049_``, ``_02061_``, ``_03591_``, ``_03594_``,
+``_03595_``, ``_03631_``, ``_03647_``, ``_03648_``, ``_03661_``,
+``_03672_``, ``_03679_``, ``_03689_``, ``_03698_``, ``_03699_``,
+``_03726_``, ``_03746_``, ``_03825_``, ``_03854_``, ``_03876_``,
+``_03920_``, ``_03930_``, ``net326``, ``net328``, ``net5205``). The 29 lost
+their wires, and the incremental global route and the detailed router routed
+them and the new ones; the router reached 0
 violations in six iterations of its own. It also moved the wires of 16
 neighbouring nets (``_02442_``, ``_03592_``, ``net14954``, ``net16594``,
 ``net17646``, ``net17647``, ``net17807``, ``net17808``, ``net17811``,
