@@ -1652,56 +1652,64 @@ module mpa_tb;
     check_probe({label, ", second probe"}, floor_tag + 2, floor_tag, 8, new_factor);
   endtask
 
+  // Region, limit, total and expected factor of each case: limit 0 and a total
+  // of 0, 16 L against T around 16, 32 and 368, the upper end of the rule, and
+  // the limit as bits 8:0 of the write.
+  int floor_cases [32][4] = '{
+    '{5, 0, 0, 16},
+    '{5, 0, 1, 0},
+    '{5, 0, 0, 16},
+    '{5, 0, 384, 0},
+    '{5, 1, 0, 16},
+    '{6, 1, 1, 16},
+    '{6, 1, 2, 8},
+    '{6, 1, 15, 1},
+    '{6, 1, 16, 1},
+    '{6, 1, 17, 1},
+    '{6, 1, 384, 1},
+    '{7, 2, 16, 2},
+    '{7, 2, 31, 1},
+    '{7, 2, 32, 1},
+    '{7, 2, 33, 1},
+    '{7, 5, 384, 1},
+    '{8, 23, 367, 1},
+    '{8, 23, 368, 1},
+    '{8, 23, 369, 1},
+    '{8, 23, 384, 1},
+    '{8, 24, 384, 1},
+    '{8, 25, 384, 1},
+    '{9, 47, 384, 1},
+    '{9, 48, 384, 2},
+    '{9, 100, 101, 15},
+    '{9, 100, 100, 16},
+    '{9, 200, 384, 8},
+    '{9, 383, 384, 15},
+    '{9, 384, 384, 16},
+    '{9, 511, 384, 16},
+    '{10, 'h200, 384, 0},
+    '{10, 'h201, 384, 1}
+  };
+
+  // Region, old limit and factor, new limit and factor of the write cases
+  int write_cases [3][5] = '{
+    '{11, 0, 0, 1, 1},
+    '{12, 1, 1, 0, 0},
+    '{13, 384, 16, 23, 1}
+  };
+
   task automatic limit_floor();
     clear_measures();
 
-    // limit 0, and a total of 0
-    floor_case(5, 0, 0, 16);
-    floor_case(5, 0, 1, 0);
-    floor_case(5, 0, 0, 16);
-    floor_case(5, 0, 384, 0);
-    floor_case(5, 1, 0, 16);
-
-    // 16 L against T around 16, 32 and 368
-    floor_case(6, 1, 1, 16);
-    floor_case(6, 1, 2, 8);
-    floor_case(6, 1, 15, 1);
-    floor_case(6, 1, 16, 1);
-    floor_case(6, 1, 17, 1);
-    floor_case(6, 1, 384, 1);
-    floor_case(7, 2, 16, 2);
-    floor_case(7, 2, 31, 1);
-    floor_case(7, 2, 32, 1);
-    floor_case(7, 2, 33, 1);
-    floor_case(7, 5, 384, 1);
-    floor_case(8, 23, 367, 1);
-    floor_case(8, 23, 368, 1);
-    floor_case(8, 23, 369, 1);
-    floor_case(8, 23, 384, 1);
-    floor_case(8, 24, 384, 1);
-    floor_case(8, 25, 384, 1);
-
-    // the upper end of the rule
-    floor_case(9, 47, 384, 1);
-    floor_case(9, 48, 384, 2);
-    floor_case(9, 100, 101, 15);
-    floor_case(9, 100, 100, 16);
-    floor_case(9, 200, 384, 8);
-    floor_case(9, 383, 384, 15);
-    floor_case(9, 384, 384, 16);
-    floor_case(9, 511, 384, 16);
-
-    // the limit is bits 8:0 of the write
-    floor_case(10, 'h200, 384, 0);
-    floor_case(10, 'h201, 384, 1);
+    foreach (floor_cases[i])
+      floor_case(floor_cases[i][0], floor_cases[i][1], floor_cases[i][2], floor_cases[i][3]);
 
     // LIMIT writes in the slots around a full beat
     for (int slot = -2; slot <= 3; slot++) begin
       if (slot == 0)
         continue;
-      write_case(11, 0, 0, 1, 1, slot);
-      write_case(12, 1, 1, 0, 0, slot);
-      write_case(13, 384, 16, 23, 1, slot);
+      foreach (write_cases[i])
+        write_case(write_cases[i][0], write_cases[i][1], write_cases[i][2], write_cases[i][3],
+                   write_cases[i][4], slot);
     end
 
     // a write on each side of the beat
