@@ -88,6 +88,13 @@ stuck on, which only the second bench catches), the top 28 of 30 and 19 of
 CI (``.ci/run`` from a clean clone of ``728be20``, empty home) passed 14 of 14
 steps in 47 minutes, while the release run above shared the machine; its
 bench compiles took most of that (790 s and 744 s for the two bench steps).
+The 1.1 probes had grown the bench's Verilator model from 14.1 to 24.4 MB of
+C++, nearly all in one file, whose compile alone ran over ten minutes on an
+idle machine. Commit ``032a125``, after the release, reads the probe cases
+from tables with one call site each (16.2 MB, the same 64 probes in the same
+order, the planted fault failing with the same message). CI from a clean
+clone of ``032a125`` then passed 14 of 14 steps in 16 minutes on an idle
+machine, the two bench steps in 228 s and 197 s.
 
 Not run for the release: a drop analysis with the chip's own bump map.
 
