@@ -11,7 +11,7 @@ SLVT_NETLISTS ?= $(call latest_netlist,mpa_ink) $(call latest_netlist,mpa_top)
 CI_NETLISTS := build/mpa_ink/synth.v build/mpa_ink/place.v build/mpa_top/synth.v
 
 INK_FLOORPLAN_DEF ?= build/mpa_ink/place.def
-TOP_FLOORPLAN_DEF ?= build/mpa_top/base/place.def
+TOP_FLOORPLAN_DEF ?= build/mpa_top/place.def
 TOP_CHANNEL_DEF ?= $(firstword $(wildcard build/mpa_top/final.def) $(TOP_FLOORPLAN_DEF))
 PARTITION_LEF ?= build/mpa_ink/views/mpa_ink.lef
 
@@ -133,11 +133,9 @@ check-selftest: build/mpa_ink/place.def build/mpa_ink/place.v
 	$(eco_case) --database tests/cases/eco_patch/new.v --check > $(CHECK_BUILD)/eco_check.log 2>&1
 	! $(eco_case) --database tests/cases/eco_patch/database.v --check > $(CHECK_BUILD)/bad_eco_check.log 2>&1
 	grep -q '^eco-check: differs at state\[0\]/D' $(CHECK_BUILD)/bad_eco_check.log
-	rm -rf $(CHECK_BUILD)/handoff_release && cp -r tests/cases/handoff_release $(CHECK_BUILD)/handoff_release
-	! ($(call compare_release,$(CHECK_BUILD)/handoff_release,$(HANDOFF_RELEASE_SUMS),$(HANDOFF_RELEASE_GDS))) \
-	  > $(CHECK_BUILD)/bad_handoff_release.log 2>&1
-	grep -q '^mpa_top/mpa_top.lef: FAILED' $(CHECK_BUILD)/bad_handoff_release.log
-	grep -q '^gds-digest: FAIL mpa_ink/mpa_ink.gds ends inside a record' $(CHECK_BUILD)/bad_handoff_release.log
+	! python3 scripts/interface_extract.py tests/cases/channels_apart.def --block mpa_ink --source case \
+	  > $(CHECK_BUILD)/bad_interface.log 2>&1
+	grep -q '^interface-extract: FAIL tests/cases/channels_apart.def lacks ROW' $(CHECK_BUILD)/bad_interface.log
 	@echo "selftest: every check fails on its bad input"
 
 # SIGN-OFF

@@ -76,19 +76,3 @@ pin-order: $$(INK_BUILD)/final.def $$(TOP_BUILD)/final.def
 	@mkdir -p $(PIN_ORDER_DIR)
 	$(call pin_order,$(INK_BUILD)/final.def) > $(PIN_ORDER_DIR)/mpa_ink.txt
 	$(call pin_order,$(TOP_BUILD)/final.def) > $(PIN_ORDER_DIR)/mpa_top.txt
-
-# VIEWS OF RELEASE 1.0.1
-# An ECO release keeps the partition's views and the top's abstract and pin order of the
-# release it starts from. Their hashes from the 1.0.1 release run are kept in archive/. A
-# GDS is stamped with the time it was written, so it is compared with its dates set to zero.
-HANDOFF_RELEASE_SUMS = $(TOP_BASE_RELEASE)/handoff.sha256
-HANDOFF_RELEASE_GDS = $(TOP_BASE_RELEASE)/handoff_gds.sha256
-compare_release = cd $(1) && status=0; \
-  sha256sum -c $(abspath $(2)) || status=1; \
-  python3 $(abspath scripts/gds_digest.py) $$(cut -d' ' -f3 $(abspath $(3))) > gds_digest.txt && cmp gds_digest.txt $(abspath $(3)) \
-    && echo "GDS with dates set to zero: OK" || status=1; \
-  rm -f gds_digest.txt; \
-  if [ $$status -eq 0 ]; then echo "handoff-release: PASS"; else echo "handoff-release: FAIL against $(2) and $(3)"; exit 1; fi
-.PHONY: check-handoff-release
-check-handoff-release: $(call handoff_views,$(HANDOFF_LEVELS))
-	$(call compare_release,$(HANDOFF),$(HANDOFF_RELEASE_SUMS),$(HANDOFF_RELEASE_GDS))

@@ -6,13 +6,9 @@ TOP_DESIGN := designs/mpa_top.json
 TOP_RTL ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
 TOP_SDC := constraints/mpa_top.sdc
 
-# RELEASE 1.0.1 LAYOUT
-# The top is laid out once, from the RTL of release 1.0.1, and later releases change it
-# by ECO on that routed database. The released limiter is kept in archive/, so a clean
-# checkout rebuilds the released layout exactly without reading history.
-TOP_BASE := $(TOP_BUILD)/base
-TOP_BASE_RELEASE := archive/release-1.0.1
-TOP_BASE_RTL := $(subst rtl/mpa_limiter.sv,$(TOP_BASE_RELEASE)/mpa_limiter.sv,$(TOP_RTL))
+# LAYOUT FOLDER
+# Every layout stage of the top writes into the top's build folder.
+TOP_BASE := $(TOP_BUILD)
 
 # Partition views from the partition's own flow
 TOP_VIEWS ?= $(INK_VIEWS)
@@ -22,7 +18,7 @@ TOP_COMMON := tools/tools.mk tools/mpa_top.mk tools/layout.tcl flow/common/asap7
   flow/mpa_top/setup.tcl $(TOP_SDC) $(TOP_ABSTRACT) $(TOP_VIEWS)/mpa_ink_SS.lib
 
 .PHONY: top-flat top top-views top-synth top-floorplan top-pdn top-scan top-place top-clock top-route top-base \
-  top-base-check top-final top-gds top-signoff top-picture top-clean
+  top-final top-gds top-signoff top-picture top-clean
 
 top: top-place top-picture
 top-views: $(TOP_BUILD)/views/mpa_top.lef
@@ -46,8 +42,6 @@ top-clean:
 # Each stage runs again only when the content of one of its inputs changes.
 TOP_SYNTH_INPUTS := $(TOP_DESIGN) $(TOP_SDC) $(TOP_VIEWS)/mpa_ink_SS.lib tools/mpa_top_synth.tcl tools/mpa_top.mk flow/common/asap7.tcl
 $(TOP_BUILD)/synth.key: $(TOP_RTL) $(TOP_SYNTH_INPUTS) FORCE
-	$(update_key)
-$(TOP_BASE)/synth.key: $(TOP_BASE_RTL) $(TOP_SYNTH_INPUTS) FORCE
 	$(update_key)
 $(TOP_BASE)/floorplan.key: $(TOP_BASE)/synth.v flow/mpa_top/floorplan.tcl $(TOP_COMMON) FORCE
 	$(update_key)
@@ -74,18 +68,14 @@ $(TOP_BUILD)/picture.key: $(TOP_BASE)/pdn.def $(TOP_BASE)/groute.def flow/mpa_to
 	$(update_key)
 
 # SYNTHESIS
-# The current RTL gives the netlist that sign-off compares with; the released RTL gives
-# the one that the layout was built from.
-$(TOP_BUILD)/synth.v: SYNTH_RTL = $(TOP_RTL)
-$(TOP_BASE)/synth.v: SYNTH_RTL = $(TOP_BASE_RTL)
-$(TOP_BUILD)/synth.v $(TOP_BASE)/synth.v: %/synth.v: %/synth.key
-	@mkdir -p $*/logs
-	printf '%s\n' $(SYNTH_RTL) > $*/files.txt
-	$(call run_top_synthesis,$*/files.txt,$(TOP_SDC),$*,$(TOP_VIEWS)/mpa_ink_SS.lib) \
-	  > $*/logs/synth.log 2>&1 || { tail -20 $*/logs/synth.log; exit 1; }
-	@$(call synthesis_summary,$*/logs/synth.log)
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.key
+	@mkdir -p $(TOP_BUILD)/logs
+	printf '%s\n' $(TOP_RTL) > $(TOP_BUILD)/files.txt
+	$(call run_top_synthesis,$(TOP_BUILD)/files.txt,$(TOP_SDC),$(TOP_BUILD),$(TOP_VIEWS)/mpa_ink_SS.lib) \
+	  > $(TOP_BUILD)/logs/synth.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/synth.log; exit 1; }
+	@$(call synthesis_summary,$(TOP_BUILD)/logs/synth.log)
 
-# LAYOUT STAGES OF RELEASE 1.0.1
+# LAYOUT STAGES
 $(TOP_BASE)/floorplan.def: $(TOP_BASE)/floorplan.key
 	$(call top_stage,floorplan)
 $(TOP_BASE)/pdn.def: $(TOP_BASE)/pdn.key
@@ -114,45 +104,62 @@ $(TOP_BASE)/final.def: $(TOP_BASE)/final.key
 	@grep -E '^slack|^standard cells|^Vt mix' $(TOP_BASE)/logs/finish.log
 $(TOP_BASE)/final.v $(TOP_BASE)/final.spef $(TOP_BASE)/final.odb: $(TOP_BASE)/final.def
 
-# RELEASE 1.1 ECO
-# The changed registers' cones from the new netlist go into the routed 1.0.1 top. The
-# patch is computed by simulation of both netlists at the typical corner's cell functions,
-# and the patched netlist is compared with the new one again before the layout is saved.
+# ECO
+# A later change keeps this layout, its RTL and its scripts. The change's RTL patches in eco/
+# are applied to a copy of the sources, which is synthesised, and the changed registers' cones
+# from that netlist go into the routed top. The patch is computed by simulation of both
+# netlists at the typical corner's cell functions, and the patched netlist is compared with
+# the new one again before the layout is saved. Release 1.1 was made this way.
 ASAP7_LIB_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lib/NLDM
 ASAP7_LEF_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lef
 TOP_ECO_LIBERTY := $(foreach vt,LVT RVT SLVT,$(foreach group,SIMPLE AO OA,$(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_211120.lib.gz) \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
 TOP_ECO_LEF := $(TOP_ABSTRACT) $(ASAP7_LEF_DIR)/fakeram_256x64.lef $(ASAP7_LEF_DIR)/fakeregfile_64x64.lef
-TOP_ECO := $(TOP_BUILD)/eco
-eco_patch = python3 scripts/eco_patch.py --new $(TOP_BUILD)/synth.v --liberty $(TOP_ECO_LIBERTY) --lef $(TOP_ECO_LEF) \
+TOP_ECO_BUILD ?= build/mpa_top_eco
+TOP_ECO := $(TOP_ECO_BUILD)/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+TOP_ECO_RTL := $(addprefix $(TOP_ECO_BUILD)/src/,$(TOP_RTL))
+eco_patch = python3 scripts/eco_patch.py --new $(TOP_ECO_BUILD)/synth.v --liberty $(TOP_ECO_LIBERTY) --lef $(TOP_ECO_LEF) \
   --hold scan_en test_mode --inserted 'scan_out*'
 
-$(TOP_BUILD)/eco.key: $(TOP_BASE)/final.def $(TOP_BUILD)/synth.v scripts/eco_patch.py flow/mpa_top/eco.tcl \
+.PHONY: top-eco
+top-eco: $(TOP_ECO_BUILD)/final.def
+
+$(TOP_ECO_BUILD)/src.key: $(ECO_PATCHES) $(TOP_RTL) FORCE
+	$(update_key)
+$(TOP_ECO_BUILD)/files.txt: $(TOP_ECO_BUILD)/src.key
+	@test -n "$(ECO_PATCHES)" || { echo "eco: no patch in eco/, nothing to apply"; exit 1; }
+	rm -rf $(TOP_ECO_BUILD)/src
+	mkdir -p $(TOP_ECO_BUILD)/src
+	tar cf - $(TOP_RTL) | tar xf - -C $(TOP_ECO_BUILD)/src
+	for patch in $(ECO_PATCHES); do patch -p1 -d $(TOP_ECO_BUILD)/src < $$patch || exit 1; done
+	printf '%s\n' $(TOP_ECO_RTL) > $@
+$(TOP_ECO_BUILD)/synth.key: $(TOP_ECO_BUILD)/files.txt $(TOP_SYNTH_INPUTS) FORCE
+	$(update_key)
+$(TOP_ECO_BUILD)/synth.v: $(TOP_ECO_BUILD)/synth.key
+	@mkdir -p $(TOP_ECO_BUILD)/logs
+	$(call run_top_synthesis,$(TOP_ECO_BUILD)/files.txt,$(TOP_SDC),$(TOP_ECO_BUILD),$(TOP_VIEWS)/mpa_ink_SS.lib) \
+	  > $(TOP_ECO_BUILD)/logs/synth.log 2>&1 || { tail -20 $(TOP_ECO_BUILD)/logs/synth.log; exit 1; }
+	@$(call synthesis_summary,$(TOP_ECO_BUILD)/logs/synth.log)
+
+$(TOP_ECO_BUILD)/eco.key: $(TOP_BUILD)/final.def $(TOP_ECO_BUILD)/synth.v scripts/eco_patch.py flow/mpa_top/eco.tcl \
   flow/common/finish.tcl $(TOP_COMMON) $(TOP_VIEWS)/mpa_ink_FF.lib FORCE
 	$(update_key)
 
-$(TOP_BUILD)/final.def: $(TOP_BUILD)/eco.key
-	@mkdir -p $(TOP_ECO) $(TOP_BUILD)/logs
+$(TOP_ECO_BUILD)/final.def: $(TOP_ECO_BUILD)/eco.key
+	@mkdir -p $(TOP_ECO) $(TOP_ECO_BUILD)/logs
 	rm -f $@
-	$(eco_patch) --database $(TOP_BASE)/final.v --invert INVx1_ASAP7_75t_R --prefix eco \
-	  --tcl $(TOP_ECO)/patch.tcl --points $(TOP_ECO)/points.txt --report $(TOP_ECO)/patch.txt > $(TOP_BUILD)/logs/eco_patch.log
-	@grep -E 'changed|copied|swept' $(TOP_BUILD)/logs/eco_patch.log
-	MODE=flow BUILD_DIR=$(TOP_BUILD) BASE_DIR=$(TOP_BASE) ECO_PATCH=$(TOP_ECO)/patch.tcl ECO_POINTS=$(TOP_ECO)/points.txt \
-	  $(TOP_PARTITION) $(call run_layout,flow/mpa_top/eco.tcl,$(TOP_BUILD)/logs/eco.log) \
-	  > /dev/null 2>&1 || { tail -30 $(TOP_BUILD)/logs/eco.log; rm -f $@; exit 1; }
-	@$(call check_layout_log,$(TOP_BUILD)/logs/eco.log) || { rm -f $@; exit 1; }
-	@grep -E '^eco: [0-9a-z ]*(added|moved|again)|^slack|^standard cells' $(TOP_BUILD)/logs/eco.log
-	$(eco_patch) --database $(TOP_BUILD)/final.v --check > $(TOP_BUILD)/logs/eco_check.log || { cat $(TOP_BUILD)/logs/eco_check.log; rm -f $@; exit 1; }
-	@tail -2 $(TOP_BUILD)/logs/eco_check.log
-$(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.def
-
-# The rebuilt layout against the DEF of the release.
-top-base-check: $(TOP_BASE)/final.def
-	@expected=$$(cat $(TOP_BASE_RELEASE)/mpa_top_final.def.sha256); \
-	actual=$$(sha256sum < $< | cut -d' ' -f1); \
-	echo "release 1.0.1 top DEF: expected $$expected"; \
-	echo "release 1.0.1 top DEF: rebuilt  $$actual"; \
-	if [ "$$expected" = "$$actual" ]; then echo "top-base-check: PASS"; else echo "top-base-check: FAIL"; exit 1; fi
+	$(eco_patch) --database $(TOP_BUILD)/final.v --invert INVx1_ASAP7_75t_R --prefix eco \
+	  --tcl $(TOP_ECO)/patch.tcl --points $(TOP_ECO)/points.txt --report $(TOP_ECO)/patch.txt > $(TOP_ECO_BUILD)/logs/eco_patch.log
+	@grep -E 'changed|copied|swept' $(TOP_ECO_BUILD)/logs/eco_patch.log
+	MODE=flow BUILD_DIR=$(TOP_ECO_BUILD) BASE_DIR=$(TOP_BUILD) ECO_PATCH=$(TOP_ECO)/patch.tcl ECO_POINTS=$(TOP_ECO)/points.txt \
+	  $(TOP_PARTITION) $(call run_layout,flow/mpa_top/eco.tcl,$(TOP_ECO_BUILD)/logs/eco.log) \
+	  > /dev/null 2>&1 || { tail -30 $(TOP_ECO_BUILD)/logs/eco.log; rm -f $@; exit 1; }
+	@$(call check_layout_log,$(TOP_ECO_BUILD)/logs/eco.log) || { rm -f $@; exit 1; }
+	@grep -E '^eco: [0-9a-z ]*(added|moved|again)|^slack|^standard cells' $(TOP_ECO_BUILD)/logs/eco.log
+	$(eco_patch) --database $(TOP_ECO_BUILD)/final.v --check > $(TOP_ECO_BUILD)/logs/eco_check.log || { cat $(TOP_ECO_BUILD)/logs/eco_check.log; rm -f $@; exit 1; }
+	@tail -2 $(TOP_ECO_BUILD)/logs/eco_check.log
+$(TOP_ECO_BUILD)/final.v $(TOP_ECO_BUILD)/final.spef $(TOP_ECO_BUILD)/final.odb: $(TOP_ECO_BUILD)/final.def
 
 # GDS
 # The routed top with the kit's cells and the partition's own GDS merged in.
@@ -244,11 +251,12 @@ $(TOP_BUILD)/floorplan.png $(TOP_BUILD)/congestion.png &: $(TOP_BUILD)/picture.k
 
 # ECO PICTURE
 # The patched region of the routed top, the new cells highlighted, for the ECO record.
+ECO_IMAGE ?= $(TOP_ECO_BUILD)/eco.png
 .PHONY: top-eco-picture
-top-eco-picture: $(TOP_BUILD)/final.def flow/mpa_top/eco_picture.tcl
-	BUILD_DIR=$(TOP_BUILD) INK_LEF=$(TOP_ABSTRACT) ECO_PREFIX=eco IMAGE=doc/images/mpa_top_eco.png \
-	  $(call run_gui_picture,flow/mpa_top/eco_picture.tcl) > $(TOP_BUILD)/logs/picture_eco.log 2>&1 \
-	  || { tail -20 $(TOP_BUILD)/logs/picture_eco.log; exit 1; }
+top-eco-picture: $(TOP_ECO_BUILD)/final.def flow/mpa_top/eco_picture.tcl
+	BUILD_DIR=$(TOP_ECO_BUILD) INK_LEF=$(TOP_ABSTRACT) ECO_PREFIX=eco IMAGE=$(ECO_IMAGE) \
+	  $(call run_gui_picture,flow/mpa_top/eco_picture.tcl) > $(TOP_ECO_BUILD)/logs/picture_eco.log 2>&1 \
+	  || { tail -20 $(TOP_ECO_BUILD)/logs/picture_eco.log; exit 1; }
 
 # README PICTURE
 # The routed top, drawn at 1 um a pixel for the README.

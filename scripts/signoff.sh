@@ -61,7 +61,6 @@ fi
 # OWN CHECKS
 # These run whatever the builds gave, and fail on any file that is missing.
 final_netlists="build/mpa_ink/final.v build/mpa_top/final.v"
-step base-top make --no-print-directory top-base-check
 step macros make --no-print-directory check-macros NETLISTS="$final_netlists"
 step floorplan-ink make --no-print-directory -o build/mpa_ink/final.def check-floorplan INK_FLOORPLAN_DEF=build/mpa_ink/final.def
 step floorplan-top make --no-print-directory check-floorplan-top TOP_FLOORPLAN_DEF=build/mpa_top/final.def

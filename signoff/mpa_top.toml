@@ -6,36 +6,11 @@ synth = "build/mpa_top/synth.v"
 def = "build/mpa_top/final.def"
 gds = "build/mpa_top/final.gds"
 
-# Release 1.1 is an ECO on the routed top of release 1.0.1, rebuilt in build/mpa_top/base
+# The top's interface is release 1.1's: the extract holds that release's die area, rows and
+# pins, written by scripts/interface_extract.py from its routed DEF.
 [frozen]
-start = "build/mpa_top/base/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["M8", "M9", "V7", "V8"]
-except = ["_06391_", "_06317_", "_06232_", "_06212_", "_06171_", "_06170_"]
-reason = "the gates that computed the 1.0.1 factor bit 0 and feed nothing else once the new cone drives the register"
-
-# ECO size, from the patch of the resynthesised cone before layout: 20 cells copied, 6
-# gates swept and 49 nets that gain or lose a pin. The router may move as many neighbours
-# again, and repair on the touched paths may add or resize a few cells.
-[[goal]]
-figure = "cells_added"
-max = 25
-
-[[goal]]
-figure = "cells_removed"
-max = 6
-
-[[goal]]
-figure = "cells_resized"
-max = 5
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 110
+start = "archive/release-1.1/mpa_top_interface.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"

@@ -1,2 +1,0 @@
-MACRO mpa_top
-END mpa_top
