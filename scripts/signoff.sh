@@ -45,6 +45,20 @@ else
   skip build-top "the partition did not build"
 fi
 
+# ECO
+# A change made by ECO brings RTL patches in eco/ and a sign-off configuration of its own.
+eco_patches=(eco/*.patch)
+eco_built=0
+if [ -e "${eco_patches[0]}" ]; then
+  if [ $top_built -eq 1 ]; then
+    step build-eco make top-eco && eco_built=1
+  else
+    skip build-eco "the top did not build"
+  fi
+else
+  echo "=== eco: no patch in eco/, so no ECO is built or signed off"
+fi
+
 # SIGN-OFF COMMAND
 # One whole run at a time, the partition before the top that uses its views.
 if [ $ink_built -eq 1 ]; then
@@ -56,6 +70,14 @@ if [ $top_built -eq 1 ]; then
   step signoff-top signoff run signoff/mpa_top.toml
 else
   skip signoff-top "the top did not build"
+fi
+
+if [ -e "${eco_patches[0]}" ]; then
+  if [ $eco_built -eq 1 ]; then
+    step signoff-eco signoff run signoff/mpa_top_eco.toml
+  else
+    skip signoff-eco "the ECO did not build"
+  fi
 fi
 
 # OWN CHECKS

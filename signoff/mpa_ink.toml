@@ -6,6 +6,12 @@ synth = "build/mpa_ink/synth.v"
 def = "build/mpa_ink/final.def"
 gds = "build/mpa_ink/final.gds"
 
+# Release 1.2 power goal: ink-21 less the hold cells that the plan removes, spares added
+# (derived in the run record Costs of release 1.1 before recovery, section Power goals)
+[[goal]]
+figure = "power_mw"
+max = 40.62
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mpa_ink.sdc"]

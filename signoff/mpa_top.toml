@@ -12,6 +12,13 @@ gds = "build/mpa_top/final.gds"
 start = "archive/release-1.1/mpa_top_interface.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
+# Release 1.2 power goal for the top run: eight partitions at their goal and the top's own
+# cells less the repeaters that the plan removes, spares added (the run record Costs of
+# release 1.1 before recovery, section Power goals)
+[[goal]]
+figure = "power_mw"
+max = 328.75
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mpa_top.sdc"]

@@ -1,0 +1,54 @@
+# COSTS OF A FINISHED BUILD
+# Cell kinds, repeater chains and power by group, read from a build folder that is
+# only read, such as a release's, and the power goals derived from them. Results go
+# to COSTS_OUT.
+COSTS_BUILD ?= build
+COSTS_OUT ?= build/costs
+COSTS_SIGNOFF ?= $(COSTS_BUILD)/signoff
+costs_lefs = $(foreach vt,R L SL,--lef $(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Sign-off adds the specification's macro power to the Liberty figures: four
+# 256x64 at 3.0 mW and two 64x64 at 1.5 mW in each partition.
+COSTS_STATED_MW := 15.0
+
+# Plan figures and spare mixes for the goals
+COSTS_HOLD := 443 150
+COSTS_REPEATERS := 14014 11000
+COSTS_TOP_CELLS := 21207 18200
+COSTS_PARTITION_SPARES := INVx2=20 BUFx4f=10 NAND2xp5=20 NOR2xp33=20 AOI22xp5=15 OAI22xp5=15 AO21x1=10 XOR2xp5=5 SDFHx1=10
+COSTS_TOP_SPARES := INVx2=25 BUFx4f=15 NAND2xp5=25 NOR2xp33=25 AOI22xp5=15 OAI22xp5=15 AO21x1=10 SDFHx1=20
+costs_rvt = $(foreach spare,$(1),$(subst =,_ASAP7_75t_R=,$(spare)))
+
+.PHONY: costs costs-cells costs-chains costs-power costs-goals
+costs: costs-cells costs-chains costs-power costs-goals
+
+costs-cells:
+	@mkdir -p $(COSTS_OUT)
+	for level in mpa_ink mpa_top; do \
+	  ODB=$(COSTS_BUILD)/$$level/final.odb $(call run_layout,scripts/cell_kinds.tcl,$(COSTS_OUT)/cells_$$level.log) > /dev/null 2>&1 \
+	    || { tail -5 $(COSTS_OUT)/cells_$$level.log; exit 1; }; \
+	  echo "$$level"; grep '^cells:' $(COSTS_OUT)/cells_$$level.log; \
+	done
+
+# Top repeaters and partition hold cells, each walked back to the start of its chain
+costs-chains:
+	@mkdir -p $(COSTS_OUT)
+	python3 scripts/repeater_chains.py --def $(COSTS_BUILD)/mpa_top/final.def $(costs_lefs) \
+	  --lef $(COSTS_BUILD)/mpa_ink/views/mpa_ink.lef --groups 20 --list $(COSTS_OUT)/top_repeaters.tsv \
+	  | tee $(COSTS_OUT)/chains_top.txt
+	python3 scripts/repeater_chains.py --def $(COSTS_BUILD)/mpa_ink/final.def $(costs_lefs) \
+	  --lef $(ASAP7_LEF_DIR)/fakeram_256x64.lef --lef $(ASAP7_LEF_DIR)/fakeregfile_64x64.lef \
+	  --kind hold --list $(COSTS_OUT)/ink_hold.tsv | tee $(COSTS_OUT)/chains_ink_hold.txt
+
+costs-power: costs-chains
+	python3 scripts/power_groups.py --instances $(COSTS_SIGNOFF)/mpa_ink/power/instances.tsv \
+	  --stated-mw $(COSTS_STATED_MW) --classes $(COSTS_OUT)/ink_hold.tsv | tee $(COSTS_OUT)/power_ink.txt
+	python3 scripts/power_groups.py --instances $(COSTS_SIGNOFF)/mpa_top/power/instances.tsv \
+	  --skip '^u_ink' --classes $(COSTS_OUT)/top_repeaters.tsv | tee $(COSTS_OUT)/power_top.txt
+
+costs-goals: costs-chains
+	python3 scripts/power_goals.py --signoff $(COSTS_SIGNOFF) --stated-mw $(COSTS_STATED_MW) \
+	  --hold-list $(COSTS_OUT)/ink_hold.tsv --repeater-list $(COSTS_OUT)/top_repeaters.tsv \
+	  --hold $(COSTS_HOLD) --repeaters $(COSTS_REPEATERS) --top-cells $(COSTS_TOP_CELLS) \
+	  --partition-spares "$(call costs_rvt,$(COSTS_PARTITION_SPARES))" \
+	  --top-spares "$(call costs_rvt,$(COSTS_TOP_SPARES))" | tee $(COSTS_OUT)/goals.txt
