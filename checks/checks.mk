@@ -31,6 +31,17 @@ check-floorplan-top:
 	  INK_LIB=$(INK_VIEWS)/mpa_ink_SS.lib $(run_floorplan_check) checks/floorplan.tcl \
 	  | grep '^floorplan' ; exit $${PIPESTATUS[0]}
 
+# The top's own case needs the top's placement, so it stands apart from check-selftest.
+.PHONY: check-selftest-top
+check-selftest-top: $(TOP_FLOORPLAN_DEF)
+	@mkdir -p $(CHECK_BUILD)
+	DEF=$(TOP_FLOORPLAN_DEF) BAD_DEF=$(CHECK_BUILD)/unmirrored_place.def INK_LEF=$(PARTITION_LEF) \
+	  $(run_floorplan_check) tests/cases/floorplan_unmirrored_ink.tcl > $(CHECK_BUILD)/unmirrored.log 2>&1
+	! LEVEL=mpa_top DEF=$(CHECK_BUILD)/unmirrored_place.def EXTRA_LEF=$(PARTITION_LEF) INK_LEF=$(PARTITION_LEF) \
+	  INK_LIB=$(INK_VIEWS)/mpa_ink_SS.lib $(run_floorplan_check) checks/floorplan.tcl > $(CHECK_BUILD)/bad_unmirrored.log 2>&1
+	grep -q '^floorplan: FAIL macro u_ink5 is R0, not one of MY' $(CHECK_BUILD)/bad_unmirrored.log
+	@echo "selftest: the top's floorplan check fails on an unmirrored ink"
+
 # SCAN SHIFT
 SCAN_INK_NETLIST ?= build/mpa_ink/final.v
 check-scan-ink:

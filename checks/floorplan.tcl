@@ -23,7 +23,8 @@ set targets [dict create \
     unscanned {} \
     south_pins {eg_valid eg_data*} \
     north_pins * \
-    orient {fakeram_256x64 {MY R0} fakeregfile_64x64 {R0}}] \
+    orient {fakeram_256x64 {MY R0} fakeregfile_64x64 {R0}} \
+    placed_orient {}] \
   mpa_top [dict create \
     utilization {} \
     keep_out 0.0 \
@@ -32,7 +33,8 @@ set targets [dict create \
     unscanned {*sync.*} \
     south_pins {} \
     north_pins {in_*} \
-    orient {mpa_ink {R0}}]]
+    orient {mpa_ink {R0 MY}} \
+    placed_orient {u_ink0 R0 u_ink1 R0 u_ink2 R0 u_ink3 R0 u_ink4 MY u_ink5 MY u_ink6 MY u_ink7 MY}]]
 set target [dict get $targets $level]
 
 # LOAD
@@ -94,7 +96,8 @@ if {[llength $bounds] == 2} {
 }
 
 # MACROS
-# Each macro is placed, inside the core, in its planned orientation.
+# Each macro is placed, inside the core, in its planned orientation. A partition at the
+# top has an orientation of its own.
 set orient_rules [dict get $target orient]
 set before $failures
 foreach inst $macro_boxes {
@@ -103,8 +106,14 @@ foreach inst $macro_boxes {
     fail "macro [$inst getName] is not placed"
     continue
   }
+  set allowed {}
   if {[dict exists $orient_rules $master_name]} {
     set allowed [dict get $orient_rules $master_name]
+  }
+  if {[dict exists $target placed_orient [$inst getName]]} {
+    set allowed [dict get $target placed_orient [$inst getName]]
+  }
+  if {$allowed ne {}} {
     if {[lsearch -exact $allowed [$inst getOrient]] < 0} {
       fail "macro [$inst getName] is [$inst getOrient], not one of $allowed"
     }

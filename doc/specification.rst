@@ -428,8 +428,8 @@ Block outline
 ~~~~~~~~~~~~~
 
 The block is an L around the head-data serializer, which takes the south-east
-quarter of the bounding box. All partitions are the same hardened block in the
-same orientation (R0), laid out as wide rows, three to a quadrant::
+quarter of the bounding box. All partitions are the same hardened block, laid
+out as wide rows, three to a quadrant::
 
      +--------------+--------------+   north edge: in_* over the hub
      | hub          | ink 0        |   west edge: ml_*, fab_clk, resets, test
@@ -440,6 +440,17 @@ same orientation (R0), laid out as wide rows, three to a quadrant::
      | ink 6        ||  serializer
      | ink 7        ||
      +--------------+
+
+Inks 0 to 3 stand in R0 and inks 4 to 7 are mirrored about their vertical axis
+(MY). A mirrored partition's egress pins lie at the east end of its south edge,
+16 um nearer the notch west edge. Inks 4 and 5 reach the notch edge near the
+top of their stretch of it, so mirrored, the bits with the longest run along
+the channel also take the ports nearest the channel. Inks 0 to 2 keep R0 so
+that every egress pin stands over its own notch ports, and ink 3 keeps R0
+because its notch ports on the north edge run in the partition's own order,
+which a mirrored partition would reverse. A mirrored partition stands 0.108 um
+(two sites) east of the column edge, because the partition is not a whole
+number of M5 pitches wide and its pins must stay on the top's tracks.
 
 The hub row is a partition's size and holds the top logic: the ingress
 registers under the north edge, the mask-load FIFO beside the west edge, the

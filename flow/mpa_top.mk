@@ -289,3 +289,31 @@ cells: $(TOP_BUILD)/final.def $(INK_BUILD)/final.def
 	    || { tail -5 $$level/logs/cells.log; exit 1; }; \
 	  echo "$$level"; grep '^cells:' $$level/logs/cells.log; \
 	done
+
+# EGRESS REPEATERS
+# Buffers and inverters from each partition's egress pins to its notch ports, the egress
+# setup slack at SS and the longest egress path, on the placed, globally routed or final
+# top (EGRESS_STAGE place, groute or final). The stage is read as it stands and never
+# rebuilt here.
+EGRESS_STAGE ?= groute
+.PHONY: top-egress
+top-egress: scripts/egress_repeaters.tcl
+	@test -s $(TOP_BASE)/$(EGRESS_STAGE).odb || { echo "egress: no $(TOP_BASE)/$(EGRESS_STAGE).odb"; exit 1; }
+	MODE=flow BUILD_DIR=$(TOP_BASE) STAGE=$(EGRESS_STAGE) $(TOP_PARTITION) \
+	  $(call run_layout,$<,$(TOP_BASE)/logs/egress_$(EGRESS_STAGE).log) > /dev/null 2>&1 \
+	  || { tail -20 $(TOP_BASE)/logs/egress_$(EGRESS_STAGE).log; exit 1; }
+	@$(call check_layout_log,$(TOP_BASE)/logs/egress_$(EGRESS_STAGE).log)
+	@grep '^egress:' $(TOP_BASE)/logs/egress_$(EGRESS_STAGE).log
+
+# EGRESS PICTURE
+# The southwest arm at placement, each far ink's egress nets highlighted.
+EGRESS_IMAGE ?= $(TOP_BUILD)/egress.png
+.PHONY: top-egress-picture
+top-egress-picture: flow/mpa_top/egress_picture.tcl
+	@test -s $(TOP_BASE)/place.def || { echo "egress picture: no $(TOP_BASE)/place.def"; exit 1; }
+	rm -f $(EGRESS_IMAGE)
+	BUILD_DIR=$(TOP_BASE) INK_LEF=$(TOP_ABSTRACT) STAGE=place IMAGE=$(EGRESS_IMAGE) \
+	  $(call run_gui_picture,$<) > $(TOP_BASE)/logs/picture_egress.log 2>&1 \
+	  || { tail -20 $(TOP_BASE)/logs/picture_egress.log; exit 1; }
+	@test -s $(EGRESS_IMAGE) || { echo "egress picture: no $(EGRESS_IMAGE)"; exit 1; }
+	@grep '^egress picture' $(TOP_BASE)/logs/picture_egress.log

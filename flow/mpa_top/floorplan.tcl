@@ -99,14 +99,45 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 
 # PARTITION PLACEMENT
 # Hub and inks 3 and 4 in the northwest quadrant, inks 0 to 2 in the northeast arm over the
-# notch, inks 5 to 7 in the southwest arm beside it. All R0.
+# notch, inks 5 to 7 in the southwest arm beside it.
+# Inks 4 to 7 are mirrored (MY) to need fewer repeaters. Their egress pins then end 16 um
+# nearer the notch west edge, and in inks 4 and 5 the bits with the longest run along the
+# channel take the ports nearest it. Inks 0 to 2 stay R0, so that every egress pin stands
+# over its own notch ports. Ink 3 stays R0 as well: its notch ports run in the partition's
+# own order, and mirrored its bus would cross itself and its longest nets grow.
+set orients [dict create 0 R0 1 R0 2 R0 3 R0 4 MY 5 MY 6 MY 7 MY]
+
+# The partition is not a whole number of M5 pitches wide, so a mirrored partition stands
+# a few sites further east, where its M5 pins land on the top's tracks again.
+lassign [[$block findTrackGrid [$tech findLayer M5]] getGridPatternX 0] m5_origin m5_count m5_step
+set site_step [[[lindex [$block getRows] 0] getSite] getWidth]
+set probe [[$ink_master findMTerm eg_valid] getBBox]
+set probe_x [expr {([$probe xMin] + [$probe xMax]) / 2}]
+set mirror_shift -1
+for {set sites 0} {$sites < 16} {incr sites} {
+  set x [expr {round($west_x * $dbu) + $sites * $site_step + [$ink_master getWidth] - $probe_x}]
+  if {($x - $m5_origin) % $m5_step == 0} {
+    set mirror_shift [um [expr {$sites * $site_step}]]
+    break
+  }
+}
+if {$mirror_shift < 0} {
+  error "floorplan: no shift puts a mirrored partition's M5 pins on the top's tracks"
+}
+
 set places [dict create \
   0 [list $east_x $y_hub] 1 [list $east_x $y_ink3] 2 [list $east_x $y_ink4] \
   3 [list $west_x $y_ink3] 4 [list $west_x $y_ink4] \
   5 [list $west_x $y_ink5] 6 [list $west_x $y_ink6] 7 [list $west_x $y_ink7]]
 dict for {index inst} $inks {
-  place_inst -name [$inst getName] -location [dict get $places $index] -orientation R0 -status FIRM
+  lassign [dict get $places $index] x y
+  set orient [dict get $orients $index]
+  if {$orient eq "MY"} {
+    set x [expr {$x + $mirror_shift}]
+  }
+  place_inst -name [$inst getName] -location [list $x $y] -orientation $orient -status FIRM
 }
+puts "floorplan: partitions $orients, mirrored ones [format %.3f $mirror_shift] um east"
 
 # Two rows and eight sites stay free round each partition, for its edge pins.
 set halo_x [expr {8 * $site_width}]
