@@ -188,6 +188,86 @@ inks      edge              layers  placement along the edge
 ``core_clk`` is on M6 on the notch west edge, 0.57 um below the corner. The
 position and order of every pin are in the pin-order files (see Hand-off).
 
+Repeater plan
+-------------
+
+The top's long nets are the egress of inks 3 to 7, which runs 60 to 210 um in
+the channels to the notch, and the hub's registers that feed the partitions,
+up to about 400 um from the north edge to ink 7 and up to eight partition pins
+a net. Each layer's resistance and capacitance per micron are the platform's
+per-layer estimate values, and the delay of a repeated wire is measured with
+``scripts/repeater_chain.tcl``, which times chains of nine equal buffers at
+SS over wire of one layer, 30 to 300 um a stage, on placement estimates. The
+extraction rules give the same resistance within 2 % on M5 to M7, and 11, 14
+and 36 % less on M4, M3 and M2. Their coupling tables were not reduced to one
+capacitance a micron, so capacitance is not compared.
+
+=========  =============  ===========  =========  ========  ===========  ========
+layer      r (ohm/um)     c (fF/um)    repeater   spacing   delay        slew at
+                                                            (ps/mm)      spacing
+=========  =============  ===========  =========  ========  ===========  ========
+M2         46.2           0.185        BUFx12f    60 um     938          58 ps
+M3         36.3           0.154        BUFx12f    100 um    758          91 ps
+M4         20.3           0.189        BUFx12f    150 um    654          130 ps
+M5         19.3           0.172        BUFx12f    150 um    600          115 ps
+M6         11.9           0.176        BUFx12f    150 um    495          83 ps
+M7         12.5           0.147        BUFx12f    150 um    456          74 ps
+platform   32.3           0.173        BUFx12f    100 um    763          91 ps
+=========  =============  ===========  =========  ========  ===========  ========
+
+The last row is the single signal figure that the platform's RC script sets,
+which the top's repair used before. BUFx12f gives the least delay a millimetre
+on every layer. BUFx16f is 3 to 7 % slower, BUFx8 20 to 30 % and BUFx4 50 to
+70 %. The optimum is flat: on M6 and M7 the delay a millimetre stays within
+4 % from 150 to 250 um, and on M4 within 6 % from 100 to 200 um. The slew
+limit of 320 ps is reached at about 250 um on M4 and beyond 300 um on M6 and
+M7.
+
+Nets are planned by class:
+
+* Egress of inks 0 to 7: one BUFx12f under each partition pin, kept from
+  repair, drives the whole way to the port. Ink 0's drop of 164 um on M7 is
+  the longest of the north-east arm, and ink 3's run of about 210 um through
+  the column channel the longest of the rest. Even on M4 alone such a run
+  keeps the edge near 230 ps.
+* Hub nets to the partitions and other long nets: BUFx12f or larger every
+  150 um at most, on M7 north to south over the partitions and M6 in the
+  channels.
+* Placement estimates take M4 and M6's mean for east-west wire and M7 for
+  north-south wire, so that repair on placement does not buffer for the
+  platform's single figure.
+
+The layout tool can hold nets to a layer range, but the router already puts
+the long nets where the plan wants them. On the final layout of run top-rep
+the 21 other nets over 100 um lie 58 % on M7 and 38 % on M6, the egress of
+inks 0 to 2 83 % on M7, and the egress of inks 3 to 7 60 % on M4 and M6 and 20 %
+on M7 (the column channel). No net is held to a layer range.
+
+Repeaters by class, walked back to the start of each chain (``make cells``
+counts the repeaters):
+
+=================================  ===============  ===============
+class                              top-26           top-rep
+=================================  ===============  ===============
+egress of inks 3 to 7              5,986            0
+hub nets to the partitions         3,954            3,638 (1)
+other hub nets                     939
+input ports                        794              399
+other partition outputs            421              290
+repeaters in all                   12,096           4,327
+egress drivers                     771              2,056
+placed cells, taps aside           18,838           12,742
+=================================  ===============  ===============
+
+(1) Hub nets of both kinds, walked on the final layout of top-rep. The shared
+buses that reach all eight partitions take the most: ``mw_data`` 952
+repeaters on 64 nets and ``cfg_data`` 427 on 32 nets, about 14 a net, where
+one trunk down the west column and one along the east column at 150 um would
+need about 5 by our estimate. The per-ink ``px_data`` nets take 3.7 a net.
+
+Release 1.1's top (top-29) has 14,014 repeaters and 21,207 placed cells with
+taps aside. Its repeaters were not walked by class.
+
 Supply
 ------
 

@@ -16,12 +16,13 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
 # PORT BUDGETS
 # Budgets now count from the mean arrival of the built tree.
 set ::clock_tree_built 1
-read_constraints
+read_top_constraints
 estimate_parasitics -placement
 
 # PARTITION CLOCK PINS
-# The egress of inks 0 to 2 drops on M7 from the partition's south edge to the notch's
-# north edge, with one driver and no room for a hold cell. A drop shorter than 20 um (ink 2
+# The egress of inks 0 to 2, whose ports lie right under them, drops on M7 from the
+# partition's south edge to the notch's north edge, with one driver and no room for a hold
+# cell. A drop shorter than 20 um (ink 2
 # sits 10 um over the notch edge) leaves its outputs at the port too early for the hold
 # budget at FF, so such a partition is clocked one buffer later, about 20 ps at SS and
 # 10 ps at FF. The longer drops need that time for setup at SS and keep the balanced clock.
@@ -33,10 +34,11 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "mpa_ink"} continue
   set name [$inst getName]
   regexp {(\d+)$} $name -> index
-  if {![[[$inst findITerm eg_valid] getNet] isDoNotTouch]} continue
   lassign [[$inst findITerm eg_valid] getAvgXY] found pin_x pin_y
   set port [$block findBTerm eg${index}_valid]
   set port_box [[lindex [$port getBPins] 0] getBBox]
+  set box [$inst getBBox]
+  if {[$port_box xMin] < [$box xMin] || [$port_box xMax] > [$box xMax]} continue
   set drop [expr {($pin_y - [$port_box yMax]) / double($units)}]
   puts [format "clock: %s egress drop %.1f um" $name $drop]
   if {$drop >= $short_drop} continue

@@ -3,17 +3,22 @@ load_top scan
 set reports $build/reports
 file mkdir $reports
 
-# NORTHEAST EGRESS
+# EGRESS
 # The egress of inks 0 to 2 drops straight down on M7 over the rows below, where no repeater
 # can stand. Buffered by repair, these nets were pulled into the channel between the columns,
-# so repair leaves them alone and each gets one driver under its pin below.
-set egress_pins [get_pins {u_ink0/eg_* u_ink1/eg_* u_ink2/eg_*}]
+# so repair leaves them alone and each gets one driver under its pin below. The egress of
+# inks 3 to 7 runs at most about 210 um in the channels to the notch, which one BUFx12f
+# drives well within the slew limit, so it is built the same way.
+set egress_pins [get_pins {u_ink*/eg_*}]
 set_dont_touch [get_nets -of_objects $egress_pins]
 
 # GLOBAL PLACEMENT
 # The top's cells fill a small share of the hub and channels, so a low density keeps them
 # near their pins instead of spreading them over every channel of the L.
-global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1 -random_seed 1
+# Its own repair is kept out. On the platform's single wire figure and half spread cells it
+# put in about 9,900 buffers, most on paths that ended with 290 ps of setup slack.
+global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1 -random_seed 1 \
+  -keep_resize_below_overflow 0
 
 # SCAN CHAINS
 source flow/mpa_top/scan_chains.tcl
@@ -21,8 +26,8 @@ source flow/common/scan_stitch.tcl
 
 # EGRESS DRIVERS
 # A partition's egress output drives at most 23 fF, and ink 0's drop to the notch edge is
-# 160 um of M7. Each of these outputs gets one strong buffer in the channel right under
-# its pin, which drives the drop. Buffers and both nets stay as placed here.
+# 160 um of M7. Each egress output gets one strong buffer in the channel right under its
+# pin, which drives the rest of the way. Buffers and both nets stay as placed here.
 set egress_buffer BUFx12f_ASAP7_75t_R
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -67,14 +72,20 @@ set_dont_touch $port_buffers
 puts "ports: [llength $port_buffers] input buffers"
 
 # REPAIR AND LEGALIZATION
-# The long nets to the far partitions get their repeaters here, in the channels.
+# The long nets to the far partitions get their repeaters here, BUFx12f and larger only.
 estimate_parasitics -placement
-repair_design
+set_dont_use $small_buffers
+repair_design -max_wire_length $repeater_length
+unset_dont_use $small_buffers
+set_dont_use $dont_use_cells
 detailed_placement
 optimize_mirroring
 
+# Setup is mended by sizing alone here. Buffering it on placement estimates put in about
+# 1,300 buffers for a worst miss of 9 ps after sizing, and the clock stage buffers what
+# is still short with the tree in place.
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -skip_buffering
 detailed_placement
 check_placement
 check_macros

@@ -9,7 +9,7 @@ source flow/mpa_top/setup.tcl
 # again on global routes, so that the reference is picked on wires.
 load_top clock
 set ::clock_tree_built 1
-read_constraints
+read_top_constraints
 set reports $build/reports
 
 # GLOBAL ROUTE
@@ -23,7 +23,10 @@ read_sdc $sdc
 report_corner_slacks SS
 
 # REPAIR ON GLOBAL ROUTES
-repair_design
+set_dont_use $small_buffers
+repair_design -max_wire_length $repeater_length
+unset_dont_use $small_buffers
+set_dont_use $dont_use_cells
 # Setup repair aims 60 ps past the target, because the long paths between the hub and
 # the far partitions moved by up to 100 ps from one layout to the next.
 repair_timing -setup -setup_margin 60 -skip_pin_swap

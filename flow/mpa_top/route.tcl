@@ -1,7 +1,7 @@
 source flow/mpa_top/setup.tcl
 load_top_fast repair
 set ::clock_tree_built 1
-read_constraints
+read_top_constraints
 set reports $build/reports
 
 # GLOBAL ROUTE

@@ -25,6 +25,28 @@ set layer_adjustment 0.15
 set upper_layers M5-M7
 set upper_layer_adjustment 0.10
 
+# WIRE ESTIMATES
+# Long nets run east and west on M4 and M6 in the channels and north and south on M7 over
+# the partitions, so placement estimates take those layers' values and not the platform's
+# single signal figure, which lies between M2's and M3's.
+proc set_signal_wire_rc {} {
+  set_wire_rc -signal -h_resistance 1.608e-2 -h_capacitance 0.1828 \
+    -v_resistance 1.253e-2 -v_capacitance 0.1470
+}
+
+# The platform's RC script, which the constraints source, sets the single figure again.
+proc read_top_constraints {} {
+  read_constraints
+  set_signal_wire_rc
+}
+
+# REPEATERS
+# Repair buffers long nets with BUFx12f and larger cells, one every 150 um at most. That
+# is about the spacing of least delay a millimetre on M4, and on M6 and M7 it leaves the
+# slew far under its limit.
+set repeater_length 150
+set small_buffers {BUFx2_* BUFx3_* BUFx4_* BUFx4f_* BUFx5_* BUFx6f_* BUFx8_* BUFx10_*}
+
 # HOLD REPAIR
 # The HB delay cells are barred from synthesis and kept for hold alone.
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
@@ -85,7 +107,7 @@ proc load_top_design {stage} {
     load_stage $stage
     set_routing_layers -signal $signal_layers -clock $clock_layers
   }
-  read_constraints
+  read_top_constraints
 
   # The platform gives M8 and M9 no resistance, which stops the drop analysis.
   set_layer_rc -layer M8 -resistance 8.4e-3
