@@ -49,8 +49,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 set pixel_inputs [get_ports {px_valid px_next px_region[*] px_data[*]}]
-set config_inputs [get_ports {cfg_valid cfg_addr[*] cfg_data[*]}]
-set mask_inputs [get_ports {mw_valid mw_addr[*] mw_data[*]}]
+set config_valid [get_ports cfg_valid]
+set config_inputs [get_ports {cfg_addr[*] cfg_data[*]}]
+set mask_valid [get_ports mw_valid]
+set mask_inputs [get_ports {mw_addr[*] mw_data[*]}]
 set limiter_inputs [get_ports {thin_valid thin_region[*] thin_factor[*]}]
 set reset_input [get_ports rst_n]
 set limiter_outputs [get_ports {cov_valid cov_value[*] mw_credit}]
@@ -73,9 +75,19 @@ if {$mode eq "func"} {
 }
 
 # pixels, configuration, mask write, limiter and reset
-foreach group [list $pixel_inputs $config_inputs $mask_inputs $limiter_inputs $reset_input] {
+# Each minimum is the earliest arrival that flat timing of release 1.1 (ink-21
+# in top-29) reads at FF over all eight partition copies, less 15 ps, rounded
+# down to 5 ps and held to 50 ps at most. The top's registers drive these pins,
+# so it must deliver at least these arrivals, which keeps about 280 delay cells
+# out of the partition. The valid bits arrive earlier than the data they mark
+# and get their own figure. Both modes share the figures, since shift moves
+# the same data on the same edges.
+set input_min [dict create \
+  pixel 45 config_valid 35 config 50 mask_valid 30 mask 50 limiter 50 reset 50]
+foreach {name group} [list pixel $pixel_inputs config_valid $config_valid config $config_inputs \
+                        mask_valid $mask_valid mask $mask_inputs limiter $limiter_inputs reset $reset_input] {
   set_input_delay {*}$outside -max $core_in $group
-  set_input_delay {*}$outside -min 0 $group
+  set_input_delay {*}$outside -min [dict get $input_min $name] $group
 }
 
 # coverage and mask credit

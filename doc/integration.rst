@@ -103,7 +103,7 @@ Port budgets
 ------------
 
 The figures are the outside share of the cycle, against the mean clock
-arrival. Every ``-min`` is 0. In scan shift every port has 3.0 ns.
+arrival. Every ``-min`` of the block is 0. In scan shift every port has 3.0 ns.
 
 =====================================  =========  ===================================
 ports                                  clock      budget outside the block
@@ -132,6 +132,106 @@ ports                setup at SS       hold at FF
 ``ml_*`` in          249.6 ps          13.5 ps
 ``ml_tready``        412.3 ps          45.8 ps
 ===================  ================  ==============
+
+Partition input minimums
+------------------------
+
+Inside the block, the top drives every partition input from its own
+registers, so a partition input need not be held to a minimum of 0. Each
+partition's constraints count the minimum from the early clock arrival at its
+register nearest the mean arrival, as they count every budget. At a minimum of
+0 the partition of release 1.1 (run ink-21) spent 443 hold cells, 421 of them
+on its inputs, two or three a pin. We took the earliest arrival that flat
+timing of release 1.1 (ink-21 in top-29) reads at each partition pin at FF,
+over all eight copies and counted in the same way, and set each group's
+minimum below it (``make ink-input-arrival``, which also reads SS and the
+shift mode):
+
+=====================================  ========  ============  ==================  ========
+partition inputs                       hold      earliest      where               minimum
+                                       cells     arrival, FF                       now
+=====================================  ========  ============  ==================  ========
+``px_*``                               100       60.4 ps       px_data[28], ink 3  45 ps
+``cfg_valid``                          1         51.3 ps       ink 3               35 ps
+``cfg_addr``, ``cfg_data``             79        66.5 ps       cfg_data[14], ink 0 50 ps
+``mw_valid``                           0         49.6 ps       ink 3               30 ps
+``mw_addr``, ``mw_data``               210       65.8 ps       mw_data[35], ink 3  50 ps
+``thin_*``                             28        67.1 ps       thin_region[0],     50 ps
+                                                               ink 5
+``rst_n``                              3         136.9 ps      ink 3               50 ps
+``scan_in``, ``scan_en``,              0         20.9 ps       scan_in[1], ink 5   0
+``test_mode``
+=====================================  ========  ============  ==================  ========
+
+Hold cells are those of run ink-21 behind each group. At SS every arrival is
+about twice the FF figure (92 to 137 ps for the data groups), so FF binds.
+The shift mode reads the same arrivals, since the same registers launch on
+the same edge, and the minimums hold in both modes.
+
+The margin is 15 ps below the earliest arrival, rounded down to 5 ps. The FF
+figures already carry the top's 5% early derate, and the 8 ps hold
+uncertainty is applied at the partition's capture registers, so neither is in
+the margin. The margin covers the following:
+
+* The partition alone takes the arrival at its pin from the driving cell of
+  its constraints, 1 to 6 ps later than the top's real driver.
+* Each copy's register nearest the mean differs from the one that the
+  partition picks alone, by about 2 ps of early arrival.
+* The top will be laid out again with a new repeater plan, and the copies'
+  clock arrivals move with its trunk. The earliest figure already spreads
+  about 20 ps over the eight copies of one layout, and the margin takes a
+  similar move of the worst pin.
+
+No group gets more than 50 ps, about a register's clock-to-output at FF plus
+one buffer, so the top can meet it with any repeater plan that launches from
+a register no earlier than the partition's mean arrival. The valid bits
+arrive ahead of their data and have figures of their own. The scan inputs
+keep 0 ps, since the top's scan inputs come from the chip with a minimum of 0
+and reach the partition through buffers alone. ``scan_en`` and ``test_mode``
+are held by case analysis in both modes, so their minimum times nothing.
+
+The top must deliver at least these arrivals at every partition pin, at FF
+and SS, counted from the early clock arrival of the copy's register nearest
+its mean arrival. ``make ink-input-arrival`` reads them on any pair of
+layouts (``INK_BUILD``, ``TOP_BUILD``). The rebuilt partition (run ink-22)
+inside top-29 leaves at least 13.2 ps over every minimum at FF
+(``thin_region[4]`` of ink 5) and 62.4 ps at SS (``cfg_valid`` of ink 3). The partition's timing views
+carry the requirement as hold arcs at each input: at FF, ``px_data[0]`` asks
+for 121.0 ps after the clock pin's edge at the smallest slews, where ink-21
+asked for 75.3 ps.
+
+Spare cells
+-----------
+
+The partition holds nine clusters of spare cells for metal-only fixes, 126
+cells or about 1% of its logic, in the logic band south of the mask macros and
+west of the register files, none under or between SRAMs. Each cluster has two
+inverters (INVx2), two NAND2, two NOR2, an AND2, an OR2, an AOI22, an OAI22,
+an XOR2, a MAJ, a BUFx4 and one scan flop (SDFHx1), named
+``spare_CLUSTER_KIND_INDEX`` (``spare_c3_nand2_0``). Every input is tied to
+the cluster's own TIELO cell (``spare_CLUSTER_tie``, net
+``spare_CLUSTER_low``) and every output is left open. The flops are clocked by
+``core_clk`` from the clock tree, have their scan enable on ``scan_en`` and
+are stitched into the partition's chains, so the partition stays fully
+scanned. ``flow/common/spares.tcl`` places a cluster list with a cell mix,
+and the top can use it with its own.
+
+The clusters of run ink-22, with the mean and the span of the cells' origins,
+as ``scripts/spare_list.py`` lists them from the final DEF:
+
+=======  ======  ======  ============  ============  =====  =====  ====
+cluster  x (um)  y (um)  x span (um)   y span (um)   gates  flops  ties
+=======  ======  ======  ============  ============  =====  =====  ====
+c0       8.4     3.7     7.8 to 9.0    3.0 to 4.4    13     1      1
+c1       42.8    3.5     42.2 to 43.5  3.0 to 4.4    13     1      1
+c2       77.0    3.7     76.4 to 77.7  3.3 to 4.1    13     1      1
+c3       25.6    10.5    25.1 to 26.2  10.0 to 11.1  13     1      1
+c4       59.7    10.8    59.1 to 60.5  10.3 to 11.1  13     1      1
+c5       94.2    10.7    93.7 to 94.9  10.3 to 11.1  13     1      1
+c6       8.4     17.6    8.1 to 9.0    17.0 to 18.1  13     1      1
+c7       42.8    17.8    42.3 to 43.3  17.0 to 18.4  13     1      1
+c8       76.9    17.8    76.2 to 77.7  17.3 to 18.4  13     1      1
+=======  ======  ======  ============  ============  =====  =====  ====
 
 Outline and pins
 ----------------

@@ -39,6 +39,7 @@ ink-18   M5 every 3.6 um, taps on both wells     sign-off 6    30.8      7.2    
 ink-19   end caps on the east edge kept          sign-off 7    --        -5.0 SS   0         0            7560        51.36, 52.07
 ink-20   hold at SS and FF, margin 10 ps         slack only    35.3      -2.4      0         0            7560        51.36, 52.37
 ink-21   SDC read again on global routes         sign-off 8    26.5      7.9       0         0, 0         7560        51.36, 52.36
+ink-22   input minimums from the top, spares     timing only   38.5      6.3       0         0            7560        51.73, 52.28
 top-01   first floorplan                         place check   --        --        22,922    --           --          --
 top-02   12 um column channel, arm pins moved    place check   --        --        18,276    --           --          --
 top-03   arm egress as unbuffered M7 drops       place check   --        --        32        --           --          --
@@ -113,5 +114,8 @@ Records:
   and hold repaired one corner at a time (top-28a, top-28).
 * ``eco_1_1.rst``: the release 1.1 change put into the routed top of 1.0.1 by
   ECO, with its cells, nets, frozen figures and touched paths (top-29).
+* ``ink_input_hold.rst``: the partition's input minimums taken from the
+  top's arrivals in flat timing, the hold cells they save, and the spare
+  cells (ink-22).
 * ``mutant_survivors.rst``: the partition's three mutant survivors, caught by
   three extended runs of the bench (``so-ink-mut``, ``so-top-mut``).

@@ -20,11 +20,49 @@ sdc = ["constraints/mpa_ink.sdc"]
 name = "shift"
 sdc = ["constraints/mpa_ink.sdc"]
 
-# Partition port budgets, against the mean clock arrival at the registers
+# Partition port budgets, against the mean clock arrival at the registers. The
+# input minimums are the top's earliest arrivals at FF on release 1.1, less
+# 15 ps, and hold in both modes (Integration of the mask allocator, section
+# Port budgets).
 [[timing.port]]
-name = ["px_*", "cfg_*", "mw_valid", "mw_addr*", "mw_data*", "thin_*", "rst_n"]
+name = ["px_*"]
 modes = ["func"]
-input_ns = [0.0, 0.450]
+input_ns = [0.045, 0.450]
+
+[[timing.port]]
+name = ["cfg_valid"]
+modes = ["func"]
+input_ns = [0.035, 0.450]
+
+[[timing.port]]
+name = ["mw_valid"]
+modes = ["func"]
+input_ns = [0.030, 0.450]
+
+[[timing.port]]
+name = ["cfg_addr*", "cfg_data*", "mw_addr*", "mw_data*", "thin_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.050, 0.450]
+
+[[timing.port]]
+name = ["px_*"]
+modes = ["shift"]
+input_ns = [0.045, 3.0]
+
+[[timing.port]]
+name = ["cfg_valid"]
+modes = ["shift"]
+input_ns = [0.035, 3.0]
+
+[[timing.port]]
+name = ["mw_valid"]
+modes = ["shift"]
+input_ns = [0.030, 3.0]
+
+[[timing.port]]
+name = ["cfg_addr*", "cfg_data*", "mw_addr*", "mw_data*", "thin_*", "rst_n"]
+modes = ["shift"]
+input_ns = [0.050, 3.0]
 
 [[timing.port]]
 name = ["cov_*", "mw_credit"]

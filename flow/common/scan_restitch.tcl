@@ -42,7 +42,7 @@ while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
     if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
-    if {[string match scan_out_buffer_* [$inst getName]]} continue
+    if {[string match scan_out_buffer_* [$inst getName]] || [$inst isDoNotTouch]} continue
     if {![drives_nothing $inst]} continue
     set nets [lmap iterm [$inst getITerms] { $iterm getNet }]
     odb::dbInst_destroy $inst

@@ -109,6 +109,45 @@ proc merge_macro_ties {} {
   puts "ties: $removed merged into [dict size $groups] on macros"
 }
 
+# PORT BUFFERS
+# An input that reaches logic, and not only its port register, gets a buffer
+# of its own, so that the outside drives one known pin. With every_load set,
+# so does an input that drives a register directly, and only buffers and delay
+# cells count as a buffer. The buffer is dont_touch, since an area pass would
+# take it out again.
+proc buffer_logic_ports {buffer_cell {every_load 0}} {
+  set block [ord::get_db_block]
+  set buffered {^(BUF|HB)}
+  if {!$every_load} {
+    set buffered {^(SDF|DFF|ICG|BUF)}
+  }
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || $name eq "core_clk"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set reaches_logic 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$master isBlock] && ![regexp $buffered [$master getName]]} {
+        set reaches_logic 1
+      }
+    }
+    if {!$reaches_logic} continue
+    regsub -all {[][]} $name _ label
+    insert_buffer -buffer_cell $buffer_cell -net [$net getName] \
+      -buffer_name port_buffer_$label -net_name port_$label
+    foreach iterm [$net getITerms] {
+      if {[string match port_buffer_* [[$iterm getInst] getName]]} {
+        [$iterm getInst] setDoNotTouch 1
+      }
+    }
+    incr added
+  }
+  puts "port buffers: $added added"
+}
+
 # CHECKS
 # Each stops the run, so that make keeps no output of a stage that failed.
 proc check_constrained {} {

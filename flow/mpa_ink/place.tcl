@@ -8,6 +8,48 @@ read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -density $place_density -random_seed 1
 
+# SPARE CELLS
+# Nine clusters of 14 cells, about 1% of the logic, staggered over the logic
+# band south of the mask macros and west of the register files, so that none
+# sits under or between SRAMs. They go in before the stitch, which puts each
+# cluster's flop on a core_clk chain.
+source flow/common/spares.tcl
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set band_top {}
+set band_east {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  switch [[$inst getMaster] getName] {
+    fakeram_256x64 { lappend band_top [expr {double([$box yMin]) / $units}] }
+    fakeregfile_64x64 { lappend band_east [expr {double([$box xMin]) / $units}] }
+  }
+}
+set band_top [expr {[tcl::mathfunc::min {*}$band_top] - 3.0}]
+set band_east [expr {[tcl::mathfunc::min {*}$band_east] - 3.0}]
+set spare_clusters {}
+for {set row 0} {$row < 3} {incr row} {
+  for {set column 0} {$column < 3} {incr column} {
+    set x [expr {$band_east * ($column + 0.25 + 0.5 * ($row % 2)) / 3.0}]
+    set y [expr {$band_top * (2 * $row + 1) / 6.0}]
+    lappend spare_clusters [list c[expr {3 * $row + $column}] $x $y]
+  }
+}
+set spare_mix {
+  {inv INVx2_ASAP7_75t_R 2}
+  {nand2 NAND2x1_ASAP7_75t_R 2}
+  {nor2 NOR2x1_ASAP7_75t_R 2}
+  {and2 AND2x2_ASAP7_75t_R 1}
+  {or2 OR2x2_ASAP7_75t_R 1}
+  {aoi22 AOI22x1_ASAP7_75t_R 1}
+  {oai22 OAI22x1_ASAP7_75t_R 1}
+  {xor2 XOR2x1_ASAP7_75t_R 1}
+  {maj MAJx2_ASAP7_75t_R 1}
+  {buf BUFx4_ASAP7_75t_R 1}
+  {flop SDFHx1_ASAP7_75t_R 1}
+}
+place_spares $spare_clusters $spare_mix TIELOx1_ASAP7_75t_R core_clk scan_en
+
 # SCAN CHAINS
 # The flops are split by x into one chain per port pair, and each chain snakes
 # down and up columns of chain_column um from the north edge, where its ports
@@ -42,26 +84,7 @@ foreach ports $scan_ports {
 source flow/common/scan_stitch.tcl
 
 # PORT BUFFERS
-# An input that reaches logic, and not only its port register, gets a buffer
-# of its own, so that the outside drives one known pin.
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[$bterm getIoType] ne "INPUT" || $name eq "core_clk"} continue
-  set net [$bterm getNet]
-  if {$net eq "NULL"} continue
-  set reaches_logic 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![$master isBlock] && ![regexp {^(SDF|DFF|ICG|BUF)} [$master getName]]} {
-      set reaches_logic 1
-    }
-  }
-  if {$reaches_logic} {
-    regsub -all {[][]} $name _ label
-    insert_buffer -buffer_cell $port_buffer -net [$net getName] \
-      -buffer_name port_buffer_$label -net_name port_$label
-  }
-}
+buffer_logic_ports $port_buffer
 
 # REPAIR AND LEGALIZATION
 # scan_en is held by case analysis in the functional mode, so its tree is asked for.

@@ -21,6 +21,11 @@ read_sdc $sdc
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 set_dont_use $dont_use_cells
+
+# Sign-off wants a buffer at every input that switches. Hold cells at the pin
+# served as one while every input needed them, and the inputs that no longer
+# do get a port buffer now.
+buffer_logic_ports $port_buffer 1
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
