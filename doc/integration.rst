@@ -474,6 +474,86 @@ longer matches its layout.
 
 *Rebanking of the mask tile* belongs to the hand-off as well.
 
+Spare cells
+-----------
+
+The top carries five clusters of spare cells for later metal-only fixes, each
+placed by the logic that a fix is most likely to touch. A cluster holds enough
+basic gates to rebuild a change the size of release 1.1's (ten inverters, an
+AND4, an OR4, a MAJ, an AO32 and an AOI211) from its own cells:
+
+=============  =====  =============================================
+cell           count  kit cell
+=============  =====  =============================================
+inverter       10     ``INVx1`` (8), ``INVx2`` (2)
+NAND2, NOR2    5, 3   ``NAND2x1``, ``NOR2x1``
+NAND3, NOR3    2, 1   ``NAND3x1``, ``NOR3x1``
+AND2, OR2      2, 1   ``AND2x2``, ``OR2x2``
+AOI21, OAI21   1, 1   ``AOI21x1``, ``OAI21x1``
+AOI22          1      ``AOI22x1``
+MAJ, XOR2      1, 1   ``MAJx2``, ``XOR2x1``
+buffer         2      ``BUFx4``
+scan flop      4      ``SDFHx1``
+tie high, low  1, 1   ``TIEHIx1``, ``TIELOx1``
+=============  =====  =============================================
+
+All are RVT. Every cell is named ``spare_CLUSTER_KIND_N`` (for example
+``spare_limiter_nand2_3``), and the two ties of a cluster drive the nets
+``spare_CLUSTER_high`` and ``spare_CLUSTER_low``. The inputs of NAND and AND
+gates are tied high and all other inputs low, so a gate used with fewer inputs
+than it has needs no change on the rest. Outputs are left open. The gates,
+ties and tie nets are ``dont_touch``.
+
+The flops stand in the cluster's own clock domain, on the clock tree
+(``fab_clk`` by the mask-load port, ``core_clk`` elsewhere), with ``D`` on the
+low tie and ``SE`` on the scan enable of the nearest flop of the logic served.
+They are stitched into the chains with the top's other flops, so full scan
+holds and a fix that uses one only cuts ``D`` from its tie. They are not
+``dont_touch``, because that stops the tree builder, and repair may resize
+them. They cost the clock tree more than their number suggests: on the
+layout below the tree builder put 244 buffers on ``core_clk``, against 172
+without any spare cells and 168 with the spare gates but no spare flops.
+
+``flow/mpa_top/spares.tcl`` adds the clusters after global placement, before
+the chains are stitched and before repair. The centre of each cluster is the
+mean place of the registers and clock gates of its logic, since the
+combinational cells carry no module name after synthesis. A centre that falls
+on a partition or the notch is moved out past the nearest edge, and the
+detailed placer gives the cells their legal places. The limiter's table of
+576 flops is left out of its centre, which would otherwise lie about 65 um north of
+the arithmetic that release 1.1 changed.
+
+=============  =========================================================
+cluster        registers that place it
+=============  =========================================================
+``limiter``    ``u_limiter`` without ``g_limit``
+``hub``        ``u_ingress`` configuration registers and their clock gate
+``ingress``    ``u_ingress`` stage 1 and pixel registers, ``in_ready``
+``credit``     ``u_ingress`` credit counters and credit returns
+``mask_load``  ``u_ml_fifo`` write side (entries, write pointer)
+=============  =========================================================
+
+The table below holds the places on the first final layout with the spares,
+built from commit ``bb1f992`` with this change and not yet a numbered run. It
+is written by ``python3 scripts/spare_table.py build/mpa_top/final.def``, and
+the centre is the mean origin of the cluster's cells.
+
+=============  =========================  ============  ============  =========  =======  =====  ====  =====  =====
+cluster        near                       clock         centre (um)   inverters  buffers  flops  ties  gates  cells
+=============  =========================  ============  ============  =========  =======  =====  ====  =====  =====
+``limiter``    limiter arithmetic         ``core_clk``  122.5, 326.6  10         2        4      2     19     37
+``hub``        configuration decoder      ``core_clk``  126.4, 439.9  10         2        4      2     19     37
+``ingress``    ingress port registers     ``core_clk``  95.3, 407.7   10         2        4      2     19     37
+``credit``     egress credit counters     ``core_clk``  123.8, 268.5  10         2        4      2     19     37
+``mask_load``  mask-load FIFO write side  ``fab_clk``   12.0, 420.2   10         2        4      2     19     37
+=============  =========================  ============  ============  =========  =======  =====  ====  =====  =====
+
+The limiter, hub and credit clusters sit in the 12 um channel between the
+columns, because the centres of that logic fall on inks 3 and 0 or lie in the
+channel. The 20 spare flops lengthen chains 16 and 17 from 778 and 777 to 786
+and 785 flops, and chain 18 from 558 to 562. ``make cells`` counts the 185
+cells as their own kind, ``spare``.
+
 Release 1.1 ECO
 ---------------
 

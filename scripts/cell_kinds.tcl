@@ -10,6 +10,7 @@ set kinds {
   tap         {master {^TAPCELL}}
   partition   {master {^mpa_ink$}}
   macro       {master {^fake}}
+  spare       {name {^spare_}}
   port        {name {^port_buffer_}}
   egress      {name {^egress_buffer}}
   clock       {name {^(clkbuf|clkload|clknet|cts)}}

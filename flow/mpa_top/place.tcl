@@ -19,6 +19,7 @@ set_dont_touch [get_nets -of_objects $egress_pins]
 # put in about 9,900 buffers, most on paths that ended with 290 ps of setup slack.
 global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1 -random_seed 1 \
   -keep_resize_below_overflow 0
+source flow/mpa_top/spares.tcl
 
 # SCAN CHAINS
 source flow/mpa_top/scan_chains.tcl
