@@ -49,7 +49,7 @@ $(TOP_BASE)/pdn.key: $(TOP_BASE)/floorplan.def flow/mpa_top/pdn.tcl $(TOP_COMMON
 	$(update_key)
 $(TOP_BASE)/scan.key: $(TOP_BASE)/pdn.def flow/mpa_top/scan.tcl flow/common/scan_swap.tcl $(TOP_DESIGN) $(TOP_COMMON) FORCE
 	$(update_key)
-$(TOP_BASE)/place.key: $(TOP_BASE)/scan.def flow/mpa_top/place.tcl flow/mpa_top/spares.tcl flow/mpa_top/scan_chains.tcl flow/common/scan_stitch.tcl $(TOP_COMMON) FORCE
+$(TOP_BASE)/place.key: $(TOP_BASE)/scan.def flow/mpa_top/place.tcl flow/mpa_top/spares.tcl flow/mpa_top/fanout.tcl flow/mpa_top/scan_chains.tcl flow/common/scan_stitch.tcl $(TOP_COMMON) FORCE
 	$(update_key)
 $(TOP_BASE)/clock.key: $(TOP_BASE)/place.def flow/mpa_top/clock.tcl $(TOP_COMMON) $(TOP_VIEWS)/mpa_ink_FF.lib FORCE
 	$(update_key)

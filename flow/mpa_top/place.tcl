@@ -72,6 +72,8 @@ foreach bterm [$block getBTerms] {
 set_dont_touch $port_buffers
 puts "ports: [llength $port_buffers] input buffers"
 
+source flow/mpa_top/fanout.tcl
+
 # REPAIR AND LEGALIZATION
 # The long nets to the far partitions get their repeaters here, BUFx12f and larger only.
 estimate_parasitics -placement
