@@ -79,8 +79,16 @@ if {$mode ne "shift"} {
 }
 
 # ingress, on the core clock
+# The layout flow repairs the ingress inputs' hold 5 ps early. Flat timing counts their
+# budget from a register in a partition, whose early clock arrival at FF lies a few ps
+# after the top's own reference, and read these paths up to 5 ps worse than the top alone.
+if {$mode eq "flow"} {
+  set ingress_min -5
+} else {
+  set ingress_min 0
+}
 set_input_delay {*}$core_outside -max $ingress_budget $ingress_inputs
-set_input_delay {*}$core_outside -min 0 $ingress_inputs
+set_input_delay {*}$core_outside -min $ingress_min $ingress_inputs
 set_output_delay {*}$core_outside -max $ingress_budget $ingress_outputs
 set_output_delay {*}$core_outside -min 0 $ingress_outputs
 
