@@ -12,6 +12,18 @@ if {$mode ni {func shift}} {
   error "mpa_ink.sdc: unknown mode $mode"
 }
 
+# Slow corner when sign-off names the slow role or the flow has read SS alone. A session
+# with several corners takes the fast corner's input minimums, the smaller ones.
+if {[info exists ::SIGNOFF_ROLE]} {
+  set slow [expr {$::SIGNOFF_ROLE eq "slow"}]
+} elseif {[info exists ::env(SIGNOFF_ROLE)]} {
+  set slow [expr {$::env(SIGNOFF_ROLE) eq "slow"}]
+} elseif {[info exists ::kit_corner]} {
+  set slow [expr {$::kit_corner eq "SS"}]
+} else {
+  set slow 0
+}
+
 # CORE CLOCK
 if {$mode eq "func"} {
   set period 943
@@ -75,15 +87,25 @@ if {$mode eq "func"} {
 }
 
 # pixels, configuration, mask write, limiter and reset
-# Each minimum is the earliest arrival that flat timing of release 1.1 (ink-21
-# in top-29) reads at FF over all eight partition copies, less 15 ps, rounded
-# down to 5 ps and held to 50 ps at most. The top's registers drive these pins,
-# so it must deliver at least these arrivals, which keeps about 280 delay cells
-# out of the partition. The valid bits arrive earlier than the data they mark
-# and get their own figure. Both modes share the figures, since shift moves
-# the same data on the same edges.
-set input_min [dict create \
-  pixel 45 config_valid 35 config 50 mask_valid 30 mask 50 limiter 50 reset 50]
+# Each minimum is the earliest arrival that flat timing reads at the corner over
+# all eight partition copies and three layouts of the top (top-29, top-32d and
+# top-32), less 15 ps,
+# rounded down to 5 ps and held to at most 50 ps at FF and 100 ps at SS, about a
+# register's clock-to-output and one buffer there. The top's registers drive
+# these pins, so it must deliver at least these arrivals, which keeps most
+# delay cells out of the partition. The top's arrivals at SS are about twice
+# those at FF, and the mask write registers are clocked late inside the
+# partition at SS, so one minimum for both corners left a delay cell on each of
+# their inputs. The valid bits arrive earlier than the data they mark and get
+# their own figures. Both modes share the figures, since shift moves the same
+# data on the same edges.
+if {$slow} {
+  set input_min [dict create \
+    pixel 90 config_valid 70 config 100 mask_valid 75 mask 100 limiter 100 reset 100]
+} else {
+  set input_min [dict create \
+    pixel 35 config_valid 30 config 50 mask_valid 25 mask 50 limiter 50 reset 50]
+}
 foreach {name group} [list pixel $pixel_inputs config_valid $config_valid config $config_inputs \
                         mask_valid $mask_valid mask $mask_inputs limiter $limiter_inputs reset $reset_input] {
   set_input_delay {*}$outside -max $core_in $group

@@ -141,67 +141,68 @@ registers, so a partition input need not be held to a minimum of 0. Each
 partition's constraints count the minimum from the early clock arrival at its
 register nearest the mean arrival, as they count every budget. At a minimum of
 0 the partition of release 1.1 (run ink-21) spent 443 hold cells, 421 of them
-on its inputs, two or three a pin. We took the earliest arrival that flat
-timing of release 1.1 (ink-21 in top-29) reads at each partition pin at FF,
-over all eight copies and counted in the same way, and set each group's
-minimum below it (``make ink-input-arrival``, which also reads SS and the
-shift mode):
+on its inputs, two or three a pin. ``make ink-input-arrival`` reads the
+earliest arrival at each partition pin in flat timing of both levels, over
+all eight copies, at FF and SS and in both modes, counted in the same way.
+Each group's minimum is that arrival less 15 ps, rounded down to 5 ps, and at
+most 50 ps at FF and 100 ps at SS, about a register's clock-to-output and one
+buffer at each corner:
 
-=====================================  ========  ============  ==================  ========
-partition inputs                       hold      earliest      where               minimum
-                                       cells     arrival, FF                       now
-=====================================  ========  ============  ==================  ========
-``px_*``                               100       60.4 ps       px_data[28], ink 3  45 ps
-``cfg_valid``                          1         51.3 ps       ink 3               35 ps
-``cfg_addr``, ``cfg_data``             79        66.5 ps       cfg_data[14], ink 0 50 ps
-``mw_valid``                           0         49.6 ps       ink 3               30 ps
-``mw_addr``, ``mw_data``               210       65.8 ps       mw_data[35], ink 3  50 ps
-``thin_*``                             28        67.1 ps       thin_region[0],     50 ps
-                                                               ink 5
-``rst_n``                              3         136.9 ps      ink 3               50 ps
-``scan_in``, ``scan_en``,              0         20.9 ps       scan_in[1], ink 5   0
+=====================================  ========  =========  ========  =========  ========
+partition inputs                       hold      earliest   minimum   earliest   minimum
+                                       cells,    at FF      at FF     at SS      at SS
+                                       ink-21    (top-32d)            (top-32d)
+=====================================  ========  =========  ========  =========  ========
+``px_*``                               100       51.3 ps    35 ps     113.2 ps   95 ps
+``cfg_valid``                          1         49.3 ps    30 ps     115.8 ps   100 ps
+``cfg_addr``, ``cfg_data``             79        69.0 ps    50 ps     144.3 ps   100 ps
+``mw_valid``                           0         40.9 ps    25 ps     102.4 ps   85 ps
+``mw_addr``, ``mw_data``               210       65.2 ps    50 ps     137.1 ps   100 ps
+``thin_*``                             28        72.9 ps    50 ps     139.9 ps   100 ps
+``rst_n``                              3         92.7 ps    50 ps     178.5 ps   100 ps
+``scan_in``, ``scan_en``,              0         31.6 ps    0         55.6 ps    0
 ``test_mode``
-=====================================  ========  ============  ==================  ========
+=====================================  ========  =========  ========  =========  ========
 
-Hold cells are those of run ink-21 behind each group. At SS every arrival is
-about twice the FF figure (92 to 137 ps for the data groups), so FF binds.
-The shift mode reads the same arrivals, since the same registers launch on
-the same edge, and the minimums hold in both modes.
+The arrivals are those of run top-32d, the release 1.2 top on the partition
+of ink-22. The constraints take the slow figures when sign-off names the slow
+role or the flow has read SS alone, and the fast figures in every other
+session, which are the smaller. Sign-off's port budget for each group is the
+slow figure, the larger of the two. The shift mode reads the same arrivals,
+since the same registers launch on the same edge.
 
-The margin is 15 ps below the earliest arrival, rounded down to 5 ps. The FF
-figures already carry the top's 5% early derate, and the 8 ps hold
-uncertainty is applied at the partition's capture registers, so neither is in
-the margin. The margin covers the following:
+The figures came in three steps. With one minimum for both corners, taken
+from release 1.1's FF arrivals and held to 50 ps (ink-22), the partition kept
+160 hold cells: the mask write registers are clocked late inside the
+partition at SS, and their inputs needed 60 to 91 ps there. A mask write
+minimum of 55 ps from the new top's FF arrivals (ink-23) left all 73 of them
+and cost the top 159 hold cells, so it was not taken. Minimums by corner
+(ink-24) leave 67 hold cells in the partition.
+
+The margin of 15 ps is not for the derate or the uncertainty: the arrivals
+already carry the top's 5 % early derate, and the 8 ps hold uncertainty is
+applied at the partition's capture registers. It covers the following:
 
 * The partition alone takes the arrival at its pin from the driving cell of
   its constraints, 1 to 6 ps later than the top's real driver.
 * Each copy's register nearest the mean differs from the one that the
   partition picks alone, by about 2 ps of early arrival.
-* The top will be laid out again with a new repeater plan, and the copies'
-  clock arrivals move with its trunk. The earliest figure already spreads
-  about 20 ps over the eight copies of one layout, and the margin takes a
-  similar move of the worst pin.
+* The earliest arrival spreads about 20 ps over the eight copies of one
+  layout, and moves by a few ps from one layout of the top to the next.
 
-No group gets more than 50 ps, about a register's clock-to-output at FF plus
-one buffer, so the top can meet it with any repeater plan that launches from
-a register no earlier than the partition's mean arrival. The valid bits
-arrive ahead of their data and have figures of their own. The scan inputs
-keep 0 ps, since the top's scan inputs come from the chip with a minimum of 0
-and reach the partition through buffers alone. ``scan_en`` and ``test_mode``
-are held by case analysis in both modes, so their minimum times nothing.
+The scan inputs keep 0 ps, since the top's scan inputs come from the chip
+with a minimum of 0 and reach the partition through buffers alone.
+``scan_en`` and ``test_mode`` are held by case analysis in both modes, so
+their minimum times nothing.
 
-The top must deliver at least these arrivals at every partition pin, at FF
-and SS, counted from the early clock arrival of the copy's register nearest
-its mean arrival. ``make ink-input-arrival`` reads them on any pair of
-layouts (``INK_BUILD``, ``TOP_BUILD``). The rebuilt partition (run ink-22)
-inside top-29 leaves at least 13.2 ps over every minimum at FF
-(``thin_region[4]`` of ink 5) and 62.4 ps at SS (``cfg_valid`` of ink 3). The partition's timing views
-carry the requirement as hold arcs at each input: at FF, ``px_data[0]`` asks
-for 121.0 ps after the clock pin's edge at the smallest slews, where ink-21
-asked for 75.3 ps.
+The top must deliver at least these arrivals at every partition pin. The
+partition's timing views carry them as hold arcs at each input, one corner a
+view, and the top's flow repairs hold against those arcs; flat timing then
+reads every partition input at both corners (``make top-flat``,
+``make ink-input-arrival``).
 
-Spare cells
------------
+Partition spare cells
+---------------------
 
 The partition holds nine clusters of spare cells for metal-only fixes, 126
 cells or about 1% of its logic, in the logic band south of the mask macros and
@@ -213,8 +214,7 @@ the cluster's own TIELO cell (``spare_CLUSTER_tie``, net
 ``spare_CLUSTER_low``) and every output is left open. The flops are clocked by
 ``core_clk`` from the clock tree, have their scan enable on ``scan_en`` and
 are stitched into the partition's chains, so the partition stays fully
-scanned. ``flow/common/spares.tcl`` places a cluster list with a cell mix,
-and the top can use it with its own.
+scanned. ``flow/common/spares.tcl`` places the partition's cluster list with its cell mix.
 
 The clusters of run ink-22, with the mean and the span of the cells' origins,
 as ``scripts/spare_list.py`` lists them from the final DEF:
@@ -338,7 +338,7 @@ Nets are planned by class:
   platform's single figure.
 
 The layout tool can hold nets to a layer range, but the router already puts
-the long nets where the plan wants them. On the final layout of run top-rep
+the long nets where the plan wants them. On the final layout of run top-30e
 the 21 other nets over 100 um lie 58 % on M7 and 38 % on M6, the egress of
 inks 0 to 2 83 % on M7, and the egress of inks 3 to 7 60 % on M4 and M6 and 20 %
 on M7 (the column channel). No net is held to a layer range.
@@ -347,7 +347,7 @@ Repeaters by class, walked back to the start of each chain (``make cells``
 counts the repeaters):
 
 =================================  ===============  ===============
-class                              top-26           top-rep
+class                              top-26           top-30e
 =================================  ===============  ===============
 egress of inks 3 to 7              5,986            0
 hub nets to the partitions         3,954            3,638 (1)
@@ -359,7 +359,7 @@ egress drivers                     771              2,056
 placed cells, taps aside           18,838           12,742
 =================================  ===============  ===============
 
-(1) Hub nets of both kinds, walked on the final layout of top-rep. The shared
+(1) Hub nets of both kinds, walked on the final layout of top-30e. The shared
 buses that reach all eight partitions take the most: ``mw_data`` 952
 repeaters on 64 nets and ``cfg_data`` 427 on 32 nets, about 14 a net, where
 one trunk down the west column and one along the east column at 150 um would
@@ -474,8 +474,8 @@ longer matches its layout.
 
 *Rebanking of the mask tile* belongs to the hand-off as well.
 
-Spare cells
------------
+Top spare cells
+---------------
 
 The top carries five clusters of spare cells for later metal-only fixes, each
 placed by the logic that a fix is most likely to touch. A cluster holds enough

@@ -21,48 +21,49 @@ name = "shift"
 sdc = ["constraints/mpa_ink.sdc"]
 
 # Partition port budgets, against the mean clock arrival at the registers. The
-# input minimums are the top's earliest arrivals at FF on release 1.1, less
-# 15 ps, and hold in both modes (Integration of the mask allocator, section
+# input minimums are the top's earliest arrivals on three layouts less 15 ps, at
+# most 0.050 ns at FF and 0.100 ns at SS, in both modes; the figure here is the
+# larger, slow corner's (Integration of the mask allocator, section
 # Port budgets).
 [[timing.port]]
 name = ["px_*"]
 modes = ["func"]
-input_ns = [0.045, 0.450]
+input_ns = [0.090, 0.450]
 
 [[timing.port]]
 name = ["cfg_valid"]
 modes = ["func"]
-input_ns = [0.035, 0.450]
+input_ns = [0.070, 0.450]
 
 [[timing.port]]
 name = ["mw_valid"]
 modes = ["func"]
-input_ns = [0.030, 0.450]
+input_ns = [0.075, 0.450]
 
 [[timing.port]]
 name = ["cfg_addr*", "cfg_data*", "mw_addr*", "mw_data*", "thin_*", "rst_n"]
 modes = ["func"]
-input_ns = [0.050, 0.450]
+input_ns = [0.100, 0.450]
 
 [[timing.port]]
 name = ["px_*"]
 modes = ["shift"]
-input_ns = [0.045, 3.0]
+input_ns = [0.090, 3.0]
 
 [[timing.port]]
 name = ["cfg_valid"]
 modes = ["shift"]
-input_ns = [0.035, 3.0]
+input_ns = [0.070, 3.0]
 
 [[timing.port]]
 name = ["mw_valid"]
 modes = ["shift"]
-input_ns = [0.030, 3.0]
+input_ns = [0.075, 3.0]
 
 [[timing.port]]
 name = ["cfg_addr*", "cfg_data*", "mw_addr*", "mw_data*", "thin_*", "rst_n"]
 modes = ["shift"]
-input_ns = [0.050, 3.0]
+input_ns = [0.100, 3.0]
 
 [[timing.port]]
 name = ["cov_*", "mw_credit"]

@@ -8,8 +8,10 @@ if {[info exists ::env(LAYOUT_OPTIONS)]} {
 }
 
 # DESIGN LOADING
+# The corner of a session with one corner, which the partition's constraints read.
 proc read_kit {corner} {
   global tech_lef cell_lefs macros
+  set ::kit_corner $corner
   read_lef $tech_lef
   foreach lef [concat $cell_lefs [asap7_macro_files $macros lef]] {
     read_lef $lef
@@ -22,6 +24,7 @@ proc read_kit {corner} {
 # Several corners in one session, for repair; the views and reports take one each.
 proc read_kit_corners {corners} {
   global tech_lef cell_lefs macros
+  set ::kit_corner ""
   define_corners {*}$corners
   read_lef $tech_lef
   foreach lef [concat $cell_lefs [asap7_macro_files $macros lef]] {
