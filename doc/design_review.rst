@@ -189,3 +189,51 @@ Second review
      - When the port register holds such a write, the SRAM address and the next
        position are formed from the written value.
      - test=config
+
+Release 1.2 recovery
+--------------------
+
+Release 1.1 was signed off with costs whose causes were found by measuring its
+layouts (ink-21 and top-29) before any change, in the run record *Costs of
+release 1.1 before recovery*. Each row is a cost, its cause and the run that
+shows it removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 30 20 13
+
+   * - case
+     - cost
+     - cause
+     - fix
+     - shown by
+   * - RC-1
+     - 6,996 repeaters on the egress of inks 3 to 7, about five a net at 23 um
+       steps.
+     - Repair ran with the platform's single wire figure and no wire-length or
+       buffer plan, and the partitions' egress pins faced away from the notch.
+     - One BUFx12f under every egress pin, inks 4 to 7 mirrored so that their
+       pins lie 16 um nearer the notch.
+     - top-30c, top-32
+   * - RC-2
+     - 4,523 repeaters on the hub's nets to the partitions, 15 a net on the
+       buses that reach all eight.
+     - Repair built its own tree on each broadcast net, with small buffers at
+       about 28 um.
+     - Repeater plan (BUFx12f and larger, at most 150 um apart) and a planned
+       trunk per partition column for every register that reaches four
+       partitions or more.
+     - top-31e, top-32
+   * - RC-3
+     - 443 hold cells in each partition, 421 of them on inputs.
+     - Input minimums of 0 ps, although the top's own registers drive every
+       partition input.
+     - Minimums from the top's earliest arrivals at FF over the eight copies,
+       less 15 ps.
+     - ink-22, top-32 flat timing
+   * - RC-4
+     - No spare cells, so a later fix needs new cells and a placement change.
+     - Not planned at release 1.0.
+     - Nine clusters in each partition, five at the top, flops on the
+       domains' scan chains.
+     - ink-22, top-32

@@ -19,6 +19,12 @@ keep = ["ports", "pins", "pin_order", "outline"]
 figure = "power_mw"
 max = 328.75
 
+# Release 1.2 cell bar: at most 18,200 placed cells without taps and spares (21,207 at
+# release 1.1), and the 185 spare cells, which sign-off counts as placed
+[[goal]]
+figure = "placed_cells"
+max = 18385
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mpa_top.sdc"]
