@@ -32,13 +32,13 @@ for line in open(args.def_file):
     elif word == "-" and len(line.split()) > 2 and line.split()[2] in args.block:
         blocks.append(line)
 
+missing = [key for key in header_keys + ("ROW",) if key not in seen]
+if missing or not pins_closed:
+    sys.exit(f"interface-extract: FAIL {args.def_file} lacks {' '.join(missing) or 'a closed PINS section'}")
 if args.block and not blocks:
     sys.exit(f"interface-extract: FAIL {args.def_file} has no instance of {' '.join(args.block)}")
 if blocks:
     pins_at = max(i for i, line in enumerate(out) if line.startswith("PINS"))
     out[pins_at:pins_at] = [f"COMPONENTS {len(blocks)} ;\n"] + blocks + ["END COMPONENTS\n"]
-missing = [key for key in header_keys + ("ROW",) if key not in seen]
-if missing or not pins_closed:
-    sys.exit(f"interface-extract: FAIL {args.def_file} lacks {' '.join(missing) or 'a closed PINS section'}")
 out.append("END DESIGN\n")
 sys.stdout.write("".join(out))
