@@ -306,13 +306,15 @@ top-egress: scripts/egress_repeaters.tcl
 	@grep '^egress:' $(TOP_BASE)/logs/egress_$(EGRESS_STAGE).log
 
 # EGRESS PICTURE
-# The southwest arm at placement, each far ink's egress nets highlighted.
+# The southwest arm at placement or on the final layout (EGRESS_PICTURE_STAGE), each far
+# ink's egress nets highlighted.
 EGRESS_IMAGE ?= $(TOP_BUILD)/egress.png
+EGRESS_PICTURE_STAGE ?= place
 .PHONY: top-egress-picture
 top-egress-picture: flow/mpa_top/egress_picture.tcl
-	@test -s $(TOP_BASE)/place.def || { echo "egress picture: no $(TOP_BASE)/place.def"; exit 1; }
+	@test -s $(TOP_BASE)/$(EGRESS_PICTURE_STAGE).def || { echo "egress picture: no $(TOP_BASE)/$(EGRESS_PICTURE_STAGE).def"; exit 1; }
 	rm -f $(EGRESS_IMAGE)
-	BUILD_DIR=$(TOP_BASE) INK_LEF=$(TOP_ABSTRACT) STAGE=place IMAGE=$(EGRESS_IMAGE) \
+	BUILD_DIR=$(TOP_BASE) INK_LEF=$(TOP_ABSTRACT) STAGE=$(EGRESS_PICTURE_STAGE) IMAGE=$(EGRESS_IMAGE) \
 	  $(call run_gui_picture,$<) > $(TOP_BASE)/logs/picture_egress.log 2>&1 \
 	  || { tail -20 $(TOP_BASE)/logs/picture_egress.log; exit 1; }
 	@test -s $(EGRESS_IMAGE) || { echo "egress picture: no $(EGRESS_IMAGE)"; exit 1; }

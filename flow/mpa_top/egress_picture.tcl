@@ -35,7 +35,8 @@ foreach index {3 4 5 6 7} {
   foreach iterm [[$block findInst u_ink$index] getITerms] {
     if {![string match eg_* [[$iterm getMTerm] getName]] || ![$iterm isOutputSignal]} continue
     foreach net [egress_nets [$iterm getNet]] {
-      select -type Net -name [$net getName] -highlight [expr {$index - 3}]
+      # Brackets in a bus bit's name would be read as a pattern.
+      select -type Net -name [string map {[ \[ ] \]} [$net getName]] -highlight [expr {$index - 3}]
       incr count
     }
   }
@@ -46,6 +47,6 @@ foreach index {3 4 5 6 7} {
 # The southwest arm and ink 3, with both notch edges and the corner.
 set area {0 0 175 395}
 save_image -area $area -resolution 0.25 \
-  -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+  -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} -display_option {{Nets/Signal} false} \
   -display_option {{Nets/Clock} false} $::env(IMAGE)
 exit
