@@ -151,25 +151,26 @@ buffer at each corner:
 =====================================  ========  =========  ========  =========  ========
 partition inputs                       hold      earliest   minimum   earliest   minimum
                                        cells,    at FF      at FF     at SS      at SS
-                                       ink-21    (top-32d)            (top-32d)
+                                       ink-21
 =====================================  ========  =========  ========  =========  ========
-``px_*``                               100       51.3 ps    35 ps     113.2 ps   95 ps
-``cfg_valid``                          1         49.3 ps    30 ps     115.8 ps   100 ps
-``cfg_addr``, ``cfg_data``             79        69.0 ps    50 ps     144.3 ps   100 ps
-``mw_valid``                           0         40.9 ps    25 ps     102.4 ps   85 ps
-``mw_addr``, ``mw_data``               210       65.2 ps    50 ps     137.1 ps   100 ps
-``thin_*``                             28        72.9 ps    50 ps     139.9 ps   100 ps
-``rst_n``                              3         92.7 ps    50 ps     178.5 ps   100 ps
-``scan_in``, ``scan_en``,              0         31.6 ps    0         55.6 ps    0
+``px_*``                               100       51.3 ps    35 ps     106.5 ps   90 ps
+``cfg_valid``                          1         49.3 ps    30 ps     89.9 ps    70 ps
+``cfg_addr``, ``cfg_data``             79        66.5 ps    50 ps     122.7 ps   100 ps
+``mw_valid``                           0         40.9 ps    25 ps     92.2 ps    75 ps
+``mw_addr``, ``mw_data``               210       65.2 ps    50 ps     116.5 ps   100 ps
+``thin_*``                             28        67.1 ps    50 ps     136.9 ps   100 ps
+``rst_n``                              3         92.7 ps    50 ps     176.6 ps   100 ps
+``scan_in``, ``scan_en``,              0         20.9 ps    0         45.8 ps    0
 ``test_mode``
 =====================================  ========  =========  ========  =========  ========
 
-The arrivals are those of run top-32d, the release 1.2 top on the partition
-of ink-22. The constraints take the slow figures when sign-off names the slow
-role or the flow has read SS alone, and the fast figures in every other
-session, which are the smaller. Sign-off's port budget for each group is the
-slow figure, the larger of the two. The shift mode reads the same arrivals,
-since the same registers launch on the same edge.
+The earliest arrivals are the least over three layouts of the top: release
+1.1's (top-29 on ink-21), top-32d on ink-22 and top-32 on ink-24. The
+constraints take the slow figures when sign-off names the slow role or the
+flow has read SS alone, and the fast figures in every other session, which
+are the smaller. Sign-off's port budget for each group is the slow figure,
+the larger of the two. The shift mode reads the same arrivals, since the
+same registers launch on the same edge.
 
 The figures came in three steps. With one minimum for both corners, taken
 from release 1.1's FF arrivals and held to 50 ps (ink-22), the partition kept
@@ -177,7 +178,8 @@ from release 1.1's FF arrivals and held to 50 ps (ink-22), the partition kept
 partition at SS, and their inputs needed 60 to 91 ps there. A mask write
 minimum of 55 ps from the new top's FF arrivals (ink-23) left all 73 of them
 and cost the top 159 hold cells, so it was not taken. Minimums by corner
-(ink-24) leave 67 hold cells in the partition.
+from top-32d's arrivals (ink-24) leave 67 hold cells in the partition, and the
+same layout came out again with the figures over three layouts (ink-25).
 
 The margin of 15 ps is not for the derate or the uncertainty: the arrivals
 already carry the top's 5 % early derate, and the 8 ps hold uncertainty is
@@ -188,7 +190,9 @@ applied at the partition's capture registers. It covers the following:
 * Each copy's register nearest the mean differs from the one that the
   partition picks alone, by about 2 ps of early arrival.
 * The earliest arrival spreads about 20 ps over the eight copies of one
-  layout, and moves by a few ps from one layout of the top to the next.
+  layout. From one layout of the top to the next it moved by up to 26 ps at
+  SS (``cfg_valid``, 115.8 ps on top-32d and 89.9 ps on top-32), which is why
+  the least over three layouts is taken.
 
 The scan inputs keep 0 ps, since the top's scan inputs come from the chip
 with a minimum of 0 and reach the partition through buffers alone.
@@ -216,7 +220,7 @@ the cluster's own TIELO cell (``spare_CLUSTER_tie``, net
 are stitched into the partition's chains, so the partition stays fully
 scanned. ``flow/common/spares.tcl`` places the partition's cluster list with its cell mix.
 
-The clusters of run ink-22, with the mean and the span of the cells' origins,
+The clusters of run ink-25, with the mean and the span of the cells' origins,
 as ``scripts/spare_list.py`` lists them from the final DEF:
 
 =======  ======  ======  ============  ============  =====  =====  ====
@@ -510,9 +514,10 @@ low tie and ``SE`` on the scan enable of the nearest flop of the logic served.
 They are stitched into the chains with the top's other flops, so full scan
 holds and a fix that uses one only cuts ``D`` from its tie. They are not
 ``dont_touch``, because that stops the tree builder, and repair may resize
-them. They cost the clock tree more than their number suggests: on the
-layout below the tree builder put 244 buffers on ``core_clk``, against 172
-without any spare cells and 168 with the spare gates but no spare flops.
+them. They cost the clock tree more than their number suggests: on a first
+layout with the release 1.1 floorplan and repair, the tree builder put 244
+buffers on ``core_clk``, against 172 without any spare cells and 168 with the
+spare gates but no spare flops.
 
 ``flow/mpa_top/spares.tcl`` adds the clusters after global placement, before
 the chains are stitched and before repair. The centre of each cluster is the
@@ -533,26 +538,24 @@ cluster        registers that place it
 ``mask_load``  ``u_ml_fifo`` write side (entries, write pointer)
 =============  =========================================================
 
-The table below holds the places on the first final layout with the spares,
-built from commit ``bb1f992`` with this change and not yet a numbered run. It
-is written by ``python3 scripts/spare_table.py build/mpa_top/final.def``, and
-the centre is the mean origin of the cluster's cells.
+The table below holds the places on the final layout of run top-32. It is
+written by ``python3 scripts/spare_table.py build/mpa_top/final.def``, and the
+centre is the mean origin of the cluster's cells.
 
-=============  =========================  ============  ============  =========  =======  =====  ====  =====  =====
-cluster        near                       clock         centre (um)   inverters  buffers  flops  ties  gates  cells
-=============  =========================  ============  ============  =========  =======  =====  ====  =====  =====
-``limiter``    limiter arithmetic         ``core_clk``  122.5, 326.6  10         2        4      2     19     37
-``hub``        configuration decoder      ``core_clk``  126.4, 439.9  10         2        4      2     19     37
-``ingress``    ingress port registers     ``core_clk``  95.3, 407.7   10         2        4      2     19     37
-``credit``     egress credit counters     ``core_clk``  123.8, 268.5  10         2        4      2     19     37
-``mask_load``  mask-load FIFO write side  ``fab_clk``   12.0, 420.2   10         2        4      2     19     37
-=============  =========================  ============  ============  =========  =======  =====  ====  =====  =====
+=============  =========================  ============  ===========  =========  =======  =====  ====  =====  =====
+cluster        near                       clock         centre (um)  inverters  buffers  flops  ties  gates  cells
+=============  =========================  ============  ===========  =========  =======  =====  ====  =====  =====
+``limiter``    limiter arithmetic         ``core_clk``  30.5, 320.4  10         2        4      2     19     37
+``hub``        configuration decoder      ``core_clk``  76.1, 432.4  10         2        4      2     19     37
+``ingress``    ingress port registers     ``core_clk``  78.2, 400.9  10         2        4      2     19     37
+``credit``     egress credit counters     ``core_clk``  92.8, 242.1  10         2        4      2     19     37
+``mask_load``  mask-load FIFO write side  ``fab_clk``   12.8, 424.9  10         2        4      2     19     37
+=============  =========================  ============  ===========  =========  =======  =====  ====  =====  =====
 
-The limiter, hub and credit clusters sit in the 12 um channel between the
-columns, because the centres of that logic fall on inks 3 and 0 or lie in the
-channel. The 20 spare flops lengthen chains 16 and 17 from 778 and 777 to 786
-and 785 flops, and chain 18 from 558 to 562. ``make cells`` counts the 185
-cells as their own kind, ``spare``.
+The limiter and credit clusters sit in channels between partitions, because
+the centres of that logic fall on partitions there. The 20 spare flops
+lengthen chains 16 and 17 by eight flops each and chain 18 by four. ``make
+cells`` counts the 185 cells as their own kind, ``spare``.
 
 Release 1.1 ECO
 ---------------

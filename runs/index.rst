@@ -2,7 +2,7 @@ Runs
 ====
 
 Partition ``mpa_ink``, from the placed layout onwards, and the top ``mpa_top``
-(runs top-01 to top-29). Slacks are the flow's own figures (SS setup, FF hold,
+(runs top-01 to top-32). Slacks are the flow's own figures (SS setup, FF hold,
 functional mode), on extracted parasitics from the final stage on and on
 placement estimates before it, unless a sign-off run is named. In the
 partition TNS was 0 at SS and FF in every run that reached the final stage,
@@ -40,6 +40,9 @@ ink-19   end caps on the east edge kept          sign-off 7    --        -5.0 SS
 ink-20   hold at SS and FF, margin 10 ps         slack only    35.3      -2.4      0         0            7560        51.36, 52.37
 ink-21   SDC read again on global routes         sign-off 8    26.5      7.9       0         0, 0         7560        51.36, 52.36
 ink-22   input minimums from the top, spares     timing only   38.5      6.3       0         0            7560        51.73, 52.28
+ink-23   mask write minimum 55 ps, not taken     final         28.8      9.4       0         0            7560        --, 52.30
+ink-24   input minimums by corner                final         22.0      7.5       0         0            7560        --, 52.31
+ink-25   ink-24's layout, minimums over 3 tops   final         22.0      7.5       0         0            7560        51.73, 52.31
 top-01   first floorplan                         place check   --        --        22,922    --           --          --
 top-02   12 um column channel, arm pins moved    place check   --        --        18,276    --           --          --
 top-03   arm egress as unbuffered M7 drops       place check   --        --        32        --           --          --
@@ -78,6 +81,22 @@ top-27   rows from two above the south edge      final         77.5      2.0    
 top-28a  on the ink-21 partition                 final         -141.1    --        --        0            118254      --
 top-28   repair one corner a session             sign-off 7    57.9      10.3      0         0, 0         118254      53.85
 top-29   release 1.1 ECO on top-28               sign-off 8    57.9      10.3      --        0, 0         118254      53.85
+top-30a  1.1 plan, inks 3 to 7 in N              final         40.0      -3.0      0         0            118254      --
+top-30b  inks 3 to 7 mirrored                    final         10.5      9.7       1         0            118254      --
+top-30c  inks 4 to 7 mirrored                    final         59.0      9.2       1         0            118254      --
+top-30d  inks 3 to 6 mirrored, ink 7 turned      place         --        --        92        --           118254      --
+top-30e  repeater plan, 1.1 floorplan            final         52.0      7.8       0         0            118254      --
+top-31   top-30c and top-30e together, ink-21    final         -136.1    6.4       6         0            118254      --
+top-31a  hub trunks, 200 um a leg                final         -48.7     7.4       --        0            118254      --
+top-31b  legs share the root's stage             final         32.0      -1.6      0         0            118254      --
+top-31c  one head a column                       place         --        --        0         --           118254      --
+top-31d  250 um stages                           final         -81.0     -5.9      --        0            118254      --
+top-31e  BUFx16f roots and heads                 final         8.8       6.8       7         0            118254      --
+top-32a  trunks and spares on ink-22             final         58.3      7.5       --        0            118254      --
+top-32b  trunk stages at most 170 um             final         50.7      8.6       --        0            118254      --
+top-32c  on ink-23                               final         67.4      3.4       --        0            118254      --
+top-32d  ingress hold repaired 5 ps early        final         60.6      6.8       --        0            118254      --
+top-32   on ink-24 = ink-25, release 1.2         final         56.0      9.4       --        0            118254      --
 =======  ======================================  ============  ========  ========  ========  ===========  ==========  ==================
 
 Records:
@@ -117,5 +136,14 @@ Records:
 * ``ink_input_hold.rst``: the partition's input minimums taken from the
   top's arrivals in flat timing, the hold cells they save, and the spare
   cells (ink-22).
+* ``recovery_1_2.rst``: the costs of release 1.1 measured before release
+  1.2 (cells by kind, the top's repeaters by cause, power by group) and the
+  power goals drawn from them (ink-21, top-29).
+* ``top_egress.rst``: the partitions' orientation for the least egress
+  buffering (top-30a to top-30d).
+* ``top_fanout.rst``: the hub's broadcast nets built as trunks along the
+  partition columns (top-31, top-31a to top-31e).
+* ``release_1_2.rst``: release 1.2 put together, its timing, cells, hold
+  cells and power against release 1.1 (top-32a to top-32, ink-23 to ink-25).
 * ``mutant_survivors.rst``: the partition's three mutant survivors, caught by
   three extended runs of the bench (``so-ink-mut``, ``so-top-mut``).

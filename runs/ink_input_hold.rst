@@ -87,3 +87,10 @@ on ink-21) and at SS (setup 28.9 ps, 13.8 on ink-21, hold 21.4 ps), and leaves
 at least 13.2 ps over every new minimum at FF (``thin_region[4]`` of ink 5).
 The rest of sign-off, the equivalence proof with the spare flops in it, flat
 timing in the shift mode, the hand-off views and their read-back were not run.
+
+Later steps
+-----------
+
+The minimums were taken again on the new top, by corner and over three
+layouts, in runs ink-23 to ink-25 (*Release 1.2 put together*), which leave 67
+hold cells in the partition.

@@ -219,6 +219,19 @@ Of the hub fan-out, ``u_ml_router.mw_data`` takes 1.1400 mW and
 ``u_ingress.px_data`` 0.2089 mW, because the workload loads mask tiles and
 streams pixels. The egress repeaters switch little on this workload.
 
+Partition hold cells by input
+-----------------------------
+
+``make ink-input-arrival`` reads, in flat timing of ink-21 inside top-29, the
+earliest arrival from the top at every partition pin over all eight copies,
+and counts the partition's hold cells behind each input. 421 of its 443 hold
+cells sit on inputs: 100 behind the pixel inputs, 80 behind the configuration
+inputs, 210 behind the mask write inputs, 28 behind the limiter's and 3
+behind the reset, each group budgeted at 0 ps. The table with each group's
+earliest arrival at FF is in *Integration of the mask allocator*, section
+Partition input minimums, and the run record *Partition input minimums and
+spare cells* gives it pin by pin (ink-22).
+
 Power goals
 -----------
 

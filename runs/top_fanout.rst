@@ -2,9 +2,9 @@ Top hub fan-out: planned trunks
 ===============================
 
 Runs top-31a to top-31e, layouts of the top from commit ``d70f30f`` with the
-repeater plan of 150 um, on one build of the partition's views. Top-31 base is
-the same commit unchanged and was built on the same views. None of these runs
-is in the run index, and no sign-off was run on them.
+repeater plan of 150 um, on one build of the partition's views (ink-21). Run
+top-31 is the same commit unchanged, built on the same views. No sign-off was
+run on them.
 
 Cause
 -----
@@ -13,7 +13,7 @@ The hub drives its broadcast buses (``mw_data``, ``cfg_data``, ``mw_addr``,
 ``px_region``, ``cfg_addr``, ``thin_region``, ``thin_factor`` and their valid
 bits) to the north edge of all eight partitions, along the west column and the
 east column of the L. Repair built its own tree on each of these nets. On
-top-31 base ``repeater_chains.py`` walks 962 repeaters back to the 64
+top-31 ``repeater_chains.py`` walks 962 repeaters back to the 64
 ``mw_data`` registers and 513 to the 32 ``cfg_data`` registers, 15 and 16 a
 net, with a median step of 39 um between repeaters where the plan allows 150.
 The worst path of the top ran through one such tree, 17 buffers from
@@ -70,7 +70,7 @@ Result
 ------
 
 ==============================  ==============  ==============
-figure                          top-31 base     top-31e
+figure                          top-31     top-31e
 ==============================  ==============  ==============
 repeaters                       4,647           3,298
 hub fan-out repeaters           2,924           1,712
@@ -89,7 +89,7 @@ hub fan-out wire (um)           132,964         158,992
 Hub fan-out repeaters by register group:
 
 ==========================  ====  ===========  ===========
-register group              nets  top-31 base  top-31e
+register group              nets  top-31  top-31e
 ==========================  ====  ===========  ===========
 ``u_ml_router.mw_data``     64    962          415
 ``u_ingress.cfg_data``      32    513          227
@@ -107,8 +107,19 @@ estimate of about 5. The difference is the run from the hub's west side to
 the east column (126 um for ``mw_data``), which takes a head beside the
 register for each leg there.
 
-Open points
------------
+After these runs
+----------------
+
+The trunks went into the flow with two changes, on the partition of ink-22
+(top-32a and top-32b in the run index). A stage whose first pin lies farther
+than a stage may reach is left to repair, which buffers it along the way; the
+slew of ``u_ink0/thin_valid`` was the case. And a stage carries at most 170 um:
+at 200 um two trunk inputs still reached 325 ps against 320 on top-32a, at
+170 um none is over (top-32b). The route stage's global route of top-32, the
+release layout, has no overflowing edge.
+
+Open points of top-31e
+----------------------
 
 * The route stage's global route has 7 overflow edges (6 on the base), so the
   bar of no overflow is not met. The router finished without violations.
