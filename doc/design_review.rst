@@ -237,3 +237,11 @@ shows it removed.
      - Nine clusters in each partition, five at the top, flops on the
        domains' scan chains.
      - ink-22, top-32
+   * - RC-5
+     - Power did not fall: 40.72 mW in the partition (goal 40.62) and
+       330.29 mW in the top run (goal 328.75).
+     - The partition's clock tree came out with 64 BUFx12f where release
+       1.1's had 36, and the top's fewer, larger repeaters and its egress
+       drivers draw more than the small repeaters did.
+     - Open (``signoff/pending``).
+     - ink-25, top-32

@@ -219,6 +219,8 @@ the cluster's own TIELO cell (``spare_CLUSTER_tie``, net
 ``core_clk`` from the clock tree, have their scan enable on ``scan_en`` and
 are stitched into the partition's chains, so the partition stays fully
 scanned. ``flow/common/spares.tcl`` places the partition's cluster list with its cell mix.
+Sign-off's structure check flags none of them (open outputs and tied inputs
+are not among its items), so no ``[[allow]]`` entry lists them.
 
 The clusters of run ink-25, with the mean and the span of the cells' origins,
 as ``scripts/spare_list.py`` lists them from the final DEF:
@@ -334,43 +336,45 @@ Nets are planned by class:
   the longest of the north-east arm, and ink 3's run of about 210 um through
   the column channel the longest of the rest. Even on M4 alone such a run
   keeps the edge near 230 ps.
-* Hub nets to the partitions and other long nets: BUFx12f or larger every
-  150 um at most, on M7 north to south over the partitions and M6 in the
-  channels.
+* Hub registers that reach four partitions or more: a BUFx16f beside the
+  register and a trunk of BUFx12f along each partition column, at most 170 um
+  of wire a stage, kept from repair (``flow/mpa_top/fanout.tcl``). A stage
+  whose first pin lies farther is left to repair.
+* Other hub nets to the partitions and other long nets: BUFx12f or larger
+  every 150 um at most, on M7 north to south over the partitions and M6 in
+  the channels.
 * Placement estimates take M4 and M6's mean for east-west wire and M7 for
   north-south wire, so that repair on placement does not buffer for the
   platform's single figure.
 
 The layout tool can hold nets to a layer range, but the router already puts
 the long nets where the plan wants them. On the final layout of run top-30e
+(the plan alone, on release 1.1's floorplan)
 the 21 other nets over 100 um lie 58 % on M7 and 38 % on M6, the egress of
 inks 0 to 2 83 % on M7, and the egress of inks 3 to 7 60 % on M4 and M6 and 20 %
 on M7 (the column channel). No net is held to a layer range.
 
-Repeaters by class, walked back to the start of each chain (``make cells``
-counts the repeaters):
+Repeaters by class, walked back to the start of each chain by
+``scripts/repeater_chains.py`` (``make costs-chains`` on a build), with the
+hub's trunk buffers counted as repeaters:
 
 =================================  ===============  ===============
-class                              top-26           top-30e
+class                              top-29           top-32
 =================================  ===============  ===============
-egress of inks 3 to 7              5,986            0
-hub nets to the partitions         3,954            3,638 (1)
-other hub nets                     939
-input ports                        794              399
-other partition outputs            421              290
-repeaters in all                   12,096           4,327
+egress of inks 3 to 7              6,996            0
+hub nets to the partitions         4,523            2,301
+other hub nets                     1,253            799
+input ports                        804              750
+other partition outputs            438              318
+repeaters in all                   14,014           4,168
 egress drivers                     771              2,056
-placed cells, taps aside           18,838           12,742
+placed cells, taps aside           21,207           13,025
 =================================  ===============  ===============
 
-(1) Hub nets of both kinds, walked on the final layout of top-30e. The shared
-buses that reach all eight partitions take the most: ``mw_data`` 952
-repeaters on 64 nets and ``cfg_data`` 427 on 32 nets, about 14 a net, where
-one trunk down the west column and one along the east column at 150 um would
-need about 5 by our estimate. The per-ink ``px_data`` nets take 3.7 a net.
-
-Release 1.1's top (top-29) has 14,014 repeaters and 21,207 placed cells with
-taps aside. Its repeaters were not walked by class.
+On top-32 the buses that reach all eight partitions take the most:
+``mw_data`` 781 repeaters on 64 nets and ``cfg_data`` 402 on 32 nets, about
+12 a net with the trunks, against 15 to 16 without them. The per-ink
+``px_data`` nets take 3.4 a net.
 
 Supply
 ------
@@ -555,7 +559,8 @@ cluster        near                       clock         centre (um)  inverters  
 The limiter and credit clusters sit in channels between partitions, because
 the centres of that logic fall on partitions there. The 20 spare flops
 lengthen chains 16 and 17 by eight flops each and chain 18 by four. ``make
-cells`` counts the 185 cells as their own kind, ``spare``.
+cells`` counts the 185 cells as their own kind, ``spare``. As in the partition, sign-off's structure
+check flags none of them.
 
 Release 1.1 ECO
 ---------------

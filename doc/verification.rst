@@ -558,9 +558,9 @@ waived: each has nothing to judge in this design.
 level       check                   reason given by the report
 ==========  ======================  ==================================================
 both        ``antenna``             the kit has no antenna rules
-mpa_ink     ``frozen``              the configuration freezes nothing (the partition
-                                    is not changed by the 1.1 ECO); the top's
-                                    ``frozen`` is judged from release 1.1 on
+mpa_ink     ``frozen``              the configuration freezes nothing (the partition's
+                                    pins may change); the top's ``frozen`` holds its
+                                    interface to release 1.1's
 mpa_ink     ``rebuilt``             no ``[[rebuilt]]`` view is listed (the top lists
                                     its bump plan)
 mpa_ink     ``levels``              no macro is a hardened block with a GDS and no
