@@ -219,8 +219,9 @@ the cluster's own TIELO cell (``spare_CLUSTER_tie``, net
 ``core_clk`` from the clock tree, have their scan enable on ``scan_en`` and
 are stitched into the partition's chains, so the partition stays fully
 scanned. ``flow/common/spares.tcl`` places the partition's cluster list with its cell mix.
-Sign-off's structure check flags none of them (open outputs and tied inputs
-are not among its items), so no ``[[allow]]`` entry lists them.
+Sign-off's structure check (latches, loops, constant outputs, unread inputs,
+undriven nets, drivers) flags none of them, so no ``[[allow]]`` entry lists
+them.
 
 The clusters of run ink-25, with the mean and the span of the cells' origins,
 as ``scripts/spare_list.py`` lists them from the final DEF:
