@@ -43,6 +43,8 @@ ink-22   input minimums from the top, spares     timing only   38.5      6.3    
 ink-23   mask write minimum 55 ps, not taken     final         28.8      9.4       0         0            7560        --, 52.30
 ink-24   input minimums by corner                final         22.0      7.5       0         0            7560        --, 52.31
 ink-25   ink-24's layout, minimums over 3 tops   final         22.0      7.5       0         0            7560        51.73, 52.31
+ink-26a  spare flops on the nearest leaf         timing only   34.7      6.9       0         0            7560        --, 52.27
+ink-26b  BUFx12f at the clock root alone         final         18.9      1.0       0         0            7560        --, 53.01
 top-01   first floorplan                         place check   --        --        22,922    --           --          --
 top-02   12 um column channel, arm pins moved    place check   --        --        18,276    --           --          --
 top-03   arm egress as unbuffered M7 drops       place check   --        --        32        --           --          --
@@ -143,6 +145,8 @@ Records:
   buffering (top-30a to top-30d).
 * ``top_fanout.rst``: the hub's broadcast nets built as trunks along the
   partition columns (top-31, top-31a to top-31e).
+* ``ink_clock_power.rst``: the partition's clock tree grown by the spare
+  flops, and two attempts on its power after release 1.2 (ink-26a, ink-26b).
 * ``release_1_2.rst``: release 1.2 put together, its timing, cells, hold
   cells and power against release 1.1 (top-32a to top-32, ink-23 to ink-25).
 * ``mutant_survivors.rst``: the partition's three mutant survivors, caught by
