@@ -147,6 +147,9 @@ Records:
   partition columns (top-31, top-31a to top-31e).
 * ``ink_clock_power.rst``: the partition's clock tree grown by the spare
   flops, and two attempts on its power after release 1.2 (ink-26a, ink-26b).
+* ``top_power.rst``: where the top's own power went in release 1.2, and the
+  changes worth trying, estimated from the sign-off runs without a new
+  layout (top-29, top-32).
 * ``release_1_2.rst``: release 1.2 put together, its timing, cells, hold
   cells and power against release 1.1 (top-32a to top-32, ink-23 to ink-25).
 * ``mutant_survivors.rst``: the partition's three mutant survivors, caught by
