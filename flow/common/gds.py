@@ -70,6 +70,27 @@ def main():
                 missing.append(name)
     if missing:
         sys.exit(f"gds: no layout for {', '.join(missing[:10])}")
+    # BLOCK PLACEMENT
+    # The DEF reader puts a mirrored or turned block, whose abstract names a FOREIGN cell,
+    # with its origin at the DEF location. DEF means the lower left corner of the block's
+    # outline there, so each such instance is moved until its outline's corner is there.
+    blocks = set()
+    for path in args.lef.split():
+        with open(path) as lef:
+            blocks.update(re.findall(r"^\s*MACRO\s+(\S+)", lef.read(), re.M))
+    moved = 0
+    for inst in top.each_inst():
+        if inst.cell.name not in blocks:
+            continue
+        trans = inst.dcplx_trans
+        corner = inst.dbbox().p1
+        shift = db.DVector(trans.disp.x - corner.x, trans.disp.y - corner.y)
+        if shift.length() > 0:
+            inst.dcplx_trans = db.DCplxTrans(trans.mag, trans.angle, trans.is_mirror(), trans.disp + shift)
+            moved += 1
+    if moved:
+        print(f"gds: {moved} mirrored or turned blocks moved onto their DEF outline")
+
     extra = [cell.name for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]
     for name in extra:
         layout.delete_cell_rec(layout.cell(name).cell_index())
