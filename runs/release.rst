@@ -1,3 +1,85 @@
+Release 1.2
+===========
+
+Release 1.2 is commit ``4a4bc48``. From a fresh clone of it, with no build
+folder, we ran ``make signoff``, then ``make handoff``, then the sign-off
+command with ``--release`` on each level, in that order and in one clone.
+
+make signoff
+------------
+
+2,832 s in all. The partition rebuilt to GDS and views in 62 s and the top to
+its merged GDS in 138 s, both DEFs byte for byte those of ink-25 and top-32.
+With no patch in ``eco/`` no ECO was built.
+
+.. code-block:: text
+
+   SIGNOFF OPEN mpa_ink (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults [881 s]
+   SIGNOFF OPEN mpa_top (not signed off): 31 passed; open: levels, goals; not applicable: antenna [1648 s]
+   fail power_mw: 40.719 (at most 40.62) [open: ...]
+   fail power_mw: 330.29 (at most 328.75) [open: ...]
+   fail mpa_ink: build/signoff/mpa_ink/report.json says OPEN [open: listed at the block's level]
+   PASS  frozen       4 of 4 items passed (ports, pins, pin order, outline against release 1.1)
+   macros: PASS     floorplan: PASS (both levels)   scan: PASS (both levels)
+   reset: PASS      bound: PASS                     slvt: PASS
+   channels: PASS   ir: PASS (2.514 % of 3.0)       pin-order: PASS
+   flat func SS: setup 22.0 ps, hold 24.6 ps, skew 44.5 ps
+   flat func FF: setup 268.6 ps, hold 7.5 ps, skew 36.8 ps
+   signoff: 14 passed, 2 failed: signoff-ink signoff-top
+
+The two failed steps are the sign-off runs, whose verdict is OPEN on the
+power goals; every own check passed.
+
+==================  ==============  ==============
+figure              mpa_ink         mpa_top
+==================  ==============  ==============
+setup at SS         +34.6 ps        +65.9 ps
+hold at FF          +6.6 ps         +11.0 ps
+static IR drop      0.391 %         2.123 %
+power               40.72 mW        330.29 mW
+placed cells        13,359          13,025
+clock skew          22.7 ps         28.1 ps
+mutants             30/30, 20/20    30/30, 20/20
+==================  ==============  ==============
+
+make handoff
+------------
+
+70 s. Every view of both levels written and read back, each GDS within its
+outline:
+
+.. code-block:: text
+
+   handoff: ok mpa_ink GDS extent (0,0;114.156,66.222) within the LEF outline (0,0;114.156,66.222)
+   handoff: ok mpa_top GDS extent (0,0;250.56,471.96) within the LEF outline (0,0;250.56,471.96)
+   handoff: PASS mpa_ink, mpa_top
+
+RELEASEBARS
+
+First run, at ``df3c229``
+-------------------------
+
+The first clone, of ``df3c229``, rebuilt both layouts byte for byte (the
+partition's DEF that of ink-25, the top's that of top-32) and gave SIGNOFF
+OPEN for the partition (28 passed; open: goals, the power goal) but SIGNOFF
+FAIL for the top:
+
+.. code-block:: text
+
+   SIGNOFF FAIL mpa_top (not signed off): 28 passed; failed: drc, lvs, faults; open: levels, goals
+   fail gds/cells: 8 cells differ between the GDS and the database: u_ink4 (mpa_ink) is not at its place in the GDS, ...
+   fail rule/ACTIVE.FIN.EX.1: 2088 of 'Min. vertical extension of ACTIVE past FIN : 10nm' at (2.54, 98.88) in mpa_top, ...
+   error gate_test_enable_cut: the project could not be copied: [Errno 28] No space left on device: ...
+
+The GDS merge had put each mirrored partition (inks 4 to 7) with its origin at
+the DEF location, so its layout lay from x = -108.9 to 5.3 um, over the top's
+cells along the west edge; every DRC marker and the LVS fault came from that.
+The merge now moves each block until its outline's lower left corner is at
+the DEF location (``4a4bc48``), and sign-off's LVS on the rebuilt GDS passed
+(7 of 7). The planted faults could not run because the machine's disk was
+full, which old build folders had taken; they were removed. No other figure
+changed, and the own checks passed 14 of 16, the two sign-off steps aside.
+
 Release 1.1
 ===========
 
