@@ -42,7 +42,7 @@ ink-21   SDC read again on global routes         sign-off 8    26.5      7.9    
 ink-22   input minimums from the top, spares     timing only   38.5      6.3       0         0            7560        51.73, 52.28
 ink-23   mask write minimum 55 ps, not taken     final         28.8      9.4       0         0            7560        --, 52.30
 ink-24   input minimums by corner                final         22.0      7.5       0         0            7560        --, 52.31
-ink-25   ink-24's layout, minimums over 3 tops   final         22.0      7.5       0         0            7560        51.73, 52.31
+ink-25   ink-24's layout, minimums over 3 tops   sign-off 10   34.6      6.6       0         0, 0         7560        51.73, 52.31
 ink-26a  spare flops on the nearest leaf         timing only   34.7      6.9       0         0            7560        --, 52.27
 ink-26b  BUFx12f at the clock root alone         final         18.9      1.0       0         0            7560        --, 53.01
 top-01   first floorplan                         place check   --        --        22,922    --           --          --
@@ -98,7 +98,7 @@ top-32a  trunks and spares on ink-22             final         58.3      7.5    
 top-32b  trunk stages at most 170 um             final         50.7      8.6       --        0            118254      --
 top-32c  on ink-23                               final         67.4      3.4       --        0            118254      --
 top-32d  ingress hold repaired 5 ps early        final         60.6      6.8       --        0            118254      --
-top-32   on ink-24 = ink-25, release 1.2         final         56.0      9.4       --        0            118254      --
+top-32   on ink-24 = ink-25, release 1.2         sign-off 9    65.9      11.0      0         0, 0         118254      53.61
 =======  ======================================  ============  ========  ========  ========  ===========  ==========  ==================
 
 Records:
