@@ -54,7 +54,28 @@ outline:
    handoff: ok mpa_top GDS extent (0,0;250.56,471.96) within the LEF outline (0,0;250.56,471.96)
    handoff: PASS mpa_ink, mpa_top
 
-RELEASEBARS
+Release bars
+------------
+
+``signoff run signoff/NAME.toml --release`` on each level, after the steps
+above (the partition 686 s, the top 1,697 s, each with its own ``--out``).
+A release allows nothing open, so both fail on the power goals, and the top's
+``levels`` check on the partition's FAIL:
+
+.. code-block:: text
+
+   SIGNOFF FAIL mpa_ink (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL mpa_top (not signed off): 31 passed; failed: levels, goals; not applicable: antenna
+   PASS  record       17 of 17 items passed (partition), 18 of 18 (top)
+   PASS  frozen       4 of 4 items passed, 0 changes each
+   PASS  faults       10 of 10 items passed
+
+At a release the mutant check counts the design's own bench alone: the
+partition's catches 29 of 30 and 20 of 20, the top's 28 of 30 and 19 of 20,
+as at release 1.1. CI from a clean clone of ``4a4bc48`` passed 14 of 14 steps
+in 1,313 s while this run shared the machine, and of ``df3c229`` in 1,104 s.
+
+Not run for the release: a drop analysis with the chip's own bump map.
 
 First run, at ``df3c229``
 -------------------------
