@@ -27,6 +27,22 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SPARE FLOP CLOCK PINS
+# The spare flops sit in the logic band, where every register is behind a clock
+# gate. As sinks of the free tree they took branches of their own across the
+# band, and the builder went to a shallower tree of larger buffers (ink-25).
+# They leave core_clk for the build and each joins the nearest leaf afterwards,
+# which in the band is a gated one. The gates' test enable keeps those leaves
+# running in shift mode. A fix that needs a free-running clock moves the pin
+# to a free leaf in metal.
+set spare_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![string match spare_*_flop_* [$inst getName]]} continue
+  set iterm [$inst findITerm CLK]
+  $iterm disconnect
+  lappend spare_clock_pins $iterm
+}
+
 # CLOCK TREE
 # The tree runs on M5, whose resistance is well under the platform's single
 # clock wire figure. Skew is bounded so that the tree does not spend it on timing.
@@ -37,6 +53,56 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -max_skew 30 -max_slew 40
+
+# SPARE FLOPS ON THE NEAREST LEAF
+proc register_leaves {block} {
+  set leaves {}
+  set pending [list [$block findNet core_clk]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|ICG)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {[string match SDF* $master]} {
+        incr registers
+      }
+    }
+    if {$registers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+set leaves [register_leaves $block]
+foreach spare $spare_clock_pins {
+  lassign [$spare getAvgXY] found x y
+  set nearest {}
+  set least {}
+  foreach net $leaves {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found sink_x sink_y
+      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$least eq "" || $distance < $least} {
+        set least $distance
+        set nearest $net
+      }
+    }
+  }
+  $spare connect $nearest
+  puts [format "clock: %s on %s, %.1f um from its nearest sink" [[$spare getInst] getName] [$nearest getName] \
+    [expr {double($least) / [$block getDbUnitsPerMicron]}]]
+}
 even_clock_tree 15
 
 # SRAMS ON THE REGISTER TREE
