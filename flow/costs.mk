@@ -52,3 +52,16 @@ costs-goals: costs-chains
 	  --hold $(COSTS_HOLD) --repeaters $(COSTS_REPEATERS) --top-cells $(COSTS_TOP_CELLS) \
 	  --partition-spares "$(call costs_rvt,$(COSTS_PARTITION_SPARES))" \
 	  --top-spares "$(call costs_rvt,$(COSTS_TOP_SPARES))" | tee $(COSTS_OUT)/goals.txt
+
+# STAGE POWER
+# The top's own power on a stage's database with global-route estimates, at TT, with the
+# workload activity of a sign-off run (the same file for every layout compared).
+POWER_STAGE ?= repair
+POWER_ACTIVITY ?= $(COSTS_SIGNOFF)/mpa_top/activity/activity.tcl
+.PHONY: stage-power
+stage-power:
+	@test -f $(POWER_ACTIVITY) || { echo "stage-power: no activity file $(POWER_ACTIVITY)"; exit 1; }
+	BUILD_DIR=$(TOP_BUILD) INK_LEF=$(TOP_ABSTRACT) INK_LIB=$(TOP_VIEWS)/mpa_ink_SS.lib STAGE=$(POWER_STAGE) \
+	  ACTIVITY=$(POWER_ACTIVITY) $(call run_layout,scripts/stage_power.tcl,$(TOP_BUILD)/logs/power_$(POWER_STAGE).log) > /dev/null 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/power_$(POWER_STAGE).log; exit 1; }
+	@sed -n '/^Group/,/^power: own/p' $(TOP_BUILD)/logs/power_$(POWER_STAGE).log
