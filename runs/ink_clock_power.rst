@@ -122,3 +122,140 @@ Weak points:
   by its writer's dates. The DEF is the same file (SHA-256 07981c6e...).
 * ink-25's clock slew was not measured in these runs (the release run's
   clocks check reads it).
+
+Repeaters and hold cells of ink-26a
+-----------------------------------
+
+Both layouts come from the same placement (ink-25's ``place.def``), so every
+difference below was made from the clock stage on. The ink-26a figures were
+read from run ink-27, a rebuild with the same flow whose final layout has the
+same counts. Each repeater, hold cell and port buffer of both final layouts
+was walked back to the start of its chain with ``scripts/repeater_chains.py``,
+and the cells of each kind were counted in every stage's layout.
+
+=========================  ======  ============  ============  ============
+group                      inputs  hold cells    port buffers  repeaters
+=========================  ======  ============  ============  ============
+pixel (``px_*``)           40      40 / 38       4 / 2         0 / 0
+configuration (``cfg_*``)  39      8 / 0         24 / 32       0 / 0
+mask write (``mw_*``)      75      0 / 50        75 / 25       0 / 0
+limiter (``thin_*``)       12      3 / 0         9 / 12        0 / 0
+reset (``rst_n``)          1       0 / 0         1 / 1         0 / 0
+test                       4       0 / 0         4 / 4         81 / 81
+internal                           16 / 10                     485 / 552
+total                      171     67 / 98       117 / 76      566 / 633
+=========================  ======  ============  ============  ============
+
+Figures are ink-25 / ink-26a. The 81 repeaters of the test group are the
+``scan_en`` tree in both. The stages added them as follows:
+
+================================  ===================  ===================
+stage                             ink-25               ink-26a
+================================  ===================  ===================
+clock, area pass at FF            566 repeaters        549 repeaters
+global route, setup repair at SS  566 (+0)             633 (124 in, 40 out)
+hold, hold repair at SS           2 hold cells         4 hold cells
+route, hold repair at FF          65 hold cells        94 hold cells
+route, port buffers               109                  68
+================================  ===================  ===================
+
+Hold cells and port buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rise is at the mask write inputs. We replayed the route stage's timing on
+both hold-stage layouts (FF alone, global routes, constraints read again), as
+its hold repair sees it before any cell is added. Median over each group's
+inputs, at the port register that captures each input:
+
+=============  ============  ============  ===========  ===========  ===========
+group          hold slack    under 10 ps   clock (ps)   hold time    clock slew
+=============  ============  ============  ===========  ===========  ===========
+``px_*``       -2.6 / 3.8    36 / 38       153.9/145.6  6.5 / 6.6    23.9 / 26.3
+``cfg_*``      13.2 / 15.3   8 / 0         149.7/145.6  6.9 / 7.7    19.4 / 28.6
+``mw_*``       11.4 / 9.2    0 / 50        157.1/151.5  1.3 / 7.5    9.5 / 21.1
+``thin_*``     17.4 / 18.1   3 / 0         153.2/149.1  4.3 / 6.9    17.4 / 24.9
+=============  ============  ============  ===========  ===========  ===========
+
+The input minimums did not change. The register nearest the mean arrival, from
+which they count, moved from ``u_packer.eg_data[211]`` to
+``u_balancer.region_valid[18]``, and its early arrival only from 126.6 to
+125.0 ps. What changed is the leaves of the port registers. In ink-25 the 74
+mask write registers hung on BUFx12f (53) and BUFx8 (21) leaves. In ink-26a
+all 74 hang on BUFx4 leaves. Their clock edge at FF slowed from
+9.5 to 21.1 ps, and the scan flop's hold time rose with it from 1.3 to 7.5 ps.
+Their clock arrives 5.6 ps earlier, which wins back most of it, so the mask
+write inputs lost 2.2 ps at the median. One path from the replay:
+
+.. code-block:: text
+
+   mw_data[42] to u_mask_queue.mw_data_q[42], FF    ink-25   ink-26a
+   reference clock, early (ps)                     126.62    125.01
+   data arrival                                    179.24    177.74
+   capture clock                                   155.43    151.19
+   capture leaf                                     BUFx8     BUFx4
+   library hold time                                 2.79      7.14
+   slack                                            13.02     11.40
+
+That put 50 of the 74 inputs under the 10 ps margin, and each got one HB1.
+The configuration and limiter registers also moved to smaller leaves, but
+their earlier clock outweighed the longer hold time, so their 11 delay cells
+went. The pixel inputs stay held in both, 38 of them with one HB1 each,
+against 36 with 25 HB1 and 15 HB2 in ink-25.
+
+The port buffer drop is this same change counted in another class. The route
+stage gives a port buffer only to an input whose loads are not all buffers or
+delay cells, so a hold cell at the pin replaces a port buffer one for one.
+Inputs with a hold cell went from 47 to 88 and port buffers from 117 to 76,
+41 each way. Hold cells and port buffers at the inputs together went from 168
+to 164.
+
+Internal hold cells fell from 16 to 10 (2 and 4 of them from the SS repair,
+all on ``u_packer`` paths).
+
+Repeaters
+~~~~~~~~~
+
+All 67 added repeaters are internal. The clock stage's area pass at FF left
+17 fewer than in ink-25. The global-route stage then starts its setup repair
+at SS from about the same worst slack, with more ends failing:
+
+.. code-block:: text
+
+   ink-25   slack SS: setup -380.4 ps   Found 975 endpoints with setup violations.
+            Removed 5 buffers.    Inserted 2 buffers.     Resized 4564 instances
+   ink-26a  slack SS: setup -386.9 ps   Found 1056 endpoints with setup violations.
+            Removed 53 buffers.   Inserted 117 buffers.   Resized 4537 instances
+
+In ink-25 sizing alone closed setup (17.4 ps after the sizing round) and the
+repair undid its buffering round. In ink-26a sizing reached 14.8 ps, with the
+worst end at ``u_balancer.u_passes_high.u_macro/wdata_in[14]``, and the
+buffering round was kept. We timed the worst path through each added buffer at
+SS on global routes and compared its clock arrivals in both layouts. Two pairs
+lost clock skew:
+
+* ``u_balancer.p4_region`` to the write data of the two passes SRAMs, 29 ps
+  (-84 to -113 ps). The SRAM clock buffer hangs two stages above the nearest
+  free leaf, which in the deeper tree is higher up: the SRAM clock arrives
+  24 ps earlier (199 to 175 ps, early) while ``p4_region`` launches 5 ps later.
+* ``u_balancer.boundaries`` to ``u_rank_compare.p3_passes``, 18 ps.
+
+Most of the added buffers split loads off the high-fanout nets of
+``u_mask_reader.p2_rank`` (9 to 36 repeaters by chain start),
+``u_packer.p4_line_start`` (0 to 18), ``u_rank_compare.p3_passes`` (12 to
+28) and ``u_balancer.boundaries`` (59 to 72). The worst paths through them
+meet by 25 to 140 ps after the repair, and the skew of the
+``p2_rank`` and ``p4_line_start`` paths did not change, so these buffers serve
+the failing loads on the same nets and not paths of their own.
+
+Not checked:
+
+* The tree was not rebuilt to tell how much of the leaf choice at the port
+  registers follows from the spare flops leaving the build and how much is the
+  builder's own variation. No attempt was made to keep those registers on
+  larger leaves or to pin the SRAM clock lead.
+* All slacks here are the flow's own, on global routes at the stage's corner.
+  Sign-off's extracted timing and TT were not read for these paths.
+* Whether ink-26a closes setup at SS with sizing alone was not tried, since
+  the flow was not changed.
+* The six fewer internal hold cells and the 17 fewer repeaters after the area
+  pass were not traced to paths.
