@@ -115,7 +115,8 @@ Weak points:
   clock pin to a free leaf. The nearest free leaves are 6.5 to 53 um away
   (placement estimate).
 * The repeaters rose from 566 to 633 and the hold cells from 67 to 98,
-  together 0.0126 mW more than ink-25. We have not traced this.
+  together 0.0126 mW more than ink-25. Their cause is in section Repeaters
+  and hold cells of ink-26a.
 * In the clock-stage trials the balancing step ended at 19 to 20 ps by its
   own estimate, over its 15 ps aim, with or without the spare flops.
 * The GDS of the final rebuild differs from the one that LVS read only
