@@ -84,6 +84,33 @@ check-pin-order:
 	$(call pin_order,$(INK_BUILD)/final.def --expect $(PIN_ORDER_DIR)/mpa_ink.txt)
 	$(call pin_order,$(TOP_BUILD)/final.def --expect $(PIN_ORDER_DIR)/mpa_top.txt)
 
+# SPARE FLOP CLOCKS
+# Every spare flop's clock leaf, clock gate and clock port against the clock of
+# the chain it is stitched on, and the nearest free-running leaf of its clock,
+# as a table in SPARE_DIR. The chains and their clocks are those of each level's
+# flow setup. SPARE_INK_BUILD and SPARE_TOP_BUILD may name another build's final
+# layouts, which are only read.
+SPARE_INK_BUILD ?= $(INK_BUILD)
+SPARE_TOP_BUILD ?= $(TOP_BUILD)
+SPARE_DIR ?= build/spare_clocks
+SPARE_INK_CHAINS := 0=core_clk 1=core_clk
+SPARE_TOP_CHAINS := 16=core_clk 17=core_clk 18=fab_clk
+spare_clocks = rm -f $(SPARE_DIR)/$(1).rst; \
+  ODB=$(2)/final.odb CHAINS="$(3)" TABLE=$(SPARE_DIR)/$(1).rst \
+    $(call run_layout,scripts/spare_clocks.tcl,$(SPARE_DIR)/$(1).log) > /dev/null 2>&1; \
+  status=$$?; echo "$(1): $(2)/final.odb"; grep '^spares: ' $(SPARE_DIR)/$(1).log; \
+  if [ $$status -ne 0 ] || ! tail -1 $(SPARE_DIR)/$(1).log | grep -q '^spares: PASS'; then \
+    grep -q '^spares: FAIL' $(SPARE_DIR)/$(1).log || tail -3 $(SPARE_DIR)/$(1).log; failed=1; \
+  else cat $(SPARE_DIR)/$(1).rst; fi
+
+.PHONY: spare-clocks
+spare-clocks: scripts/spare_clocks.tcl
+	@mkdir -p $(SPARE_DIR)
+	@failed=0; \
+	$(call spare_clocks,mpa_ink,$(SPARE_INK_BUILD),$(SPARE_INK_CHAINS)); \
+	$(call spare_clocks,mpa_top,$(SPARE_TOP_BUILD),$(SPARE_TOP_CHAINS)); \
+	exit $$failed
+
 # SELF-TESTS
 # Each check must fail on a known bad input, and for the reason planted in it.
 ir_split = python3 scripts/ir_split.py --ir-dir tests/cases/ir_split/$(1) --def tests/cases/ir_split/layout.def \

@@ -95,6 +95,7 @@ step channels tclsh checks/channels.tcl build/mpa_top/final.def build/mpa_ink/vi
 step ir python3 checks/ir_shares.py build/signoff
 step flat-timing make --no-print-directory top-flat
 step pin-order make --no-print-directory check-pin-order
+step spare-clocks make --no-print-directory spare-clocks
 
 echo "signoff: ${#passed[@]} passed, ${#failed[@]} failed${failed[*]:+: ${failed[*]}}"
 [ ${#failed[@]} -eq 0 ]
