@@ -215,15 +215,14 @@ inverters (INVx2), two NAND2, two NOR2, an AND2, an OR2, an AOI22, an OAI22,
 an XOR2, a MAJ, a BUFx4 and one scan flop (SDFHx1), named
 ``spare_CLUSTER_KIND_INDEX`` (``spare_c3_nand2_0``). Every input is tied to
 the cluster's own TIELO cell (``spare_CLUSTER_tie``, net
-``spare_CLUSTER_low``) and every output is left open. The flops are clocked by
-``core_clk`` from the clock tree, have their scan enable on ``scan_en`` and
-are stitched into the partition's chains, so the partition stays fully
-scanned. ``flow/common/spares.tcl`` places the partition's cluster list with its cell mix.
-Sign-off's structure check (latches, loops, constant outputs, unread inputs,
-undriven nets, drivers) flags none of them, so no ``[[allow]]`` entry lists
-them.
+``spare_CLUSTER_low``) and every output is left open. The flops have their
+scan enable on ``scan_en`` and are stitched into the partition's two chains,
+so the partition stays fully scanned. ``flow/common/spares.tcl`` places the
+partition's cluster list with its cell mix. Sign-off's structure check
+(latches, loops, constant outputs, unread inputs, undriven nets, drivers)
+flags none of them, so no ``[[allow]]`` entry lists them.
 
-The clusters of run ink-25, with the mean and the span of the cells' origins,
+The clusters of run ink-27, with the mean and the span of the cells' origins,
 as ``scripts/spare_list.py`` lists them from the final DEF:
 
 =======  ======  ======  ============  ============  =====  =====  ====
@@ -237,8 +236,67 @@ c4       59.7    10.8    59.1 to 60.5  10.3 to 11.1  13     1      1
 c5       94.2    10.7    93.7 to 94.9  10.3 to 11.1  13     1      1
 c6       8.4     17.6    8.1 to 9.0    17.0 to 18.1  13     1      1
 c7       42.8    17.8    42.3 to 43.3  17.0 to 18.4  13     1      1
-c8       76.9    17.8    76.2 to 77.7  17.3 to 18.4  13     1      1
+c8       76.9    17.8    76.3 to 77.7  17.3 to 18.4  13     1      1
 =======  ======  ======  ============  ============  =====  =====  ====
+
+The clock stage takes the spare flops' clock pins off ``core_clk`` before the
+tree is built and joins each to the leaf with the nearest register clock pin
+afterwards, because as sinks of the free tree they drew branches of their own
+across the logic band (*Partition clock power of release 1.2*). In the band
+every register is behind a clock gate, so every spare flop now sits on a gated
+leaf. The gate's test enable keeps the leaf running in scan shift. In
+functional mode the flop is clocked only while its gate is enabled.
+
+``make spare-clocks`` writes the table below from the final layout of run
+ink-27, and the same table of the top (``SPARE_INK_BUILD`` and
+``SPARE_TOP_BUILD`` name other builds). It walks each spare flop's clock net
+back through buffers and inverters to the first clock gate and on to the clock
+port, and its scan input back through buffers and flops to the chain's scan
+input port. The chain's clock is the one that the flow's setup gives it. A
+spare flop on another clock than its chain's fails the check, and so does any
+other register of a chain. The nearest free leaf is the net behind no clock
+gate whose register clock pin lies nearest to the flop's clock pin (Manhattan
+distance between pin centres). Spare flops do not count as such registers.
+
+===================  ==========================  ============================================  ============  =====  ============  ===========================  =============
+flop                 clock leaf                  clock gate                                    clock         chain  chain clock   nearest free leaf            distance (um)
+===================  ==========================  ============================================  ============  =====  ============  ===========================  =============
+``spare_c0_flop_0``  ``clknet_leaf_0__03613_``   ``u_packer.u_p5_gate.u_cell``                 ``core_clk``  0      ``core_clk``  ``clknet_leaf_30_core_clk``  52.9
+``spare_c1_flop_0``  ``clknet_leaf_11__03613_``  ``u_packer.u_p5_gate.u_cell``                 ``core_clk``  0      ``core_clk``  ``clknet_leaf_33_core_clk``  35.5
+``spare_c2_flop_0``  ``clknet_leaf_16__03613_``  ``u_packer.u_p5_gate.u_cell``                 ``core_clk``  1      ``core_clk``  ``clknet_leaf_33_core_clk``  7.6
+``spare_c3_flop_0``  ``clknet_leaf_1__03616_``   ``u_packer.u_active_gate.u_cell``             ``core_clk``  0      ``core_clk``  ``clknet_leaf_30_core_clk``  33.0
+``spare_c4_flop_0``  ``clknet_leaf_4__03614_``   ``u_packer.u_p4_gate.u_cell``                 ``core_clk``  1      ``core_clk``  ``clknet_leaf_33_core_clk``  10.7
+``spare_c5_flop_0``  ``_03640_``                 ``u_factor_table.g_row\[16\].u_gate.u_cell``  ``core_clk``  1      ``core_clk``  ``clknet_leaf_35_core_clk``  6.7
+``spare_c6_flop_0``  ``clknet_leaf_3__03613_``   ``u_packer.u_p5_gate.u_cell``                 ``core_clk``  0      ``core_clk``  ``clknet_leaf_30_core_clk``  38.8
+``spare_c7_flop_0``  ``clknet_leaf_2__03614_``   ``u_packer.u_p4_gate.u_cell``                 ``core_clk``  0      ``core_clk``  ``clknet_leaf_33_core_clk``  30.9
+``spare_c8_flop_0``  ``clknet_leaf_2__03621_``   ``u_balancer.u_boundary_gate.u_cell``         ``core_clk``  1      ``core_clk``  ``clknet_leaf_33_core_clk``  6.5
+===================  ==========================  ============================================  ============  =====  ============  ===========================  =============
+
+A gated spare flop serves a metal-only fix as it stands only inside its gate's
+domain, that is, where the new register may hold its value while the gate is
+disabled (``spare_c0_flop_0`` for a change to the packer's P5 registers, for
+example). A fix that needs a free-running register moves the flop's clock pin
+to the nearest free leaf of the table:
+
+* The flop's clock pin, on M1, is cut from the gated leaf, and the free leaf
+  is extended to it. The change touches the local wiring of both leaf nets
+  and the flop's pin, typically M1 to M3 with the vias between them, since
+  the short leaves of ink-27 run on M1 to M3 with a few M4 segments. A move
+  of 30 um or more (``c0``, ``c1``, ``c3``, ``c6``, ``c7``) is likely to take
+  the clock layers M4 to M6 as well, as the longer leaves do.
+* This changes a clock net. The gated leaf loses a sink and the free leaf
+  gains one, so the ECO's own sign-off configuration must allow it in its
+  ``[frozen]`` table. A table that keeps ``clock_tree``, as the release 1.1
+  ECO's did, fails on the moved sink unless the flop is listed under
+  ``except`` with its reason, and ``layers`` must name every metal and via
+  layer that the move touches. The skew and slew of both leaves are then
+  judged again by the ECO's timing checks.
+* The partition's power margin depends on the workload. On ink-26a the
+  sustained workload gave 40.612 mW against the goal of 40.62 mW, and the
+  spare flops' gating gave 10 uW of it (0.0012 mW for the nine flops against
+  0.0116 mW on free leaves). Each flop moved to a free leaf costs about
+  1.2 uW on that workload, and a workload that enables the gates more often
+  leaves less margin.
 
 Outline and pins
 ----------------
@@ -558,10 +616,52 @@ cluster        near                       clock         centre (um)  inverters  
 =============  =========================  ============  ===========  =========  =======  =====  ====  =====  =====
 
 The limiter and credit clusters sit in channels between partitions, because
-the centres of that logic fall on partitions there. The 20 spare flops
-lengthen chains 16 and 17 by eight flops each and chain 18 by four. ``make
-cells`` counts the 185 cells as their own kind, ``spare``. As in the partition, sign-off's structure
-check flags none of them.
+the centres of that logic fall on partitions there. On top-32 the chains'
+nearest-neighbour split put all 16 ``core_clk`` spare flops on chain 17 and
+none on chain 16, and the four ``fab_clk`` flops on chain 18. ``make cells``
+counts the 185 cells as their own kind, ``spare``. As in the partition,
+sign-off's structure check flags none of them.
+
+The top's flops stay sinks of the tree, so each is on a free-running leaf of
+its own clock and can serve a fix as it stands. ``make spare-clocks`` gives
+them from the final layout of run top-32, with the columns of the partition's
+table:
+
+==========================  ===========================  ============  ============  =====  ============  ===========================  =============
+flop                        clock leaf                   clock gate    clock         chain  chain clock   nearest free leaf            distance (um)
+==========================  ===========================  ============  ============  =====  ============  ===========================  =============
+``spare_credit_flop_0``     ``clknet_leaf_41_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_41_core_clk``  0.2
+``spare_credit_flop_1``     ``clknet_leaf_41_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_41_core_clk``  2.0
+``spare_credit_flop_2``     ``clknet_leaf_41_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_41_core_clk``  1.4
+``spare_credit_flop_3``     ``clknet_leaf_41_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_41_core_clk``  2.0
+``spare_hub_flop_0``        ``clknet_leaf_26_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_25_core_clk``  47.1
+``spare_hub_flop_1``        ``clknet_leaf_29_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_25_core_clk``  50.7
+``spare_hub_flop_2``        ``clknet_leaf_29_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_25_core_clk``  43.5
+``spare_hub_flop_3``        ``clknet_leaf_29_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_25_core_clk``  49.2
+``spare_ingress_flop_0``    ``clknet_leaf_27_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_25_core_clk``  18.9
+``spare_ingress_flop_1``    ``clknet_leaf_24_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_25_core_clk``  18.0
+``spare_ingress_flop_2``    ``clknet_leaf_24_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_25_core_clk``  16.2
+``spare_ingress_flop_3``    ``clknet_leaf_26_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_25_core_clk``  19.2
+``spare_limiter_flop_0``    ``clknet_leaf_34_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_34_core_clk``  3.1
+``spare_limiter_flop_1``    ``clknet_leaf_34_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_34_core_clk``  4.0
+``spare_limiter_flop_2``    ``clknet_leaf_34_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_34_core_clk``  2.3
+``spare_limiter_flop_3``    ``clknet_leaf_34_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_34_core_clk``  1.8
+``spare_mask_load_flop_0``  ``clknet_leaf_0_fab_clk``    free-running  ``fab_clk``   18     ``fab_clk``   ``clknet_leaf_5_fab_clk``    25.1
+``spare_mask_load_flop_1``  ``clknet_leaf_0_fab_clk``    free-running  ``fab_clk``   18     ``fab_clk``   ``clknet_leaf_5_fab_clk``    25.6
+``spare_mask_load_flop_2``  ``clknet_leaf_0_fab_clk``    free-running  ``fab_clk``   18     ``fab_clk``   ``clknet_leaf_5_fab_clk``    28.2
+``spare_mask_load_flop_3``  ``clknet_leaf_0_fab_clk``    free-running  ``fab_clk``   18     ``fab_clk``   ``clknet_leaf_5_fab_clk``    27.8
+==========================  ===========================  ============  ============  =====  ============  ===========================  =============
+
+The nearest free leaf counts no spare flop, so for these flops it shows how
+far the nearest functional register on a free leaf lies. The hub's flops are
+43 to 51 um from one, and ``clknet_leaf_29_core_clk`` drives three spare flops
+and nothing else, as the partition's spares did on ink-25.
+
+If the top's clock stage takes over the partition's nearest-leaf rule, it must
+join only leaves of the flop's own clock. The nearest ``core_clk`` leaf of
+``spare_mask_load_flop_0`` is a gated one 3.1 um away, against 25.1 um to the
+nearest ``fab_clk`` register. ``make spare-clocks`` fails on a copy of top-32
+with the flop moved to that leaf.
 
 Release 1.1 ECO
 ---------------
