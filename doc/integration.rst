@@ -377,6 +377,110 @@ On top-32 the buses that reach all eight partitions take the most:
 12 a net with the trunks, against 15 to 16 without them. The per-ink
 ``px_data`` nets take 3.4 a net.
 
+Sizes by stage
+~~~~~~~~~~~~~~
+
+Repair may use no buffer below BUFx12 (the ``small_buffers`` list), so short
+runs carry a BUFx12 and the trunks and egress drivers are all BUFx12f or
+BUFx16f. We size each stage instead with the buffer of least energy that still
+meets two limits at SS on placement estimates:
+
+* The output slew stays within 150 ps, about half of sign-off's 320 ps. The
+  kit's tables run to 320 ps of input slew, so a stage's load stays inside them
+  with a factor of two to spare. The same half covers a routed run up to about
+  40 % longer than its estimate, since the slew of a wire-bound stage grows
+  with about the square of its length, and the 5 % derate.
+* The stage delay stays within a factor of BUFx12f's delay on the same stage.
+  Repair repeaters take 1.25, because setup repair may still size up the ones
+  on critical paths. Trunk stages take 1.10, because they are kept from repair:
+  a broadcast net of about 900 um has about six stages of 90 ps, and 10 % of
+  that stays within the 65.9 ps worst setup slack of top-32 at SS. Egress
+  drivers take 1.50, which adds at most 56 ps. The egress paths of top-32 had
+  342 ps of slack at placement and are not among the worst of its sign-off
+  run at SS.
+
+Energy is the input capacitance times VDD squared plus the internal energy of a
+rise and a fall, from the kit's TT tables. It does not follow the names: BUFx4
+has less input capacitance than BUFx3, and BUFx12 half that of BUFx12f at about
+the same drive. ``make repeater-sizes`` (``scripts/repeater_sizes.tcl`` and
+``scripts/repeater_sizes.py``) times chains of seven equal buffers at SS, as
+the layer table above was timed, with 0 to 8 partition pins at the end of each
+stage. Each partition pin is stood in for by a 3.2 fF input, about the 90th
+percentile of the partition's input pins. An egress driver is timed alone,
+from a 30 ps edge (the partition's egress output gives about 23 ps at light
+load) over
+one run to the 5 fF notch load. Each ink's runs take the routed length of
+every drop and the ink's own layer mix, both from the final top of release
+1.2. With ``COSTS_BUILD`` pointing at that build, the target writes the file
+below.
+
+.. include:: repeater_sizes.inc
+
+What the table says:
+
+* A BUFx6f serves every repair stage up to 150 um on M4 and M7, for 62 % of
+  the energy of BUFx12 and 51 % of BUFx12f. Smaller cells miss the delay factor
+  at every length, and on M4 at 150 um BUFx6f is also the smallest that meets
+  the slew limit.
+* Trunk stages stay BUFx12f. No smaller cell comes within 10 % of its delay,
+  and BUFx16f is needed only on M4 with 8 pins at 75 um. The limits also
+  bound the stage: on M7 a stage of 170 um serves at most 2 pins (4 pins up to
+  150 um, 8 pins up to 100 um). On M4 no cell serves a stage past 100 um, nor
+  8 pins at 100 um, so the roots, which drive the channel run to the far
+  column on M4 and M6, exceed 150 ps there with any cell.
+* Egress drivers come down to BUFx5 on most runs of inks 0, 1 and 4 to 7,
+  and to BUFx3 on ink 2 and on the short runs of inks 6 and 7. Ink 3's long runs through the column channel (175 drops
+  over 160 um) and the longest drops of inks 0 and 7 meet no cell within
+  150 ps and keep BUFx12f, as in release 1.2.
+
+Cells by size on top-32, the release 1.2 top (``make repeater-sizes``, the
+``classes`` lines, on its final DEF). Repair repeaters are all that repair put
+in, either step:
+
+=================  =====  ===================================================
+class              cells  sizes
+=================  =====  ===================================================
+repair repeaters   3,280  BUFx12 1,169, BUFx3 623, BUFx2 470, BUFx5 356,
+                          BUFx4 229, BUFx6f 159, BUFx4f 95, BUFx8 89,
+                          BUFx16f 43, BUFx10 22, BUFx12f 19, BUFx24 3,
+                          HB1xp67 3 (387 SLVT, 183 LVT)
+trunk stages       888    BUFx16f 506, BUFx12f 382
+egress drivers     2,056  BUFx12f 2,056
+port buffers       364    BUFx2 364
+=================  =====  ===================================================
+
+Of the 1,169 BUFx12 repeaters, 988 are repair's slew and wire-length buffers
+(``load_slew`` and ``max_length``), which are inserted as BUFx12 because that is
+the smallest cell the list leaves, and 167 come from setup repair. The smaller
+slew and wire-length buffers were sized down after insertion.
+
+To apply the table in the flow:
+
+* Repair on placement and on global routes: bar every buffer but BUFx6f for
+  ``repair_design`` (``set_dont_use`` on BUFx2 to BUFx5, BUFx4f, BUFx8 and
+  BUFx10 to BUFx24), so that its repeaters start as BUFx6f, and release the
+  list before ``repair_timing``, which may size up what is critical.
+* Trunks in ``flow/mpa_top/fanout.tcl``: keep ``trunk_buffer`` at BUFx12f and
+  cut a stage at 150 um once it carries 4 pins and at 100 um once it carries
+  8, in place of the single ``trunk_length``.
+* Egress drivers in ``flow/mpa_top/place.tcl``: pick ``egress_buffer`` per pin
+  from the ink's run, which the placement gives before routing as the distance
+  to the port plus the ink's detour, and keep BUFx12f where the table has no
+  cell (runs past about 160 um in the channels and 210 um on M7).
+
+Nothing of this was laid out or timed on the top. Weak points:
+
+* The sweep rests on placement estimates with one layer's (or one ink's mean)
+  resistance and capacitance, not on extraction, and on straight runs with the
+  pins lumped at the far end.
+* The 3.2 fF stand-in is the partition's heavier pins. Most ``mw_data`` and
+  ``cfg_data`` pins are 0.6 to 1.0 fF, so trunk stages of those nets could run
+  longer than the table allows.
+* Egress runs are release 1.2's routed lengths. Another floorplan or pin order
+  changes them, and smaller drivers change the router's choices.
+* The energy rank takes one slew and load point. A smaller cell's slower edge
+  raises the short-circuit energy of the next cell, which is not counted.
+
 Supply
 ------
 

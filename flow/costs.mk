@@ -52,3 +52,32 @@ costs-goals: costs-chains
 	  --hold $(COSTS_HOLD) --repeaters $(COSTS_REPEATERS) --top-cells $(COSTS_TOP_CELLS) \
 	  --partition-spares "$(call costs_rvt,$(COSTS_PARTITION_SPARES))" \
 	  --top-spares "$(call costs_rvt,$(COSTS_TOP_SPARES))" | tee $(COSTS_OUT)/goals.txt
+
+# REPEATER SIZES
+# Least-energy buffer for each stage length and load, and for each egress run of the
+# finished top, timed at SS on placement estimates. The limits are derived in the
+# integration notes, under Repeater plan. The table is committed.
+SIZES_OUT ?= $(COSTS_OUT)/sizes
+SIZES_TABLE ?= doc/repeater_sizes.inc
+SIZES_SLEW := 150
+SIZES_REPAIR_FACTOR := 1.25
+SIZES_TRUNK_FACTOR := 1.10
+SIZES_EGRESS_FACTOR := 1.50
+sizes_tt_lib = $(ASAP7_LEF_DIR)/../lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
+
+.PHONY: repeater-sizes
+repeater-sizes: scripts/repeater_sizes.tcl scripts/repeater_sizes.py
+	@mkdir -p $(SIZES_OUT)
+	python3 scripts/repeater_sizes.py runs --def $(COSTS_BUILD)/mpa_top/final.def $(costs_lefs) \
+	  --lef $(COSTS_BUILD)/mpa_ink/views/mpa_ink.lef --rc $(ASAP7_LEF_DIR)/../setRC.tcl --out $(SIZES_OUT)/egress_runs.tsv
+	rm -f $(SIZES_OUT)/sizes.tsv
+	WORK_DIR=$(SIZES_OUT) EGRESS_RUNS=$(SIZES_OUT)/egress_runs.tsv \
+	  $(call run_layout,scripts/repeater_sizes.tcl,$(SIZES_OUT)/sizes.log) > /dev/null 2>&1 \
+	  || { tail -20 $(SIZES_OUT)/sizes.log; exit 1; }
+	@$(call check_layout_log,$(SIZES_OUT)/sizes.log)
+	@test -s $(SIZES_OUT)/sizes.tsv || { echo "sizes: no sweep in $(SIZES_OUT)"; exit 1; }
+	python3 scripts/repeater_sizes.py table --sweep $(SIZES_OUT)/sizes.tsv --runs $(SIZES_OUT)/egress_runs.tsv \
+	  --liberty $(sizes_tt_lib) --slew-limit $(SIZES_SLEW) --repair-factor $(SIZES_REPAIR_FACTOR) \
+	  --trunk-factor $(SIZES_TRUNK_FACTOR) --egress-factor $(SIZES_EGRESS_FACTOR) --out $(SIZES_TABLE) > /dev/null
+	python3 scripts/repeater_sizes.py classes --def $(COSTS_BUILD)/mpa_top/final.def $(costs_lefs) \
+	  --lef $(COSTS_BUILD)/mpa_ink/views/mpa_ink.lef | tee $(SIZES_OUT)/classes.txt
