@@ -13,9 +13,9 @@ module mpa_ml_router
   input  logic [63:0] read_data,
   output logic        read_pop,
 
-  output logic [7:0]  mw_valid,
-  output logic [9:0]  mw_addr,
-  output logic [63:0] mw_data,
+  output logic [7:0]       mw_valid,
+  output logic [7:0][9:0]  mw_addr,      // one write register a partition
+  output logic [7:0][63:0] mw_data,
   input  logic [7:0]  mw_credit
 );
 
@@ -39,7 +39,7 @@ module mpa_ml_router
   logic                         send;
   logic                         leave;
 
-  logic                         write_clock;
+  logic [7:0]                   write_clock;
   logic [7:0]                   credit_return;
   logic [7:0][CREDIT_WIDTH-1:0] credit_count;
   logic [7:0][CREDIT_WIDTH-1:0] credit_next;
@@ -129,16 +129,20 @@ module mpa_ml_router
     end
   end
 
-  mpa_clock_gate u_write_gate (
-    .clock       (core_clk),
-    .enable      (send | ~reset_n),
-    .test_enable (test_enable),
-    .gated_clock (write_clock)
-  );
+  // Each partition has write registers of its own, loaded only with its own halves, so
+  // that the long runs to the other partitions stay quiet.
+  for (genvar ink = 0; ink < INKS; ink++) begin : g_write
+    mpa_clock_gate u_write_gate (
+      .clock       (core_clk),
+      .enable      ((send & head_dest == 3'(ink)) | ~reset_n),
+      .test_enable (test_enable),
+      .gated_clock (write_clock[ink])
+    );
 
-  always_ff @(posedge write_clock) begin
-    mw_addr <= address[MW_ADDR_WIDTH-1:0];
-    mw_data <= head_data;
+    always_ff @(posedge write_clock[ink]) begin
+      mw_addr[ink] <= address[MW_ADDR_WIDTH-1:0];
+      mw_data[ink] <= head_data;
+    end
   end
 
 endmodule

@@ -81,8 +81,8 @@ module mpa_top (
   logic [63:0]     read_data;
   logic            read_pop;
   logic [7:0]      mw_valid;
-  logic [9:0]      mw_addr;
-  logic [63:0]     mw_data;
+  logic [7:0][9:0]  mw_addr;
+  logic [7:0][63:0] mw_data;
   logic [7:0]      mw_credit;
 
   // TEST
@@ -190,8 +190,8 @@ module mpa_top (
     .cfg_addr    (cfg_addr),
     .cfg_data    (cfg_data),
     .mw_valid    (mw_valid[0]),
-    .mw_addr     (mw_addr),
-    .mw_data     (mw_data),
+    .mw_addr     (mw_addr[0]),
+    .mw_data     (mw_data[0]),
     .mw_credit   (mw_credit[0]),
     .cov_valid   (cov_valid[0]),
     .cov_value   (cov_value[0]),
@@ -217,8 +217,8 @@ module mpa_top (
     .cfg_addr    (cfg_addr),
     .cfg_data    (cfg_data),
     .mw_valid    (mw_valid[1]),
-    .mw_addr     (mw_addr),
-    .mw_data     (mw_data),
+    .mw_addr     (mw_addr[1]),
+    .mw_data     (mw_data[1]),
     .mw_credit   (mw_credit[1]),
     .cov_valid   (cov_valid[1]),
     .cov_value   (cov_value[1]),
@@ -244,8 +244,8 @@ module mpa_top (
     .cfg_addr    (cfg_addr),
     .cfg_data    (cfg_data),
     .mw_valid    (mw_valid[2]),
-    .mw_addr     (mw_addr),
-    .mw_data     (mw_data),
+    .mw_addr     (mw_addr[2]),
+    .mw_data     (mw_data[2]),
     .mw_credit   (mw_credit[2]),
     .cov_valid   (cov_valid[2]),
     .cov_value   (cov_value[2]),
@@ -271,8 +271,8 @@ module mpa_top (
     .cfg_addr    (cfg_addr),
     .cfg_data    (cfg_data),
     .mw_valid    (mw_valid[3]),
-    .mw_addr     (mw_addr),
-    .mw_data     (mw_data),
+    .mw_addr     (mw_addr[3]),
+    .mw_data     (mw_data[3]),
     .mw_credit   (mw_credit[3]),
     .cov_valid   (cov_valid[3]),
     .cov_value   (cov_value[3]),
@@ -298,8 +298,8 @@ module mpa_top (
     .cfg_addr    (cfg_addr),
     .cfg_data    (cfg_data),
     .mw_valid    (mw_valid[4]),
-    .mw_addr     (mw_addr),
-    .mw_data     (mw_data),
+    .mw_addr     (mw_addr[4]),
+    .mw_data     (mw_data[4]),
     .mw_credit   (mw_credit[4]),
     .cov_valid   (cov_valid[4]),
     .cov_value   (cov_value[4]),
@@ -325,8 +325,8 @@ module mpa_top (
     .cfg_addr    (cfg_addr),
     .cfg_data    (cfg_data),
     .mw_valid    (mw_valid[5]),
-    .mw_addr     (mw_addr),
-    .mw_data     (mw_data),
+    .mw_addr     (mw_addr[5]),
+    .mw_data     (mw_data[5]),
     .mw_credit   (mw_credit[5]),
     .cov_valid   (cov_valid[5]),
     .cov_value   (cov_value[5]),
@@ -352,8 +352,8 @@ module mpa_top (
     .cfg_addr    (cfg_addr),
     .cfg_data    (cfg_data),
     .mw_valid    (mw_valid[6]),
-    .mw_addr     (mw_addr),
-    .mw_data     (mw_data),
+    .mw_addr     (mw_addr[6]),
+    .mw_data     (mw_data[6]),
     .mw_credit   (mw_credit[6]),
     .cov_valid   (cov_valid[6]),
     .cov_value   (cov_value[6]),
@@ -379,8 +379,8 @@ module mpa_top (
     .cfg_addr    (cfg_addr),
     .cfg_data    (cfg_data),
     .mw_valid    (mw_valid[7]),
-    .mw_addr     (mw_addr),
-    .mw_data     (mw_data),
+    .mw_addr     (mw_addr[7]),
+    .mw_data     (mw_data[7]),
     .mw_credit   (mw_credit[7]),
     .cov_valid   (cov_valid[7]),
     .cov_value   (cov_value[7]),
