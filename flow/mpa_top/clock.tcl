@@ -2,16 +2,83 @@ source flow/mpa_top/setup.tcl
 load_top_corners place
 set reports $build/reports
 
+# SPARE FLOP CLOCK PINS
+# Sinks of the tree, the spare flops drew branches of their own to clusters away from
+# other registers. They leave their clock for the build, and each joins the nearest leaf
+# of that same clock afterwards, so that it stays on its scan chain's domain.
+set block [ord::get_db_block]
+set spare_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![string match spare_*_flop_* [$inst getName]]} continue
+  set iterm [$inst findITerm CLK]
+  lappend spare_clock_pins [list $iterm [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+
 # CLOCK TREES
 # core_clk enters at the notch corner. Its tree takes the eight partition clock pins and
 # the hub's registers as sinks, and counts each pin with the partition's own insertion
 # delay from its timing view, so that the partitions' registers are clocked with the
 # top's. The trunk runs on M5 and above, whose resistance is well under the platform's
 # single clock wire figure. fab_clk feeds the mask-load FIFO in the hub alone.
+# BUFx12f is offered for the root alone. Offered for the branches too, on one placement, it
+# took the tree from 0.53 to 0.64 mW of estimated power and its skew from 25 to 34 ps.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R} \
   -max_skew 30 -max_slew 55
+
+# SPARE FLOPS ON THE NEAREST LEAF
+proc register_leaves {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(BUF|ICG|INV)} $master]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        incr registers
+      }
+    }
+    if {$registers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+foreach spare $spare_clock_pins {
+  lassign $spare iterm clock
+  lassign [$iterm getAvgXY] found x y
+  set nearest {}
+  set least {}
+  foreach net [register_leaves [$block findNet $clock]] {
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal]} continue
+      lassign [$sink getAvgXY] found sink_x sink_y
+      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$least eq "" || $distance < $least} {
+        set least $distance
+        set nearest $net
+      }
+    }
+  }
+  if {$nearest eq ""} {
+    error "clock: no leaf of $clock for [[$iterm getInst] getName]"
+  }
+  $iterm connect $nearest
+  puts [format "clock: %s on %s leaf %s, %.1f um from its nearest sink" [[$iterm getInst] getName] $clock \
+    [$nearest getName] [expr {double($least) / [$block getDbUnitsPerMicron]}]]
+}
 
 # PORT BUDGETS
 # Budgets now count from the mean arrival of the built tree.

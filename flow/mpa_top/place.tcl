@@ -12,6 +12,36 @@ file mkdir $reports
 set egress_pins [get_pins {u_ink*/eg_*}]
 set_dont_touch [get_nets -of_objects $egress_pins]
 
+# INGRESS REGISTERS
+# The in_data ports switch about every other cycle, eight times as often as the t1_data
+# registers' outputs, which load only with a valid beat. Each t1_data register is held
+# right under its port through global placement, in a band of six rows, so that the long
+# run to the pixel and configuration registers is the quiet one. Legalization moves them
+# a little later.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set core_top [[$block getCoreArea] yMax]
+set ingress_registers {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^in_data\[(\d+)\]$} [$bterm getName] -> bit]} continue
+  set register [$block findInst "u_ingress.t1_data\[$bit\]\$_DFF_P_"]
+  if {$register eq "NULL"} {
+    error "ingress: no t1_data register for [$bterm getName]"
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  set width [[$register getMaster] getWidth]
+  set row [expr {$bit % 6}]
+  $register setLocation [expr {$x - $width / 2}] [expr {$core_top - ($row + 2) * $row_height}]
+  $register setPlacementStatus FIRM
+  lappend ingress_registers $register
+}
+if {[llength $ingress_registers] != 256} {
+  error "ingress: [llength $ingress_registers] t1_data registers found under in_data, not 256"
+}
+puts "ingress: [llength $ingress_registers] t1_data registers held under their ports"
+
 # GLOBAL PLACEMENT
 # The top's cells fill a small share of the hub and channels, so a low density keeps them
 # near their pins instead of spreading them over every channel of the L.
@@ -19,6 +49,57 @@ set_dont_touch [get_nets -of_objects $egress_pins]
 # put in about 9,900 buffers, most on paths that ended with 290 ps of setup slack.
 global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1 -random_seed 1 \
   -keep_resize_below_overflow 0
+foreach register $ingress_registers {
+  $register setPlacementStatus PLACED
+}
+
+# MASK-WRITE REGISTERS
+# Each partition has its own write registers, which take the head entry only for a half
+# sent to that partition, about one send in eight. Global placement pulls them to their
+# partitions, which leaves the busy head wire long. Each is moved next to the register it
+# is loaded from (head_data for the data, half_address for the address), so that only its
+# quiet run reaches the partition. Its clock gate follows.
+set write_registers [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_ml_router\.mw_data\\?\[(\d+)\\?\]} $name -> index]} {
+    set source "u_ml_router.head_data\\\[[expr {$index % 64}]\\\]\$_DFF_P_"
+    set ink [expr {$index / 64}]
+  } elseif {[regexp {^u_ml_router\.mw_addr\\?\[(\d+)\\?\]} $name -> index]} {
+    set source "u_ml_router.half_address\\\[[expr {$index % 10}]\\\]\$_DFFE_PP_"
+    set ink [expr {$index / 10}]
+  } else {
+    continue
+  }
+  set anchor [$block findInst $source]
+  if {$anchor eq "NULL"} {
+    error "mask write: no $source for $name"
+  }
+  lassign [$anchor getLocation] x y
+  $inst setLocation $x [expr {$y + ($ink - 4) * $row_height}]
+  dict lappend write_registers $ink $inst
+}
+foreach ink [dict keys $write_registers] {
+  set sum_x 0
+  set sum_y 0
+  set registers [dict get $write_registers $ink]
+  foreach inst $registers {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set gate [$block findInst "u_ml_router.g_write\\\[$ink\\\].u_write_gate.u_cell"]
+  if {$gate eq "NULL"} {
+    error "mask write: no clock gate for partition $ink"
+  }
+  $gate setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+}
+if {[dict size $write_registers] != 8} {
+  error "mask write: write registers found for [dict size $write_registers] partitions, not 8"
+}
+puts "mask write: [llength [concat {*}[dict values $write_registers]]] registers moved to their sources"
+
+# SPARE CELLS
 source flow/mpa_top/spares.tcl
 
 # SCAN CHAINS
@@ -27,21 +108,46 @@ source flow/common/scan_stitch.tcl
 
 # EGRESS DRIVERS
 # A partition's egress output drives at most 23 fF, and ink 0's drop to the notch edge is
-# 160 um of M7. Each egress output gets one strong buffer in the channel right under its
-# pin, which drives the rest of the way. Buffers and both nets stay as placed here.
-set egress_buffer BUFx12f_ASAP7_75t_R
-set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
+# 160 um of M7. Each egress output gets one buffer in the channel right under its pin,
+# which drives the rest of the way. It is the least-energy cell that keeps the run to its
+# port within 150 ps of slew at SS, for a run taken 10 % longer than its Manhattan length
+# to allow for detours. Drops run on M7, channel runs mostly on M4. Buffers and both nets
+# stay as placed here.
+proc egress_driver {length drop} {
+  if {$drop} {
+    set sizes {30 BUFx3 150 BUFx5 180 BUFx6f 210 BUFx16f}
+  } else {
+    set sizes {40 BUFx3 120 BUFx5 140 BUFx6f 150 BUFx8 160 BUFx10}
+  }
+  foreach {limit size} $sizes {
+    if {$length <= $limit} {
+      return ${size}_ASAP7_75t_R
+    }
+  }
+  return BUFx12f_ASAP7_75t_R
+}
+
 set egress_buffers {}
+set egress_sizes [dict create]
 foreach pin $egress_pins {
   set net [get_nets -of_objects $pin]
   unset_dont_touch $net
   set iterm [[$block findInst [get_name [get_property $pin instance]]] findITerm [get_property $pin lib_pin_name]]
   lassign [$iterm getAvgXY] found x y
-  lappend egress_buffers [insert_buffer -buffer_cell $egress_buffer -net [get_full_name $net] \
+  set ports [[$iterm getNet] getBTerms]
+  if {[llength $ports] != 1} {
+    error "egress: [get_full_name $pin] reaches [llength $ports] ports"
+  }
+  lassign [[lindex $ports 0] getFirstPinLocation] found port_x port_y
+  set run_x [expr {abs($port_x - $x) / double($units)}]
+  set run_y [expr {abs($port_y - $y) / double($units)}]
+  set cell [egress_driver [expr {1.1 * ($run_x + $run_y)}] [expr {$run_y > $run_x}]]
+  dict incr egress_sizes $cell
+  lappend egress_buffers [insert_buffer -buffer_cell $cell -net [get_full_name $net] \
     -location [list [expr {$x / double($units)}] [expr {$y / double($units) - 1.5}]] \
     -buffer_name egress_buffer -net_name egress_drop]
 }
+puts "egress: drivers by size $egress_sizes"
 detailed_placement
 set_dont_touch $egress_buffers
 set_dont_touch [get_nets -of_objects $egress_pins]
