@@ -30,17 +30,19 @@ proc egress_nets {net} {
   return $nets
 }
 
+# The name given to select is a pattern in which a backslash cannot escape a bracket,
+# so each pattern character of a net name goes into a class of its own.
+set literal {\\ {[\\]} [ {[[]} ] {[]]} * {[*]} ? {[?]}}
+
 foreach index {3 4 5 6 7} {
   set count 0
   foreach iterm [[$block findInst u_ink$index] getITerms] {
     if {![string match eg_* [[$iterm getMTerm] getName]] || ![$iterm isOutputSignal]} continue
     foreach net [egress_nets [$iterm getNet]] {
-      # Brackets in a bus bit's name would be read as a pattern.
-      select -type Net -name [string map {[ \[ ] \]} [$net getName]] -highlight [expr {$index - 3}]
-      incr count
+      incr count [select -type Net -name [string map $literal [$net getName]] -highlight [expr {$index - 3}]]
     }
   }
-  puts "egress picture: ink $index, $count nets"
+  puts "egress picture: ink $index, $count nets highlighted"
 }
 
 # REGION
