@@ -307,15 +307,20 @@ top-egress: scripts/egress_repeaters.tcl
 
 # EGRESS PICTURE
 # The southwest arm at placement or on the final layout (EGRESS_PICTURE_STAGE), each far
-# ink's egress nets highlighted.
+# ink's egress nets highlighted. No picture is drawn where the nets highlighted are not
+# exactly those from the partitions' egress pins to their notch ports.
+# The GUI exits with 0 whatever the script exits with, and waits for input after a Tcl
+# error, so the script's FAIL lines and a time limit decide the outcome.
 EGRESS_IMAGE ?= $(TOP_BUILD)/egress.png
 EGRESS_PICTURE_STAGE ?= place
 .PHONY: top-egress-picture
 top-egress-picture: flow/mpa_top/egress_picture.tcl
 	@test -s $(TOP_BASE)/$(EGRESS_PICTURE_STAGE).def || { echo "egress picture: no $(TOP_BASE)/$(EGRESS_PICTURE_STAGE).def"; exit 1; }
+	@mkdir -p $(TOP_BASE)/logs
 	rm -f $(EGRESS_IMAGE)
-	BUILD_DIR=$(TOP_BASE) INK_LEF=$(TOP_ABSTRACT) STAGE=$(EGRESS_PICTURE_STAGE) IMAGE=$(EGRESS_IMAGE) \
+	timeout 600 env BUILD_DIR=$(TOP_BASE) INK_LEF=$(TOP_ABSTRACT) STAGE=$(EGRESS_PICTURE_STAGE) IMAGE=$(EGRESS_IMAGE) \
 	  $(call run_gui_picture,$<) > $(TOP_BASE)/logs/picture_egress.log 2>&1 \
 	  || { tail -20 $(TOP_BASE)/logs/picture_egress.log; exit 1; }
+	@! grep '^egress picture: FAIL' $(TOP_BASE)/logs/picture_egress.log || { rm -f $(EGRESS_IMAGE); exit 1; }
 	@test -s $(EGRESS_IMAGE) || { echo "egress picture: no $(EGRESS_IMAGE)"; exit 1; }
 	@grep '^egress picture' $(TOP_BASE)/logs/picture_egress.log

@@ -34,15 +34,59 @@ proc egress_nets {net} {
 # so each pattern character of a net name goes into a class of its own.
 set literal {\\ {[\\]} [ {[[]} ] {[]]} * {[*]} ? {[?]}}
 
+set faults {}
 foreach index {3 4 5 6 7} {
-  set count 0
-  foreach iterm [[$block findInst u_ink$index] getITerms] {
-    if {![string match eg_* [[$iterm getMTerm] getName]] || ![$iterm isOutputSignal]} continue
-    foreach net [egress_nets [$iterm getNet]] {
-      incr count [select -type Net -name [string map $literal [$net getName]] -highlight [expr {$index - 3}]]
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    if {[string match eg${index}_* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
+      lappend ports [$bterm getName]
     }
   }
-  puts "egress picture: ink $index, $count nets highlighted"
+
+  # Each egress pin must reach its own port and no other.
+  set partition [$block findInst u_ink$index]
+  if {$partition eq "NULL"} {
+    lappend faults "no partition u_ink$index"
+    continue
+  }
+  set pins 0
+  set nets {}
+  foreach iterm [$partition getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match eg_* $pin] || ![$iterm isOutputSignal]} continue
+    incr pins
+    set reached {}
+    foreach net [egress_nets [$iterm getNet]] {
+      lappend nets $net
+      foreach bterm [$net getBTerms] {
+        lappend reached [$bterm getName]
+      }
+    }
+    set port eg${index}_[string range $pin 3 end]
+    if {$reached ne [list $port]} {
+      lappend faults "ink $index, pin $pin reaches [expr {[llength $reached] ? [join $reached {, }] : {no port}}], not $port"
+    }
+  }
+  if {$pins == 0 || $pins != [llength $ports]} {
+    lappend faults "ink $index, $pins egress pins and [llength $ports] egress ports"
+  }
+
+  set highlighted 0
+  foreach net $nets {
+    incr highlighted [select -type Net -name [string map $literal [$net getName]] -highlight [expr {$index - 3}]]
+  }
+  puts "egress picture: ink $index, $pins pins, [llength $ports] ports, [llength $nets] nets, $highlighted highlighted"
+  if {$highlighted != [llength $nets]} {
+    lappend faults "ink $index, $highlighted nets highlighted of the [llength $nets] from its egress pins to its ports"
+  }
+}
+
+# A picture that leaves out an egress net is not drawn.
+if {[llength $faults]} {
+  foreach fault $faults {
+    puts "egress picture: FAIL $fault"
+  }
+  exit 1
 }
 
 # REGION
