@@ -113,9 +113,9 @@ M5 pins stay on the top's tracks. The column channels are then 11.880 and
    channels: 8 channels between partitions, widest 11.988 um, limit 12.0 um
    PASS  frozen       4 of 4 items passed, 82 s
 
-``make top-egress-picture`` draws the southwest arm of top-30c at placement
-(``build/mpa_top/egress.png``), each ink's egress nets in a colour of their own
-as straight lines between their pins.
+``make top-egress-picture`` drew the southwest arm of top-30c at placement
+(``build/mpa_top/egress.png``), but with only part of each ink's egress nets
+(see Egress picture below).
 
 The floorplan check now holds each partition to its own orientation, and
 fails on top-30a (inks 4 to 7 in R0), on top-30b (ink 3 in MY) and on a copy
@@ -142,3 +142,83 @@ What was not checked
   layouts. The partitions' supply pins keep their height when mirrored, and
   the grid joined 208 of 208 partition supply straps.
 * FS was not tried, and S only for ink 7.
+
+Egress picture
+--------------
+
+``make top-egress-picture`` draws the southwest arm and ink 3 at placement, or
+on the final layout with ``EGRESS_PICTURE_STAGE=final``. Each of inks 3 to 7
+has its own colour, and other signal nets are hidden. Nets are drawn as
+straight lines between their pins at placement and as routed wires on the
+final layout.
+
+The pictures of top-30c and of top-32 left out every egress net whose name
+carries a bus index. The script handed each net name to the GUI's ``select``,
+which reads the name as a pattern in which a bracket opens a class and a
+backslash does not escape it, so neither ``eg7_data[5]`` nor
+``eg7_data\[5\]`` matched anything. On top-32 each egress bit has
+two nets, from the partition pin to its BUFx12f (``egress_drop*``) and from
+the buffer to the notch port (``eg7_data[5]``). Only 258 of each ink's 514
+nets were drawn, the 257 drop nets and the valid port net. Each pattern
+character of a name now goes to ``select`` in a class of its own
+(``eg7_data[[]5[]]``).
+
+The script also checks what it draws, and draws nothing where a check fails.
+For each of inks 3 to 7 it traces every egress output pin of the partition
+through buffers and inverters to the top's ports, and it fails where
+
+* a pin reaches no port, or a port other than its own (``eg_data[5]`` of
+  ``u_ink7`` must reach ``eg7_data[5]`` alone),
+* the ink has no egress pins, or their number differs from the ink's egress
+  output ports,
+* the number of nets that ``select`` highlighted differs from the number
+  traced.
+
+The GUI exits with 0 whatever the script exits with, and waits for input
+after a Tcl error, so make reads the script's FAIL lines and stops the run
+after 600 s.
+
+Top-32 on the final layout, from release 1.2's build:
+
+=====  =====  =====  ===========  ===================  ==================
+ink    pins   ports  nets traced  highlighted before   highlighted after
+=====  =====  =====  ===========  ===================  ==================
+3      257    257    514          258                  514
+4      257    257    514          258                  514
+5      257    257    514          258                  514
+6      257    257    514          258                  514
+7      257    257    514          258                  514
+=====  =====  =====  ===========  ===================  ==================
+
+Run on release 1.2's final DEF, the script before the fix gives the picture
+that was committed byte for byte, so the old and new pictures show the same
+layout. At placement the fixed script also highlights 514 of 514 nets an ink
+on top-32.
+
+The check was seen to fail on three bad inputs, none of them kept. With the
+old backslash pattern in place of the classes, on top-32 (inks 4 to 6
+alike):
+
+.. code-block:: text
+
+   egress picture: FAIL ink 3, 258 nets highlighted of the 514 from its egress pins to its ports
+   egress picture: FAIL ink 7, 258 nets highlighted of the 514 from its egress pins to its ports
+   make: *** [flow/mpa_top.mk:322: top-egress-picture] Error 1
+
+On a copy of top-32's final DEF with ports ``eg7_data[5]`` and
+``eg7_data[6]`` swapped:
+
+.. code-block:: text
+
+   egress picture: FAIL ink 7, pin eg_data[5] reaches eg7_data[6], not eg7_data[5]
+   egress picture: FAIL ink 7, pin eg_data[6] reaches eg7_data[5], not eg7_data[6]
+
+With ``TOP_VIEWS`` set to a folder without the partition abstract, the LEF
+reader's error (ORD-0001, file does not exist) left the GUI waiting, and make
+failed at the 600 s limit with the log's last lines.
+
+``doc/images/mpa_top_egress.png`` is top-32 (release 1.2) on the final
+layout, drawn by ``make top-egress-picture EGRESS_PICTURE_STAGE=final`` and
+copied there. At its scale the nets of one ink merge into one band, so the
+count, not the picture, shows that none is missing. Top-30c was not drawn
+again.
