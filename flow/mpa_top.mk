@@ -232,6 +232,39 @@ model-check: $(TOP_FLAT_LOG) $(TOP_BUILD)/views/mpa_top_SS.lib flow/mpa_top/mode
 	@$(call check_layout_log,$(TOP_BUILD)/logs/model_SS.log)
 	python3 scripts/model_compare.py $(TOP_FLAT_LOG) $(TOP_BUILD)/logs/model_SS.log
 
+# PARTITION MODEL DERATE
+# The worst path out of a partition in the top's timing with the partition's views, setup
+# at SS and hold at FF, and the same stretch in flat timing. The views leave the 5 % derate
+# out of their clock-to-output arcs and the top's constraints put it in, so the two must
+# agree. DERATE_PIN_SS or DERATE_PIN_FF names a partition output (u_ink4/cov_value[2]) in
+# place of the worst path's. The layouts and views are only read.
+DERATE_DIR ?= $(TOP_BUILD)/model_derate
+DERATE_VIEWS ?= $(TOP_VIEWS)
+DERATE_TOP_SPEF ?= $(TOP_BUILD)/final.spef
+DERATE_PIN_SS ?=
+DERATE_PIN_FF ?=
+
+define derate_views
+	DERATE_VIEW=model DERATE_CORNER=$(1) DERATE_PIN='$(DERATE_PIN_$(1))' TOP_BUILD=$(TOP_BUILD) \
+	  TOP_SPEF=$(DERATE_TOP_SPEF) INK_LEF=$(DERATE_VIEWS)/mpa_ink.lef INK_LIB=$(DERATE_VIEWS)/mpa_ink_$(1).lib \
+	  $(call run_layout,scripts/model_derate.tcl,$(DERATE_DIR)/model_$(1).log) > /dev/null 2>&1 \
+	  || { tail -20 $(DERATE_DIR)/model_$(1).log; exit 1; }
+	@$(call check_layout_log,$(DERATE_DIR)/model_$(1).log)
+	DERATE_VIEW=flat DERATE_CORNER=$(1) DERATE_MODEL_LOG=$(DERATE_DIR)/model_$(1).log TOP_BUILD=$(TOP_BUILD) \
+	  TOP_SPEF=$(TOP_BUILD)/final.spef INK_BUILD=$(INK_BUILD) \
+	  $(call run_layout,scripts/model_derate.tcl,$(DERATE_DIR)/flat_$(1).log) > /dev/null 2>&1 \
+	  || { tail -20 $(DERATE_DIR)/flat_$(1).log; exit 1; }
+	@$(call check_layout_log,$(DERATE_DIR)/flat_$(1).log)
+endef
+
+.PHONY: model-derate
+model-derate: scripts/model_derate.tcl scripts/model_derate.py
+	@mkdir -p $(DERATE_DIR)
+	rm -f $(DERATE_DIR)/model_*.log $(DERATE_DIR)/flat_*.log
+	$(call derate_views,SS)
+	$(call derate_views,FF)
+	python3 scripts/model_derate.py $(foreach corner,SS FF,$(DERATE_DIR)/model_$(corner).log $(DERATE_DIR)/flat_$(corner).log)
+
 # The layout stages time the functional mode with the test ports free (MODE=flow in
 # the constraints), so that hold repair covers the shift paths too.
 define top_stage
