@@ -42,6 +42,22 @@ check-selftest-top: $(TOP_FLOORPLAN_DEF)
 	grep -q '^floorplan: FAIL macro u_ink5 is R0, not one of MY' $(CHECK_BUILD)/bad_unmirrored.log
 	@echo "selftest: the top's floorplan check fails on an unmirrored ink"
 
+# The partition's views with the derate put into their clock-to-output arcs, which the
+# top's constraints then derate a second time.
+DERATED_VIEWS := $(CHECK_BUILD)/derated_views
+.PHONY: check-selftest-derate
+check-selftest-derate: tests/cases/derated_view.py
+	@mkdir -p $(DERATED_VIEWS)
+	cp $(DERATE_VIEWS)/mpa_ink.lef $(DERATED_VIEWS)/mpa_ink.lef
+	for corner in SS FF; do \
+	  python3 tests/cases/derated_view.py $(DERATE_VIEWS)/mpa_ink_$$corner.lib $(DERATED_VIEWS)/mpa_ink_$$corner.lib || exit 1; \
+	done
+	! $(MAKE) --no-print-directory model-derate DERATE_VIEWS=$(DERATED_VIEWS) DERATE_DIR=$(DERATED_VIEWS)/check \
+	  > $(CHECK_BUILD)/bad_model_derate.log 2>&1
+	grep -Eq '^model-derate: FAIL SS max u_ink[0-7]/\S+ model \+[45]\.[0-9]+ % against flat timing, timed at 1\.05' \
+	  $(CHECK_BUILD)/bad_model_derate.log
+	@echo "selftest: model-derate fails on views that carry the derate"
+
 # SCAN SHIFT
 SCAN_INK_NETLIST ?= build/mpa_ink/final.v
 check-scan-ink:
