@@ -449,6 +449,15 @@ the block's 5% derate, but their clock-to-output arcs do not, so the models
 must be timed with the 5% cell-delay derate of the block's constraints. That
 derate leaves setup and hold arcs as they are.
 
+The top's constraints hold that derate, so the top's own timing, sign-off's
+included, applies it to these arcs once. ``make model-derate`` checks it on
+the worst path out of a partition, setup at SS and hold at FF: the stretch
+from the top's clock driver of the partition to the first top load of its
+output must agree with flat timing within 1 %. On the release 1.2 layouts it
+read 451.7 ps against 452.0 ps flat at SS and 188.1 ps against 188.5 ps at FF
+(run model-derate). A view that carried the derate would be derated twice and
+read about 5 % off.
+
 ``make model-check`` times the top's SS model alone, with the functional
 constraints, their driving cell and derate included, and compares the worst
 slack of each interface with flat timing of both levels (``make top-flat``),

@@ -154,3 +154,6 @@ Records:
   cells and power against release 1.1 (top-32a to top-32, ink-23 to ink-25).
 * ``mutant_survivors.rst``: the partition's three mutant survivors, caught by
   three extended runs of the bench (``so-ink-mut``, ``so-top-mut``).
+* ``model_derate.rst``: the 5 % derate on the partition views' clock-to-output
+  arcs in the top's sign-off timing against flat timing, on ink-25 inside
+  top-32 (``model-derate``).
