@@ -37,9 +37,9 @@ What was run
   load on its own, and compares.
 * ``make model-derate`` as it stands, the worst paths chosen by the layout
   tool on the flow's extraction.
-* The SS view written again from ink-25's final layout in two sessions of our
-  own, with the views' constraints and with their four ``set_timing_derate``
-  lines taken out.
+* The SS view written again from ink-25's final layout in two layout tool
+  sessions of our own, with the views' constraints and with their six
+  ``set_timing_derate`` lines taken out.
 * One flat session of our own at SS without derate, reading the early and the
   late arrival over the SS stretch.
 
