@@ -94,3 +94,17 @@ repeater-sizes: scripts/repeater_sizes.tcl scripts/repeater_sizes.py
 	  --trunk-factor $(SIZES_TRUNK_FACTOR) --egress-factor $(SIZES_EGRESS_FACTOR) --out $(SIZES_TABLE) > /dev/null
 	python3 scripts/repeater_sizes.py classes --def $(COSTS_BUILD)/mpa_top/final.def $(costs_lefs) \
 	  --lef $(COSTS_BUILD)/mpa_ink/views/mpa_ink.lef | tee $(SIZES_OUT)/classes.txt
+
+# INGRESS POWER
+# The in_data ingress from each port through t1_data and px_data to its partition pin,
+# and the switching of the port-driven nets, which no instance carries in sign-off's
+# figure. INGRESS_DEF names the layout that the sign-off run read.
+INGRESS_DEF ?= $(COSTS_BUILD)/mpa_top/final.def
+INGRESS_LABEL ?= $(notdir $(abspath $(COSTS_BUILD)))
+.PHONY: costs-ingress
+costs-ingress:
+	@mkdir -p $(COSTS_OUT)
+	python3 scripts/ingress_power.py --def $(INGRESS_DEF) $(costs_lefs) --lef $(COSTS_BUILD)/mpa_ink/views/mpa_ink.lef \
+	  --spef $(COSTS_SIGNOFF)/mpa_top/parasitics/TT.spef --activity $(COSTS_SIGNOFF)/mpa_top/activity/activity.tcl \
+	  --power-tcl $(COSTS_SIGNOFF)/mpa_top/power/power.tcl --instances $(COSTS_SIGNOFF)/mpa_top/power/instances.tsv \
+	  --label $(INGRESS_LABEL) --bits $(COSTS_OUT)/ingress_bits.tsv | tee $(COSTS_OUT)/ingress.txt

@@ -6,8 +6,9 @@ synth = "build/mpa_ink/synth.v"
 def = "build/mpa_ink/final.def"
 gds = "build/mpa_ink/final.gds"
 
-# Release 1.2 power goal: ink-21 less the hold cells that the plan removes, spares added
-# (derived in the run record Costs of release 1.1 before recovery, section Power goals)
+# Power goal since release 1.2: ink-21 less the hold cells that the plan removes, spares
+# added (derived in the run record Costs of release 1.1 before recovery, section Power
+# goals); eight times it and the top's own 3.92 mW make the top run's goal
 [[goal]]
 figure = "power_mw"
 max = 40.62

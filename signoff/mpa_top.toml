@@ -12,12 +12,13 @@ gds = "build/mpa_top/final.gds"
 start = "archive/release-1.1/mpa_top_interface.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
-# Release 1.2 power goal for the top run: eight partitions at their goal and the top's own
-# cells less the repeaters that the plan removes, spares added (the run record Costs of
-# release 1.1 before recovery, section Power goals)
+# Power goal for the top run since release 1.2.1: eight partitions at their goal of 40.62 mW
+# and the top's own cells at 3.92 mW, which add up to it. The rule is release 1.2's, with
+# release 1.1's port-driven ingress wire counted (the run record Power budget of release
+# 1.2.1, section Goals, derived again).
 [[goal]]
 figure = "power_mw"
-max = 328.75
+max = 328.88
 
 # Release 1.2 cell bar: at most 18,200 placed cells without taps and spares (21,207 at
 # release 1.1), and the 185 spare cells, which sign-off counts as placed
