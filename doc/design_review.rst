@@ -245,3 +245,113 @@ shows it removed.
        drivers draw more than the small repeaters did.
      - Open (``signoff/pending``).
      - ink-25, top-32
+
+Release 1.2.1 power
+-------------------
+
+Release 1.2 missed both power goals. Each row is a cost found in the run
+record *Power budget of release 1.2.1* or *Partition clock power of release
+1.2*, its cause and the run that shows it fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 30 20 13
+
+   * - case
+     - cost
+     - cause
+     - fix
+     - shown by
+   * - RP-1
+     - The partition's clock tree drew 0.860 mW against 0.772 at release 1.1.
+     - The nine spare flops were sinks of the free tree in a band where every
+       register is gated, and drew branches of their own.
+     - Their clock pins join the nearest leaf after the tree is built.
+     - ink-27
+   * - RP-2
+     - The ``in_data`` ingress drew 1.05 mW from the ports to ``t1_data``.
+     - The ``t1_data`` registers stood up to 95 um from their ports, so
+       29,000 um of wire and 1,013 cells switched at the ports' rate, eight
+       times that of the registers' outputs.
+     - Each ``t1_data`` register is held under its port through global
+       placement.
+     - t1, top-33
+   * - RP-3
+     - The broadcast ``mw_data`` and ``mw_addr`` runs drew 1.04 mW, 852
+       repeaters on 64 nets for the data alone.
+     - One write register set served all eight partitions, and every half
+       sent switched the runs to all of them.
+     - A write register set for each partition (RTL), next to the head
+       registers that load it.
+     - t8, top-33
+   * - RP-4
+     - Egress drivers drew 0.20 mW, every one a BUFx12f.
+     - The repeater plan had no size below BUFx12f.
+     - Each driver sized by its run (integration notes, section Sizes by
+       stage).
+     - t3, top-33
+   * - RP-5
+     - The top's clock tree took 119 to 174 BUFx12f.
+     - BUFx12f was offered to every level of the tree.
+     - BUFx12f for the root alone; the top's spare flops join the nearest
+       leaf of their own clock.
+     - t6, t11, top-33
+
+Plan review of release 1.2.1
+----------------------------
+
+The plan for release 1.2.1 was reviewed against the records of release 1.2
+before any layout. Each finding was covered as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 30 16
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-20
+     - The goals did not add up: 8 x 40.62 + 3.83 = 328.79 mW, over the
+       block's 328.75, so both levels could meet their goals while the block
+       missed.
+     - serious
+     - The block's goal binds, and the goals are written so that they add up
+       (40.62, 3.92 and 328.88 mW). The top's own bar is the lower of its goal
+       and the block's less eight times the partition's measured figure.
+     - both sign-off configurations, *Power budget of release 1.2.1*
+   * - DR-21
+     - Release 1.1's top figure left out the port-driven ``in_data`` wire,
+       which release 1.2's port buffers brought in, so the goals and the new
+       layouts were not measured alike.
+     - serious
+     - The wire's switching computed for top-29 and top-32 from their
+       sign-off runs and added to release 1.1's figure; the goals derived
+       again by the same rule; savings listed against the whole gap.
+     - ``make costs-ingress``, sign-off's power on top-33
+   * - DR-22
+     - Trials judged at placement would not see the clock and hold cells
+       that their changes cause on the ingress paths.
+     - serious
+     - Every trial taken through the clock and repair stages and judged on
+       global routes with one power estimate, counting clock buffers and
+       hold cells.
+     - trial table of *Power budget of release 1.2.1*
+   * - DR-23
+     - The partition's input minimums rest on three earlier tops, and
+       release 1.2.1 changes the hub's buffers and both clock trees.
+     - serious
+     - The chosen top run through the input-arrival report at FF and SS over
+       all eight partitions.
+     - ``make ink-input-arrival`` on t11 and top-33, flat hold at FF
+   * - DR-24
+     - The nearest-leaf rule would put the mask-load cluster's ``fab_clk``
+       spare flops on a ``core_clk`` leaf, off their chain's domain, and a
+       free-running use of a gated spare changes a clock net.
+     - serious
+     - The top's spare flops join only leaves of their own clock, and every
+       spare flop's clock is checked against its chain's; the spare tables
+       state the clock-net change and the ``[frozen]`` entry that it needs.
+     - ``make spare-clocks``, ``make check-scan-top`` through chains 16 to
+       18, the integration notes' spare tables

@@ -512,21 +512,43 @@ Of the 1,169 BUFx12 repeaters, 988 are repair's slew and wire-length buffers
 the smallest cell the list leaves, and 167 come from setup repair. The smaller
 slew and wire-length buffers were sized down after insertion.
 
-To apply the table in the flow:
+The flow applies the table where the top's trials bore it out (*Power budget
+of release 1.2.1*, section Trials):
 
-* Repair on placement and on global routes: bar every buffer but BUFx6f for
-  ``repair_design`` (``set_dont_use`` on BUFx2 to BUFx5, BUFx4f, BUFx8 and
-  BUFx10 to BUFx24), so that its repeaters start as BUFx6f, and release the
-  list before ``repair_timing``, which may size up what is critical.
-* Trunks in ``flow/mpa_top/fanout.tcl``: keep ``trunk_buffer`` at BUFx12f and
-  cut a stage at 150 um once it carries 4 pins and at 100 um once it carries
-  8, in place of the single ``trunk_length``.
-* Egress drivers in ``flow/mpa_top/place.tcl``: pick ``egress_buffer`` per pin
-  from the ink's run, which the placement gives before routing as the distance
-  to the port plus the ink's detour, and keep BUFx12f where the table has no
-  cell (runs past about 160 um in the channels and 210 um on M7).
+* Egress drivers are chosen in ``flow/mpa_top/place.tcl`` for each pin from
+  its run, taken as 1.1 times the Manhattan distance from the pin to its
+  port: on drops (north-south runs) BUFx3 to 30 um, BUFx5 to 150 um, BUFx6f to
+  180 um and BUFx16f to 210 um; in the channels BUFx3 to 40 um, BUFx5 to
+  120 um, BUFx6f to 140 um, BUFx8 to 150 um and BUFx10 to 160 um; BUFx12f past
+  those. On one placement this saved 0.031 mW.
+* Repair keeps BUFx12 and larger. With BUFx6f alone for ``repair_design`` the
+  trials saved 0.06 to 0.15 mW but lost 34 to 110 ps of setup at SS, because
+  the paths to the far partitions take three or four such stages in a row.
+* Trunks keep BUFx12f, with BUFx16f at the roots, and their 170 um stages.
+  Since release 1.2.1 they carry only the configuration buses, which switch
+  rarely (under 0.01 mW in all), so shorter stages were not tried.
 
-Nothing of this was laid out or timed on the top. Weak points:
+Cells by size on top-33, the release 1.2.1 top, read the same way:
+
+=================  =====  ===================================================
+class              cells  sizes
+=================  =====  ===================================================
+repair repeaters   6,498  BUFx12 3,196, BUFx3 851, BUFx5 775, BUFx6f 496,
+                          BUFx4 256, BUFx16f 207, BUFx8 160, BUFx2 263,
+                          BUFx12f 135, BUFx4f 119, BUFx10 36, BUFx24 3,
+                          HB1xp67 1
+trunk stages       399    BUFx16f 223, BUFx12f 176
+egress drivers     2,056  BUFx5 1,013, BUFx3 337, BUFx16f 289, BUFx6f 197,
+                          BUFx12f 171, BUFx8 30, BUFx10 19
+port buffers       364    BUFx2 364
+=================  =====  ===================================================
+
+The repair repeaters doubled because each partition now has write registers
+of its own next to the router (*Power budget of release 1.2.1*), whose 592
+runs to single partitions repair buffers one by one. They switch about one
+eighth as often as the broadcast that they replace.
+
+Weak points:
 
 * The sweep rests on placement estimates with one layer's (or one ink's mean)
   resistance and capacitance, not on extraction, and on straight runs with the
@@ -714,67 +736,73 @@ cluster        registers that place it
 ``mask_load``  ``u_ml_fifo`` write side (entries, write pointer)
 =============  =========================================================
 
-The table below holds the places on the final layout of run top-32. It is
+The table below holds the places on the final layout of run top-33. It is
 written by ``python3 scripts/spare_table.py build/mpa_top/final.def``, and the
 centre is the mean origin of the cluster's cells.
 
-=============  =========================  ============  ===========  =========  =======  =====  ====  =====  =====
-cluster        near                       clock         centre (um)  inverters  buffers  flops  ties  gates  cells
-=============  =========================  ============  ===========  =========  =======  =====  ====  =====  =====
-``limiter``    limiter arithmetic         ``core_clk``  30.5, 320.4  10         2        4      2     19     37
-``hub``        configuration decoder      ``core_clk``  76.1, 432.4  10         2        4      2     19     37
-``ingress``    ingress port registers     ``core_clk``  78.2, 400.9  10         2        4      2     19     37
-``credit``     egress credit counters     ``core_clk``  92.8, 242.1  10         2        4      2     19     37
-``mask_load``  mask-load FIFO write side  ``fab_clk``   12.8, 424.9  10         2        4      2     19     37
-=============  =========================  ============  ===========  =========  =======  =====  ====  =====  =====
+=============  =========================  ============  ============  =========  =======  =====  ====  =====  =====
+cluster        near                       clock         centre (um)   inverters  buffers  flops  ties  gates  cells
+=============  =========================  ============  ============  =========  =======  =====  ====  =====  =====
+``limiter``    limiter arithmetic         ``core_clk``  39.1, 394.7   10         2        4      2     19     37
+``hub``        configuration decoder      ``core_clk``  79.9, 445.1   10         2        4      2     19     37
+``ingress``    ingress port registers     ``core_clk``  76.0, 441.3   10         2        4      2     19     37
+``credit``     egress credit counters     ``core_clk``  122.8, 259.4  10         2        4      2     19     37
+``mask_load``  mask-load FIFO write side  ``fab_clk``   30.6, 417.1   10         2        4      2     19     37
+=============  =========================  ============  ============  =========  =======  =====  ====  =====  =====
 
 The limiter and credit clusters sit in channels between partitions, because
-the centres of that logic fall on partitions there. On top-32 the chains'
-nearest-neighbour split put all 16 ``core_clk`` spare flops on chain 17 and
-none on chain 16, and the four ``fab_clk`` flops on chain 18. ``make cells``
+the centres of that logic fall on partitions there. On top-33 the chains'
+nearest-neighbour split put the hub's and ingress's eight spare flops on
+chain 16, the limiter's and credit's eight on chain 17, and the four
+``fab_clk`` flops on chain 18. ``make cells``
 counts the 185 cells as their own kind, ``spare``. As in the partition,
 sign-off's structure check flags none of them.
 
-The top's flops stay sinks of the tree, so each is on a free-running leaf of
-its own clock and can serve a fix as it stands. ``make spare-clocks`` gives
-them from the final layout of run top-32, with the columns of the partition's
+The top's clock stage treats its spare flops as the partition's does, but
+joins each only to a leaf of its own clock: as sinks of the tree, on top-32,
+they drew branches of their own (``clknet_leaf_29_core_clk`` drove three spare
+flops and nothing else), and the nearest leaf of all to the mask-load
+cluster's ``fab_clk`` flops was a ``core_clk`` leaf 3.1 um away, which would
+have put them on another domain than chain 18's. ``make spare-clocks`` fails
+on a copy of top-32 with ``spare_mask_load_flop_0`` moved to that leaf. On
+the trial layouts the change saved the tree 0.055 mW and the flops' own clock
+pins 0.012 mW on one placement, and read the other way on another (*Power
+budget of release 1.2.1*, section Trials). ``make spare-clocks`` gives them
+from the final layout of run top-33, with the columns of the partition's
 table:
 
-==========================  ===========================  ============  ============  =====  ============  ===========================  =============
-flop                        clock leaf                   clock gate    clock         chain  chain clock   nearest free leaf            distance (um)
-==========================  ===========================  ============  ============  =====  ============  ===========================  =============
-``spare_credit_flop_0``     ``clknet_leaf_41_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_41_core_clk``  0.2
-``spare_credit_flop_1``     ``clknet_leaf_41_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_41_core_clk``  2.0
-``spare_credit_flop_2``     ``clknet_leaf_41_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_41_core_clk``  1.4
-``spare_credit_flop_3``     ``clknet_leaf_41_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_41_core_clk``  2.0
-``spare_hub_flop_0``        ``clknet_leaf_26_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_25_core_clk``  47.1
-``spare_hub_flop_1``        ``clknet_leaf_29_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_25_core_clk``  50.7
-``spare_hub_flop_2``        ``clknet_leaf_29_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_25_core_clk``  43.5
-``spare_hub_flop_3``        ``clknet_leaf_29_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_25_core_clk``  49.2
-``spare_ingress_flop_0``    ``clknet_leaf_27_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_25_core_clk``  18.9
-``spare_ingress_flop_1``    ``clknet_leaf_24_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_25_core_clk``  18.0
-``spare_ingress_flop_2``    ``clknet_leaf_24_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_25_core_clk``  16.2
-``spare_ingress_flop_3``    ``clknet_leaf_26_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_25_core_clk``  19.2
-``spare_limiter_flop_0``    ``clknet_leaf_34_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_34_core_clk``  3.1
-``spare_limiter_flop_1``    ``clknet_leaf_34_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_34_core_clk``  4.0
-``spare_limiter_flop_2``    ``clknet_leaf_34_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_34_core_clk``  2.3
-``spare_limiter_flop_3``    ``clknet_leaf_34_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_34_core_clk``  1.8
-``spare_mask_load_flop_0``  ``clknet_leaf_0_fab_clk``    free-running  ``fab_clk``   18     ``fab_clk``   ``clknet_leaf_5_fab_clk``    25.1
-``spare_mask_load_flop_1``  ``clknet_leaf_0_fab_clk``    free-running  ``fab_clk``   18     ``fab_clk``   ``clknet_leaf_5_fab_clk``    25.6
-``spare_mask_load_flop_2``  ``clknet_leaf_0_fab_clk``    free-running  ``fab_clk``   18     ``fab_clk``   ``clknet_leaf_5_fab_clk``    28.2
-``spare_mask_load_flop_3``  ``clknet_leaf_0_fab_clk``    free-running  ``fab_clk``   18     ``fab_clk``   ``clknet_leaf_5_fab_clk``    27.8
-==========================  ===========================  ============  ============  =====  ============  ===========================  =============
+==========================  ===========================  ========================================  ============  =====  ============  ===========================  =============
+flop                        clock leaf                   clock gate                                clock         chain  chain clock   nearest free leaf            distance (um)
+==========================  ===========================  ========================================  ============  =====  ============  ===========================  =============
+``spare_credit_flop_0``     ``clknet_leaf_32_core_clk``  free-running                              ``core_clk``  17     ``core_clk``  ``clknet_leaf_32_core_clk``  0.4
+``spare_credit_flop_1``     ``clknet_leaf_32_core_clk``  free-running                              ``core_clk``  17     ``core_clk``  ``clknet_leaf_32_core_clk``  1.1
+``spare_credit_flop_2``     ``clknet_leaf_32_core_clk``  free-running                              ``core_clk``  17     ``core_clk``  ``clknet_leaf_32_core_clk``  0.6
+``spare_credit_flop_3``     ``clknet_leaf_32_core_clk``  free-running                              ``core_clk``  17     ``core_clk``  ``clknet_leaf_32_core_clk``  1.4
+``spare_hub_flop_0``        ``clknet_leaf_15__02722_``   ``u_ingress.u_pixel_gate.u_cell``         ``core_clk``  16     ``core_clk``  ``clknet_leaf_41_core_clk``  26.1
+``spare_hub_flop_1``        ``clknet_leaf_15__02722_``   ``u_ingress.u_pixel_gate.u_cell``         ``core_clk``  16     ``core_clk``  ``clknet_leaf_41_core_clk``  24.7
+``spare_hub_flop_2``        ``clknet_leaf_15__02722_``   ``u_ingress.u_pixel_gate.u_cell``         ``core_clk``  16     ``core_clk``  ``clknet_leaf_41_core_clk``  23.4
+``spare_hub_flop_3``        ``clknet_leaf_15__02722_``   ``u_ingress.u_pixel_gate.u_cell``         ``core_clk``  16     ``core_clk``  ``clknet_leaf_41_core_clk``  23.5
+``spare_ingress_flop_0``    ``clknet_leaf_15__02722_``   ``u_ingress.u_pixel_gate.u_cell``         ``core_clk``  16     ``core_clk``  ``clknet_leaf_41_core_clk``  26.5
+``spare_ingress_flop_1``    ``clknet_leaf_15__02722_``   ``u_ingress.u_pixel_gate.u_cell``         ``core_clk``  16     ``core_clk``  ``clknet_leaf_41_core_clk``  25.1
+``spare_ingress_flop_2``    ``clknet_leaf_15__02722_``   ``u_ingress.u_pixel_gate.u_cell``         ``core_clk``  16     ``core_clk``  ``clknet_leaf_41_core_clk``  23.5
+``spare_ingress_flop_3``    ``clknet_leaf_15__02722_``   ``u_ingress.u_pixel_gate.u_cell``         ``core_clk``  16     ``core_clk``  ``clknet_leaf_41_core_clk``  22.2
+``spare_limiter_flop_0``    ``clknet_leaf_22_core_clk``  free-running                              ``core_clk``  17     ``core_clk``  ``clknet_leaf_22_core_clk``  2.3
+``spare_limiter_flop_1``    ``clknet_leaf_22_core_clk``  free-running                              ``core_clk``  17     ``core_clk``  ``clknet_leaf_22_core_clk``  1.5
+``spare_limiter_flop_2``    ``clknet_leaf_22_core_clk``  free-running                              ``core_clk``  17     ``core_clk``  ``clknet_leaf_22_core_clk``  1.7
+``spare_limiter_flop_3``    ``clknet_leaf_22_core_clk``  free-running                              ``core_clk``  17     ``core_clk``  ``clknet_leaf_22_core_clk``  3.5
+``spare_mask_load_flop_0``  ``clknet_leaf_3__02737_``    ``u_ml_fifo.g_entry\[5\].u_gate.u_cell``  ``fab_clk``   18     ``fab_clk``   ``clknet_leaf_9_fab_clk``    12.5
+``spare_mask_load_flop_1``  ``clknet_leaf_2__02733_``    ``u_ml_fifo.g_entry\[1\].u_gate.u_cell``  ``fab_clk``   18     ``fab_clk``   ``clknet_leaf_10_fab_clk``   12.7
+``spare_mask_load_flop_2``  ``clknet_leaf_2__02733_``    ``u_ml_fifo.g_entry\[1\].u_gate.u_cell``  ``fab_clk``   18     ``fab_clk``   ``clknet_leaf_10_fab_clk``   12.4
+``spare_mask_load_flop_3``  ``clknet_leaf_4__02734_``    ``u_ml_fifo.g_entry\[2\].u_gate.u_cell``  ``fab_clk``   18     ``fab_clk``   ``clknet_leaf_7_fab_clk``    15.7
+==========================  ===========================  ========================================  ============  =====  ============  ===========================  =============
 
-The nearest free leaf counts no spare flop, so for these flops it shows how
-far the nearest functional register on a free leaf lies. The hub's flops are
-43 to 51 um from one, and ``clknet_leaf_29_core_clk`` drives three spare flops
-and nothing else, as the partition's spares did on ink-25.
-
-If the top's clock stage takes over the partition's nearest-leaf rule, it must
-join only leaves of the flop's own clock. The nearest ``core_clk`` leaf of
-``spare_mask_load_flop_0`` is a gated one 3.1 um away, against 25.1 um to the
-nearest ``fab_clk`` register. ``make spare-clocks`` fails on a copy of top-32
-with the flop moved to that leaf.
+The nearest free leaf counts no spare flop, so it shows how far the nearest
+functional register on a free leaf lies. The hub's and ingress's flops now sit
+on the pixel registers' gated leaf, 22 to 27 um from a free one, and the
+mask-load flops on the FIFO entries' gated leaves, 12 to 16 um from a free
+``fab_clk`` leaf. A fix that needs them free-running moves their clock pin as
+the partition's list above describes, and the ECO's ``[frozen]`` table must
+allow that clock-net change in the same way.
 
 Release 1.1 ECO
 ---------------
