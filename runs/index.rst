@@ -2,7 +2,7 @@ Runs
 ====
 
 Partition ``mpa_ink``, from the placed layout onwards, and the top ``mpa_top``
-(runs top-01 to top-32). Slacks are the flow's own figures (SS setup, FF hold,
+(runs top-01 to top-33). Slacks are the flow's own figures (SS setup, FF hold,
 functional mode), on extracted parasitics from the final stage on and on
 placement estimates before it, unless a sign-off run is named. In the
 partition TNS was 0 at SS and FF in every run that reached the final stage,
@@ -45,6 +45,7 @@ ink-24   input minimums by corner                final         22.0      7.5    
 ink-25   ink-24's layout, minimums over 3 tops   sign-off 10   34.6      6.6       0         0, 0         7560        51.73, 52.31
 ink-26a  spare flops on the nearest leaf         timing only   34.7      6.9       0         0            7560        --, 52.27
 ink-26b  BUFx12f at the clock root alone         final         18.9      1.0       0         0            7560        --, 53.01
+ink-27   ink-26a as a flow step, release 1.2.1   sign-off 11   34.7      6.9       0         0            7560        51.73, 52.27
 top-01   first floorplan                         place check   --        --        22,922    --           --          --
 top-02   12 um column channel, arm pins moved    place check   --        --        18,276    --           --          --
 top-03   arm egress as unbuffered M7 drops       place check   --        --        32        --           --          --

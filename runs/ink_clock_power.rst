@@ -100,13 +100,24 @@ Conclusion
 ink-26a meets the goal at 40.612 mW, setup and hold are unchanged within
 0.3 ps in sign-off, and its clock network (0.761 mW) is below ink-21's. It
 came after the release 1.2 run had started, so release 1.2 keeps ink-25 and
-its open power goal. The change, about 60 lines in the partition's clock
-stage that take the spare flops' clock pins off ``core_clk`` before the tree
-is built and put each on its nearest leaf before the balancing step, is not
-in the repository; it goes in with the next layout of the partition, which
-also moves the top's views. The margin is 8 uW. The spare flops' clock gating provides
-10 uW of that (0.0012 against 0.0116 mW for the nine), so that saving holds
-only on this workload's gate activity.
+its open power goal. Release 1.2.1 takes the change into the partition's
+clock stage as a scripted step (run ink-27, whose layout equals ink-26a's).
+
+The margin under the goal is 8 uW, and it rests on the workload's clock-gate
+activity. The spare flops' gated leaves provide 10 uW of it (0.0012 against
+0.0116 mW for the nine flops on free leaves), and a flop draws that only
+while its gate is enabled: the packer's P4 and P5 gates, the packer's active
+gate, factor-table row 16 and the balancer's boundary gate. A workload that
+enables those gates more often than the sign-off workload, or a fix that
+moves a spare flop to a free leaf (about 1.2 uW each), eats into the margin,
+and the register power behind the same gates grows with it.
+
+In release 1.2.1 the partition's sign-off run on ink-27 read 40.542 mW, 78 uW
+under the goal. The layout is ink-26a's, but the partition's activity comes
+from the top's workload, and the top now gives each partition write
+registers of its own: its ``mw_data`` inputs switch 2.77e7 times a second
+(``mw_data[0]``), against 2.22e8 with the broadcast, and its ``mw_addr``
+inputs 5.4e7 against 4.4e8 (*Power budget of release 1.2.1*).
 
 Weak points:
 
