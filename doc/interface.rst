@@ -293,7 +293,9 @@ Mask write queue in a partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The router sends each half with ``mw_addr`` (bits 9:1 word, bit 0 half) and uses
-one of the ink's ``MASK_CREDITS`` credits. The partition pairs halves before it
+one of the ink's ``MASK_CREDITS`` credits. ``mw_addr`` and ``mw_data`` count only
+in a cycle with ``mw_valid``; in between they hold the last half sent to that
+partition. The partition pairs halves before it
 writes:
 
 * a low half waits for its high half; a low half that arrives while another is
@@ -365,4 +367,10 @@ release    change
            the press should print a light tint. ``L = 0`` still blanks a
            region. Ports, latencies, the cross-ink loop and the factor table
            are unchanged.
+1.2        no change of function (layout and records)
+1.2.1      ``mw_addr`` and ``mw_data`` hold the last half sent to the
+           partition between its halves, where they followed every half sent
+           to any partition (section Mask write queue in a partition). The
+           partition reads them only with ``mw_valid``, so its function does
+           not change.
 =========  ================================================================

@@ -256,7 +256,9 @@ Top units
   either reset is asserted, ``ml_tready`` stays low until both domains are out of
   reset, and after any reset the router drops entries until the start of a
   packet. The router sends halves to a partition under that ink's
-  ``MASK_CREDITS`` (4).
+  ``MASK_CREDITS`` (4). Each partition has write registers of its own
+  (``mw_addr``, ``mw_data``), loaded only with a half sent to it, so that
+  the runs to the other partitions do not switch.
 * Area-coverage limiter. It sums the eight ``cov_value`` of a beat, compares
   the total with the region's limit (64-entry table) and returns a factor per
   ink with the region it belongs to. From release 1.1 a region whose limit is
@@ -802,4 +804,12 @@ release    change
            change. It goes into the routed top of 1.0.1 by an ECO that keeps
            every placed cell where it is (*Integration of the mask
            allocator*, section Release 1.1 ECO).
+1.2        both levels laid out again with fewer cells; no change of function
+1.2.1      the router's write registers are kept for each partition and
+           loaded only with that partition's halves, where one set was
+           broadcast to all eight. Reason: the broadcast runs drew 1.04 mW of
+           the top's 4.58 mW (*Power budget of release 1.2.1*). A partition
+           sees the same ``mw_valid``, ``mw_addr`` and ``mw_data`` in every
+           cycle with ``mw_valid``, and its write registers hold the last half
+           sent to it in between. Ports and latencies do not change.
 =========  ================================================================

@@ -100,6 +100,7 @@ top-32b  trunk stages at most 170 um             final         50.7      8.6    
 top-32c  on ink-23                               final         67.4      3.4       --        0            118254      --
 top-32d  ingress hold repaired 5 ps early        final         60.6      6.8       --        0            118254      --
 top-32   on ink-24 = ink-25, release 1.2         sign-off 9    65.9      11.0      0         0, 0         118254      53.61
+top-33   t11 on ink-27, release 1.2.1            sign-off 10   32.6      11.2      0         0            118254      54.13
 =======  ======================================  ============  ========  ========  ========  ===========  ==========  ==================
 
 Records:
@@ -155,6 +156,9 @@ Records:
   cells and power against release 1.1 (top-32a to top-32, ink-23 to ink-25).
 * ``mutant_survivors.rst``: the partition's three mutant survivors, caught by
   three extended runs of the bench (``so-ink-mut``, ``so-top-mut``).
+* ``power_budget.rst``: the power goals derived again with the port-driven
+  ingress wire, the savings listed against the gap, and trials t0 to t11
+  judged on one power estimate at global route (ink-27, top-33).
 * ``model_derate.rst``: the 5 % derate on the partition views' clock-to-output
   arcs in the top's sign-off timing against flat timing, on ink-25 inside
   top-32 (``model-derate``).

@@ -172,3 +172,62 @@ at SS, mask write 56.0 against 25 ps, configuration 58.4 against 30 ps,
 limiter 75.2, reset 92.7). The trials that stopped at the repair stage were not
 run through it. Flat timing of t11 passed at SS and FF in both modes (setup
 27.7 ps at SS, hold 7.1 ps at FF).
+
+Release layout
+--------------
+
+Run top-33 is t11 rebuilt from the committed flow, byte for byte (its final
+DEF compares equal). Its sign-off run and ink-27's, with ``--record``, read:
+
+===============================  ==============  ===========  ===========
+figure                           goal            release 1.2  release 1.2.1
+===============================  ==============  ===========  ===========
+partition ``power_mw``           at most 40.62   40.719       40.542
+top's own cells (instances)      --              4.5354       3.4199
+port-driven ``in_data`` nets     --              0.0495       0.0199
+top's own cells, like for like   at most 3.92    4.5849       3.4398
+top run ``power_mw``             at most 328.88  330.288      327.754
+===============================  ==============  ===========  ===========
+
+The top's own bar is the lower of 3.92 mW and 328.88 - 8 x 40.542 = 4.544 mW,
+so 3.92 mW, met by 0.48 mW. The partition fell by 70 uW more than ink-26a's
+40.612 mW because its write inputs now switch an eighth as often.
+
+``make costs-ingress`` on top-33 gives the ingress end to end:
+
+====================================  ===========  ===========
+segment                               top-32       top-33
+====================================  ===========  ===========
+port-driven nets                      0.0495 mW    0.0199 mW
+port to ``t1_data`` (nets and cells)  1.0545 mW    0.2653 mW
+``t1_data`` to ``px_data``            0.0401 mW    0.1527 mW
+``px_data`` to the partition pins     0.2307 mW    0.3329 mW
+end to end                            1.3254 mW    0.7509 mW
+====================================  ===========  ===========
+
+The port paths kept their BUFx2 port buffers, which now drive a few microns.
+They took 722 hold cells at the route stage (375 HB1, 23 HB2, 140 HB3 and
+184 HB4), which switch at the ports' rate and draw most of the 0.164 mW of
+that segment's cells. The ``px_data`` runs grew by 9,000 um, because the
+pixel registers moved toward the partitions once ``t1_data`` left them.
+
+Weak points
+-----------
+
+* The trials' estimate stops at the repair stage. The route stage's FF hold
+  repair, with its 16 ps margin, then took the top from 667 to 2,099 hold
+  cells (1,432 more, 0.055 mW in the same estimate), 763 of them on
+  ``t1_data`` inputs and 423 on the write registers' short paths from the
+  head registers. Block hold cells are 2,883, 57.8 % of release 1.1's, close
+  to the bar of 60 %.
+* The clock tree's estimate moved by up to 0.24 mW with placement alone, so
+  the single-trial comparisons for the spare flops and the branch buffers
+  could read the other way on another placement.
+* The trial estimates take the activity of the ports and synthesized cells
+  from one sign-off run for each RTL; the layout's own cells take what the
+  timer propagates, so the estimates are not sign-off's figures (t7: 3.49
+  against 3.66 mW).
+* The write registers for each partition add 518 registers and double the
+  repair repeaters (6,498), and their runs hold more wire than the broadcast
+  tree. Each run switches only with the halves sent to its own partition, so
+  their power follows the mask-load rate, which the workload sets.
