@@ -4,8 +4,10 @@ set reports $build/reports
 
 # SPARE FLOP CLOCK PINS
 # Sinks of the tree, the spare flops drew branches of their own to clusters away from
-# other registers. They leave their clock for the build, and each joins the nearest leaf
-# of that same clock afterwards, so that it stays on its scan chain's domain.
+# other registers. They leave their clock for the build, and each joins the nearest
+# free-running leaf of that same clock afterwards, so that it stays on its scan chain's
+# domain and can serve any fix. On gated leaves (top-33) the equivalence check could not
+# decide the next state of three mask-load spares.
 set block [ord::get_db_block]
 set spare_clock_pins {}
 foreach inst [$block getInsts] {
@@ -28,7 +30,9 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R} \
   -max_skew 30 -max_slew 55
 
-# SPARE FLOPS ON THE NEAREST LEAF
+# SPARE FLOPS ON THE NEAREST FREE LEAF
+# The walk goes through buffers and inverters only, so that no leaf behind a clock gate
+# is taken.
 proc register_leaves {root} {
   set leaves {}
   set pending [list $root]
@@ -39,7 +43,7 @@ proc register_leaves {root} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set master [[[$iterm getInst] getMaster] getName]
-      if {[regexp {^(BUF|ICG|INV)} $master]} {
+      if {[regexp {^(BUF|INV)} $master]} {
         foreach output [[$iterm getInst] getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]
