@@ -275,7 +275,7 @@ record *Power budget of release 1.2.1* or *Partition clock power of release
        times that of the registers' outputs.
      - Each ``t1_data`` register is held under its port through global
        placement.
-     - t1, top-33
+     - t1, top-34
    * - RP-3
      - The broadcast ``mw_data`` and ``mw_addr`` runs drew 1.04 mW, 852
        repeaters on 64 nets for the data alone.
@@ -283,19 +283,19 @@ record *Power budget of release 1.2.1* or *Partition clock power of release
        sent switched the runs to all of them.
      - A write register set for each partition (RTL), next to the head
        registers that load it.
-     - t8, top-33
+     - t8, top-34
    * - RP-4
      - Egress drivers drew 0.20 mW, every one a BUFx12f.
      - The repeater plan had no size below BUFx12f.
      - Each driver sized by its run (integration notes, section Sizes by
        stage).
-     - t3, top-33
+     - t3, top-34
    * - RP-5
      - The top's clock tree took 119 to 174 BUFx12f.
      - BUFx12f was offered to every level of the tree.
      - BUFx12f for the root alone; the top's spare flops join the nearest
-       leaf of their own clock.
-     - t6, t11, top-33
+       free-running leaf of their own clock.
+     - t6, t11, top-34
 
 Plan review of release 1.2.1
 ----------------------------
@@ -329,7 +329,7 @@ before any layout. Each finding was covered as listed.
      - The wire's switching computed for top-29 and top-32 from their
        sign-off runs and added to release 1.1's figure; the goals derived
        again by the same rule; savings listed against the whole gap.
-     - ``make costs-ingress``, sign-off's power on top-33
+     - ``make costs-ingress``, sign-off's power on top-34
    * - DR-22
      - Trials judged at placement would not see the clock and hold cells
        that their changes cause on the ingress paths.
@@ -344,14 +344,14 @@ before any layout. Each finding was covered as listed.
      - serious
      - The chosen top run through the input-arrival report at FF and SS over
        all eight partitions.
-     - ``make ink-input-arrival`` on t11 and top-33, flat hold at FF
+     - ``make ink-input-arrival`` on t11 and top-34, flat hold at FF
    * - DR-24
      - The nearest-leaf rule would put the mask-load cluster's ``fab_clk``
        spare flops on a ``core_clk`` leaf, off their chain's domain, and a
        free-running use of a gated spare changes a clock net.
      - serious
-     - The top's spare flops join only leaves of their own clock, and every
-       spare flop's clock is checked against its chain's; the spare tables
+     - The top's spare flops join only free-running leaves of their own
+       clock, and every spare flop's clock is checked against its chain's; the spare tables
        state the clock-net change and the ``[frozen]`` entry that it needs.
      - ``make spare-clocks``, ``make check-scan-top`` through chains 16 to
        18, the integration notes' spare tables

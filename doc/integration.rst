@@ -528,15 +528,15 @@ of release 1.2.1*, section Trials):
   Since release 1.2.1 they carry only the configuration buses, which switch
   rarely (under 0.01 mW in all), so shorter stages were not tried.
 
-Cells by size on top-33, the release 1.2.1 top, read the same way:
+Cells by size on top-34, the release 1.2.1 top, read the same way:
 
 =================  =====  ===================================================
 class              cells  sizes
 =================  =====  ===================================================
-repair repeaters   6,498  BUFx12 3,196, BUFx3 851, BUFx5 775, BUFx6f 496,
-                          BUFx4 256, BUFx16f 207, BUFx8 160, BUFx2 263,
-                          BUFx12f 135, BUFx4f 119, BUFx10 36, BUFx24 3,
-                          HB1xp67 1
+repair repeaters   6,514  BUFx12 3,177, BUFx3 946, BUFx5 755, BUFx6f 506,
+                          BUFx2 329, BUFx4 244, BUFx16f 180, BUFx8 152,
+                          BUFx4f 104, BUFx12f 81, BUFx10 34, BUFx24 5,
+                          HB2xp67 1
 trunk stages       399    BUFx16f 223, BUFx12f 176
 egress drivers     2,056  BUFx5 1,013, BUFx3 337, BUFx16f 289, BUFx6f 197,
                           BUFx12f 171, BUFx8 30, BUFx10 19
@@ -736,73 +736,69 @@ cluster        registers that place it
 ``mask_load``  ``u_ml_fifo`` write side (entries, write pointer)
 =============  =========================================================
 
-The table below holds the places on the final layout of run top-33. It is
+The table below holds the places on the final layout of run top-34. It is
 written by ``python3 scripts/spare_table.py build/mpa_top/final.def``, and the
 centre is the mean origin of the cluster's cells.
 
 =============  =========================  ============  ============  =========  =======  =====  ====  =====  =====
 cluster        near                       clock         centre (um)   inverters  buffers  flops  ties  gates  cells
 =============  =========================  ============  ============  =========  =======  =====  ====  =====  =====
-``limiter``    limiter arithmetic         ``core_clk``  39.1, 394.7   10         2        4      2     19     37
+``limiter``    limiter arithmetic         ``core_clk``  39.2, 395.0   10         2        4      2     19     37
 ``hub``        configuration decoder      ``core_clk``  79.9, 445.1   10         2        4      2     19     37
 ``ingress``    ingress port registers     ``core_clk``  76.0, 441.3   10         2        4      2     19     37
-``credit``     egress credit counters     ``core_clk``  122.8, 259.4  10         2        4      2     19     37
-``mask_load``  mask-load FIFO write side  ``fab_clk``   30.6, 417.1   10         2        4      2     19     37
+``credit``     egress credit counters     ``core_clk``  122.9, 259.4  10         2        4      2     19     37
+``mask_load``  mask-load FIFO write side  ``fab_clk``   30.7, 417.0   10         2        4      2     19     37
 =============  =========================  ============  ============  =========  =======  =====  ====  =====  =====
 
 The limiter and credit clusters sit in channels between partitions, because
-the centres of that logic fall on partitions there. On top-33 the chains'
+the centres of that logic fall on partitions there. On top-34 the chains'
 nearest-neighbour split put the hub's and ingress's eight spare flops on
 chain 16, the limiter's and credit's eight on chain 17, and the four
 ``fab_clk`` flops on chain 18. ``make cells``
 counts the 185 cells as their own kind, ``spare``. As in the partition,
 sign-off's structure check flags none of them.
 
-The top's clock stage treats its spare flops as the partition's does, but
-joins each only to a leaf of its own clock: as sinks of the tree, on top-32,
-they drew branches of their own (``clknet_leaf_29_core_clk`` drove three spare
-flops and nothing else), and the nearest leaf of all to the mask-load
-cluster's ``fab_clk`` flops was a ``core_clk`` leaf 3.1 um away, which would
-have put them on another domain than chain 18's. ``make spare-clocks`` fails
-on a copy of top-32 with ``spare_mask_load_flop_0`` moved to that leaf. On
-the trial layouts the change saved the tree 0.055 mW and the flops' own clock
-pins 0.012 mW on one placement, and read the other way on another (*Power
-budget of release 1.2.1*, section Trials). ``make spare-clocks`` gives them
-from the final layout of run top-33, with the columns of the partition's
-table:
+The top's clock stage takes its spare flops off the clock for the build, as
+the partition's does, but joins each only to the nearest free-running leaf of
+its own clock. As sinks of the tree, on top-32, they drew branches of their
+own (``clknet_leaf_29_core_clk`` drove three spare flops and nothing else).
+The nearest leaf of all to the mask-load cluster's ``fab_clk`` flops was a
+``core_clk`` leaf 3.1 um away, which would have put them on another domain
+than chain 18's; ``make spare-clocks`` fails on a copy of top-32 with
+``spare_mask_load_flop_0`` moved to that leaf. On gated leaves of their own
+clock (top-33) sign-off's equivalence check left three mask-load spares'
+next states undecided, so the top keeps its spare flops free-running, where
+each can serve any fix as it stands. ``make spare-clocks`` gives them from the
+final layout of run top-34, with the columns of the partition's table:
 
-==========================  ===========================  ========================================  ============  =====  ============  ===========================  =============
-flop                        clock leaf                   clock gate                                clock         chain  chain clock   nearest free leaf            distance (um)
-==========================  ===========================  ========================================  ============  =====  ============  ===========================  =============
-``spare_credit_flop_0``     ``clknet_leaf_32_core_clk``  free-running                              ``core_clk``  17     ``core_clk``  ``clknet_leaf_32_core_clk``  0.4
-``spare_credit_flop_1``     ``clknet_leaf_32_core_clk``  free-running                              ``core_clk``  17     ``core_clk``  ``clknet_leaf_32_core_clk``  1.1
-``spare_credit_flop_2``     ``clknet_leaf_32_core_clk``  free-running                              ``core_clk``  17     ``core_clk``  ``clknet_leaf_32_core_clk``  0.6
-``spare_credit_flop_3``     ``clknet_leaf_32_core_clk``  free-running                              ``core_clk``  17     ``core_clk``  ``clknet_leaf_32_core_clk``  1.4
-``spare_hub_flop_0``        ``clknet_leaf_15__02722_``   ``u_ingress.u_pixel_gate.u_cell``         ``core_clk``  16     ``core_clk``  ``clknet_leaf_41_core_clk``  26.1
-``spare_hub_flop_1``        ``clknet_leaf_15__02722_``   ``u_ingress.u_pixel_gate.u_cell``         ``core_clk``  16     ``core_clk``  ``clknet_leaf_41_core_clk``  24.7
-``spare_hub_flop_2``        ``clknet_leaf_15__02722_``   ``u_ingress.u_pixel_gate.u_cell``         ``core_clk``  16     ``core_clk``  ``clknet_leaf_41_core_clk``  23.4
-``spare_hub_flop_3``        ``clknet_leaf_15__02722_``   ``u_ingress.u_pixel_gate.u_cell``         ``core_clk``  16     ``core_clk``  ``clknet_leaf_41_core_clk``  23.5
-``spare_ingress_flop_0``    ``clknet_leaf_15__02722_``   ``u_ingress.u_pixel_gate.u_cell``         ``core_clk``  16     ``core_clk``  ``clknet_leaf_41_core_clk``  26.5
-``spare_ingress_flop_1``    ``clknet_leaf_15__02722_``   ``u_ingress.u_pixel_gate.u_cell``         ``core_clk``  16     ``core_clk``  ``clknet_leaf_41_core_clk``  25.1
-``spare_ingress_flop_2``    ``clknet_leaf_15__02722_``   ``u_ingress.u_pixel_gate.u_cell``         ``core_clk``  16     ``core_clk``  ``clknet_leaf_41_core_clk``  23.5
-``spare_ingress_flop_3``    ``clknet_leaf_15__02722_``   ``u_ingress.u_pixel_gate.u_cell``         ``core_clk``  16     ``core_clk``  ``clknet_leaf_41_core_clk``  22.2
-``spare_limiter_flop_0``    ``clknet_leaf_22_core_clk``  free-running                              ``core_clk``  17     ``core_clk``  ``clknet_leaf_22_core_clk``  2.3
-``spare_limiter_flop_1``    ``clknet_leaf_22_core_clk``  free-running                              ``core_clk``  17     ``core_clk``  ``clknet_leaf_22_core_clk``  1.5
-``spare_limiter_flop_2``    ``clknet_leaf_22_core_clk``  free-running                              ``core_clk``  17     ``core_clk``  ``clknet_leaf_22_core_clk``  1.7
-``spare_limiter_flop_3``    ``clknet_leaf_22_core_clk``  free-running                              ``core_clk``  17     ``core_clk``  ``clknet_leaf_22_core_clk``  3.5
-``spare_mask_load_flop_0``  ``clknet_leaf_3__02737_``    ``u_ml_fifo.g_entry\[5\].u_gate.u_cell``  ``fab_clk``   18     ``fab_clk``   ``clknet_leaf_9_fab_clk``    12.5
-``spare_mask_load_flop_1``  ``clknet_leaf_2__02733_``    ``u_ml_fifo.g_entry\[1\].u_gate.u_cell``  ``fab_clk``   18     ``fab_clk``   ``clknet_leaf_10_fab_clk``   12.7
-``spare_mask_load_flop_2``  ``clknet_leaf_2__02733_``    ``u_ml_fifo.g_entry\[1\].u_gate.u_cell``  ``fab_clk``   18     ``fab_clk``   ``clknet_leaf_10_fab_clk``   12.4
-``spare_mask_load_flop_3``  ``clknet_leaf_4__02734_``    ``u_ml_fifo.g_entry\[2\].u_gate.u_cell``  ``fab_clk``   18     ``fab_clk``   ``clknet_leaf_7_fab_clk``    15.7
-==========================  ===========================  ========================================  ============  =====  ============  ===========================  =============
+==========================  ===========================  ============  ============  =====  ============  ===========================  =============
+flop                        clock leaf                   clock gate    clock         chain  chain clock   nearest free leaf            distance (um)
+==========================  ===========================  ============  ============  =====  ============  ===========================  =============
+``spare_credit_flop_0``     ``clknet_leaf_32_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_32_core_clk``  0.4
+``spare_credit_flop_1``     ``clknet_leaf_32_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_32_core_clk``  1.6
+``spare_credit_flop_2``     ``clknet_leaf_32_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_32_core_clk``  0.6
+``spare_credit_flop_3``     ``clknet_leaf_32_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_32_core_clk``  0.5
+``spare_hub_flop_0``        ``clknet_leaf_41_core_clk``  free-running  ``core_clk``  16     ``core_clk``  ``clknet_leaf_41_core_clk``  26.1
+``spare_hub_flop_1``        ``clknet_leaf_41_core_clk``  free-running  ``core_clk``  16     ``core_clk``  ``clknet_leaf_41_core_clk``  24.7
+``spare_hub_flop_2``        ``clknet_leaf_41_core_clk``  free-running  ``core_clk``  16     ``core_clk``  ``clknet_leaf_41_core_clk``  23.4
+``spare_hub_flop_3``        ``clknet_leaf_41_core_clk``  free-running  ``core_clk``  16     ``core_clk``  ``clknet_leaf_41_core_clk``  22.1
+``spare_ingress_flop_0``    ``clknet_leaf_41_core_clk``  free-running  ``core_clk``  16     ``core_clk``  ``clknet_leaf_41_core_clk``  26.5
+``spare_ingress_flop_1``    ``clknet_leaf_41_core_clk``  free-running  ``core_clk``  16     ``core_clk``  ``clknet_leaf_41_core_clk``  25.1
+``spare_ingress_flop_2``    ``clknet_leaf_41_core_clk``  free-running  ``core_clk``  16     ``core_clk``  ``clknet_leaf_41_core_clk``  23.6
+``spare_ingress_flop_3``    ``clknet_leaf_41_core_clk``  free-running  ``core_clk``  16     ``core_clk``  ``clknet_leaf_41_core_clk``  22.2
+``spare_limiter_flop_0``    ``clknet_leaf_22_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_22_core_clk``  1.4
+``spare_limiter_flop_1``    ``clknet_leaf_22_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_22_core_clk``  0.9
+``spare_limiter_flop_2``    ``clknet_leaf_22_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_22_core_clk``  2.3
+``spare_limiter_flop_3``    ``clknet_leaf_22_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_22_core_clk``  2.7
+``spare_mask_load_flop_0``  ``clknet_leaf_9_fab_clk``    free-running  ``fab_clk``   18     ``fab_clk``   ``clknet_leaf_9_fab_clk``    12.5
+``spare_mask_load_flop_1``  ``clknet_leaf_9_fab_clk``    free-running  ``fab_clk``   18     ``fab_clk``   ``clknet_leaf_10_fab_clk``   12.3
+``spare_mask_load_flop_2``  ``clknet_leaf_9_fab_clk``    free-running  ``fab_clk``   18     ``fab_clk``   ``clknet_leaf_10_fab_clk``   12.2
+``spare_mask_load_flop_3``  ``clknet_leaf_9_fab_clk``    free-running  ``fab_clk``   18     ``fab_clk``   ``clknet_leaf_10_fab_clk``   15.8
+==========================  ===========================  ============  ============  =====  ============  ===========================  =============
 
-The nearest free leaf counts no spare flop, so it shows how far the nearest
-functional register on a free leaf lies. The hub's and ingress's flops now sit
-on the pixel registers' gated leaf, 22 to 27 um from a free one, and the
-mask-load flops on the FIFO entries' gated leaves, 12 to 16 um from a free
-``fab_clk`` leaf. A fix that needs them free-running moves their clock pin as
-the partition's list above describes, and the ECO's ``[frozen]`` table must
-allow that clock-net change in the same way.
+The nearest free leaf counts no spare flop, so it can name another leaf than
+the flop's own. The hub's and ingress's flops share a leaf with functional
+registers 22 to 27 um away, and the mask-load flops one 12 to 16 um away.
 
 Release 1.1 ECO
 ---------------

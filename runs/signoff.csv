@@ -17,16 +17,16 @@ mpa_ink,wire_length_um,94419.4
 mpa_top,bench_ink_pixels_per_cycle,16
 mpa_top,bench_latency_cycles,8
 mpa_top,bench_loop_cycles,7
-mpa_top,cell_area_um2,3118.34
+mpa_top,cell_area_um2,3096.49
 mpa_top,core_area_um2,117984
 mpa_top,die_area_um2,118254
 mpa_top,excepted_endpoints,336
 mpa_top,exceptions,10
-mpa_top,hold_slack_ns,0.011234
+mpa_top,hold_slack_ns,0.00952
 mpa_top,max_delays_ns,0.943
 mpa_top,period_ns,0.943
-mpa_top,power_mw,327.754
-mpa_top,setup_slack_ns,0.032596
+mpa_top,power_mw,327.751
+mpa_top,setup_slack_ns,0.035629
 mpa_top,synth_cells,5698
-mpa_top,timed_endpoints,15408
-mpa_top,wire_length_um,547222
+mpa_top,timed_endpoints,17534
+mpa_top,wire_length_um,546864

@@ -217,7 +217,7 @@ With ``TOP_VIEWS`` set to a folder without the partition abstract, the LEF
 reader's error (ORD-0001, file does not exist) left the GUI waiting, and make
 failed at the 600 s limit with the log's last lines.
 
-``doc/images/mpa_top_egress.png`` is top-33 (release 1.2.1) on the final
+``doc/images/mpa_top_egress.png`` is top-34 (release 1.2.1) on the final
 layout, where the check counted 514 nets of 514 for each of inks 3 to 7, drawn by ``make top-egress-picture EGRESS_PICTURE_STAGE=final`` and
 copied there. At its scale the nets of one ink merge into one band, so the
 count, not the picture, shows that none is missing. Top-30c was not drawn
