@@ -2,7 +2,7 @@ Runs
 ====
 
 Partition ``mpa_ink``, from the placed layout onwards, and the top ``mpa_top``
-(runs top-01 to top-33). Slacks are the flow's own figures (SS setup, FF hold,
+(runs top-01 to top-34). Slacks are the flow's own figures (SS setup, FF hold,
 functional mode), on extracted parasitics from the final stage on and on
 placement estimates before it, unless a sign-off run is named. In the
 partition TNS was 0 at SS and FF in every run that reached the final stage,
@@ -100,7 +100,8 @@ top-32b  trunk stages at most 170 um             final         50.7      8.6    
 top-32c  on ink-23                               final         67.4      3.4       --        0            118254      --
 top-32d  ingress hold repaired 5 ps early        final         60.6      6.8       --        0            118254      --
 top-32   on ink-24 = ink-25, release 1.2         sign-off 9    65.9      11.0      0         0, 0         118254      53.61
-top-33   t11 on ink-27, release 1.2.1            sign-off 10   32.6      11.2      0         0            118254      54.13
+top-33   t11 on ink-27                           sign-off 10   32.6      11.2      0         0            118254      54.13
+top-34   spare flops on free leaves, 1.2.1       sign-off 11   35.6      9.5       0         0            118254      54.11
 =======  ======================================  ============  ========  ========  ========  ===========  ==========  ==================
 
 Records:
@@ -158,7 +159,7 @@ Records:
   three extended runs of the bench (``so-ink-mut``, ``so-top-mut``).
 * ``power_budget.rst``: the power goals derived again with the port-driven
   ingress wire, the savings listed against the gap, and trials t0 to t11
-  judged on one power estimate at global route (ink-27, top-33).
+  judged on one power estimate at global route (ink-27, top-33, top-34).
 * ``model_derate.rst``: the 5 % derate on the partition views' clock-to-output
   arcs in the top's sign-off timing against flat timing, on ink-25 inside
   top-32 (``model-derate``).

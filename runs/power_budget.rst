@@ -160,7 +160,8 @@ on, when only the quiet configuration buses still had them.
   clock pins 0.012 mW. On t1 the same change read the other way (t4), so the
   spare treatment stands on the better of the two and on its own pins.
 
-Trial t11 was taken to the final stage and became the flow of release 1.2.1.
+Trial t11 was taken to the final stage and became the flow of release 1.2.1,
+with one change after its first release run (section Release layout).
 Sign-off's power on t7's final layout (``signoff run --only design,power``,
 with the partitions at zero) read 3.66 mW for the top alone, against 3.49 mW
 estimated on its repair stage.
@@ -177,49 +178,53 @@ Release layout
 --------------
 
 Run top-33 is t11 rebuilt from the committed flow, byte for byte (its final
-DEF compares equal). Its sign-off run and ink-27's, with ``--record``, read:
+DEF compares equal). In the first release run its spare flops on gated leaves
+left three next states undecided in sign-off's equivalence check, so run
+top-34 puts the top's spare flops on the nearest free-running leaf of their
+own clock instead (*Integration of the mask allocator*, section Top spare
+cells). The record runs of ink-27, top-33 and top-34 read:
 
-===============================  ==============  ===========  ===========
-figure                           goal            release 1.2  release 1.2.1
-===============================  ==============  ===========  ===========
-partition ``power_mw``           at most 40.62   40.719       40.542
-top's own cells (instances)      --              4.5354       3.4199
-port-driven ``in_data`` nets     --              0.0495       0.0199
-top's own cells, like for like   at most 3.92    4.5849       3.4398
-top run ``power_mw``             at most 328.88  330.288      327.754
-===============================  ==============  ===========  ===========
+===============================  ==============  ===========  =======  =======
+figure                           goal            release 1.2  top-33   top-34
+===============================  ==============  ===========  =======  =======
+partition ``power_mw``           at most 40.62   40.719       40.542   40.542
+top's own cells (instances)      --              4.5354       3.4199   3.4170
+port-driven ``in_data`` nets     --              0.0495       0.0199   0.0200
+top's own cells, like for like   at most 3.92    4.5849       3.4398   3.4370
+top run ``power_mw``             at most 328.88  330.288      327.754  327.751
+===============================  ==============  ===========  =======  =======
 
 The top's own bar is the lower of 3.92 mW and 328.88 - 8 x 40.542 = 4.544 mW,
 so 3.92 mW, met by 0.48 mW. The partition fell by 70 uW more than ink-26a's
 40.612 mW because its write inputs now switch an eighth as often.
 
-``make costs-ingress`` on top-33 gives the ingress end to end:
+``make costs-ingress`` gives the ingress end to end:
 
 ====================================  ===========  ===========
-segment                               top-32       top-33
+segment                               top-32       top-34
 ====================================  ===========  ===========
-port-driven nets                      0.0495 mW    0.0199 mW
-port to ``t1_data`` (nets and cells)  1.0545 mW    0.2653 mW
-``t1_data`` to ``px_data``            0.0401 mW    0.1527 mW
-``px_data`` to the partition pins     0.2307 mW    0.3329 mW
-end to end                            1.3254 mW    0.7509 mW
+port-driven nets                      0.0495 mW    0.0200 mW
+port to ``t1_data`` (nets and cells)  1.0545 mW    0.2702 mW
+``t1_data`` to ``px_data``            0.0401 mW    0.1532 mW
+``px_data`` to the partition pins     0.2307 mW    0.3351 mW
+end to end                            1.3254 mW    0.7586 mW
 ====================================  ===========  ===========
 
 The port paths kept their BUFx2 port buffers, which now drive a few microns.
-They took 722 hold cells at the route stage (375 HB1, 23 HB2, 140 HB3 and
-184 HB4), which switch at the ports' rate and draw most of the 0.164 mW of
-that segment's cells. The ``px_data`` runs grew by 9,000 um, because the
-pixel registers moved toward the partitions once ``t1_data`` left them.
+They took about 720 hold cells at the route stage, which switch at the ports'
+rate and draw most of that segment's cells. The ``px_data`` runs grew by
+9,700 um, because the pixel registers moved toward the partitions once
+``t1_data`` left them.
 
 Weak points
 -----------
 
 * The trials' estimate stops at the repair stage. The route stage's FF hold
-  repair, with its 16 ps margin, then took the top from 667 to 2,099 hold
+  repair, with its 16 ps margin, then took top-33 from 667 to 2,099 hold
   cells (1,432 more, 0.055 mW in the same estimate), 763 of them on
   ``t1_data`` inputs and 423 on the write registers' short paths from the
-  head registers. Block hold cells are 2,883, 57.8 % of release 1.1's, close
-  to the bar of 60 %.
+  head registers. On top-34 block hold cells are 2,846, 57.1 % of release
+  1.1's, close to the bar of 60 %.
 * The clock tree's estimate moved by up to 0.24 mW with placement alone, so
   the single-trial comparisons for the spare flops and the branch buffers
   could read the other way on another placement.
