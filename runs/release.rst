@@ -1,3 +1,139 @@
+Release 1.2.1
+=============
+
+Release 1.2.1 is commit ``bd7a419``. From a fresh clone of it, with no build
+folder, we ran ``make signoff``, then ``make handoff``, then the sign-off
+command with ``--release`` on each level, in that order and in one clone
+(started 22:51 UTC on 2026-12-26, ended 23:54). No other run shared the
+machine.
+
+make signoff
+------------
+
+1,969 s in all, 17 of 17 steps passed. The partition built from its RTL to
+GDS and views in 32 s and the top to its merged GDS in 93 s. With no patch in
+``eco/`` no ECO was built.
+
+.. code-block:: text
+
+   SIGNOFF PASS mpa_ink: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults [544 s]
+   SIGNOFF PASS mpa_top: 33 passed; not applicable: antenna [1227 s]
+   PASS  equiv        6 of 6 items passed (top; compared with scan_en = 0, test_mode = 0)
+   PASS  frozen       4 of 4 items passed (ports, pins, pin order, outline against release 1.1)
+   PASS  goals        6 of 6 items passed (top)
+   PASS  faults       10 of 10 items passed
+   PASS  drc          3 of 3 items passed     PASS  lvs  7 of 7 items passed
+   macros: PASS     floorplan: PASS (both levels)   scan: PASS (both levels)
+   reset: PASS      bound: PASS                     slvt: PASS (6.9 % / 9.3 %)
+   channels: PASS (widest 11.988 um of 12.0)        ir: PASS (2.503 % of 3.0)
+   pin-order: PASS (2443 ports)                     spares: PASS
+   flat func SS: setup 27.7 ps, hold 23.7 ps, skew 63.2 ps
+   flat func FF: setup 270.0 ps, hold 7.1 ps, skew 37.1 ps
+   signoff: 17 passed, 0 failed
+
+Every figure of both sign-off runs equals that recorded for ink-27 and top-34
+(sign-off's ``record`` check compares them, below). The DEFs were not
+compared byte for byte with the record runs', whose build folder no longer
+exists.
+
+==========================  ================  ================
+figure                      mpa_ink           mpa_top
+==========================  ================  ================
+setup at SS                 +34.7 ps          +35.6 ps
+hold at FF                  +6.9 ps           +9.5 ps
+power (bar)                 40.542 mW         327.751 mW
+                            (40.62)           (328.88)
+clock power                 0.761 mW          0.868 mW
+static IR drop              0.391 %           2.112 %
+placed cells                13,413            17,636
+timed endpoints             14,528            17,534
+clock skew                  29.0 ps           30.3 ps
+SLVT share                  6.9 %             9.3 %
+mutants, own bench alone    96.7 %, 100 %     93.3 %, 95.0 %
+==========================  ================  ================
+
+The partition's timing views are written one corner a session (section
+*Views for the top* of the partition's makefile) from constraints without
+the driving cell. In this run the fastest clock-to-output arc of the views
+(``eg_data[105]``) is 276.95 ps at SS, 193.90 ps at TT and 147.07 ps at FF, so
+the fast view carries the fast corner's arcs and not the slow ones.
+
+make handoff
+------------
+
+50 s. Every view of both levels written and read back (40 items), each GDS
+within its outline:
+
+.. code-block:: text
+
+   handoff: ok mpa_ink GDS extent (0,0;114.156,66.222) within the LEF outline (0,0;114.156,66.222)
+   handoff: ok mpa_top GDS extent (0,0;250.56,471.96) within the LEF outline (0,0;250.56,471.96)
+   handoff: PASS mpa_ink, mpa_top
+
+Release bars
+------------
+
+``signoff run signoff/NAME.toml --release`` on each level, after the steps
+above, each with its own ``--out`` (the partition 548 s, the top 1,179 s):
+
+.. code-block:: text
+
+   SIGNOFF PASS mpa_ink: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mpa_top: 33 passed; not applicable: antenna
+   PASS  record       17 of 17 items passed (partition), 18 of 18 (top)
+   PASS  levels       1 of 1 items passed     PASS  goals   6 of 6 items passed
+   PASS  equiv        6 of 6 items passed     PASS  frozen  4 of 4 items passed
+   PASS  faults       10 of 10 items passed   PASS  drc     3 of 3   PASS  lvs  7 of 7
+
+At a release the mutant check counts the design's own bench alone: the
+partition's catches 29 of 30 and 20 of 20 (96.7 %, 100 %), the top's 28 of 30
+and 19 of 20 (93.3 %, 95.0 %), as at release 1.2. The first bench alone
+misses, as sign-off lists them:
+
+.. code-block:: text
+
+   mpa_ink  survivor 7 (all): rtl/mpa_mask_reader.sv:68: u_mask_reader.g_bank[1].reading stuck at 1 in 'reading || writing', in the logic of u_mask_reader.g_bank[1].u_high.enable
+   mpa_top  survivor 10 (all): rtl/mpa_clock_gate.sv:9: u_ink0.u_factor_table.g_row[0].u_gate.clock inverted at pin CLK of u_ink2.u_factor_table.g_row[59].u_gate.u_cell
+   mpa_top  survivor 14 (all): rtl/mpa_ink.sv:84: u_ink0.scan_en stuck at 0 in 'scan_en || test_mode', in the logic of u_ink1.u_factor_table.g_row[0].u_gate.test_enable
+   mpa_top  survivor 104 (control): rtl/mpa_mask_reader.sv:97: u_ink6.u_balancer.reset inverted in 'p1_valid || reset', in the logic of u_ink6.u_mask_reader.u_low_gate.enable
+
+These stay as misses of the first bench: the release bar counts it alone,
+while the sign-off runs of ``make signoff`` above, which count both benches,
+give 100 % of all and of control mutants at both levels (figures
+``mutants_percent`` and ``control_mutants_percent``;
+``runs/mutant_survivors.rst``). ``signoff/pending`` is empty.
+
+Not run for the release: a drop analysis with the chip's own bump map or
+package.
+
+The commits after ``bd7a419`` change records and the README only.
+
+First run, at ``45c6877``
+-------------------------
+
+The first clone, of ``45c6877`` (ink-27 and top-33), ran ``make signoff`` in
+2,715 s. The partition passed (SIGNOFF PASS, 29 passed; mutants 96.7 % and
+100 % by the first bench), and all 16 own checks passed, the spare clock
+check among them. The top failed two checks:
+
+* ``equiv``: three spare flops of the mask-load cluster, which top-33 had put
+  on gated leaves of ``fab_clk``, left their next states undecided, and an
+  undecided proof is no pass.
+* ``record``: the configuration still held top-32's count of timed endpoints
+  (15,408 against 17,534 in that run).
+
+DRC, LVS, the frozen interface (4 of 4), the ten faults, the goals (6 of 6)
+and the mutants (93.3 % and 95.0 % by the first bench) passed at the top, and
+``make handoff`` passed in 60 s. The release run of the partition was stopped
+once the top's failure was known. The top's spare flops then moved to the
+nearest free-running leaf of their own clock (``83f1f0c``, top-34, whose
+equivalence check passes 6 of 6), and the record was run again on top-34
+(``bd7a419``). Between the two runs the top's clock stage changed
+(``83f1f0c``) and, besides the records, the specification's and the
+interface note's change history entries for release 1.2.1 came in
+(``907c7da``); no RTL or other flow file changed.
+
+
 Release 1.2
 ===========
 
