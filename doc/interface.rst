@@ -80,18 +80,20 @@ address  name             fields                                       reset
                           values below 1 read as 1, above 9 as 9
 0x08+k   ``BOUNDARY``     ``[8:0]`` boundary ``k+1`` (k = 0 to 6),      32(k+1)
                           0 to 256; larger values read as 256
-0x10     ``BALANCE``      ``[0]`` enable, ``[7:4]`` interval, log2 of   0, 0
-                          pixel beats
+0x10     ``BALANCE``      ``[0]`` enable, ``[1]`` line, ``[7:4]``       0, 0, 0
+                          interval, log2 of pixel beats
 0x18+p   ``OFFSET``       ``[5:0]`` nozzle offset of pass ``p`` in      0
                           pixels, clamped to ``NOZZLE_OFFSET_MAX``
 =======  ===============  ===========================================  ========
 
 Writes to other addresses do nothing. No register can be read back.
 
-Every write applies to the beats after its slot and to none before it, with two
-exceptions. An ``OFFSET`` write applies from the first line start after its
-slot (see the packer below). A ``POSITION`` write sets the position of the next
-pixel beat, which then steps from there.
+Every write applies to the beats after its slot and to none before it, with
+three exceptions. An ``OFFSET`` write applies from the first line start after
+its slot (see the packer below). A ``POSITION`` write sets the position of the
+next pixel beat, which then steps from there. A ``BALANCE`` write in the slot
+right after a pixel beat already decides whether that beat's step waits for a
+line start (see the balancer below).
 
 Top registers
 ~~~~~~~~~~~~~
@@ -197,6 +199,30 @@ beat in slot ``s`` applies to the pixel beats from slot ``s + 4`` on. A
 ``BOUNDARY`` write in slot ``s + 3`` lands on the same edge as that step. The
 step's conditions are judged on the boundaries from before that edge, without
 the write, and the write then overrides the step for its own boundary.
+
+With ``BALANCE.line`` = 1 the boundaries change only at line starts, so that
+every pixel beat of a line is compared against one set of boundaries, unless a
+``BOUNDARY`` write lands within the line:
+
+* While ``enable`` is 1, every pixel beat causes a step, whatever the interval.
+* The step caused by the pixel beat in slot ``s - 4`` is taken exactly when
+  slot ``s`` holds a pixel beat that is a line start as the packer counts them
+  (``beat`` = 0, the first pixel beat after reset and the first after a
+  ``POSITION`` write). It then applies from slot ``s`` on, like any step.
+  Otherwise it is dropped.
+* A line start whose slot ``s - 4`` holds no pixel beat starts without a step.
+
+The step's conditions, the boundaries that it uses and a ``BOUNDARY`` write in
+slot ``s - 1`` follow the rules above. With ``line`` = 0 the schedule is that
+of release 1.2.1.
+
+``line`` is read twice for a step. With the pixel beat in slot ``s - 4``, like
+``enable`` and the interval, it decides whether the interval counts. In slot
+``s - 3`` it decides whether the step waits for a line start. A ``BALANCE``
+write in slot ``s - 3``, right after the beat, therefore changes the second
+reading and not the first. A write that sets ``line`` there holds a step that
+the interval allowed until the line start. A write that clears it lets a step
+that the interval would have skipped apply from slot ``s``.
 
 Coverage and the limiter
 ------------------------
@@ -373,4 +399,9 @@ release    change
            to any partition (section Mask write queue in a partition). The
            partition reads them only with ``mw_valid``, so its function does
            not change.
+1.3        ``BALANCE[1]`` line, reset 0: with ``line`` = 1 the boundaries
+           change only at line starts (section Density balancer). Reason: a
+           step in mid-line changed the split of a head row's drops part-way
+           along the row. With ``line`` = 0 the function is that of 1.2.1.
+           Ports, latencies (8 and 7 cycles) and the top are unchanged.
 =========  ================================================================

@@ -227,7 +227,10 @@ processing in a partition. In outline:
   boundaries toward equal pass loading. A boundary moves only while it stays at
   least one from its neighbours, and no step is taken while the configured
   boundaries are out of order, so a step always narrows the heavier of the
-  two passes that the boundary separates.
+  two passes that the boundary separates. With ``BALANCE.line`` set, a step
+  waits in the count register until the slot four behind its beat, which
+  is then in the port register, and is taken only if that slot is a line
+  start, so the boundaries change only between lines.
 * Pass packer. It thins each drop by the factor of the beat's own region, read
   from a 64-entry factor table that the limiter's returns write (write-through
   bypass, cleared to no thinning by reset). A drop is kept when the bit-reversed
@@ -812,4 +815,11 @@ release    change
            sees the same ``mw_valid``, ``mw_addr`` and ``mw_data`` in every
            cycle with ``mw_valid``, and its write registers hold the last half
            sent to it in between. Ports and latencies do not change.
+1.3        ``BALANCE[1]`` line: the boundaries change only at line starts
+           while it is set. Reason: a step in mid-line changed the split of
+           a head row's drops part-way along the row. The change is the
+           balancer's alone and is built in metal on the partition's spare
+           cells of release 1.2.1 (*Integration of the mask allocator*,
+           section Release 1.3 ECO); every cell of both levels keeps its
+           master and place, and the top's layout is unchanged.
 =========  ================================================================

@@ -20,11 +20,15 @@ module mpa_balancer
   input  logic [7:0]       p3_cfg_data,
   /* verilator lint_on UNUSEDSIGNAL */
 
+  input  logic             p1_valid,       // slot four behind the count register
+  input  logic             p1_line_start,
+
   output logic [6:0][8:0]  boundaries
 );
 
   logic             write_balance;
   logic             balance_enable;
+  logic             balance_line;
   logic [3:0]       balance_interval;
   logic [14:0]      beat_count;
   logic [14:0]      interval_mask;
@@ -53,6 +57,8 @@ module mpa_balancer
   logic             count_valid;
   logic [5:0]       count_region;
   logic             count_step;
+  logic             step_allowed;
+  logic             count_step_allowed;
   logic [7:0][15:0] counts;
   logic             count_clock;
 
@@ -70,9 +76,11 @@ module mpa_balancer
   always_ff @(posedge clock) begin
     if (reset) begin
       balance_enable <= 1'b0;
+      balance_line <= 1'b0;
       balance_interval <= 4'd0;
     end else if (write_balance) begin
       balance_enable <= p3_cfg_data[0];
+      balance_line <= p3_cfg_data[1];
       balance_interval <= p3_cfg_data[7:4];
     end
   end
@@ -87,7 +95,7 @@ module mpa_balancer
   end
 
   assign interval_mask = ~(15'h7fff << balance_interval);
-  assign step_due = balance_enable && (beat_count & interval_mask) == 15'd0;
+  assign step_due = balance_enable && (balance_line || (beat_count & interval_mask) == 15'd0);
 
   // PASS INCREMENTS
   always_comb begin
@@ -225,7 +233,14 @@ module mpa_balancer
     end
   end
 
-  assign step = count_valid && count_step && ordered;
+  // LINE STARTS
+  // With LINE set, a step waits in the count register for the slot four
+  // behind its beat, which is in P1 now, and is dropped unless that slot is a
+  // line start. LINE is read here once more, one slot after the beat.
+  assign step_allowed = !balance_line || (p1_valid && p1_line_start);
+  assign count_step_allowed = count_step && step_allowed;
+
+  assign step = count_valid && count_step_allowed && ordered;
 
   // BOUNDARIES
   // A boundary write lands on the same edge as a step from three slots
@@ -240,7 +255,7 @@ module mpa_balancer
 
   mpa_clock_gate u_boundary_gate (
     .clock       (clock),
-    .enable      (write_boundary != 7'd0 || (count_valid && count_step) || reset),
+    .enable      (write_boundary != 7'd0 || (count_valid && count_step_allowed) || reset),
     .test_enable (test_enable),
     .gated_clock (boundary_clock)
   );

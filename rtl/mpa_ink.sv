@@ -198,6 +198,8 @@ module mpa_ink (
     .p3_cfg_valid    (p3_cfg_valid),
     .p3_cfg_addr     (p3_cfg_addr),
     .p3_cfg_data     (p3_cfg_data),
+    .p1_valid        (p1_valid),
+    .p1_line_start   (p1_line_start),
     .boundaries      (boundaries)
   );
 
