@@ -9,7 +9,7 @@ PYTHON_EXE ?= python3
 INK_VIEW_CORNERS := SS TT FF
 INK_COMMON := tools/tools.mk tools/layout.tcl flow/common/asap7.tcl flow/common/stage.tcl flow/mpa_ink/setup.tcl $(INK_SDC)
 
-.PHONY: ink ink-ci ink-early ink-synth ink-floorplan ink-pdn ink-scan ink-place ink-clock ink-route ink-final ink-gds ink-views ink-eco ink-picture ink-final-picture ink-equiv ink-signoff ink-clean
+.PHONY: ink ink-ci ink-early ink-synth ink-floorplan ink-pdn ink-scan ink-place ink-clock ink-route ink-final ink-gds ink-views ink-picture ink-final-picture ink-equiv ink-signoff ink-clean
 
 ink: ink-place ink-picture
 ink-synth: $(INK_BUILD)/synth.v
@@ -22,7 +22,6 @@ ink-route: $(INK_BUILD)/route.def
 ink-final: $(INK_BUILD)/final.def
 ink-gds: $(INK_BUILD)/final.gds
 ink-views: $(INK_VIEWS)/mpa_ink.lef $(INK_VIEWS)/mpa_ink.gds
-ink-eco: $(INK_BUILD)/eco.def
 ink-picture: $(INK_BUILD)/place.png
 ink-final-picture: $(INK_BUILD)/final.png
 ink-equiv: $(INK_BUILD)/equiv/passed
@@ -59,8 +58,6 @@ $(INK_BUILD)/final.key: $(INK_BUILD)/route.def flow/mpa_ink/finish.tcl flow/comm
 $(INK_BUILD)/gds.key: $(INK_BUILD)/final.def flow/common/gds.py flow/common/asap7.tcl FORCE
 	$(update_key)
 $(INK_BUILD)/views.key: $(INK_BUILD)/final.def flow/mpa_ink/views.tcl flow/common/abstract_outline.py $(INK_COMMON) FORCE
-	$(update_key)
-$(INK_BUILD)/eco.key: $(INK_BUILD)/clock.def flow/mpa_ink/eco.tcl $(INK_COMMON) FORCE
 	$(update_key)
 $(INK_BUILD)/picture.key: $(INK_BUILD)/place.def flow/common/picture.tcl flow/common/asap7.tcl FORCE
 	$(update_key)
@@ -101,8 +98,6 @@ $(INK_BUILD)/final.def: $(INK_BUILD)/final.key
 	$(call ink_layout_stage,finish)
 	@grep -E '^slack|^standard cells|^Vt mix' $(INK_BUILD)/logs/finish.log
 $(INK_BUILD)/final.v $(INK_BUILD)/final.spef: $(INK_BUILD)/final.def
-$(INK_BUILD)/eco.def: $(INK_BUILD)/eco.key
-	$(call ink_layout_stage,eco)
 
 # GDS
 # The kit's cells are merged into the routed layout. The SRAMs have no layout

@@ -1,10 +1,48 @@
 include = "signoff/mpa_ink.limits.toml"
 design = "designs/mpa_ink.json"
 
+# Release 1.3 is a metal-only ECO on the routed partition of release 1.2.1,
+# which is rebuilt in build/mpa_ink from the RTL kept in archive/release-1.2.1.
+# Equivalence is against release 1.3's RTL, synthesised again.
 [files]
-synth = "build/mpa_ink/synth.v"
-def = "build/mpa_ink/final.def"
-gds = "build/mpa_ink/final.gds"
+synth = "build/mpa_ink_eco/resynth/synth.v"
+def = "build/mpa_ink_eco/final.def"
+gds = "build/mpa_ink_eco/final.gds"
+
+# Every placed cell keeps its master, place and orientation, so only the
+# routing layers that the mapped connections need may change (M2 to M4 and
+# the vias between them, set before routing). M1 is not held: the check counts
+# each new VIA12 on the spare cells' pins as an M1 change, though the M1 mask
+# itself does not change (make ink-eco-masks). The line register is a spare
+# flop whose clock pin leaves its gated leaf for a free-running one.
+[frozen]
+start = "build/mpa_ink/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+except = ["spare_c5_flop_0"]
+reason = "spare_c5_flop_0 holds BALANCE.line, which every BALANCE write and reset must load, so its clock pin moves from the factor table's row 16 gate to the free-running leaf clknet_leaf_35_core_clk, 6.7 um away, that clocks the other BALANCE registers"
+
+# ECO size, from the mapping before routing: nine spare gates and the spare
+# flop connected, 21 nets that gain or lose a pin and are routed again.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 21
 
 # Power goal since release 1.2: ink-21 less the hold cells that the plan removes, spares
 # added (derived in the run record Costs of release 1.1 before recovery, section Power
