@@ -837,6 +837,114 @@ by a scripted ECO, and every cell of that layout stays where it is.
 * ``make check-handoff-release`` holds the partition's views and the top's
   LEF and pin order to those of release 1.0.1.
 
+Release 1.3 ECO
+---------------
+
+Release 1.3 adds ``BALANCE.line`` (*Interface of the mask allocator*,
+section Density balancer) in metal alone. Every cell of both levels keeps its
+master, place and orientation, taps, ties, spares and fill included, so only
+the metal and via masks that the fix needs change. The top's layout does not
+change at all.
+
+* The base is release 1.2.1's layout, built in ``build/mpa_ink`` from the
+  partition RTL of release 1.2.1 kept in ``archive/release-1.2.1`` (the
+  balancer and the partition's top, the only files that release 1.3
+  changes), and checked against the release's digests.
+* The new logic is mapped by hand onto spare cluster ``c5``, the cluster
+  nearest the balancer's step control (the count-step register stands at
+  100.0, 4.6 um and ``c5`` at 94.2, 10.7 um). Ten of its fourteen cells are
+  used, listed below. The mapping reads only nets of release 1.2.1 that run
+  on M2 to M4, so that no touched net takes M5 or M6 with it.
+* ``flow/mpa_ink/eco.tcl`` checks the driver of every net that the mapping
+  reads, moves the pins through odb, times the new paths at SS and FF on
+  placement estimates, and strips the wires of the 21 nets that gained or
+  lost a pin. ``flow/mpa_ink/eco_route.tcl`` routes those nets alone on M2
+  to M4 in a scratch layout in which every other net is held as special
+  wiring, and ``scripts/def_splice.py`` copies their routes into the patched
+  layout. ``flow/mpa_ink/eco_finish.tcl`` runs the router's rule check over
+  the whole partition, extracts and times it. Nothing is placed, added,
+  removed or resized.
+* ``make ink-eco-masks`` compares the base and ECO GDS layer by layer. The
+  revision changes M2, V1, V2, M3, V3 and M4 and nothing else, and the step
+  fails on any other set. Sign-off's ``frozen`` check holds V4 to M9 against
+  the base. It counts each new VIA12 on a spare cell's pin as an M1 change,
+  so M1 is not held there, although the M1 mask is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 9 45 28
+
+   * - cell
+     - master
+     - inputs
+     - output
+   * - ``spare_c5_inv_0``
+     - INVx2
+     - ``net1017`` (inverted ``BALANCE`` write at P3)
+     - ``eco_balance_write``
+   * - ``spare_c5_aoi22_0``
+     - AOI22x1
+     - ``eco_balance_write``, ``_01742_`` (inverted data bit 1 at P3), ``net1017``, line register QN
+     - ``eco_line_next``
+   * - ``spare_c5_and2_0``
+     - AND2x2
+     - ``net939`` (inverted reset), ``eco_line_next``
+     - ``eco_line_d``
+   * - ``spare_c5_flop_0``
+     - SDFHx1
+     - D ``eco_line_d``, clock ``clknet_leaf_35_core_clk`` (was ``_03640_``), scan input and enable unchanged
+     - QN ``scan_spare_c5_flop_0`` (inverted line, and the chain)
+   * - ``spare_c5_nor2_0``
+     - NOR2x1
+     - ``_03222_`` (inverted enable), line register QN
+     - ``eco_line_enabled``
+   * - ``spare_c5_or2_0``
+     - OR2x2
+     - ``_12876_`` (release 1.2.1 step due), ``eco_line_enabled``
+     - ``eco_step_due``, to the D of ``u_balancer.p4_step``
+   * - ``spare_c5_inv_1``
+     - INVx2
+     - ``_12878_`` (line start of the slot in P1)
+     - ``eco_line_start_n``
+   * - ``spare_c5_nor2_1``
+     - NOR2x1
+     - ``_03218_`` (inverted pixel valid in P1), ``eco_line_start_n``
+     - ``eco_line_start_pixel``
+   * - ``spare_c5_nand2_0``
+     - NAND2x1
+     - ``_03138_`` (inverted count step), on both inputs
+     - ``eco_count_step``
+   * - ``spare_c5_oai22_0``
+     - OAI22x1
+     - ``eco_count_step``, ``spare_c5_low``, line register QN, ``eco_line_start_pixel``
+     - ``eco_count_step_allowed_n``, to ``_13497_`` A (was ``_03138_``)
+
+.. image:: images/mpa_ink_eco.png
+   :width: 420
+   :alt: The ECO's used spare cells and routed nets in the partition's east half
+
+The picture (``make ink-eco-picture``, run ink-28) shows the used spare
+cells and the 21 routed nets over the partition's east half: the pixel-valid
+and line-start nets come down from the unpacker between the mask macros to
+``c5``, whose outputs reach the balancer's step control to the east.
+
+The spare flop is the line register. It has no reset pin and only QN, so it
+stores the next line value, the AND with the inverted reset clears it, and
+the gates read QN as the inverted value. Its clock pin moves 6.7 um from the
+factor table's row 16 gate, which a ``BALANCE`` write does not open, to the
+free-running leaf of the other ``BALANCE`` registers. It stays in scan chain
+1 at its place, with its scan input and enable unchanged.
+
+Spare cells left after release 1.3:
+
+=======  ==========================================  =====  =====
+cluster  left                                        gates  flops
+=======  ==========================================  =====  =====
+c0-c4    all                                         13     1
+c5       NAND2, XOR2, MAJ, BUFx4 (tie kept)          4      0
+c6-c8    all                                         13     1
+=======  ==========================================  =====  =====
+
 What is estimated
 -----------------
 

@@ -96,3 +96,11 @@ $(INK_ECO_BUILD)/equiv/passed: $(INK_ECO_BUILD)/equiv.key
 	  > $(INK_ECO_BUILD)/logs/equiv.log 2>&1 || { tail -5 $(INK_ECO_BUILD)/logs/equiv.log; exit 1; }
 	@tail -1 $(INK_ECO_BUILD)/logs/equiv.log
 	@touch $@
+
+# PICTURE
+# The used spare cells and the routed nets of the ECO, for the integration notes.
+ink-eco-picture: $(INK_ECO_BUILD)/final.def $(INK_ECO_BUILD)/touched_nets.txt flow/mpa_ink/eco_picture.tcl
+	BUILD_DIR=$(INK_ECO_BUILD) IMAGE=doc/images/mpa_ink_eco.png \
+	  $(call run_gui_picture,flow/mpa_ink/eco_picture.tcl) > $(INK_ECO_BUILD)/logs/picture.log 2>&1 \
+	  || { tail -20 $(INK_ECO_BUILD)/logs/picture.log; exit 1; }
+	@grep '^eco picture' $(INK_ECO_BUILD)/logs/picture.log
