@@ -24,6 +24,16 @@ sed -e '/^ *scan_out,$/d' -e 's/^ *output \(\[[0-9]*:0\] \)\?scan_out;/wire \1sc
   "$netlist" > "$work/in/net.v"
 cp -r "$(realpath "$stages")" "$work/in/stages"
 
+# EQUIV_RESET (such as rst_n=0) starts both designs from that reset, held for
+# EQUIV_RESET_CYCLES ticks. A netlist whose register replaces another by a
+# different structure (a spare flop with its reset made in gates) is related
+# to the RTL only from a reset.
+reset_lines=""
+if [ -n "${EQUIV_RESET:-}" ]; then
+  reset_lines="reset: {${EQUIV_RESET/=/: }}
+reset_cycles: ${EQUIV_RESET_CYCLES:-4}"
+fi
+
 liberty=$(printf "'%s', " $libs)
 cat > "$work/job.yaml" <<YAML
 input_paths:
@@ -39,10 +49,13 @@ clock: ['core_clk']
 constants: {scan_en: 0}
 hints: ['in/stages']
 threads: 6
-budget_wall_s: 900
+budget_wall_s: ${EQUIV_BUDGET_S:-900}
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 YAML
+if [ -n "$reset_lines" ]; then
+  echo "$reset_lines" >> "$work/job.yaml"
+fi
 
 cd "$work"
 eqcheck --config job.yaml
