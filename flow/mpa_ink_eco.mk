@@ -88,11 +88,14 @@ $(INK_ECO_BUILD)/resynth/synth.v: $(INK_ECO_BUILD)/resynth.key
 
 # EQUIVALENCE
 # The ECO'd netlist against release 1.3's RTL, guided by the base's synthesis
-# stages, whose names the netlist keeps.
+# stages, whose names the netlist keeps. The line register is a spare flop
+# with its reset in gates, which the check relates to the RTL only from a
+# reset, so both start from four cycles of rst_n low.
 $(INK_ECO_BUILD)/equiv/passed: $(INK_ECO_BUILD)/equiv.key
 	@mkdir -p $(INK_ECO_BUILD)/logs
 	rm -f $@
-	$(call run_equivalence,mpa_ink,$(INK_ECO_BUILD)/final.v,$(INK_BUILD)/stages,$(INK_ECO_BUILD)/equiv,$(INK_MACROS),$(INK_RELEASE_RTL)) \
+	EQUIV_RESET=rst_n=0 EQUIV_RESET_CYCLES=4 EQUIV_BUDGET_S=1800 \
+	  $(call run_equivalence,mpa_ink,$(INK_ECO_BUILD)/final.v,$(INK_BUILD)/stages,$(INK_ECO_BUILD)/equiv,$(INK_MACROS),$(INK_RELEASE_RTL)) \
 	  > $(INK_ECO_BUILD)/logs/equiv.log 2>&1 || { tail -5 $(INK_ECO_BUILD)/logs/equiv.log; exit 1; }
 	@tail -1 $(INK_ECO_BUILD)/logs/equiv.log
 	@touch $@
