@@ -1,7 +1,16 @@
 # PARTITION mpa_ink
 INK_BUILD ?= build/mpa_ink
 INK_DESIGN := designs/mpa_ink.json
-INK_RTL ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(INK_DESIGN))
+INK_DESIGN_RTL := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(INK_DESIGN))
+
+# BASE SOURCES
+# Release 1.3 is a metal-only ECO on release 1.2.1's routed layouts, so both levels'
+# layouts are built from release 1.2.1's RTL. Each file kept in archive/release-1.2.1/rtl
+# takes the place of its namesake in rtl/. The benches and sign-off read rtl/.
+BASE_RTL_DIR := archive/release-1.2.1/rtl
+base_rtl = $(foreach file,$(1),$(or $(wildcard $(BASE_RTL_DIR)/$(notdir $(file))),$(file)))
+INK_RTL ?= $(call base_rtl,$(INK_DESIGN_RTL))
+
 INK_SDC := constraints/mpa_ink.sdc
 INK_MACROS := fakeram_256x64 fakeregfile_64x64
 INK_VIEWS := $(INK_BUILD)/views

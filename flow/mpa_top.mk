@@ -4,6 +4,8 @@ include tools/mpa_top.mk
 TOP_BUILD ?= build/mpa_top
 TOP_DESIGN := designs/mpa_top.json
 TOP_RTL ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
+# Synthesis and the scan stage read the partition's sources as the base layout has them.
+TOP_LAYOUT_RTL ?= $(call base_rtl,$(TOP_RTL))
 TOP_SDC := constraints/mpa_top.sdc
 
 # LAYOUT FOLDER
@@ -41,13 +43,13 @@ top-clean:
 # STAGE KEYS
 # Each stage runs again only when the content of one of its inputs changes.
 TOP_SYNTH_INPUTS := $(TOP_DESIGN) $(TOP_SDC) $(TOP_VIEWS)/mpa_ink_SS.lib tools/mpa_top_synth.tcl tools/mpa_top.mk flow/common/asap7.tcl
-$(TOP_BUILD)/synth.key: $(TOP_RTL) $(TOP_SYNTH_INPUTS) FORCE
+$(TOP_BUILD)/synth.key: $(TOP_LAYOUT_RTL) $(TOP_SYNTH_INPUTS) FORCE
 	$(update_key)
 $(TOP_BASE)/floorplan.key: $(TOP_BASE)/synth.v flow/mpa_top/floorplan.tcl $(TOP_COMMON) FORCE
 	$(update_key)
 $(TOP_BASE)/pdn.key: $(TOP_BASE)/floorplan.def flow/mpa_top/pdn.tcl $(TOP_COMMON) FORCE
 	$(update_key)
-$(TOP_BASE)/scan.key: $(TOP_BASE)/pdn.def flow/mpa_top/scan.tcl flow/common/scan_swap.tcl $(TOP_DESIGN) $(TOP_COMMON) FORCE
+$(TOP_BASE)/scan.key: $(TOP_BASE)/pdn.def flow/mpa_top/scan.tcl flow/common/scan_swap.tcl $(TOP_BUILD)/files.txt $(TOP_LAYOUT_RTL) $(TOP_COMMON) FORCE
 	$(update_key)
 $(TOP_BASE)/place.key: $(TOP_BASE)/scan.def flow/mpa_top/place.tcl flow/mpa_top/spares.tcl flow/mpa_top/fanout.tcl flow/mpa_top/scan_chains.tcl flow/common/scan_stitch.tcl $(TOP_COMMON) FORCE
 	$(update_key)
@@ -70,10 +72,11 @@ $(TOP_BUILD)/picture.key: $(TOP_BASE)/pdn.def $(TOP_BASE)/groute.def flow/mpa_to
 # SYNTHESIS
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.key
 	@mkdir -p $(TOP_BUILD)/logs
-	printf '%s\n' $(TOP_RTL) > $(TOP_BUILD)/files.txt
+	printf '%s\n' $(TOP_LAYOUT_RTL) > $(TOP_BUILD)/files.txt
 	$(call run_top_synthesis,$(TOP_BUILD)/files.txt,$(TOP_SDC),$(TOP_BUILD),$(TOP_VIEWS)/mpa_ink_SS.lib) \
 	  > $(TOP_BUILD)/logs/synth.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/synth.log; exit 1; }
 	@$(call synthesis_summary,$(TOP_BUILD)/logs/synth.log)
+$(TOP_BUILD)/files.txt: $(TOP_BUILD)/synth.v ;
 
 # LAYOUT STAGES
 $(TOP_BASE)/floorplan.def: $(TOP_BASE)/floorplan.key

@@ -3,9 +3,8 @@ load_top pdn
 
 # SYNCHRONIZER STAGES
 # Both stages of every instance of the synchronizer wrapper stay plain flops. The
-# instances are found in the design's sources by the wrapper's module name.
-regexp {"files":\s*\[([^]]*)\]} [read [open designs/mpa_top.json]] -> file_list
-set sources [regexp -all -inline {[^",\s]+} $file_list]
+# instances are found by the wrapper's module name in the sources that synthesis read.
+set sources [split [string trim [read [open $build/files.txt]]] \n]
 set sync_instances {}
 foreach file $sources {
   set text [read [open $file]]
