@@ -194,6 +194,41 @@ check-selftest: build/mpa_ink/place.def build/mpa_ink/place.v
 	grep -q '^interface-extract: FAIL tests/cases/channels_apart.def lacks ROW' $(CHECK_BUILD)/bad_interface.log
 	@echo "selftest: every check fails on its bad input"
 
+# BASE LAYOUTS
+# Release 1.3's base layouts against release 1.2.1's, by the committed digests. The
+# list is written by make base-digests from a build of that release, named by
+# BASE_DIGEST_BUILD (the folder that stands for build/). check-base reads the base
+# build and builds nothing.
+BASE_DIGESTS := eco/base_1_2_1.sha256
+BASE_FILES := build/mpa_ink/final.def build/mpa_ink/final.gds build/mpa_top/final.def build/mpa_top/final.gds
+BASE_DIGEST_BUILD ?= build
+BASE_CHECK_BUILD ?= build
+base_digests = python3 scripts/base_digests.py --list $(1) --build $(2)
+
+.PHONY: base-digests check-base
+base-digests:
+	$(call base_digests,$(BASE_DIGESTS),$(BASE_DIGEST_BUILD)) --write $(BASE_FILES)
+
+check-base:
+	$(call base_digests,$(BASE_DIGESTS),$(BASE_CHECK_BUILD))
+
+# A copy of the base with the partition's GDS redated must pass, and one with a
+# coordinate moved by one unit must fail.
+BASE_CASE := $(CHECK_BUILD)/base
+.PHONY: check-selftest-base
+check-selftest-base: tests/cases/gds_altered.py
+	@mkdir -p $(BASE_CASE)/mpa_ink $(BASE_CASE)/mpa_top
+	cp $(BASE_CHECK_BUILD)/mpa_ink/final.def $(BASE_CASE)/mpa_ink/final.def
+	cp $(BASE_CHECK_BUILD)/mpa_top/final.def $(BASE_CHECK_BUILD)/mpa_top/final.gds $(BASE_CASE)/mpa_top/
+	python3 tests/cases/gds_altered.py $(BASE_CHECK_BUILD)/mpa_ink/final.gds $(BASE_CASE)/mpa_ink/final.gds \
+	  $(CHECK_BUILD)/base_moved.gds
+	$(call base_digests,$(BASE_DIGESTS),$(BASE_CASE)) > $(CHECK_BUILD)/base_redated.log 2>&1
+	cp $(CHECK_BUILD)/base_moved.gds $(BASE_CASE)/mpa_ink/final.gds
+	rm $(BASE_CASE)/mpa_top/final.def
+	! $(call base_digests,$(BASE_DIGESTS),$(BASE_CASE)) > $(CHECK_BUILD)/bad_base.log 2>&1
+	grep -q '^base: FAIL 2 of 4 differ or are missing: build/mpa_ink/final.gds build/mpa_top/final.def' $(CHECK_BUILD)/bad_base.log
+	@echo "selftest: the base check fails on a moved coordinate and a missing DEF"
+
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each level in
 # turn, then the own checks on the final layouts.

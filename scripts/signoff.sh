@@ -45,6 +45,10 @@ else
   skip build-top "the partition did not build"
 fi
 
+# BASE
+# Release 1.3's base layouts must equal release 1.2.1's, by the committed digests.
+step base make --no-print-directory check-base
+
 # ECO
 # A change made by ECO brings RTL patches in eco/ and a sign-off configuration of its own.
 eco_patches=(eco/*.patch)
