@@ -192,6 +192,14 @@ check-selftest: build/mpa_ink/place.def build/mpa_ink/place.v
 	! python3 scripts/interface_extract.py tests/cases/channels_apart.def --block mpa_ink --source case \
 	  > $(CHECK_BUILD)/bad_interface.log 2>&1
 	grep -q '^interface-extract: FAIL tests/cases/channels_apart.def lacks ROW' $(CHECK_BUILD)/bad_interface.log
+	python3 scripts/lib_compare.py --base tests/cases/lib_compare/base --eco tests/cases/lib_compare/eco \
+	  --out $(CHECK_BUILD)/lib_compare --corners SS > $(CHECK_BUILD)/lib_compare.log 2>&1
+	grep -q '^cov_valid  core_clk     rising_edge    late  cell_rise 337.31 to 339.56 (+2.25 ps)' $(CHECK_BUILD)/lib_compare.log
+	grep -q '^lib-compare: SS 2 of 3 pins differ, 2 rows over 3 arcs' $(CHECK_BUILD)/lib_compare.log
+	! python3 scripts/lib_compare.py --base tests/cases/lib_compare/base --eco tests/cases/lib_compare/cut \
+	  --out $(CHECK_BUILD)/lib_compare --corners SS > $(CHECK_BUILD)/bad_lib_compare.log 2>&1
+	grep -q '^lib-compare: FAIL SS: tests/cases/lib_compare/cut/mpa_ink_SS.lib: group timing \[\] is not closed' \
+	  $(CHECK_BUILD)/bad_lib_compare.log
 	@echo "selftest: every check fails on its bad input"
 
 # BASE LAYOUTS

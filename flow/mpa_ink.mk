@@ -127,19 +127,23 @@ $(INK_BUILD)/final.gds: $(INK_BUILD)/gds.key
 # without the driving cell, which the model would count into every arc.
 # The abstract's obstructions are cut back to the outline at once, because
 # the top's router finds no way into an edge pin that they overhang.
-$(INK_VIEWS)/mpa_ink.lef: $(INK_BUILD)/views.key
-	@mkdir -p $(INK_VIEWS) $(INK_BUILD)/logs
+define ink_views
+	@mkdir -p $(1)/views $(1)/logs
 	rm -f $@
-	grep -v set_driving_cell $(INK_SDC) > $(INK_VIEWS)/mpa_ink.sdc
+	grep -v set_driving_cell $(INK_SDC) > $(1)/views/mpa_ink.sdc
 	for corner in $(INK_VIEW_CORNERS); do \
-	  CORNER=$$corner BUILD_DIR=$(INK_BUILD) \
-	    $(call run_layout,flow/mpa_ink/views.tcl,$(INK_BUILD)/logs/views_$$corner.log) > /dev/null 2>&1 \
-	    || { tail -20 $(INK_BUILD)/logs/views_$$corner.log; exit 1; }; \
+	  CORNER=$$corner BUILD_DIR=$(1) \
+	    $(call run_layout,flow/mpa_ink/views.tcl,$(1)/logs/views_$$corner.log) > /dev/null 2>&1 \
+	    || { tail -20 $(1)/logs/views_$$corner.log; exit 1; }; \
 	done
 	python3 flow/common/abstract_outline.py $@
-	cp $(INK_BUILD)/final.v $(INK_VIEWS)/mpa_ink.v
-	cp $(INK_BUILD)/final.spef $(INK_VIEWS)/mpa_ink.spef
-	test -s $(INK_VIEWS)/mpa_ink.lef
+	cp $(1)/final.v $(1)/views/mpa_ink.v
+	cp $(1)/final.spef $(1)/views/mpa_ink.spef
+	test -s $@
+endef
+
+$(INK_VIEWS)/mpa_ink.lef: $(INK_BUILD)/views.key
+	$(call ink_views,$(INK_BUILD))
 $(foreach corner,$(INK_VIEW_CORNERS),$(INK_VIEWS)/mpa_ink_$(corner).lib): $(INK_VIEWS)/mpa_ink.lef ;
 $(INK_VIEWS)/mpa_ink.gds: $(INK_BUILD)/final.gds
 	@mkdir -p $(INK_VIEWS)
@@ -202,3 +206,30 @@ ink-input-arrival: scripts/input_arrival.tcl scripts/input_budgets.py
 ink-readme-picture: $(INK_BUILD)/final.def flow/common/picture.tcl
 	DEF=$(INK_BUILD)/final.def IMAGE=doc/images/mpa_ink.png MACROS="$(INK_MACROS)" RESOLUTION=0.25 \
 	  $(call run_picture,flow/common/picture.tcl) > $(INK_BUILD)/logs/picture_readme.log 2>&1
+
+# ECO VIEWS
+# The partition's views written from the ECO's routed layout in build/mpa_ink_eco, as
+# the base's are from its own. Only the merged GDS, flat timing and the top's sign-off
+# read them: the top's layout keeps the base views, so its database stays the base's.
+INK_ECO_BUILD ?= build/mpa_ink_eco
+INK_ECO_VIEWS := $(INK_ECO_BUILD)/views
+INK_ECO_FINAL := $(addprefix $(INK_ECO_BUILD)/final.,def odb v spef)
+
+.PHONY: ink-eco-views ink-eco-compare
+ink-eco-views: $(INK_ECO_VIEWS)/mpa_ink.lef $(INK_ECO_VIEWS)/mpa_ink.gds ink-eco-compare
+
+$(INK_ECO_BUILD)/views.key: $(INK_ECO_FINAL) flow/mpa_ink/views.tcl flow/common/abstract_outline.py $(INK_COMMON) FORCE
+	$(update_key)
+$(INK_ECO_VIEWS)/mpa_ink.lef: $(INK_ECO_BUILD)/views.key
+	$(call ink_views,$(INK_ECO_BUILD))
+$(foreach corner,$(INK_VIEW_CORNERS),$(INK_ECO_VIEWS)/mpa_ink_$(corner).lib): $(INK_ECO_VIEWS)/mpa_ink.lef ;
+$(INK_ECO_VIEWS)/mpa_ink.gds: $(INK_ECO_BUILD)/final.gds
+	@mkdir -p $(INK_ECO_VIEWS)
+	cp $< $@
+
+# Every pin and arc of the ECO's Liberty views that differs from the base's, a table
+# for each corner in the views folder. A difference is stated, not judged.
+ink-eco-compare: $(foreach corner,$(INK_VIEW_CORNERS),$(INK_VIEWS)/mpa_ink_$(corner).lib $(INK_ECO_VIEWS)/mpa_ink_$(corner).lib) \
+  scripts/lib_compare.py
+	python3 scripts/lib_compare.py --base $(INK_VIEWS) --eco $(INK_ECO_VIEWS) --out $(INK_ECO_VIEWS) \
+	  --corners $(INK_VIEW_CORNERS)
