@@ -218,6 +218,8 @@ INK_ECO_FINAL := $(addprefix $(INK_ECO_BUILD)/final.,def odb v spef)
 .PHONY: ink-eco-views ink-eco-compare
 ink-eco-views: $(INK_ECO_VIEWS)/mpa_ink.lef $(INK_ECO_VIEWS)/mpa_ink.gds ink-eco-compare
 
+# A make call that names the ECO's folder as INK_BUILD gets these from the rules above.
+ifneq ($(INK_ECO_BUILD),$(INK_BUILD))
 $(INK_ECO_BUILD)/views.key: $(INK_ECO_FINAL) flow/mpa_ink/views.tcl flow/common/abstract_outline.py $(INK_COMMON) FORCE
 	$(update_key)
 $(INK_ECO_VIEWS)/mpa_ink.lef: $(INK_ECO_BUILD)/views.key
@@ -226,6 +228,7 @@ $(foreach corner,$(INK_VIEW_CORNERS),$(INK_ECO_VIEWS)/mpa_ink_$(corner).lib): $(
 $(INK_ECO_VIEWS)/mpa_ink.gds: $(INK_ECO_BUILD)/final.gds
 	@mkdir -p $(INK_ECO_VIEWS)
 	cp $< $@
+endif
 
 # Every pin and arc of the ECO's Liberty views that differs from the base's, a table
 # for each corner in the views folder. A difference is stated, not judged.

@@ -173,6 +173,34 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.key
 	  --gds $(TOP_VIEWS)/mpa_ink.gds --empty 'fake.*' > $(TOP_BUILD)/logs/gds.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/gds.log; rm -f $@; exit 1; }
 
+# TOP WITH ECO PARTITIONS
+# Release 1.3 changes the partition in metal alone and keeps the top's database, so the
+# top with the ECO'd partitions is the base top's DEF with the ECO's views. The merged
+# GDS, flat timing and the input arrivals go to build/mpa_top_eco; the top's layout
+# stages never read the ECO's views. The cone-copy ECO below shares the folder and
+# stops before it writes anything there while eco/ holds no patch.
+.PHONY: top-eco-gds top-eco-flat top-eco-arrival
+top-eco-gds: $(TOP_ECO_BUILD)/final.gds
+
+$(TOP_ECO_BUILD)/gds.key: $(TOP_BUILD)/final.def $(INK_ECO_VIEWS)/mpa_ink.lef $(INK_ECO_VIEWS)/mpa_ink.gds flow/common/gds.py FORCE
+	$(update_key)
+$(TOP_ECO_BUILD)/final.gds: $(TOP_ECO_BUILD)/gds.key
+	@mkdir -p $(TOP_ECO_BUILD)/logs
+	rm -f $@
+	$(PYTHON_EXE) flow/common/gds.py --def $(TOP_BUILD)/final.def --out $@ \
+	  --macros "fakeram_256x64 fakeregfile_64x64" --lef $(INK_ECO_VIEWS)/mpa_ink.lef \
+	  --gds $(INK_ECO_VIEWS)/mpa_ink.gds --empty 'fake.*' > $(TOP_ECO_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -20 $(TOP_ECO_BUILD)/logs/gds.log; rm -f $@; exit 1; }
+
+top-eco-flat: $(TOP_BUILD)/final.def $(INK_ECO_FINAL)
+	$(call flat_timing,$(INK_ECO_BUILD),$(TOP_ECO_BUILD)/logs)
+
+# The arrival runs only read the layouts they are given, so the partition's build
+# folder can be overridden for them alone.
+top-eco-arrival: $(TOP_BUILD)/final.def $(INK_ECO_FINAL)
+	$(MAKE) --no-print-directory ink-input-arrival INK_BUILD=$(INK_ECO_BUILD) TOP_BUILD=$(TOP_BUILD) \
+	  ARRIVAL_DIR=$(TOP_ECO_BUILD)/input_arrival
+
 # BUMP FEED POINTS
 # Sign-off compares the committed list with this one, so the list follows the bump plan.
 $(TOP_BUILD)/bumps.toml: flow/mpa_top/bumps.py
@@ -186,32 +214,54 @@ top-bumps: $(TOP_BUILD)/bumps.toml
 # As for the partition: Liberty at each corner in a session of its own, from the
 # functional constraints without the driving cell. The abstract's obstructions
 # end at the outline and leave the serializer's notch free.
+# Arguments: the views folder, the partition's views folder, the folder for the logs.
 TOP_VIEW_CORNERS := SS TT FF
-$(TOP_BUILD)/views/mpa_top.lef: $(TOP_BUILD)/views.key
-	@mkdir -p $(TOP_BUILD)/views $(TOP_BUILD)/logs
+define top_views
+	@mkdir -p $(1) $(3)
 	rm -f $@
-	grep -v set_driving_cell $(TOP_SDC) > $(TOP_BUILD)/views/mpa_top.sdc
+	grep -v set_driving_cell $(TOP_SDC) > $(1)/mpa_top.sdc
 	for corner in $(TOP_VIEW_CORNERS); do \
-	  CORNER=$$corner MODE=func BUILD_DIR=$(TOP_BUILD) $(TOP_PARTITION) \
-	    $(call run_layout,flow/mpa_top/views.tcl,$(TOP_BUILD)/logs/views_$$corner.log) > /dev/null 2>&1 \
-	    || { tail -20 $(TOP_BUILD)/logs/views_$$corner.log; exit 1; }; \
-	  $(call check_layout_log,$(TOP_BUILD)/logs/views_$$corner.log) || exit 1; \
+	  CORNER=$$corner MODE=func BUILD_DIR=$(TOP_BUILD) VIEWS_DIR=$(1) \
+	  INK_LEF=$(2)/mpa_ink.lef INK_LIB=$(2)/mpa_ink_SS.lib \
+	    $(call run_layout,flow/mpa_top/views.tcl,$(3)/views_$$corner.log) > /dev/null 2>&1 \
+	    || { tail -20 $(3)/views_$$corner.log; exit 1; }; \
+	  $(call check_layout_log,$(3)/views_$$corner.log) || exit 1; \
 	done
 	python3 flow/common/abstract_outline.py $@ --def $(TOP_BUILD)/final.def
+endef
+
+$(TOP_BUILD)/views/mpa_top.lef: $(TOP_BUILD)/views.key
+	$(call top_views,$(TOP_BUILD)/views,$(TOP_VIEWS),$(TOP_BUILD)/logs)
 $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_BUILD)/views/mpa_top_$(corner).lib): $(TOP_BUILD)/views/mpa_top.lef ;
+
+# The same database with the ECO'd partitions' views, for the hand-off of release 1.3.
+.PHONY: top-eco-views
+top-eco-views: $(TOP_ECO_BUILD)/views/mpa_top.lef
+
+$(TOP_ECO_BUILD)/views.key: $(TOP_BUILD)/final.def flow/mpa_top/views.tcl flow/common/abstract_outline.py $(TOP_COMMON) \
+  $(INK_ECO_VIEWS)/mpa_ink.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(INK_ECO_VIEWS)/mpa_ink_$(corner).lib) FORCE
+	$(update_key)
+$(TOP_ECO_BUILD)/views/mpa_top.lef: $(TOP_ECO_BUILD)/views.key
+	$(call top_views,$(TOP_ECO_BUILD)/views,$(INK_ECO_VIEWS),$(TOP_ECO_BUILD)/logs)
+$(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_ECO_BUILD)/views/mpa_top_$(corner).lib): $(TOP_ECO_BUILD)/views/mpa_top.lef ;
 
 # FLAT TIMING
 # Both levels' final netlists and parasitics as one design, in each mode at SS and FF,
 # one corner a session. The summary lines hold setup, hold and the flops' clock skew.
+# Arguments: the partition's build folder, the folder for the logs.
 TOP_FLAT_RUNS := func_SS func_FF shift_SS shift_FF
-top-flat: $(TOP_BUILD)/final.def $(INK_BUILD)/final.def
-	@mkdir -p $(TOP_BUILD)/logs
+define flat_timing
+	@mkdir -p $(2)
 	for run in $(TOP_FLAT_RUNS); do \
-	  FLAT_MODE=$${run%_*} FLAT_CORNER=$${run#*_} TOP_BUILD=$(TOP_BUILD) INK_BUILD=$(INK_BUILD) \
-	    $(call run_layout,flow/mpa_top/flat_timing.tcl,$(TOP_BUILD)/logs/flat_$$run.log) > /dev/null 2>&1 \
-	    || { tail -20 $(TOP_BUILD)/logs/flat_$$run.log; exit 1; }; \
+	  FLAT_MODE=$${run%_*} FLAT_CORNER=$${run#*_} TOP_BUILD=$(TOP_BUILD) INK_BUILD=$(1) \
+	    $(call run_layout,flow/mpa_top/flat_timing.tcl,$(2)/flat_$$run.log) > /dev/null 2>&1 \
+	    || { tail -20 $(2)/flat_$$run.log; exit 1; }; \
 	done
-	@grep -h '^flat' $(foreach run,$(TOP_FLAT_RUNS),$(TOP_BUILD)/logs/flat_$(run).log)
+	@grep -h '^flat' $(foreach run,$(TOP_FLAT_RUNS),$(2)/flat_$(run).log)
+endef
+
+top-flat: $(TOP_BUILD)/final.def $(INK_BUILD)/final.def
+	$(call flat_timing,$(INK_BUILD),$(TOP_BUILD)/logs)
 
 # MODEL AGAINST FLAT TIMING
 # The top's slow-corner model timed alone, by the same port groups as flat timing, and each

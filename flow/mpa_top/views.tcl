@@ -2,6 +2,10 @@ source flow/mpa_top/setup.tcl
 set_thread_count 3
 set corner $::env(CORNER)
 set views $build/views
+# Views of the same database with other partition views go to a folder of their own.
+if {[info exists ::env(VIEWS_DIR)]} {
+  set views $::env(VIEWS_DIR)
+}
 
 # One corner a session, the partition's view of the same corner included: with
 # several loaded, every view takes the slow corner's clock-to-output.
