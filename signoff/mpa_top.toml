@@ -1,16 +1,24 @@
 include = ["signoff/mpa_top.limits.toml", "signoff/mpa_top.bumps.toml"]
 design = "designs/mpa_top.json"
 
+# Release 1.3: the top's database is release 1.2.1's, and its GDS merges the ECO'd
+# partitions into it.
 [files]
 synth = "build/mpa_top/synth.v"
 def = "build/mpa_top/final.def"
-gds = "build/mpa_top/final.gds"
+gds = "build/mpa_top_eco/final.gds"
 
-# The top's interface is release 1.1's: the extract holds that release's die area, rows and
-# pins, written by scripts/interface_extract.py from its routed DEF.
+# Every kind and every routing metal and via layer is held to the base top. The DEF read
+# here is that start itself, which the check refuses to compare, so the base check of make
+# signoff (DEF and GDS against release 1.2.1's digests) stands in for it (signoff/pending).
+# That digest also carries the interface that release 1.2.1 held to release 1.1's
+# extract (ports, pins, pin order and outline), which a configuration's one [frozen]
+# table can no longer name.
 [frozen]
-start = "archive/release-1.1/mpa_top_interface.def"
-keep = ["ports", "pins", "pin_order", "outline"]
+start = "build/mpa_top/final.def"
+keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+reason = "release 1.3 changes the partitions in metal alone and keeps the top's database, built from the base partition views: no cell, pin, wire or via of the top may change, and a timing miss at the top goes back to the partition's ECO"
 
 # Power goal for the top run since release 1.2.1: eight partitions at their goal of 40.62 mW
 # and the top's own cells at 3.92 mW, which add up to it. The rule is release 1.2's, with
@@ -34,12 +42,14 @@ sdc = ["constraints/mpa_top.sdc"]
 name = "shift"
 sdc = ["constraints/mpa_top.sdc"]
 
-# Hardened partition, eight copies
+# Hardened partition, eight copies, as the ECO's views. The levels check needs the
+# partition's own run to pass on the same GDS and RTL, so signoff/mpa_ink.toml signs off
+# the ECO's layout first.
 [[macro]]
 name = "mpa_ink"
-lef = "build/mpa_ink/views/mpa_ink.lef"
-gds = "build/mpa_ink/views/mpa_ink.gds"
-lib = { slow = "build/mpa_ink/views/mpa_ink_SS.lib", typical = "build/mpa_ink/views/mpa_ink_TT.lib", fast = "build/mpa_ink/views/mpa_ink_FF.lib" }
+lef = "build/mpa_ink_eco/views/mpa_ink.lef"
+gds = "build/mpa_ink_eco/views/mpa_ink.gds"
+lib = { slow = "build/mpa_ink_eco/views/mpa_ink_SS.lib", typical = "build/mpa_ink_eco/views/mpa_ink_TT.lib", fast = "build/mpa_ink_eco/views/mpa_ink_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
