@@ -8,3 +8,15 @@ it applies. ``make top-eco`` applies every patch to a copy of the top's sources 
 routed top and writes the patched layout to ``build/mpa_top_eco``. The change brings its own
 sign-off configuration, with the same limits, a ``[frozen]`` table against the routed top and
 its own goals. With no patch here, ``make top-eco`` stops and says so.
+
+Release 1.3
+-----------
+
+Release 1.3 adds ``BALANCE[1]`` LINE as a metal-only ECO of the partition, and departs
+from release 1.1's way of doing it. Release 1.1 kept main's RTL frozen and brought its
+change as a patch here. Release 1.3 puts the change into the RTL, model and testbench
+themselves, so that CI and the benches test the design that is signed off. The base
+layouts are built instead from release 1.2.1's RTL, kept in ``archive/release-1.2.1``,
+and ``base_1_2_1.sha256`` holds their digests, which ``make check-base`` compares with
+the base build. No patch for this change stands here, so ``make top-eco`` stops as
+before.
