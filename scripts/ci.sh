@@ -9,7 +9,9 @@ mkdir -p build/ci
 # Lane, name and command. A lane runs its steps one after another, and the lanes
 # run side by side. The make steps share the build folder and feed each other,
 # so they keep to one lane in this order: macros and slvt read every netlist
-# that the flow steps before them wrote.
+# that the flow steps before them wrote. The last three take the base partition
+# from its placement to the routed layout, run release 1.3's metal-only ECO on it
+# and prove the ECO's netlist equal to the RTL in rtl/.
 steps=(
   "bench-top bench-top signoff run signoff/mpa_top.toml --only lock,design,bench,coverage --out build/ci/signoff-top"
   "bench-ink bench-ink signoff run signoff/mpa_ink.toml --only lock,design,bench --out build/ci/signoff-ink"
@@ -28,6 +30,10 @@ steps=(
   "make bound make check-bound"
   "make scan-ink make check-scan-ink SCAN_INK_NETLIST=build/mpa_ink/place.v"
   "make selftest make check-selftest"
+
+  "make final-ink make ink-final"
+  "make eco-ink make ink-eco ink-eco-views"
+  "make eco-equiv make ink-eco-equiv"
 )
 
 # Each step leaves its exit status and seconds in NAME.result beside its log. A
