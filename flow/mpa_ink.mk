@@ -209,8 +209,8 @@ ink-readme-picture: $(INK_BUILD)/final.def flow/common/picture.tcl
 
 # ECO VIEWS
 # The partition's views written from the ECO's routed layout in build/mpa_ink_eco, as
-# the base's are from its own. Only the merged GDS, flat timing and the top's sign-off
-# read them: the top's layout keeps the base views, so its database stays the base's.
+# the base's are from its own. The merged GDS, flat timing, the hand-off and the top's
+# sign-off read them. The top's layout keeps the base views, so its database stays the base's.
 INK_ECO_BUILD ?= build/mpa_ink_eco
 INK_ECO_VIEWS := $(INK_ECO_BUILD)/views
 INK_ECO_FINAL := $(addprefix $(INK_ECO_BUILD)/final.,def odb v spef)
