@@ -192,7 +192,50 @@ check-selftest: build/mpa_ink/place.def build/mpa_ink/place.v
 	! python3 scripts/interface_extract.py tests/cases/channels_apart.def --block mpa_ink --source case \
 	  > $(CHECK_BUILD)/bad_interface.log 2>&1
 	grep -q '^interface-extract: FAIL tests/cases/channels_apart.def lacks ROW' $(CHECK_BUILD)/bad_interface.log
+	python3 scripts/lib_compare.py --base tests/cases/lib_compare/base --eco tests/cases/lib_compare/eco \
+	  --out $(CHECK_BUILD)/lib_compare --corners SS > $(CHECK_BUILD)/lib_compare.log 2>&1
+	grep -q '^cov_valid  core_clk     rising_edge    late  cell_rise 337.31 to 339.56 (+2.25 ps)' $(CHECK_BUILD)/lib_compare.log
+	grep -q '^lib-compare: SS 2 of 3 pins differ, 2 rows over 3 arcs' $(CHECK_BUILD)/lib_compare.log
+	! python3 scripts/lib_compare.py --base tests/cases/lib_compare/base --eco tests/cases/lib_compare/cut \
+	  --out $(CHECK_BUILD)/lib_compare --corners SS > $(CHECK_BUILD)/bad_lib_compare.log 2>&1
+	grep -q '^lib-compare: FAIL SS: tests/cases/lib_compare/cut/mpa_ink_SS.lib: group timing \[\] is not closed' \
+	  $(CHECK_BUILD)/bad_lib_compare.log
 	@echo "selftest: every check fails on its bad input"
+
+# BASE LAYOUTS
+# Release 1.3's base layouts against release 1.2.1's, by the committed digests. The
+# list is written by make base-digests from a build of that release, named by
+# BASE_DIGEST_BUILD (the folder that stands for build/). check-base reads the base
+# build and builds nothing.
+BASE_DIGESTS := eco/base_1_2_1.sha256
+BASE_FILES := build/mpa_ink/final.def build/mpa_ink/final.gds build/mpa_top/final.def build/mpa_top/final.gds
+BASE_DIGEST_BUILD ?= build
+BASE_CHECK_BUILD ?= build
+base_digests = python3 scripts/base_digests.py --list $(1) --build $(2)
+
+.PHONY: base-digests check-base
+base-digests:
+	$(call base_digests,$(BASE_DIGESTS),$(BASE_DIGEST_BUILD)) --write $(BASE_FILES)
+
+check-base:
+	$(call base_digests,$(BASE_DIGESTS),$(BASE_CHECK_BUILD))
+
+# A copy of the base with the partition's GDS redated must pass, and one with a
+# coordinate moved by one unit must fail.
+BASE_CASE := $(CHECK_BUILD)/base
+.PHONY: check-selftest-base
+check-selftest-base: tests/cases/gds_altered.py
+	@mkdir -p $(BASE_CASE)/mpa_ink $(BASE_CASE)/mpa_top
+	cp $(BASE_CHECK_BUILD)/mpa_ink/final.def $(BASE_CASE)/mpa_ink/final.def
+	cp $(BASE_CHECK_BUILD)/mpa_top/final.def $(BASE_CHECK_BUILD)/mpa_top/final.gds $(BASE_CASE)/mpa_top/
+	python3 tests/cases/gds_altered.py $(BASE_CHECK_BUILD)/mpa_ink/final.gds $(BASE_CASE)/mpa_ink/final.gds \
+	  $(CHECK_BUILD)/base_moved.gds
+	$(call base_digests,$(BASE_DIGESTS),$(BASE_CASE)) > $(CHECK_BUILD)/base_redated.log 2>&1
+	cp $(CHECK_BUILD)/base_moved.gds $(BASE_CASE)/mpa_ink/final.gds
+	rm $(BASE_CASE)/mpa_top/final.def
+	! $(call base_digests,$(BASE_DIGESTS),$(BASE_CASE)) > $(CHECK_BUILD)/bad_base.log 2>&1
+	grep -q '^base: FAIL 2 of 4 differ or are missing: build/mpa_ink/final.gds build/mpa_top/final.def' $(CHECK_BUILD)/bad_base.log
+	@echo "selftest: the base check fails on a moved coordinate and a missing DEF"
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each level in
