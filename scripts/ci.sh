@@ -11,7 +11,9 @@ mkdir -p build/ci
 # so they keep to one lane in this order: macros and slvt read every netlist
 # that the flow steps before them wrote. The last three take the base partition
 # from its placement to the routed layout, run release 1.3's metal-only ECO on it
-# and prove the ECO's netlist equal to the RTL in rtl/.
+# with its mask check, and judge it against the base and the RTL in rtl/ with
+# sign-off's frozen, equiv and rtl checks (the slower own proof of make
+# ink-eco-equiv runs in make signoff).
 steps=(
   "bench-top bench-top signoff run signoff/mpa_top.toml --only lock,design,bench,coverage --out build/ci/signoff-top"
   "bench-ink bench-ink signoff run signoff/mpa_ink.toml --only lock,design,bench --out build/ci/signoff-ink"
@@ -32,8 +34,8 @@ steps=(
   "make selftest make check-selftest"
 
   "make final-ink make ink-final"
-  "make eco-ink make ink-eco ink-eco-views"
-  "make eco-equiv make ink-eco-equiv"
+  "make eco-ink make ink-eco ink-eco-views ink-eco-masks ink-eco-synth"
+  "make eco-logic signoff run signoff/mpa_ink.toml --only frozen,equiv,rtl --out build/ci/eco-ink"
 )
 
 # Each step leaves its exit status and seconds in NAME.result beside its log. A

@@ -57,7 +57,7 @@ top_eco=build/mpa_top_eco
 ink_eco_built=0
 top_eco_built=0
 if [ $top_built -eq 1 ]; then
-  step build-ink-eco make ink-eco ink-eco-views && ink_eco_built=1
+  step build-ink-eco make ink-eco ink-eco-synth ink-eco-views && ink_eco_built=1
 else
   skip build-ink-eco "the base did not build"
 fi
@@ -109,6 +109,8 @@ fi
 # they read the partition they read the ECO's layout and views. The top's floorplan
 # stays with the base views that its layout was built from.
 final_netlists="$ink_eco/final.v build/mpa_top/final.v"
+step eco-masks make --no-print-directory ink-eco-masks
+step eco-equiv make --no-print-directory ink-eco-equiv
 step macros make --no-print-directory check-macros NETLISTS="$final_netlists"
 step floorplan-ink make --no-print-directory -o $ink_eco/final.def check-floorplan INK_FLOORPLAN_DEF=$ink_eco/final.def
 step floorplan-top make --no-print-directory check-floorplan-top TOP_FLOORPLAN_DEF=build/mpa_top/final.def
