@@ -186,6 +186,9 @@ check-selftest: build/mpa_ink/place.def build/mpa_ink/place.v
 	grep -q '^model-check: FAIL no flat figure for mask load out in tests/cases/model_check_flat.txt' $(CHECK_BUILD)/bad_model_check.log
 	! python3 scripts/input_budgets.py tests/cases/input_arrival/short_line.tsv > $(CHECK_BUILD)/bad_input_budgets.log 2>&1
 	grep -q '^input-budgets: FAIL unparsed line in tests/cases/input_arrival/short_line.tsv' $(CHECK_BUILD)/bad_input_budgets.log
+	! python3 scripts/input_budgets.py --sdc constraints/mpa_ink.sdc tests/cases/input_arrival/low_func_FF.tsv \
+	  > $(CHECK_BUILD)/low_input_budgets.log 2>&1
+	grep -q '^input-budgets: FAIL 1 of 160 arrivals below the partition' $(CHECK_BUILD)/low_input_budgets.log
 	$(eco_case) --database tests/cases/eco_patch/new.v --check > $(CHECK_BUILD)/eco_check.log 2>&1
 	! $(eco_case) --database tests/cases/eco_patch/database.v --check > $(CHECK_BUILD)/bad_eco_check.log 2>&1
 	grep -q '^eco-check: differs at state\[0\]/D' $(CHECK_BUILD)/bad_eco_check.log

@@ -176,24 +176,27 @@ $(INK_BUILD)/equiv/passed: $(INK_BUILD)/equiv.key
 # Flat timing of both levels in each mode at FF and SS, one corner a session:
 # the earliest arrival at each partition input over all copies, against the
 # partition's own reference register, and the hold cells behind each input.
-# The partition repairs hold at both corners, so both bound its input minimum. INK_BUILD and TOP_BUILD may
-# name another build's layouts, which are only read.
+# The partition repairs hold at both corners, so both bound its input minimum,
+# and every arrival is held to the minimum that the partition's constraints set
+# at its corner. ARRIVAL_INK_BUILD and TOP_BUILD may name another build's
+# layouts, which are only read.
 TOP_BUILD ?= build/mpa_top
+ARRIVAL_INK_BUILD ?= $(INK_BUILD)
 ARRIVAL_DIR ?= build/input_arrival
 ARRIVAL_RUNS := func_FF func_SS shift_FF shift_SS
 .PHONY: ink-input-arrival
 ink-input-arrival: scripts/input_arrival.tcl scripts/input_budgets.py
 	@mkdir -p $(ARRIVAL_DIR)
 	for run in $(ARRIVAL_RUNS); do \
-	  FLAT_MODE=$${run%_*} FLAT_CORNER=$${run#*_} TOP_BUILD=$(TOP_BUILD) INK_BUILD=$(INK_BUILD) \
+	  FLAT_MODE=$${run%_*} FLAT_CORNER=$${run#*_} TOP_BUILD=$(TOP_BUILD) INK_BUILD=$(ARRIVAL_INK_BUILD) \
 	    ARRIVAL_TABLE=$(ARRIVAL_DIR)/$$run.tsv \
 	    $(call run_layout,scripts/input_arrival.tcl,$(ARRIVAL_DIR)/$$run.log) > /dev/null 2>&1 \
 	    || { tail -20 $(ARRIVAL_DIR)/$$run.log; exit 1; }; \
 	  $(call check_layout_log,$(ARRIVAL_DIR)/$$run.log) || exit 1; \
 	done
 	@grep -h '^arrival' $(foreach run,$(ARRIVAL_RUNS),$(ARRIVAL_DIR)/$(run).log)
-	python3 scripts/input_budgets.py $(foreach run,$(ARRIVAL_RUNS),$(ARRIVAL_DIR)/$(run).tsv) \
-	  | tee $(ARRIVAL_DIR)/summary.txt
+	python3 scripts/input_budgets.py --sdc $(INK_SDC) $(foreach run,$(ARRIVAL_RUNS),$(ARRIVAL_DIR)/$(run).tsv) \
+	  > $(ARRIVAL_DIR)/summary.txt 2>&1; status=$$?; cat $(ARRIVAL_DIR)/summary.txt; exit $$status
 
 # README PICTURE
 # The routed partition, drawn at 0.25 um a pixel for the README.

@@ -198,7 +198,7 @@ top-eco-flat: $(TOP_BUILD)/final.def $(INK_ECO_FINAL)
 # The arrival runs only read the layouts they are given, so the partition's build
 # folder can be overridden for them alone.
 top-eco-arrival: $(TOP_BUILD)/final.def $(INK_ECO_FINAL)
-	$(MAKE) --no-print-directory ink-input-arrival INK_BUILD=$(INK_ECO_BUILD) TOP_BUILD=$(TOP_BUILD) \
+	$(MAKE) --no-print-directory ink-input-arrival ARRIVAL_INK_BUILD=$(INK_ECO_BUILD) TOP_BUILD=$(TOP_BUILD) \
 	  ARRIVAL_DIR=$(TOP_ECO_BUILD)/input_arrival
 
 # BUMP FEED POINTS
