@@ -355,3 +355,144 @@ before any layout. Each finding was covered as listed.
        state the clock-net change and the ``[frozen]`` entry that it needs.
      - ``make spare-clocks``, ``make check-scan-top`` through chains 16 to
        18, the integration notes' spare tables
+
+Release 1.3 ECO
+---------------
+
+Release 1.3 adds ``BALANCE.line`` in metal alone on the partition's spare
+cells (*Integration of the mask allocator*, section Release 1.3 ECO). Each row
+is the change or a risk that the ECO took, and the run or test that covers
+it. The bench's ``line`` cases run in ``+test=balance``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - item
+     - what was done
+     - covered by
+   * - the change
+     - ``line`` set: every pixel beat causes a step whatever the interval,
+       and a step is taken only when the slot four behind its beat holds a
+       line-start pixel beat. Main's RTL, model and bench are release 1.3's.
+     - the ``line`` cases of ``test=balance`` against the model on the RTL,
+       the synthesised netlist and the ECO'd netlist (sign-off's ``bench``
+       and ``gatesim``); sign-off's ``equiv`` and ``rtl``; ``make
+       ink-eco-equiv``
+   * - the step's slot
+     - The gate holds the count-step signal, ahead of both the step and the
+       boundary clock gate's enable, until the slot in P1 is a line-start
+       pixel beat.
+     - cases with a configuration beat, an idle slot or a ``BALANCE`` write
+       in slot ``s - 4``, and four empty slots before a line start; the
+       model's assertion that no step lands inside a line
+   * - reset
+     - The spare flop has no reset pin. Its D is ANDed with the inverted
+       reset (``net939``).
+     - the case with a core reset while steps wait; ``make ink-eco-equiv``,
+       which starts from reset; the bench on the ECO'd netlist
+   * - inversion
+     - The spare flop has QN only. It stores the next value, and the gates
+       read QN as the inverted value.
+     - sign-off's ``equiv``, register by register, and ``gatesim`` on the
+       ECO'd netlist
+   * - the clock leaf
+     - The flop's clock pin moves from the factor table's row 16 gate to the
+       free-running leaf of the other ``BALANCE`` registers, 6.7 um away.
+     - the ``line`` write right after reset and in mid-line on the ECO'd
+       netlist; ``frozen`` with the flop under ``except``; ``make
+       spare-clocks``
+   * - timing of the new nets
+     - Timed on placement estimates before routing (worst +23.6 ps at SS,
+       from the unpacker's line-start register), then extracted.
+     - ``make ink-eco`` (its timing report); sign-off's ``slack`` on ink-28,
+       +34.4 ps at SS and +6.9 ps at FF
+   * - scan hold
+     - The flop's clock arrives about 28 ps later, so its scan input's hold
+       margin at FF falls to 10.0 ps. No delay cell was needed.
+     - ``make ink-eco``; sign-off's ``slack`` in mode ``shift`` (+6.9 ps
+       worst); ``make check-scan-ink`` on the ECO'd netlist
+   * - moved neighbours
+     - Only the 21 touched nets are routed, with every other net held as
+       special wiring in a scratch layout.
+     - sign-off's goal ``nets_rerouted`` at most 21 (21), ``frozen``
+   * - the mask count
+     - The masks are set before routing: M2 to M4 and V1 to V3.
+     - ``make ink-eco-masks``, which fails on any other layer set; ``frozen``
+       holding V4 to M9
+
+Plan review of release 1.3
+--------------------------
+
+The plan for release 1.3 was reviewed before any layout work, against the
+requirements, the README at release 1.2.1, the interface and integration
+notes, the ECO convention, the balancer, unpacker and packer RTL and the
+sign-off configurations. Each finding was covered as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 30 16
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-25
+     - A step taken on the line-start beat in slot ``L`` applies from slot
+       ``L + 4``, so the first four beats of every line kept the old
+       boundaries and the split changed at pixel 64.
+     - serious
+     - The step caused in slot ``s - 4`` is taken exactly when slot ``s``
+       holds a line-start pixel beat, and none where slot ``s - 4`` holds no
+       pixel beat. The model asserts that no step lands inside a line.
+     - the ``line`` cases of ``test=balance`` against the model, and the
+       bench's own check that no pass changes inside a line
+   * - DR-26
+     - Every spare flop of the partition sits on a gated leaf that a
+       ``BALANCE`` write does not open, so the new field would not load, or
+       would be lost after reset.
+     - serious
+     - The flop's clock pin moves to a free-running leaf with a hold path,
+       kept under ``clock_tree`` with the flop in ``except``; the scan hold of
+       its chain neighbours judged at FF.
+     - the ``line`` writes right after reset and in mid-line on the ECO'd
+       netlist; ``frozen``; ``make ink-eco`` timing at FF
+   * - DR-27
+     - With the change kept as an RTL patch and main at release 1.2.1, the
+       new cases fail the benches, the mutant lane and the base's sign-off in
+       CI, and both designs already use their twelve runs.
+     - serious
+     - Main's RTL, model, bench and documents are release 1.3's. The base
+       builds from release 1.2.1's RTL kept in ``archive/release-1.2.1`` and
+       is shown equal to a build of ``bd7a419`` by digests. New cases fold
+       into ``test=balance``.
+     - CI on main; ``make check-base`` in ``make signoff``
+   * - DR-28
+     - In release 1.1's ECO the router moved 16 untouched nets, and a
+       ``layers`` table written from what changed would pass whatever the
+       router did.
+     - serious
+     - Held layers and a goal on ``nets_rerouted`` set from the mapping
+       before routing; the touched nets routed with every other net held;
+       the per-layer GDS comparison gives the mask list.
+     - ``frozen`` and the goals of the partition's sign-off; ``make
+       ink-eco-masks``
+   * - DR-29
+     - The top's stages key on the partition's views, so ECO views written
+       there would rebuild the top, and a frozen check against that rebuilt
+       top compares it with itself.
+     - serious
+     - The top builds from the base views. The ECO's views stand in
+       ``build/mpa_ink_eco/views`` and serve the merged GDS, flat timing and
+       the top's sign-off. The top's DEF digest is the base's. A miss at the
+       top goes back to the partition's mapping.
+     - ``make check-base``; the top's ``frozen`` check is open, since
+       sign-off refuses a start that equals the final layout
+       (``signoff/pending``)
+
+The minor finding, that the own checks of ``make signoff`` read the base's
+builds, is fixed: they read the ECO's layout and views. A configuration has
+one ``[frozen]`` table, so the top's interface check against release 1.1's
+extract is carried by the base top's digest, which release 1.2.1's sign-off
+held to that extract.

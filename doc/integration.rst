@@ -611,6 +611,31 @@ file                       contents
 ``LEVEL_pins.txt``         the pin order, as in the committed files below
 =========================  ================================================================
 
+Release 1.3 is a metal-only revision of release 1.2.1. Its hand-off differs
+from release 1.2.1's as follows (run ink-28 in the top of run top-34):
+
+* Base layers (wells, fins, gate, active, implants, local interconnect, V0
+  and M1) of both levels are release 1.2.1's. Every cell keeps its master,
+  place and orientation.
+* The partition's masks M2, V1, V2, M3, V3 and M4 change, and no other
+  (``make ink-eco-masks``). In the top's GDS they change inside each of the
+  eight partition cells. The top's own layout is release 1.2.1's byte for
+  byte (``make check-base``).
+* ``mpa_ink.v`` and ``mpa_ink.spef`` change with the ten connected spare
+  cells and the 21 routed nets. ``mpa_ink.lef`` has the same pins,
+  obstructions and sizes, with the supply pins listed first. The constraints
+  are unchanged.
+* The Liberty views change by at most 2.2 ps. ``eg_valid``'s
+  clock-to-output grows by 1.9 to 2.1 ps at SS and 0.8 to 0.9 ps at FF,
+  because its register shares the clock leaf that gained the line register.
+  Setup of ``px_valid`` moves by 0.23 ps and one egress bit's clock-to-output
+  by 0.18 ps at SS, and every other arc by 0.01 ps or less, from the
+  extraction of the two clock leaves that changed (``make ink-eco-views``
+  writes the tables, ``lib_compare_SS.rst`` and the others, beside the
+  views).
+* The top's own timing views, written with the partition's new views, are
+  byte-equal to release 1.2.1's.
+
 The read-back compares the netlist's ports with the LEF pins, the Liberty
 pins and each SPEF's ports, compares the GDS top cell with the LEF macro,
 checks that every GDS layer lies within the LEF outline (the SIZE box placed
