@@ -633,8 +633,10 @@ from release 1.2.1's as follows (run ink-28 in the top of run top-34):
   extraction of the two clock leaves that changed (``make ink-eco-views``
   writes the tables, ``lib_compare_SS.rst`` and the others, beside the
   views).
-* The top's own timing views, written with the partition's new views, are
-  byte-equal to release 1.2.1's.
+* The top's timing views, written with the partition's new views (``make
+  top-eco-views``), change by the same amounts, at most 2.13 ps at SS,
+  0.92 ps at FF and 1.33 ps at TT, on the ``eg*_valid`` arcs. The top's LEF
+  and constraints are unchanged.
 
 The read-back compares the netlist's ports with the LEF pins, the Liberty
 pins and each SPEF's ports, compares the GDS top cell with the LEF macro,
