@@ -239,16 +239,20 @@ c7       42.8    17.8    42.3 to 43.3  17.0 to 18.4  13     1      1
 c8       76.9    17.8    76.3 to 77.7  17.3 to 18.4  13     1      1
 =======  ======  ======  ============  ============  =====  =====  ====
 
+Release 1.3 (run ink-28) moved none of them and used ten cells of ``c5``.
+The cells left in each cluster are listed in section Release 1.3 ECO.
+
 The clock stage takes the spare flops' clock pins off ``core_clk`` before the
 tree is built and joins each to the leaf with the nearest register clock pin
 afterwards, because as sinks of the free tree they drew branches of their own
 across the logic band (*Partition clock power of release 1.2*). In the band
-every register is behind a clock gate, so every spare flop now sits on a gated
-leaf. The gate's test enable keeps the leaf running in scan shift. In
+every register is behind a clock gate, so the clock stage puts every spare
+flop on a gated leaf. Release 1.3 moved ``spare_c5_flop_0``, now the line
+register, to a free-running leaf (section Release 1.3 ECO). The gate's test enable keeps the leaf running in scan shift. In
 functional mode the flop is clocked only while its gate is enabled.
 
 ``make spare-clocks`` writes the table below from the final layout of run
-ink-27, and the same table of the top (``SPARE_INK_BUILD`` and
+ink-28 (release 1.3), and the same table of the top (``SPARE_INK_BUILD`` and
 ``SPARE_TOP_BUILD`` name other builds). It walks each spare flop's clock net
 back through buffers and inverters to the first clock gate and on to the clock
 port, and its scan input back through buffers and flops to the chain's scan
@@ -258,19 +262,19 @@ other register of a chain. The nearest free leaf is the net behind no clock
 gate whose register clock pin lies nearest to the flop's clock pin (Manhattan
 distance between pin centres). Spare flops do not count as such registers.
 
-===================  ==========================  ============================================  ============  =====  ============  ===========================  =============
-flop                 clock leaf                  clock gate                                    clock         chain  chain clock   nearest free leaf            distance (um)
-===================  ==========================  ============================================  ============  =====  ============  ===========================  =============
-``spare_c0_flop_0``  ``clknet_leaf_0__03613_``   ``u_packer.u_p5_gate.u_cell``                 ``core_clk``  0      ``core_clk``  ``clknet_leaf_30_core_clk``  52.9
-``spare_c1_flop_0``  ``clknet_leaf_11__03613_``  ``u_packer.u_p5_gate.u_cell``                 ``core_clk``  0      ``core_clk``  ``clknet_leaf_33_core_clk``  35.5
-``spare_c2_flop_0``  ``clknet_leaf_16__03613_``  ``u_packer.u_p5_gate.u_cell``                 ``core_clk``  1      ``core_clk``  ``clknet_leaf_33_core_clk``  7.6
-``spare_c3_flop_0``  ``clknet_leaf_1__03616_``   ``u_packer.u_active_gate.u_cell``             ``core_clk``  0      ``core_clk``  ``clknet_leaf_30_core_clk``  33.0
-``spare_c4_flop_0``  ``clknet_leaf_4__03614_``   ``u_packer.u_p4_gate.u_cell``                 ``core_clk``  1      ``core_clk``  ``clknet_leaf_33_core_clk``  10.7
-``spare_c5_flop_0``  ``_03640_``                 ``u_factor_table.g_row\[16\].u_gate.u_cell``  ``core_clk``  1      ``core_clk``  ``clknet_leaf_35_core_clk``  6.7
-``spare_c6_flop_0``  ``clknet_leaf_3__03613_``   ``u_packer.u_p5_gate.u_cell``                 ``core_clk``  0      ``core_clk``  ``clknet_leaf_30_core_clk``  38.8
-``spare_c7_flop_0``  ``clknet_leaf_2__03614_``   ``u_packer.u_p4_gate.u_cell``                 ``core_clk``  0      ``core_clk``  ``clknet_leaf_33_core_clk``  30.9
-``spare_c8_flop_0``  ``clknet_leaf_2__03621_``   ``u_balancer.u_boundary_gate.u_cell``         ``core_clk``  1      ``core_clk``  ``clknet_leaf_33_core_clk``  6.5
-===================  ==========================  ============================================  ============  =====  ============  ===========================  =============
+===================  ===========================  =====================================  ============  =====  ============  ===========================  =============
+flop                 clock leaf                   clock gate                             clock         chain  chain clock   nearest free leaf            distance (um)
+===================  ===========================  =====================================  ============  =====  ============  ===========================  =============
+``spare_c0_flop_0``  ``clknet_leaf_0__03613_``    ``u_packer.u_p5_gate.u_cell``          ``core_clk``  0      ``core_clk``  ``clknet_leaf_30_core_clk``  52.9
+``spare_c1_flop_0``  ``clknet_leaf_11__03613_``   ``u_packer.u_p5_gate.u_cell``          ``core_clk``  0      ``core_clk``  ``clknet_leaf_33_core_clk``  35.5
+``spare_c2_flop_0``  ``clknet_leaf_16__03613_``   ``u_packer.u_p5_gate.u_cell``          ``core_clk``  1      ``core_clk``  ``clknet_leaf_33_core_clk``  7.6
+``spare_c3_flop_0``  ``clknet_leaf_1__03616_``    ``u_packer.u_active_gate.u_cell``      ``core_clk``  0      ``core_clk``  ``clknet_leaf_30_core_clk``  33.0
+``spare_c4_flop_0``  ``clknet_leaf_4__03614_``    ``u_packer.u_p4_gate.u_cell``          ``core_clk``  1      ``core_clk``  ``clknet_leaf_33_core_clk``  10.7
+``spare_c5_flop_0``  ``clknet_leaf_35_core_clk``  free-running                           ``core_clk``  1      ``core_clk``  ``clknet_leaf_35_core_clk``  6.7
+``spare_c6_flop_0``  ``clknet_leaf_3__03613_``    ``u_packer.u_p5_gate.u_cell``          ``core_clk``  0      ``core_clk``  ``clknet_leaf_30_core_clk``  38.8
+``spare_c7_flop_0``  ``clknet_leaf_2__03614_``    ``u_packer.u_p4_gate.u_cell``          ``core_clk``  0      ``core_clk``  ``clknet_leaf_33_core_clk``  30.9
+``spare_c8_flop_0``  ``clknet_leaf_2__03621_``    ``u_balancer.u_boundary_gate.u_cell``  ``core_clk``  1      ``core_clk``  ``clknet_leaf_33_core_clk``  6.5
+===================  ===========================  =====================================  ============  =====  ============  ===========================  =============
 
 A gated spare flop serves a metal-only fix as it stands only inside its gate's
 domain, that is, where the new register may hold its value while the gate is
