@@ -46,6 +46,8 @@ package mpa_model_pkg;
     int     region;
     int     factor;
     int     dir [PASSES];
+    longint from_slot;                  // slot of the pixel beat that caused a step
+    bit     wait_line;                  // second reading of BALANCE.line (release 1.3)
   endclass
 
   class mpa_model;
@@ -67,6 +69,7 @@ package mpa_model_pkg;
     int tile_log [INKS];
     int bnd [INKS][PASSES];             // index 1 to 7
     bit bal_en [INKS];
+    bit bal_line [INKS];
     int bal_interval [INKS];
     int off_next [INKS][PASSES];
 
@@ -83,6 +86,21 @@ package mpa_model_pkg;
     int cnt [INKS][REGIONS][PASSES];
     bit taint [INKS][REGIONS];
     int steps_taken [INKS];
+
+    // STEPS THAT WAIT FOR A LINE START (release 1.3)
+    // A step whose second reading of BALANCE.line is 1 is judged at its edge,
+    // on the boundaries from before that edge, and held for one slot: it
+    // applies only if that slot holds a pixel beat that is a line start, and
+    // a BOUNDARY write in the slot before it still wins for its own boundary.
+    bit     held_valid [INKS];
+    longint held_slot [INKS];
+    int     held_from [INKS][PASSES];
+    int     held_to [INKS][PASSES];
+    longint written_slot [INKS][PASSES];
+    bit     bnd_free [INKS];            // a write or a step with line = 0 since the last beat
+    int     last_bnd [INKS][PASSES];    // boundaries of the last pixel beat
+    int     line_steps [INKS];          // steps taken at a line start under line = 1
+    int     line_drops [INKS];          // steps dropped under line = 1
 
     // MASK TILES
     bit [127:0] cand [INKS][TILE_WORDS][$];
@@ -147,7 +165,15 @@ package mpa_model_pkg;
         for (int k = 1; k < PASSES; k++)
           bnd[i][k] = 32 * k;
         bal_en[i] = 0;
+        bal_line[i] = 0;
         bal_interval[i] = 0;
+        held_valid[i] = 0;
+        held_slot[i] = -1;
+        bnd_free[i] = 1;
+        line_steps[i] = 0;
+        line_drops[i] = 0;
+        for (int k = 0; k < PASSES; k++)
+          written_slot[i][k] = -1;
         restart[i] = 1;
         place[i] = 0;
         steps_taken[i] = 0;
@@ -200,12 +226,15 @@ package mpa_model_pkg;
           ready = 0;
       end
 
-      // slot: pixel work, then feedback from slot s-3, then configuration
+      // slot: held steps at a line start, pixel work, then feedback from
+      // slot s-3, then configuration, then the second reading of line
+      line_start_steps(take && !is_cfg);
       if (take && !is_cfg)
         pixel(region, data);
       land();
       if (take && is_cfg)
         configure(data);
+      second_reading();
 
       if (pending.size() > 0 && pending[0].slot + EGRESS_EDGE == cycle)
         out = pending.pop_front();
@@ -233,10 +262,14 @@ package mpa_model_pkg;
         end
         else if (addr == 2)
           tile_log[i] = value[3:0];
-        else if (addr >= 8 && addr <= 14)
+        else if (addr >= 8 && addr <= 14) begin
           bnd[i][addr - 7] = (value[8:0] > 256) ? 256 : value[8:0];
+          written_slot[i][addr - 7] = cycle;
+          bnd_free[i] = 1;
+        end
         else if (addr == 16) begin
           bal_en[i] = value[0];
+          bal_line[i] = value[1];
           bal_interval[i] = value[7:4];
         end
         else if (addr >= 24 && addr <= 31)
@@ -320,6 +353,16 @@ package mpa_model_pkg;
       // position and address
       t = tile_width(i);
       addr = ((pos_line[i] << t) | (pos_beat[i] & ((1 << t) - 1))) & (TILE_WORDS - 1);
+      // Release 1.3: within a line the boundaries change only by a BOUNDARY
+      // write or a step whose second reading of line was 0, so every step
+      // taken under line = 1 applies from a line start.
+      if (!line_start(i) && !bnd_free[i])
+        for (int k = 1; k < PASSES; k++)
+          if (bnd[i][k] != last_bnd[i][k])
+            fault($sformatf("ink %0d: boundary %0d stepped inside a line under BALANCE.line = 1", i, k));
+      bnd_free[i] = 0;
+      for (int k = 1; k < PASSES; k++)
+        last_bnd[i][k] = bnd[i][k];
       if (restart[i] || pos_beat[i] == 0) begin
         for (int p = 0; p < PASSES; p++) begin
           off_line[i][p] = off_next[i][p];
@@ -406,8 +449,8 @@ package mpa_model_pkg;
       for (int p = 0; p < PASSES; p++)
         cnt[i][r][p] = halve ? (cnt[i][r][p] + inc[p]) >> 1 : cnt[i][r][p] + inc[p];
 
-      // boundary step
-      if (bal_en[i] && (beats_seen % (64'd1 << bal_interval[i])) == 0) begin
+      // boundary step; with line = 1 every pixel beat causes one (release 1.3)
+      if (bal_en[i] && (bal_line[i] || (beats_seen % (64'd1 << bal_interval[i])) == 0)) begin
         if (taint[i][r])
           fault($sformatf("ink %0d region %0d steps on counts of an uncertain word", i, r));
         e = new();
@@ -415,6 +458,8 @@ package mpa_model_pkg;
         e.is_step = 1;
         e.ink = i;
         e.region = r;
+        e.from_slot = cycle;
+        e.wait_line = bal_line[i];
         e.dir[0] = 0;
         for (int k = 1; k < PASSES; k++) begin
           if (cnt[i][r][k - 1] > cnt[i][r][k])
@@ -457,6 +502,20 @@ package mpa_model_pkg;
           else if (e.dir[k] > 0 && b[k] + 2 <= b[k + 1])
             nb[k] = b[k] + 1;
         end
+        if (e.wait_line) begin
+          // held for the slot s of the line start; a write in this slot wins
+          held_valid[e.ink] = 1;
+          held_slot[e.ink] = cycle + 1;
+          for (int k = 1; k < PASSES; k++) begin
+            held_from[e.ink][k] = b[k];
+            held_to[e.ink][k] = nb[k];
+          end
+          for (int k = 1; k < PASSES - 1; k++)
+            if (nb[k] > nb[k + 1])
+              fault($sformatf("ink %0d boundaries crossed", e.ink));
+          continue;
+        end
+        bnd_free[e.ink] = 1;
         for (int k = 1; k < PASSES; k++) begin
           if (nb[k] != b[k])
             steps_taken[e.ink]++;
@@ -465,6 +524,41 @@ package mpa_model_pkg;
         for (int k = 1; k < PASSES - 1; k++)
           if (nb[k] > nb[k + 1])
             fault($sformatf("ink %0d boundaries crossed", e.ink));
+      end
+    endfunction
+
+    // LINE STARTS (release 1.3)
+    // The next pixel beat of an ink is a line start as the packer counts them.
+    function bit line_start(int i);
+      return restart[i] || pos_beat[i] == 0;
+    endfunction
+
+    // Second reading of BALANCE.line, in the slot after the pixel beat that
+    // caused the step, with that slot's write: it decides whether the step
+    // waits for a line start.
+    function void second_reading();
+      foreach (events[n])
+        if (events[n].is_step && events[n].from_slot == cycle - 1)
+          events[n].wait_line = bal_line[events[n].ink];
+    endfunction
+
+    // A held step is taken when this slot holds a pixel beat that is a line
+    // start of its ink, and dropped otherwise.
+    function void line_start_steps(bit is_pixel);
+      for (int i = 0; i < INKS; i++) begin
+        if (!held_valid[i] || held_slot[i] != cycle)
+          continue;
+        held_valid[i] = 0;
+        if (!is_pixel || !line_start(i)) begin
+          line_drops[i]++;
+          continue;
+        end
+        line_steps[i]++;
+        for (int k = 1; k < PASSES; k++)
+          if (held_to[i][k] != held_from[i][k] && written_slot[i][k] != cycle - 1) begin
+            bnd[i][k] = held_to[i][k];
+            steps_taken[i]++;
+          end
       end
     endfunction
 
