@@ -1842,6 +1842,497 @@ module mpa_tb;
         if (2 * share[p] > total)
           fail($sformatf("ink %0d: pass %0d still holds %0d of %0d drops", i, p, share[p], total));
     end
+
+    // release 1.3: BALANCE.line
+    balance_line();
+  endtask
+
+  // BALANCE.LINE (release 1.3)
+  // Every word of the tile holds ranks 96 to 111 (even words) or 112 to 127
+  // (odd words), and TILE is 1, so that consecutive beats of a line alternate
+  // between the two and every solid beat shows the pass of each of the 32
+  // ranks around the seven boundaries, which each case starts at 98 to 122.
+  // Beats of a line that read the same word must then show the same passes
+  // wherever the boundaries held still, which the bench checks at the ports,
+  // apart from the model. The bench keeps its own count of line starts (beat
+  // 0, the first pixel beat after reset and after a POSITION write). Each case
+  // has a region of its own, whose counts start from zero, and writes the
+  // boundaries again, so that a miss in one case does not carry into the next.
+  // +line_case=NAME runs one case alone.
+  localparam int LB_LINE = 15;              // LINE_BEATS: lines of 16 beats
+  string lb_only = "";
+  int    lb_tag = 20000;                    // tag of the last pixel beat sent
+  int    lb_beat = 0;                       // bench's position of the next pixel beat
+  int    lb_line_beats = LB_LINE;
+  bit    lb_restart = 0;
+  int    lb_line = 0;                       // bench's line number, one a line start
+  int    lb_line_of [int];                  // tag: line
+  int    lb_word_of [int];                  // tag: parity of the word read
+  int    lb_cases = 0;
+
+  function bit lb_run(string name);
+    return lb_only == "" || lb_only == name;
+  endfunction
+
+  task automatic lb_px(int region);
+    lb_tag++;
+    if (lb_restart || lb_beat == 0)
+      lb_line++;
+    lb_restart = 0;
+    lb_line_of[lb_tag] = lb_line;
+    lb_word_of[lb_tag] = lb_beat % 2;
+    lb_beat = (lb_beat == lb_line_beats) ? 0 : lb_beat + 1;
+    pixel(region, solid(3), lb_tag);
+  endtask
+
+  task automatic lb_pxs(int region, int n);
+    repeat (n)
+      lb_px(region);
+  endtask
+
+  task automatic lb_position(int beat, int line = 0, int tag = 0);
+    write_reg(A_POSITION, ALL, 0, {16'(line), 16'(beat)}, tag);
+    lb_beat = beat;
+    lb_restart = 1;
+  endtask
+
+  // a configuration beat that writes nothing (address 5)
+  task automatic lb_noop(int tag = 0);
+    write_reg(5, ALL, 0, rand32(), tag);
+  endtask
+
+  // Boundaries at 98 to 122, balancer set, position 0 of line 0. The slots
+  // before the writes are idle, so no step of an earlier case is still due.
+  task automatic lb_begin(string name, int balance);
+    lb_cases++;
+    write_reg(A_BALANCE, ALL, 0, 0);
+    idle(5);
+    boundaries(98, 102, 106, 110, 114, 118, 122);
+    write_reg(A_BALANCE, ALL, 0, balance);
+    lb_position(0);
+    $display("balance line: case %s, from pixel beat %0d", name, pixels_sent);
+  endtask
+
+  function bit lb_differs(int t1, int t2);
+    for (int i = 0; i < INKS; i++)
+      if (tag_seen[t1 * 8 + i] !== tag_seen[t2 * 8 + i])
+        return 1;
+    return 0;
+  endfunction
+
+  // Over the pixel beats tagged a to b: the lines in which two beats of the
+  // same word differ (mid), and the line starts at which the beats differ
+  // from the line before (starts), each line by its first beat of each word.
+  function void lb_count(int a, int b, output int mid, output int starts);
+    int first [2];
+    int prev [2];
+    int cur;
+    bit changed;
+    mid = 0;
+    starts = 0;
+    cur = -1;
+    changed = 0;
+    first = '{-1, -1};
+    prev = '{-1, -1};
+    for (int t = a; t <= b + 1; t++) begin
+      if (t <= b && !lb_line_of.exists(t))
+        continue;
+      if (t <= b && !tag_seen.exists(t * 8)) begin
+        fail($sformatf("balance line: beat %0d not seen at the egress", t));
+        continue;
+      end
+      if (t > b || lb_line_of[t] != cur) begin
+        if (cur >= 0) begin
+          for (int w = 0; w < 2; w++)
+            if (prev[w] >= 0 && first[w] >= 0 && lb_differs(prev[w], first[w])) begin
+              starts++;
+              break;
+            end
+          prev = first;
+        end
+        if (t > b)
+          break;
+        cur = lb_line_of[t];
+        first = '{-1, -1};
+        changed = 0;
+      end
+      if (first[lb_word_of[t]] < 0)
+        first[lb_word_of[t]] = t;
+      else if (!changed && lb_differs(first[lb_word_of[t]], t)) begin
+        changed = 1;
+        mid++;
+      end
+    end
+  endfunction
+
+  // Lines a to b must keep one set of boundaries each; with starts_want >= 0
+  // exactly that many line starts change them, with -1 at least one.
+  function void lb_flat(string label, int a, int b, int starts_want);
+    int mid;
+    int starts;
+    lb_count(a, b, mid, starts);
+    if (mid != 0)
+      fail($sformatf("balance line, %s: passes changed inside %0d lines with BALANCE.line 1",
+                     label, mid));
+    if (starts_want < 0 && starts == 0)
+      fail($sformatf("balance line, %s: the boundaries never stepped at a line start", label));
+    if (starts_want >= 0 && starts != starts_want)
+      fail($sformatf("balance line, %s: passes changed at %0d line starts, expected %0d", label,
+                     starts, starts_want));
+  endfunction
+
+  function void lb_gap(string label, int from_tag, int to_tag, int gap);
+    if (!tag_slot.exists(from_tag) || !tag_slot.exists(to_tag))
+      fail($sformatf("balance line, %s: beat not taken", label));
+    else if (tag_slot[to_tag] - tag_slot[from_tag] != gap)
+      fail($sformatf("balance line, %s: %0d slots between the beats, expected %0d", label,
+                     tag_slot[to_tag] - tag_slot[from_tag], gap));
+  endfunction
+
+  // The model's own count of steps taken and dropped under line 1 since the
+  // mark, against the case's plan.
+  int lb_taken0;
+  int lb_dropped0;
+  int lb_steps0;
+
+  function void lb_mark();
+    lb_taken0 = model.line_steps[0];
+    lb_dropped0 = model.line_drops[0];
+    lb_steps0 = model.steps_taken[0];
+  endfunction
+
+  function void lb_plan(string label, int taken, int dropped);
+    if (taken >= 0 && model.line_steps[0] - lb_taken0 != taken)
+      fail($sformatf("balance line, %s: model took %0d steps at line starts, plan %0d", label,
+                     model.line_steps[0] - lb_taken0, taken));
+    if (dropped >= 0 && model.line_drops[0] - lb_dropped0 != dropped)
+      fail($sformatf("balance line, %s: model dropped %0d steps, plan %0d", label,
+                     model.line_drops[0] - lb_dropped0, dropped));
+  endfunction
+
+  task automatic balance_line();
+    int a;
+    int b;
+    int c;
+    int d;
+    int mid;
+    int starts;
+    int k;
+    int v;
+    void'($value$plusargs("line_case=%s", lb_only));
+    clear_measures();
+    write_reg(A_BALANCE, ALL, 0, 0);
+    for (int i = 0; i < INKS; i++) begin
+      for (int w = 0; w < 64; w++)
+        intended[i][w] = ramp_word(6 + w % 2);
+      load(i, 64);
+    end
+    wait_loads();
+    write_reg(A_TILE, ALL, 0, 1);
+    write_reg(A_LINE, ALL, 0, LB_LINE);
+    lb_line_beats = LB_LINE;
+
+    // line 1, interval 0: a step at each line start whose slot s - 4 holds
+    // a pixel beat, none inside a line (bits 3:2 set, which are ignored)
+    if (lb_run("line1")) begin
+      lb_begin("line1", 1 | 2 | (3 << 2));
+      flush();
+      lb_mark();
+      a = lb_tag + 1;
+      lb_pxs(40, 6 * 16);
+      flush();
+      lb_flat("line 1, interval 0", a, lb_tag, -1);
+      lb_plan("line 1, interval 0", 5, 6 * 16 - 5);
+    end
+
+    // line 0, interval 0: release 1.2.1's schedule, a step after every beat
+    if (lb_run("line0")) begin
+      lb_begin("line0", 1);
+      a = lb_tag + 1;
+      lb_pxs(41, 2 * 16);
+      flush();
+      lb_count(a, lb_tag, mid, starts);
+      if (mid == 0)
+        fail("balance line, line 0: no step inside a line with BALANCE.line 0 and interval 0");
+    end
+
+    // line 1 ignores the interval: 15 would allow no step in this run
+    if (lb_run("interval")) begin
+      lb_begin("interval", 1 | 2 | (15 << 4));
+      flush();
+      lb_mark();
+      a = lb_tag + 1;
+      lb_pxs(42, 6 * 16);
+      flush();
+      lb_flat("line 1, interval 15", a, lb_tag, -1);
+      lb_plan("line 1, interval 15", 5, -1);
+    end
+
+    // line 1 with enable 0: no step at all (bits 3:2 and 31:8 set)
+    if (lb_run("enable0")) begin
+      lb_begin("enable0", 32'hffff_ff0e);
+      flush();
+      lb_mark();
+      a = lb_tag + 1;
+      lb_pxs(43, 4 * 16);
+      flush();
+      lb_flat("line 1, enable 0", a, lb_tag, 0);
+      lb_plan("line 1, enable 0", 0, 0);
+      if (model.steps_taken[0] != lb_steps0)
+        fail("balance line, line 1, enable 0: model stepped the boundaries");
+    end
+
+    // line written in mid-line: set at beat 8, cleared at beat 5
+    if (lb_run("midline")) begin
+      lb_begin("midline", 1);
+      lb_pxs(44, 16 + 8);
+      write_reg(A_BALANCE, ALL, 0, 1 | 2);
+      lb_pxs(44, 8);
+      a = lb_tag + 1;
+      lb_pxs(44, 3 * 16);
+      b = lb_tag;
+      lb_pxs(44, 5);
+      write_reg(A_BALANCE, ALL, 0, 1);
+      c = lb_tag + 1;
+      lb_pxs(44, 11);
+      flush();
+      lb_flat("line set in mid-line", a, b, -1);
+      lb_count(c, lb_tag, mid, starts);
+      if (mid == 0)
+        fail("balance line: no step inside the line after line was cleared in mid-line");
+    end
+
+    // POSITION writes: the first pixel beat after one starts a line, also at
+    // a beat other than 0 and behind idle slots, and beat 0 after the wrap
+    // starts the next
+    if (lb_run("position")) begin
+      lb_begin("position", 1 | 2);
+      flush();
+      lb_mark();
+      a = lb_tag + 1;
+      lb_pxs(45, 16);
+      lb_pxs(45, 6);
+      lb_position(0, 2);
+      lb_pxs(45, 10);
+      lb_position(9, 4);
+      lb_pxs(45, 7 + 16);
+      lb_pxs(45, 5);
+      lb_position(3, 6);
+      idle(2);
+      lb_pxs(45, 13 + 4);
+      lb_position(0, 8);
+      lb_pxs(45, 16);
+      flush();
+      // nine line starts, each with a pixel beat in slot s - 4 but the first:
+      // four at beat 0 after a wrap, five after a POSITION write (one at beat
+      // 9, one behind two idle slots)
+      lb_flat("POSITION writes", a, lb_tag, -1);
+      lb_plan("POSITION writes", 8, -1);
+    end
+
+    // a line start whose slot s - 4 holds a configuration beat, an idle slot
+    // or a BALANCE write: no step there, so the line shows the passes of the
+    // line before it
+    if (lb_run("cfg_before")) begin
+      lb_begin("cfg_before", 1 | 2);
+      flush();
+      lb_mark();
+      lb_pxs(46, 16);
+      a = lb_tag + 1;
+      lb_pxs(46, 13);
+      lb_noop();
+      lb_pxs(46, 3);
+      b = lb_tag + 1;
+      lb_pxs(46, 13);
+      idle(1);
+      lb_pxs(46, 3);
+      c = lb_tag + 1;
+      lb_pxs(46, 13);
+      write_reg(A_BALANCE, ALL, 0, 1 | 2);
+      lb_pxs(46, 3);
+      d = lb_tag + 1;
+      lb_pxs(46, 16);
+      flush();
+      // lines a, b, c and d: no step at the starts of b, c and d
+      lb_flat("no pixel beat in slot s - 4", a, d + 15, 0);
+      lb_plan("no pixel beat in slot s - 4", 1, -1);
+    end
+
+    // a line start preceded by four empty slots, in which the position is
+    // already at beat 0: the step of the line's last beat is dropped
+    if (lb_run("idle_start")) begin
+      lb_begin("idle_start", 1 | 2);
+      flush();
+      lb_mark();
+      lb_pxs(47, 16);
+      a = lb_tag + 1;
+      lb_pxs(47, 16);
+      idle(4);
+      lb_pxs(47, 16);
+      lb_noop();
+      idle(2);
+      lb_noop();
+      lb_pxs(47, 16);
+      flush();
+      lb_flat("empty slots before a line start", a, lb_tag, 0);
+      lb_plan("empty slots before a line start", 1, -1);
+    end
+
+    // BOUNDARY write in slot s - 1 of a line start: the step is judged on
+    // the boundaries before the write and the write wins for its own
+    // boundary. The write puts the boundary one above its lower neighbour.
+    // In mid-line the step is dropped and the write alone applies.
+    if (lb_run("edge_write")) begin
+      lb_begin("edge_write", 1 | 2);
+      lb_pxs(48, 2 * 16);
+      drain();
+      cycles(8);
+      lb_mark();
+      k = 4;
+      v = model.bnd[0][k - 1] + 1;
+      a = lb_tag + 1;
+      lb_pxs(48, 16);
+      write_reg(A_BOUNDARY + k - 1, ALL, 0, v, 30001);
+      lb_px(48);
+      b = lb_tag;
+      lb_pxs(48, 15);
+      flush();
+      lb_gap("BOUNDARY write in slot s - 1", a + 13, b, 4);
+      lb_gap("BOUNDARY write in slot s - 1", 30001, b, 1);
+      if (model.bnd[0][k] != v)
+        fail($sformatf("balance line: model's boundary %0d at %0d after its write of %0d", k,
+                       model.bnd[0][k], v));
+      lb_plan("BOUNDARY write in slot s - 1", 1, -1);
+      lb_flat("BOUNDARY write in slot s - 1", b, lb_tag, 0);
+      lb_mark();
+      k = 3;
+      v = model.bnd[0][k - 1] + 1;
+      lb_pxs(48, 16 + 7);
+      write_reg(A_BOUNDARY + k - 1, ALL, 0, v, 30002);
+      c = lb_tag + 1;
+      lb_pxs(48, 9);
+      flush();
+      lb_gap("BOUNDARY write in mid-line", 30002, c, 1);
+      lb_plan("BOUNDARY write in mid-line", 1, -1);
+      if (model.bnd[0][k] != v)
+        fail($sformatf("balance line: model's boundary %0d at %0d after its write of %0d", k,
+                       model.bnd[0][k], v));
+    end
+
+    // BALANCE write in slot s - 3: it changes the second reading of line
+    if (lb_run("balance_s3")) begin
+      // line set there, interval 0: the step of the beat in s - 4 waits; it
+      // is taken where s is a line start and dropped where it is not
+      lb_begin("balance_s3", 1);
+      flush();
+      lb_mark();
+      lb_pxs(49, 16 + 14);
+      a = lb_tag;
+      write_reg(A_BALANCE, ALL, 0, 1 | 2, 30011);
+      lb_pxs(49, 2);
+      lb_px(49);
+      b = lb_tag;
+      lb_pxs(49, 15);
+      flush();
+      lb_gap("line set in slot s - 3 before a line start", a, 30011, 1);
+      lb_gap("line set in slot s - 3 before a line start", a, b, 4);
+      lb_plan("line set in slot s - 3 before a line start", 1, 18);
+      lb_flat("line set in slot s - 3 before a line start", b, lb_tag, 0);
+      lb_mark();
+      lb_pxs(49, 16 + 6);
+      write_reg(A_BALANCE, ALL, 0, 1);
+      lb_pxs(49, 3);
+      a = lb_tag;
+      write_reg(A_BALANCE, ALL, 0, 1 | 2, 30012);
+      lb_pxs(49, 7);
+      c = lb_tag + 1;
+      lb_pxs(49, 16);
+      flush();
+      lb_gap("line set in slot s - 3 in mid-line", a, 30012, 1);
+      lb_plan("line set in slot s - 3 in mid-line", 2, -1);
+      lb_flat("line set in slot s - 3 in mid-line", c, lb_tag, 0);
+
+      // line cleared there, interval 15: the step that line 1 caused applies
+      // from slot s in mid-line, and none follows
+      lb_begin("balance_s3 clear", 1 | 2 | (15 << 4));
+      lb_pxs(50, 16);
+      lb_pxs(50, 6);
+      write_reg(A_BALANCE, ALL, 0, 1 | (15 << 4), 30013);
+      a = lb_tag - 5;
+      lb_pxs(50, 10);
+      b = lb_tag + 1;
+      lb_pxs(50, 2 * 16);
+      flush();
+      lb_gap("line cleared in slot s - 3", a + 5, 30013, 1);
+      lb_count(a, b - 1, mid, starts);
+      if (mid != 1)
+        fail($sformatf("balance line, line cleared in slot s - 3: %0d lines changed inside, expected 1",
+                       mid));
+      lb_flat("after line cleared in slot s - 3", b, lb_tag, 0);
+
+      // BALANCE 0 there: enable is read with the beat alone, so the step
+      // that line 1 caused still applies from slot s
+      lb_begin("balance_s3 off", 1 | 2 | (15 << 4));
+      lb_pxs(51, 16);
+      lb_pxs(51, 6);
+      write_reg(A_BALANCE, ALL, 0, 0, 30014);
+      a = lb_tag - 5;
+      lb_pxs(51, 10);
+      b = lb_tag + 1;
+      lb_pxs(51, 2 * 16);
+      flush();
+      lb_gap("BALANCE 0 in slot s - 3", a + 5, 30014, 1);
+      lb_count(a, b - 1, mid, starts);
+      if (mid != 1)
+        fail($sformatf("balance line, BALANCE 0 in slot s - 3: %0d lines changed inside, expected 1",
+                       mid));
+      lb_flat("after BALANCE 0 in slot s - 3", b, lb_tag, 0);
+    end
+
+    // core reset while steps wait: line is 0 again, with the balancer off
+    // until BALANCE is written; the RTL's line is seen only with enable 1,
+    // which every BALANCE write sets together with it
+    if (lb_run("reset")) begin
+      lb_begin("reset", 1 | 2);
+      lb_pxs(52, 16 + 10);
+      drain();
+      fork
+        lb_pxs(52, 40);
+        begin
+          cycles(20);
+          reset_pulse(1, 0, 10000);
+        end
+      join
+      wait_running();
+      drain();
+      cycles(8);
+      write_reg(A_TILE, ALL, 0, 1);
+      write_reg(A_LINE, ALL, 0, LB_LINE);
+      boundaries(98, 102, 106, 110, 114, 118, 122);
+      lb_position(0);
+      lb_mark();
+      a = lb_tag + 1;
+      lb_pxs(53, 3 * 16);
+      flush();
+      lb_flat("after a core reset, BALANCE not written", a, lb_tag, 0);
+      lb_plan("after a core reset, BALANCE not written", 0, 0);
+      write_reg(A_BALANCE, ALL, 0, 1);
+      lb_position(0);
+      a = lb_tag + 1;
+      lb_pxs(53, 16);
+      flush();
+      lb_count(a, lb_tag, mid, starts);
+      if (mid == 0)
+        fail("balance line: no step inside a line with BALANCE 1 after a core reset");
+      lb_begin("reset, line 1", 1 | 2);
+      a = lb_tag + 1;
+      lb_pxs(54, 4 * 16);
+      flush();
+      lb_flat("line 1 after a core reset", a, lb_tag, -1);
+    end
+    write_reg(A_BALANCE, ALL, 0, 0);
+    flush();
+    $display("balance line: %0d cases", lb_cases);
   endtask
 
   // COUNTS PAST 16 BITS
