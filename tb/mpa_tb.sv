@@ -1859,58 +1859,144 @@ module mpa_tb;
   // has a region of its own, whose counts start from zero, and writes the
   // boundaries again, so that a miss in one case does not carry into the next.
   // +line_case=NAME runs one case alone.
+  //
+  // A case is a series of phases. Functions queue each phase's slots, one
+  // task plays them and flushes, and functions check what the egress showed,
+  // so that the slots of all cases pass through a single call of push.
   localparam int LB_LINE = 15;              // LINE_BEATS: lines of 16 beats
+  localparam int LB_CASES = 11;
+  string lb_names [LB_CASES] = '{"line1", "line0", "interval", "enable0", "midline", "position",
+                                 "cfg_before", "idle_start", "edge_write", "balance_s3", "reset"};
   string lb_only = "";
-  int    lb_tag = 20000;                    // tag of the last pixel beat sent
+  int    lb_tag = 20000;                    // tag of the last pixel beat queued
   int    lb_beat = 0;                       // bench's position of the next pixel beat
-  int    lb_line_beats = LB_LINE;
   bit    lb_restart = 0;
   int    lb_line = 0;                       // bench's line number, one a line start
   int    lb_line_of [int];                  // tag: line
   int    lb_word_of [int];                  // tag: parity of the word read
   int    lb_cases = 0;
+  int    lb_a;                              // tags and values that a phase keeps for its check
+  int    lb_b;
+  int    lb_c;
+  int    lb_k;
+  int    lb_v;
+
+  typedef struct packed {
+    bit    reset;                           // a core reset 20 cycles on, while the slots go on
+    slot_t s;
+  } lb_op_t;
+
+  lb_op_t lb_q [$];
+  bit     lb_reset_done = 0;
 
   function bit lb_run(string name);
     return lb_only == "" || lb_only == name;
   endfunction
 
-  task automatic lb_px(int region);
+  function void lb_slot(slot_t s);
+    lb_op_t op;
+    op.reset = 0;
+    op.s = s;
+    lb_q.push_back(op);
+  endfunction
+
+  function void lb_px(int region);
+    slot_t s;
     lb_tag++;
     if (lb_restart || lb_beat == 0)
       lb_line++;
     lb_restart = 0;
     lb_line_of[lb_tag] = lb_line;
     lb_word_of[lb_tag] = lb_beat % 2;
-    lb_beat = (lb_beat == lb_line_beats) ? 0 : lb_beat + 1;
-    pixel(region, solid(3), lb_tag);
-  endtask
+    lb_beat = (lb_beat == LB_LINE) ? 0 : lb_beat + 1;
+    s.idle = 0;
+    s.cfg = 0;
+    s.region = region;
+    s.data = solid(3);
+    s.tag = lb_tag;
+    lb_slot(s);
+  endfunction
 
-  task automatic lb_pxs(int region, int n);
+  function void lb_pxs(int region, int n);
     repeat (n)
       lb_px(region);
-  endtask
+  endfunction
 
-  task automatic lb_position(int beat, int line = 0, int tag = 0);
-    write_reg(A_POSITION, ALL, 0, {16'(line), 16'(beat)}, tag);
+  function void lb_write(int addr, bit [31:0] value, int tag = 0);
+    slot_t s;
+    s.idle = 0;
+    s.cfg = 1;
+    s.region = rand32() % 64;
+    s.data = cfg_data(addr, ALL, 0, value);
+    s.tag = tag;
+    lb_slot(s);
+  endfunction
+
+  function void lb_idle(int n);
+    slot_t s;
+    s = '0;
+    s.idle = 1;
+    repeat (n)
+      lb_slot(s);
+  endfunction
+
+  function void lb_position(int beat, int line = 0);
+    lb_write(A_POSITION, {16'(line), 16'(beat)});
     lb_beat = beat;
     lb_restart = 1;
-  endtask
+  endfunction
 
   // a configuration beat that writes nothing (address 5)
-  task automatic lb_noop(int tag = 0);
-    write_reg(5, ALL, 0, rand32(), tag);
-  endtask
+  function void lb_noop();
+    lb_write(5, rand32());
+  endfunction
+
+  function void lb_boundaries(int b1, int b2, int b3, int b4, int b5, int b6, int b7);
+    int b [7];
+    b = '{b1, b2, b3, b4, b5, b6, b7};
+    for (int k = 0; k < 7; k++)
+      lb_write(A_BOUNDARY + k, b[k]);
+  endfunction
 
   // Boundaries at 98 to 122, balancer set, position 0 of line 0. The slots
   // before the writes are idle, so no step of an earlier case is still due.
-  task automatic lb_begin(string name, int balance);
+  function void lb_begin(string name, bit [31:0] balance);
     lb_cases++;
-    write_reg(A_BALANCE, ALL, 0, 0);
-    idle(5);
-    boundaries(98, 102, 106, 110, 114, 118, 122);
-    write_reg(A_BALANCE, ALL, 0, balance);
+    lb_write(A_BALANCE, 0);
+    lb_idle(5);
+    lb_boundaries(98, 102, 106, 110, 114, 118, 122);
+    lb_write(A_BALANCE, balance);
     lb_position(0);
     $display("balance line: case %s, from pixel beat %0d", name, pixels_sent);
+  endfunction
+
+  // All slots queued, then the pipeline flushed.
+  task automatic lb_play();
+    bit resetting;
+    resetting = 0;
+    lb_reset_done = 0;
+    for (int n = 0; n < lb_q.size(); n++) begin
+      if (lb_q[n].reset) begin
+        resetting = 1;
+        fork
+          begin
+            cycles(20);
+            reset_pulse(1, 0, 10000);
+            lb_reset_done = 1;
+          end
+        join_none
+        continue;
+      end
+      push(lb_q[n].s);
+      if (!lb_q[n].s.idle && !lb_q[n].s.cfg)
+        pixels_sent++;
+    end
+    lb_q.delete();
+    if (resetting) begin
+      wait (lb_reset_done);
+      wait_running();
+    end
+    flush();
   endtask
 
   function bit lb_differs(int t1, int t2);
@@ -1981,6 +2067,17 @@ module mpa_tb;
                      starts, starts_want));
   endfunction
 
+  // Lines a to b must show a change inside exactly `want` lines, or inside
+  // at least one with -1.
+  function void lb_moved(string label, int a, int b, int want);
+    int mid;
+    int starts;
+    lb_count(a, b, mid, starts);
+    if ((want < 0 && mid == 0) || (want >= 0 && mid != want))
+      fail($sformatf("balance line, %s: passes changed inside %0d lines, expected %s", label, mid,
+                     want < 0 ? "at least one" : $sformatf("%0d", want)));
+  endfunction
+
   function void lb_gap(string label, int from_tag, int to_tag, int gap);
     if (!tag_slot.exists(from_tag) || !tag_slot.exists(to_tag))
       fail($sformatf("balance line, %s: beat not taken", label));
@@ -1990,7 +2087,7 @@ module mpa_tb;
   endfunction
 
   // The model's own count of steps taken and dropped under line 1 since the
-  // mark, against the case's plan.
+  // mark, against the case's plan. A mark is set while the pipeline is empty.
   int lb_taken0;
   int lb_dropped0;
   int lb_steps0;
@@ -2010,15 +2107,366 @@ module mpa_tb;
                      model.line_drops[0] - lb_dropped0, dropped));
   endfunction
 
+  function void lb_boundary_is(string label, int k, int v);
+    if (model.bnd[0][k] != v)
+      fail($sformatf("balance line, %s: model's boundary %0d at %0d after its write of %0d", label, k,
+                     model.bnd[0][k], v));
+  endfunction
+
+  // Slots of phase ph of case c; 0 after the last phase.
+  function bit lb_build(int c, int ph);
+    lb_op_t op;
+    case (lb_names[c])
+      // line 1, interval 0: a step at each line start whose slot s - 4 holds
+      // a pixel beat, none inside a line (bits 3:2 set, which are ignored)
+      "line1":
+        case (ph)
+          0: lb_begin("line1", 1 | 2 | (3 << 2));
+          1: begin
+            lb_mark();
+            lb_a = lb_tag + 1;
+            lb_pxs(40, 6 * 16);
+          end
+          default: return 0;
+        endcase
+      // line 0, interval 0: release 1.2.1's schedule, a step after every beat
+      "line0":
+        case (ph)
+          0: begin
+            lb_begin("line0", 1);
+            lb_a = lb_tag + 1;
+            lb_pxs(41, 2 * 16);
+          end
+          default: return 0;
+        endcase
+      // line 1 ignores the interval: 15 would allow no step in this run
+      "interval":
+        case (ph)
+          0: lb_begin("interval", 1 | 2 | (15 << 4));
+          1: begin
+            lb_mark();
+            lb_a = lb_tag + 1;
+            lb_pxs(42, 6 * 16);
+          end
+          default: return 0;
+        endcase
+      // line 1 with enable 0: no step at all (bits 3:2 and 31:8 set)
+      "enable0":
+        case (ph)
+          0: lb_begin("enable0", 32'hffff_ff0e);
+          1: begin
+            lb_mark();
+            lb_a = lb_tag + 1;
+            lb_pxs(43, 4 * 16);
+          end
+          default: return 0;
+        endcase
+      // line written in mid-line: set at beat 8, cleared at beat 5
+      "midline":
+        case (ph)
+          0: begin
+            lb_begin("midline", 1);
+            lb_pxs(44, 16 + 8);
+            lb_write(A_BALANCE, 1 | 2);
+            lb_pxs(44, 8);
+            lb_a = lb_tag + 1;
+            lb_pxs(44, 3 * 16);
+            lb_b = lb_tag;
+            lb_pxs(44, 5);
+            lb_write(A_BALANCE, 1);
+            lb_c = lb_tag + 1;
+            lb_pxs(44, 11);
+          end
+          default: return 0;
+        endcase
+      // POSITION writes: the first pixel beat after one starts a line, also at
+      // a beat other than 0 and behind idle slots, and beat 0 after the wrap
+      // starts the next
+      "position":
+        case (ph)
+          0: lb_begin("position", 1 | 2);
+          1: begin
+            lb_mark();
+            lb_a = lb_tag + 1;
+            lb_pxs(45, 16);
+            lb_pxs(45, 6);
+            lb_position(0, 2);
+            lb_pxs(45, 10);
+            lb_position(9, 4);
+            lb_pxs(45, 7 + 16);
+            lb_pxs(45, 5);
+            lb_position(3, 6);
+            lb_idle(2);
+            lb_pxs(45, 13 + 4);
+            lb_position(0, 8);
+            lb_pxs(45, 16);
+          end
+          default: return 0;
+        endcase
+      // a line start whose slot s - 4 holds a configuration beat, an idle slot
+      // or a BALANCE write: no step there, so the line shows the passes of the
+      // line before it
+      "cfg_before":
+        case (ph)
+          0: lb_begin("cfg_before", 1 | 2);
+          1: begin
+            lb_mark();
+            lb_pxs(46, 16);
+            lb_a = lb_tag + 1;
+            lb_pxs(46, 13);
+            lb_noop();
+            lb_pxs(46, 3 + 13);
+            lb_idle(1);
+            lb_pxs(46, 3 + 13);
+            lb_write(A_BALANCE, 1 | 2);
+            lb_pxs(46, 3 + 16);
+          end
+          default: return 0;
+        endcase
+      // a line start preceded by empty slots, in which the position is
+      // already at beat 0: the step of the line's last beat is dropped
+      "idle_start":
+        case (ph)
+          0: lb_begin("idle_start", 1 | 2);
+          1: begin
+            lb_mark();
+            lb_pxs(47, 16);
+            lb_a = lb_tag + 1;
+            lb_pxs(47, 16);
+            lb_idle(4);
+            lb_pxs(47, 16);
+            lb_noop();
+            lb_idle(2);
+            lb_noop();
+            lb_pxs(47, 16);
+          end
+          default: return 0;
+        endcase
+      // BOUNDARY write in slot s - 1 of a line start: the step is judged on
+      // the boundaries before the write and the write wins for its own
+      // boundary, which it puts one above its lower neighbour. In mid-line
+      // the step is dropped and the write alone applies.
+      "edge_write":
+        case (ph)
+          0: begin
+            lb_begin("edge_write", 1 | 2);
+            lb_pxs(48, 2 * 16);
+          end
+          1: begin
+            lb_mark();
+            lb_k = 4;
+            lb_v = model.bnd[0][lb_k - 1] + 1;
+            lb_a = lb_tag + 1;
+            lb_pxs(48, 16);
+            lb_write(A_BOUNDARY + lb_k - 1, lb_v, 30001);
+            lb_px(48);
+            lb_b = lb_tag;
+            lb_pxs(48, 15);
+          end
+          2: begin
+            lb_mark();
+            lb_k = 3;
+            lb_v = model.bnd[0][lb_k - 1] + 1;
+            lb_pxs(48, 16 + 7);
+            lb_write(A_BOUNDARY + lb_k - 1, lb_v, 30002);
+            lb_c = lb_tag + 1;
+            lb_pxs(48, 9);
+          end
+          default: return 0;
+        endcase
+      // BALANCE write in slot s - 3: it changes the second reading of line
+      "balance_s3":
+        case (ph)
+          // line set there, interval 0: the step of the beat in s - 4 waits;
+          // it is taken where s is a line start and dropped where it is not
+          0: lb_begin("balance_s3", 1);
+          1: begin
+            lb_mark();
+            lb_pxs(49, 16 + 14);
+            lb_a = lb_tag;
+            lb_write(A_BALANCE, 1 | 2, 30011);
+            lb_pxs(49, 2);
+            lb_px(49);
+            lb_b = lb_tag;
+            lb_pxs(49, 15);
+          end
+          2: begin
+            lb_mark();
+            lb_pxs(49, 16 + 6);
+            lb_write(A_BALANCE, 1);
+            lb_pxs(49, 3);
+            lb_a = lb_tag;
+            lb_write(A_BALANCE, 1 | 2, 30012);
+            lb_pxs(49, 7);
+            lb_c = lb_tag + 1;
+            lb_pxs(49, 16);
+          end
+          // line cleared there, interval 15: the step that line 1 caused
+          // applies from slot s in mid-line, and none follows
+          3: begin
+            lb_begin("balance_s3, line cleared", 1 | 2 | (15 << 4));
+            lb_pxs(50, 16);
+            lb_a = lb_tag + 1;
+            lb_pxs(50, 6);
+            lb_write(A_BALANCE, 1 | (15 << 4), 30013);
+            lb_pxs(50, 10);
+            lb_b = lb_tag + 1;
+            lb_pxs(50, 2 * 16);
+          end
+          // BALANCE 0 there: enable is read with the beat alone, so the step
+          // that line 1 caused still applies from slot s
+          4: begin
+            lb_begin("balance_s3, BALANCE 0", 1 | 2 | (15 << 4));
+            lb_pxs(51, 16);
+            lb_a = lb_tag + 1;
+            lb_pxs(51, 6);
+            lb_write(A_BALANCE, 0, 30014);
+            lb_pxs(51, 10);
+            lb_b = lb_tag + 1;
+            lb_pxs(51, 2 * 16);
+          end
+          default: return 0;
+        endcase
+      // core reset while steps wait: line is 0 again, with the balancer off
+      // until BALANCE is written. The RTL's line is seen only with enable 1,
+      // which every BALANCE write sets together with it.
+      "reset":
+        case (ph)
+          0: begin
+            lb_begin("reset", 1 | 2);
+            lb_pxs(52, 16 + 10);
+          end
+          1: begin
+            op = '0;
+            op.reset = 1;
+            lb_q.push_back(op);
+            lb_pxs(52, 40);
+          end
+          2: begin
+            lb_write(A_TILE, 1);
+            lb_write(A_LINE, LB_LINE);
+            lb_boundaries(98, 102, 106, 110, 114, 118, 122);
+            lb_position(0);
+            lb_mark();
+            lb_a = lb_tag + 1;
+            lb_pxs(53, 3 * 16);
+          end
+          3: begin
+            lb_write(A_BALANCE, 1);
+            lb_position(0);
+            lb_a = lb_tag + 1;
+            lb_pxs(53, 16);
+          end
+          4: begin
+            lb_begin("reset, line 1", 1 | 2);
+            lb_a = lb_tag + 1;
+            lb_pxs(54, 4 * 16);
+          end
+          default: return 0;
+        endcase
+      default: return 0;
+    endcase
+    return 1;
+  endfunction
+
+  // What the egress showed after phase ph of case c.
+  function void lb_check(int c, int ph);
+    case (lb_names[c])
+      "line1":
+        if (ph == 1) begin
+          lb_flat("line 1, interval 0", lb_a, lb_tag, -1);
+          lb_plan("line 1, interval 0", 5, 6 * 16 - 5);
+        end
+      "line0":
+        lb_moved("line 0, interval 0", lb_a, lb_tag, -1);
+      "interval":
+        if (ph == 1) begin
+          lb_flat("line 1, interval 15", lb_a, lb_tag, -1);
+          lb_plan("line 1, interval 15", 5, -1);
+        end
+      "enable0":
+        if (ph == 1) begin
+          lb_flat("line 1, enable 0", lb_a, lb_tag, 0);
+          lb_plan("line 1, enable 0", 0, 0);
+          if (model.steps_taken[0] != lb_steps0)
+            fail("balance line, line 1, enable 0: model stepped the boundaries");
+        end
+      "midline": begin
+        lb_flat("line set in mid-line", lb_a, lb_b, -1);
+        lb_moved("line cleared in mid-line", lb_c, lb_tag, 1);
+      end
+      "position":
+        // nine line starts, each with a pixel beat in slot s - 4 but the
+        // first: four at beat 0 after a wrap, five after a POSITION write (one
+        // at beat 9, one behind two idle slots)
+        if (ph == 1) begin
+          lb_flat("POSITION writes", lb_a, lb_tag, -1);
+          lb_plan("POSITION writes", 8, -1);
+        end
+      "cfg_before":
+        // four lines, with no step at the starts of the last three
+        if (ph == 1) begin
+          lb_flat("no pixel beat in slot s - 4", lb_a, lb_tag, 0);
+          lb_plan("no pixel beat in slot s - 4", 1, -1);
+        end
+      "idle_start":
+        if (ph == 1) begin
+          lb_flat("empty slots before a line start", lb_a, lb_tag, 0);
+          lb_plan("empty slots before a line start", 1, -1);
+        end
+      "edge_write":
+        if (ph == 1) begin
+          lb_gap("BOUNDARY write in slot s - 1", lb_a + 13, lb_b, 4);
+          lb_gap("BOUNDARY write in slot s - 1", 30001, lb_b, 1);
+          lb_boundary_is("BOUNDARY write in slot s - 1", lb_k, lb_v);
+          lb_plan("BOUNDARY write in slot s - 1", 1, -1);
+          lb_flat("BOUNDARY write in slot s - 1", lb_b, lb_tag, 0);
+        end
+        else if (ph == 2) begin
+          lb_gap("BOUNDARY write in mid-line", 30002, lb_c, 1);
+          lb_plan("BOUNDARY write in mid-line", 1, -1);
+          lb_boundary_is("BOUNDARY write in mid-line", lb_k, lb_v);
+        end
+      "balance_s3":
+        case (ph)
+          1: begin
+            lb_gap("line set in slot s - 3 before a line start", lb_a, 30011, 1);
+            lb_gap("line set in slot s - 3 before a line start", lb_a, lb_b, 4);
+            lb_plan("line set in slot s - 3 before a line start", 1, 18);
+            lb_flat("line set in slot s - 3 before a line start", lb_b, lb_tag, 0);
+          end
+          2: begin
+            lb_gap("line set in slot s - 3 in mid-line", lb_a, 30012, 1);
+            lb_plan("line set in slot s - 3 in mid-line", 2, -1);
+            lb_flat("line set in slot s - 3 in mid-line", lb_c, lb_tag, 0);
+          end
+          3: begin
+            lb_gap("line cleared in slot s - 3", lb_a + 5, 30013, 1);
+            lb_moved("line cleared in slot s - 3", lb_a, lb_b - 1, 1);
+            lb_flat("after line cleared in slot s - 3", lb_b, lb_tag, 0);
+          end
+          4: begin
+            lb_gap("BALANCE 0 in slot s - 3", lb_a + 5, 30014, 1);
+            lb_moved("BALANCE 0 in slot s - 3", lb_a, lb_b - 1, 1);
+            lb_flat("after BALANCE 0 in slot s - 3", lb_b, lb_tag, 0);
+          end
+          default: ;
+        endcase
+      "reset":
+        case (ph)
+          2: begin
+            lb_flat("after a core reset, BALANCE not written", lb_a, lb_tag, 0);
+            lb_plan("after a core reset, BALANCE not written", 0, 0);
+          end
+          3: lb_moved("BALANCE 1 after a core reset", lb_a, lb_tag, -1);
+          4: lb_flat("line 1 after a core reset", lb_a, lb_tag, -1);
+          default: ;
+        endcase
+      default: ;
+    endcase
+  endfunction
+
   task automatic balance_line();
-    int a;
-    int b;
-    int c;
-    int d;
-    int mid;
-    int starts;
-    int k;
-    int v;
     void'($value$plusargs("line_case=%s", lb_only));
     clear_measures();
     write_reg(A_BALANCE, ALL, 0, 0);
@@ -2030,305 +2478,13 @@ module mpa_tb;
     wait_loads();
     write_reg(A_TILE, ALL, 0, 1);
     write_reg(A_LINE, ALL, 0, LB_LINE);
-    lb_line_beats = LB_LINE;
-
-    // line 1, interval 0: a step at each line start whose slot s - 4 holds
-    // a pixel beat, none inside a line (bits 3:2 set, which are ignored)
-    if (lb_run("line1")) begin
-      lb_begin("line1", 1 | 2 | (3 << 2));
-      flush();
-      lb_mark();
-      a = lb_tag + 1;
-      lb_pxs(40, 6 * 16);
-      flush();
-      lb_flat("line 1, interval 0", a, lb_tag, -1);
-      lb_plan("line 1, interval 0", 5, 6 * 16 - 5);
-    end
-
-    // line 0, interval 0: release 1.2.1's schedule, a step after every beat
-    if (lb_run("line0")) begin
-      lb_begin("line0", 1);
-      a = lb_tag + 1;
-      lb_pxs(41, 2 * 16);
-      flush();
-      lb_count(a, lb_tag, mid, starts);
-      if (mid == 0)
-        fail("balance line, line 0: no step inside a line with BALANCE.line 0 and interval 0");
-    end
-
-    // line 1 ignores the interval: 15 would allow no step in this run
-    if (lb_run("interval")) begin
-      lb_begin("interval", 1 | 2 | (15 << 4));
-      flush();
-      lb_mark();
-      a = lb_tag + 1;
-      lb_pxs(42, 6 * 16);
-      flush();
-      lb_flat("line 1, interval 15", a, lb_tag, -1);
-      lb_plan("line 1, interval 15", 5, -1);
-    end
-
-    // line 1 with enable 0: no step at all (bits 3:2 and 31:8 set)
-    if (lb_run("enable0")) begin
-      lb_begin("enable0", 32'hffff_ff0e);
-      flush();
-      lb_mark();
-      a = lb_tag + 1;
-      lb_pxs(43, 4 * 16);
-      flush();
-      lb_flat("line 1, enable 0", a, lb_tag, 0);
-      lb_plan("line 1, enable 0", 0, 0);
-      if (model.steps_taken[0] != lb_steps0)
-        fail("balance line, line 1, enable 0: model stepped the boundaries");
-    end
-
-    // line written in mid-line: set at beat 8, cleared at beat 5
-    if (lb_run("midline")) begin
-      lb_begin("midline", 1);
-      lb_pxs(44, 16 + 8);
-      write_reg(A_BALANCE, ALL, 0, 1 | 2);
-      lb_pxs(44, 8);
-      a = lb_tag + 1;
-      lb_pxs(44, 3 * 16);
-      b = lb_tag;
-      lb_pxs(44, 5);
-      write_reg(A_BALANCE, ALL, 0, 1);
-      c = lb_tag + 1;
-      lb_pxs(44, 11);
-      flush();
-      lb_flat("line set in mid-line", a, b, -1);
-      lb_count(c, lb_tag, mid, starts);
-      if (mid == 0)
-        fail("balance line: no step inside the line after line was cleared in mid-line");
-    end
-
-    // POSITION writes: the first pixel beat after one starts a line, also at
-    // a beat other than 0 and behind idle slots, and beat 0 after the wrap
-    // starts the next
-    if (lb_run("position")) begin
-      lb_begin("position", 1 | 2);
-      flush();
-      lb_mark();
-      a = lb_tag + 1;
-      lb_pxs(45, 16);
-      lb_pxs(45, 6);
-      lb_position(0, 2);
-      lb_pxs(45, 10);
-      lb_position(9, 4);
-      lb_pxs(45, 7 + 16);
-      lb_pxs(45, 5);
-      lb_position(3, 6);
-      idle(2);
-      lb_pxs(45, 13 + 4);
-      lb_position(0, 8);
-      lb_pxs(45, 16);
-      flush();
-      // nine line starts, each with a pixel beat in slot s - 4 but the first:
-      // four at beat 0 after a wrap, five after a POSITION write (one at beat
-      // 9, one behind two idle slots)
-      lb_flat("POSITION writes", a, lb_tag, -1);
-      lb_plan("POSITION writes", 8, -1);
-    end
-
-    // a line start whose slot s - 4 holds a configuration beat, an idle slot
-    // or a BALANCE write: no step there, so the line shows the passes of the
-    // line before it
-    if (lb_run("cfg_before")) begin
-      lb_begin("cfg_before", 1 | 2);
-      flush();
-      lb_mark();
-      lb_pxs(46, 16);
-      a = lb_tag + 1;
-      lb_pxs(46, 13);
-      lb_noop();
-      lb_pxs(46, 3);
-      b = lb_tag + 1;
-      lb_pxs(46, 13);
-      idle(1);
-      lb_pxs(46, 3);
-      c = lb_tag + 1;
-      lb_pxs(46, 13);
-      write_reg(A_BALANCE, ALL, 0, 1 | 2);
-      lb_pxs(46, 3);
-      d = lb_tag + 1;
-      lb_pxs(46, 16);
-      flush();
-      // lines a, b, c and d: no step at the starts of b, c and d
-      lb_flat("no pixel beat in slot s - 4", a, d + 15, 0);
-      lb_plan("no pixel beat in slot s - 4", 1, -1);
-    end
-
-    // a line start preceded by four empty slots, in which the position is
-    // already at beat 0: the step of the line's last beat is dropped
-    if (lb_run("idle_start")) begin
-      lb_begin("idle_start", 1 | 2);
-      flush();
-      lb_mark();
-      lb_pxs(47, 16);
-      a = lb_tag + 1;
-      lb_pxs(47, 16);
-      idle(4);
-      lb_pxs(47, 16);
-      lb_noop();
-      idle(2);
-      lb_noop();
-      lb_pxs(47, 16);
-      flush();
-      lb_flat("empty slots before a line start", a, lb_tag, 0);
-      lb_plan("empty slots before a line start", 1, -1);
-    end
-
-    // BOUNDARY write in slot s - 1 of a line start: the step is judged on
-    // the boundaries before the write and the write wins for its own
-    // boundary. The write puts the boundary one above its lower neighbour.
-    // In mid-line the step is dropped and the write alone applies.
-    if (lb_run("edge_write")) begin
-      lb_begin("edge_write", 1 | 2);
-      lb_pxs(48, 2 * 16);
-      drain();
-      cycles(8);
-      lb_mark();
-      k = 4;
-      v = model.bnd[0][k - 1] + 1;
-      a = lb_tag + 1;
-      lb_pxs(48, 16);
-      write_reg(A_BOUNDARY + k - 1, ALL, 0, v, 30001);
-      lb_px(48);
-      b = lb_tag;
-      lb_pxs(48, 15);
-      flush();
-      lb_gap("BOUNDARY write in slot s - 1", a + 13, b, 4);
-      lb_gap("BOUNDARY write in slot s - 1", 30001, b, 1);
-      if (model.bnd[0][k] != v)
-        fail($sformatf("balance line: model's boundary %0d at %0d after its write of %0d", k,
-                       model.bnd[0][k], v));
-      lb_plan("BOUNDARY write in slot s - 1", 1, -1);
-      lb_flat("BOUNDARY write in slot s - 1", b, lb_tag, 0);
-      lb_mark();
-      k = 3;
-      v = model.bnd[0][k - 1] + 1;
-      lb_pxs(48, 16 + 7);
-      write_reg(A_BOUNDARY + k - 1, ALL, 0, v, 30002);
-      c = lb_tag + 1;
-      lb_pxs(48, 9);
-      flush();
-      lb_gap("BOUNDARY write in mid-line", 30002, c, 1);
-      lb_plan("BOUNDARY write in mid-line", 1, -1);
-      if (model.bnd[0][k] != v)
-        fail($sformatf("balance line: model's boundary %0d at %0d after its write of %0d", k,
-                       model.bnd[0][k], v));
-    end
-
-    // BALANCE write in slot s - 3: it changes the second reading of line
-    if (lb_run("balance_s3")) begin
-      // line set there, interval 0: the step of the beat in s - 4 waits; it
-      // is taken where s is a line start and dropped where it is not
-      lb_begin("balance_s3", 1);
-      flush();
-      lb_mark();
-      lb_pxs(49, 16 + 14);
-      a = lb_tag;
-      write_reg(A_BALANCE, ALL, 0, 1 | 2, 30011);
-      lb_pxs(49, 2);
-      lb_px(49);
-      b = lb_tag;
-      lb_pxs(49, 15);
-      flush();
-      lb_gap("line set in slot s - 3 before a line start", a, 30011, 1);
-      lb_gap("line set in slot s - 3 before a line start", a, b, 4);
-      lb_plan("line set in slot s - 3 before a line start", 1, 18);
-      lb_flat("line set in slot s - 3 before a line start", b, lb_tag, 0);
-      lb_mark();
-      lb_pxs(49, 16 + 6);
-      write_reg(A_BALANCE, ALL, 0, 1);
-      lb_pxs(49, 3);
-      a = lb_tag;
-      write_reg(A_BALANCE, ALL, 0, 1 | 2, 30012);
-      lb_pxs(49, 7);
-      c = lb_tag + 1;
-      lb_pxs(49, 16);
-      flush();
-      lb_gap("line set in slot s - 3 in mid-line", a, 30012, 1);
-      lb_plan("line set in slot s - 3 in mid-line", 2, -1);
-      lb_flat("line set in slot s - 3 in mid-line", c, lb_tag, 0);
-
-      // line cleared there, interval 15: the step that line 1 caused applies
-      // from slot s in mid-line, and none follows
-      lb_begin("balance_s3 clear", 1 | 2 | (15 << 4));
-      lb_pxs(50, 16);
-      lb_pxs(50, 6);
-      write_reg(A_BALANCE, ALL, 0, 1 | (15 << 4), 30013);
-      a = lb_tag - 5;
-      lb_pxs(50, 10);
-      b = lb_tag + 1;
-      lb_pxs(50, 2 * 16);
-      flush();
-      lb_gap("line cleared in slot s - 3", a + 5, 30013, 1);
-      lb_count(a, b - 1, mid, starts);
-      if (mid != 1)
-        fail($sformatf("balance line, line cleared in slot s - 3: %0d lines changed inside, expected 1",
-                       mid));
-      lb_flat("after line cleared in slot s - 3", b, lb_tag, 0);
-
-      // BALANCE 0 there: enable is read with the beat alone, so the step
-      // that line 1 caused still applies from slot s
-      lb_begin("balance_s3 off", 1 | 2 | (15 << 4));
-      lb_pxs(51, 16);
-      lb_pxs(51, 6);
-      write_reg(A_BALANCE, ALL, 0, 0, 30014);
-      a = lb_tag - 5;
-      lb_pxs(51, 10);
-      b = lb_tag + 1;
-      lb_pxs(51, 2 * 16);
-      flush();
-      lb_gap("BALANCE 0 in slot s - 3", a + 5, 30014, 1);
-      lb_count(a, b - 1, mid, starts);
-      if (mid != 1)
-        fail($sformatf("balance line, BALANCE 0 in slot s - 3: %0d lines changed inside, expected 1",
-                       mid));
-      lb_flat("after BALANCE 0 in slot s - 3", b, lb_tag, 0);
-    end
-
-    // core reset while steps wait: line is 0 again, with the balancer off
-    // until BALANCE is written; the RTL's line is seen only with enable 1,
-    // which every BALANCE write sets together with it
-    if (lb_run("reset")) begin
-      lb_begin("reset", 1 | 2);
-      lb_pxs(52, 16 + 10);
-      drain();
-      fork
-        lb_pxs(52, 40);
-        begin
-          cycles(20);
-          reset_pulse(1, 0, 10000);
-        end
-      join
-      wait_running();
-      drain();
-      cycles(8);
-      write_reg(A_TILE, ALL, 0, 1);
-      write_reg(A_LINE, ALL, 0, LB_LINE);
-      boundaries(98, 102, 106, 110, 114, 118, 122);
-      lb_position(0);
-      lb_mark();
-      a = lb_tag + 1;
-      lb_pxs(53, 3 * 16);
-      flush();
-      lb_flat("after a core reset, BALANCE not written", a, lb_tag, 0);
-      lb_plan("after a core reset, BALANCE not written", 0, 0);
-      write_reg(A_BALANCE, ALL, 0, 1);
-      lb_position(0);
-      a = lb_tag + 1;
-      lb_pxs(53, 16);
-      flush();
-      lb_count(a, lb_tag, mid, starts);
-      if (mid == 0)
-        fail("balance line: no step inside a line with BALANCE 1 after a core reset");
-      lb_begin("reset, line 1", 1 | 2);
-      a = lb_tag + 1;
-      lb_pxs(54, 4 * 16);
-      flush();
-      lb_flat("line 1 after a core reset", a, lb_tag, -1);
+    for (int c = 0; c < LB_CASES; c++) begin
+      if (!lb_run(lb_names[c]))
+        continue;
+      for (int ph = 0; lb_build(c, ph); ph++) begin
+        lb_play();
+        lb_check(c, ph);
+      end
     end
     write_reg(A_BALANCE, ALL, 0, 0);
     flush();
