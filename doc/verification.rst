@@ -17,11 +17,29 @@ of the eight ``egN_credit`` pins. It works on slots: slot ``s`` is the beat
 accepted at edge ``s``, or nothing. Within one slot it does, in this order:
 
 * the credit count of each ink and the ``in_ready`` value that follows the edge;
+* a step held for a line start (release 1.3, below), taken if this slot holds
+  a pixel beat that is a line start of its ink and dropped otherwise;
 * the work of a pixel beat of this slot, with the state as it stands;
 * the feedback of the pixel beat three slots back (its factor into the factor
   table, its boundary step), so that it reaches the beats from slot ``s + 4``;
 * the register writes of a configuration beat of this slot, so that a
-  ``BOUNDARY`` write lands on the same edge as a step and wins.
+  ``BOUNDARY`` write lands on the same edge as a step and wins;
+* the second reading of ``BALANCE.line`` for the step of the pixel beat one
+  slot back.
+
+From release 1.3 (*Interface of the mask allocator*, section Density
+balancer) a pixel beat causes a step while ``enable`` is 1 when ``line`` is 1
+or the interval allows it, both read with the beat. A step whose second
+reading of ``line`` is 1 is judged in its landing slot like any other, on the
+boundaries from before that slot's write, and then held for one slot: it is
+taken before the pixel work of the next slot if that slot holds a line start
+(``beat`` = 0, or the first pixel beat after reset or after a ``POSITION``
+write, as the packer counts them), and a ``BOUNDARY`` write in the landing
+slot still wins for its own boundary. The model faults if a boundary changes
+between two pixel beats of one line other than by a ``BOUNDARY`` write or a
+step read with ``line`` = 0, so that every step taken under ``line`` = 1
+applies from a line start. It counts the held steps taken and dropped for
+each ink, which the bench's cases hold to their plan.
 
 For every pixel beat it predicts the egress word of each ink, which is on the
 port after edge ``s + 7``. The timing it keeps is that of *Interface of the
@@ -100,7 +118,9 @@ Runs
 
 Times are the Verilator wall times of run ``so-top-bench`` (``--only
 lock,design,bench`` on the top), RTL, one core, ``+period_ns=0.943``. All
-twelve take 10.8 s together. On this machine the same run can take up to
+twelve take 10.8 s together; with release 1.3's cases, 9.9 s in the run of
+*Bench of release 1.3* (``runs/bench_1_3.rst``), where ``+test=balance`` took
+0.5 s. On this machine the same run can take up to
 half as long again from one sign-off run to the next, so times compare only
 within one run.
 
@@ -128,8 +148,9 @@ within one run.
    * - ``+test=config +seed=1``, ``+seed=2``
      - Random writes of every register and field, invalid addresses, ink
        masks and top writes, with unused bits set, between back-to-back
-       pixel beats. Random stalls of the serializers, so that credits run out
-       and return. A ``POSITION`` or ``TILE`` write followed in the next slot
+       pixel beats (from release 1.3 a random ``BALANCE`` write sets
+       ``line`` half of the time). Random stalls of the serializers, so that
+       credits run out and return. A ``POSITION`` or ``TILE`` write followed in the next slot
        by a pixel beat that must read the new word and not the old one. Last,
        a line of more than 65,000 beats entered by a ``POSITION`` write two
        beats before its end, with and without an idle slot behind the write.
@@ -171,9 +192,11 @@ within one run.
      - A boundary at 256 (and a write of 300) empties pass 7, at 255 it does
        not, at 0 pass 0 is empty. Boundaries out of order stop the balancer
        until rewritten. Boundaries from 1 to 7 spread without ever crossing
-       (checked per beat at the ports).
-     - DR-10, R2-2
-     - 0.3 s
+       (checked per beat at the ports). Then release 1.3's ``BALANCE.line``
+       (section Cases of BALANCE.line below): eleven cases, each of which
+       ``+line_case=NAME`` runs alone.
+     - DR-10, R2-2, 1.3
+     - 0.3 s; 0.5 s with the 1.3 cases
    * - ``+test=wrap``
      - One region past 65,536 drops in pass 7, then 9,600 in pass 6. Halving
        leaves pass 7 the larger, wrapping would leave it the smaller, and the
@@ -222,6 +245,63 @@ within one run.
        reset.
      - DR-7, DR-9
      -
+
+Cases of BALANCE.line
+~~~~~~~~~~~~~~~~~~~~~
+
+The cases follow *Interface of the mask allocator*, sections Partition
+registers and Density balancer (release 1.3). Every word of the tile then
+holds ranks 96 to 111 (even words) or 112 to 127 (odd words), ``TILE`` is 1
+and lines have 16 beats, so consecutive beats of a line alternate between
+the two words and every solid beat shows the pass of each of the 32 ranks
+around the seven boundaries, which each case writes to 98 to 122 and runs on
+a region of its own. Apart from the model compare, the bench checks at the
+ports that with ``line`` = 1 every beat of a line shows the passes of the
+first beat of that line that read the same word, and counts the line starts
+at which the passes change; it keeps its own count of line starts. Where the
+slot distance matters it is checked from the tags. The model's counts of
+held steps taken and dropped are held to each case's plan.
+
+==============  ==========================================================
+case            what it covers
+==============  ==========================================================
+``line1``       ``line`` 1, interval 0 (and bits 3:2 set): six lines, a
+                step at each line start whose slot ``s - 4`` holds a pixel
+                beat (5 taken, 91 dropped), none inside a line
+``line0``       ``line`` 0, interval 0: release 1.2.1's schedule, the passes
+                change inside a line
+``interval``    ``line`` 1, interval 15: the interval is ignored, 5 steps at
+                line starts
+``enable0``     ``line`` 1, ``enable`` 0 (bits 31:8 and 3:2 set): no step
+``midline``     ``line`` set at beat 8 of a line (lines after it flat) and
+                cleared at beat 5 (steps inside that line again)
+``position``    ``POSITION`` writes: a line start at beat 0 and at beat 9,
+                behind two idle slots, and the wraps after them; 8 steps
+``cfg_before``  line starts whose slot ``s - 4`` holds a configuration beat
+                (address 5), an idle slot or a ``BALANCE`` write: no step, so
+                each such line shows the passes of the line before it
+``idle_start``  a line start behind four empty slots, and behind a
+                configuration beat, two idle slots and another: the position
+                is at beat 0 in those slots, and no step is taken there
+``edge_write``  a ``BOUNDARY`` write in slot ``s - 1`` of a line start, one
+                above the boundary below it: the step is judged without the
+                write and the write wins for its boundary; the same write in
+                mid-line, where the step is dropped
+``balance_s3``  ``BALANCE`` writes in slot ``s - 3``: ``line`` set with
+                interval 0 before a line start (taken) and in mid-line
+                (dropped); ``line`` cleared with interval 15 and ``BALANCE``
+                0, each of which lets the step apply from slot ``s`` in
+                mid-line, and none after it
+``reset``       a core reset while steps wait; after it no step until
+                ``BALANCE`` is written, steps inside a line with
+                ``BALANCE`` 1, and line starts only with ``line`` 1
+==============  ==========================================================
+
+Nine of the cases fail on release 1.2.1's balancer and partition
+(``archive/release-1.2.1/rtl``), at the egress compare and, where the model
+compare is set aside, at the port checks; ``line0`` and ``enable0`` pass there,
+since release 1.3 keeps 1.2.1's function for them. Hand-made mutants of the
+new logic and what catches them are in the run record.
 
 The three figures come from ``+test=workload``:
 
@@ -466,6 +546,16 @@ The interface leaves these open. We chose as follows.
   interface states, so a position beyond a shortened line runs on to 65,535
   before it wraps. The wrap after a beat uses the ``LINE_BEATS`` in force for
   that beat.
+* ``BALANCE.line`` is read with the pixel beat, like ``enable`` and the
+  interval, and again in the slot after it. ``enable`` and the interval are
+  read with the beat alone, since a write applies to the beats after its slot
+  and the second reading is the interface's only exception, so a ``BALANCE``
+  write of 0 in slot ``s - 3`` lets a step that ``line`` 1 caused apply from
+  slot ``s``. The ``balance_s3`` case holds the design to it.
+* ``BALANCE.line``'s reset value cannot be seen at the ports: ``enable`` is 0
+  after a reset, and the write that sets it also writes ``line``, which both
+  readings then see. The model clears it at a reset, and the ``reset`` case
+  shows only the schedule that the next ``BALANCE`` write sets.
 * A ``BOUNDARY`` write above 256 is held as 256. Such writes are made only
   with the balancer off and are rewritten before it is turned on, because
   the interface does not say whether a step starts from the written or the
@@ -490,6 +580,7 @@ What the bench does not check
   only.
 * That ``ml_tready`` and ``in_ready`` come straight from registers.
 * Scan shift and the scan chains, which are simulated by their own script.
+* The reset value of ``BALANCE.line``, which no port shows (above).
 
 The mutant check of the top (``--only mutants``, with the second bench, run
 ``so-top-mut``) catches 30 of 30 drawn mutants and 20 of 20 in control logic,
@@ -546,6 +637,22 @@ as the run table gives. Each needs a state that no run reached:
   without one has followed. Only ``+test=config`` wrote such intervals, and
   it sends fewer than 2,600 pixel beats. With interval 14 across beat 16,384,
   ``+test=limiter`` misses the step there and fails at the egress compare.
+
+Release 1.3 moved the draw, since ``rtl/mpa_balancer.sv`` changed (run
+record *Bench of release 1.3*, ``runs/bench_1_3.rst``, runs ``mut-ink`` and
+``mut-top``, ``--only mutants``). Both levels still catch all 30 and all 20
+with the second bench; the design's own bench alone catches 29 of 30 and 20
+of 20 at the partition, 28 of 30 and 19 of 20 at the top. The draws that
+only the second bench catches are those named above (three at the top,
+``rtl/mpa_mask_reader.sv:68`` at the partition). Five draws fall in the new
+logic, and the design's own bench catches each: ``p1_line_start`` inverted in
+``step_allowed`` (partition, ``+test=balance``), ``p1_valid &&
+p1_line_start`` inverted (top, ``+test=balance``), ``count_step_allowed``
+stuck at 0 in ``step`` (partition, ``+test=wrap``), the whole condition
+``balance_line || ...`` of ``step_due`` stuck at 1 (partition,
+``+test=credits``) and its interval term inverted (top, ``+test=wrap``). Thirty
+mutants of the new logic made by hand are in the run record: 27 are caught,
+each by ``+test=balance``, and three change no output.
 
 Sign-off checks that do not apply
 ---------------------------------
