@@ -163,3 +163,6 @@ Records:
 * ``model_derate.rst``: the 5 % derate on the partition views' clock-to-output
   arcs in the top's sign-off timing against flat timing, on ink-25 inside
   top-32 (``model-derate``).
+* ``bench_1_3.rst``: the model and bench of release 1.3's ``BALANCE.line``,
+  its cases on the RTL of 1.3 and 1.2.1 and on the synthesised partition, and
+  the mutants (``so-top-bench``, ``so-ink-gates``, ``mut-ink``, ``mut-top``).
