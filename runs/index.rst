@@ -46,6 +46,7 @@ ink-25   ink-24's layout, minimums over 3 tops   sign-off 10   34.6      6.6    
 ink-26a  spare flops on the nearest leaf         timing only   34.7      6.9       0         0            7560        --, 52.27
 ink-26b  BUFx12f at the clock root alone         final         18.9      1.0       0         0            7560        --, 53.01
 ink-27   ink-26a as a flow step, release 1.2.1   sign-off 11   34.7      6.9       0         0            7560        51.73, 52.27
+ink-28   BALANCE.line by ECO on ink-27, 1.3      sign-off 12   34.4      6.9       0         0            7560        51.73, 52.27
 top-01   first floorplan                         place check   --        --        22,922    --           --          --
 top-02   12 um column channel, arm pins moved    place check   --        --        18,276    --           --          --
 top-03   arm egress as unbuffered M7 drops       place check   --        --        32        --           --          --
@@ -102,6 +103,7 @@ top-32d  ingress hold repaired 5 ps early        final         60.6      6.8    
 top-32   on ink-24 = ink-25, release 1.2         sign-off 9    65.9      11.0      0         0, 0         118254      53.61
 top-33   t11 on ink-27                           sign-off 10   32.6      11.2      0         0            118254      54.13
 top-34   spare flops on free leaves, 1.2.1       sign-off 11   35.6      9.5       0         0            118254      54.11
+top-35   top-34 with eight ink-28, 1.3           sign-off 12   35.6      9.5       0         0            118254      54.11
 =======  ======================================  ============  ========  ========  ========  ===========  ==========  ==================
 
 Records:
@@ -163,6 +165,11 @@ Records:
 * ``model_derate.rst``: the 5 % derate on the partition views' clock-to-output
   arcs in the top's sign-off timing against flat timing, on ink-25 inside
   top-32 (``model-derate``).
+* ``eco_1_3.rst``: release 1.3's ``BALANCE.line`` put into the routed
+  partition of release 1.2.1 on its spare cells, with the mapping, timing
+  before and after routing, the mask list and the sign-off figures (ink-28).
+  The top's layout is top-34's; top-35 is its sign-off with the ECO'd
+  partitions merged in.
 * ``bench_1_3.rst``: the model and bench of release 1.3's ``BALANCE.line``,
   its cases on the RTL of 1.3 and 1.2.1 and on the synthesised partition, and
   the mutants (``so-top-bench``, ``so-ink-gates``, ``mut-ink``, ``mut-top``).
