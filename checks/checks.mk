@@ -189,6 +189,12 @@ check-selftest: build/mpa_ink/place.def build/mpa_ink/place.v
 	! python3 scripts/input_budgets.py --sdc constraints/mpa_ink.sdc tests/cases/input_arrival/low_func_FF.tsv \
 	  > $(CHECK_BUILD)/low_input_budgets.log 2>&1
 	grep -q '^input-budgets: FAIL 1 of 160 arrivals below the partition' $(CHECK_BUILD)/low_input_budgets.log
+	$(PYTHON_EXE) tests/cases/gds_layers_case.py $(CHECK_BUILD)/layers_base.gds $(CHECK_BUILD)/layers_changed.gds
+	$(PYTHON_EXE) scripts/gds_layers.py $(CHECK_BUILD)/layers_base.gds $(CHECK_BUILD)/layers_changed.gds \
+	  --expect "M2 M3" > $(CHECK_BUILD)/gds_layers.log 2>&1
+	! $(PYTHON_EXE) scripts/gds_layers.py $(CHECK_BUILD)/layers_base.gds $(CHECK_BUILD)/layers_changed.gds \
+	  --expect "M2" > $(CHECK_BUILD)/bad_gds_layers.log 2>&1
+	grep -q "^gds-layers: FAIL layers \['M2', 'M3'\] differ, expected \['M2'\]" $(CHECK_BUILD)/bad_gds_layers.log
 	$(eco_case) --database tests/cases/eco_patch/new.v --check > $(CHECK_BUILD)/eco_check.log 2>&1
 	! $(eco_case) --database tests/cases/eco_patch/database.v --check > $(CHECK_BUILD)/bad_eco_check.log 2>&1
 	grep -q '^eco-check: differs at state\[0\]/D' $(CHECK_BUILD)/bad_eco_check.log

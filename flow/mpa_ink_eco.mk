@@ -74,7 +74,7 @@ $(INK_ECO_BUILD)/masks.txt: $(INK_ECO_BUILD)/masks.key
 	$(PYTHON_EXE) scripts/gds_layers.py $(INK_BUILD)/final.gds $(INK_ECO_BUILD)/final.gds \
 	  --expect "$(INK_ECO_MASKS)" > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	mv $@.new $@
-	@tail -1 $@
+	@tail -2 $@
 
 # RELEASE 1.3 RTL
 # Synthesised again for sign-off's equivalence check, which compares the

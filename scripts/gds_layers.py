@@ -30,7 +30,7 @@ def regions(path):
     layout.read(path)
     tops = layout.top_cells()
     if len(tops) != 1:
-        sys.exit(f"gds_layers: {path} has {len(tops)} top cells")
+        sys.exit(f"gds-layers: FAIL {path} has {len(tops)} top cells")
     top = tops[0]
     result = {}
     for index in layout.layer_indexes():
@@ -51,7 +51,7 @@ def main():
     base_name, base = regions(args.base)
     changed_name, changed = regions(args.changed)
     if base_name != changed_name:
-        sys.exit(f"gds_layers: top cells {base_name} and {changed_name} differ")
+        sys.exit(f"gds-layers: FAIL top cells {base_name} and {changed_name} differ")
     names = layer_names()
 
     print(f"{'layer':<16} {'base shapes':>12} {'changed shapes':>14} {'xor area (um2)':>15}")
@@ -70,7 +70,8 @@ def main():
     if args.expect is not None:
         expected = sorted(args.expect.split())
         if sorted(differing) != expected:
-            sys.exit(f"gds_layers: layers {sorted(differing)} differ, expected {expected}")
+            sys.exit(f"gds-layers: FAIL layers {sorted(differing)} differ, expected {expected}")
+        print(f"gds-layers: PASS exactly {' '.join(differing)} differ")
 
 
 if __name__ == "__main__":
