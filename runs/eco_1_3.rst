@@ -117,7 +117,9 @@ clock tree with the line register under ``except``), ``equiv`` against release
 1.3's RTL synthesised again, ``rtl``, ``slack``, ``drc``, ``lvs``, ``power`` and
 ``goals``. It failed ``bench``, ``coverage``, ``mutants`` and ``gatesim`` on one
 run, ``test=config,seed=1``, whose random ``BALANCE`` writes set bit 1, which
-release 1.2.1's model ignored. The model of release 1.3 removes that miss.
+release 1.2.1's model ignored. With the model and bench of release 1.3 the
+same layout passed all 30 checks, with ``--release`` too, in the release run
+of ``db1bd0d`` (``runs/release.rst``).
 
 ===================  ==========  ==========
 figure               ink-27      ink-28

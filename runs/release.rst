@@ -1,3 +1,75 @@
+Release 1.3
+===========
+
+Release 1.3 is commit ``db1bd0d``. From a fresh clone of it, with no build
+folder, we ran ``make signoff``, then ``make handoff``, then the sign-off
+command with ``--release`` on each level, in that order and in one clone
+(started 02:57 UTC on 2026-12-27, ended 04:31). No other run shared the
+machine.
+
+make signoff
+------------
+
+3,574 s in all, 23 of 24 steps passed. The base partition built from release
+1.2.1's kept RTL to GDS and views in 46 s and the base top in 114 s, and both
+final DEFs and GDS matched release 1.2.1's digests. The ECO, its
+resynthesised RTL and its views took 30 s, the top's merged GDS and views
+90 s. The ECO's final DEF is byte for byte that of the work's build (ink-28),
+and the top's final DEF that of top-34.
+
+.. code-block:: text
+
+   base: PASS 4 of 4 equal to release 1.2.1's
+   SIGNOFF PASS mpa_ink: 30 passed; not applicable: antenna, rebuilt, levels, faults [858 s]
+   SIGNOFF OPEN mpa_top (not signed off): 32 passed; open: frozen; not applicable: antenna [1430 s]
+   gds-layers: PASS exactly M2 V1 V2 M3 V3 M4 differ
+   eco-equiv: Verdict: EQUIVALENT (exit 0) ... the run starts from a reset, 4 ticks of core_clk: rst_n=0 [804 s]
+   macros: PASS     floorplan: PASS (both levels)   scan: PASS (both levels)
+   reset: PASS      bound: PASS                     slvt: PASS (6.9 % / 9.3 %)
+   channels: PASS (widest 11.988 um of 12.0)        ir: PASS (2.503 % of 3.0)
+   flat func SS: setup 27.5 ps, hold 23.6 ps, skew 63.2 ps
+   flat func FF: setup 270.0 ps, hold 7.1 ps, skew 37.1 ps
+   input-budgets: PASS 640 arrivals at or above the partition's minimums
+   pin-order: PASS mpa_top, 2443 ports    spares: PASS    handoff: PASS mpa_ink, mpa_top
+   signoff: 23 passed, 1 failed: signoff-top
+
+The failed step is the top's sign-off, which ends OPEN on its ``frozen``
+check alone (``signoff/pending``): the command refuses a start that is
+byte-equal to the final layout, and release 1.3 keeps the top's DEF equal to
+the base's. The base check, which holds that DEF to release 1.2.1's digest,
+stands in for it.
+
+make handoff
+------------
+
+38 s, PASS for both levels, every view read back, both GDS inside their
+outlines. The partition's views are the ECO's.
+
+--release
+---------
+
+.. code-block:: text
+
+   SIGNOFF PASS mpa_ink: 30 passed; not applicable: antenna, rebuilt, levels, faults   [652 s]
+   SIGNOFF FAIL mpa_top (not signed off): 32 passed; failed: frozen; not applicable: antenna   [1397 s]
+
+The partition passes with ``--release``: ``frozen`` 17 of 17 (the clock tree
+with ``spare_c5_flop_0`` under ``except``), goals 7 of 7 (cells added,
+removed, moved and resized 0, nets rerouted 21 of at most 21, power 40.544
+mW of at most 40.62), ``equiv`` against release 1.3's RTL synthesised again,
+``rtl``, ``drc``, ``lvs``, record 17 of 17, mutants by the first bench alone
+29 of 30 and 20 of 20 (the miss is survivor 7, ``mpa_mask_reader.sv:68``, as
+at release 1.2.1). Setup +34.4 ps at SS, hold +6.9 ps at FF, IR drop
+0.391 %.
+
+The top fails with ``--release`` on ``frozen`` alone, which a release does not
+allow to stay open. Every other check passes: ``levels`` on the ECO'd
+partition's run, goals 6 of 6 (power 327.77 mW of at most 328.88), faults 10
+of 10, record 18 of 18, mutants by the first bench alone 28 of 30 and 19 of 20
+(survivors 10, 14 and 105, as at release 1.2.1), setup +35.6 ps at SS, hold
++9.5 ps at FF. Release 1.3's top is therefore not signed off with
+``--release``; its layout is release 1.2.1's, which was.
+
 Release 1.2.1
 =============
 
