@@ -8,17 +8,18 @@ synth = "build/mpa_top/synth.v"
 def = "build/mpa_top/final.def"
 gds = "build/mpa_top_eco/final.gds"
 
-# Every kind and every routing metal and via layer is held to the base top. The DEF read
-# here is that start itself, which the check refuses to compare, so the base check of make
-# signoff (DEF and GDS against release 1.2.1's digests) stands in for it (signoff/pending).
-# That digest also carries the interface that release 1.2.1 held to release 1.1's
-# extract (ports, pins, pin order and outline), which a configuration's one [frozen]
-# table can no longer name.
+# The top's interface is release 1.1's: the extract holds that release's die area, rows and
+# pins, written by scripts/interface_extract.py from its routed DEF. This start differs from
+# the final layout, so the check judges the ports, pins, pin order and outline for real.
+# That the top's database is release 1.2.1's byte for byte is the base check's job (make
+# check-base: final DEF byte for byte, GDS with its write dates zeroed, against the digests
+# of a build of bd7a419), not this table's: with the top's own final DEF as its start, a
+# [frozen] table would compare a layout with itself, which cannot fail and which the check
+# refuses for that reason.
 [frozen]
-start = "build/mpa_top/final.def"
-keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
-reason = "release 1.3 changes the partitions in metal alone and keeps the top's database, built from the base partition views: no cell, pin, wire or via of the top may change, and a timing miss at the top goes back to the partition's ECO"
+start = "archive/release-1.1/mpa_top_interface.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the top keeps release 1.1's interface (ports, pins, pin order and outline), to which chip integration has planned since that release"
 
 # Power goal for the top run since release 1.2.1: eight partitions at their goal of 40.62 mW
 # and the top's own cells at 3.92 mW, which add up to it. The rule is release 1.2's, with
