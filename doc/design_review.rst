@@ -487,12 +487,45 @@ sign-off configurations. Each finding was covered as listed.
        ``build/mpa_ink_eco/views`` and serve the merged GDS, flat timing and
        the top's sign-off. The top's DEF digest is the base's. A miss at the
        top goes back to the partition's mapping.
-     - ``make check-base``; the top's ``frozen`` check is open, since
-       sign-off refuses a start that equals the final layout
-       (``signoff/pending``)
+     - ``make check-base``. The fix also asked for a top ``frozen`` check
+       with every kind kept against the base top; that was wrong, and is
+       corrected below.
 
 The minor finding, that the own checks of ``make signoff`` read the base's
-builds, is fixed: they read the ECO's layout and views. A configuration has
-one ``[frozen]`` table, so the top's interface check against release 1.1's
-extract is carried by the base top's digest, which release 1.2.1's sign-off
-held to that extract.
+builds, is fixed: they read the ECO's layout and views. At release 1.3 the
+top's one ``[frozen]`` table was spent on the base top, so its interface
+check against release 1.1's extract was carried by the base top's digest,
+which release 1.2.1's sign-off held to that extract; release 1.3.1 gives the
+table back to the interface (below).
+
+Correction to DR-29, after release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fix of DR-29 asked for a top ``[frozen]`` table that keeps every kind and
+every layer against the base top. The base top's final DEF is the top's own
+final DEF, so that table asked the check to compare a layout with itself, a
+comparison that cannot fail. Sign-off refuses such a start on purpose
+("frozen.start is the final layout itself"). Release 1.3's top therefore
+ended FAIL with ``--release`` on ``frozen`` alone, and a ``signoff/pending``
+row blamed the command as faulty. The command was right; the plan's
+requirement was wrong.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - item
+     - what was done
+     - covered by
+   * - the top's ``[frozen]`` table
+     - Back to release 1.2.1's: ports, pins, pin order and outline against
+       release 1.1's interface extract, whose start differs from the final
+       layout. The ``tool:`` row is withdrawn and ``signoff/pending`` is
+       empty.
+     - the top's ``frozen`` check (4 of 4) in release 1.3.1's release run
+   * - the byte-equal top
+     - Shown by the base check alone: the top's final DEF byte for byte and
+       its GDS with the write dates zeroed, against the digests of a build of
+       ``bd7a419``. No ``[frozen]`` table can carry it, since its start would
+       be the final layout.
+     - ``make check-base`` in ``make signoff``

@@ -900,6 +900,15 @@ change at all.
   fails on any other set. Sign-off's ``frozen`` check holds V4 to M9 against
   the base. It counts each new VIA12 on a spare cell's pin as an M1 change,
   so M1 is not held there, although the M1 mask is unchanged.
+* The top's layout is release 1.2.1's byte for byte, and that is the base
+  check's job (``make check-base``: the final DEF byte for byte and the GDS
+  with its write dates zeroed, against the digests of a build of
+  ``bd7a419``). No ``[frozen]`` table can carry it: its start would be the
+  top's own final layout, a comparison that cannot fail, which sign-off
+  refuses. The top's ``[frozen]`` table holds its ports, pins, pin order and
+  outline to release 1.1's interface extract, as at release 1.2.1. Release
+  1.3 asked for a table against the base top instead; that requirement was
+  wrong, and release 1.3.1 corrects it.
 
 .. list-table::
    :header-rows: 1

@@ -20,3 +20,14 @@ layouts are built instead from release 1.2.1's RTL, kept in ``archive/release-1.
 and ``base_1_2_1.sha256`` holds their digests, which ``make check-base`` compares with
 the base build. No patch for this change stands here, so ``make top-eco`` stops as
 before.
+
+The top does not change at all in release 1.3, and showing that is the base check's
+job: ``make check-base`` holds the top's final DEF byte for byte, and its GDS with the
+write dates zeroed, to the digests of a build of ``bd7a419``. A ``[frozen]`` table cannot
+carry it, because its start would be the top's own final DEF, a comparison of a layout
+with itself that cannot fail and that sign-off refuses ("frozen.start is the final
+layout itself"). Release 1.3 nevertheless asked for such a table, and its top failed
+``--release`` on ``frozen`` with a ``signoff/pending`` row that called the refusal a fault
+of the command. The requirement was wrong, not the command. Since release 1.3.1 the top's
+``[frozen]`` table is release 1.2.1's again: ports, pins, pin order and outline against
+release 1.1's interface extract.

@@ -139,3 +139,19 @@ The scan shift simulation passes on the ECO netlist (``make check-scan-ink``,
 3,236 registers on two chains, the line register among them), and the spare
 clock check finds ``spare_c5_flop_0`` free-running on ``core_clk`` in chain 1
 (``make spare-clocks``).
+
+The top
+-------
+
+The top's layout is release 1.2.1's (top-34), byte for byte; top-35 is its
+sign-off with eight ink-28. Release 1.3 held it with a top ``[frozen]`` table
+that kept every kind and layer against the base top. That table's start was
+the top's own final DEF, so sign-off refused it ("frozen.start is the final
+layout itself"), and release 1.3's top failed ``--release`` on ``frozen``
+alone (``runs/release.rst``).
+
+Note after release 1.3: the refusal is what the check is meant to do, since a
+layout compared with itself cannot fail; the requirement for that table was
+wrong, not the command. Release 1.3.1 holds the byte-equal top by ``make
+check-base`` alone and gives the top's ``[frozen]`` table back to its interface
+(ports, pins, pin order and outline against release 1.1's extract).

@@ -70,6 +70,16 @@ of 10, record 18 of 18, mutants by the first bench alone 28 of 30 and 19 of 20
 +9.5 ps at FF. Release 1.3's top is therefore not signed off with
 ``--release``; its layout is release 1.2.1's, which was.
 
+Note after release 1.3: the record above is as it was run, and its reading of
+the ``frozen`` refusal was wrong. The top's ``[frozen]`` table of release 1.3
+kept every kind against the base top, whose final DEF is the top's own, so it
+asked the check to compare a layout with itself. That cannot fail, and the
+command refuses it on purpose; the ``tool:`` row in ``signoff/pending`` that
+blamed the command was untrue. The requirement for that table was wrong.
+Release 1.3.1 withdraws the row, gives the table back to the top's interface
+against release 1.1's extract, and leaves the byte-equal top to ``make
+check-base``.
+
 Release 1.2.1
 =============
 
