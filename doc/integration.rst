@@ -840,7 +840,8 @@ is not laid out again: the change goes into the routed top of release 1.0.1
 by a scripted ECO, and every cell of that layout stays where it is.
 
 * The released top is laid out again from the release's limiter, kept in
-  ``archive/release-1.0.1``, into ``build/mpa_top/base``. ``make
+  the folder ``archive/release-1.0.1`` of release 1.1's commit ``728be20``
+  (main dropped it at release 1.2), into ``build/mpa_top/base``. ``make
   top-base-check`` compares its DEF with the release's hash.
 * The top is synthesised from the current RTL (``build/mpa_top/synth.v``),
   which is the netlist that sign-off's equivalence check compares with.

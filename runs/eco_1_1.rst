@@ -12,8 +12,9 @@ Start
 -----
 
 ``make top-base`` lays out the top again from the 1.0.1 limiter in
-``archive/release-1.0.1`` and ``make top-base-check`` compares the DEF with
-the release's hash::
+``archive/release-1.0.1`` (a folder of commit ``728be20``, dropped from main at
+release 1.2) and ``make top-base-check`` compares the DEF with the release's
+hash::
 
    release 1.0.1 top DEF: expected 9ad49dc3c26549bb95c8276252320daedaddb6c8ea1c40903be757f80843aad9
    release 1.0.1 top DEF: rebuilt  9ad49dc3c26549bb95c8276252320daedaddb6c8ea1c40903be757f80843aad9

@@ -76,17 +76,17 @@ Last run (ink-14)
    PASS  lvs          7 of 7 items passed
    SIGNOFF OPEN mpa_ink (not signed off): 21 passed; open: bench, coverage, mutants, gatesim, power, ir
 
-==================================  ========  =========
-figure                              ink-07    ink-14
-==================================  ========  =========
-setup slack, SS (func)              49.5 ps   49.5 ps
-hold slack, FF (func and shift)     11.8 ps   2.2 ps
-clock skew                          --        24 ps
-port register skew, SS              21 ps     15 ps
-clock pin slew, TT                  35.9 ps   35.5 ps
-cell area                           2,291 um2 2,263 um2
-wire length                         96,281 um 95,345 um
-==================================  ========  =========
+==================================  =========  =========
+figure                              ink-07     ink-14
+==================================  =========  =========
+setup slack, SS (func)              49.5 ps    49.5 ps
+hold slack, FF (func and shift)     11.8 ps    2.2 ps
+clock skew                          --         24 ps
+port register skew, SS              21 ps      15 ps
+clock pin slew, TT                  35.9 ps    35.5 ps
+cell area                           2,291 um2  2,263 um2
+wire length                         96,281 um  95,345 um
+==================================  =========  =========
 
 The worst hold path at FF in ink-14 is the scan input into the first flop of
 chain 1, an input port budget of 0 ps against the mean clock arrival. Between

@@ -16,18 +16,18 @@ Where the points went
 ``make cells`` on ink-15, area in um2 over the 4,281.5 um2 of core less
 macros:
 
-============  ============  =============  ============  =============
-kind          ink-15 placed ink-15 final   ink-21 placed ink-21 final
-============  ============  =============  ============  =============
-logic         2,124.6       2,129.3        2,119.6       2,121.7
-repeaters     62.3          64.2           62.7          45.8
-clock tree    --            44.3           --            25.2
-hold          --            25.0           --            32.4
-taps          38.3          38.3           12.3          12.3
-port, scan    0.6           0.6            0.9           0.9
-total         2,225.8       2,301.7        2,195.5       2,238.2
-utilization   51.99%        53.76%         51.36%        52.36%
-============  ============  =============  ============  =============
+============  =============  =============  =============  =============
+kind          ink-15 placed  ink-15 final   ink-21 placed  ink-21 final
+============  =============  =============  =============  =============
+logic         2,124.6        2,129.3        2,119.6        2,121.7
+repeaters     62.3           64.2           62.7           45.8
+clock tree    --             44.3           --             25.2
+hold          --             25.0           --             32.4
+taps          38.3           38.3           12.3           12.3
+port, scan    0.6            0.6            0.9            0.9
+total         2,225.8        2,301.7        2,195.5        2,238.2
+utilization   51.99%         53.76%         51.36%         52.36%
+============  =============  =============  =============  =============
 
 In ink-15, "logic" holds the synthesized netlist (1,883.6 um2 with the plain
 flops), the scan flops' 225.9 um2 over plain ones, 127 tie cells (5.6 um2) and

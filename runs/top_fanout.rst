@@ -70,7 +70,7 @@ Result
 ------
 
 ==============================  ==============  ==============
-figure                          top-31     top-31e
+figure                          top-31          top-31e
 ==============================  ==============  ==============
 repeaters                       4,647           3,298
 hub fan-out repeaters           2,924           1,712
@@ -89,7 +89,7 @@ hub fan-out wire (um)           132,964         158,992
 Hub fan-out repeaters by register group:
 
 ==========================  ====  ===========  ===========
-register group              nets  top-31  top-31e
+register group              nets  top-31       top-31e
 ==========================  ====  ===========  ===========
 ``u_ml_router.mw_data``     64    962          415
 ``u_ingress.cfg_data``      32    513          227
