@@ -246,6 +246,25 @@ check-selftest-base: tests/cases/gds_altered.py
 	grep -q '^base: FAIL 2 of 4 differ or are missing: build/mpa_ink/final.gds build/mpa_top/final.def' $(CHECK_BUILD)/bad_base.log
 	@echo "selftest: the base check fails on a moved coordinate and a missing DEF"
 
+# DOCUMENTS
+# Citations by title and section, paths, pictures and tables of the README,
+# doc/, runs/, eco/ and tools/; the self-test names each fault of a broken copy.
+.PHONY: check-docs check-selftest-docs
+check-docs:
+	python3 checks/doc_refs.py
+
+check-selftest-docs:
+	@mkdir -p $(CHECK_BUILD)
+	! python3 checks/doc_refs.py tests/cases/doc_refs_bad.rst > $(CHECK_BUILD)/bad_docs.log 2>&1
+	grep -q '^doc-refs: FAIL 1 files, 6 faults' $(CHECK_BUILD)/bad_docs.log
+	grep -q 'has no section at "Nozzle heaters' $(CHECK_BUILD)/bad_docs.log
+	grep -q 'cites "Guide of the mask allocator", which is no document title' $(CHECK_BUILD)/bad_docs.log
+	grep -q 'names runs/no_such_record.rst, which does not exist here$$' $(CHECK_BUILD)/bad_docs.log
+	grep -q 'names archive/release-1.0.1/mpa_limiter.sv, which does not exist here nor at bd7a419' $(CHECK_BUILD)/bad_docs.log
+	grep -q 'image images/no_such_picture.png does not exist' $(CHECK_BUILD)/bad_docs.log
+	grep -q 'Malformed table' $(CHECK_BUILD)/bad_docs.log
+	@echo "selftest: the document check names each of six broken references"
+
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each level in
 # turn, then the own checks on the final layouts.

@@ -32,6 +32,7 @@ steps=(
   "make bound make check-bound"
   "make scan-ink make check-scan-ink SCAN_INK_NETLIST=build/mpa_ink/place.v"
   "make selftest make check-selftest"
+  "make docs make check-docs check-selftest-docs"
 
   "make final-ink make ink-final"
   "make eco-ink make ink-eco ink-eco-views ink-eco-masks ink-eco-synth"
