@@ -19,3 +19,5 @@ configuration decoder, the mask-load port and the area-coverage limiter.
    rebanking
    integration
    design_review
+   building
+   releases

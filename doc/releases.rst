@@ -1,0 +1,495 @@
+Release history of the mask allocator
+=====================================
+
+This note holds the full record behind the README: release 1.3's table of
+targets with the earlier releases' figures beside it and its footnotes, the
+status in full (RTL changes, what is closed, and every open and weak point
+with its cause), and each release's changes and release run. Every figure
+names its run (the table in ``runs/index.rst``), and each release run is
+recorded in ``runs/release.rst``. How each release is built, and what every
+make target does, is in *Building the mask allocator*.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 signs off release 1.3's layouts at both levels, with no
+layout, RTL, model, testbench or flow script changed:
+
+* Release 1.3's plan (the fix of DR-29) asked for a top ``[frozen]`` table
+  that keeps every kind and layer against the base top. The base top's final
+  DEF is the top's own, so the check was asked to compare a layout with
+  itself, which cannot fail; sign-off refuses that on purpose ("frozen.start
+  is the final layout itself"). Release 1.3's top therefore failed
+  ``--release`` on ``frozen`` alone, and a ``signoff/pending`` row with a
+  ``tool:`` reason blamed the command. The requirement was wrong, not the
+  command (*Design review*, section Correction to DR-29, after release 1.3).
+* The top's ``[frozen]`` table is release 1.2.1's again: ports, pins, pin
+  order and outline against release 1.1's interface extract
+  (``archive/release-1.1``). The byte-equal top is shown by ``make
+  check-base`` alone (the final DEF byte for byte, the GDS with its write
+  dates zeroed, against the digests of a build of ``bd7a419``).
+  ``signoff/pending`` is empty.
+* The README is brought back to a short form; its former sections stand
+  here and in *Building the mask allocator*, and a document check (``make
+  check-docs``, in CI) holds every citation, path, picture and table of the
+  documents.
+
+Release 1.3.1 is commit ``e5a274d``. In a fresh clone of it, with no build
+folder, ``make signoff`` passed 24 of 24 steps in 3,825 s (SIGNOFF PASS on the
+partition with 30 checks and on the top with 33, the top's ``frozen`` 4 of 4),
+``make handoff`` passed, and the sign-off command with ``--release`` passed on
+both levels: the partition at 40.544 mW, +34.4 ps setup at SS and +6.9 ps hold
+at FF, the top at 327.77 mW, +35.6 ps and +9.5 ps, with mutants by the first
+bench alone 29 of 30 and 20 of 20 in the partition and 28 of 30 and 19 of 20
+at the top, and faults 10 of 10. Every figure, every final DEF and, with the
+write dates zeroed, every GDS equals release 1.3's (``runs/release.rst``).
+Release 1.3.1 is signed off. Not run for the release: a drop analysis with
+the chip's own bump map or package.
+
+Targets of release 1.3 in full
+------------------------------
+
+Layout figures come from the record runs of release 1.3: ink-28, the partition
+of release 1.2.1 (ink-27) with ``BALANCE.line`` put in by a metal-only ECO, and
+top-35, the top of release 1.2.1 (top-34, unchanged byte for byte) with the
+eight ECO'd partitions merged in. They were made at commit ``73f95d5`` and
+rebuilt with the same figures from a fresh clone of release 1.3, ``db1bd0d``,
+in its release run (``runs/release.rst``).
+Bench figures come from the testbench, read again with the same values by
+every sign-off run since ``0df0966``. Cell counts come from
+``make cells``, the own checks from ``make signoff``'s steps on the same
+layouts. Run names point to the table in ``runs/index.rst``; release 1.1's
+figures (ink-21, top-29) stand beside the new ones where release 1.2 set a
+bar, and release 1.2's (ink-25, top-32) where release 1.2.1 changed them.
+
+=====================================  ================  ==========================================  ==========
+target                                 limit             measured                                    run
+=====================================  ================  ==========================================  ==========
+throughput per ink                     at least 16 px    16.00 pixels per cycle                      workload
+ingress-to-egress latency              at most 9         8 cycles, equal to the model                workload
+cross-ink loop                         at most 8         7 cycles, equal to the model                workload
+partition sign-off                     PASS              SIGNOFF PASS, also with --release           ink-28
+top sign-off                           PASS              1.3: OPEN, FAIL with --release on           top-35
+                                                         ``frozen`` alone, whose table compared the
+                                                         top with itself; 1.3.1: SIGNOFF PASS, also
+                                                         with --release
+partition setup at SS / hold at FF     slack >= 0        +34.4 ps / +6.9 ps                          ink-28
+top setup at SS / hold at FF           slack >= 0        +35.6 ps / +9.5 ps                          top-35
+flat setup at SS / hold at FF          slack >= 0        +27.5 ps / +7.1 ps                          top-35 flat
+core-clock skew across the levels      at most 100 ps    63.2 ps at SS, 37.1 ps at FF                top-35 flat
+ECO cells added/removed/moved/resized  0 each            0 each                                      ink-28
+ECO nets rerouted, partition           at most 21        21                                          ink-28
+ECO masks, partition                   M2 to M4, V1 to   M2, V1, V2, M3, V3, M4; top DEF             eco-masks,
+                                       V3                unchanged byte for byte                     check-base
+top repeaters (1)                      at most 11,000    6,913 (14,014 at 1.1, 4,168 at 1.2)         top-34
+top placed cells, no taps/spares (1)   at most 18,200    17,451 (21,207 at 1.1, 12,840 at 1.2)       top-34
+partition hold cells (1)               at most 150       98 (443 at 1.1, 67 at 1.2)                  ink-28
+block hold cells, all levels (1)       at most 60 % of   2,846, 57.1 % of 4,987                      ink-28,
+                                       release 1.1                                                   top-34
+partition power                        at most 40.62 mW  40.544 mW (40.542 at 1.2.1)                 ink-28
+top's own power, like for like (2)     at most 3.92 mW   3.437 mW (4.585 at 1.2)                     top-34
+block power (top run)                  at most 328.88    327.770 mW (327.751 at 1.2.1)               top-35
+                                       mW
+spare cells, partition / top           about 1 % /       135 (126 and 9 ties), 10 used by 1.3 /      ink-28,
+                                       clusters of 30    185 in five clusters of 37                  top-34
+top interface against release 1.1      unchanged         unchanged, top-34 byte for byte             check-base
+partition utilization (taps, spares)   52 % +- 1         51.73 % placed, 52.27 % final               ink-28
+channels between partitions            at most 12 um     11.99 um at most                            top-35
+partition cells                        48,000 ceiling    12,414 synthesis, 13,413 placed (1)         ink-28
+top cells                              30,000 ceiling    5,698 synthesis, 17,636 placed (1)          top-35
+SLVT share, partition / top            at most 32 %      6.9 % / 9.3 %                               ink-28, top-35
+static IR drop, partition              at most 0.6 %     0.391 %                                     ink-28
+static IR drop, top                    at most 2.4 %     2.11 % VDD, 1.92 % VSS                      top-35
+static IR drop, both levels            at most 3.0 %     2.50 %                                      check-ir
+outline, partition / top               7,560 / 118,460   7,559.6 / 118,254 um2                       ink-28, top-35
+GDS within the outline                 exactly           both levels, every layer                    check-handoff
+routing layers, partition / top        M6 / M7           M2 to M6 / M2 to M7, no router violation    ink-28, top-35
+withdrawn 256x128 shape                in no netlist     none                                        check-macros
+=====================================  ================  ==========================================  ==========
+
+(1) Placed cells, taps and fill aside, from ``make cells``; spares are counted
+in the placed cells and in utilization, and set aside only where the bar
+says so. The block has about 125,000 placed cells without taps, against the
+first estimate of 207,000: ``NOZZLE_OFFSET_MAX`` stands at 48, the top of its
+range, and the partition's logic is about half the planned 24,000 cells.
+Release 1.1's hold cells are 8 x 443 in the partitions and 1,443 in the top.
+
+(2) The power of every instance outside the partitions in the top's sign-off
+run plus the switching of the port-driven ``in_data`` nets, which no
+instance carries (``make costs-ingress``); no sign-off figure gives it. Its
+bar is the lower of 3.92 mW and the block's goal less eight times the
+partition's figure (*Power budget of release 1.2.1*).
+
+Every figure that passes through an SRAM rests on a single typical view with a
+10 % derate, and power and drop rest on the SRAMs' stated power, so these are
+estimates.
+
+Status in full
+--------------
+
+The RTL is frozen at commit ``ae5f79d``. Later RTL changes need a reason from a
+report, a review or a failing test. Release 1.1 changed the limiter alone
+(commit ``b34d6ba``); release 1.2 changes no RTL; release 1.2.1 gives each
+partition write registers of its own in the mask-write router (commit
+``15aa249``, reason: *Power budget of release 1.2.1*); release 1.3 adds
+``BALANCE.line`` to the balancer (commit ``dfcab3e``, reason: the release 1.3
+function, reviewed as DR-25 in the review table). The outline is a
+partition of 114.156 x 66.222 um (rows 36 nm inside its south and north
+edges), a top bounding box of 250.56 x 471.96 um (118,254 um2), and an
+L-shaped die of 90,118 um2 once the serializer's 119.232 x 235.98 um notch is
+taken out.
+
+Closed
+~~~~~~
+
+* Specification, interface note and review table (``doc/``), reference model
+  and testbench (twelve runs, about 13 s in all), a second bench of four runs
+  with bound checks on every clock gate, on each mask macro of each partition
+  and on the mask write waits, and the RTL of both levels. Coverage is 100 %
+  of lines and branches. The mutant checks catch 30 of 30 and 20 of 20 in
+  control logic at both levels with all runs (``runs/mutant_survivors.rst``);
+  at a release, which counts the first bench alone, the partition's catch 29
+  and 20 and the top's 28 and 19 (release 1.2.1 run; the misses are listed
+  in ``runs/release.rst``).
+  The top's faults check plants ten faults from ``tests/cases/faults`` and
+  catches all.
+* Release 1.3 (below) puts ``BALANCE.line`` into release 1.2.1's routed
+  partition by a metal-only ECO on its spare cells, with every cell of both
+  levels in its place and the top's layout unchanged. The partition passes
+  sign-off with ``--release``. Release 1.3's top passed every check but
+  ``frozen``, whose table kept every kind against the base top, that is
+  against the top's own final DEF; sign-off refuses to compare a layout with
+  itself, rightly, and that requirement was wrong. Release 1.3.1 gives the
+  table back to the top's interface against release 1.1's extract, leaves the
+  byte-equal top to ``make check-base``, and empties ``signoff/pending``.
+* Release 1.2 (``runs/release_1_2.rst``) took the release 1.1 RTL through a
+  new layout of both levels that spends far fewer cells, and release 1.2.1
+  (below) met both power goals that 1.2 left open, with the goals first
+  derived again so that they add up and count the ingress wire alike
+  (``runs/power_budget.rst``), and passed sign-off with ``--release`` at
+  both levels from a fresh clone.
+* The top's interface is release 1.1's: release 1.2.1's sign-off held ports,
+  pins, pin order and outline to an extract of release 1.1's routed top
+  (``archive/release-1.1``, written by ``scripts/interface_extract.py``), and
+  release 1.3's top is release 1.2.1's byte for byte (``make check-base``).
+* Both levels' GDS lie within their outlines on every layer, and the hand-off
+  views of both levels (``make handoff``) read back without a fault.
+* The partition views' clock-to-output arcs carry no derate, and the top's
+  timing applies its 5 % to them exactly once, within 0.5 ps of flat timing
+  (``runs/model_derate.rst``, ``make model-derate``, on release 1.2's
+  layouts). On ink-27 in top-33 the worst arcs out of a partition were timed
+  at 1.0500 of the view's late arc at SS and 0.9500 of its early arc at FF,
+  within 0.2 ps of flat timing.
+
+Open and weak points
+~~~~~~~~~~~~~~~~~~~~
+
+None of them fails a check.
+
+* Block hold cells stand at 57.1 % of release 1.1's, near the bar of 60 %:
+  the route stage's hold repair at FF put 763 cells on the ``t1_data`` inputs,
+  whose registers now stand right under their ports, and 423 on the write
+  registers' short paths from the head registers (counts of top-33). The
+  top's 2,062 hold cells draw 0.183 mW in top-34's sign-off run.
+* Repair repeaters doubled to 6,514 with the 592 runs of the write registers
+  for each partition; top repeaters (6,913) stay under the bar of 11,000, and
+  the top's placed cells without taps and spares (17,451) under 18,200.
+* The partition's power margin is 78 uW; the spare flops' gated leaves give
+  10 uW of it, which holds only on the workload's gate activity
+  (``runs/ink_clock_power.rst``).
+* The trials' power estimate moved by up to 0.24 mW in the clock tree with
+  placement alone, so the spare-flop and clock-buffer choices rest on single
+  comparisons (``runs/power_budget.rst``).
+* That the top's layout is release 1.2.1's byte for byte rests on ``make
+  check-base`` alone (the final DEF byte for byte, the GDS with its write
+  dates zeroed), not on sign-off: a ``[frozen]`` table against the top's own
+  final DEF cannot fail, and sign-off refuses it.
+* The base's GDS cannot equal a build of ``bd7a419`` byte for byte, because
+  every GDS write stamps its library and cells with the date. The base check
+  compares the GDS streams with those dates zeroed, and the DEFs byte for
+  byte.
+* Release 1.3 used ten cells of the partition's cluster ``c5``. The top's
+  spare cells are still untested in use.
+* ``line`` is read twice for a step, with the beat and one slot later, so a
+  ``BALANCE`` write in the slot right after a pixel beat changes only the
+  second reading (*Interface of the mask allocator*, section Density
+  balancer). The line register's reset value is not visible at the ports,
+  since the write that sets ``enable`` also sets ``line``.
+* The ECO'd partition is proved equal to release 1.3's RTL by the own
+  equivalence run only from four cycles of reset (``make ink-eco-equiv``,
+  14 minutes); sign-off's ``equiv`` and ``rtl`` pass without that start.
+* The line register's scan input keeps 10.0 ps of hold at FF (flow timing),
+  since its clock moved to a leaf about 28 ps later. ``eg_valid``, whose
+  register shares that leaf, arrives up to 2.1 ps later at SS.
+* The egress picture (``doc/images/mpa_top_egress.png``, top-34) draws all
+  514 egress nets of each of inks 3 to 7, but at its scale one ink's nets
+  merge into one band. Only the script's count, each partition pin traced to
+  its own notch port, shows that none is missing (``runs/top_egress.rst``).
+* Flat setup at SS is 27.5 ps and flat hold at FF 7.1 ps; flat skew at SS
+  rose from 44.5 to 63.2 ps with the tree's branches of BUFx4 and BUFx8.
+* Bit 14 of the balancer's count is out of every run's reach.
+* The partition's abstract has a 32 nm stub at each end of every M6 supply
+  strap, where the drop analysis draws part of its current (``make
+  ir-path``).
+* No drop analysis with the chip's own bump map or package was run.
+
+Release 1.3
+-----------
+
+Release 1.3 adds ``BALANCE[1]`` line: while it is set, the boundaries change
+only at line starts, so every pixel beat of a line is compared against one
+set of boundaries (*Interface of the mask allocator*, section Density
+balancer). With line 0 the function is release 1.2.1's. Ports, latencies and
+the top are unchanged. The change is made in metal alone on release 1.2.1:
+
+* Main's RTL, model, bench and documents are release 1.3's. The base layouts
+  are built from release 1.2.1's partition RTL kept in
+  ``archive/release-1.2.1``, and ``make check-base`` holds their final DEF
+  (byte for byte) and GDS (with the write dates zeroed, since every GDS write
+  stamps them) to digests of a build of ``bd7a419`` (``eco/base_1_2_1.sha256``).
+* The bench gained eleven cases in ``+test=balance`` (``runs/bench_1_3.rst``).
+  Nine fail on release 1.2.1's RTL; all pass on release 1.3's RTL and
+  netlists. Sign-off's mutants in the new logic are caught by the first bench
+  alone.
+* The partition's ECO (``make ink-eco``, ``runs/eco_1_3.rst``) uses ten cells
+  of spare cluster ``c5``, moves the spare flop's clock pin 6.7 um to a
+  free-running leaf, and routes the 21 touched nets on M2 to M4 with every
+  other net held. No cell is added, removed, moved or resized. The masks M2,
+  V1, V2, M3, V3 and M4 change and no other (``make ink-eco-masks``).
+* The top's database is release 1.2.1's. Its merged GDS, flat timing, input
+  arrivals and sign-off use the ECO's partition views, written into
+  ``build/mpa_ink_eco/views``. The partition's Liberty arcs move by at most
+  2.2 ps (*Integration of the mask allocator*, section Hand-off).
+* ``make ink-input-arrival`` now holds every partition input's earliest
+  arrival, over the eight copies, to the partition's input minimums at FF and
+  SS, and runs in ``make signoff``.
+
+Release 1.2.1 builds from a clone of ``bd7a419``, and main builds it too, as
+the base of release 1.3 (``make ink-final top-final``, then ``make
+check-base``). Release 1.2 builds from a clone of ``4a4bc48`` and release 1.1
+from one of ``728be20``.
+
+Release 1.3 is commit ``db1bd0d``. From a fresh clone of it, with no build
+folder, ``make signoff`` passed 23 of its 24 steps in 3,574 s: the base check,
+SIGNOFF PASS on the partition (30 checks), the ECO's mask list and its own
+equivalence proof, flat timing, the input arrivals and every other own check;
+the top's sign-off passed 32 checks and ended OPEN on ``frozen`` alone. ``make
+handoff`` passed. With ``--release`` the partition passed and the top failed on
+``frozen`` alone (``runs/release.rst``). The partition of release 1.3 is
+signed off; the top is not signed off with ``--release``, because release
+1.3 asked its ``[frozen]`` table to compare the top with itself, which the
+command refuses on purpose (the ``tool:`` row that blamed the command was
+untrue and is withdrawn in release 1.3.1), and its layout is release 1.2.1's,
+which was. CI, with its ECO steps in the make lane, passed 17 of 17
+steps from a clean clone of ``73f95d5`` in 477 s while a ``make signoff`` run
+shared the machine, and from a clean clone of ``d661171``, the release
+record's commit, in 432 s on an otherwise idle machine.
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 closes release 1.2's power goals at their causes, with the
+function, the latencies and the top's interface unchanged:
+
+* The goals first (*Power budget of release 1.2.1*): the port-driven
+  ``in_data`` wire, which no instance carries, was computed from the sign-off
+  runs of top-29 (0.142 mW) and top-32 (0.050 mW) and added to release 1.1's
+  figure, and the goals were derived again by the same rule and written to
+  add up: 40.62 mW for the partition, 3.92 mW for the top's own cells and
+  328.88 mW for the top run.
+* Partition: the spare flops' clock pins join their nearest leaf after the
+  tree is built (ink-27); its repeaters and hold cells against ink-25 are
+  traced in ``runs/ink_clock_power.rst``.
+* Top: each ``t1_data`` register stands under its ``in_data`` port, so that
+  the run behind it is the quiet one; each partition has write registers of
+  its own, next to the head registers that load them (an RTL change); egress
+  drivers are sized by their run (*Integration of the mask allocator*,
+  section Sizes by stage); the clock tree offers BUFx12f to the root alone;
+  the spare flops join the nearest free-running leaf of their own clock.
+  Twelve trials were
+  judged through the clock and repair stages on one power estimate
+  (``make stage-power``); repair at BUFx6f was rejected for the setup it
+  lost.
+* The egress picture draws every egress net, and CI runs in four lanes
+  (7 minutes).
+
+The top's own power fell from 4.585 to 3.437 mW like for like, the top run's
+from 330.288 to 327.751 mW and the partition's from 40.719 to 40.542 mW.
+
+Release 1.2.1 is commit ``bd7a419``. From a fresh clone of it, with no build
+folder, ``make signoff`` passed 17 of 17 steps in 1,969 s with SIGNOFF PASS on
+both levels (the partition 29 checks passed, the top 33, only ``antenna`` not
+applicable there), every sign-off figure equal to ink-27's and top-34's;
+``make handoff`` built and read back every view with both GDS inside their
+outlines; and the sign-off command with ``--release`` passed on both levels
+(record 17 of 17 and 18 of 18, frozen 4 of 4, faults 10 of 10; mutants by the
+first bench alone 29 of 30 and 20 of 20 in the partition, 28 of 30 and 19 of
+20 at the top). Release 1.2.1 is signed off (``runs/release.rst``).
+``signoff/pending`` is empty. Not run for the release: a drop analysis with
+the chip's own bump map or package. A first release run, of
+``45c6877``, failed at the top: sign-off's equivalence check left three
+spare flops on gated leaves undecided, and the record still held top-32's
+count of timed endpoints. The top's spare flops then moved to free-running
+leaves (top-34), and the record was run again. Release 1.2 builds from
+``4a4bc48`` and release 1.1 from ``728be20``, each from a clone of its
+commit; main builds 1.2.1.
+
+CI runs its steps in four lanes side by side: the top's bench and coverage,
+the partition's bench, the top's mutants, and the make steps in their order.
+From a clean clone of ``cb78a40`` it passed 14 of 14 steps in 440 s (7
+minutes), against 1,372 s with the steps one after another at ``3d512a7``. The
+top's mutant step (434 s), alone in its lane, sets the time. The load
+average was 1.2 when the run started and rose to about 16 with its own lanes.
+From a clean clone of ``141fd80``, with the new RTL and layouts, it passed 14
+of 14 steps in 446 s while a sign-off run of the top shared the machine. From
+a clean clone of ``43d99f0``, the release record's commit, it passed 14 of 14
+steps in 338 s on an otherwise idle machine.
+
+Release 1.2
+-----------
+
+Release 1.2 lays out both levels again from the release 1.1 RTL and spends far
+fewer cells, with function, latencies and the top's interface unchanged:
+
+* The costs were measured on release 1.1 before any change
+  (``runs/recovery_1_2.rst``): cells by kind, the top's 14,014 repeaters walked
+  back by cause, and power by group at both levels, from which the power
+  goals were drawn.
+* Egress: one BUFx12f under every egress pin, and inks 4 to 7 mirrored, whose
+  egress pins then lie 16 um nearer the notch (``runs/top_egress.rst``).
+* A repeater plan from the kit's wire RC and buffer delays at SS: BUFx12f and
+  larger at most 150 um apart, estimates on M4, M6 and M7 (*Integration of the
+  mask allocator*, section Repeater plan).
+* The hub's broadcast nets as trunks along the partition columns
+  (``runs/top_fanout.rst``).
+* Partition input minimums by corner, from the top's earliest arrivals over
+  three layouts: 67 hold cells in the partition, against 443.
+* Spare cells: nine clusters in the partition (135 cells) and five at the top
+  (185), their flops stitched into the chains of their clock domain.
+* The top's ``frozen`` check holds ports, pins, pin order and outline to
+  release 1.1's routed top.
+
+The top's repeaters fell from 14,014 to 4,168, its placed cells without taps
+and spares from 21,207 to 12,840, and the block's hold cells from 4,987 to
+1,913; flat timing has +22.0 ps of setup at SS and +7.5 ps of hold at FF
+(``runs/release_1_2.rst``). Power did not fall: the top's ``in_data`` inputs
+drew 0.63 mW more (``runs/top_power.rst``) and the partition's clock tree
+came out larger (``runs/ink_clock_power.rst``), so both power goals are open. The
+ECO stage and its self-test stay for the next change, which brings its RTL
+patch in ``eco/`` and a sign-off configuration of its own.
+
+Release 1.2 is commit ``4a4bc48``. From a fresh clone of it, with no build
+folder, ``make signoff`` rebuilt both layouts byte for byte (ink-25, top-32)
+and gave SIGNOFF OPEN on both levels, the power goals being the only open
+items (with the top's ``levels`` check, which reads the partition's OPEN);
+DRC, LVS, the frozen interface and the ten planted faults passed at the top,
+and all 14 own checks passed. ``make handoff`` built and read back every
+view, both GDS inside their outlines. The sign-off command with ``--release``
+fails on both levels, since a release allows nothing open
+(``runs/release.rst``). Release 1.2 is therefore not signed off. A first
+release run, of ``df3c229``, had failed DRC and LVS at the top because the
+GDS merge put the mirrored partitions in the wrong place; ``4a4bc48`` mends
+the merge. CI from a clean clone of ``4a4bc48`` passed 14 of 14 steps in 22
+minutes, sharing the machine with the release run.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the limiter's factor: a region whose limit is not 0 keeps
+at least one drop in sixteen when ``T > 16 L``, where 1.0.1 gave a factor of
+0 and printed a void (*Interface of the mask allocator*, section Coverage and
+the limiter, and the change histories of the specification and the interface
+note). Ports, latencies, the cross-ink loop, the factor table and the
+partition are unchanged.
+
+* The model, then the bench's limiter run (64 probes at the rule's edges,
+  which fail on the 1.0.1 limiter), then the limiter changed; a tenth fault
+  takes the floor out again and is caught.
+* The top was not laid out again. Its 1.0.1 layout is rebuilt byte for byte
+  from the archived limiter (``make top-base-check``), and the new netlist's
+  cone of ``factor_value[0]`` goes into it by ECO: 20 cells added, 6 removed,
+  0 moved, 0 resized, 71 nets rerouted, with sign-off's ``frozen`` check
+  judged (``runs/eco_1_1.rst``).
+* The partition's views and the top's LEF and pin order are those of 1.0.1
+  (``make check-handoff-release``).
+
+Release 1.1 is commit ``728be20``. From a fresh clone of it, with no build
+folder, ``make signoff`` gave SIGNOFF PASS for ``mpa_ink`` and ``mpa_top``
+with all 17 steps passing, the partition's DEF byte for byte that of ink-21,
+the rebuilt 1.0.1 top that of top-28 and the patched top that of top-29;
+``make handoff`` built and read back every view, and ``make
+check-handoff-release`` found the partition's views and the top's LEF and pin
+order equal to 1.0.1's; the sign-off command with ``--release`` passed on
+both levels (``runs/release.rst``). The top's ``frozen`` check is judged, not
+N/A. After the release, commit ``032a125`` puts the bench's 1.1 probe cases in
+tables with one call site each, the same probes in the same order, because
+the compiled bench had grown from 14.1 to 24.4 MB of C++ and CI took 47
+minutes; it is now 16.2 MB, and CI from a clean clone of ``032a125`` passed
+14 of 14 steps in 16 minutes. ``signoff/pending`` is empty. The sign-off reports as not applicable
+``antenna`` on both levels (the kit has no antenna rules) and, on the
+partition, ``frozen``, ``rebuilt``, ``levels`` and ``faults``
+(``doc/verification.rst``). What stays open is listed above under Open and
+weak points; not run for the release is a drop analysis with the chip's own
+bump map or package.
+
+Main no longer rebuilds release 1.1: its layout, the 1.0.1 top under its ECO
+and the checks against 1.0.1's views are built from a clone of ``728be20``.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 mends what was found in release 1.0. Since 1.0:
+
+* The utilization check counts taps and end caps. The partition's taps follow
+  the kit's latch-up rule with wells shared between rows (1,312 to 423), the
+  register files' tied mask bits share one tie each, the clock tree is
+  balanced at FF, an area pass runs before global route, and hold is repaired
+  one corner at a time on global routes: 53.76 % to 52.36 % final.
+* The partition's rows stand 36 nm inside its south and north edges (die
+  114.156 x 66.222 um, 7,559.6 um2) and the top's start two rows above its
+  south edge, so both GDS lie within their outlines; the hand-off read-back
+  checks every layer against the LEF outline exactly.
+* The partition's M5 straps stand every 3.6 um (was 5.4) so that no rail end
+  between the macros hangs over 2.4 um from one, which held its drop at
+  0.391 %.
+* The top repairs setup and SS hold with the slow corner alone and FF hold
+  with the fast corner alone, and both levels read their constraints again on
+  global routes.
+* The drop split (``make ir-path``) reads the sign-off run's own results and
+  solves nothing; the model that solved its own copy of the grid is gone.
+* The bound checks hold each mask macro of each partition and the mask write
+  wait, the partition's sign-off runs them, and nine faults are planted.
+* The checks that sign-off reports as not applicable are listed with their
+  reasons in ``doc/verification.rst``.
+
+Release 1.0.1 is commit ``4e6ae4a``. From a fresh clone of it, with no build
+folder, ``make signoff`` gave SIGNOFF PASS for ``mpa_ink`` and ``mpa_top``
+with all 16 steps passing and both final layouts byte for byte those of ink-21
+and top-28, ``make handoff`` built and read back every view with both GDS
+inside their outlines, and the sign-off command with ``--release`` passed on
+both levels (``runs/release.rst``). ``signoff/pending`` is empty. The
+sign-off reports some checks as not applicable, none of them waived:
+``antenna`` on both levels (the kit has no antenna rules), ``frozen`` on both
+(the configuration freezes nothing, no ECO having been made), and on the
+partition ``rebuilt`` (no ``[[rebuilt]]`` view is listed), ``levels`` (no
+macro is a hardened block with a GDS and no netlist) and ``faults`` (no
+``[[fault]]`` is listed for this run; the top plants them), as
+``doc/verification.rst`` lists them. What stays open is listed above under
+Open and weak points; not run for the release is
+a drop analysis with the chip's own bump map or package. The bench runs
+extended for the partition's mutant survivors came after the release, at
+commit ``84451c5``, with the same bench figures.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``fd838b0``. From a fresh clone of it, ``make signoff``
+gave SIGNOFF PASS for ``mpa_ink`` and ``mpa_top`` with all 12 own checks
+passing, ``make handoff`` built and read back every view, and the sign-off
+command with ``--release`` passed on both levels (``runs/release.rst``).
+``signoff/pending`` is empty.
+
+Not run for release 1.0: the partition's own mutant check with the second
+bench, the per-cycle bound on mask write waits, and any drop analysis with the
+chip's own bump map or package. Its partition stood at 53.76 % with taps
+counted, and both levels' GDS reached 23 and 27 nm past their outlines.
