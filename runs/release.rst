@@ -1,3 +1,89 @@
+Release 1.3.1
+=============
+
+Release 1.3.1 is commit ``e5a274d``. It changes no layout, RTL, model,
+testbench or flow script of release 1.3: the top's sign-off configuration
+gets back release 1.2.1's ``[frozen]`` table (ports, pins, pin order and
+outline against release 1.1's interface extract), ``signoff/pending`` loses
+its one row and is empty, and the documents say that release 1.3's top
+``[frozen]`` table compared the top with itself. In a fresh clone of it,
+with no build folder, ``make signoff``, then ``make handoff``, then the
+sign-off command with ``--release`` on each level ran in that order (started
+05:08 UTC on 2026-12-27, ended 06:52). No other build or sign-off run shared
+the machine; documents were edited beside it.
+
+make signoff
+------------
+
+3,825 s in all, 24 of 24 steps passed.
+
+.. code-block:: text
+
+   base: PASS 4 of 4 equal to release 1.2.1's
+   SIGNOFF PASS mpa_ink: 30 passed; not applicable: antenna, rebuilt, levels, faults [856 s]
+   SIGNOFF PASS mpa_top: 33 passed; not applicable: antenna [1587 s]
+   gds-layers: PASS exactly M2 V1 V2 M3 V3 M4 differ
+   eco-equiv: Verdict: EQUIVALENT (exit 0) ... the run starts from a reset, 4 ticks of core_clk: rst_n=0 [857 s]
+   macros: PASS     floorplan: PASS (both levels)   scan: PASS (both levels)
+   reset: PASS      bound: PASS                     slvt: PASS
+   channels: PASS   ir: PASS (2.503 % of 3.0)
+   flat func SS: setup 27.5 ps, hold 23.6 ps, skew 63.2 ps
+   flat func FF: setup 270.0 ps, hold 7.1 ps, skew 37.1 ps
+   input-budgets: PASS 640 arrivals at or above the partition's minimums
+   pin-order: PASS mpa_top, 2443 ports    spares: PASS    handoff: PASS mpa_ink, mpa_top
+   signoff: 24 passed, 0 failed
+
+The top's ``frozen`` check now judges its interface: 4 of 4 items, 0 changes
+each (ports, pins, pin order, outline). Its report also counts figures of
+the kinds that the table does not keep, since the extract holds only release
+1.1's die area, rows, pins and eight partition instances: 17,636 cells added
+(the top's own placed cells), 4 moved (inks 4 to 7, mirrored since release
+1.2), 0 removed, 0 resized and 20,077 nets rerouted. No goal reads them.
+
+make handoff
+------------
+
+40 s, PASS for both levels, every view read back, both GDS inside their
+outlines. The partition's views are the ECO's.
+
+--release
+---------
+
+.. code-block:: text
+
+   SIGNOFF PASS mpa_ink: 30 passed; not applicable: antenna, rebuilt, levels, faults   [821 s]
+   SIGNOFF PASS mpa_top: 33 passed; not applicable: antenna   [1497 s]
+
+The partition passes as in release 1.3: ``frozen`` 17 of 17, goals 7 of 7
+(cells added, removed, moved and resized 0, nets rerouted 21 of at most 21,
+power 40.544 mW of at most 40.62), record 17 of 17, mutants by the first
+bench alone 29 of 30 and 20 of 20, setup +34.4 ps at SS, hold +6.9 ps at FF,
+IR drop 0.391 %.
+
+The top passes with ``--release``: ``frozen`` 4 of 4 (ports, pins, pin order
+and outline against release 1.1's extract, 0 changes each), ``levels`` on the
+ECO'd partition's run, goals 6 of 6 (power 327.77 mW of at most 328.88),
+faults 10 of 10, record 18 of 18, mutants by the first bench alone 28 of 30
+and 19 of 20 (survivors 10, 14 and 105, as at release 1.2.1), setup +35.6 ps
+at SS, hold +9.5 ps at FF. Release 1.3.1 is signed off at both levels.
+
+Against release 1.3
+-------------------
+
+Every figure equals release 1.3's. The two release runs' reports (each
+level's ``make signoff`` run and ``--release`` run) differ only in the bench's
+simulation time, in their own folder names, in the order in which the top's
+ten faults were listed, in which bench run caught a mutant first (every
+mutant's verdict is the same), in the GDS digests, and in the top's ``frozen``
+check, which now runs. The final DEFs of the base, the ECO'd partition and
+the top, and the ECO'd partition's netlist and SPEF, are byte for byte those
+of release 1.3's run; every GDS equals its release 1.3 copy with the write
+dates zeroed (compared with the base check's digest). Only run times differ:
+``make signoff`` took 251 s more than at release 1.3, 157 s of them in the
+top's sign-off, which ends with its mutant check (finished at 1,250 s into
+the run, against 1,152 s); its ``frozen`` check now compares two layouts and
+finished at 92 s, where release 1.3's refused at 28 s.
+
 Release 1.3
 ===========
 
