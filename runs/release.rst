@@ -67,6 +67,15 @@ faults 10 of 10, record 18 of 18, mutants by the first bench alone 28 of 30
 and 19 of 20 (survivors 10, 14 and 105, as at release 1.2.1), setup +35.6 ps
 at SS, hold +9.5 ps at FF. Release 1.3.1 is signed off at both levels.
 
+After the release
+-----------------
+
+The commits after ``e5a274d`` change documents and run records, and add the
+document check (``make check-docs``) with its self-test to CI; no file that
+the build or sign-off reads changes. CI from a clean clone of ``8c30823``
+passed 18 of 18 steps in 518 s, the document check among them, on an
+otherwise idle machine.
+
 Against release 1.3
 -------------------
 
