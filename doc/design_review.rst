@@ -420,6 +420,14 @@ it. The bench's ``line`` cases run in ``+test=balance``.
      - The masks are set before routing: M2 to M4 and V1 to V3.
      - ``make ink-eco-masks``, which fails on any other layer set; ``frozen``
        holding V4 to M9
+   * - the top
+     - The top's layout is release 1.2.1's byte for byte; only its merged GDS
+       takes the ECO'd partitions. At release 1.3 its ``[frozen]`` table
+       kept every kind against the base top, that is against its own final
+       DEF, which sign-off refuses; since release 1.3.1 the table holds the
+       interface against release 1.1's extract.
+     - ``make check-base`` (the byte-equal top); the top's ``frozen`` check,
+       4 of 4 in release 1.3.1's release run
 
 Plan review of release 1.3
 --------------------------
