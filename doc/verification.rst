@@ -665,9 +665,10 @@ waived: each has nothing to judge in this design.
 level       check                   reason given by the report
 ==========  ======================  ==================================================
 both        ``antenna``             the kit has no antenna rules
-mpa_ink     ``frozen``              the configuration freezes nothing (the partition's
-                                    pins may change); the top's ``frozen`` holds its
-                                    interface to release 1.1's
+mpa_ink     ``frozen``              up to release 1.2.1 only: the configuration froze
+                                    nothing (the partition's pins could change). Since
+                                    release 1.3 it holds the ECO to its base, and the
+                                    top's holds its interface to release 1.1's
 mpa_ink     ``rebuilt``             no ``[[rebuilt]]`` view is listed (the top lists
                                     its bump plan)
 mpa_ink     ``levels``              no macro is a hardened block with a GDS and no
