@@ -34,7 +34,7 @@ foreach line [split [string trim [read [open $file_list]]] \n] {
   if {$line ne ""} { lappend files $line }
 }
 read_rtl -top mpa_top -blackbox mpa_ink {*}$files
-read_sdc -read_dir /opt/signoff $sdc
+read_sdc -read_dir /opt/signoff -read_dir designs $sdc
 
 # BUILD
 file mkdir $out/stages

@@ -29,9 +29,9 @@ foreach line [split [string trim [read [open $file_list]]] \n] {
   if {$line ne ""} { lappend files $line }
 }
 read_rtl -top $top {*}$files
-# The constraints source the sign-off helper, which the confined SDC reader
-# reaches only through -read_dir.
-read_sdc -read_dir /opt/signoff $sdc
+# The constraints source the sign-off helper and read the periods from the design
+# description, which the confined SDC reader reaches only through -read_dir.
+read_sdc -read_dir /opt/signoff -read_dir designs $sdc
 
 # BUILD
 file mkdir $out/stages
