@@ -4,7 +4,6 @@
 // reset has acted.
 module reset_tb;
 
-  localparam real CORE_PERIOD_NS = 0.943;
   localparam real FAB_PERIOD_NS = 1.25;
   localparam real RESET_NS = 10.0;              // minimum length of either reset
   localparam int  CORE_DEFINED_EDGE = 4;        // core registers cleared at this edge after the fall
@@ -16,7 +15,15 @@ module reset_tb;
   logic core_rst_n;
   logic fab_rst_n;
 
-  always #(CORE_PERIOD_NS / 2) core_clk = ~core_clk;
+  // The core period comes from the design description, through the script.
+  real core_period_ns;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      $display("reset: FAIL no +period_ns");
+      $finish;
+    end
+    forever #(core_period_ns / 2) core_clk = ~core_clk;
+  end
   always #(FAB_PERIOD_NS / 2) fab_clk = ~fab_clk;
 
   // IDLE INPUTS

@@ -25,8 +25,9 @@ if {[info exists ::SIGNOFF_ROLE]} {
 }
 
 # CORE CLOCK
+source [file join [file dirname [info script]] clock_periods.tcl]
 if {$mode eq "func"} {
-  set period 943
+  set period $core_period_func
 } else {
   set period 10000
 }

@@ -1,6 +1,6 @@
 # Functional mode unless the caller names shift (SIGNOFF_MODE from sign-off, or MODE from the flow).
-# The layout flow names flow: functional timing with the test ports left free, so that
-# repair also sees the shift paths.
+# The layout flow names flow: functional timing with the test ports left free, and scan
+# enable and test mode at the shift budget, so that repair also sees the shift paths.
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -15,9 +15,10 @@ if {$mode ni {func shift flow}} {
 }
 
 # CLOCKS
+source [file join [file dirname [info script]] clock_periods.tcl]
 if {$mode ne "shift"} {
-  set core_period 943
-  set fabric_period 1250
+  set core_period $core_period_func
+  set fabric_period $fabric_period_func
 } else {
   set core_period 10000
   set fabric_period 10000
@@ -114,6 +115,14 @@ set_input_delay {*}$fabric_outside -min 0 $fabric_test_inputs
 set_output_delay {*}$fabric_outside -max $test_budget $fabric_test_outputs
 set_output_delay {*}$fabric_outside -min 0 $fabric_test_outputs
 
+# In the flow's own mode scan enable and test mode get the shift budget, the only mode in
+# which sign-off times them (held by case analysis in func, 3.0 ns of a 10 ns period in
+# shift), so that repair spends no cells on paths that never run at the core period.
+if {$mode eq "flow"} {
+  set_input_delay {*}$core_outside -max 3000 [get_ports {scan_en test_mode}]
+  set_max_delay 10000 -from [get_ports {scan_en test_mode}] ;# static in func, timed at the 10 ns shift period
+}
+
 # In the flow's own mode the test ports are free, so scan enable and test mode also reach
 # the fabric side's flops and clock gates from a core-clock input. Both are static in
 # each signed-off mode, so that crossing is not timed.
@@ -124,19 +133,19 @@ if {$mode eq "flow"} {
 # RESETS
 # Both resets are asynchronous to both clocks. Each is asserted at once and released through a
 # two-flop synchronizer in each domain, so its paths get a bound of one core period and no hold check.
-set_max_delay 943 -ignore_clock_latency -from $reset_inputs
+set_max_delay $core_period_func -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs ;# released through synchronizers
 
 # MASK-LOAD FIFO CROSSING
 # Each Gray pointer changes one bit at a time into a two-flop synchronizer, so its path gets
 # a bound of one core period in place of the setup check, and no hold check.
-set_max_delay 943 -ignore_clock_latency -from [get_cells {u_ml_fifo.write_gray*}] -to [get_cells {u_ml_fifo.u_write_sync.first*}]
+set_max_delay $core_period_func -ignore_clock_latency -from [get_cells {u_ml_fifo.write_gray*}] -to [get_cells {u_ml_fifo.u_write_sync.first*}]
 set_false_path -hold -from [get_cells {u_ml_fifo.write_gray*}] -to [get_cells {u_ml_fifo.u_write_sync.first*}] ;# Gray pointer into a synchronizer
-set_max_delay 943 -ignore_clock_latency -from [get_cells {u_ml_fifo.read_gray*}] -to [get_cells {u_ml_fifo.u_read_sync.first*}] ;# read pointer back to the fabric side
+set_max_delay $core_period_func -ignore_clock_latency -from [get_cells {u_ml_fifo.read_gray*}] -to [get_cells {u_ml_fifo.u_read_sync.first*}] ;# read pointer back to the fabric side
 set_false_path -hold -from [get_cells {u_ml_fifo.read_gray*}] -to [get_cells {u_ml_fifo.u_read_sync.first*}] ;# Gray pointer into a synchronizer
 
 # The core side reads an entry only after its write pointer has passed the synchronizer, two
 # core edges or more after the row was written, so the entry's path to the core clock gets
 # the same bound and no hold check.
-set_max_delay 943 -ignore_clock_latency -from [get_cells {u_ml_fifo.g_entry*.row*}] -to [get_clocks core_clk]
+set_max_delay $core_period_func -ignore_clock_latency -from [get_cells {u_ml_fifo.g_entry*.row*}] -to [get_clocks core_clk]
 set_false_path -hold -from [get_cells {u_ml_fifo.g_entry*.row*}] -to [get_clocks core_clk] ;# entry held while its pointer is synchronized

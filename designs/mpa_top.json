@@ -25,8 +25,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.943,
-      "target_ns": 0.943
+      "period_ns": 0.869,
+      "target_ns": 0.869
     },
     {
       "port": "fab_clk",

@@ -16,8 +16,12 @@ mkdir -p "$work"
 start=$SECONDS
 
 # SOURCES
-python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
-  designs/mpa_top.json > "$work/rtl.f" 2> "$work/rtl.log" || fail "designs/mpa_top.json cannot be read"
+python3 -c 'import json, sys
+design = json.load(open(sys.argv[1]))
+print("\n".join(design["files"]))
+print(design["clocks"][0]["period_ns"], file=sys.stderr)' \
+  designs/mpa_top.json > "$work/rtl.f" 2> "$work/period.txt" || fail "designs/mpa_top.json cannot be read"
+period=$(cat "$work/period.txt")
 [ -s "$work/rtl.f" ] || fail "no RTL files listed"
 if [ -n "$patch_file" ]; then
   [ -s "$patch_file" ] || fail "$patch_file is missing"
@@ -46,7 +50,7 @@ failed=0
 for index in "${!runs[@]}"; do
   log=$work/run$index.log
   # shellcheck disable=SC2086
-  timeout 300 tools/simulate.sh mpa_tb "$work/files.f" -v "$cells" ${runs[$index]} +bound_figures +period_ns=0.943 > "$log" 2>&1
+  timeout 300 tools/simulate.sh mpa_tb "$work/files.f" -v "$cells" ${runs[$index]} +bound_figures +period_ns="$period" > "$log" 2>&1
   status=$?
   if [ $status -eq 0 ] && grep -q '^BENCH PASS' "$log" && ! grep -qiE 'assertion failed|BENCH FAIL|error' "$log"; then
     echo "bound: ${runs[$index]} passed"

@@ -15,8 +15,12 @@ mkdir -p "$work"
 start=$SECONDS
 
 # SOURCES
-python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
-  designs/mpa_top.json > "$work/rtl.f" 2> "$work/rtl.log" || fail "designs/mpa_top.json cannot be read"
+python3 -c 'import json, sys
+design = json.load(open(sys.argv[1]))
+print("\n".join(design["files"]))
+print(design["clocks"][0]["period_ns"], file=sys.stderr)' \
+  designs/mpa_top.json > "$work/rtl.f" 2> "$work/period.txt" || fail "designs/mpa_top.json cannot be read"
+period=$(cat "$work/period.txt")
 [ -s "$work/rtl.f" ] || fail "no RTL files listed"
 if [ -n "$patch_file" ]; then
   [ -s "$patch_file" ] || fail "$patch_file is missing"
@@ -38,7 +42,7 @@ cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_S
 
 # SIMULATION
 # The clock gates are the kit's cell, so its sequential models come in as a library.
-tools/simulate.sh reset_tb "$work/files.f" -v "$cells" > "$work/sim.log" 2>&1
+tools/simulate.sh reset_tb "$work/files.f" -v "$cells" +period_ns="$period" > "$work/sim.log" 2>&1
 status=$?
 grep '^reset: ' "$work/sim.log" | grep -v ': PASS$\|: FAIL'
 echo "reset: simulation took $((SECONDS - start)) s, log in $work/sim.log"

@@ -12,7 +12,7 @@ uncertainty_ns = [0.008, 0.028]
 [[timing.clock]]
 name = ["core_clk"]
 modes = ["func"]
-period_ns = 0.943
+period_ns = 0.869
 uncertainty_ns = [0.008, 0.028]
 
 [routing]

@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 30000
 
 [timing]
-max_delay_ns = 0.943
+max_delay_ns = 0.869
 
 # Scan shift: both clocks at 100 MHz
 [[timing.clock]]
@@ -15,7 +15,7 @@ uncertainty_ns = [0.008, 0.028]
 [[timing.clock]]
 name = ["core_clk"]
 modes = ["func"]
-period_ns = 0.943
+period_ns = 0.869
 uncertainty_ns = [0.008, 0.028]
 
 [[timing.clock]]
