@@ -41,21 +41,20 @@ module mpa_balancer
   logic [5:0]       p4_region;
   logic             p4_step;
   logic [7:0][5:0]  p4_increments;
+  logic             p4_bypass;
+  logic             p4_held;
   logic             p4_clock;
 
   logic [63:0]      stored_low;
   logic [63:0]      stored_high;
   logic [7:0][15:0] stored;
   logic [63:0]      region_valid;
-  logic             bypass;
-  logic             held;
   logic [7:0][15:0] current;
   logic             halve;
   logic [7:0][16:0] sums;
   logic [7:0][15:0] updated;
 
   logic             count_valid;
-  logic [5:0]       count_region;
   logic             count_step;
   logic             step_allowed;
   logic             count_step_allowed;
@@ -123,10 +122,17 @@ module mpa_balancer
     .gated_clock (p4_clock)
   );
 
+  // The read-modify-write's selects are formed here, a cycle ahead of the
+  // read, so that only the add and the halving mux follow the macro. A beat
+  // takes the count register when the beat now in P4 has its region, since
+  // that beat's write lands at the edge of the read. Otherwise the region's
+  // valid bit stands, because no write between the two edges can set it.
   always_ff @(posedge p4_clock) begin
     p4_region <= p3_region;
     p4_step <= step_due;
     p4_increments <= increments;
+    p4_bypass <= p4_valid && p4_region == p3_region;
+    p4_held <= region_valid[p3_region];
   end
 
   // COUNT MACROS
@@ -155,14 +161,11 @@ module mpa_balancer
   // READ-MODIFY-WRITE
   // The macro returns unknown data when it writes the word that it reads, so
   // the previous beat's counts are taken from the count register instead.
-  assign bypass = count_valid && count_region == p4_region;
-  assign held = region_valid[p4_region];
-
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      if (bypass) begin
+      if (p4_bypass) begin
         current[p] = counts[p];
-      end else if (held) begin
+      end else if (p4_held) begin
         current[p] = stored[p];
       end else begin
         current[p] = 16'd0;
@@ -209,7 +212,6 @@ module mpa_balancer
   );
 
   always_ff @(posedge count_clock) begin
-    count_region <= p4_region;
     count_step <= p4_step;
     counts <= updated;
   end
