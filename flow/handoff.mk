@@ -1,9 +1,7 @@
 # HAND-OFF
 # The views that chip integration takes, for the partition and the top, each level
 # in a folder of its own. The parasitics have one corner in the kit's extraction
-# rules, so every corner's SPEF holds the same extraction. Release 1.3 hands off the
-# ECO'd partition and the top's base database with the ECO'd partitions merged in:
-# the top's GDS and timing views come from build/mpa_top_eco.
+# rules, so every corner's SPEF holds the same extraction.
 HANDOFF := build/handoff
 HANDOFF_LEVELS := mpa_ink mpa_top
 HANDOFF_CORNERS := SS TT FF
@@ -24,19 +22,19 @@ handoff: $(call handoff_views,$(HANDOFF_LEVELS))
 	$(run_handoff_check)
 
 # LAYOUT, ABSTRACT, TIMING AND NETLIST
-$(HANDOFF)/mpa_ink/mpa_ink.gds: $$(INK_ECO_BUILD)/final.gds
-$(HANDOFF)/mpa_ink/mpa_ink.lef: $$(INK_ECO_VIEWS)/mpa_ink.lef
-$(HANDOFF)/mpa_ink/mpa_ink.v: $$(INK_ECO_BUILD)/final.v
-$(HANDOFF)/mpa_top/mpa_top.gds: $$(TOP_ECO_BUILD)/final.gds
-$(HANDOFF)/mpa_top/mpa_top.lef: $$(TOP_ECO_BUILD)/views/mpa_top.lef
+$(HANDOFF)/mpa_ink/mpa_ink.gds: $$(INK_BUILD)/final.gds
+$(HANDOFF)/mpa_ink/mpa_ink.lef: $$(INK_VIEWS)/mpa_ink.lef
+$(HANDOFF)/mpa_ink/mpa_ink.v: $$(INK_BUILD)/final.v
+$(HANDOFF)/mpa_top/mpa_top.gds: $$(TOP_BUILD)/final.gds
+$(HANDOFF)/mpa_top/mpa_top.lef: $$(TOP_BUILD)/views/mpa_top.lef
 $(HANDOFF)/mpa_top/mpa_top.v: $$(TOP_BUILD)/final.v
-$(HANDOFF)/mpa_ink/mpa_ink_%.lib: $$(INK_ECO_VIEWS)/mpa_ink_%.lib
+$(HANDOFF)/mpa_ink/mpa_ink_%.lib: $$(INK_VIEWS)/mpa_ink_%.lib
 	@mkdir -p $(dir $@)
 	cp $< $@
-$(HANDOFF)/mpa_top/mpa_top_%.lib: $$(TOP_ECO_BUILD)/views/mpa_top_%.lib
+$(HANDOFF)/mpa_top/mpa_top_%.lib: $$(TOP_BUILD)/views/mpa_top_%.lib
 	@mkdir -p $(dir $@)
 	cp $< $@
-$(HANDOFF)/mpa_ink/mpa_ink_%.spef: $$(INK_ECO_BUILD)/final.spef
+$(HANDOFF)/mpa_ink/mpa_ink_%.spef: $$(INK_BUILD)/final.spef
 	@mkdir -p $(dir $@)
 	cp $< $@
 $(HANDOFF)/mpa_top/mpa_top_%.spef: $$(TOP_BUILD)/final.spef
@@ -48,13 +46,13 @@ $(addprefix $(HANDOFF)/,mpa_ink/mpa_ink.gds mpa_ink/mpa_ink.lef mpa_ink/mpa_ink.
 
 # CONSTRAINTS BY MODE
 # Read on the routed layout and written out whole, so that they source nothing.
-$(HANDOFF)/mpa_ink/mpa_ink_%.sdc: $$(INK_ECO_BUILD)/final.def flow/mpa_ink/mode_sdc.tcl $$(INK_SDC)
-	@mkdir -p $(dir $@) $(INK_ECO_BUILD)/logs
+$(HANDOFF)/mpa_ink/mpa_ink_%.sdc: $$(INK_BUILD)/final.def flow/mpa_ink/mode_sdc.tcl $$(INK_SDC)
+	@mkdir -p $(dir $@) $(INK_BUILD)/logs
 	rm -f $@
-	MODE=$* SDC_OUT=$@ BUILD_DIR=$(INK_ECO_BUILD) \
-	  $(call run_layout,flow/mpa_ink/mode_sdc.tcl,$(INK_ECO_BUILD)/logs/handoff_$*.log) > /dev/null 2>&1 \
-	  || { tail -20 $(INK_ECO_BUILD)/logs/handoff_$*.log; exit 1; }
-	@$(call check_layout_log,$(INK_ECO_BUILD)/logs/handoff_$*.log) || { rm -f $@; exit 1; }
+	MODE=$* SDC_OUT=$@ BUILD_DIR=$(INK_BUILD) \
+	  $(call run_layout,flow/mpa_ink/mode_sdc.tcl,$(INK_BUILD)/logs/handoff_$*.log) > /dev/null 2>&1 \
+	  || { tail -20 $(INK_BUILD)/logs/handoff_$*.log; exit 1; }
+	@$(call check_layout_log,$(INK_BUILD)/logs/handoff_$*.log) || { rm -f $@; exit 1; }
 $(HANDOFF)/mpa_top/mpa_top_%.sdc: $$(TOP_BUILD)/final.def flow/mpa_top/mode_sdc.tcl $$(TOP_SDC) $$(TOP_ABSTRACT) $$(TOP_VIEWS)/mpa_ink_FF.lib
 	@mkdir -p $(dir $@) $(TOP_BUILD)/logs
 	rm -f $@
@@ -67,7 +65,7 @@ $(HANDOFF)/mpa_top/mpa_top_%.sdc: $$(TOP_BUILD)/final.def flow/mpa_top/mode_sdc.
 # From the final layout of each level. The copies in doc/pins are committed, written by
 # make pin-order and compared with the layout by make check-pin-order.
 pin_order = python3 flow/common/pin_order.py $(1)
-$(HANDOFF)/mpa_ink/mpa_ink_pins.txt: $$(INK_ECO_BUILD)/final.def flow/common/pin_order.py
+$(HANDOFF)/mpa_ink/mpa_ink_pins.txt: $$(INK_BUILD)/final.def flow/common/pin_order.py
 	@mkdir -p $(dir $@)
 	$(call pin_order,$<) > $@
 $(HANDOFF)/mpa_top/mpa_top_pins.txt: $$(TOP_BUILD)/final.def flow/common/pin_order.py

@@ -3,20 +3,16 @@ INK_BUILD ?= build/mpa_ink
 INK_DESIGN := designs/mpa_ink.json
 INK_DESIGN_RTL := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(INK_DESIGN))
 
-# BASE SOURCES
-# Release 1.3 is a metal-only ECO on release 1.2.1's routed layouts, so both levels'
-# layouts are built from release 1.2.1's RTL. Each file kept in archive/release-1.2.1/rtl
-# takes the place of its namesake in rtl/. The benches and sign-off read rtl/.
-BASE_RTL_DIR := archive/release-1.2.1/rtl
-base_rtl = $(foreach file,$(1),$(or $(wildcard $(BASE_RTL_DIR)/$(notdir $(file))),$(file)))
-INK_RTL ?= $(call base_rtl,$(INK_DESIGN_RTL))
+INK_RTL ?= $(INK_DESIGN_RTL)
 
 INK_SDC := constraints/mpa_ink.sdc
+# The constraints take the functional periods from the top's design description.
+CLOCK_PERIODS := constraints/clock_periods.tcl designs/mpa_top.json
 INK_MACROS := fakeram_256x64 fakeregfile_64x64
 INK_VIEWS := $(INK_BUILD)/views
 PYTHON_EXE ?= python3
 INK_VIEW_CORNERS := SS TT FF
-INK_COMMON := tools/tools.mk tools/layout.tcl flow/common/asap7.tcl flow/common/stage.tcl flow/mpa_ink/setup.tcl $(INK_SDC)
+INK_COMMON := tools/tools.mk tools/layout.tcl flow/common/asap7.tcl flow/common/stage.tcl flow/mpa_ink/setup.tcl $(INK_SDC) $(CLOCK_PERIODS)
 
 .PHONY: ink ink-ci ink-early ink-synth ink-floorplan ink-pdn ink-scan ink-place ink-clock ink-route ink-final ink-gds ink-views ink-picture ink-final-picture ink-equiv ink-signoff ink-clean
 
@@ -44,7 +40,7 @@ ink-clean:
 
 # STAGE KEYS
 # Each stage runs again only when the content of one of its inputs changes.
-$(INK_BUILD)/synth.key: $(INK_RTL) $(INK_DESIGN) $(INK_SDC) tools/synth.tcl tools/tools.mk flow/common/asap7.tcl FORCE
+$(INK_BUILD)/synth.key: $(INK_RTL) $(INK_DESIGN) $(INK_SDC) $(CLOCK_PERIODS) tools/synth.tcl tools/tools.mk flow/common/asap7.tcl FORCE
 	$(update_key)
 $(INK_BUILD)/floorplan.key: $(INK_BUILD)/synth.v flow/mpa_ink/floorplan.tcl $(INK_COMMON) FORCE
 	$(update_key)
@@ -126,6 +122,7 @@ define ink_views
 	@mkdir -p $(1)/views $(1)/logs
 	rm -f $@
 	grep -v set_driving_cell $(INK_SDC) > $(1)/views/mpa_ink.sdc
+	cp constraints/clock_periods.tcl $(1)/views/
 	for corner in $(INK_VIEW_CORNERS); do \
 	  CORNER=$$corner BUILD_DIR=$(1) \
 	    $(call run_layout,flow/mpa_ink/views.tcl,$(1)/logs/views_$$corner.log) > /dev/null 2>&1 \

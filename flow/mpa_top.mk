@@ -4,8 +4,7 @@ include tools/mpa_top.mk
 TOP_BUILD ?= build/mpa_top
 TOP_DESIGN := designs/mpa_top.json
 TOP_RTL ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
-# Synthesis and the scan stage read the partition's sources as the base layout has them.
-TOP_LAYOUT_RTL ?= $(call base_rtl,$(TOP_RTL))
+TOP_LAYOUT_RTL ?= $(TOP_RTL)
 TOP_SDC := constraints/mpa_top.sdc
 
 # LAYOUT FOLDER
@@ -17,7 +16,7 @@ TOP_VIEWS ?= $(INK_VIEWS)
 TOP_ABSTRACT := $(TOP_VIEWS)/mpa_ink.lef
 TOP_PARTITION := INK_LEF=$(TOP_ABSTRACT) INK_LIB=$(TOP_VIEWS)/mpa_ink_SS.lib
 TOP_COMMON := tools/tools.mk tools/mpa_top.mk tools/layout.tcl flow/common/asap7.tcl flow/common/stage.tcl \
-  flow/mpa_top/setup.tcl $(TOP_SDC) $(TOP_ABSTRACT) $(TOP_VIEWS)/mpa_ink_SS.lib
+  flow/mpa_top/setup.tcl $(TOP_SDC) $(CLOCK_PERIODS) $(TOP_ABSTRACT) $(TOP_VIEWS)/mpa_ink_SS.lib
 
 .PHONY: top-flat top top-views top-synth top-floorplan top-pdn top-scan top-place top-clock top-route top-base \
   top-final top-gds top-signoff top-picture top-clean
@@ -42,7 +41,7 @@ top-clean:
 
 # STAGE KEYS
 # Each stage runs again only when the content of one of its inputs changes.
-TOP_SYNTH_INPUTS := $(TOP_DESIGN) $(TOP_SDC) $(TOP_VIEWS)/mpa_ink_SS.lib tools/mpa_top_synth.tcl tools/mpa_top.mk flow/common/asap7.tcl
+TOP_SYNTH_INPUTS := $(TOP_DESIGN) $(TOP_SDC) $(CLOCK_PERIODS) $(TOP_VIEWS)/mpa_ink_SS.lib tools/mpa_top_synth.tcl tools/mpa_top.mk flow/common/asap7.tcl
 $(TOP_BUILD)/synth.key: $(TOP_LAYOUT_RTL) $(TOP_SYNTH_INPUTS) FORCE
 	$(update_key)
 $(TOP_BASE)/floorplan.key: $(TOP_BASE)/synth.v flow/mpa_top/floorplan.tcl $(TOP_COMMON) FORCE
@@ -220,6 +219,7 @@ define top_views
 	@mkdir -p $(1) $(3)
 	rm -f $@
 	grep -v set_driving_cell $(TOP_SDC) > $(1)/mpa_top.sdc
+	cp constraints/clock_periods.tcl $(1)/
 	for corner in $(TOP_VIEW_CORNERS); do \
 	  CORNER=$$corner MODE=func BUILD_DIR=$(TOP_BUILD) VIEWS_DIR=$(1) \
 	  INK_LEF=$(2)/mpa_ink.lef INK_LIB=$(2)/mpa_ink_SS.lib \
@@ -279,6 +279,7 @@ model-check: $(TOP_FLAT_LOG) $(TOP_BUILD)/views/mpa_top_SS.lib flow/mpa_top/mode
   flow/mpa_top/port_groups.tcl scripts/model_compare.py
 	@mkdir -p $(TOP_BUILD)/model
 	grep -v get_cells $(TOP_SDC) > $(TOP_BUILD)/model/mpa_top.sdc
+	cp constraints/clock_periods.tcl $(TOP_BUILD)/model/
 	BUILD_DIR=$(TOP_BUILD) FLAT_LOG=$(TOP_FLAT_LOG) \
 	  $(call run_layout,flow/mpa_top/model_timing.tcl,$(TOP_BUILD)/logs/model_SS.log) > /dev/null 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/model_SS.log; exit 1; }

@@ -9,11 +9,8 @@ mkdir -p build/ci
 # Lane, name and command. A lane runs its steps one after another, and the lanes
 # run side by side. The make steps share the build folder and feed each other,
 # so they keep to one lane in this order: macros and slvt read every netlist
-# that the flow steps before them wrote. The last three take the base partition
-# from its placement to the routed layout, run release 1.3's metal-only ECO on it
-# with its mask check, and judge it against the base and the RTL in rtl/ with
-# sign-off's frozen, equiv and rtl checks (the slower own proof of make
-# ink-eco-equiv runs in make signoff).
+# that the flow steps before them wrote. The partition's flow runs through global
+# placement, with its equivalence proof against the RTL.
 steps=(
   "bench-top bench-top signoff run signoff/mpa_top.toml --only lock,design,bench,coverage --out build/ci/signoff-top"
   "bench-ink bench-ink signoff run signoff/mpa_ink.toml --only lock,design,bench --out build/ci/signoff-ink"
@@ -33,10 +30,6 @@ steps=(
   "make scan-ink make check-scan-ink SCAN_INK_NETLIST=build/mpa_ink/place.v"
   "make selftest make check-selftest"
   "make docs make check-docs check-selftest-docs"
-
-  "make final-ink make ink-final"
-  "make eco-ink make ink-eco ink-eco-views ink-eco-masks ink-eco-synth"
-  "make eco-logic signoff run signoff/mpa_ink.toml --only frozen,equiv,rtl --out build/ci/eco-ink"
 )
 
 # Each step leaves its exit status and seconds in NAME.result beside its log. A

@@ -1,9 +1,11 @@
 include = "signoff/mpa_ink.limits.toml"
 design = "designs/mpa_ink.json"
 
-# Release 1.3 is a metal-only ECO on the routed partition of release 1.2.1,
-# which is rebuilt in build/mpa_ink from the RTL kept in archive/release-1.2.1.
-# Equivalence is against release 1.3's RTL, synthesised again.
+# The partition's metal-only ECO stage (make ink-eco), kept for later fixes and not
+# run by make signoff. As it stands it holds release 1.3's change, made on release
+# 1.2.1's routed partition; a later fix starts from the routed partition in
+# build/mpa_ink, replaces the edits of flow/mpa_ink/eco.tcl and this table's
+# exceptions, and keeps the goals of a metal-only change.
 [files]
 synth = "build/mpa_ink_eco/resynth/synth.v"
 def = "build/mpa_ink_eco/final.def"

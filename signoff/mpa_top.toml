@@ -1,33 +1,25 @@
 include = ["signoff/mpa_top.limits.toml", "signoff/mpa_top.bumps.toml"]
 design = "designs/mpa_top.json"
 
-# Release 1.3: the top's database is release 1.2.1's, and its GDS merges the ECO'd
-# partitions into it.
 [files]
 synth = "build/mpa_top/synth.v"
 def = "build/mpa_top/final.def"
-gds = "build/mpa_top_eco/final.gds"
+gds = "build/mpa_top/final.gds"
 
 # The top's interface is release 1.1's: the extract holds that release's die area, rows and
 # pins, written by scripts/interface_extract.py from its routed DEF. This start differs from
 # the final layout, so the check judges the ports, pins, pin order and outline for real.
-# That the top's database is release 1.2.1's byte for byte is the base check's job (make
-# check-base: final DEF byte for byte, GDS with its write dates zeroed, against the digests
-# of a build of bd7a419), not this table's: with the top's own final DEF as its start, a
-# [frozen] table would compare a layout with itself, which cannot fail and which the check
-# refuses for that reason.
 [frozen]
 start = "archive/release-1.1/mpa_top_interface.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the top keeps release 1.1's interface (ports, pins, pin order and outline), to which chip integration has planned since that release"
 
-# Power goal for the top run since release 1.2.1: eight partitions at their goal of 40.62 mW
-# and the top's own cells at 3.92 mW, which add up to it. The rule is release 1.2's, with
-# release 1.1's port-driven ingress wire counted (the run record Power budget of release
-# 1.2.1, section Goals, derived again).
+# Power goal of the 1.15 GHz grade for the top run: eight partitions at their goal of
+# 43.2 mW and the top's own cells at 4.66 mW, which add up to it (power record of
+# release 1.4).
 [[goal]]
 figure = "power_mw"
-max = 328.88
+max = 350.3
 
 # Release 1.2 cell bar: at most 18,200 placed cells without taps and spares (21,207 at
 # release 1.1), and the 185 spare cells, which sign-off counts as placed
@@ -43,14 +35,13 @@ sdc = ["constraints/mpa_top.sdc"]
 name = "shift"
 sdc = ["constraints/mpa_top.sdc"]
 
-# Hardened partition, eight copies, as the ECO's views. The levels check needs the
-# partition's own run to pass on the same GDS and RTL, so signoff/mpa_ink.toml signs off
-# the ECO's layout first.
+# Hardened partition, eight copies. The levels check needs the partition's own run to
+# pass on the same GDS and RTL, so signoff/mpa_ink.toml signs it off first.
 [[macro]]
 name = "mpa_ink"
-lef = "build/mpa_ink_eco/views/mpa_ink.lef"
-gds = "build/mpa_ink_eco/views/mpa_ink.gds"
-lib = { slow = "build/mpa_ink_eco/views/mpa_ink_SS.lib", typical = "build/mpa_ink_eco/views/mpa_ink_TT.lib", fast = "build/mpa_ink_eco/views/mpa_ink_FF.lib" }
+lef = "build/mpa_ink/views/mpa_ink.lef"
+gds = "build/mpa_ink/views/mpa_ink.gds"
+lib = { slow = "build/mpa_ink/views/mpa_ink_SS.lib", typical = "build/mpa_ink/views/mpa_ink_TT.lib", fast = "build/mpa_ink/views/mpa_ink_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
