@@ -20,7 +20,10 @@ report_corner_slacks {SS FF}
 
 # REPAIR ON GLOBAL ROUTES
 # Setup at both corners here, hold at the fast corner alone in the route stage.
-repair_design
+# The clock gates' test enable is constant in both modes, so its net is asked for
+# by name of the held ports; on global routes its 26 loads broke the slew limit
+# of 320 ps at SS (ink-29).
+repair_design -case_ports
 repair_timing -setup -setup_margin 5
 global_route -start_incremental
 detailed_placement

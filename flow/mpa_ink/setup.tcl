@@ -44,7 +44,9 @@ set chain_out_buffer BUFx2_ASAP7_75t_R
 # budget of 0 ps, and the register that the budget counts from can move by
 # several picoseconds from one extraction to the next (scan_in[0] missed hold by
 # 5 ps in ink-19). A delay cell ahead of each chain keeps that path clear of it.
-set chain_in_delay HB4xp67_ASAP7_75t_R
+# At 869 ps the largest one left the top's scan input to ink 2 1.1 ps short in
+# flat timing (ink-30, top-36), so the chain takes the next smaller.
+set chain_in_delay HB2xp67_ASAP7_75t_R
 
 # PLACEMENT
 set place_density 0.62
