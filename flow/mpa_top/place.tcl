@@ -42,6 +42,37 @@ if {[llength $ingress_registers] != 256} {
 }
 puts "ingress: [llength $ingress_registers] t1_data registers held under their ports"
 
+# CHANNELS BETWEEN ROWS
+# The channel between two partitions of one column carries egress and the long hub
+# nets, and is no place for the hub's own logic. Pulled by the partitions' mask-write
+# pins, the router's half_address registers went into the channel under ink 3, took
+# the 80 mw_addr registers with them, and global routing overflowed there (350 cells,
+# top-36c). Each such channel, and the one under the lowest row, gets a soft blockage
+# for global placement alone, so that repeaters and drivers can still stand in it.
+set channel_blockages {}
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "mpa_ink"} {
+    lappend partitions [$inst getBBox]
+  }
+}
+set core_bottom [[$block getCoreArea] yMin]
+foreach box $partitions {
+  set below $core_bottom
+  foreach other $partitions {
+    if {[$other xMax] <= [$box xMin] || [$other xMin] >= [$box xMax]} continue
+    if {[$other yMax] <= [$box yMin] && [$other yMax] > $below} {
+      set below [$other yMax]
+    }
+  }
+  if {$below < [$box yMin]} {
+    set blockage [odb::dbBlockage_create $block [$box xMin] $below [$box xMax] [$box yMin]]
+    $blockage setSoft
+    lappend channel_blockages $blockage
+  }
+}
+puts "channels: [llength $channel_blockages] soft blockages under partitions for global placement"
+
 # GLOBAL PLACEMENT
 # The top's cells fill a small share of the hub and channels, so a low density keeps them
 # near their pins instead of spreading them over every channel of the L.
@@ -51,6 +82,9 @@ global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pa
   -keep_resize_below_overflow 0
 foreach register $ingress_registers {
   $register setPlacementStatus PLACED
+}
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
 }
 
 # MASK-WRITE REGISTERS
