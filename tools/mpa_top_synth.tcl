@@ -37,7 +37,7 @@ read_rtl -top mpa_top -blackbox mpa_ink {*}$files
 read_sdc -read_dir /opt/signoff -read_dir designs $sdc
 
 # The limiter's factor path was the latest by the synthesis estimate, met with 3 ps,
-# and ended 29 ps short at SS after routing at 869 ps (top-36). Synthesis builds that
+# and ended 29 ps short at SS after routing at 869 ps (top-36a). Synthesis builds that
 # stage for 90 ps less than the core period.
 source constraints/clock_periods.tcl
 set_max_delay [expr {$core_period_func - 90}] -from [get_cells {u_limiter.sum_total*}] -to [get_cells {u_limiter.factor_value*}]
