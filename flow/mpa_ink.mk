@@ -231,3 +231,13 @@ ink-eco-compare: $(foreach corner,$(INK_VIEW_CORNERS),$(INK_VIEWS)/mpa_ink_$(cor
   scripts/lib_compare.py
 	python3 scripts/lib_compare.py --base $(INK_VIEWS) --eco $(INK_ECO_VIEWS) --out $(INK_ECO_VIEWS) \
 	  --corners $(INK_VIEW_CORNERS)
+
+# PATH CLASSES
+# Worst setup slack at SS of each path class of a saved stage (INK_STAGE).
+INK_STAGE ?= place
+.PHONY: ink-path-classes
+ink-path-classes: scripts/path_classes.tcl
+	STAGE=$(INK_STAGE) BUILD_DIR=$(INK_BUILD) \
+	  $(call run_layout,scripts/path_classes.tcl,$(INK_BUILD)/logs/classes_$(INK_STAGE).log) > /dev/null 2>&1 \
+	  || { tail -20 $(INK_BUILD)/logs/classes_$(INK_STAGE).log; exit 1; }
+	@grep -E '^(paths|class)' $(INK_BUILD)/logs/classes_$(INK_STAGE).log

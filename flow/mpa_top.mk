@@ -411,3 +411,17 @@ top-egress-picture: flow/mpa_top/egress_picture.tcl
 	@! grep '^egress picture: FAIL' $(TOP_BASE)/logs/picture_egress.log || { rm -f $(EGRESS_IMAGE); exit 1; }
 	@test -s $(EGRESS_IMAGE) || { echo "egress picture: no $(EGRESS_IMAGE)"; exit 1; }
 	@grep '^egress picture' $(TOP_BASE)/logs/picture_egress.log
+
+# KEPT CELLS
+# Worst setup slack at SS and hold slack at FF through the trunk buffers and egress
+# drivers, by master, on a saved stage (TOP_STAGE).
+TOP_STAGE ?= final
+.PHONY: top-kept-cells
+top-kept-cells: scripts/kept_cells.tcl
+	for corner in SS FF; do \
+	  CORNER=$$corner STAGE=$(TOP_STAGE) MODE=func BUILD_DIR=$(TOP_BUILD) INK_LEF=$(TOP_ABSTRACT) \
+	    INK_LIB=$(TOP_VIEWS)/mpa_ink_$$corner.lib \
+	    $(call run_layout,scripts/kept_cells.tcl,$(TOP_BUILD)/logs/kept_$(TOP_STAGE)_$$corner.log) > /dev/null 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/logs/kept_$(TOP_STAGE)_$$corner.log; exit 1; }; \
+	done
+	@grep -h '^kept' $(TOP_BUILD)/logs/kept_$(TOP_STAGE)_SS.log $(TOP_BUILD)/logs/kept_$(TOP_STAGE)_FF.log
