@@ -25,8 +25,9 @@ every beat in one ``core_clk`` cycle, and the eight partitions advance in
 lockstep. The partitions never stall. Flow control is done once, at the
 ingress, from the egress credits.
 
-At 1.0604 GHz the block moves 16 x 1.0604 x 10\ :sup:`9` = 16.97 Gpixel/s per
-ink. The press needs 16.67 Gpixel/s per ink:
+Release 1.4 runs the core clock at 1.1507 GHz, where the block moves
+16 x 1.1507 x 10\ :sup:`9` = 18.4 Gpixel/s per ink (16.97 Gpixel/s at the
+1.0604 GHz of releases 1.0 to 1.3). The press needs 16.67 Gpixel/s per ink:
 
 * A web of 1.6 m at 2,400 dpi is 151,181 pixels, or 9,449 beats a line.
 * At 70 m/min and 2,400 dpi the press prints 110,236 lines a second.
@@ -34,9 +35,10 @@ ink. The press needs 16.67 Gpixel/s per ink:
 
 With the blank margin that the upstream adds at every line end
 (``NOZZLE_OFFSET_MAX`` pixels, two beats at the planned 32) a line takes 9,451
-slots. The core clock gives 9,619 slots per line time, so the line uses 98.2%
-of them. The remaining 168 slots a line are left for configuration beats and
-for gaps in the egress credits.
+slots. The core clock gives 10,438 slots per line time, so the line uses 90.5%
+of them. The remaining 987 slots a line are left for configuration beats and
+for gaps in the egress credits. The same web can run at up to 76 m/min, where
+a line time holds 9,614 slots and the line uses 98.3% of them.
 
 Clocks, resets and modes
 ------------------------
@@ -47,11 +49,12 @@ Clocks
 ============  ============  ====================  ==================================
 clock         port, edge    period                used by
 ============  ============  ====================  ==================================
-``core_clk``  notch corner  943 ps (1.0604 GHz)   every partition, the top datapath
+``core_clk``  notch corner  869 ps (1.1507 GHz)   every partition, the top datapath
 ``fab_clk``   west          1,250 ps (800 MHz)    write side of the mask-load FIFO
 ============  ============  ====================  ==================================
 
 The two clocks are asynchronous to each other. In scan shift both run at 10 ns.
+Releases 1.0 to 1.3 ran ``core_clk`` at 943 ps (1.0604 GHz).
 
 Reset structure
 ~~~~~~~~~~~~~~~
@@ -111,13 +114,13 @@ reset pipeline stage                    1               1
 clock-gate latch                        1               1
 clearing edge                           1               1
 total edges after the fall              7               7
-time, 7 periods                         6.60 ns         8.75 ns
+time, 7 periods                         6.08 ns         8.75 ns
 ======================================  ==============  ==============
 
 The first edge comes within one period of the fall, so seven edges take at
 most seven periods. The fabric domain has no pipeline stage of its own, but we
 count one to keep both columns alike. The slower domain sets the bound at 8.75 ns, and 10 ns
-(eight ``fab_clk`` cycles, over ten ``core_clk`` cycles) leaves one
+(eight ``fab_clk`` cycles, over eleven ``core_clk`` cycles) leaves one
 ``fab_clk`` cycle of margin. The same length covers both synchronizers of each
 reset, because they run in parallel.
 
@@ -128,7 +131,7 @@ Modes
 mode       clock periods     ``scan_en``,   resets
                              ``test_mode``
 =========  ================  =============  ===========================
-``func``   943 and 1,250 ps  0 and 0        functional
+``func``   869 and 1,250 ps  0 and 0        functional
 ``shift``  10 ns both        1 and 1        held inactive (high)
 =========  ================  =============  ===========================
 
@@ -606,12 +609,12 @@ parasitics are used throughout.
 ==========================  ==================================================
 item                        value
 ==========================  ==================================================
-``core_clk`` period         943 ps (func), 10 ns (shift)
+``core_clk`` period         869 ps (func), 10 ns (shift)
 ``fab_clk`` period          1,250 ps (func), 10 ns (shift)
 uncertainty                 28 ps setup, 8 ps hold
 on-chip variation           5% derate, early and late, on cells and nets
 SRAM instances              10% derate (typical-only Liberty)
-crossings                   ``set_max_delay`` of at most 943 ps, no hold check
+crossings                   ``set_max_delay`` of at most 869 ps, no hold check
 ==========================  ==================================================
 
 Top port budgets
@@ -632,14 +635,14 @@ ports                                 clock      func        shift
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The partition's budgets follow from the top's floorplan. The figures below
-for clock-to-output and setup are estimates at the slow corner. Wire is taken
-at about 0.5 ps/um, buffered on M5 to M7.
+The partition's budgets follow from the top's floorplan and the core period.
+The figures below for clock-to-output and setup are estimates at the slow
+corner. Wire is taken at about 0.5 ps/um, buffered on M5 to M7.
 
 ========================================  =====  ==========  ==========  ==========
 ports                                     dir    func max    shift max   min
 ========================================  =====  ==========  ==========  ==========
-``px_*``, ``cfg_*``, ``mw_valid``,        in     450 ps      3.0 ns      0
+``px_*``, ``cfg_*``, ``mw_valid``,        in     450 ps      3.0 ns      by group
 ``mw_addr``, ``mw_data``, ``thin_*``,
 ``rst_n``
 ``cov_*``, ``mw_credit``                  out    450 ps      3.0 ns      0
@@ -662,14 +665,16 @@ detours and the fan-out to eight partitions     75
 total, the input delay                          450
 ==============================================  =========
 
-This leaves the partition 943 - 28 - 450 = 465 ps from its pin to its port
-register, where an input buffer and a setup time (about 100 ps, estimate) are
-needed.
+None of these parts depends on the period, so the hub's share stays 450 ps
+at 869 ps. That leaves the partition 869 - 28 - 450 = 391 ps from its pin to
+its port register, where an input buffer and a setup time (about 100 ps,
+estimate) are needed.
 
 Outputs to the hub (``cov_*``, ``mw_credit``). The return path has the same
 wire and skew, and it ends in a top register setup of about 30 ps (estimate).
-With the 5% derate that is 345 ps, and we keep the budget at 450 ps for the same detours. The
-partition has 465 ps for clock-to-output and its output buffer.
+With the 5% derate that is 345 ps, and we keep the budget at 450 ps for the
+same detours. The partition has 869 - 28 - 450 = 391 ps for clock-to-output
+and its output buffer.
 
 Egress. The partition's egress register drives the top's notch port without
 another register, and the serializer takes 330 ps at the port. The farthest
@@ -687,13 +692,29 @@ arrival, half the skew limit
 total, the output delay                         550
 ==============================================  =========
 
-The partition then has 943 - 28 - 550 = 365 ps for the egress register's
+The partition then has 869 - 28 - 550 = 291 ps for the egress register's
 clock-to-output and its pin buffer. If a far partition still misses it, the
 spare latency cycle takes an egress retiming stage in the top, for every ink
 alike.
 
-Scan ports are quasi-static in ``func`` and get the top's 380 ps. In ``shift``
-every port has 3.0 ns.
+The budgets at the two periods:
+
+=========================================  ===================  ===================
+what the partition keeps                   at 943 ps            at 869 ps
+=========================================  ===================  ===================
+input pin to port register                 943 - 28 - 450       869 - 28 - 450
+                                           = 465 ps             = 391 ps
+``cov_*``, ``mw_credit`` register to pin   943 - 28 - 450       869 - 28 - 450
+                                           = 465 ps             = 391 ps
+egress register to pin                     943 - 28 - 550       869 - 28 - 550
+                                           = 365 ps             = 291 ps
+=========================================  ===================  ===================
+
+The input and output delays themselves do not change. Nor do the input
+minimums, which are set by group from the top's earliest arrivals
+(*Integration of the mask allocator*, section Partition input minimums).
+Scan ports are quasi-static in ``func`` and get the top's 380 ps. In
+``shift`` every port has 3.0 ns.
 
 Crossings
 ~~~~~~~~~
@@ -707,7 +728,7 @@ The only paths between ``core_clk`` and ``fab_clk`` are:
 * the reset synchronizers, from the asynchronous reset ports and from the other
   domain's reset
 
-Each is bounded by ``set_max_delay -ignore_clock_latency`` of at most 943 ps
+Each is bounded by ``set_max_delay -ignore_clock_latency`` of at most 869 ps
 with ``set_false_path -hold``, each with its reason written beside it. The
 bound keeps a Gray pointer's bits within one destination cycle of each other,
 and keeps the FIFO data ahead of the pointer that announces it.
