@@ -167,7 +167,8 @@ included:
   per beat on a pass with offset 0, because the nozzle offset is a configured
   alignment on top of the latency. The spare cycle is kept for an egress
   retiming stage in the top, added to every ink alike if the far partitions
-  cannot meet the egress budget.
+  cannot meet the egress budget with the top's egress drivers (section Speed
+  grade of release 1.4).
 * Cross-ink loop. The path from a partition's coverage to the factor applied
   passes seven registers: the ``cov_value`` port register, the top's capture,
   the eight-ink sum, the factor, the top's output register, the partition's
@@ -694,8 +695,8 @@ total, the output delay                         550
 
 The partition then has 869 - 28 - 550 = 291 ps for the egress register's
 clock-to-output and its pin buffer. If a far partition still misses it, the
-spare latency cycle takes an egress retiming stage in the top, for every ink
-alike.
+egress is first closed with the top's egress drivers (section Speed grade of
+release 1.4).
 
 The budgets at the two periods:
 
@@ -748,6 +749,98 @@ chains      clock                registers
 18          ``fab_clk``          the top's fabric registers
 ==========  ===================  ========================================
 
+Speed grade of release 1.4
+--------------------------
+
+Release 1.4 is a grade at 1.15 GHz for a press of up to 76 m/min.
+``core_clk`` runs at 869 ps in ``func``, where releases 1.0 to 1.3 ran it at
+943 ps, and the function is release 1.3's. Every other target stays as
+specified above and in the sign-off limits, release 1.2's bars on repeaters,
+placed cells and hold cells included. Both levels are laid out again from the
+RTL in release 1.3's outlines (section Outline at release 1.0.1). The top
+keeps its L and notch, and its ports, pins and pin order stay those of
+release 1.1's interface extract.
+
+We look for the 74 ps in this order:
+
+* the partition's port budgets, derived again at 869 ps (section Partition
+  port budgets)
+* VT and sizing on the paths that need them, the layout scripts' own cell
+  choices included (SLVT stood at 6.9% in ink-28 and 9.3% in top-35, against
+  32%)
+* placement and buffering of the long nets
+* RTL changes, each with a reason taken from a placed timing report
+
+The path figures below that name no run are estimates, to be confirmed at
+placement.
+
+Mask read
+~~~~~~~~~
+
+The read is the SRAM's clock-to-output of 218 ps, 240 ps with the 10% derate,
+then the 2:1 bank mux into the rank register. Of the 869 - 28 = 841 ps this
+leaves about 600 ps for the mux, the wire to the rank register and its setup.
+The SRAM figures are estimates (typical-only view).
+
+Coverage read-modify-write
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read-modify-write is the partition's first risk at 869 ps. At 943 ps its
+path started at ``p4_region`` and the count register, not at the macro: a
+64:1 select of ``region_valid``, the bypass compare, the count select, the
+17-bit add and the halving mux into the macros' write data. The coverage
+macros' clock is taken two stages above the leaves, and that lead costs 84 to
+113 ps of setup at their inputs. The worst end reached +14.8 ps in ink-26a's
+setup repair (write data bit 14 of ``u_passes_high``), which is about -59 ps
+at 869 ps.
+
+From release 1.4 both selects are formed a stage earlier, at P3, into two
+registers:
+
+===============  ===========================================  ==========================================
+register         loaded at the end of P3 with                 use in P4
+===============  ===========================================  ==========================================
+``p4_bypass``    1 when the slot in P4 holds a pixel beat     the count register, which then holds the
+                 whose region is the P3 beat's                P4 beat's write, replaces the read
+                 (``p4_region`` equal to ``p3_region``)
+``p4_held``      ``region_valid[p3_region]``                  the read counts are used, else zeros
+===============  ===========================================  ==========================================
+
+After the macro read only the count select, now driven by registers, the
+17-bit add and the halving mux remain before the write data. The update stays
+one read-modify-write in one cycle: the macro is read at the edge that ends P3
+and written at the edge that ends P4. Note that ``p4_held`` misses a region
+that the beat in P4 writes for the first time, because ``region_valid`` is set
+at the same edge. ``p4_bypass`` is then set and takes precedence, so the
+outcome is unchanged.
+
+The macros' clock lead stays, because removing it would give back the hold
+cells that it saved. The path is timed on a placed partition before the top
+is laid out, and the run record *Partition at 869 ps* gives it before and
+after the change.
+
+The top's kept cells and the spare cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The hub's broadcast trunks and the 2,056 egress drivers are chosen by size
+  factors that were justified at 943 ps and are set ``dont_touch``, so repair
+  cannot change them. Their sizes and VT are derived again at 869 ps before
+  placement.
+* The spare latency cycle (8 of 9) stays unspent while the egress closes with
+  its drivers. An egress retiming stage would add 8 x 257 = 2,056 flops and
+  take the top's placed cells from 17,451 (top-34) to about 19,500, against
+  the bar of 18,200. It is taken only after three attempts on the drivers,
+  with its cells counted apart from that bar and the reason written.
+* The loop's spare cycle (7 of 8) can go to the limiter's eight-ink sum only
+  once the model keeps separate feedback distances for the factor and for the
+  boundary step. ``BALANCE.line`` holds the step at slot ``s + 4``, while a
+  limiter stage would move the factor alone to ``s + 5``.
+* The layout flow's own constraint mode (``flow``) gives ``scan_en`` and
+  ``test_mode`` the shift budget, an input delay of 3.0 ns and a
+  ``set_max_delay`` of 10 ns. Sign-off never times them at the core period
+  (they are held in ``func`` and run at 10 ns in ``shift``), and at 380 ps
+  repair would spend cells on them.
+
 Risks
 -----
 
@@ -771,10 +864,12 @@ Risks
        same depth for every ink. One latency cycle is spare for egress
        retiming.
    * - Coverage read-modify-write in one cycle.
-     - SRAM clock-to-output, the valid and bypass muxes, the 16-bit add, the
-       halving mux and the write setup form one path. The coverage macros sit
-       next to the balancer at the east end. The SRAM figures on this path are
-       estimates (typical-only view, 10% derate).
+     - SRAM clock-to-output, the count select, the 16-bit add, the halving mux
+       and the write setup form one path. From release 1.4 the bypass and
+       valid selects are registered at P3 (section Speed grade of release
+       1.4). The coverage macros sit next to the balancer at the east end.
+       The SRAM figures on this path are estimates (typical-only view, 10%
+       derate).
    * - Channels of the north half. Inks 3 and 4 send their egress east in
        10 um channels, the load that *Design review*, DR-12, found at 94% of
        what global route allows. The hub's nets to inks 0, 1 and 2 (181 signal
@@ -843,4 +938,10 @@ release    change
            cells of release 1.2.1 (*Integration of the mask allocator*,
            section Release 1.3 ECO); every cell of both levels keeps its
            master and place, and the top's layout is unchanged.
+1.4        ``core_clk`` at 869 ps (1.15 GHz), where it was 943 ps. Reason: a
+           press of up to 76 m/min. Both levels are laid out again in
+           release 1.3's outlines, and the coverage read-modify-write
+           registers its bypass and valid selects at P3 (section Speed grade
+           of release 1.4). Function, ports and latencies (8 and 7 cycles)
+           do not change.
 =========  ================================================================
