@@ -841,6 +841,58 @@ The top's kept cells and the spare cycles
   (they are held in ``func`` and run at 10 ns in ``shift``), and at 380 ps
   repair would spend cells on them.
 
+Power budget
+~~~~~~~~~~~~
+
+The goals at 869 ps start from release 1.3's figures (*Release history of the
+mask allocator*, section Targets of release 1.3 in full): the partition at
+40.544 mW (ink-28), the top's own cells at 3.437 mW like for like, with the
+port-driven ingress wire (top-34, whose layout top-35 keeps), and the block
+at 327.77 mW (top-35). Only the dynamic part scales by the clock ratio
+943 / 869 = 1.085. The macros' stated power, which sign-off adds
+(4 x 3.0 + 2 x 1.5 = 15.0 mW a partition), and the leakage do not. On top of
+that a quarter of the logic's power is allowed for the grade's VT and sizing.
+
+No power by group is recorded for ink-28 or top-35, so the split takes its
+shares from earlier group tables: the leakage from ink-21 (0.79 mW, almost
+all in the macros) and top-29 (0.10 mW), and the partition's logic (clock
+network, registers, combinational logic, repeaters, hold cells and buffers)
+from ink-26a (2.00 mW), whose layout ink-28 keeps (*Costs of release 1.1
+before recovery*, section Power by group, and *Partition clock power of
+release 1.2*, section Attempts).
+
+=====================================  ==============================  ==============================
+step                                   partition (mW)                  top's own cells (mW)
+=====================================  ==============================  ==============================
+release 1.3                            40.544                          3.437
+less stated macro power                15.0                            0
+less leakage                           0.79                            0.10
+dynamic part                           24.75                           3.34
+dynamic part at 869 ps                 24.75 x 1.085 = 26.86           3.34 x 1.085 = 3.62
+at 869 ps, as laid out                 26.86 + 15.0 + 0.79 = 42.65     3.62 + 0.10 = 3.72
+VT and sizing, a quarter of the logic  2.00 x 1.085 / 4 = 0.54         3.72 / 4 = 0.93
+sum                                    43.19                           4.65
+goal                                   at most 43.2                    at most 4.66
+=====================================  ==============================  ==============================
+
+The block (top run) has a goal of at most 350.3 mW. The goals add up, since
+8 x 43.2 + 4.66 = 350.26 mW. The top run leaves out the port-driven ingress
+wire (0.020 mW in top-34), so the block's figure stands that much under the
+sum of the other two.
+
+Our sums come within 0.01 mW of the partition's and the top's goals, and the
+goals stand as written here. The sums rest on release 1.3's totals and on
+shares from the layouts of releases 1.1 and 1.2. Top-29 had twice top-34's
+repeaters, so its leakage overstates the top's, and the top's sum is on the
+low side. Every figure rests on the SRAMs' stated power and typical view, so
+all of them are estimates.
+
+The drops scale with the current. At 350.3 mW against 327.77 mW the top's
+static IR drop goes from 2.11% (top-35) to about 2.26%, and at 43.2 mW
+against 40.544 mW the partition's goes from 0.391% (ink-28) to about 0.42%.
+The split of 0.6% and 2.4% within 3% stays. The top's grid is strengthened
+only if the drop estimated at placement passes 2.3%.
+
 Risks
 -----
 
