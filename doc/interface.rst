@@ -404,4 +404,8 @@ release    change
            step in mid-line changed the split of a head row's drops part-way
            along the row. With ``line`` = 0 the function is that of 1.2.1.
            Ports, latencies (8 and 7 cycles) and the top are unchanged.
+1.4        no change of function. ``core_clk`` runs at 869 ps (1.15 GHz),
+           where it ran at 943 ps, so 16 pixels a cycle is 18.4 Gpixel/s
+           per ink. This note counts times in clock edges, so nothing
+           else in it changes.
 =========  ================================================================
