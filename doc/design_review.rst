@@ -537,3 +537,101 @@ requirement was wrong.
        ``bd7a419``. No ``[frozen]`` table can carry it, since its start would
        be the final layout.
      - ``make check-base`` in ``make signoff``
+
+Plan review of release 1.4
+--------------------------
+
+The plan for release 1.4, a speed grade at 869 ps with both levels laid out
+again in release 1.3's outlines, was reviewed before any layout work. It was
+read against the requirements, the sign-off limits, the README at release
+1.3, the specification's timing, budget and grid sections, the integration
+notes, the run records of releases 1.2 and 1.2.1, the constraints, the top's
+fan-out and placement scripts, the balancer RTL and the model. Slacks at
+869 ps are the figures measured at 943 ps less 74 ps. Each finding is covered
+as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 30 16
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-30
+     - The draft budgeted the coverage read-modify-write from the macro's
+       read (240 ps, then 150 ps of add and bypass and 50 ps of setup
+       against 841 ps). The path starts earlier, at ``p4_region`` and the
+       count register, and passes the ``region_valid`` select, the bypass
+       compare and the count select before the add and the halving mux. The
+       macros' early clock takes another 84 to 113 ps. Its worst end was
+       +14.8 ps in ink-26a at 943 ps, so about -59 ps at 869 ps.
+     - serious
+     - ``p4_bypass`` and ``p4_held`` are registered at P3, with the P4 write
+       forwarded through the count register, so only the add and the
+       halving mux follow the read. The path is timed on a placed partition
+       before the top is laid out. The clock lead stays, since removing it
+       would bring back hold cells.
+     - ink-29 (release 1.3's RTL at 869 ps) and ink-30 (selects at P3) in
+       the run record *Partition at 869 ps*; ``test=wrap``, whose 1,400
+       back-to-back beats of one region pass the halving, and
+       ``test=balance``
+   * - DR-31
+     - Scaling release 1.3's whole partition figure by the clock ratio also
+       scaled the 15.0 mW of stated macro power and about 0.8 mW of leakage,
+       neither of which follows the clock, about 1.3 mW too much. The
+       partition's and the top's goals did not add up to the block's.
+     - serious
+     - Only the dynamic part scales by 1.085, and a quarter of the logic's
+       power is allowed for VT and sizing. The goals are 43.2, 4.66 and
+       350.3 mW, which add up. The top's drop then comes to about 2.26%, and
+       its grid is strengthened only if the estimate at placement passes
+       2.3%.
+     - the power goals of both sign-off configurations, and the power
+       record's section for release 1.4 (*Power budget of release 1.2.1*)
+   * - DR-32
+     - The hub's broadcast trunks and the 2,056 egress drivers are kept from
+       repair (``dont_touch``), with sizes justified by top-32's 65.9 ps
+       worst setup slack and its 342 ps of egress slack at placement. Less
+       74 ps the top's worst setup (top-35) comes to about -38.4 ps, and the
+       worst flat egress slack (top-28) to about 15.3 ps, under the 56 ps
+       that a driver's size factor may add. Repair could change neither.
+     - serious
+     - The sizes and VT of the trunks and the egress drivers are derived
+       again at 869 ps before placement.
+     - top-36 and the flat timing's egress paths, in the run record *Top at
+       869 ps*; the SLVT share of the top
+   * - DR-33
+     - The spare latency cycle was held for an egress retiming stage in every
+       ink, 8 x 257 = 2,056 flops. That takes the top's placed cells from
+       17,451 (top-34) to about 19,500 against the bar of 18,200, and puts
+       clock leaves and chains along the notch edges, where the tree has no
+       room.
+     - serious
+     - The cycle stays unspent while the egress closes with its drivers. The
+       stage is taken only after three attempts on the drivers, with its
+       cells counted apart from the bar and the reason written.
+     - flat egress timing at 869 ps; the top's placed-cell goal
+   * - DR-34
+     - The model lands the factor and the boundary step at one feedback
+       distance of four slots. A limiter stage would move the factor alone
+       to ``s + 5``, while ``BALANCE.line`` holds the step at ``s + 4``, so
+       the bench's balance cases would fail.
+     - minor
+     - The loop's spare cycle is spent only once the model keeps the two
+       distances apart. Release 1.4 leaves it unspent.
+     - ``test=balance`` and ``test=limiter`` against the model; ``FIGURE
+       loop_cycles`` equal to the model's count
+   * - DR-35
+     - The layout's constraint mode left ``scan_en`` free at 380 ps in the
+       core period, which sign-off never times (held in ``func``, 10 ns in
+       ``shift``). Top-30a and top-30b ended at +40.0 and +10.5 ps on such
+       paths, so about -34 and -64 ps at 869 ps, and repair would spend
+       cells on them.
+     - minor
+     - In the top's constraints, mode ``flow`` gives ``scan_en`` and
+       ``test_mode`` an input delay of 3.0 ns and a ``set_max_delay`` of
+       10 ns, with the reason beside them.
+     - the top's constraints in mode ``flow``; sign-off's timing in mode
+       ``shift``
