@@ -44,7 +44,7 @@ $(INK_BUILD)/synth.key: $(INK_RTL) $(INK_DESIGN) $(INK_SDC) $(CLOCK_PERIODS) too
 	$(update_key)
 $(INK_BUILD)/floorplan.key: $(INK_BUILD)/synth.v flow/mpa_ink/floorplan.tcl $(INK_COMMON) FORCE
 	$(update_key)
-$(INK_BUILD)/pdn.key: $(INK_BUILD)/floorplan.def flow/mpa_ink/pdn.tcl $(INK_COMMON) FORCE
+$(INK_BUILD)/pdn.key: $(INK_BUILD)/floorplan.def flow/mpa_ink/pdn.tcl archive/release-1.3/mpa_ink_interface.def $(INK_COMMON) FORCE
 	$(update_key)
 $(INK_BUILD)/scan.key: $(INK_BUILD)/pdn.def flow/mpa_ink/scan.tcl flow/common/scan_swap.tcl $(INK_COMMON) FORCE
 	$(update_key)

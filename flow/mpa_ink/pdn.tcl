@@ -45,56 +45,38 @@ add_pdn_connect -grid register_files -layers {M5 M6}
 pdngen
 
 # PINS
-# The pins are placed once the grid stands, between the M5 straps, which reach
-# both edges. The macros reach the north edge, so north pins sit over the two
-# logic columns and the balancer's strip. Mask writes enter over the low
-# column, whose queue pairs the halves, pixels and configuration over the high
-# column, and the limiter loop over the balancer. The egress register lines the
-# south edge.
+# The partition keeps release 1.3's pins, since the top's floorplan and its channels are
+# drawn to them. Each signal pin takes its layer, shape and place from that layout's
+# interface extract. Placed from the netlist at 869 ps, 426 of 439 pins moved (ink-31a).
+set pin_source archive/release-1.3/mpa_ink_interface.def
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set width [expr {double([[$block getDieArea] dx]) / $units}]
-proc macro_spans {block master} {
-  set units [$block getDbUnitsPerMicron]
-  set spans {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $master} continue
-    set box [$inst getBBox]
-    lappend spans [list [expr {double([$box xMin]) / $units}] [expr {double([$box xMax]) / $units}]]
-  }
-  lsort -real -index 0 $spans
+set channel [open $pin_source]
+set text [read $channel]
+close $channel
+if {![regexp {\nPINS \d+ ;\n(.*?)\nEND PINS} $text -> pin_text]} {
+  error "pins: no PINS section in $pin_source"
 }
-set masks [macro_spans $block fakeram_256x64]
-set files [macro_spans $block fakeregfile_64x64]
-set low_column [list [expr {[lindex $masks 0 1] + 0.5}] [expr {[lindex $masks 1 0] - 0.5}]]
-set high_column [list [expr {[lindex $masks 2 1] + 0.5}] [expr {[lindex $masks 3 0] - 0.5}]]
-set east_strip [list [expr {[lindex $masks 3 1] + 0.5}] [expr {[lindex $files 0 0] - 0.5}]]
-proc edge_region {edge span} { format "%s:%.2f-%.2f" $edge {*}$span }
-
-set strap_keepout 0.1
-set excluded {}
-foreach net [list [$block findNet VDD] [$block findNet VSS]] {
-  foreach swire [$net getSWires] {
-    foreach wire [$swire getWires] {
-      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
-      set x0 [expr {double([$wire xMin]) / $units - $strap_keepout}]
-      set x1 [expr {double([$wire xMax]) / $units + $strap_keepout}]
-      foreach edge {top bottom} {
-        lappend excluded -exclude [format "%s:%.3f-%.3f" $edge $x0 $x1]
-      }
-    }
+set placed 0
+foreach entry [lrange [split [string map {"\n    - " "\x01"} "\n$pin_text"] "\x01"] 1 end] {
+  if {![string match "*USE SIGNAL*" $entry]} continue
+  if {![regexp {^(\S+) .*LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*PLACED \( (-?\d+) (-?\d+) \) N ;} \
+        $entry -> name layer x0 y0 x1 y1 x y]} {
+    error "pins: cannot read [lindex [split $entry \n] 0]"
   }
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "pins: $name of $pin_source is no port of the partition"
+  }
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {($x + ($x0 + $x1) / 2.0) / $units}] [expr {($y + ($y0 + $y1) / 2.0) / $units}]] \
+    -pin_size [list [expr {double($x1 - $x0) / $units}] [expr {double($y1 - $y0) / $units}]]
+  incr placed
 }
-
-set_io_pin_constraint -region [edge_region top $low_column] \
-  -pin_names [get_ports {mw_valid mw_addr[*] mw_data[*] mw_credit}]
-set_io_pin_constraint -region [edge_region top $high_column] \
-  -pin_names [get_ports {px_valid px_next px_region[*] px_data[*] cfg_valid cfg_addr[*] cfg_data[*]
-                         core_clk rst_n scan_en test_mode scan_in[*] scan_out[*]}]
-set_io_pin_constraint -region [edge_region top $east_strip] \
-  -pin_names [get_ports {cov_valid cov_value[*] thin_valid thin_region[*] thin_factor[*]}]
-set_io_pin_constraint -region bottom:* -pin_names [get_ports {eg_valid eg_data[*]}]
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1 {*}$excluded
+set ports [llength [lmap bterm [$block getBTerms] {expr {[[$bterm getNet] getSigType] eq "SIGNAL" ? 1 : [continue]}}]]
+if {$placed != $ports} {
+  error "pins: $placed of $ports signal ports placed from $pin_source"
+}
+puts "pins: $placed signal pins placed as in $pin_source"
 
 check_supplies
 save_stage pdn
