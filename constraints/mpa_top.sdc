@@ -94,10 +94,20 @@ set_output_delay {*}$core_outside -max $ingress_budget $ingress_outputs
 set_output_delay {*}$core_outside -min 0 $ingress_outputs
 
 # egress credit links, on the core clock
+# The egress drivers are kept from repair, so no repair can mend an egress hold miss.
+# On global routes the layout flow read egress hold at SS up to 36 ps worse than the
+# routed layout did (eg6_data -14.5 ps against +21.9 ps, top-38a), and setup repair was
+# taken back for the hold it seemed to cost. The flow's own mode therefore lets the
+# serializer's side hold 30 ps of the egress hold; sign-off and flat timing judge it at 0.
+if {$mode eq "flow"} {
+  set egress_min 30
+} else {
+  set egress_min 0
+}
 set_input_delay {*}$core_outside -max $egress_budget $egress_inputs
 set_input_delay {*}$core_outside -min 0 $egress_inputs
 set_output_delay {*}$core_outside -max $egress_budget $egress_outputs
-set_output_delay {*}$core_outside -min 0 $egress_outputs
+set_output_delay {*}$core_outside -min $egress_min $egress_outputs
 
 # mask load, on the fabric clock
 set_input_delay {*}$fabric_outside -max $mask_budget $mask_inputs

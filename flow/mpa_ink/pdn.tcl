@@ -47,7 +47,7 @@ pdngen
 # PINS
 # The partition keeps release 1.3's pins, since the top's floorplan and its channels are
 # drawn to them. Each signal pin takes its layer, shape and place from that layout's
-# interface extract. Placed from the netlist at 869 ps, 426 of 439 pins moved (ink-31a).
+# interface extract. Placed from the netlist at 869 ps, 426 of 439 pins moved (ink-31).
 set pin_source archive/release-1.3/mpa_ink_interface.def
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
