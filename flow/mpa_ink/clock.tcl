@@ -31,10 +31,9 @@ foreach inst [$block getInsts] {
 # The spare flops sit in the logic band, where every register is behind a clock
 # gate. As sinks of the free tree they took branches of their own across the
 # band, and the builder went to a shallower tree of larger buffers (ink-25).
-# They leave core_clk for the build and each joins the nearest leaf afterwards,
-# which in the band is a gated one. The gates' test enable keeps those leaves
-# running in shift mode. A fix that needs a free-running clock moves the pin
-# to a free leaf in metal.
+# They leave core_clk for the build and each joins the nearest free-running leaf
+# afterwards, so that a fix can load any register from it (release 1.3's fix had
+# to move a spare's clock pin off a gated leaf first).
 set spare_clock_pins {}
 foreach inst [$block getInsts] {
   if {![string match spare_*_flop_* [$inst getName]]} continue
@@ -54,8 +53,9 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -max_skew 30 -max_slew 40
 
-# SPARE FLOPS ON THE NEAREST LEAF
-proc register_leaves {block} {
+# SPARE FLOPS ON THE NEAREST FREE LEAF
+# Free-running leaves are those reached through buffers alone, from the clock net.
+proc ungated_leaves {block} {
   set leaves {}
   set pending [list [$block findNet core_clk]]
   while {[llength $pending]} {
@@ -66,12 +66,8 @@ proc register_leaves {block} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|ICG)} $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
-          }
-        }
+      if {[string match BUF* $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
       } elseif {[string match SDF* $master]} {
         incr registers
       }
@@ -83,7 +79,7 @@ proc register_leaves {block} {
   return $leaves
 }
 
-set leaves [register_leaves $block]
+set leaves [ungated_leaves $block]
 foreach spare $spare_clock_pins {
   lassign [$spare getAvgXY] found x y
   set nearest {}
@@ -113,30 +109,6 @@ even_clock_tree 15
 # 50 ps of hold, which would cost several delay cells a pin at the fast
 # corner, and its read path takes the time gained. Leaves behind a clock gate
 # are left out, since they stop between enables.
-proc ungated_leaves {block} {
-  set leaves {}
-  set pending [list [$block findNet core_clk]]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master]} {
-        lappend pending [[$inst findITerm Y] getNet]
-      } elseif {[string match SDF* $master]} {
-        incr registers
-      }
-    }
-    if {$registers} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
 set sram_clock_buffer BUFx12f_ASAP7_75t_R
 set sram_clock_lead 2
 set leaf_drivers {}
