@@ -29,6 +29,8 @@ set classes {
   hub_inputs    {-from {px_* cfg_* mw_valid mw_addr* mw_data* thin_* rst_n}}
   egress        {-to   {eg_*}}
   limiter_out   {-to   {cov_* mw_credit}}
+  mask_queue    {-to   {u_mask_queue.*}}
+  scan_in       {-from {scan_in*}}
 }
 
 puts [format "paths %s at %s: worst setup slack by class" $stage SS]
