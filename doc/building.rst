@@ -1,8 +1,11 @@
 Building the mask allocator
 ===========================
 
-This note lists the tools that the project needs, every make target, and how
-each release is built. The README names the main targets.
+The block is hardened in two levels, the partition ``mpa_ink`` and the top
+``mpa_top`` with its eight copies of the partition. Make builds each level
+from the RTL in ``rtl/`` to GDS and views. A stage runs again only when the
+content of one of its inputs changes, so a clean checkout builds everything
+and a rebuild repeats only what changed. The README names the main targets.
 
 Tools
 -----
@@ -12,24 +15,37 @@ Required tools: the sign-off command ``signoff``, the ASAP7 platform at
 and the synthesis, layout, simulation and equivalence tools named in
 ``tools/README.rst``, which also says which tool runs each step.
 
+Clock periods
+-------------
+
+The functional clock periods are read from the top's design description
+(``designs/mpa_top.json``, ``period_ns`` of each clock), which sign-off
+compares with the specification's limits. ``constraints/clock_periods.tcl``
+takes them from there for the constraints of both levels, and the scripts
+that run the testbench, the bound checks and the reset check pass the core
+period to the simulator as ``+period_ns``. Since release 1.4 ``core_clk`` is
+869 ps (1.15 GHz) in ``func``. The partition's design description states the
+same core period, which sign-off gives the bench in the partition's own runs,
+so a change of period is made in both descriptions.
+
 Make targets
 ------------
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
 
 ===============================  ================================================
 command                          what it does
 ===============================  ================================================
-``make ci``                      the test command: testbench, mutants, partition
-                                 flow through placement with equivalence, early
-                                 sign-off of both levels and the own checks
+``make ci``                      the test command (section Testing)
 ``make ink``                     partition through placement and its picture
-``make ink-views``               partition to GDS, with LEF and Liberty at SS,
-                                 TT and FF
-``make top-gds``                 top to its merged GDS
-``make top-eco``                 a change made by ECO: the RTL patches in
-                                 ``eco/`` on a copy of the sources, their
-                                 cones copied into the routed top
-``make top-egress``              repeaters, slack and longest net of each
-                                 ink's egress
+``make ink-views``               partition routed, to GDS, with LEF and Liberty
+                                 at SS, TT and FF (``ink-final`` and ``ink-gds``
+                                 stop at the routed layout and at its GDS)
+``make top-views``               top routed on the partition's views, with its
+                                 LEF and Liberty at SS, TT and FF (``top-final``
+                                 stops at the routed layout)
+``make top-gds``                 top to its GDS, the partitions' GDS merged in
 ``make top-flat``                flat timing and skew across both levels
 ``make model-check``             the top's SS timing model timed alone, its
                                  worst slack by interface against flat timing
@@ -38,59 +54,154 @@ command                          what it does
                                  FF, against flat timing
 ``make handoff``                 GDS, LEF, Liberty, netlist, SPEF and SDC of
                                  both levels in ``build/handoff``, read back
-``make cells``                   placed cells of both levels by kind
-``make costs``                   cells, repeater chains and power by group of
-                                 a finished build and its sign-off runs
+``make pin-order``               the committed pin-order files, from the final
+                                 layouts
+``make signoff``                 both levels from a clean checkout to GDS, the
+                                 sign-off command on each, and the own checks
+                                 (section What make signoff runs)
+===============================  ================================================
+
+Reports
+~~~~~~~
+
+===============================  ================================================
+command                          what it does
+===============================  ================================================
+``make ink-path-classes``        the partition's worst setup slack at SS by path
+                                 class (mask read, coverage read-modify-write,
+                                 rank compare, boundary step, inputs from the
+                                 hub, egress, outputs to the limiter) on a saved
+                                 stage, placement unless ``INK_STAGE`` names
+                                 another
+``make top-kept-cells``          worst setup slack at SS and hold slack at FF
+                                 through the top's kept trunk buffers and egress
+                                 drivers, by master, on a saved stage, the final
+                                 layout unless ``TOP_STAGE`` names another
+``make top-egress``              repeaters, slack and longest net of each
+                                 ink's egress
+``make top-egress-picture``      the egress nets of inks 3 to 7, each counted
+                                 from its partition pin to its port
 ``make ink-input-arrival``       each partition input's earliest arrival from
                                  the top, over the eight copies, held to the
                                  partition's input minimums
+``make spare-clocks``            every spare flop's clock leaf, gate, chain and
+                                 nearest free leaf; fails off its chain's clock
+``make cells``                   placed cells of both levels by kind
+``make costs``                   cells, repeater chains and power by group of
+                                 a finished build and its sign-off runs
 ``make costs-ingress``           the ``in_data`` ingress from port to partition
                                  pin, and the port-driven nets' switching, from
                                  a sign-off run
 ``make stage-power``             the top's own power by cell kind on a stage's
                                  database, at TT on global routes, with a
                                  sign-off run's workload activity
-``make spare-clocks``            every spare flop's clock leaf, gate, chain and
-                                 nearest free leaf; fails off its chain's clock
 ``make repeater-sizes``          the least-energy buffer for each stage length
                                  and load at SS
-``make top-egress-picture``      the egress nets of inks 3 to 7, each counted
-                                 from its partition pin to its port
-``make pin-order``               the committed pin-order files, from the final
-                                 layouts
 ``make ir-path``                 each rail's worst drop of a sign-off run split
                                  by layer and via level, read from the run's
                                  own currents
-``make check-base``              the base layouts against release 1.2.1's
-                                 digests
-``make ink-eco``                 release 1.3's metal-only ECO on the base
-                                 partition, to GDS
-``make ink-eco-masks``           the layers on which the base and ECO GDS
-                                 differ; fails on any but the revision's
-``make ink-eco-equiv``           the ECO'd netlist against the RTL, from reset
-``make ink-eco-views``           the ECO'd partition's views and the arcs that
-                                 changed against the base's
-``make top-eco-gds``             the top's base layout with the ECO'd
-                                 partitions merged in
-``make top-eco-flat``,           flat timing and input arrivals of the top
-``make top-eco-arrival``         with the eight ECO'd partitions
-``make ink-eco-picture``         the used spare cells and routed nets
-``make signoff``                 both levels from a clean checkout to GDS, the
-                                 sign-off command on each, and the own checks
 ===============================  ================================================
 
-Only a run that prints SIGNOFF PASS at every level, with every own check
-passing, signs the design off.
+ECO stages
+~~~~~~~~~~
+
+Both ECO stages are kept for later fixes, and neither ``make signoff`` nor CI
+runs them. The partition's metal-only stage still holds release 1.3's change,
+made on release 1.2.1's routed partition. Its edits name that layout's nets,
+so it does not apply to the partition that main builds until a fix replaces
+them (*Changes by ECO*, section Metal-only ECO of the partition).
+
+===============================  ================================================
+command                          what it does
+===============================  ================================================
+``make top-eco``                 a change made by ECO on the top: the RTL
+                                 patches in ``eco/`` on a copy of the sources,
+                                 their cones copied into the routed top; stops
+                                 while ``eco/`` holds no patch
+``make ink-eco``                 the partition's metal-only ECO on the routed
+                                 partition, to GDS
+``make ink-eco-synth``           the RTL synthesized again, as the ECO
+                                 configuration's synthesis netlist
+``make ink-eco-masks``           the layers on which the routed partition's GDS
+                                 and the ECO's differ; fails on any but the
+                                 change's
+``make ink-eco-equiv``           the ECO'd netlist against the RTL, from reset
+``make ink-eco-views``           the ECO'd partition's views and the arcs that
+                                 changed against the partition's
+``make top-eco-gds``             the routed top with the ECO'd partitions
+                                 merged in
+``make top-eco-flat``            flat timing of the top with the eight ECO'd
+                                 partitions
+``make top-eco-arrival``         input arrivals of the top with the eight
+                                 ECO'd partitions
+``make ink-eco-picture``         the used spare cells and routed nets
+===============================  ================================================
+
+``make check-base`` and the digests in ``eco/base_1_2_1.sha256`` belong to
+release 1.3. They hold the base layouts to release 1.2.1's and pass only on a
+build of release 1.3's or 1.3.1's commit.
+
+What make signoff runs
+----------------------
+
+``make signoff`` (``scripts/signoff.sh``) is run on a clean checkout and takes
+these steps in order. Every step runs, and one that needs a layout that did
+not build counts as failed.
+
+* The partition: ``make ink-final ink-gds ink-views``.
+* The top, on the partition's views: ``make top-final top-gds top-views``.
+* The sign-off command on ``signoff/mpa_ink.toml``, then on
+  ``signoff/mpa_top.toml``, one whole run at a time. The partition is signed
+  off on ``build/mpa_ink`` directly, and its ``[frozen]`` table holds its
+  ports, pins, pin order and outline to release 1.3's interface extract
+  (``archive/release-1.3/mpa_ink_interface.def``), from which the partition's
+  power grid script places every signal pin.
+* The own checks on the final layouts, below.
+
+===================  ========================================================
+step                 what it holds
+===================  ========================================================
+``macros``           no withdrawn SRAM shape in either final netlist
+``floorplan-ink``    the partition's final layout against its floorplan and
+                     scan targets
+``floorplan-top``    the same for the top
+``scan-ink``         scan shift simulation through every chain of the
+                     partition
+``scan-top``         the same for the top, with the partition's netlist
+``reset``            four-state reset simulation of the top: no control
+                     output unknown after reset
+``bound``            the bound checks on the RTL
+``slvt``             the SLVT share of each level
+``channels``         the width of every channel between partitions
+``ir``               each level's drop within its share, and both within 3%
+``flat-timing``      ``make top-flat``
+``input-arrival``    ``make ink-input-arrival``
+``pin-order``        the final layouts against the committed pin order
+``spare-clocks``     ``make spare-clocks``
+``handoff``          ``make handoff``, read back
+===================  ========================================================
+
+The run ends with a line that counts the steps passed and failed. Only a run
+that prints SIGNOFF PASS at every level, with every other step passing, signs
+the design off.
+
+Since release 1.4 ``make signoff`` no longer builds release 1.2.1's base
+layouts or runs ``make check-base``, and it runs none of the ECO stages'
+targets (``ink-eco``, ``ink-eco-masks``, ``ink-eco-equiv``, the top with the
+ECO'd partitions, ``top-eco``).
 
 Testing
 -------
 
 ``make ci`` is the test command. ``.ci/run`` installs the system packages that
-it uses and calls it on a clean checkout; it runs its steps in four lanes side
+it uses and calls it on a clean checkout. It runs its steps in four lanes side
 by side: the top's bench and coverage, the partition's bench, the top's
-mutants, and the make steps in their order (partition flow through placement,
-equivalence, early sign-off, the ECO steps and the own checks with their
-self-tests).
+mutants, and the make steps in their order. The make steps are the
+partition's flow through global placement (``make ink-ci``) with its
+equivalence proof, floorplan check and early sign-off, the top's synthesis
+and early sign-off, the own checks that need no routed layout with their
+self-tests, and the document check. Routing, the final stages and the ECO
+stages are left out of CI.
 
 Building each release
 ---------------------
