@@ -209,20 +209,42 @@ Building each release
 A release is built from a fresh clone of its commit with no build folder:
 ``make signoff``, then ``make handoff``, then ``signoff run
 signoff/mpa_ink.toml --release`` and ``signoff run signoff/mpa_top.toml
---release``, in that order and in one clone. ``runs/release.rst`` records
-each such run.
+--release``, in that order and in one clone. The run record *Release 1.3.1*
+keeps each such run, a section for each release.
 
 =======  ===========  ==================================================================
 release  commit       how it is built
 =======  ===========  ==================================================================
-1.3.1    main         from main; its design files are those of the release commit
-1.3      ``db1bd0d``  from a clone of the commit
-1.2.1    ``bd7a419``  from a clone of the commit; main also builds it, as the base of
-                      release 1.3's ECO, with ``make ink-final top-final`` and checks it
+1.4      main         from a clone of main beside the project's locked limits
+1.3.1    ``e5a274d``  from a clone of the commit made where no locked limits lie beside
+                      it (below)
+1.3      ``db1bd0d``  from a clone of the commit, as for release 1.3.1
+1.2.1    ``bd7a419``  from a clone of the commit, as for release 1.3.1; releases 1.3 and
+                      1.3.1 also build it, as the base of release 1.3's ECO, and check it
                       with ``make check-base``
-1.2      ``4a4bc48``  from a clone of the commit
-1.1      ``728be20``  from a clone of the commit: its layout, the 1.0.1 top under its ECO
-                      and the checks against 1.0.1's views
-1.0.1    ``4e6ae4a``  from a clone of the commit
-1.0      ``fd838b0``  from a clone of the commit
+1.2      ``4a4bc48``  from a clone of the commit, as for release 1.3.1
+1.1      ``728be20``  from a clone of the commit, as for release 1.3.1: its layout, the
+                      1.0.1 top under its ECO and the checks against 1.0.1's views
+1.0.1    ``4e6ae4a``  from a clone of the commit, as for release 1.3.1
+1.0      ``fd838b0``  from a clone of the commit, as for release 1.3.1
 =======  ===========  ==================================================================
+
+Sign-off's lock check compares a clone's copies of the limits with the
+project's locked limits when these lie beside the clone. The lock holds
+release 1.4's core period of 0.869 ns, which the top's limits also give as
+the crossing bound. Release 1.3.1's copies say 0.943 ns, so a clone of it
+made beside the project's locked limits fails the lock check on the period
+alone. Made where no locked limits lie beside it, the clone signs off at its
+own limits, and the lock check reports N/A because it has nothing to compare.
+Every earlier release states 0.943 ns as well and is built the same way. For
+release 1.3.1, with ``REPO`` the project's repository:
+
+.. code-block:: text
+
+   git clone REPO /tmp/mpa-1.3.1
+   cd /tmp/mpa-1.3.1
+   git checkout e5a274d
+   make signoff
+   make handoff
+   signoff run signoff/mpa_ink.toml --release
+   signoff run signoff/mpa_top.toml --release
