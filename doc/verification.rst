@@ -83,7 +83,12 @@ The bench contains:
   every clock edge, and close-to-edge placement where a run asks for it;
 * a watchdog of 400 us, and a limit of 4,000 cycles on any beat waiting at a port.
 
-``core_clk`` runs at ``+period_ns``, 0.943 ns when it is not given. Our own
+``core_clk`` runs at the period given by ``+period_ns``, 869 ps (1.15 GHz)
+since release 1.4. The sign-off command adds it to every run from the level's
+design description, and the scripts that run the bench in the simulator
+(``scripts/bench_run.sh`` and ``scripts/bound_check.sh``) read it from the
+top's design description, as the constraints do. Without it the bench falls
+back to 0.943 ns, release 1.3's period, so a run by hand must give it. Our own
 random generator is seeded by ``+seed``, so a run gives the same stimulus in
 both simulators. ``+trace`` prints every accepted slot, the reset edges and the
 mask-load beats. ``+test_pins`` raises ``scan_en`` alone for 3 ns and then
@@ -117,10 +122,10 @@ Runs
 ----
 
 Times are the Verilator wall times of run ``so-top-bench`` (``--only
-lock,design,bench`` on the top), RTL, one core, ``+period_ns=0.943``. All
-twelve take 10.8 s together; with release 1.3's cases, 9.9 s in the run of
-*Bench of release 1.3* (``runs/bench_1_3.rst``), where ``+test=balance`` took
-0.5 s. On this machine the same run can take up to
+lock,design,bench`` on the top), RTL, one core, at release 1.3's period
+(``+period_ns=0.943``). All twelve take 10.8 s together; with release 1.3's
+cases, 9.9 s in the run of *Bench of release 1.3*, where ``+test=balance``
+took 0.5 s. On this machine the same run can take up to
 half as long again from one sign-off run to the next, so times compare only
 within one run.
 
@@ -419,8 +424,9 @@ RTL, the four runs take 2.5 s, 6.5 s, 1.1 s and 1.3 s of CPU. All twelve runs
 of the bench also pass with the checkers and ``+test_pins``.
 
 ``make check-bound`` (``scripts/bound_check.sh``) runs the second bench's
-four runs in the simulator with ``+bound_figures``, outside the sign-off
-command, and fails on any failed assertion. With that plusarg every partition's
+four runs in the simulator with ``+bound_figures`` and the core period of the
+top's design description, outside the sign-off command, and fails on any
+failed assertion. With that plusarg every partition's
 checker prints its words written and its longest wait when the run ends, and
 the script adds them up. The longest wait is three edges in five of the eight
 partitions of ``write_wait`` and at most one in the other runs:
@@ -516,6 +522,25 @@ A tenth fault, ``limit_floor_removed``, takes the 1.1 floor out of the
 limiter again. Sign-off plants it and expects ``bash scripts/bench_run.sh
 +test=limiter`` to fail with ``limit 1, total 17: ink 0 thinned by factor 0,
 expected 1``, which it does, and the run passes without it.
+
+Reset check
+-----------
+
+The reset check (``make check-reset``, ``checks/reset_tb.sv``) simulates the
+top with four states from an unknown start, with every input idle. Both
+resets fall together and are held for the specification's minimum length,
+and 400 idle core cycles follow. ``in_ready`` and every ``egN_valid`` are
+sampled at each falling clock edge from the fourth ``core_clk`` edge after
+the fall, ``ml_tready`` and every ``scan_out`` bit from the end of the
+minimum length, and none may be unknown. The run also fails if ``in_ready``
+is known before the reset, since it then did not start from unknown values.
+
+The check takes the core period as ``+period_ns``, which
+``scripts/reset_check.sh`` reads from the top's design description, and
+fails without it (``reset: FAIL no +period_ns``). CI runs the reset and bound
+checks on every landing, and ``make signoff`` runs both after the sign-off
+command on each level (*Building the mask allocator*, section What make
+signoff runs).
 
 Points settled for the model
 ----------------------------
