@@ -691,9 +691,10 @@ level       check                   reason given by the report
 ==========  ======================  ==================================================
 both        ``antenna``             the kit has no antenna rules
 mpa_ink     ``frozen``              up to release 1.2.1 only: the configuration froze
-                                    nothing (the partition's pins could change). Since
-                                    release 1.3 it holds the ECO to its base, and the
-                                    top's holds its interface to release 1.1's
+                                    nothing (the partition's pins could change). Release
+                                    1.3 held the ECO to its base. Since release 1.4 it
+                                    holds the partition's interface to release 1.3's
+                                    extract, as the top's holds its own to release 1.1's
 mpa_ink     ``rebuilt``             no ``[[rebuilt]]`` view is listed (the top lists
                                     its bump plan)
 mpa_ink     ``levels``              no macro is a hardened block with a GDS and no
@@ -703,6 +704,9 @@ mpa_ink     ``faults``              no ``[[fault]]`` is listed for this run (the
 ==========  ======================  ==================================================
 
 A run with ``--record`` writes its figures to ``runs/signoff.csv`` and reports
-``record`` as not applicable, since it compares nothing. The kit's lack of
+``record`` as not applicable, since it compares nothing. ``lock`` is not
+applicable in a clone made where no locked limits lie beside it, which is how
+releases before 1.4 are signed off at their own limits (*Building the mask
+allocator*, section Building each release). The kit's lack of
 antenna rules is also why the flows' antenna checks find nothing: the kit has
 no diode cell either.
