@@ -1,7 +1,9 @@
-# RELEASE 1.3 ECO OF THE PARTITION
-# Metal-only: the routed partition of release 1.2.1 (INK_BUILD) gets BALANCE.line
-# from its spare cells. The stages key on the base layout's content, so the
-# ECO follows the base and never the other way round.
+# METAL-ONLY ECO OF THE PARTITION
+# Kept for later fixes and not run by make signoff. The routed partition in INK_BUILD
+# gets a change from its spare cells. As it stands the stage holds release 1.3's
+# BALANCE.line, made on release 1.2.1's routed partition, and applies only to that
+# layout. The stages key on the routed layout's content, so the ECO follows it and
+# never the other way round.
 INK_ECO_BUILD ?= build/mpa_ink_eco
 INK_RELEASE_RTL := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(INK_DESIGN))
 INK_ECO_MASKS := M2 V1 V2 M3 V3 M4
@@ -87,7 +89,7 @@ $(INK_ECO_BUILD)/resynth/synth.v: $(INK_ECO_BUILD)/resynth.key
 	@$(call synthesis_summary,$(INK_ECO_BUILD)/resynth/logs/synth.log)
 
 # EQUIVALENCE
-# The ECO'd netlist against release 1.3's RTL, guided by the base's synthesis
+# The ECO'd netlist against the RTL in rtl/, guided by the base's synthesis
 # stages, whose names the netlist keeps. The line register is a spare flop
 # with its reset in gates, which the check relates to the RTL only from a
 # reset, so both start from four cycles of rst_n low.
