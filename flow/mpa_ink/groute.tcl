@@ -20,10 +20,13 @@ report_corner_slacks {SS FF}
 
 # REPAIR ON GLOBAL ROUTES
 # Setup at both corners here, hold at the fast corner alone in the route stage.
-# The clock gates' test enable is constant in both modes, so its net is asked for
-# by name of the held ports; on global routes its 26 loads broke the slew limit
-# of 320 ps at SS (ink-29).
-repair_design -case_ports
+# The clock gates' test enable is constant in both modes, and repair leaves a
+# constant net with all its loads (RSZ-9918). Its 20 to 26 SE pins then broke the
+# slew limit of 320 ps at SS (ink-29, ink-33), so the case analysis is lifted for
+# this repair alone.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 5
 global_route -start_incremental
 detailed_placement
