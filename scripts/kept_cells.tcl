@@ -13,11 +13,14 @@ if {$corner eq "SS"} {
   load_top_fast $stage
 }
 read_top_constraints
+# The budgets count from the register nearest the mean arrival, picked again on the
+# stage's wires as sign-off picks it on its extraction.
 if {[file exists $build/$stage.spef]} {
   read_spef $build/$stage.spef
 } else {
   estimate_parasitics -placement
 }
+read_sdc $sdc
 set delay [expr {$corner eq "SS" ? "max" : "min"}]
 
 # KEPT CELLS BY MASTER
