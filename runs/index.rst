@@ -47,6 +47,12 @@ ink-26a  spare flops on the nearest leaf         timing only   34.7      6.9    
 ink-26b  BUFx12f at the clock root alone         final         18.9      1.0       0         0            7560        --, 53.01
 ink-27   ink-26a as a flow step, release 1.2.1   sign-off 11   34.7      6.9       0         0            7560        51.73, 52.27
 ink-28   BALANCE.line by ECO on ink-27, 1.3      sign-off 12   34.4      6.9       0         0            7560        51.73, 52.27
+ink-29   release 1.3's RTL at 869 ps             timing only   21.9      8.4       0         0            7560        51.76, 52.60
+ink-30   RMW selects at P3, test enable repair   sign-off 13   35.6      7.1       0         0, 0         7560        51.65, 52.26
+ink-31   HB2 ahead of each scan chain            final         20.4      6.4       0         0            7560        --, --
+ink-32   pins from release 1.3's extract         final         37.1      8.7       0         0            7560        51.70, 52.56
+ink-33   spare flops on free-running leaves      final         11.2      10.1      0         0            7560        51.70, 52.28
+ink-34   case analysis lifted for slew repair    sign-off 14   20.3      6.1 TT    0         0, 0         7560        51.70, 52.31
 top-01   first floorplan                         place check   --        --        22,922    --           --          --
 top-02   12 um column channel, arm pins moved    place check   --        --        18,276    --           --          --
 top-03   arm egress as unbuffered M7 drops       place check   --        --        32        --           --          --

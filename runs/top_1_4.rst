@@ -1,0 +1,164 @@
+Top at 869 ps
+=============
+
+Runs top-36 to top-41, the top of release 1.4 laid out again at 869 ps in
+its L and notch, with release 1.1's ports, pins and pin order, around eight
+copies of the partitions of *Partition at 869 ps*. Slacks are the flow's own
+at SS (setup) and FF (hold) on the final layout in the layout's own
+constraint mode, and flat timing's (``make top-flat``) where named. Flat
+timing reads both levels' netlists and extractions as one design, one corner
+a session.
+
+Kept cells at 869 ps (DR-32)
+----------------------------
+
+The top's scripts choose two kinds of cells that repair may not change: the
+hub's broadcast trunks (BUFx12f stages, BUFx16f at the roots) and the 2,056
+egress drivers, sized by run length for the least energy within 150 ps of
+slew. At 943 ps their sizes were justified by the slack they left. At
+869 ps we took each kind's worst slack on the placed top and again on the
+routed one (``make top-kept-cells``, top-41, budgets counted from the
+reference register picked on each stage's wires):
+
+=======================  =====  ==============  ==============  ==============
+kept cells               cells  setup SS,       setup SS,       hold FF,
+                                placed (ps)     final (ps)      final (ps)
+=======================  =====  ==============  ==============  ==============
+trunk BUFx12f            172    283.9           92.0            85.8
+trunk BUFx16f            215    265.0           92.0            50.6
+egress BUFx3             337    353.9           272.7           2.6
+egress BUFx5             1,013  324.0           254.3           -1.2
+egress BUFx6f            197    338.0           276.0           17.3
+egress BUFx8             30     342.4           278.1           25.5
+egress BUFx10            19     347.0           282.3           26.5
+egress BUFx12f           171    291.6           200.7           37.7
+egress BUFx16f           289    309.0           247.5           32.1
+=======================  =====  ==============  ==============  ==============
+
+Every kind keeps at least 92 ps of setup at SS, above the 56 ps that one
+size step down may add to a driver, so no size had to grow for 869 ps, and
+the drivers stay RVT, the slowest flavor, which also spares leakage. The
+egress hold at FF is what binds: ink 6's BUFx5 drivers read -1.2 ps here,
+while sign-off, which times the same top with the partition's views on its
+own extraction, read the top's worst hold at +10.6 ps, and flat timing reads
+the egress outputs at +9.1 ps. A smaller or slower driver would help hold,
+but the sizes stand at the least energy within the slew limit, so none was
+changed. The egress closes with its drivers, so the spare latency cycle and
+the egress retiming stage stay unspent (DR-33).
+
+Layouts
+-------
+
+Each layout below used the partition of the run named, and the flow of the
+run before it with one change.
+
+=======  ========  ============================================  ===========  ==========
+run      on        change and outcome                            flow SS/FF   flat SS/FF
+                                                                 (ps)         (ps)
+=======  ========  ============================================  ===========  ==========
+top-36   ink-30    release 1.3's flow at 869 ps                  -6.8, 11.6   -1.1, --
+top-36a  ink-31    HB2 chain input in the partition; the         -29.4, --    -29.4, --
+                   limiter's factor stage misses
+top-36b  ink-31    synthesis held the whole clock 90 ps          -293.0, --   --
+                   tighter: tree 120 ps deeper, setup repair
+                   taken back, not kept (repair stage)
+top-36c  ink-31    only the factor stage held 90 ps tighter;     +10.0, 6.1   -203.9, --
+                   global routing overflows by 350 in a channel
+top-37   ink-31    soft blockages over the row channels          +10.2, 8.9   +9.9, 6.4
+top-38a  ink-32    partition pins as in release 1.3; setup       -128.2, 3.7  --
+                   repair taken back again
+top-38   ink-32    egress hold in the flow's mode from a 30 ps   +37.3, 1.4   +37.1, 1.4
+                   serializer hold
+top-39   ink-33    spare flops on free leaves in the partition   +46.1, 7.6   +11.2, 7.6
+top-40   ink-34    test enable repaired in the partition;        +6.2, 9.4    +1.5, 6.3
+                   sign-off misses 3.4 ps at the ingress gate
+top-41   ink-34    VT swap on the routed top                     +8.3, 8.7    +1.9, 8.7
+=======  ========  ============================================  ===========  ==========
+
+Limiter (top-36a)
+~~~~~~~~~~~~~~~~~
+
+The worst end of top-36a was the limiter's factor register, 815 ps of logic
+from the eight-ink sum through a ripple of FAx1 carries with a buffer after
+each, on top of 70 ps of clock skew between launch and capture (launch
+leaf one level deeper, 5 % OCV on the branches that the two do not share):
+
+::
+
+   u_limiter.sum_total[2]$_DFF_P_/CLK   540.6
+   u_limiter.factor_value[3]$_DFF_P_/D  1355.6 arrival, 1326.3 required   -29.4 (VIOLATED)
+
+Synthesis met that stage by its estimate with 3 ps to spare. Held 90 ps
+tighter for the whole clock (top-36b), synthesis met the stage, but the top's
+tree came out 120 ps deeper (latency 402.9 to 665.4 ps against 285.7 to
+544.4 ps), egress hold at SS read -13.4 ps on global routes where no repair
+can act (the drivers are kept), setup repair was taken back for the hold it
+seemed to cost, and the far mask writes ended at -293 ps. Since top-36c the
+synthesis script bounds the factor stage alone, to 90 ps under the period.
+The loop's spare cycle stays unspent (DR-34).
+
+Hub logic in a channel (top-36c)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In top-36c global placement put the router's ``half_address`` registers in
+the channel between inks 3 and 4, at (86, 317) um, pulled by the partitions'
+mask-write pins. The placement step that moves each partition's write
+registers next to their source then took the 80 ``mw_addr`` registers there
+too. Global routing overflowed by 350 gcell edges on M2, M4 and M6 around
+them, and the mask writes to inks 6 and 7 took 18 buffers and 810 ps:
+
+::
+
+   flat func SS: FAIL setup -203.9 ps
+   u_ml_router.mw_data[428] -> u_ink6/u_mask_queue.mw_data_q[44]
+
+Since top-37 the channel under each partition, and the one under ink 7, holds
+a soft blockage during global placement alone, so that the hub's logic stays
+in the hub and repeaters and drivers can still stand in the channels. The
+overflow went to 0.
+
+Setup repair taken back (top-38a)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the partition's pins back at release 1.3's places, ``repair_design``
+left the limiter's sum at -132 ps on global routes, and setup repair reached
++14.7 ps but was taken back whole:
+
+::
+
+   [INFO RSZ-9930] The repair is taken back (WNS 14.729, TNS -375.2, area -6.0%): it cost hold slack.
+
+The hold it weighed against was egress hold at SS, -14.5 ps at
+``eg6_data[178]`` on global routes, which no repair can mend because the
+egress drivers and both their nets are kept. The routed top read the same
+ports at +21.9 ps. In the layout's own mode the SDC now lets the serializer's
+side hold 30 ps of the egress hold. Sign-off and flat timing still judge it
+at 0, and the kept-cell table above reads it without the allowance.
+
+Ingress clock gate (top-40)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's timing groups on top-40 passed hold (+10.6 ps) and failed setup
+at one end, the enable of the ingress register's clock gate:
+
+::
+
+   fail setup/func/SS: -0.003417 ns (at least 0), in_valid to u_ingress.u_t1_gate.u_cell/ENA
+
+The flow read +6.2 ps there. The ingress budget counts from the register
+nearest the mean clock arrival, and sign-off picked that register on its own
+extraction 9.2 ps later than the flow had on global routes. The path runs
+from the northwest corner's ``in_valid`` pin to the accept gate in the hub
+and back to the clock gate, already in SLVT buffers. The finish stage now
+extracts the routed wires, picks the reference again, swaps cells on paths
+under 20 ps to a lower VT of the same footprint, and gives a clock gate with
+under 20 ps at its enable the SLVT gate (35 ps of enable setup against 57 ps
+at SS). Only the ingress gate qualified, which took the flow's figure from
+-0.2 ps to +8.3 ps. No cell or wire moves.
+
+Flow mode for scan enable (DR-35)
+---------------------------------
+
+The layout's own constraint mode gives ``scan_en`` and ``test_mode`` an input
+delay of 3.0 ns and a 10 ns bound, the shift budget. No run of the list above
+had either port among its worst paths.
