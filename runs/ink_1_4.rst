@@ -86,6 +86,40 @@ Pins, scan input and spare flops (ink-31 to ink-33)
   ``test_mode`` is lifted for the global-route ``repair_design`` alone, which
   then buffered the three test-enable nets.
 
+Hold cells
+----------
+
+Ink-34 holds 365 delay cells against the bar of 150 (``make costs-chains``):
+240 on input paths and 125 on internal ends, mostly scan inputs. Release 1.3's
+partition had 98. With the top's 1,848 the block holds 4,768, 95.6 % of
+release 1.1's 4,987 against the bar of 60 %. Both misses stand in
+``signoff/pending``. The attempts, each a partition and a top laid out again:
+
+=========================================  =====  =====  ====================================
+attempt                                    cells  block  outcome
+=========================================  =====  =====  ====================================
+pins from the netlist (ink-31's flow at    172    --     still over 150, and the pins leave
+``410d87b``, rebuilt for this count)                     release 1.3's places
+input minimums derived again from top-41,  116    2,851  both bars met, but top-43 on it
+hold margin 10 to 6 ps (ink-35)                          delivered ``mw_valid`` at 52.4 ps
+                                                         (FF) against the new 60 ps
+minimums over top-41 and top-43 less       207    --     top-44 delivered ``rst_n`` at
+15 ps, margin 6 ps (ink-36)                              84.6 ps (FF) against 85 ps
+minimums 9 to 15 ps under three tops,      217    --     top-45 delivered ``thin_factor`` at
+margin 6 ps (ink-37)                                     139.2 ps (SS) against 145 ps
+=========================================  =====  =====  ====================================
+
+The pins of release 1.3 took the count from 172 to 412 in the same flow
+(``efe175d``); we did not find why. Most input cells come in pairs, so the
+inputs need some 20 to 40 ps more than the minimums that the top guarantees,
+and the top's earliest arrivals moved by up to 45 ps from one of its layouts
+to the next (the limiter's at SS: 184.0, 179.6, 161.8 and 139.2 ps). Input
+minimums that spare the cells therefore held for the layout they came from
+and failed ``make ink-input-arrival`` on the next. The release keeps release
+1.3's minimums, which every top at 869 ps met, and the 10 ps margin, and the
+hold-cell bars stay open. The margin of 6 ps alone, with release 1.3's
+minimums, was not laid out.
+
 Path classes
 ------------
 
