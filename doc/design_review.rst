@@ -588,8 +588,8 @@ as listed.
        350.3 mW, which add up. The top's drop then comes to about 2.26%, and
        its grid is strengthened only if the estimate at placement passes
        2.3%.
-     - the power goals of both sign-off configurations, and the power
-       record's section for release 1.4 (*Power budget of release 1.2.1*)
+     - the power goals of both sign-off configurations (ink-34, top-41),
+       and *Power budget of release 1.2.1*, section Release 1.4 at 869 ps
    * - DR-32
      - The hub's broadcast trunks and the 2,056 egress drivers are kept from
        repair (``dont_touch``), with sizes justified by top-32's 65.9 ps

@@ -236,3 +236,61 @@ Weak points
   repair repeaters (6,498), and their runs hold more wire than the broadcast
   tree. Each run switches only with the halves sent to its own partition, so
   their power follows the mask-load rate, which the workload sets.
+
+Release 1.4 at 869 ps
+---------------------
+
+The goals of the 1.15 GHz grade were set before its layouts from release
+1.3's totals (*Specification of the mask allocator*, section Power budget):
+only the dynamic part scales by 943 / 869 = 1.085, the stated macro power and
+the leakage do not, and a quarter of the logic's power is allowed for the
+grade's VT and sizing. The grade's own sign-off runs (ink-34, top-41) give the
+groups that the estimate had to borrow from earlier layouts
+(``make costs COSTS_OUT=...``, with the sign-off runs of ``a2888c4``):
+
+=================================  ============  ============
+partition (mW)                     goal's basis  ink-34
+=================================  ============  ============
+stated macro power                 15.0          15.0
+leakage                            0.79          0.786
+dynamic, macros                    --            24.787
+dynamic, logic                     --            2.128
+dynamic, all                       26.86         26.915
+allowance for VT and sizing        0.54          --
+total                              43.19         42.701
+goal                               43.2          43.2
+=================================  ============  ============
+
+The partition's logic (clock network 0.862, registers 1.039, combinational
+logic 0.200, repeaters 0.033, hold cells 0.008 mW) draws 2.14 mW with its
+leakage, against 2.00 mW in ink-26a at 943 ps, or 2.17 mW scaled to 869 ps,
+so the grade's VT and sizing took none of the 0.54 mW allowed. The macros'
+dynamic power (24.787 mW) and the logic's together stand 0.05 mW over the
+scaled estimate. The margin to the goal is 0.50 mW.
+
+=================================  ============  ============
+top's own cells (mW)               goal's basis  top-41
+=================================  ============  ============
+clock network                      --            1.091
+registers                          --            1.018
+combinational logic                --            0.152
+repeaters                          --            0.934
+hold cells                         --            0.162
+port, egress and scan buffers      --            0.312
+total, as sign-off counts it       --            3.670
+port-driven ingress wire           --            0.022
+like for like                      3.72          3.691
+allowance for VT and sizing        0.93          --
+goal                               4.66          4.66
+=================================  ============  ============
+
+The block (top run) measures 345.28 mW = 8 x 42.701 + 3.670 mW against its
+goal of 350.3 mW, so the goals and the figures both add up. The top's static
+drop came out at 2.224 % (top-41), under the 2.3 % at which the grid would
+have been strengthened, so the grid is release 1.3's. No drop estimate was
+made at placement; the routed top's sign-off figure stood in for it. The partition's came
+out at 0.417 % (ink-34), and the two levels together at 2.641 % against 3 %
+(``make check-ir``).
+
+Every figure rests on the SRAMs' stated power and typical view, and on the
+sustained workload's activity, so all of them are estimates.
