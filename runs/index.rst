@@ -2,7 +2,7 @@ Runs
 ====
 
 Partition ``mpa_ink``, from the placed layout onwards, and the top ``mpa_top``
-(runs top-01 to top-34). Slacks are the flow's own figures (SS setup, FF hold,
+(runs top-01 to top-45). Slacks are the flow's own figures (SS setup, FF hold,
 functional mode), on extracted parasitics from the final stage on and on
 placement estimates before it, unless a sign-off run is named. In the
 partition TNS was 0 at SS and FF in every run that reached the final stage,
@@ -49,10 +49,13 @@ ink-27   ink-26a as a flow step, release 1.2.1   sign-off 11   34.7      6.9    
 ink-28   BALANCE.line by ECO on ink-27, 1.3      sign-off 12   34.4      6.9       0         0            7560        51.73, 52.27
 ink-29   release 1.3's RTL at 869 ps             timing only   21.9      8.4       0         0            7560        51.76, 52.60
 ink-30   RMW selects at P3, test enable repair   sign-off 13   35.6      7.1       0         0, 0         7560        51.65, 52.26
-ink-31   HB2 ahead of each scan chain            final         20.4      6.4       0         0            7560        --, --
-ink-32   pins from release 1.3's extract         final         37.1      8.7       0         0            7560        51.70, 52.56
+ink-31   HB2 ahead of each scan chain            final         20.4      6.4       --        --           7560        --, --
+ink-32   pins from release 1.3's extract         final         37.1      8.7       --        --           7560        51.70, 52.56
 ink-33   spare flops on free-running leaves      final         11.2      10.1      0         0            7560        51.70, 52.28
 ink-34   case analysis lifted for slew repair    sign-off 14   20.3      6.1 TT    0         0, 0         7560        51.70, 52.31
+ink-35   input minimums from top-41, margin 6    final         12.2      5.9       --        --           7560        --, --
+ink-36   minimums from top-41 and top-43         final         14.8      6.6       --        --           7560        --, --
+ink-37   minimums 9 to 15 ps under three tops    final         10.4      5.7       --        --           7560        --, --
 top-01   first floorplan                         place check   --        --        22,922    --           --          --
 top-02   12 um column channel, arm pins moved    place check   --        --        18,276    --           --          --
 top-03   arm egress as unbuffered M7 drops       place check   --        --        32        --           --          --
@@ -110,6 +113,20 @@ top-32   on ink-24 = ink-25, release 1.2         sign-off 9    65.9      11.0   
 top-33   t11 on ink-27                           sign-off 10   32.6      11.2      0         0            118254      54.13
 top-34   spare flops on free leaves, 1.2.1       sign-off 11   35.6      9.5       0         0            118254      54.11
 top-35   top-34 with eight ink-28, 1.3           sign-off 12   35.6      9.5       0         0            118254      54.11
+top-36   release 1.3's flow at 869 ps, ink-30    final         -6.8      11.6      --        --           118254      --
+top-36a  on ink-31, limiter misses               final         -29.4     --        --        --           118254      --
+top-36b  whole clock 90 ps tighter in synthesis  repair        -293.0    --        10        --           118254      --
+top-36c  factor stage alone held tighter         final         10.0      6.1       350       --           118254      --
+top-37   soft blockages over row channels        final         10.2      8.9       0         --           118254      --
+top-38a  on ink-32, setup repair taken back      final         -128.2    3.7       1         --           118254      --
+top-38   egress hold from a 30 ps allowance      final         37.3      1.4       --        --           118254      --
+top-39   on ink-33                               final         46.1      7.6       --        --           118254      --
+top-40   on ink-34                               slack only    -3.4      10.6      --        --           118254      --
+top-41   VT swap on the routed top, 1.4          sign-off 13   16.8      6.6       0         0, 0         118254      53.88
+top-42   on ink-35, setup repair taken back      final         -16.5     7.5       0         --           118254      --
+top-43   on ink-35, 100 ps egress allowance      final         24.2      6.6       0         --           118254      --
+top-44   on ink-36                               final         21.1      9.8       --        --           118254      --
+top-45   on ink-37                               final         33.6      9.5       --        --           118254      --
 =======  ======================================  ============  ========  ========  ========  ===========  ==========  ==================
 
 Records:
@@ -176,6 +193,12 @@ Records:
   before and after routing, the mask list and the sign-off figures (ink-28).
   The top's layout is top-34's; top-35 is its sign-off with the ECO'd
   partitions merged in.
+* ``ink_1_4.rst``: the partition at 869 ps, with its path classes before and
+  after, the read-modify-write selects at P3 (DR-30), test-enable slew, pins,
+  spare flops on free leaves and the hold-cell attempts (ink-29 to ink-37).
+* ``top_1_4.rst``: the top at 869 ps, with the kept cells' slack (DR-32), the
+  limiter, hub logic in a channel, setup repair taken back and the ingress
+  gate (top-36 to top-45).
 * ``bench_1_3.rst``: the model and bench of release 1.3's ``BALANCE.line``,
   its cases on the RTL of 1.3 and 1.2.1 and on the synthesised partition, and
   the mutants (``so-top-bench``, ``so-ink-gates``, ``mut-ink``, ``mut-top``).
