@@ -156,3 +156,18 @@ flow hold at FF, final (ps)     +8.4          +11.1
 utilization, placed / final     51.76, 52.60  51.70, 52.31
 SLVT, final                     6.0 %         4.9 %
 ==============================  ============  ============
+
+Sign-off (ink-34)
+-----------------
+
+Ink-34 passed every check of the sign-off command (sign-off run of
+``a2888c4``), its interface held to release 1.3's by the ``frozen`` table:
+
+::
+
+   figures: ... power_mw=42.701 period_ns=0.869 setup_slack_ns=0.020345 hold_slack_ns=0.006109 ...
+   SIGNOFF PASS mpa_ink: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its worst hold is at TT (+6.1 ps); at FF it is +6.8 ps and at SS +21.3 ps.
+The static drop is 0.417 % against 0.6 %, and the power 42.701 mW against
+43.2 mW (*Power budget of release 1.2.1*, section Release 1.4 at 869 ps).

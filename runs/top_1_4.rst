@@ -73,7 +73,20 @@ top-39   ink-33    spare flops on free leaves in the partition   +46.1, 7.6   +1
 top-40   ink-34    test enable repaired in the partition;        +6.2, 9.4    +1.5, 6.3
                    sign-off misses 3.4 ps at the ingress gate
 top-41   ink-34    VT swap on the routed top                     +8.3, 8.7    +1.9, 8.7
+top-42   ink-35    partition of the hold-cell attempts; setup    -16.5, 7.5   -44.2, 6.3
+                   repair taken back again, not kept
+top-43   ink-35    100 ps egress allowance in the flow's mode,   +24.2, 6.6   +6.4, 5.8
+                   not kept
+top-44   ink-36    as top-43                                     +21.1, 9.8   +14.8, 6.6
+top-45   ink-37    as top-43                                     +33.6, 9.5   +10.4, 5.7
 =======  ========  ============================================  ===========  ==========
+
+Top-42 to top-45 served the partition's hold-cell attempts (*Partition at 869
+ps*, section Hold cells). Top-42 had its setup repair taken back for egress
+hold, -3.6 ps at ``eg7_data[178]`` on global routes even with the 30 ps
+allowance, and the three that followed were laid out with an allowance of
+100 ps in the flow's own mode. Release 1.4 is top-41, laid out with 30 ps; the
+100 ps allowance is not in it.
 
 Limiter (top-36a)
 ~~~~~~~~~~~~~~~~~
@@ -162,3 +175,32 @@ Flow mode for scan enable (DR-35)
 The layout's own constraint mode gives ``scan_en`` and ``test_mode`` an input
 delay of 3.0 ns and a 10 ns bound, the shift budget. No run of the list above
 had either port among its worst paths.
+
+Sign-off (top-41)
+-----------------
+
+Top-41 on eight ink-34 passed every check of the sign-off command, faults 10
+of 10 among them (sign-off run of ``a2888c4``):
+
+::
+
+   figures: ... power_mw=345.28 period_ns=0.869 setup_slack_ns=0.016764 hold_slack_ns=0.006647 ...
+   SIGNOFF PASS mpa_top: 32 passed; not applicable: antenna, record
+
+==============================  ============  ============
+figure                          top-35        top-41
+                                (943 ps)      (869 ps)
+==============================  ============  ============
+setup at SS, sign-off (ps)      +35.6         +16.8
+hold at FF, sign-off (ps)       +9.5          +6.6
+flat setup SS / hold FF (ps)    +27.5, +7.1   +1.9, +8.7
+flat skew SS / FF (ps)          63.2, 37.1    91.6, 50.4
+block power (mW)                327.77        345.28
+top's static drop               2.11 %        2.224 %
+repeaters                       6,913         6,850
+placed cells, no taps, spares   17,451        17,163
+hold cells                      2,062         1,848
+SLVT share                      9.3 %         13.0 %
+==============================  ============  ============
+
+Not run on top-41: a drop analysis with the chip's bump map or package.
