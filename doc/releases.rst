@@ -1,13 +1,90 @@
 Release history of the mask allocator
 =====================================
 
-This note holds the full record behind the README: release 1.3's table of
-targets with the earlier releases' figures beside it and its footnotes, the
+This note holds the full record behind the README: release 1.4's table of
+targets with release 1.3's figures beside it, release 1.3's table in full, the
 status in full (RTL changes, what is closed, and every open and weak point
 with its cause), and each release's changes and release run. Every figure
 names its run (the table in ``runs/index.rst``), and each release run is
 recorded in ``runs/release.rst``. How each release is built, and what every
 make target does, is in *Building the mask allocator*.
+
+Release 1.4
+-----------
+
+Release 1.4 is a speed grade: ``core_clk`` at 869 ps (1.15 GHz) for presses
+of up to 76 m/min, 18.4 Gpixel/s per ink, with every other target kept. Both
+levels are laid out again from main's RTL in release 1.3's outlines, the
+partition's pins and the top's ports, pins and pin order as before (*Design
+review*, section Plan review of release 1.4, DR-30 to DR-35):
+
+* The limits and the testbench are locked at 869 ps. The constraints, the
+  bound checks and the reset check take the period from the top's design
+  description, which sign-off compares with the limits, as it does the
+  partition's.
+* RTL: the balancer's read-modify-write selects are registered at P3
+  (``p4_bypass``, ``p4_held``), so only the add and the halving mux follow the
+  coverage read (DR-30).
+* Partition flow: the clock gates' test enable is repaired for slew, the scan
+  input delay cell is one size smaller, every pin takes release 1.3's place
+  from that layout's interface extract, and every spare flop sits on a
+  free-running leaf (*Partition at 869 ps*).
+* Top flow: synthesis builds the limiter's factor stage 90 ps inside the
+  period, soft blockages keep the hub's logic out of the row channels during
+  global placement, the flow's own mode lets the serializer's side hold 30 ps
+  of egress hold and gives scan enable the shift budget (DR-35), and the
+  finish stage swaps VT of the same footprint on paths under 20 ps on the
+  routed wires. The trunks and egress drivers keep their sizes and RVT after
+  their slack was measured at 869 ps (DR-32). The spare latency cycle and the
+  loop's spare cycle stay unspent (DR-33, DR-34) (*Top at 869 ps*).
+* ``make signoff`` builds and signs off release 1.4 alone. The partition's
+  metal-only ECO stage of release 1.3 stays for later fixes and is not part of
+  it.
+
+Targets of release 1.4
+----------------------
+
+From the sign-off runs of ink-34 and top-41 at ``a2888c4`` and ``make
+signoff``'s own steps on the same layouts, with release 1.3's figures
+(ink-28, top-34, top-35, at 943 ps) beside them.
+
+=====================================  ================  ==========================================  ==========
+target                                 limit             measured (release 1.3)                      run
+=====================================  ================  ==========================================  ==========
+throughput per ink                     at least 16 px    16.00 pixels per cycle                      workload
+ingress-to-egress latency              at most 9         8 cycles, equal to the model                workload
+cross-ink loop                         at most 8         7 cycles, equal to the model                workload
+partition sign-off                     PASS              SIGNOFF PASS                                ink-34
+top sign-off                           PASS              SIGNOFF PASS                                top-41
+partition setup at SS / hold at FF     slack >= 0        +20.3 / +6.8 ps (+34.4 / +6.9)              ink-34
+top setup at SS / hold at FF           slack >= 0        +16.8 / +6.6 ps (+35.6 / +9.5)              top-41
+flat setup at SS / hold at FF          slack >= 0        +1.9 / +8.7 ps (+27.5 / +7.1)               top-flat
+core-clock skew across the levels      at most 100 ps    91.6 at SS, 50.4 at FF (63.2, 37.1)         top-flat
+partition input arrivals               at or above the   640 of 640                                  input-arrival
+                                       minimums
+top repeaters                          at most 11,000    6,850 (6,913)                               top-41
+top placed cells, no taps/spares       at most 18,200    17,163 (17,451)                             top-41
+partition hold cells                   at most 150       365 (98), open                              ink-34
+block hold cells, all levels           at most 60 % of   4,768, 95.6 % of 4,987 (57.1 %), open       ink-34,
+                                       release 1.1                                                   top-41
+partition power                        at most 43.2 mW   42.701 mW (40.544 at 943 ps)                ink-34
+top's own power, like for like         at most 4.66 mW   3.691 mW (3.437)                            top-41
+block power (top run)                  at most 350.3 mW  345.28 mW (327.770)                         top-41
+partition utilization                  52 % +- 1         51.70 % placed, 52.31 % final               ink-34
+channels between partitions            at most 12 um     11.99 um at most                            top-41
+SLVT share, partition / top            at most 32 %      4.9 % / 13.0 % (6.9 / 9.3)                  check-slvt
+static IR drop, partition              at most 0.6 %     0.417 % (0.391)                             ink-34
+static IR drop, top                    at most 2.4 %     2.224 % (2.11)                              top-41
+static IR drop, both levels            at most 3.0 %     2.641 % (2.50)                              check-ir
+interface, partition / top             release 1.3 /     frozen 4 of 4 at both levels                ink-34,
+                                       release 1.1                                                   top-41
+outline, partition / top               7,560 / 118,460   7,559.6 / 118,254 um2                       ink-34, top-41
+withdrawn 256x128 shape                in no netlist     none                                        check-macros
+=====================================  ================  ==========================================  ==========
+
+Every figure that passes through an SRAM rests on a single typical view with
+a 10 % derate, and power and drop rest on the SRAMs' stated power, so these
+are estimates.
 
 Release 1.3.1
 -------------
@@ -133,101 +210,65 @@ report, a review or a failing test. Release 1.1 changed the limiter alone
 partition write registers of its own in the mask-write router (commit
 ``15aa249``, reason: *Power budget of release 1.2.1*); release 1.3 adds
 ``BALANCE.line`` to the balancer (commit ``dfcab3e``, reason: the release 1.3
-function, reviewed as DR-25 in the review table). The outline is a
-partition of 114.156 x 66.222 um (rows 36 nm inside its south and north
-edges), a top bounding box of 250.56 x 471.96 um (118,254 um2), and an
-L-shaped die of 90,118 um2 once the serializer's 119.232 x 235.98 um notch is
-taken out.
+function, reviewed as DR-25 in the review table); release 1.4 registers the
+balancer's read-modify-write selects at P3 (commit ``e1a931a``, reason:
+DR-30 and the placed report of ink-29). The outline is a partition of
+114.156 x 66.222 um (rows 36 nm inside its south and north edges), a top
+bounding box of 250.56 x 471.96 um (118,254 um2), and an L-shaped die of
+90,118 um2 once the serializer's 119.232 x 235.98 um notch is taken out.
 
 Closed
 ~~~~~~
 
 * Specification, interface note and review table (``doc/``), reference model
-  and testbench (twelve runs, about 13 s in all), a second bench of four runs
-  with bound checks on every clock gate, on each mask macro of each partition
-  and on the mask write waits, and the RTL of both levels. Coverage is 100 %
-  of lines and branches. The mutant checks catch 30 of 30 and 20 of 20 in
-  control logic at both levels with all runs (``runs/mutant_survivors.rst``);
-  at a release, which counts the first bench alone, the partition's catch 29
-  and 20 and the top's 28 and 19 (release 1.2.1 run; the misses are listed
-  in ``runs/release.rst``).
-  The top's faults check plants ten faults from ``tests/cases/faults`` and
-  catches all.
-* Release 1.3 (below) puts ``BALANCE.line`` into release 1.2.1's routed
-  partition by a metal-only ECO on its spare cells, with every cell of both
-  levels in its place and the top's layout unchanged. The partition passes
-  sign-off with ``--release``. Release 1.3's top passed every check but
-  ``frozen``, whose table kept every kind against the base top, that is
-  against the top's own final DEF; sign-off refuses to compare a layout with
-  itself, rightly, and that requirement was wrong. Release 1.3.1 gives the
-  table back to the top's interface against release 1.1's extract, leaves the
-  byte-equal top to ``make check-base``, and empties ``signoff/pending``.
-* Release 1.2 (``runs/release_1_2.rst``) took the release 1.1 RTL through a
-  new layout of both levels that spends far fewer cells, and release 1.2.1
-  (below) met both power goals that 1.2 left open, with the goals first
-  derived again so that they add up and count the ingress wire alike
-  (``runs/power_budget.rst``), and passed sign-off with ``--release`` at
-  both levels from a fresh clone.
-* The top's interface is release 1.1's: release 1.2.1's sign-off held ports,
-  pins, pin order and outline to an extract of release 1.1's routed top
-  (``archive/release-1.1``, written by ``scripts/interface_extract.py``), and
-  release 1.3's top is release 1.2.1's byte for byte (``make check-base``).
+  and testbench (twelve runs), a second bench of four runs with bound checks
+  on every clock gate, on each mask macro of each partition and on the mask
+  write waits, and the RTL of both levels, all at 869 ps since release 1.4.
+  Coverage is 100 % of lines and branches. Mutants at a release count the
+  first bench alone (``runs/mutant_survivors.rst``). The top's faults check
+  plants ten faults from ``tests/cases/faults`` and catches all.
+* Release 1.4 lays out both levels again at 869 ps and passes the sign-off
+  command at both (ink-34, top-41), with the partition's interface held to
+  release 1.3's extract and the top's to release 1.1's.
+* Every power goal of release 1.4 is met and the goals add up (*Power budget
+  of release 1.2.1*, section Release 1.4 at 869 ps).
 * Both levels' GDS lie within their outlines on every layer, and the hand-off
   views of both levels (``make handoff``) read back without a fault.
 * The partition views' clock-to-output arcs carry no derate, and the top's
-  timing applies its 5 % to them exactly once, within 0.5 ps of flat timing
-  (``runs/model_derate.rst``, ``make model-derate``, on release 1.2's
-  layouts). On ink-27 in top-33 the worst arcs out of a partition were timed
-  at 1.0500 of the view's late arc at SS and 0.9500 of its early arc at FF,
-  within 0.2 ps of flat timing.
+  timing applies its 5 % to them exactly once (``runs/model_derate.rst``, on
+  release 1.2's layouts; not measured again at 869 ps).
 
 Open and weak points
 ~~~~~~~~~~~~~~~~~~~~
 
-None of them fails a check.
-
-* Block hold cells stand at 57.1 % of release 1.1's, near the bar of 60 %:
-  the route stage's hold repair at FF put 763 cells on the ``t1_data`` inputs,
-  whose registers now stand right under their ports, and 423 on the write
-  registers' short paths from the head registers (counts of top-33). The
-  top's 2,062 hold cells draw 0.183 mW in top-34's sign-off run.
-* Repair repeaters doubled to 6,514 with the 592 runs of the write registers
-  for each partition; top repeaters (6,913) stay under the bar of 11,000, and
-  the top's placed cells without taps and spares (17,451) under 18,200.
-* The partition's power margin is 78 uW; the spare flops' gated leaves give
-  10 uW of it, which holds only on the workload's gate activity
-  (``runs/ink_clock_power.rst``).
-* The trials' power estimate moved by up to 0.24 mW in the clock tree with
-  placement alone, so the spare-flop and clock-buffer choices rest on single
-  comparisons (``runs/power_budget.rst``).
-* That the top's layout is release 1.2.1's byte for byte rests on ``make
-  check-base`` alone (the final DEF byte for byte, the GDS with its write
-  dates zeroed), not on sign-off: a ``[frozen]`` table against the top's own
-  final DEF cannot fail, and sign-off refuses it.
-* The base's GDS cannot equal a build of ``bd7a419`` byte for byte, because
-  every GDS write stamps its library and cells with the date. The base check
-  compares the GDS streams with those dates zeroed, and the DEFs byte for
-  byte.
-* Release 1.3 used ten cells of the partition's cluster ``c5``. The top's
-  spare cells are still untested in use.
+* Open: the partition holds 365 hold cells against the bar of 150, and the
+  block 4,768, 95.6 % of release 1.1's, against 60 %. Most input cells come in
+  pairs, and input minimums high enough to spare them were not delivered by
+  the next layout of the top; four attempts are in *Partition at 869 ps*,
+  section Hold cells. Both stand in ``signoff/pending``.
+* Flat setup at SS is +1.9 ps at ``scan_out[3]``, and flat skew at SS 91.6 ps
+  against 100 ps. In flat timing the earliest flop is a partition's and the
+  latest the top's (top-41, ``u_ink6`` at 523.7 ps, a spare flop of the
+  hub at 615.3 ps).
+* The top's layout moved a lot between near-identical inputs at 869 ps: the
+  tree came out 120 ps deeper on one netlist, hub logic landed in a channel
+  on another, and setup repair was taken back whole for egress hold that no
+  repair can mend (*Top at 869 ps*). The flow's fixes held the runs recorded,
+  not every possible layout.
+* The flow's own timing reads ink 6's egress hold at FF at -1.2 ps (views,
+  budget reference picked on the routed wires), where sign-off reads the
+  top's worst hold at +6.6 ps and flat timing the egress at +9.1 ps.
+* The partition's power margin is 0.50 mW; the top's own 0.97 mW.
+* The pins of release 1.3 doubled the partition's hold cells against pins
+  placed from the netlist (172 against 412 in one flow); we did not find why.
+* Release 1.3's metal-only ECO stage is kept but not run; it applies only to
+  release 1.2.1's routed partition, and a later fix replaces its edits.
+* Bit 14 of the balancer's count is out of every run's reach, and the top's
+  spare cells are untested in use.
 * ``line`` is read twice for a step, with the beat and one slot later, so a
   ``BALANCE`` write in the slot right after a pixel beat changes only the
   second reading (*Interface of the mask allocator*, section Density
-  balancer). The line register's reset value is not visible at the ports,
-  since the write that sets ``enable`` also sets ``line``.
-* The ECO'd partition is proved equal to release 1.3's RTL by the own
-  equivalence run only from four cycles of reset (``make ink-eco-equiv``,
-  14 minutes); sign-off's ``equiv`` and ``rtl`` pass without that start.
-* The line register's scan input keeps 10.0 ps of hold at FF (flow timing),
-  since its clock moved to a leaf about 28 ps later. ``eg_valid``, whose
-  register shares that leaf, arrives up to 2.1 ps later at SS.
-* The egress picture (``doc/images/mpa_top_egress.png``, top-34) draws all
-  514 egress nets of each of inks 3 to 7, but at its scale one ink's nets
-  merge into one band. Only the script's count, each partition pin traced to
-  its own notch port, shows that none is missing (``runs/top_egress.rst``).
-* Flat setup at SS is 27.5 ps and flat hold at FF 7.1 ps; flat skew at SS
-  rose from 44.5 to 63.2 ps with the tree's branches of BUFx4 and BUFx8.
-* Bit 14 of the balancer's count is out of every run's reach.
+  balancer). The line register's reset value is not visible at the ports.
 * The partition's abstract has a 32 nm stub at each end of every M6 supply
   strap, where the drop analysis draws part of its current (``make
   ir-path``).
