@@ -825,7 +825,8 @@ The top's kept cells and the spare cycles
 * The hub's broadcast trunks and the 2,056 egress drivers are chosen by size
   factors that were justified at 943 ps and are set ``dont_touch``, so repair
   cannot change them. Their sizes and VT are derived again at 869 ps before
-  placement.
+  placement. Every kind kept at least 92 ps of setup at SS, so the sizes and
+  RVT stand (*Top at 869 ps*, section Kept cells at 869 ps (DR-32)).
 * The spare latency cycle (8 of 9) stays unspent while the egress closes with
   its drivers. An egress retiming stage would add 8 x 257 = 2,056 flops and
   take the top's placed cells from 17,451 (top-34) to about 19,500, against
