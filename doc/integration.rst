@@ -11,6 +11,39 @@ with them inside. The behaviour at the ports is defined in *Interface of the
 mask allocator*, and the plan behind it in *Specification of the mask
 allocator*.
 
+Release 1.4
+-----------
+
+Release 1.4 is a speed grade of release 1.3's function at 1.15 GHz
+(*Specification of the mask allocator*, section Speed grade of release 1.4).
+Both levels were laid out again at the new period. The views handed off are
+those of the partition of run ink-34 and the top of run top-41, which passed
+sign-off at commit ``a2888c4``. For chip integration the following changed:
+
+* ``core_clk`` runs at 869 ps in functional mode, where releases 1.0 to 1.3
+  ran it at 943 ps. The block still takes 16 pixels a cycle per ink, now
+  18.4 Gpixel/s per ink, and the latency of 8 cycles and the cross-ink loop
+  of 7 cycles stay. ``fab_clk``, scan shift and the port budgets are as
+  before.
+* Every hand-off view of both levels is new, written from the new final
+  layouts and their constraints at 869 ps, and the scan chains have new
+  lengths (sections Test and Hand-off). The views come from the final
+  layouts, not from an ECO build as release 1.3's did.
+* Power rises with the clock, within the goals of the grade, and the static
+  IR drop rises with it on release 1.3's grid, within each level's share of
+  the 3 % limit (section Supply).
+* Every spare flop of the partition sits on a free-running leaf of
+  ``core_clk`` (section Partition spare cells).
+
+The top's ports, pins, pin order and outline did not change and stay those
+of release 1.1's interface extract. Neither did the partition's outline and
+pins, each signal pin on the layer, shape and place of release 1.3's
+interface extract.
+
+Two bars of the specification stand open in this release, the partition's
+and the block's hold cells (section Partition input minimums). Neither
+changes what the block needs from its neighbours.
+
 What the block needs from its neighbours
 ----------------------------------------
 
@@ -51,7 +84,7 @@ Clocks and resets
 ==============  ======================  ================================================
 port            edge                    requirement
 ==============  ======================  ================================================
-``core_clk``    notch corner            943 ps (1.0604 GHz), 10 ns in scan shift
+``core_clk``    notch corner            869 ps (1.1507 GHz), 10 ns in scan shift
 ``fab_clk``     west                    1,250 ps (800 MHz), asynchronous to
                                         ``core_clk``, 10 ns in scan shift
 ``core_rst_n``  west                    asynchronous, active low, at least 10 ns
@@ -80,7 +113,7 @@ Test
 mode          ``scan_en``,         clocks               resets
               ``test_mode``
 ============  ===================  ===================  ===============================
-``func``      0 and 0              943 and 1,250 ps     functional
+``func``      0 and 0              869 and 1,250 ps     functional
 ``shift``     1 and 1              10 ns both           held inactive (high)
 ============  ===================  ===================  ===============================
 
