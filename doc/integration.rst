@@ -103,8 +103,9 @@ port            edge                    requirement
   reset length.
 * The port budgets below count from the mean clock arrival at the block's
   registers. The block's clock tree is balanced internally, and its insertion
-  delay is part of the Liberty views, so the chip's tree must deliver
-  ``core_clk`` to the neighbours' registers in step with that arrival.
+  delay (section Port budgets) is part of the Liberty views, so the chip's
+  tree must deliver ``core_clk`` to the neighbours' registers in step with
+  that arrival.
 
 Test
 ----
@@ -121,15 +122,16 @@ Every register is on a scan chain except the two stages of each synchronizer,
 and every chain holds one clock domain, so the chains need no lockup latch.
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The kit's scan flop
 has only an inverted output, so a chain may invert. The lengths are those of
-the layouts handed off (top run top-28):
+the layouts handed off (ink-34 in top-41):
 
 ==========  ============  ==============================================  ===========
 chains      clock         registers                                       flops
 ==========  ============  ==============================================  ===========
-0 to 15     ``core_clk``  two per partition, 2i and 2i+1 for ink i        1,641 and
-                                                                          1,586
-16, 17      ``core_clk``  the top's core registers                        778 and 777
-18          ``fab_clk``   the top's fabric registers                      558
+0 to 15     ``core_clk``  two per partition, 2i and 2i+1 for ink i        1,596 and
+                                                                          1,637
+16, 17      ``core_clk``  the top's core registers                        1,045 and
+                                                                          1,044
+18          ``fab_clk``   the top's fabric registers                      562
 ==========  ============  ==============================================  ===========
 
 Port budgets
@@ -152,19 +154,43 @@ hub. Each ink's egress leaves its partition's port register and crosses the
 top through buffers only, down the channels to the notch. The credits come in
 through a port register near the notch, and the mask-load port lands in the
 FIFO's write side beside the west edge. Flat timing of both levels
-(``make top-flat``, top-28 layout) gives these worst slacks against the
+(``make top-flat``, top-41 layout) gives these worst slacks against the
 budgets:
 
 ===================  ================  ==============
 ports                setup at SS       hold at FF
 ===================  ================  ==============
-``in_*`` in          112.8 ps          3.7 ps
-``in_ready``         128.8 ps          139.8 ps
-``egN_credit``       286.1 ps          9.8 ps
-``egN_*`` out        89.3 ps           11.2 ps
-``ml_*`` in          249.6 ps          13.5 ps
-``ml_tready``        412.3 ps          45.8 ps
+``in_*`` in          55.4 ps           13.3 ps
+``in_ready``         47.4 ps           129.7 ps
+``egN_credit``       221.1 ps          13.8 ps
+``egN_*`` out        166.4 ps          9.1 ps
+``ml_*`` in          241.3 ps          12.3 ps
+``ml_tready``        436.8 ps          34.8 ps
 ===================  ================  ==============
+
+Over the whole design the same run reads +1.9 ps of setup at SS, at
+``scan_out[3]`` against its functional budget, and +8.7 ps of hold at FF.
+The ``core_clk`` skew across both levels is 91.6 ps at SS and 50.4 ps at FF,
+against the specification's 100 ps. Sign-off times each level on its own
+extraction, the top with the partition's views:
+
+===================  ===========  ==================  ==========  =============
+level                setup at SS  hold                clock skew  clock latency
+                                                                  at SS
+===================  ===========  ==================  ==========  =============
+partition, ink-34    +20.3 ps     +6.1 ps at TT,      51.7 ps     244.8 ps
+                                  +6.8 ps at FF
+top, top-41          +16.8 ps     +6.6 ps at FF       51.0 ps     549.6 ps
+===================  ===========  ==================  ==========  =============
+
+The skew at the top's port registers is 18.9 ps.
+
+The egress hold at FF has the least margin. Flat timing reads it at +9.1 ps
+and sign-off reads the top's worst hold at +6.6 ps, but the flow's own timing
+of top-41, with the partition's views and the budget reference picked again
+on the routed wires, reads ink 6's egress outputs at -1.2 ps (*Top at 869
+ps*, section Kept cells at 869 ps (DR-32)). The difference is not resolved,
+so the serializer's hold at the notch must stay within the budget's 0 ps.
 
 Partition input minimums
 ------------------------
