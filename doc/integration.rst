@@ -205,7 +205,8 @@ earliest arrival at each partition pin in flat timing of both levels, over
 all eight copies, at FF and SS and in both modes, counted in the same way.
 Each group's minimum is that arrival less 15 ps, rounded down to 5 ps, and at
 most 50 ps at FF and 100 ps at SS, about a register's clock-to-output and one
-buffer at each corner:
+buffer at each corner. Release 1.2 derived the minimums in this way, and
+releases 1.3 and 1.4 keep them:
 
 =====================================  ========  =========  ========  =========  ========
 partition inputs                       hold      earliest   minimum   earliest   minimum
@@ -263,6 +264,38 @@ partition's timing views carry them as hold arcs at each input, one corner a
 view, and the top's flow repairs hold against those arcs; flat timing then
 reads every partition input at both corners (``make top-flat``,
 ``make ink-input-arrival``).
+
+On top-41 ``make ink-input-arrival`` found all 640 arrivals at or above the
+minimums. The earliest arrival of each input over the eight copies:
+
+=================  ==========  ==========
+partition input    earliest    earliest
+                   at FF       at SS
+=================  ==========  ==========
+``px_data``        57.5 ps     125.2 ps
+``px_valid``       79.1 ps     166.6 ps
+``px_next``        103.8 ps    214.8 ps
+``px_region``      111.3 ps    210.9 ps
+``cfg_valid``      58.9 ps     135.2 ps
+``cfg_addr``       102.5 ps    206.0 ps
+``cfg_data``       90.5 ps     179.2 ps
+``mw_valid``       75.9 ps     158.7 ps
+``mw_addr``        76.6 ps     166.5 ps
+``mw_data``        71.8 ps     161.6 ps
+``thin_valid``     86.2 ps     184.0 ps
+``thin_factor``    93.6 ps     194.5 ps
+``thin_region``    110.4 ps    210.2 ps
+``rst_n``          103.8 ps    211.0 ps
+``scan_in``        27.9 ps     58.4 ps
+=================  ==========  ==========
+
+The least margin is 21.8 ps at FF (``mw_data``) and 35.2 ps at SS
+(``px_data``). With these minimums the partition of release 1.4 (ink-34)
+holds 365 hold cells against the specification's bar of 150, and the block
+4,768, 95.6 % of release 1.1's 4,987 against the bar of 60 %. Both bars stand
+open. Minimums derived again from one layout of the top spared the cells,
+but the next layout of the top missed them (*Partition at 869 ps*, section
+Hold cells).
 
 Partition spare cells
 ---------------------
