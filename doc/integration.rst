@@ -300,7 +300,7 @@ Hold cells).
 Partition spare cells
 ---------------------
 
-The partition holds nine clusters of spare cells for metal-only fixes, 126
+The partition holds nine clusters of spare cells for metal-only fixes, 135
 cells or about 1% of its logic, in the logic band south of the mask macros and
 west of the register files, none under or between SRAMs. Each cluster has two
 inverters (INVx2), two NAND2, two NOR2, an AND2, an OR2, an AOI22, an OAI22,
@@ -314,37 +314,42 @@ partition's cluster list with its cell mix. Sign-off's structure check
 (latches, loops, constant outputs, unread inputs, undriven nets, drivers)
 flags none of them, so no ``[[allow]]`` entry lists them.
 
-The clusters of run ink-27, with the mean and the span of the cells' origins,
-as ``scripts/spare_list.py`` lists them from the final DEF:
+The clusters of run ink-34, the partition of release 1.4, with the mean and
+the span of the cells' origins, as ``scripts/spare_list.py`` lists them from
+the final DEF:
 
 =======  ======  ======  ============  ============  =====  =====  ====
 cluster  x (um)  y (um)  x span (um)   y span (um)   gates  flops  ties
 =======  ======  ======  ============  ============  =====  =====  ====
-c0       8.4     3.7     7.8 to 9.0    3.0 to 4.4    13     1      1
-c1       42.8    3.5     42.2 to 43.5  3.0 to 4.4    13     1      1
-c2       77.0    3.7     76.4 to 77.7  3.3 to 4.1    13     1      1
-c3       25.6    10.5    25.1 to 26.2  10.0 to 11.1  13     1      1
-c4       59.7    10.8    59.1 to 60.5  10.3 to 11.1  13     1      1
-c5       94.2    10.7    93.7 to 94.9  10.3 to 11.1  13     1      1
-c6       8.4     17.6    8.1 to 9.0    17.0 to 18.1  13     1      1
-c7       42.8    17.8    42.3 to 43.3  17.0 to 18.4  13     1      1
-c8       76.9    17.8    76.3 to 77.7  17.3 to 18.4  13     1      1
+c0       8.4     3.6     7.9 to 9.2    3.0 to 4.1    13     1      1
+c1       42.8    3.7     42.2 to 43.6  3.3 to 4.1    13     1      1
+c2       76.9    3.6     76.3 to 77.6  3.3 to 4.1    13     1      1
+c3       25.7    10.5    25.1 to 26.2  10.0 to 10.8  13     1      1
+c4       59.8    10.6    59.1 to 60.6  10.3 to 11.1  13     1      1
+c5       94.1    10.6    93.7 to 94.8  10.0 to 11.1  13     1      1
+c6       8.5     17.8    8.0 to 9.3    17.3 to 18.1  13     1      1
+c7       42.9    17.9    42.2 to 43.4  17.3 to 18.4  13     1      1
+c8       76.9    17.7    76.1 to 77.9  17.3 to 17.9  13     1      1
 =======  ======  ======  ============  ============  =====  =====  ====
 
-Release 1.3 (run ink-28) moved none of them and used ten cells of ``c5``.
-The cells left in each cluster are listed in section Release 1.3 ECO.
+Release 1.4's partition is a new layout, so every cluster is whole. The ten
+cells of ``c5`` that release 1.3 used were spent in release 1.2.1's layout
+(section Release 1.3 ECO).
 
 The clock stage takes the spare flops' clock pins off ``core_clk`` before the
-tree is built and joins each to the leaf with the nearest register clock pin
-afterwards, because as sinks of the free tree they drew branches of their own
-across the logic band (*Partition clock power of release 1.2*). In the band
-every register is behind a clock gate, so the clock stage puts every spare
-flop on a gated leaf. Release 1.3 moved ``spare_c5_flop_0``, now the line
-register, to a free-running leaf (section Release 1.3 ECO). The gate's test enable keeps the leaf running in scan shift. In
-functional mode the flop is clocked only while its gate is enabled.
+tree is built, because as sinks of the free tree they drew branches of their
+own across the logic band (*Partition clock power of release 1.2*).
+Afterwards it joins each flop to the free-running leaf of ``core_clk`` with
+the nearest sink, so no clock gate stands between the flop and the tree. A
+fix can therefore load any register from a spare flop, in either mode,
+without moving its clock pin. In the band every functional register is
+behind a clock gate, so the nearest register on a free leaf can lie far off,
+57.9 um from ``spare_c0_flop_0``. Up to release 1.3 the clock stage put every spare flop
+on a gated leaf, and release 1.3's fix had to move the clock pin of
+``spare_c5_flop_0`` to a free leaf first.
 
 ``make spare-clocks`` writes the table below from the final layout of run
-ink-28 (release 1.3), and the same table of the top (``SPARE_INK_BUILD`` and
+ink-34, and the same table of the top (``SPARE_INK_BUILD`` and
 ``SPARE_TOP_BUILD`` name other builds). It walks each spare flop's clock net
 back through buffers and inverters to the first clock gate and on to the clock
 port, and its scan input back through buffers and flops to the chain's scan
@@ -354,45 +359,22 @@ other register of a chain. The nearest free leaf is the net behind no clock
 gate whose register clock pin lies nearest to the flop's clock pin (Manhattan
 distance between pin centres). Spare flops do not count as such registers.
 
-===================  ===========================  =====================================  ============  =====  ============  ===========================  =============
-flop                 clock leaf                   clock gate                             clock         chain  chain clock   nearest free leaf            distance (um)
-===================  ===========================  =====================================  ============  =====  ============  ===========================  =============
-``spare_c0_flop_0``  ``clknet_leaf_0__03613_``    ``u_packer.u_p5_gate.u_cell``          ``core_clk``  0      ``core_clk``  ``clknet_leaf_30_core_clk``  52.9
-``spare_c1_flop_0``  ``clknet_leaf_11__03613_``   ``u_packer.u_p5_gate.u_cell``          ``core_clk``  0      ``core_clk``  ``clknet_leaf_33_core_clk``  35.5
-``spare_c2_flop_0``  ``clknet_leaf_16__03613_``   ``u_packer.u_p5_gate.u_cell``          ``core_clk``  1      ``core_clk``  ``clknet_leaf_33_core_clk``  7.6
-``spare_c3_flop_0``  ``clknet_leaf_1__03616_``    ``u_packer.u_active_gate.u_cell``      ``core_clk``  0      ``core_clk``  ``clknet_leaf_30_core_clk``  33.0
-``spare_c4_flop_0``  ``clknet_leaf_4__03614_``    ``u_packer.u_p4_gate.u_cell``          ``core_clk``  1      ``core_clk``  ``clknet_leaf_33_core_clk``  10.7
-``spare_c5_flop_0``  ``clknet_leaf_35_core_clk``  free-running                           ``core_clk``  1      ``core_clk``  ``clknet_leaf_35_core_clk``  6.7
-``spare_c6_flop_0``  ``clknet_leaf_3__03613_``    ``u_packer.u_p5_gate.u_cell``          ``core_clk``  0      ``core_clk``  ``clknet_leaf_30_core_clk``  38.8
-``spare_c7_flop_0``  ``clknet_leaf_2__03614_``    ``u_packer.u_p4_gate.u_cell``          ``core_clk``  0      ``core_clk``  ``clknet_leaf_33_core_clk``  30.9
-``spare_c8_flop_0``  ``clknet_leaf_2__03621_``    ``u_balancer.u_boundary_gate.u_cell``  ``core_clk``  1      ``core_clk``  ``clknet_leaf_33_core_clk``  6.5
-===================  ===========================  =====================================  ============  =====  ============  ===========================  =============
+===================  ===========================  ============  ============  =====  ============  ===========================  =============
+flop                 clock leaf                   clock gate    clock         chain  chain clock   nearest free leaf            distance (um)
+===================  ===========================  ============  ============  =====  ============  ===========================  =============
+``spare_c0_flop_0``  ``clknet_leaf_25_core_clk``  free-running  ``core_clk``  0      ``core_clk``  ``clknet_leaf_25_core_clk``  57.9
+``spare_c1_flop_0``  ``clknet_leaf_25_core_clk``  free-running  ``core_clk``  0      ``core_clk``  ``clknet_leaf_14_core_clk``  36.1
+``spare_c2_flop_0``  ``clknet_leaf_14_core_clk``  free-running  ``core_clk``  1      ``core_clk``  ``clknet_leaf_14_core_clk``  11.7
+``spare_c3_flop_0``  ``clknet_leaf_25_core_clk``  free-running  ``core_clk``  0      ``core_clk``  ``clknet_leaf_25_core_clk``  38.2
+``spare_c4_flop_0``  ``clknet_leaf_14_core_clk``  free-running  ``core_clk``  1      ``core_clk``  ``clknet_leaf_14_core_clk``  12.1
+``spare_c5_flop_0``  ``clknet_leaf_35_core_clk``  free-running  ``core_clk``  1      ``core_clk``  ``clknet_leaf_35_core_clk``  7.0
+``spare_c6_flop_0``  ``clknet_leaf_25_core_clk``  free-running  ``core_clk``  0      ``core_clk``  ``clknet_leaf_25_core_clk``  43.5
+``spare_c7_flop_0``  ``clknet_leaf_25_core_clk``  free-running  ``core_clk``  0      ``core_clk``  ``clknet_leaf_14_core_clk``  34.7
+``spare_c8_flop_0``  ``clknet_leaf_14_core_clk``  free-running  ``core_clk``  1      ``core_clk``  ``clknet_leaf_14_core_clk``  2.6
+===================  ===========================  ============  ============  =====  ============  ===========================  =============
 
-A gated spare flop serves a metal-only fix as it stands only inside its gate's
-domain, that is, where the new register may hold its value while the gate is
-disabled (``spare_c0_flop_0`` for a change to the packer's P5 registers, for
-example). A fix that needs a free-running register moves the flop's clock pin
-to the nearest free leaf of the table:
-
-* The flop's clock pin, on M1, is cut from the gated leaf, and the free leaf
-  is extended to it. The change touches the local wiring of both leaf nets
-  and the flop's pin, typically M1 to M3 with the vias between them, since
-  the short leaves of ink-27 run on M1 to M3 with a few M4 segments. A move
-  of 30 um or more (``c0``, ``c1``, ``c3``, ``c6``, ``c7``) is likely to take
-  the clock layers M4 to M6 as well, as the longer leaves do.
-* This changes a clock net. The gated leaf loses a sink and the free leaf
-  gains one, so the ECO's own sign-off configuration must allow it in its
-  ``[frozen]`` table. A table that keeps ``clock_tree``, as the release 1.1
-  ECO's did, fails on the moved sink unless the flop is listed under
-  ``except`` with its reason, and ``layers`` must name every metal and via
-  layer that the move touches. The skew and slew of both leaves are then
-  judged again by the ECO's timing checks.
-* The partition's power margin depends on the workload. On ink-26a the
-  sustained workload gave 40.612 mW against the goal of 40.62 mW, and the
-  spare flops' gating gave 10 uW of it (0.0012 mW for the nine flops against
-  0.0116 mW on free leaves). Each flop moved to a free leaf costs about
-  1.2 uW on that workload, and a workload that enables the gates more often
-  leaves less margin.
+The nearest free leaf counts no spare flop, so it can name another leaf than
+the flop's own (``c1`` and ``c7``).
 
 Outline and pins
 ----------------
