@@ -468,11 +468,13 @@ M7.
 
 Nets are planned by class:
 
-* Egress of inks 0 to 7: one BUFx12f under each partition pin, kept from
+* Egress of inks 0 to 7: one driver under each partition pin, kept from
   repair, drives the whole way to the port. Ink 0's drop of 164 um on M7 is
   the longest of the north-east arm, and ink 3's run of about 210 um through
   the column channel the longest of the rest. Even on M4 alone such a run
-  keeps the edge near 230 ps.
+  keeps the edge of a BUFx12f near 230 ps. The plan took BUFx12f for every
+  driver, and since release 1.2.1 each is sized by its run (section Sizes by
+  stage).
 * Hub registers that reach four partitions or more: a BUFx16f beside the
   register and a trunk of BUFx12f along each partition column, at most 170 um
   of wire a stage, kept from repair (``flow/mpa_top/fanout.tcl``). A stage
@@ -625,6 +627,24 @@ The repair repeaters doubled because each partition now has write registers
 of its own next to the router (*Power budget of release 1.2.1*), whose 592
 runs to single partitions repair buffers one by one. They switch about one
 eighth as often as the broadcast that they replace.
+
+Top-41, the top of release 1.4, chooses its kept cells by the same rules,
+and they keep release 1.3's sizes and VT (RVT). Their slack at 869 ps was
+measured on the placed and the routed top before they were kept (*Top at
+869 ps*, section Kept cells at 869 ps (DR-32)):
+
+=================  =====  ===================================================
+class              cells  sizes
+=================  =====  ===================================================
+trunk stages       387    BUFx16f 215, BUFx12f 172
+egress drivers     2,056  BUFx5 1,013, BUFx3 337, BUFx16f 289, BUFx6f 197,
+                          BUFx12f 171, BUFx8 30, BUFx10 19
+=================  =====  ===================================================
+
+Top-41 holds 6,850 repeaters against the bar of 11,000, 1,848 hold cells,
+364 port buffers and 17,163 placed cells without taps and spares against the
+bar of 18,200. SLVT cells make up 13.0 % of the top's cells and 4.9 % of the
+partition's (ink-34), against the specification's 32 %.
 
 Weak points:
 
