@@ -679,11 +679,32 @@ bumps comes on top. ``flow/mpa_top/bumps.py`` writes these points into
 ``signoff/mpa_top.bumps.toml``, and a chip whose bump map differs must run the
 drop analysis again.
 
+Power on the sustained workload, from the sign-off runs of release 1.3
+(ink-28, top-34 and top-35) and of release 1.4 (ink-34, top-41), against the
+goals of the grade (*Power budget of release 1.2.1*, section Release 1.4 at
+869 ps):
+
+=====================================  ===========  ===========  ===========
+power                                  release 1.3  release 1.4  goal
+=====================================  ===========  ===========  ===========
+partition                              40.544 mW    42.701 mW    43.2 mW
+top's own cells, with the ingress      3.437 mW     3.691 mW     4.66 mW
+wire
+block (top run)                        327.77 mW    345.28 mW    350.3 mW
+=====================================  ===========  ===========  ===========
+
+Sign-off counts the top's own cells at 3.670 mW. The second row adds the
+switching of the port-driven ``in_data`` nets, which no instance carries. The
+block's figure is eight partitions and the top's own cells as sign-off counts
+them.
+
 The static IR limit of 3% per rail is shared between the levels: 0.6% inside
 each partition, from its M6 pins, and 2.4% in the top, from the bump feed
-points to the partition pins. Sign-off measured 0.391% in the partition (run
-ink-21) and 2.12% on VDD and 1.92% on VSS in the top (run top-28), 2.51% in
-all, each partition drawing the 40.63 mW of its own sign-off run.
+points to the partition pins. Release 1.4 keeps release 1.3's grid at both
+levels. Sign-off measured 0.417 % in the partition (run ink-34) and 2.224 %
+in the top (run top-41), 2.641 % in all, each partition drawing the
+42.701 mW of its own sign-off run. Release 1.3 measured 2.50 % in all. No
+drop analysis was run with the chip's own bump map or package.
 
 Hand-off
 --------
@@ -1089,3 +1110,5 @@ What is estimated
   macro.
 * The macro powers used for the IR analysis (3.0 mW per ``fakeram_256x64``,
   1.5 mW per ``fakeregfile_64x64``) are planning figures.
+* The power figures and the drops (section Supply) rest on those macro
+  powers and on the sustained workload's activity, so they are estimates.
