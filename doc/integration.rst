@@ -730,32 +730,46 @@ file                       contents
 ``LEVEL_pins.txt``         the pin order, as in the committed files below
 =========================  ================================================================
 
-Release 1.3 is a metal-only revision of release 1.2.1. Its hand-off differs
-from release 1.2.1's as follows (run ink-28 in the top of run top-34):
+Release 1.4's views come from the final layouts of ink-34 and top-41, the
+layouts that passed sign-off at ``a2888c4``. No ECO stage takes part in the
+hand-off. Against release 1.3's views:
+
+* Every view of both levels is new, since both levels were laid out again.
+  The GDS, the netlists and the SPEF hold other cells and wires, and the
+  Liberty views and the constraints of both modes time ``core_clk`` at
+  869 ps.
+* Each level's LEF keeps release 1.3's size and pins, and the pin order is
+  unchanged.
+* The port budgets in the constraints, and the partition's input minimums,
+  are unchanged.
+
+Release 1.3 was a metal-only revision of release 1.2.1, and its views came
+from the ECO's build (run ink-28 in the top of run top-34). They differed
+from release 1.2.1's as follows:
 
 * Base layers (wells, fins, gate, active, implants, local interconnect, V0
-  and M1) of both levels are release 1.2.1's. Every cell keeps its master,
+  and M1) of both levels were release 1.2.1's. Every cell kept its master,
   place and orientation.
-* The partition's masks M2, V1, V2, M3, V3 and M4 change, and no other
-  (``make ink-eco-masks``). In the top's GDS they change inside each of the
-  eight partition cells. The top's own layout is release 1.2.1's byte for
-  byte (``make check-base``).
-* ``mpa_ink.v`` and ``mpa_ink.spef`` change with the ten connected spare
-  cells and the 21 routed nets. ``mpa_ink.lef`` has the same pins,
+* The partition's masks M2, V1, V2, M3, V3 and M4 changed, and no other
+  (``make ink-eco-masks``). In the top's GDS they changed inside each of the
+  eight partition cells, and the top's own layout stayed release 1.2.1's
+  byte for byte (``make check-base``).
+* ``mpa_ink.v`` and ``mpa_ink.spef`` changed with the ten connected spare
+  cells and the 21 routed nets. ``mpa_ink.lef`` kept the same pins,
   obstructions and sizes, with the supply pins listed first. The constraints
-  are unchanged.
-* The Liberty views change by at most 2.2 ps. ``eg_valid``'s
-  clock-to-output grows by 1.9 to 2.1 ps at SS and 0.8 to 0.9 ps at FF,
-  because its register shares the clock leaf that gained the line register.
-  Setup of ``px_valid`` moves by 0.23 ps and one egress bit's clock-to-output
+  were unchanged.
+* The Liberty views changed by at most 2.2 ps. ``eg_valid``'s
+  clock-to-output grew by 1.9 to 2.1 ps at SS and 0.8 to 0.9 ps at FF,
+  because its register shared the clock leaf that gained the line register.
+  Setup of ``px_valid`` moved by 0.23 ps and one egress bit's clock-to-output
   by 0.18 ps at SS, and every other arc by 0.01 ps or less, from the
   extraction of the two clock leaves that changed (``make ink-eco-views``
   writes the tables, ``lib_compare_SS.rst`` and the others, beside the
   views).
 * The top's timing views, written with the partition's new views (``make
-  top-eco-views``), change by the same amounts, at most 2.13 ps at SS,
+  top-eco-views``), changed by the same amounts, at most 2.13 ps at SS,
   0.92 ps at FF and 1.33 ps at TT, on the ``eg*_valid`` arcs. The top's LEF
-  and constraints are unchanged.
+  and constraints were unchanged.
 
 The read-back compares the netlist's ports with the LEF pins, the Liberty
 pins and each SPEF's ports, compares the GDS top cell with the LEF macro,
