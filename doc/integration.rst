@@ -896,7 +896,8 @@ cluster        registers that place it
 ``mask_load``  ``u_ml_fifo`` write side (entries, write pointer)
 =============  =========================================================
 
-The table below holds the places on the final layout of run top-34. It is
+The table below holds the places on the final layout of run top-34, the top
+of releases 1.2.1 and 1.3. It was not written again for top-41. It is
 written by ``python3 scripts/spare_table.py build/mpa_top/final.def``, and the
 centre is the mean origin of the cluster's cells.
 
@@ -911,12 +912,12 @@ cluster        near                       clock         centre (um)   inverters 
 =============  =========================  ============  ============  =========  =======  =====  ====  =====  =====
 
 The limiter and credit clusters sit in channels between partitions, because
-the centres of that logic fall on partitions there. On top-34 the chains'
-nearest-neighbour split put the hub's and ingress's eight spare flops on
-chain 16, the limiter's and credit's eight on chain 17, and the four
-``fab_clk`` flops on chain 18. ``make cells``
-counts the 185 cells as their own kind, ``spare``. As in the partition,
-sign-off's structure check flags none of them.
+the centres of that logic fall on partitions there. On top-41 the chains'
+nearest-neighbour split put the limiter's four spare flops on chain 16, the
+hub's, ingress's and credit's twelve on chain 17, and the four ``fab_clk``
+flops on chain 18. ``make cells`` counts the 185 cells as their own kind,
+``spare``. As in the partition, sign-off's structure check flags none of
+them.
 
 The top's clock stage takes its spare flops off the clock for the build, as
 the partition's does, but joins each only to the nearest free-running leaf of
@@ -929,36 +930,38 @@ than chain 18's; ``make spare-clocks`` fails on a copy of top-32 with
 clock (top-33) sign-off's equivalence check left three mask-load spares'
 next states undecided, so the top keeps its spare flops free-running, where
 each can serve any fix as it stands. ``make spare-clocks`` gives them from the
-final layout of run top-34, with the columns of the partition's table:
+final layout of run top-41, with the columns of the partition's table:
 
 ==========================  ===========================  ============  ============  =====  ============  ===========================  =============
 flop                        clock leaf                   clock gate    clock         chain  chain clock   nearest free leaf            distance (um)
 ==========================  ===========================  ============  ============  =====  ============  ===========================  =============
-``spare_credit_flop_0``     ``clknet_leaf_32_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_32_core_clk``  0.4
-``spare_credit_flop_1``     ``clknet_leaf_32_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_32_core_clk``  1.6
-``spare_credit_flop_2``     ``clknet_leaf_32_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_32_core_clk``  0.6
-``spare_credit_flop_3``     ``clknet_leaf_32_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_32_core_clk``  0.5
-``spare_hub_flop_0``        ``clknet_leaf_41_core_clk``  free-running  ``core_clk``  16     ``core_clk``  ``clknet_leaf_41_core_clk``  26.1
-``spare_hub_flop_1``        ``clknet_leaf_41_core_clk``  free-running  ``core_clk``  16     ``core_clk``  ``clknet_leaf_41_core_clk``  24.7
-``spare_hub_flop_2``        ``clknet_leaf_41_core_clk``  free-running  ``core_clk``  16     ``core_clk``  ``clknet_leaf_41_core_clk``  23.4
-``spare_hub_flop_3``        ``clknet_leaf_41_core_clk``  free-running  ``core_clk``  16     ``core_clk``  ``clknet_leaf_41_core_clk``  22.1
-``spare_ingress_flop_0``    ``clknet_leaf_41_core_clk``  free-running  ``core_clk``  16     ``core_clk``  ``clknet_leaf_41_core_clk``  26.5
-``spare_ingress_flop_1``    ``clknet_leaf_41_core_clk``  free-running  ``core_clk``  16     ``core_clk``  ``clknet_leaf_41_core_clk``  25.1
-``spare_ingress_flop_2``    ``clknet_leaf_41_core_clk``  free-running  ``core_clk``  16     ``core_clk``  ``clknet_leaf_41_core_clk``  23.6
-``spare_ingress_flop_3``    ``clknet_leaf_41_core_clk``  free-running  ``core_clk``  16     ``core_clk``  ``clknet_leaf_41_core_clk``  22.2
-``spare_limiter_flop_0``    ``clknet_leaf_22_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_22_core_clk``  1.4
-``spare_limiter_flop_1``    ``clknet_leaf_22_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_22_core_clk``  0.9
-``spare_limiter_flop_2``    ``clknet_leaf_22_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_22_core_clk``  2.3
-``spare_limiter_flop_3``    ``clknet_leaf_22_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_22_core_clk``  2.7
-``spare_mask_load_flop_0``  ``clknet_leaf_9_fab_clk``    free-running  ``fab_clk``   18     ``fab_clk``   ``clknet_leaf_9_fab_clk``    12.5
-``spare_mask_load_flop_1``  ``clknet_leaf_9_fab_clk``    free-running  ``fab_clk``   18     ``fab_clk``   ``clknet_leaf_10_fab_clk``   12.3
-``spare_mask_load_flop_2``  ``clknet_leaf_9_fab_clk``    free-running  ``fab_clk``   18     ``fab_clk``   ``clknet_leaf_10_fab_clk``   12.2
-``spare_mask_load_flop_3``  ``clknet_leaf_9_fab_clk``    free-running  ``fab_clk``   18     ``fab_clk``   ``clknet_leaf_10_fab_clk``   15.8
+``spare_credit_flop_0``     ``clknet_leaf_16_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_16_core_clk``  1.1
+``spare_credit_flop_1``     ``clknet_leaf_16_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_16_core_clk``  1.1
+``spare_credit_flop_2``     ``clknet_leaf_39_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_39_core_clk``  0.7
+``spare_credit_flop_3``     ``clknet_leaf_39_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_39_core_clk``  1.4
+``spare_hub_flop_0``        ``clknet_leaf_53_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_53_core_clk``  48.6
+``spare_hub_flop_1``        ``clknet_leaf_53_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_53_core_clk``  50.0
+``spare_hub_flop_2``        ``clknet_leaf_53_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_53_core_clk``  51.4
+``spare_hub_flop_3``        ``clknet_leaf_53_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_51_core_clk``  50.5
+``spare_ingress_flop_0``    ``clknet_leaf_53_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_53_core_clk``  49.5
+``spare_ingress_flop_1``    ``clknet_leaf_53_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_51_core_clk``  49.1
+``spare_ingress_flop_2``    ``clknet_leaf_53_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_51_core_clk``  47.7
+``spare_ingress_flop_3``    ``clknet_leaf_53_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_51_core_clk``  48.1
+``spare_limiter_flop_0``    ``clknet_leaf_20_core_clk``  free-running  ``core_clk``  16     ``core_clk``  ``clknet_leaf_20_core_clk``  10.2
+``spare_limiter_flop_1``    ``clknet_leaf_20_core_clk``  free-running  ``core_clk``  16     ``core_clk``  ``clknet_leaf_20_core_clk``  11.6
+``spare_limiter_flop_2``    ``clknet_leaf_20_core_clk``  free-running  ``core_clk``  16     ``core_clk``  ``clknet_leaf_20_core_clk``  12.9
+``spare_limiter_flop_3``    ``clknet_leaf_20_core_clk``  free-running  ``core_clk``  16     ``core_clk``  ``clknet_leaf_20_core_clk``  15.5
+``spare_mask_load_flop_0``  ``clknet_leaf_11_fab_clk``   free-running  ``fab_clk``   18     ``fab_clk``   ``clknet_leaf_11_fab_clk``   25.0
+``spare_mask_load_flop_1``  ``clknet_leaf_11_fab_clk``   free-running  ``fab_clk``   18     ``fab_clk``   ``clknet_leaf_11_fab_clk``   26.0
+``spare_mask_load_flop_2``  ``clknet_leaf_11_fab_clk``   free-running  ``fab_clk``   18     ``fab_clk``   ``clknet_leaf_11_fab_clk``   28.3
+``spare_mask_load_flop_3``  ``clknet_leaf_11_fab_clk``   free-running  ``fab_clk``   18     ``fab_clk``   ``clknet_leaf_11_fab_clk``   29.3
 ==========================  ===========================  ============  ============  =====  ============  ===========================  =============
 
 The nearest free leaf counts no spare flop, so it can name another leaf than
-the flop's own. The hub's and ingress's flops share a leaf with functional
-registers 22 to 27 um away, and the mask-load flops one 12 to 16 um away.
+the flop's own. The nearest functional register on a free leaf lies 47.7 to
+51.4 um from the hub's and ingress's flops, 25.0 to 29.3 um from the
+mask-load flops, 10.2 to 15.5 um from the limiter's and within 1.4 um from
+the credit cluster's.
 
 Release 1.1 ECO
 ---------------
