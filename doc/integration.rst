@@ -966,10 +966,13 @@ the credit cluster's.
 Release 1.1 ECO
 ---------------
 
-Release 1.1 changes the limiter's factor (*Interface of the mask allocator*,
-section Coverage and the limiter). The partition does not change, and the top
-is not laid out again: the change goes into the routed top of release 1.0.1
-by a scripted ECO, and every cell of that layout stays where it is.
+Release 1.1 changed the limiter's factor (*Interface of the mask allocator*,
+section Coverage and the limiter). The partition did not change, and the top
+was not laid out again: the change went into the routed top of release 1.0.1
+by a scripted ECO, and every cell of that layout stayed where it was. The
+steps below build from a clone of release 1.1's commit (*Building the mask
+allocator*, section Building each release). The scripts stay in the flow for
+a later change by ECO on the top.
 
 * The released top is laid out again from the release's limiter, kept in
   the folder ``archive/release-1.0.1`` of release 1.1's commit ``728be20``
@@ -1004,44 +1007,50 @@ by a scripted ECO, and every cell of that layout stays where it is.
 Release 1.3 ECO
 ---------------
 
-Release 1.3 adds ``BALANCE.line`` (*Interface of the mask allocator*,
-section Density balancer) in metal alone. Every cell of both levels keeps its
+Release 1.3 added ``BALANCE.line`` (*Interface of the mask allocator*,
+section Density balancer) in metal alone. Every cell of both levels kept its
 master, place and orientation, taps, ties, spares and fill included, so only
-the metal and via masks that the fix needs change. The top's layout does not
-change at all.
+the metal and via masks that the fix needed changed. The top's layout did
+not change at all.
 
-* The base is release 1.2.1's layout, built in ``build/mpa_ink`` from the
+Release 1.4 lays out both levels again from main's RTL, which holds
+``BALANCE.line``, and builds on none of this. The partition's ECO stage stays
+in the flow for later fixes, but its edits name nets of release 1.2.1's
+layout, so a fix on release 1.4's partition replaces them first (*Changes by
+ECO*, section Metal-only ECO of the partition).
+
+* The base was release 1.2.1's layout, built in ``build/mpa_ink`` from the
   partition RTL of release 1.2.1 kept in ``archive/release-1.2.1`` (the
   balancer and the partition's top, the only files that release 1.3
-  changes), and checked against the release's digests.
-* The new logic is mapped by hand onto spare cluster ``c5``, the cluster
-  nearest the balancer's step control (the count-step register stands at
-  100.0, 4.6 um and ``c5`` at 94.2, 10.7 um). Ten of its fourteen cells are
-  used, listed below. The mapping reads only nets of release 1.2.1 that run
-  on M2 to M4, so that no touched net takes M5 or M6 with it.
+  changed), and checked against the release's digests.
+* The new logic was mapped by hand onto spare cluster ``c5``, the cluster
+  nearest the balancer's step control (the count-step register stood at
+  100.0, 4.6 um and ``c5`` at 94.2, 10.7 um). Ten of its fourteen cells were
+  used, listed below. The mapping read only nets of release 1.2.1 that ran
+  on M2 to M4, so that no touched net took M5 or M6 with it.
 * ``flow/mpa_ink/eco.tcl`` checks the driver of every net that the mapping
   reads, moves the pins through odb, times the new paths at SS and FF on
-  placement estimates, and strips the wires of the 21 nets that gained or
-  lost a pin. ``flow/mpa_ink/eco_route.tcl`` routes those nets alone on M2
+  placement estimates, and strips the wires of the nets that gain or lose a
+  pin (21 in release 1.3). ``flow/mpa_ink/eco_route.tcl`` routes those nets alone on M2
   to M4 in a scratch layout in which every other net is held as special
   wiring, and ``scripts/def_splice.py`` copies their routes into the patched
   layout. ``flow/mpa_ink/eco_finish.tcl`` runs the router's rule check over
   the whole partition, extracts and times it. Nothing is placed, added,
   removed or resized.
 * ``make ink-eco-masks`` compares the base and ECO GDS layer by layer. The
-  revision changes M2, V1, V2, M3, V3 and M4 and nothing else, and the step
+  revision changed M2, V1, V2, M3, V3 and M4 and nothing else, and the step
   fails on any other set. Sign-off's ``frozen`` check holds V4 to M9 against
   the base. It counts each new VIA12 on a spare cell's pin as an M1 change,
   so M1 is not held there, although the M1 mask is unchanged.
-* The top's layout is release 1.2.1's byte for byte, and that is the base
-  check's job (``make check-base``: the final DEF byte for byte and the GDS
-  with its write dates zeroed, against the digests of a build of
-  ``bd7a419``). No ``[frozen]`` table can carry it: its start would be the
-  top's own final layout, a comparison that cannot fail, which sign-off
-  refuses. The top's ``[frozen]`` table holds its ports, pins, pin order and
-  outline to release 1.1's interface extract, as at release 1.2.1. Release
-  1.3 asked for a table against the base top instead; that requirement was
-  wrong, and release 1.3.1 corrects it.
+* Release 1.3's top was release 1.2.1's byte for byte, which the base check
+  showed (``make check-base``: the final DEF byte for byte and the GDS with
+  its write dates zeroed, against the digests of a build of ``bd7a419``). No
+  ``[frozen]`` table could carry it: its start would have been the top's own
+  final layout, a comparison that cannot fail, which sign-off refuses. The
+  top's ``[frozen]`` table held its ports, pins, pin order and outline to
+  release 1.1's interface extract, as at release 1.2.1. Release 1.3 asked
+  for a table against the base top instead; that requirement was wrong, and
+  release 1.3.1 corrected it.
 
 .. list-table::
    :header-rows: 1
@@ -1101,14 +1110,14 @@ cells and the 21 routed nets over the partition's east half: the pixel-valid
 and line-start nets come down from the unpacker between the mask macros to
 ``c5``, whose outputs reach the balancer's step control to the east.
 
-The spare flop is the line register. It has no reset pin and only QN, so it
-stores the next line value, the AND with the inverted reset clears it, and
-the gates read QN as the inverted value. Its clock pin moves 6.7 um from the
-factor table's row 16 gate, which a ``BALANCE`` write does not open, to the
-free-running leaf of the other ``BALANCE`` registers. It stays in scan chain
-1 at its place, with its scan input and enable unchanged.
+The spare flop became the line register. It has no reset pin and only QN,
+so it stored the next line value, the AND with the inverted reset cleared
+it, and the gates read QN as the inverted value. Its clock pin moved 6.7 um
+from the factor table's row 16 gate, which a ``BALANCE`` write does not
+open, to the free-running leaf of the other ``BALANCE`` registers. It stayed
+in scan chain 1 at its place, with its scan input and enable unchanged.
 
-Spare cells left after release 1.3:
+Spare cells left after release 1.3, in release 1.2.1's layout:
 
 =======  ==========================================  =====  =====
 cluster  left                                        gates  flops
