@@ -42,7 +42,9 @@ interface extract.
 
 Two bars of the specification stand open in this release, the partition's
 and the block's hold cells (section Partition input minimums). Neither
-changes what the block needs from its neighbours.
+changes what the block needs from its neighbours. The egress hold at FF
+passes sign-off and flat timing with little margin, and the flow's own
+timing reads it just below 0 (section Port budgets).
 
 What the block needs from its neighbours
 ----------------------------------------
