@@ -40,8 +40,8 @@ size step down may add to a driver, so no size had to grow for 869 ps, and
 the drivers stay RVT, the slowest flavor, which also spares leakage. The
 egress hold at FF is what binds: ink 6's BUFx5 drivers read -1.2 ps here,
 while sign-off, which times the same top with the partition's views on its
-own extraction, read the top's worst hold at +10.6 ps, and flat timing reads
-the egress outputs at +9.1 ps. A smaller or slower driver would help hold,
+own extraction, read the top's worst hold at +6.6 ps (top-41; +10.6 ps on
+top-40), and flat timing reads the egress outputs at +9.1 ps. A smaller or slower driver would help hold,
 but the sizes stand at the least energy within the slew limit, so none was
 changed. The egress closes with its drivers, so the spare latency cycle and
 the egress retiming stage stay unspent (DR-33).
