@@ -1,3 +1,80 @@
+Release 1.4
+===========
+
+Release 1.4 is commit ``300aee8``, the 1.15 GHz grade: both levels laid out
+again at 869 ps (ink-34, top-41). In a fresh clone of it, with no build
+folder, ``make signoff``, then ``make handoff``, then the sign-off command
+with ``--release`` on each level ran in that order (started 09:27 UTC on
+2026-12-27, ended 10:58). Documents were edited and one CI run (``make ci`` from a clone of
+``135d729``) ran beside it.
+
+make signoff
+------------
+
+2,915 s in all, 19 of 19 steps passed. The partition built from its RTL to
+GDS and views in 53 s and the top in 132 s; both final DEFs equal those of
+ink-34 and top-41 byte for byte.
+
+.. code-block:: text
+
+   SIGNOFF PASS mpa_ink: 30 passed; not applicable: antenna, rebuilt, levels, faults [761 s]
+   SIGNOFF PASS mpa_top: 33 passed; not applicable: antenna [1752 s]
+   macros: PASS     floorplan: PASS (both levels, partition at 52.31 %)   scan: PASS (both levels)
+   reset: PASS      bound: PASS     slvt: PASS (4.9 %, 13.0 %)
+   channels: PASS (widest 11.988 um)   ir: PASS (2.641 % of 3.0)
+   flat func SS: setup 1.9 ps, hold 22.1 ps, skew 91.6 ps
+   flat func FF: setup 209.7 ps, hold 8.7 ps, skew 50.4 ps
+   input-budgets: PASS 640 arrivals at or above the partition's minimums
+   pin-order: PASS mpa_ink, 439 ports; mpa_top, 2443 ports    spares: PASS    handoff: PASS mpa_ink, mpa_top
+   signoff: 19 passed, 0 failed
+
+The partition's ``frozen`` check held its ports, pins, pin order and outline
+to release 1.3's extract, the top's to release 1.1's, 4 of 4 each. The
+record check now passes at both levels against the figures recorded from
+ink-34 and top-41.
+
+make handoff
+------------
+
+54 s, PASS for both levels, every view read back, both GDS inside their
+outlines.
+
+--release
+---------
+
+.. code-block:: text
+
+   SIGNOFF PASS mpa_ink: 30 passed; not applicable: antenna, rebuilt, levels, faults   [895 s]
+   SIGNOFF PASS mpa_top: 33 passed; not applicable: antenna   [1588 s]
+
+The partition passes with ``frozen`` 4 of 4, goals 2 of 2 (power 42.701 mW
+of at most 43.2, die area), record 17 of 17, mutants by the first bench alone
+29 of 30 and 20 of 20, setup +20.3 ps at SS, hold +6.1 ps (at TT), IR drop
+0.417 %. The top passes with ``frozen`` 4 of 4 against release 1.1's
+extract, ``levels`` on the partition's run, goals 6 of 6 (block power 345.28
+mW of at most 350.3, 17,348 placed cells with the 185 spares of at most
+18,385, throughput 16, latency 8, loop 7, die area), faults 10 of 10, record
+18 of 18, mutants by the first bench alone 27 of 30 and 19 of 20, setup
++16.8 ps, hold +6.6 ps, IR drop 2.224 %.
+
+The mutants that the first bench misses at a release: in the partition,
+``g_bank[1].reading`` stuck at 1 in the high half's enable; at the top, the
+limiter's ``~reset_n`` stuck at 0 in a row gate's enable, a factor-table row
+gate's clock inverted, ``scan_en`` stuck at 0 in a gate's test enable, and
+(control) the balancer's reset inverted in a mask-reader gate's enable. The
+bench is locked for this release, so no test was added; release 1.3.1's
+top missed one fewer of its own set.
+
+The two hold-cell bars stand open in ``signoff/pending`` under keys of the
+project's own, which the sign-off command does not judge: the partition's
+365 hold cells against 150, and the block's 4,768, 95.6 % of release 1.1's,
+against 60 % (*Partition at 869 ps*, section Hold cells).
+
+Not run for the release: a drop analysis with the chip's own bump map or
+package, and release 1.3.1's own sign-off in a clone made where no locked
+limits lie beside it (only its lock check was run there, which was not
+applicable, as the building notes say).
+
 Release 1.3.1
 =============
 
