@@ -41,6 +41,13 @@ review*, section Plan review of release 1.4, DR-30 to DR-35):
   metal-only ECO stage of release 1.3 stays for later fixes and is not part of
   it.
 
+Release 1.4 is commit ``300aee8``. In a fresh clone of it, with no build
+folder, ``make signoff`` passed 19 of 19 steps in 2,915 s, ``make handoff``
+passed, and the sign-off command with ``--release`` passed on both levels,
+with both final DEFs equal to those of ink-34 and top-41 (``runs/release.rst``).
+The partition's and the block's hold-cell bars stay open in
+``signoff/pending``.
+
 Targets of release 1.4
 ----------------------
 
@@ -263,6 +270,10 @@ Open and weak points
   placed from the netlist (172 against 412 in one flow); we did not find why.
 * Release 1.3's metal-only ECO stage is kept but not run; it applies only to
   release 1.2.1's routed partition, and a later fix replaces its edits.
+* Mutants at a release, by the first bench alone: partition 29 of 30 and 20
+  of 20, top 27 of 30 and 19 of 20, one fewer than release 1.3.1's top. The
+  bench is locked for this release, so the survivors (``runs/release.rst``)
+  got no new test.
 * Bit 14 of the balancer's count is out of every run's reach, and the top's
   spare cells are untested in use.
 * ``line`` is read twice for a step, with the beat and one slot later, so a
