@@ -679,6 +679,16 @@ stuck at 0 in ``step`` (partition, ``+test=wrap``), the whole condition
 mutants of the new logic made by hand are in the run record: 27 are caught,
 each by ``+test=balance``, and three change no output.
 
+Release 1.4 moved the draw again, since ``rtl/mpa_balancer.sv`` changed for
+DR-30. In its release run (``runs/release.rst``) the design's own bench
+alone catches 29 of 30 and 20 of 20 at the partition and 27 of 30 and 19 of
+20 at the top. The partition's survivor is ``rtl/mpa_mask_reader.sv:68``, as
+before. The top's are the three above that only the second bench catches and
+the limiter's ``~reset_n`` stuck at 0 in the enable of a limit-table row's
+gate (``rtl/mpa_limiter.sv:68``). The mutant check with the second bench
+was not run on release 1.4's draw, and the bench is locked for this release,
+so the last survivor got no new test.
+
 Sign-off checks that do not apply
 ---------------------------------
 
