@@ -271,9 +271,9 @@ Open and weak points
 * Release 1.3's metal-only ECO stage is kept but not run; it applies only to
   release 1.2.1's routed partition, and a later fix replaces its edits.
 * Mutants at a release, by the first bench alone: partition 29 of 30 and 20
-  of 20, top 27 of 30 and 19 of 20, one fewer than release 1.3.1's top. The
-  bench is locked for this release, so the survivors (``runs/release.rst``)
-  got no new test.
+  of 20, top 27 of 30 and 19 of 20, one fewer than release 1.3.1's top; with
+  the second bench both levels catch all. The bench is locked for this
+  release, so the survivors (``runs/release.rst``) got no new test.
 * Bit 14 of the balancer's count is out of every run's reach, and the top's
   spare cells are untested in use.
 * ``line`` is read twice for a step, with the beat and one slot later, so a

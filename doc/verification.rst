@@ -685,9 +685,10 @@ alone catches 29 of 30 and 20 of 20 at the partition and 27 of 30 and 19 of
 20 at the top. The partition's survivor is ``rtl/mpa_mask_reader.sv:68``, as
 before. The top's are the three above that only the second bench catches and
 the limiter's ``~reset_n`` stuck at 0 in the enable of a limit-table row's
-gate (``rtl/mpa_limiter.sv:68``). The mutant check with the second bench
-was not run on release 1.4's draw, and the bench is locked for this release,
-so the last survivor got no new test.
+gate (``rtl/mpa_limiter.sv:68``). With the second bench, as ``make signoff``
+runs the check, both levels catch 30 of 30 and 20 of 20 (sign-off runs of
+ink-34 and top-41). The bench is locked for this release, so the limiter's
+survivor got no test in the design's own bench.
 
 Sign-off checks that do not apply
 ---------------------------------
