@@ -7,6 +7,15 @@ TOP_RTL ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sy
 TOP_LAYOUT_RTL ?= $(TOP_RTL)
 TOP_SDC := constraints/mpa_top.sdc
 
+# OUTLINE
+# The L's floorplan and bump plan unless a derivative names its own (flow/mpa_wide.mk).
+TOP_FLOORPLAN ?= flow/mpa_top/floorplan.tcl
+TOP_BUMP_OPTIONS ?=
+TOP_BUMPS_COMMITTED ?= signoff/mpa_top.bumps.toml
+TOP_README_IMAGE ?= doc/images/mpa_top.png
+TOP_SIGNOFF_CONFIG ?= signoff/mpa_top.toml
+TOP_SETTINGS ?=
+
 # LAYOUT FOLDER
 # Every layout stage of the top writes into the top's build folder.
 TOP_BASE := $(TOP_BUILD)
@@ -16,7 +25,7 @@ TOP_VIEWS ?= $(INK_VIEWS)
 TOP_ABSTRACT := $(TOP_VIEWS)/mpa_ink.lef
 TOP_PARTITION := INK_LEF=$(TOP_ABSTRACT) INK_LIB=$(TOP_VIEWS)/mpa_ink_SS.lib
 TOP_COMMON := tools/tools.mk tools/mpa_top.mk tools/layout.tcl flow/common/asap7.tcl flow/common/stage.tcl \
-  flow/mpa_top/setup.tcl $(TOP_SDC) $(CLOCK_PERIODS) $(TOP_ABSTRACT) $(TOP_VIEWS)/mpa_ink_SS.lib
+  flow/mpa_top/setup.tcl $(TOP_SETTINGS) $(TOP_SDC) $(CLOCK_PERIODS) $(TOP_ABSTRACT) $(TOP_VIEWS)/mpa_ink_SS.lib
 
 .PHONY: top-flat top top-views top-synth top-floorplan top-pdn top-scan top-place top-clock top-route top-base \
   top-final top-gds top-signoff top-picture top-clean
@@ -34,7 +43,7 @@ top-base: $(TOP_BASE)/final.def
 top-final: $(TOP_BUILD)/final.def
 top-gds: $(TOP_BUILD)/final.gds $(TOP_BUILD)/bumps.toml
 top-signoff: top-gds
-	signoff run signoff/mpa_top.toml
+	signoff run $(TOP_SIGNOFF_CONFIG)
 top-picture: $(TOP_BUILD)/floorplan.png $(TOP_BUILD)/congestion.png
 top-clean:
 	rm -rf $(TOP_BUILD)
@@ -44,7 +53,7 @@ top-clean:
 TOP_SYNTH_INPUTS := $(TOP_DESIGN) $(TOP_SDC) $(CLOCK_PERIODS) $(TOP_VIEWS)/mpa_ink_SS.lib tools/mpa_top_synth.tcl tools/mpa_top.mk flow/common/asap7.tcl
 $(TOP_BUILD)/synth.key: $(TOP_LAYOUT_RTL) $(TOP_SYNTH_INPUTS) FORCE
 	$(update_key)
-$(TOP_BASE)/floorplan.key: $(TOP_BASE)/synth.v flow/mpa_top/floorplan.tcl $(TOP_COMMON) FORCE
+$(TOP_BASE)/floorplan.key: $(TOP_BASE)/synth.v $(TOP_FLOORPLAN) flow/common/edge_pins.tcl $(TOP_COMMON) FORCE
 	$(update_key)
 $(TOP_BASE)/pdn.key: $(TOP_BASE)/floorplan.def flow/mpa_top/pdn.tcl $(TOP_COMMON) FORCE
 	$(update_key)
@@ -79,7 +88,7 @@ $(TOP_BUILD)/files.txt: $(TOP_BUILD)/synth.v ;
 
 # LAYOUT STAGES
 $(TOP_BASE)/floorplan.def: $(TOP_BASE)/floorplan.key
-	$(call top_stage,floorplan)
+	$(call top_stage,floorplan,$(TOP_FLOORPLAN))
 $(TOP_BASE)/pdn.def: $(TOP_BASE)/pdn.key
 	$(call top_stage,pdn)
 	@grep -E '^grid:' $(TOP_BASE)/logs/pdn.log
@@ -202,12 +211,13 @@ top-eco-arrival: $(TOP_BUILD)/final.def $(INK_ECO_FINAL)
 
 # BUMP FEED POINTS
 # Sign-off compares the committed list with this one, so the list follows the bump plan.
-$(TOP_BUILD)/bumps.toml: flow/mpa_top/bumps.py
+$(TOP_BUILD)/bumps.toml: flow/mpa_top/bumps.py FORCE
 	@mkdir -p $(dir $@)
-	python3 $< $@
+	python3 $< $(TOP_BUMP_OPTIONS) $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 .PHONY: top-bumps
 top-bumps: $(TOP_BUILD)/bumps.toml
-	cp $< signoff/mpa_top.bumps.toml
+	cp $< $(TOP_BUMPS_COMMITTED)
 
 # VIEWS FOR THE CHIP
 # As for the partition: Liberty at each corner in a session of its own, from the
@@ -324,7 +334,8 @@ model-derate: scripts/model_derate.tcl scripts/model_derate.py
 define top_stage
 	@mkdir -p $(TOP_BASE)/logs
 	rm -f $@
-	MODE=flow BUILD_DIR=$(TOP_BASE) $(TOP_PARTITION) $(call run_layout,flow/mpa_top/$(1).tcl,$(TOP_BASE)/logs/$(1).log) \
+	MODE=flow BUILD_DIR=$(TOP_BASE) TOP_SETTINGS=$(TOP_SETTINGS) $(TOP_PARTITION) \
+	  $(call run_layout,$(or $(2),flow/mpa_top/$(1).tcl),$(TOP_BASE)/logs/$(1).log) \
 	  > /dev/null 2>&1 || { tail -30 $(TOP_BASE)/logs/$(1).log; rm -f $@; exit 1; }
 	@$(call check_layout_log,$(TOP_BASE)/logs/$(1).log) || { rm -f $@; exit 1; }
 endef
@@ -349,7 +360,7 @@ top-eco-picture: $(TOP_ECO_BUILD)/final.def flow/mpa_top/eco_picture.tcl
 # The routed top, drawn at 1 um a pixel for the README.
 .PHONY: top-readme-picture
 top-readme-picture: $(TOP_BUILD)/final.def flow/mpa_top/picture.tcl
-	BUILD_DIR=$(TOP_BUILD) INK_LEF=$(TOP_ABSTRACT) STAGE=final RESOLUTION=1.0 IMAGE=doc/images/mpa_top.png \
+	BUILD_DIR=$(TOP_BUILD) INK_LEF=$(TOP_ABSTRACT) STAGE=final RESOLUTION=1.0 IMAGE=$(TOP_README_IMAGE) \
 	  $(call run_picture,flow/mpa_top/picture.tcl) > $(TOP_BUILD)/logs/picture_readme.log 2>&1
 
 # IR DROP PATH
@@ -391,6 +402,18 @@ top-egress: scripts/egress_repeaters.tcl
 	  || { tail -20 $(TOP_BASE)/logs/egress_$(EGRESS_STAGE).log; exit 1; }
 	@$(call check_layout_log,$(TOP_BASE)/logs/egress_$(EGRESS_STAGE).log)
 	@grep '^egress:' $(TOP_BASE)/logs/egress_$(EGRESS_STAGE).log
+
+# EGRESS HOLD BEFORE THE TREE
+# Each ink's worst egress hold at FF on the placed top, less the partition's insertion
+# delay, which a balanced tree takes back. The placed stage is read, never rebuilt.
+.PHONY: top-egress-hold
+top-egress-hold: scripts/egress_hold_placed.tcl
+	@test -s $(TOP_BASE)/place.odb || { echo "egress hold: no $(TOP_BASE)/place.odb"; exit 1; }
+	MODE=func BUILD_DIR=$(TOP_BASE) $(TOP_PARTITION) \
+	  $(call run_layout,$<,$(TOP_BASE)/logs/egress_hold_place.log) > /dev/null 2>&1 \
+	  || { tail -20 $(TOP_BASE)/logs/egress_hold_place.log; exit 1; }
+	@$(call check_layout_log,$(TOP_BASE)/logs/egress_hold_place.log)
+	@grep '^egress hold:' $(TOP_BASE)/logs/egress_hold_place.log
 
 # EGRESS PICTURE
 # The southwest arm at placement or on the final layout (EGRESS_PICTURE_STAGE), each far

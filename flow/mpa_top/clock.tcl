@@ -98,7 +98,6 @@ estimate_parasitics -placement
 # budget at FF, so such a partition is clocked one buffer later, about 20 ps at SS and
 # 10 ps at FF. The longer drops need that time for setup at SS and keep the balanced clock.
 set ink_clock_buffer BUFx12f_ASAP7_75t_R
-set short_drop 20.0
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
@@ -112,7 +111,7 @@ foreach inst [$block getInsts] {
   if {[$port_box xMin] < [$box xMin] || [$port_box xMax] > [$box xMax]} continue
   set drop [expr {($pin_y - [$port_box yMax]) / double($units)}]
   puts [format "clock: %s egress drop %.1f um" $name $drop]
-  if {$drop >= $short_drop} continue
+  if {$drop >= $short_drop || $short_drop_fix ne "clock"} continue
   lassign [[$inst findITerm core_clk] getAvgXY] found x y
   insert_buffer -buffer_cell $ink_clock_buffer -load_pins [get_pins $name/core_clk] \
     -buffer_name clkbuf_$name -net_name clknet_$name \

@@ -93,45 +93,47 @@ foreach blockage $channel_blockages {
 # partitions, which leaves the busy head wire long. Each is moved next to the register it
 # is loaded from (head_data for the data, half_address for the address), so that only its
 # quiet run reaches the partition. Its clock gate follows.
-set write_registers [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[regexp {^u_ml_router\.mw_data\\?\[(\d+)\\?\]} $name -> index]} {
-    set source "u_ml_router.head_data\\\[[expr {$index % 64}]\\\]\$_DFF_P_"
-    set ink [expr {$index / 64}]
-  } elseif {[regexp {^u_ml_router\.mw_addr\\?\[(\d+)\\?\]} $name -> index]} {
-    set source "u_ml_router.half_address\\\[[expr {$index % 10}]\\\]\$_DFFE_PP_"
-    set ink [expr {$index / 10}]
-  } else {
-    continue
+if {$write_registers_at_source} {
+  set write_registers [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^u_ml_router\.mw_data\\?\[(\d+)\\?\]} $name -> index]} {
+      set source "u_ml_router.head_data\\\[[expr {$index % 64}]\\\]\$_DFF_P_"
+      set ink [expr {$index / 64}]
+    } elseif {[regexp {^u_ml_router\.mw_addr\\?\[(\d+)\\?\]} $name -> index]} {
+      set source "u_ml_router.half_address\\\[[expr {$index % 10}]\\\]\$_DFFE_PP_"
+      set ink [expr {$index / 10}]
+    } else {
+      continue
+    }
+    set anchor [$block findInst $source]
+    if {$anchor eq "NULL"} {
+      error "mask write: no $source for $name"
+    }
+    lassign [$anchor getLocation] x y
+    $inst setLocation $x [expr {$y + ($ink - 4) * $row_height}]
+    dict lappend write_registers $ink $inst
   }
-  set anchor [$block findInst $source]
-  if {$anchor eq "NULL"} {
-    error "mask write: no $source for $name"
+  foreach ink [dict keys $write_registers] {
+    set sum_x 0
+    set sum_y 0
+    set registers [dict get $write_registers $ink]
+    foreach inst $registers {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set gate [$block findInst "u_ml_router.g_write\\\[$ink\\\].u_write_gate.u_cell"]
+    if {$gate eq "NULL"} {
+      error "mask write: no clock gate for partition $ink"
+    }
+    $gate setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
   }
-  lassign [$anchor getLocation] x y
-  $inst setLocation $x [expr {$y + ($ink - 4) * $row_height}]
-  dict lappend write_registers $ink $inst
+  if {[dict size $write_registers] != 8} {
+    error "mask write: write registers found for [dict size $write_registers] partitions, not 8"
+  }
+  puts "mask write: [llength [concat {*}[dict values $write_registers]]] registers moved to their sources"
 }
-foreach ink [dict keys $write_registers] {
-  set sum_x 0
-  set sum_y 0
-  set registers [dict get $write_registers $ink]
-  foreach inst $registers {
-    lassign [$inst getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set gate [$block findInst "u_ml_router.g_write\\\[$ink\\\].u_write_gate.u_cell"]
-  if {$gate eq "NULL"} {
-    error "mask write: no clock gate for partition $ink"
-  }
-  $gate setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
-}
-if {[dict size $write_registers] != 8} {
-  error "mask write: write registers found for [dict size $write_registers] partitions, not 8"
-}
-puts "mask write: [llength [concat {*}[dict values $write_registers]]] registers moved to their sources"
 
 # SPARE CELLS
 source flow/mpa_top/spares.tcl
@@ -176,6 +178,9 @@ foreach pin $egress_pins {
   set run_x [expr {abs($port_x - $x) / double($units)}]
   set run_y [expr {abs($port_y - $y) / double($units)}]
   set cell [egress_driver [expr {1.1 * ($run_x + $run_y)}] [expr {$run_y > $run_x}]]
+  if {$short_drop_fix eq "driver" && $run_y > $run_x && $run_y < $short_drop} {
+    set cell $short_drop_driver
+  }
   dict incr egress_sizes $cell
   lappend egress_buffers [insert_buffer -buffer_cell $cell -net [get_full_name $net] \
     -location [list [expr {$x / double($units)}] [expr {$y / double($units) - 1.5}]] \

@@ -67,6 +67,21 @@ set strap_width 0.64
 set strap_pitch 10.0
 set strap_offset 2.0
 
+# OUTLINE SETTINGS
+# The L's values. A derivative outline sets its own in a file named by TOP_SETTINGS.
+# The router's write registers for each partition stand next to their sources, so that
+# only their quiet runs reach the partitions (true), or where placement puts them.
+set write_registers_at_source true
+# An egress drop shorter than short_drop um leaves the partition's outputs at the ports too
+# early for hold at FF. The partition is then clocked one buffer later (clock), or its
+# drops are driven by short_drop_driver (driver).
+set short_drop 20.0
+set short_drop_fix clock
+set short_drop_driver HB2xp67_ASAP7_75t_R
+if {[info exists ::env(TOP_SETTINGS)] && $::env(TOP_SETTINGS) ne ""} {
+  source $::env(TOP_SETTINGS)
+}
+
 # Reads the kit at the slow corner, the partition's views, and a saved stage or the netlist.
 # The SRAM views are read too, because the constraints derate them by name.
 proc load_top {stage} {
