@@ -1,0 +1,140 @@
+include = ["signoff/mpa_wide.limits.toml", "signoff/mpa_wide.bumps.toml"]
+design = "designs/mpa_wide.json"
+
+[files]
+synth = "build/mpa_wide/synth.v"
+def = "build/mpa_wide/final.def"
+gds = "build/mpa_wide/final.gds"
+
+# The wide outline has no earlier interface, so its first release carries no [frozen] table.
+
+# Power goal of the 1.15 GHz grade for the top run: eight partitions at their goal of
+# 43.2 mW and the top's own cells at 4.66 mW, which add up to it (power record of
+# release 1.4).
+[[goal]]
+figure = "power_mw"
+max = 350.3
+
+# The L's cell bar: at most 18,200 placed cells without taps and spares, and the 185 spare
+# cells, which sign-off counts as placed
+[[goal]]
+figure = "placed_cells"
+max = 18385
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mpa_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mpa_top.sdc"]
+
+# Hardened partition, eight copies. The levels check needs the partition's own run to
+# pass on the same GDS and RTL, so signoff/mpa_ink.toml signs it off first.
+[[macro]]
+name = "mpa_ink"
+lef = "build/mpa_ink/views/mpa_ink.lef"
+gds = "build/mpa_ink/views/mpa_ink.gds"
+lib = { slow = "build/mpa_ink/views/mpa_ink_SS.lib", typical = "build/mpa_ink/views/mpa_ink_TT.lib", fast = "build/mpa_ink/views/mpa_ink_FF.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/sim/fakeregfile_64x64.v"]
+
+# Bound checks of the clock gates, the mask macro enables and the mask write
+# waits. They reach inside the design, so they run in a bench of their own, on
+# the RTL only.
+[[extra_bench]]
+top = "mpa_tb"
+files = ["model/mpa_model.sv", "tb/mpa_checks.sv", "tb/mpa_tb.sv"]
+plusargs = ["+test=mask +test_pins", "+test=config +seed=1 +test_pins", "+test=core_reset +test_pins", "+test=write_wait"]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ml_fifo.write_gray", "u_ml_fifo.read_gray"]
+reason = "Gray pointers of the mask-load FIFO, one bit changing at a time"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ml_fifo.g_entry*"]
+reason = "FIFO entries, read only after their write pointer has passed its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each released through a two-flop synchronizer in both domains"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["shift"]
+reason = "both resets are held inactive while the chains shift"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's scan flops and chains are put in after the floorplan, and the clock gates' test enable is off in the functional mode"
+
+# Bump feed points, written by flow/mpa_top/bumps.py for the rectangle
+[[rebuilt]]
+committed = "signoff/mpa_wide.bumps.toml"
+built = "build/mpa_wide/bumps.toml"
+
+# Faults planted for the bound checks, run by scripts/bound_check.sh
+[[fault]]
+patch = "tests/cases/faults/gate_clock_inverted.patch"
+command = "bash scripts/bound_check.sh"
+says = "clock pin follows neither core_clk nor fab_clk"
+
+[[fault]]
+patch = "tests/cases/faults/gate_test_enable_cut.patch"
+command = "bash scripts/bound_check.sh"
+says = "test enable 0 with scan_en 1 and test_mode 0"
+
+[[fault]]
+patch = "tests/cases/faults/gate_reset_inverted.patch"
+command = "bash scripts/bound_check.sh"
+says = "core clock gate closed while the core is in reset"
+
+[[fault]]
+patch = "tests/cases/faults/mask_read_idle.patch"
+command = "bash scripts/bound_check.sh"
+says = "ink 0: macros read with no pixel beat due"
+
+[[fault]]
+patch = "tests/cases/faults/ink5_read_idle.patch"
+command = "bash scripts/bound_check.sh"
+says = "ink 5: macros read with no pixel beat due"
+
+[[fault]]
+patch = "tests/cases/faults/mask_read_blocked.patch"
+command = "bash scripts/bound_check.sh"
+says = "ink 0: none read for a pixel beat, expected both halves of one bank"
+
+[[fault]]
+patch = "tests/cases/faults/mask_halves_crossed.patch"
+command = "bash scripts/bound_check.sh"
+says = "ink 0: bank 0 low, bank 1 high read for a pixel beat"
+
+[[fault]]
+patch = "tests/cases/faults/mask_write_held.patch"
+command = "bash scripts/bound_check.sh"
+says = "ink 0: word 0 waits more than 3 cycles along a line"
+
+[[fault]]
+patch = "tests/cases/faults/mask_write_wrong_row.patch"
+command = "bash scripts/bound_check.sh"
+says = "ink 0: word 0 written, word 2 has waited longest"
+
+# The limiter's floor of one drop in sixteen, in the limiter run of the bench
+[[fault]]
+patch = "tests/cases/faults/limit_floor_removed.patch"
+command = "bash scripts/bench_run.sh +test=limiter"
+says = "limit 1, total 17: ink 0 thinned by factor 0, expected 1"
