@@ -16,25 +16,36 @@ proc pass {text} {
 # From the specification's floorplan, scan and routing sections.
 set targets [dict create \
   mpa_ink [dict create \
+    flow mpa_ink \
     utilization {51.0 53.0} \
     keep_out 2.0 \
     top_layer M6 \
     chains 2 \
     unscanned {} \
-    south_pins {eg_valid eg_data*} \
-    north_pins * \
+    pin_sides {south {eg_valid eg_data*} north *} \
     orient {fakeram_256x64 {MY R0} fakeregfile_64x64 {R0}} \
     placed_orient {}] \
   mpa_top [dict create \
+    flow mpa_top \
     utilization {} \
     keep_out 0.0 \
     top_layer M7 \
     chains 19 \
     unscanned {*sync.*} \
-    south_pins {} \
-    north_pins {in_*} \
+    pin_sides {north {in_*}} \
     orient {mpa_ink {R0 MY}} \
-    placed_orient {u_ink0 R0 u_ink1 R0 u_ink2 R0 u_ink3 R0 u_ink4 MY u_ink5 MY u_ink6 MY u_ink7 MY}]]
+    placed_orient {u_ink0 R0 u_ink1 R0 u_ink2 R0 u_ink3 R0 u_ink4 MY u_ink5 MY u_ink6 MY u_ink7 MY}] \
+  mpa_wide [dict create \
+    flow mpa_top \
+    utilization {} \
+    keep_out 0.0 \
+    top_layer M7 \
+    chains 19 \
+    unscanned {*sync.*} \
+    pin_sides {south {eg* core_clk} west {ml_* fab_clk *_rst_n scan_en test_mode scan_in\[18\] scan_out\[18\]}
+      north {in_* scan_in* scan_out*}} \
+    orient {mpa_ink {R0 MY}} \
+    placed_orient {u_ink0 R0 u_ink1 R0 u_ink2 R0 u_ink3 R0 u_ink4 R0 u_ink5 R0 u_ink6 R0 u_ink7 R0}]]
 set target [dict get $targets $level]
 
 # LOAD
@@ -183,12 +194,9 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set expected ""
-  foreach pattern [dict get $target south_pins] {
-    if {[string match $pattern $name]} { set expected south }
-  }
-  if {$expected eq ""} {
-    foreach pattern [dict get $target north_pins] {
-      if {[string match $pattern $name]} { set expected north }
+  dict for {edge patterns} [dict get $target pin_sides] {
+    foreach pattern $patterns {
+      if {$expected eq "" && [string match $pattern $name]} { set expected $edge }
     }
   }
   if {$expected eq ""} continue
@@ -211,7 +219,7 @@ if {$misplaced == 0} {
 # The flow's setup is read for its settings alone.
 set ::env(BUILD_DIR) [file dirname $def_file]
 proc set_thread_count {count} {}
-source flow/$level/setup.tcl
+source flow/[dict get $target flow]/setup.tcl
 set top_layer [lindex [split $signal_layers -] end]
 if {$top_layer ne [dict get $target top_layer]} {
   fail "flow routes signals up to $top_layer, not [dict get $target top_layer]"
