@@ -157,6 +157,33 @@ proc trace_egress {port options} {
     "egress slack, reference early" [ps [expr {$arrival - $early - $budget - $uncertainty}]]
 }
 
+# Registers that the budget reference is picked among, as the constraints pick it,
+# with their mean arrival midway between early and late. One corner a session only.
+proc register_means {} {
+  set count [dict create all 0 top 0]
+  set sum [dict create all 0.0 top 0.0]
+  foreach pin [all_registers -rise_clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+    set cell [get_property $pin instance]
+    if {[get_property $cell is_macro]} continue
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+    set midway [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+    set groups all
+    if {![regexp {^u_ink\d+/} [get_full_name $pin]]} {
+      lappend groups top
+    }
+    foreach group $groups {
+      dict incr count $group
+      dict set sum $group [expr {[dict get $sum $group] + $midway}]
+    }
+  }
+  foreach group {all top} label {"registers for the reference" "the top's own registers"} {
+    if {[dict get $count $group] == 0} {
+      error "readings: no register on core_clk"
+    }
+    row "egress $label" "[dict get $count $group], mean [ps [expr {[dict get $sum $group] / [dict get $count $group]}]]"
+  }
+}
+
 proc worst_egress {options} {
   set path [lindex [find_timing_paths -to [get_ports {eg*_valid eg*_data[*]}] -path_delay min {*}$options] 0]
   if {$path eq ""} {
@@ -300,6 +327,9 @@ if {$reading_level eq "table"} {
   row "egress mode" $mode
   row "egress corners loaded" $corners
   row "egress extraction" [expr {[info exists run] ? "sign-off" : "flow"}]
+  if {$corners eq "FF"} {
+    register_means
+  }
   set port [traced_port $options]
   set trace [trace_egress $port $options]
 
@@ -366,6 +396,7 @@ if {$reading_level eq "table"} {
     row "egress mode" func
     row "egress corners loaded" $corner
     row "egress extraction" [expr {$::env(SIGNOFF_RUNS) ne "" ? "sign-off" : "flow"}]
+    register_means
     foreach {key value} [trace_egress [traced_port {}] {}] {
       row $key $value
     }
