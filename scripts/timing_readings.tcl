@@ -236,6 +236,15 @@ proc clock_spread {} {
     row "spread $label latest" "[ps $last] $last_name"
     set skew($label) [expr {$last - $first}]
   }
+  lassign [ends $functional] - first - last
+  set earlier 0
+  set later 0
+  foreach entry $spares {
+    set time [lindex $entry 1]
+    if {$time < $first} { incr earlier }
+    if {$time > $last} { incr later }
+  }
+  row "spread spares outside the functional spread" "$earlier earlier, $later later"
   row "spread skew, all flops" [ps $skew(all)]
   row "spread skew, functional flops" [ps $skew(functional)]
   row "spread a used spare adds" [ps [expr {$skew(all) - $skew(functional)}]]
