@@ -204,3 +204,126 @@ SLVT share                      9.3 %         13.0 %
 ==============================  ============  ============
 
 Not run on top-41: a drop analysis with the chip's bump map or package.
+
+Egress hold readings
+--------------------
+
+Three timings of top-41 gave three figures for the egress hold at FF: the
+kept-cell table above reads ink 6's BUFx5 drivers at -1.2 ps, sign-off
+passed the top with +6.6 ps of worst hold, and flat timing reads the egress
+at +9.1 ps. We traced the worst end, ``eg6_data[165]``, in each of them with
+``make top-readings``, on ink-34 and top-41 as the release run of 1.4
+(``300aee8``) built them and on that run's sign-off runs of both levels
+(``TOP_BUILD``, ``INK_BUILD`` and ``READINGS_SIGNOFF`` set to its build). The
+layouts and runs were only read. The columns are the kept-cell report's
+session (FF alone, ``func``), the layout stages' session (SS and FF, the
+flow's mode), the top on sign-off's extraction with sign-off's reference,
+flat timing, and flat timing on sign-off's extraction of both levels. All
+figures are in ps at FF:
+
+===============================  ========  ========  ========  ========  ==========
+stage                            kept-     layout    sign-off  flat      flat,
+                                 cell      stages                        sign-off's
+                                 report                                  extraction
+===============================  ========  ========  ========  ========  ==========
+clock at ``u_ink6``              133.65    133.65    137.71    137.12    141.11
+partition, clock to output       147.58    147.58    147.50    142.21    141.76
+driver (BUFx5)                   19.66     19.66     19.47     19.80     19.56
+wire to the port                 5.19      5.19      5.33      5.19      5.33
+port arrival                     306.08    306.08    310.01    304.32    307.76
+budget (``-min``)                0         30        0         0         0
+hold uncertainty                 8         8         8         8         8
+reference, late less credit      299.33    299.21    301.91    287.27    288.34
+slack                            -1.25     +28.88    +0.10     +9.06     +11.42
+slack, reference early           +32.93    +2.84     +33.42    +43.10    +42.45
+===============================  ========  ========  ========  ========  ==========
+
+The partition's clock and clock-to-output are the view's from its clock pin,
+and in flat timing the netlist's from its root clock buffer. The budget
+reference is the register nearest the mean clock arrival, picked on each
+session's own wires:
+
+==========================  ==========================================  ==============
+reading                     reference register                          early, late
+==========================  ==========================================  ==============
+kept-cell report            ``u_ml_router.mw_data[369]``                265.15, 302.75
+layout stages               ``u_ml_router.mw_data[251]``                265.24, 302.63
+sign-off                    ``u_ml_router.mw_addr[64]``                 268.59, 305.32
+flat                        ``u_ink0/u_packer.p4_passes[184]``          253.22, 290.69
+flat, sign-off's            ``u_ink4/u_mask_queue.g_entry[1].word[7]``  257.31, 295.21
+extraction
+==========================  ==========================================  ==============
+
+From the report of the run:
+
+.. code-block:: text
+
+   readings flow: egress slack, reference late: -1.25
+   readings signoff: egress sign-off's reference midway: 286.94
+   readings signoff: egress sign-off's slack: 33.37
+   readings signoff: egress sign-off's worst hold: 6.65 u_ingress.px_data[219]$_DFF_P_/D
+   readings flat: egress reference register: u_ink0/u_packer.p4_passes[184]$_DFF_P_
+   readings flat: egress slack, reference late: 9.06
+
+The three figures differ for two reasons.
+
+* The budget reference. The top timed with the partition's views picks it
+  among its own 2,101 registers, flat timing among the 28,013 clock pins of
+  both levels. At FF the top's registers sit 12.0 ps later on average
+  (mean midway arrival 283.95 against 271.95 ps), and the kept-cell report's
+  reference arrives 12.06 ps after flat timing's. The view's clock-to-output
+  ends 1.90 ps after the netlist's, which gives back 1.76 ps at the port:
+  -1.25 + 12.06 - 1.76 = +9.05 ps.
+* Sign-off's timer counts an output's hold from the reference's early
+  arrival and gives no reconvergence credit, where the layout tool takes the
+  late arrival less the credit. Sign-off's own reference midway (286.94 ps)
+  agrees with the layout tool's on the same extraction (286.95 ps), and its
+  slack for the port (+33.37 ps) with the layout tool's early reading
+  (+33.42 ps). Three more ports, each named in ``READINGS_PORT`` for the
+sign-off reading alone, agree within 0.06 ps (``eg6_data[186]``
+  +33.33 against +33.38 ps, ``eg0_data[117]`` +66.07 against +66.13 ps,
+  ``eg2_data[119]`` +41.62 against +41.67 ps). Sign-off's +6.6 ps of the
+  release record is its worst hold of the top, the ingress pair
+  ``u_ingress.t1_data[219]`` to ``u_ingress.px_data[219]``, and not an
+  egress path.
+
+Neither the views nor the corners nor the extraction explains the gap. A
+session with SS and FF loaded gives the fast view's clock-to-output at FF,
+the same 147.58 ps as a session with FF alone. Sign-off's extraction, with
+sign-off's pick of the reference, moves the top's reading by +1.35 ps, and
+the flat one by +2.36 ps. The layout stages read +28.88 ps because the
+flow's mode leaves 30 ps of the hold to the serializer, so none of them saw
+the miss.
+
+Flat timing holds for the chip, at +9.06 ps. The budgets count from the mean
+clock arrival at all the block's registers, to which the chip's tree is
+balanced, and the reference stands for the serializer's capture clock, which
+a hold check takes late. The integration notes carry the finding (*Integration
+of the mask allocator*, section Port budgets).
+
+===============================  ==================  ================================
+reading                          recorded            traced at ``eg6_data[165]``
+===============================  ==================  ================================
+kept-cell report                 -1.2 ps             -1.25 ps
+sign-off of the top              +6.6 ps, read as    +33.37 ps (+6.65 ps is the
+                                 the egress          ingress pair)
+flat timing                      +9.1 ps             +9.06 ps
+===============================  ==================  ================================
+
+The same run gives the flat spread of ``core_clk`` without the spare flops:
+87.0 ps at SS and 50.4 ps at FF, against 91.6 and 50.4 ps with them. At SS
+eight spares arrive after the latest functional register (610.7 ps), the
+latest of them ``spare_ingress_flop_3`` at 615.3 ps, and none before the
+earliest. At FF none lies outside. On sign-off's extraction of both levels
+the FF spread is 57.9 ps, spares or not.
+
+Not checked: ``make top-kept-cells`` was not run again, since its session is
+the first column's. The other outputs of the top and their setup were not
+traced. In the partition's sign-off run of the same release, the setup
+report of ``eg_data[197]`` also counts from the reference's late arrival, on
+the side of the data path, so sign-off's output figures may be optimistic at
+setup too. The top's hand-off model was not timed against these figures
+(``make model-check``). No layout was made and no script of the flow changed.
+Flat timing's 28,013 clock pins include the 48 SRAMs', which the constraints'
+helper does not recognise as macros in a flat session. A separate session on
+the same layouts, not kept, put the mean without them 0.04 ps later.
