@@ -43,8 +43,9 @@ interface extract.
 Two bars of the specification stand open in this release, the partition's
 and the block's hold cells (section Partition input minimums). Neither
 changes what the block needs from its neighbours. The egress hold at FF
-passes sign-off and flat timing with little margin, and the flow's own
-timing reads it just below 0 (section Port budgets).
+has the least margin, +9.1 ps in flat timing, which is the reading that
+holds for the chip. The flow's kept-cell report reads it at -1.2 ps because
+it counts the budget from the top's own registers (section Port budgets).
 
 What the block needs from its neighbours
 ----------------------------------------
@@ -173,8 +174,30 @@ ports                setup at SS       hold at FF
 Over the whole design the same run reads +1.9 ps of setup at SS, at
 ``scan_out[3]`` against its functional budget, and +8.7 ps of hold at FF.
 The ``core_clk`` skew across both levels is 91.6 ps at SS and 50.4 ps at FF,
-against the specification's 100 ps. Sign-off times each level on its own
-extraction, the top with the partition's views:
+against the specification's 100 ps. It counts every flop on ``core_clk``,
+the 88 spare flops of both levels included, and at SS its latest flop is a
+spare. The functional registers alone spread as follows (late arrivals,
+``make top-readings`` on top-41 and ink-34):
+
+======  ====================================  ====================================  ==========  ===========
+corner  earliest register                     latest register                       functional  with the
+                                                                                    skew        spare flops
+======  ====================================  ====================================  ==========  ===========
+SS      ``u_ink6/u_mask_reader.p2_rank[47]``  ``u_ink2/u_mask_reader.p2_rank[67]``  87.0 ps     91.6 ps
+        at 523.7 ps                           at 610.7 ps
+FF      ``u_ink6/u_packer.history[261]``      ``u_ink2/u_mask_reader.p2_rank[67]``  50.4 ps     50.4 ps
+        at 270.5 ps                           at 320.9 ps
+======  ====================================  ====================================  ==========  ===========
+
+At SS eight spare flops arrive after the latest functional register, those
+of the hub and ingress clusters on ``clknet_leaf_53_core_clk``, the latest
+at 615.3 ps. A fix that uses one of them adds up to 4.6 ps to the
+functional spread and leaves 8.4 ps of the 100 ps. At FF every spare flop
+arrives within the functional spread (the latest at 320.7 ps), and a used
+spare adds nothing.
+
+Sign-off times each level on its own extraction, the top with the
+partition's views:
 
 ===================  ===========  ==================  ==========  =============
 level                setup at SS  hold                clock skew  clock latency
@@ -187,12 +210,44 @@ top, top-41          +16.8 ps     +6.6 ps at FF       51.0 ps     549.6 ps
 
 The skew at the top's port registers is 18.9 ps.
 
-The egress hold at FF has the least margin. Flat timing reads it at +9.1 ps
-and sign-off reads the top's worst hold at +6.6 ps, but the flow's own timing
-of top-41, with the partition's views and the budget reference picked again
-on the routed wires, reads ink 6's egress outputs at -1.2 ps (*Top at 869
-ps*, section Kept cells at 869 ps (DR-32)). The difference is not resolved,
-so the serializer's hold at the notch must stay within the budget's 0 ps.
+The egress hold at FF has the least margin. Three timings of top-41 read it
+differently at ink 6's ``eg6_data[165]``: the kept-cell report (``make
+top-kept-cells``) at -1.2 ps, sign-off's timing of the top at +33.4 ps and
+flat timing at +9.1 ps. ``make top-readings`` traces that path in each,
+stage by stage, on the layouts and sign-off runs of the release run of 1.4
+(*Top at 869 ps*, section Egress hold readings). Flat timing holds for the
+chip, at +9.1 ps, for these reasons:
+
+* The budgets count from the register nearest the mean clock arrival at the
+  block's registers, and the chip's tree is balanced to that arrival. Flat
+  timing picks the register among the 28,013 clock pins on ``core_clk`` in
+  both levels. The top timed with the partition's views sees only its own
+  2,101 registers, and at FF their mean lies 12.0 ps later. The kept-cell
+  report's reference (``u_ml_router.mw_data[369]``, behind a mask-write
+  clock gate) arrives 12.1 ps after flat timing's
+  (``u_ink0/u_packer.p4_passes[184]``). Less the 1.8 ps that the view gives
+  back (see below), that takes +9.1 ps to -1.2 ps.
+* For an output's hold, the layout tool takes the reference's late arrival
+  less the clock reconvergence credit, as it does for the capture register
+  of any hold check. Sign-off's timer takes the reference's early arrival
+  and gives no credit. On sign-off's own extraction and with sign-off's
+  reference (``u_ml_router.mw_addr[64]``) the layout tool reads +0.1 ps, and
+  +33.4 ps when it takes the early arrival as sign-off does. The 33.3 ps
+  between the two is the reference's derated early-to-late spread at FF less
+  the credit, a margin that the serializer's clock does not give. Sign-off's
+  +6.6 ps is the top's worst hold, at the ingress register
+  ``u_ingress.px_data[219]``, not an egress path.
+* The partition's view, the extraction and the corners move the figure by
+  less than 2.5 ps. The view ends its clock-to-output 1.9 ps after the
+  netlist does, so the top's readings are 1.8 ps optimistic. Sign-off's
+  extraction of both levels moves the flat reading to +11.4 ps. A session
+  with SS and FF loaded gives the fast view's own clock-to-output at FF
+  (147.6 ps), as a session with FF alone does.
+
+The layout's own stages time the egress in the flow's constraint mode, which
+leaves 30 ps of the hold to the serializer, and read +28.9 ps there, so no
+stage acts on it. The serializer's hold at the notch must stay within the
+budget's 0 ps, counted from the mean clock arrival at the block's registers.
 
 Partition input minimums
 ------------------------
