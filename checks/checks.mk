@@ -15,7 +15,7 @@ TOP_FLOORPLAN_DEF ?= build/mpa_top/place.def
 TOP_CHANNEL_DEF ?= $(firstword $(wildcard build/mpa_top/final.def) $(TOP_FLOORPLAN_DEF))
 PARTITION_LEF ?= build/mpa_ink/views/mpa_ink.lef
 
-.PHONY: check-macros check-floorplan check-floorplan-top check-scan-ink check-scan-top check-reset check-bound \
+.PHONY: check-macros check-floorplan check-floorplan-top check-floorplan-wide check-scan-ink check-scan-top check-reset check-bound \
   check-slvt check-slvt-ci check-channels check-ir check-handoff check-pin-order check-selftest signoff
 
 check-macros:
@@ -28,6 +28,13 @@ check-floorplan: $(INK_FLOORPLAN_DEF)
 # The top's setup reads the partition's abstract and timing view.
 check-floorplan-top:
 	LEVEL=mpa_top DEF=$(TOP_FLOORPLAN_DEF) EXTRA_LEF=$(PARTITION_LEF) INK_LEF=$(PARTITION_LEF) \
+	  INK_LIB=$(INK_VIEWS)/mpa_ink_SS.lib $(run_floorplan_check) checks/floorplan.tcl \
+	  | grep '^floorplan' ; exit $${PIPESTATUS[0]}
+
+# The wide top's placed design, or its final one in make signoff.
+WIDE_FLOORPLAN_DEF ?= $(WIDE_BUILD)/place.def
+check-floorplan-wide:
+	LEVEL=mpa_wide DEF=$(WIDE_FLOORPLAN_DEF) EXTRA_LEF=$(PARTITION_LEF) INK_LEF=$(PARTITION_LEF) \
 	  INK_LIB=$(INK_VIEWS)/mpa_ink_SS.lib $(run_floorplan_check) checks/floorplan.tcl \
 	  | grep '^floorplan' ; exit $${PIPESTATUS[0]}
 
@@ -92,13 +99,14 @@ check-ir:
 # HAND-OFF
 # The hand-off views read back, lowest level first, and the committed pin order
 # against the final layouts.
-run_handoff_check = $(PYTHON_EXE) checks/handoff.py $(HANDOFF) $(HANDOFF_LEVELS)
+run_handoff_check = $(PYTHON_EXE) checks/handoff.py $(HANDOFF) $(HANDOFF_CHECK_LEVELS)
 check-handoff:
 	$(run_handoff_check)
 
 check-pin-order:
 	$(call pin_order,$(INK_BUILD)/final.def --expect $(PIN_ORDER_DIR)/mpa_ink.txt)
 	$(call pin_order,$(TOP_BUILD)/final.def --expect $(PIN_ORDER_DIR)/mpa_top.txt)
+	$(call pin_order,$(WIDE_BUILD)/final.def --expect $(PIN_ORDER_DIR)/mpa_wide.txt)
 
 # SPARE FLOP CLOCKS
 # Every spare flop's clock leaf, clock gate and clock port against the clock of
@@ -108,6 +116,7 @@ check-pin-order:
 # layouts, which are only read.
 SPARE_INK_BUILD ?= $(INK_BUILD)
 SPARE_TOP_BUILD ?= $(TOP_BUILD)
+SPARE_WIDE_BUILD ?= $(WIDE_BUILD)
 SPARE_DIR ?= build/spare_clocks
 SPARE_INK_CHAINS := 0=core_clk 1=core_clk
 SPARE_TOP_CHAINS := 16=core_clk 17=core_clk 18=fab_clk
@@ -125,6 +134,7 @@ spare-clocks: scripts/spare_clocks.tcl
 	@failed=0; \
 	$(call spare_clocks,mpa_ink,$(SPARE_INK_BUILD),$(SPARE_INK_CHAINS)); \
 	$(call spare_clocks,mpa_top,$(SPARE_TOP_BUILD),$(SPARE_TOP_CHAINS)); \
+	$(call spare_clocks,mpa_wide,$(SPARE_WIDE_BUILD),$(SPARE_TOP_CHAINS)); \
 	exit $$failed
 
 # SELF-TESTS
@@ -228,6 +238,23 @@ base-digests:
 
 check-base:
 	$(call base_digests,$(BASE_DIGESTS),$(BASE_CHECK_BUILD))
+
+# RELEASE 1.4 LAYOUTS
+# The partition and the L top against release 1.4's final DEFs (ink-34, top-41), by the
+# committed digests, so that a change to a script that both tops use is seen not to move
+# them. The list is written by make layouts-digests from a build of 300aee8 named by
+# LAYOUTS_DIGEST_BUILD.
+LAYOUTS_DIGESTS := archive/release-1.4/final_def.sha256
+LAYOUTS_DIGEST_BUILD ?= build
+layouts_digests = python3 scripts/base_digests.py --list $(LAYOUTS_DIGESTS) --release 1.4 --commit 300aee8 \
+  --title "Final layouts of release 1.4, runs ink-34 and top-41" --target layouts-digests
+
+.PHONY: layouts-digests check-layouts
+layouts-digests:
+	$(layouts_digests) --build $(LAYOUTS_DIGEST_BUILD) --write build/mpa_ink/final.def build/mpa_top/final.def
+
+check-layouts:
+	$(layouts_digests) --build $(BASE_CHECK_BUILD)
 
 # A copy of the base with the partition's GDS redated must pass, and one with a
 # coordinate moved by one unit must fail.

@@ -224,8 +224,8 @@ def check_gds(path, level, lef):
     print(f"handoff: ok {level} GDS has no metal where the LEF leaves it free")
 
 
-def openroad(level, folder, step, below):
-    environment = dict(os.environ, LEVEL=level, VIEWS=folder, STEP=step, BELOW=" ".join(below),
+def openroad(level, folder, step, below, view):
+    environment = dict(os.environ, LEVEL=level, VIEW=view, VIEWS=folder, STEP=step, BELOW=" ".join(below),
                        QT_QPA_PLATFORM="offscreen")
     try:
         run = subprocess.run(["openroad", "-exit", "-no_splash", "-no_init", "checks/handoff.tcl"],
@@ -240,23 +240,25 @@ def openroad(level, folder, step, below):
 
 
 # Each part of a level is checked on its own, so that one fault does not hide the others.
-def check_level(folder, level, below):
-    lef = lef_view(os.path.join(folder, f"{level}.lef"), level)
+# A view set may carry another level's cell, named as VIEW=CELL (mpa_wide=mpa_top): its
+# files are named after the view and hold the cell.
+def check_level(folder, level, below, view):
+    lef = lef_view(os.path.join(folder, f"{view}.lef"), level)
     faults = []
 
     # PORTS
     try:
-        netlist = netlist_view(os.path.join(folder, f"{level}.v"), level)
+        netlist = netlist_view(os.path.join(folder, f"{view}.v"), level)
         compare(level, "LEF pins against the netlist", netlist["ports"], lef["ports"])
         if lef["supplies"] != SUPPLY:
             raise Fault(f"LEF supply pins {sorted(lef['supplies'])}, not {sorted(SUPPLY)}")
         for corner in CORNERS:
-            liberty = liberty_view(os.path.join(folder, f"{level}_{corner}.lib"), level)
+            liberty = liberty_view(os.path.join(folder, f"{view}_{corner}.lib"), level)
             compare(level, f"Liberty {corner} pins against the netlist", netlist["ports"], liberty["ports"])
             if liberty["supplies"] != SUPPLY:
                 raise Fault(f"Liberty {corner} supply pins {sorted(liberty['supplies'])}, not {sorted(SUPPLY)}")
         for corner in CORNERS:
-            path = os.path.join(folder, f"{level}_{corner}.spef")
+            path = os.path.join(folder, f"{view}_{corner}.spef")
             spef = spef_view(path)
             if spef["design"] != level:
                 raise Fault(f"{path} is of design {spef['design']}")
@@ -266,18 +268,18 @@ def check_level(folder, level, below):
 
     # LAYOUT
     try:
-        check_gds(os.path.join(folder, f"{level}.gds"), level, lef)
+        check_gds(os.path.join(folder, f"{view}.gds"), level, lef)
     except Fault as fault:
         faults.append(fault)
 
     # CONSTRAINTS AND READS
     try:
         for mode in MODES:
-            text = read(os.path.join(folder, f"{level}_{mode}.sdc"))
+            text = read(os.path.join(folder, f"{view}_{mode}.sdc"))
             if re.search(r"^\s*source\b", text, re.M):
                 raise Fault(f"SDC {mode} sources another file")
         for step in ["views"] + MODES:
-            openroad(level, folder, step, below)
+            openroad(level, folder, step, below, view)
     except Fault as fault:
         faults.append(fault)
     return faults
@@ -285,22 +287,26 @@ def check_level(folder, level, below):
 
 def main():
     if len(sys.argv) < 3:
-        sys.exit("usage: handoff.py FOLDER LEVEL... (lowest level first)")
+        sys.exit("usage: handoff.py FOLDER LEVEL|VIEW=CELL... (lowest level first)")
     root, levels = sys.argv[1], sys.argv[2:]
     failures = []
     below = []
-    for level in levels:
+    for argument in levels:
+        view, _, level = argument.partition("=")
+        level = level or view
+        # Views of another top with the same cell are not among the levels below.
+        lower = [path for path, cell in below if cell != level]
         try:
-            faults = [f"{fault}" for fault in check_level(os.path.join(root, level), level, below)]
+            faults = [f"{fault}" for fault in check_level(os.path.join(root, view), level, lower, view)]
         except Fault as fault:
             faults = [f"{fault}"]
         except (OSError, ValueError, AttributeError) as error:
             faults = [f"cannot be checked: {error}"]
         for fault in faults:
-            print(f"handoff: FAIL {level} {fault}")
+            print(f"handoff: FAIL {view} {fault}")
         if faults:
-            failures.append(level)
-        below.append(os.path.join(root, level, level))
+            failures.append(view)
+        below.append((os.path.join(root, view, view), level))
     if failures:
         print(f"handoff: FAIL {', '.join(failures)}")
         sys.exit(1)

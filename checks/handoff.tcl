@@ -1,4 +1,5 @@
 set level $::env(LEVEL)
+set view [expr {[info exists ::env(VIEW)] ? $::env(VIEW) : $level}]
 set folder $::env(VIEWS)
 set step $::env(STEP)
 set_thread_count 1
@@ -26,12 +27,12 @@ set macros {fakeram_256x64 fakeregfile_64x64}
 # ABSTRACT AND TIMING MODELS
 if {$step eq "views"} {
   read_lef $tech_lef
-  read_back "LEF" { read_lef $folder/$level.lef }
+  read_back "LEF" { read_lef $folder/$view.lef }
   if {[[ord::get_db] findMaster $level] eq "NULL"} {
     fail "LEF has no macro $level"
   }
   foreach corner {SS TT FF} {
-    read_back "Liberty $corner" { read_liberty $folder/${level}_$corner.lib }
+    read_back "Liberty $corner" { read_liberty $folder/${view}_$corner.lib }
     if {[get_lib_cells -quiet ${level}_$corner/$level] eq ""} {
       fail "Liberty $corner has no cell $level"
     }
@@ -48,12 +49,12 @@ foreach lef [concat $cell_lefs [asap7_macro_files $macros lef]] {
 foreach lib [concat [asap7_cell_libs SS] [asap7_macro_files $macros lib]] {
   read_liberty $lib
 }
-foreach view $::env(BELOW) {
-  read_lef $view.lef
-  read_liberty ${view}_SS.lib
+foreach lower $::env(BELOW) {
+  read_lef $lower.lef
+  read_liberty ${lower}_SS.lib
 }
-read_back "netlist" { read_verilog $folder/$level.v; link_design $level }
-read_back "SDC $step" { read_sdc $folder/${level}_$step.sdc }
+read_back "netlist" { read_verilog $folder/$view.v; link_design $level }
+read_back "SDC $step" { read_sdc $folder/${view}_$step.sdc }
 set clocks [lmap clock [all_clocks] { get_name $clock }]
 if {[llength $clocks] == 0} {
   fail "SDC $step defines no clock"
