@@ -42,7 +42,7 @@ set targets [dict create \
     top_layer M7 \
     chains 19 \
     unscanned {*sync.*} \
-    pin_sides {south {eg* core_clk} west {ml_* fab_clk *_rst_n scan_en test_mode scan_in\[18\] scan_out\[18\]}
+    pin_sides {south {eg* core_clk} west {ml_* fab_clk *_rst_n scan_en test_mode {scan_in\[18\]} {scan_out\[18\]}}
       north {in_* scan_in* scan_out*}} \
     orient {mpa_ink {R0 MY}} \
     placed_orient {u_ink0 R0 u_ink1 R0 u_ink2 R0 u_ink3 R0 u_ink4 R0 u_ink5 R0 u_ink6 R0 u_ink7 R0}]]

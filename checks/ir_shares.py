@@ -8,6 +8,7 @@ import tomllib
 # ir_drop_pct in its sign-off limits, and the measured drops of both levels must also sum
 # to at most 3% per rail.
 LEVELS = ("mpa_ink", "mpa_top")
+# A top other than the L (mpa_wide) is named as the third argument.
 TOTAL_PCT = 3.0
 FIGURE = re.compile(r"^ir_drop_pct(_\w+)?$")
 
@@ -29,9 +30,9 @@ def drop_pct(path):
     return max(drops.values()), None
 
 
-def shares(limits_dir):
+def shares(limits_dir, levels):
     found = []
-    for level in LEVELS:
+    for level in levels:
         path = f"{limits_dir}/{level}.limits.toml"
         try:
             with open(path, "rb") as handle:
@@ -45,10 +46,11 @@ def shares(limits_dir):
 def main():
     root = sys.argv[1] if len(sys.argv) > 1 else "build/signoff"
     limits_dir = sys.argv[2] if len(sys.argv) > 2 else "signoff"
+    levels = (LEVELS[0], sys.argv[3]) if len(sys.argv) > 3 else LEVELS
     misses = []
     total = 0.0
     measured = 0
-    for level, limit in shares(limits_dir):
+    for level, limit in shares(limits_dir, levels):
         drop, problem = drop_pct(f"{root}/{level}/report.json")
         if problem:
             print(f"ir: {problem}")
@@ -59,7 +61,7 @@ def main():
         print(f"ir: {level} {drop:.3f}% against its share of {limit:.1f}%")
         if drop > limit:
             misses.append(f"{level} {drop:.3f}% > {limit:.1f}%")
-    if measured == len(LEVELS):
+    if measured == len(levels):
         print(f"ir: partition and top together {total:.3f}% against {TOTAL_PCT:.1f}%")
         if total > TOTAL_PCT:
             misses.append(f"sum {total:.3f}% > {TOTAL_PCT:.1f}%")
