@@ -8,8 +8,8 @@ import sys
 DATED_RECORDS = {0x01, 0x05}
 
 HEADER = """\
-# Base layouts of release 1.3, from release 1.2.1 ({commit}).
-# Written by make base-digests; make check-base holds the base build to these lines.
+# {title} ({commit}).
+# Written by make {target}; make check-{check} holds the build to these lines.
 # A DEF line is the file's SHA-256. A GDS line is the SHA-256 of its stream with the
 # write dates of the library and of every cell set to zero, since each write stamps them.
 """
@@ -69,6 +69,9 @@ def main():
     parser.add_argument("--write", nargs="+", metavar="FILE", help="write the list from these files")
     parser.add_argument("--build", default="build", help="folder that stands for build/ in the list")
     parser.add_argument("--commit", default="bd7a419")
+    parser.add_argument("--release", default="1.2.1", help="the release that the list was written from")
+    parser.add_argument("--title", default="Base layouts of release 1.3, from release 1.2.1")
+    parser.add_argument("--target", default="base-digests")
     args = parser.parse_args()
 
     def local(path):
@@ -80,7 +83,8 @@ def main():
         except ValueError as fault:
             sys.exit(f"base: FAIL {fault}")
         with open(args.list, "w") as handle:
-            handle.write(HEADER.format(commit=args.commit))
+            handle.write(HEADER.format(title=args.title, commit=args.commit, target=args.target,
+                                       check=args.target.replace("-digests", "")))
             handle.write("\n".join(lines) + "\n")
         print("\n".join(lines))
         return
@@ -104,7 +108,7 @@ def main():
             misses.append(path)
     if misses:
         sys.exit(f"base: FAIL {len(misses)} of {len(entries)} differ or are missing: {' '.join(misses)}")
-    print(f"base: PASS {len(entries)} of {len(entries)} equal to release 1.2.1's")
+    print(f"base: PASS {len(entries)} of {len(entries)} equal to release {args.release}'s")
 
 
 if __name__ == "__main__":
