@@ -10,7 +10,8 @@ mkdir -p build/ci
 # run side by side. The make steps share the build folder and feed each other,
 # so they keep to one lane in this order: macros and slvt read every netlist
 # that the flow steps before them wrote. The partition's flow runs through global
-# placement, with its equivalence proof against the RTL.
+# placement, with its equivalence proof against the RTL, and the wide top's through
+# placement and global route on the partition's views.
 steps=(
   "bench-top bench-top signoff run signoff/mpa_top.toml --only lock,design,bench,coverage --out build/ci/signoff-top"
   "bench-ink bench-ink signoff run signoff/mpa_ink.toml --only lock,design,bench --out build/ci/signoff-ink"
@@ -22,6 +23,9 @@ steps=(
 
   "make synth-top make top-synth"
   "make early-top signoff run signoff/mpa_top.toml --early build/mpa_top/synth.v --out build/ci/early-top"
+  "make place-wide make wide-place"
+  "make early-wide signoff run signoff/mpa_wide.toml --early build/mpa_wide/place.def --out build/ci/early-wide"
+  "make floorplan-wide make check-floorplan-wide"
 
   "make macros make check-macros"
   "make slvt make check-slvt-ci"
