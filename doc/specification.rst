@@ -11,10 +11,12 @@ offsets of their head rows.
 The block is built in ASAP7 as eight identical hardened partitions, one per
 ink (``mpa_ink``), and a top level (``mpa_top``). The top holds the ingress
 port, the configuration decoder, the mask-load port and router, the
-area-coverage limiter and the egress credit counters. What can be seen at the
-ports and in the registers is defined in *Interface of the mask allocator*.
-This document is the plan that the RTL, the floorplan and the constraints
-follow.
+area-coverage limiter and the egress credit counters. From release 1.5 the
+same top is also built as a rectangle, ``mpa_wide``, for a chip whose
+serializer runs along the block's south side (section Wide-outline top of
+release 1.5). What can be seen at the ports and in the registers is
+defined in *Interface of the mask allocator*. This document is the plan that
+the RTL, the floorplan and the constraints follow.
 
 Function and throughput
 -----------------------
@@ -893,6 +895,225 @@ static IR drop goes from 2.11% (top-35) to about 2.26%, and at 43.2 mW
 against 40.544 mW the partition's goes from 0.391% (ink-28) to about 0.42%.
 The split of 0.6% and 2.4% within 3% stays. The top's grid is strengthened
 only if the drop estimated at placement passes 2.3%.
+
+Wide-outline top of release 1.5
+-------------------------------
+
+A second press chip, for narrow-web presses, has its head-data serializer
+along the whole south side of the block. For it the same top module
+(``mpa_top``) is also built as a rectangle, ``mpa_wide``, around eight copies
+of release 1.4's partition with its GDS, LEF, Liberty, pins and input
+minimums unchanged. The RTL, the function, the ports, ``core_clk`` at 869 ps
+and every target of release 1.4 are the same, and only the outline and the
+edges of the top's pins differ. The L top is built and signed off as before.
+
+Wide outline
+~~~~~~~~~~~~
+
+The partitions stand in two rows of four columns under a hub strip along the
+north edge::
+
+     +-------------------------------------------+   north edge: in_* and the
+     | hub strip                                 |   partition chains, by column
+     +----------+----------+----------+----------+   west edge, beside the strip:
+     | ink 0    | ink 1    | ink 2    | ink 3    |   ml_*, fab_clk, resets, test
+     +----------+----------+----------+----------+
+     | ink 4    | ink 5    | ink 6    | ink 7    |
+     +----------+----------+----------+----------+   south edge: eg0 to eg7, core_clk
+                  serializer (on the chip)
+
+Column k holds ink k in the upper row and ink k + 4 in the lower row. Every
+partition stands in R0, because its inputs are on its north edge and its
+egress on its south edge. The strip holds what the L's hub slot holds: the
+ingress registers under their pins, each ink's slice over its column, the
+decoder, the router, the limiter, and the mask-load FIFO at the west end.
+
+Columns start on a grid of 0.432 um, which is 8 sites and also 9 M5 tracks,
+so the partitions' pins sit on the top's M5 tracks. The columns stand at
+x = 5.184, 131.328, 257.472 and 383.616 um. Width, west to east:
+
+===============  ==========================================  ==========
+part             rule                                        um
+===============  ==========================================  ==========
+west margin      5, rounded up to the column grid            5.184
+four columns     4 x 114.156                                 456.624
+three channels   12 each, rounded down to the column grid    3 x 11.988
+east margin      5, rounded up so the die ends on the grid   5.076
+total                                                        502.848
+===============  ==========================================  ==========
+
+Rows are 0.27 um. The lower row stands at y = 10.26 um, the upper row at
+88.29 um, and the strip starts at 164.70 um. Height, south to north:
+
+===============  ==========================================  ==========
+part             rule                                        um
+===============  ==========================================  ==========
+south margin     10, rounded up to a row                     10.26
+lower row        one partition                               66.222
+row channel      12, rounded down to a row                   11.808
+upper row        one partition                               66.222
+strip channel    10, rounded up to a row                     10.188
+hub strip        7,559.6 / 492.848 = 15.34, rounded up to    15.39
+                 57 rows
+north margin     5, rounded up to a row                      5.13
+total                                                        185.22
+===============  ==========================================  ==========
+
+* The south margin holds the lower row's egress drivers and pins, and the
+  row channel the upper row's drivers.
+* The strip keeps the area of the L's hub slot, one partition
+  (114.156 x 66.222 = 7,559.6 um2), over its usable width, which is the die
+  less the two 5 um margins (492.848 um). The hub's synthesized cells
+  (1,041.0 um2) fill 13.7% of it.
+* The widest channel is 11.988 um, within the 12 um limit.
+
+The die is 502.848 x 185.22 um, 93,138 um2, and its goal is at most
+98,000 um2. That is 3,020 um2 more than the L's die without its notch
+(90,118 um2). The first floorplan (run wide-1) reports::
+
+    floorplan: hub cells 1041.0 um2, strip 15.39 um, filled to 13.7 %
+    floorplan: die 502.848 x 185.22 um, 93138 um2
+
+Pins of the wide top
+~~~~~~~~~~~~~~~~~~~~
+
+Pins are listed west to east on the north and south edges and south to north
+on the west edge. The groups on the north and west edges are spread evenly
+over their stretch of the edge.
+
+====================================  =====  ==============================================
+where                                 layer  pins
+====================================  =====  ==============================================
+north edge, over column k             M5     ``scan_in[2k]``, ``scan_in[2k+1]``,
+                                             ``scan_in[2k+8]``, ``scan_in[2k+9]``, then
+                                             ``in_data[32k+31:32k]`` and
+                                             ``in_data[32k+159:32k+128]`` (inks k and
+                                             k + 4, lowest bit first), then the four
+                                             ``scan_out`` of the same chains
+north edge, between columns 1 and 2   M5     ``in_valid``, ``in_ready``, ``in_cfg``,
+                                             ``in_region[5:0]``
+north edge, west end                  M5     ``scan_in[16]``, ``scan_out[16]``
+north edge, east end                  M5     ``scan_in[17]``, ``scan_out[17]``
+west edge, level with the strip       M4     ``fab_clk``, ``fab_rst_n``, ``ml_tvalid``,
+                                             ``ml_tready``, ``ml_tlast``, ``ml_tdest``,
+                                             ``ml_tdata``, ``core_rst_n``, ``scan_en``,
+                                             ``test_mode``, ``scan_in[18]``,
+                                             ``scan_out[18]``
+south edge, under column k            M7     ``egk_credit``, then ink k's ``eg_valid``
+                                             and ``eg_data`` in the partition's pin
+                                             order
+south edge, under column k            M5     the same for ink k + 4
+south edge, middle                    M5     ``core_clk``, in the channel between
+                                             columns 1 and 2
+====================================  =====  ==============================================
+
+* Each column's four chains come in and go out over the column, so no scan
+  path crosses the block in ``func`` (*Design review*, DR-36).
+* The upper ink's egress takes M7 tracks clear of the grid's strap pairs, each
+  bit on the first free track at or east of its partition pin, and drops over
+  the lower partition. The lower ink's egress sits on M5 straight under its
+  partition pins. Each ink's credit input stands west of its outputs.
+* Each column's stretch of the south edge carries 516 egress pins on two
+  layers over about 114 um. The L's notch north edge carries 1,032 on
+  119.2 um.
+
+Clock and grid of the wide top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` enters at the middle of the south edge, beside the serializer
+that samples the egress. The tree is built as in the L. It is balanced over
+the strip and both rows, and it counts each partition clock pin with the
+partition's own insertion delay, so the partitions' registers are clocked
+with the top's. Once the tree is built, every spare flop joins the nearest
+free-running leaf of its own clock. No partition is clocked through an extra
+buffer (section Egress drops of the wide top). ``fab_clk`` enters on the west
+edge beside the mask-load FIFO, and its tree stays local.
+
+The grid is the L's: M7 strap pairs 0.64 um wide every 10 um, under M8 and M9
+straps 2.0 um wide, one of each net every 10 um. The bumps keep the L's pitch
+over the rectangle, one of each rail every 40 um across and 50 um up, with
+the two rails staggered. That gives 48 VDD and 36 VSS bumps. The partition is
+unchanged, so the split of the IR limit stays as in section Power grid, 2.4%
+in the top.
+
+Egress drops of the wide top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each egress output drives one buffer under its partition pin, sized by its
+run as in the L. The upper row's egress drops about 88 um on M7 over the lower
+partition, like ink 1's in the L (ink 0's drops 164 um), and is driven by
+BUFx5. The lower row's egress drops about 10 um, like ink 2's.
+
+Before the tree is built, ``make wide-egress-hold`` reads each ink's worst
+egress hold at FF on the placed top, less the partition's smallest insertion
+delay at FF (90.9 ps), which a balanced tree gives back. We read wide-1's
+placement, with BUFx3 on the lower row, and top-41 for comparison:
+
+=============  ================  ==================
+layout, inks   run to the port   reading
+=============  ================  ==================
+wide-1, 0-3    88.1 to 88.8 um   -15.5 to -16.0 ps
+wide-1, 4-7    10.1 um           -29.7 to -30.2 ps
+top-41, 1      about 88 um       -16.3 ps
+top-41, 2      10.5 um           -30.3 ps
+=============  ================  ==================
+
+In the L ink 1 meets the egress hold with the balanced clock, and ink 2 meets
+it only when clocked one buffer later. The upper row reads like ink 1, and the
+lower row like ink 2, about 14 ps below the upper row. Clocking four
+partitions one buffer later would widen the spread that the flat skew
+counts, which is already 91.6 ps in the L (top-41) against 100 ps. The lower
+row's drops are therefore driven by a delay cell. On wide-1's placed top, at
+FF, the candidates gain over BUFx3:
+
+===========  ===============
+driver       hold gained
+===========  ===============
+BUFx2        +2.7 ps
+HB1xp67      +15.3 ps
+HB2xp67      +24.8 ps
+===========  ===============
+
+HB1xp67 would close the 14 ps by about 1 ps, so we take HB2xp67. The choice
+is a setting of the wide outline alone, and the L keeps its clock buffer on
+ink 2. Note that the 1,028 delay cells keep the egress drivers' instance
+names, so the top's count of cells by kind lists them with the egress drivers
+and not with the hold cells.
+
+Mask-write registers in the strip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the L each partition's write registers are moved next to their sources at
+the hub (the router's ``head_data`` and ``half_address``), so that only their
+quiet runs reach the partitions. That saved 0.27 mW in the L (*Power budget
+of release 1.2.1*, section Trials). In the strip every one of those runs goes
+east along the strip, whose east-west tracks are the scarce ones. With the
+592 registers moved to their sources, the first global route (wide-1)
+overflowed in 25 gcells. All of them lay at the M7 strap pairs over the upper
+row's north edge, where the grid's via stacks take horizontal tracks. A strip
+channel 2 um wider did not help (34 gcells).
+
+The wide top therefore leaves the write registers where placement puts them,
+beside their partitions, and only the 74-bit head bus runs east. The global
+route of run wide-2 has no overflow. The L's saving is given up, and the
+wide top is held to the same power goals.
+
+Partition inputs and open bars
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition input minimums of release 1.3 stay (*Integration of the mask
+allocator*, section Partition input minimums), and the wide top must deliver
+them. The upper row stands right under the hub, so its inputs arrive early,
+as those of inks 0 and 3 do in the L. The check is
+``make ink-input-arrival TOP_BUILD=build/mpa_wide ARRIVAL_DIR=build/mpa_wide/input_arrival``.
+
+``mpa_wide`` has no ``[frozen]`` table at its first release, because it has
+no earlier interface. The two hold-cell bars that release 1.4 leaves open
+stay open. The partition holds 365 hold cells against 150, and its eight
+copies (2,920) already take almost all of the block's bar, 60% of release
+1.1's 4,987 (2,992), which leaves the wide top 72. Both bars stand in the
+pending list of ``mpa_wide`` with the block's own figure, and the wide top's
+own hold cells are reported beside the L top's 1,848 (top-41).
 
 Risks
 -----
