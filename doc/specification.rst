@@ -320,22 +320,29 @@ nozzle-offset range").
 Ports
 -----
 
-Top (``mpa_top``):
+Top (``mpa_top``), with each group's edge in the L and in the wide outline
+(``mpa_wide``, section Wide-outline top of release 1.5):
 
-=================  ======================================================  ===========
-interface          ports                                                   edge
-=================  ======================================================  ===========
-ingress            ``in_valid``, ``in_ready``, ``in_cfg``,                 north
-                   ``in_region[5:0]``, ``in_data[255:0]``
-mask load          ``ml_tvalid``, ``ml_tready``, ``ml_tlast``,             west
-                   ``ml_tdest[2:0]``, ``ml_tdata[63:0]``
-egress, ink N      ``egN_valid``, ``egN_data[255:0]``, ``egN_credit``      notch edges
-core clock         ``core_clk``                                            notch corner
-fabric clock       ``fab_clk``                                             west
-resets             ``core_rst_n``, ``fab_rst_n``                           west
-test               ``scan_en``, ``test_mode``, ``scan_in[18:0]``,          west
-                   ``scan_out[18:0]``
-=================  ======================================================  ===========
+==================  ===========================================  ============  ======================
+interface           ports                                        edge, L       edge, ``mpa_wide``
+==================  ===========================================  ============  ======================
+ingress             ``in_valid``, ``in_ready``, ``in_cfg``,      north         north, each ink's
+                    ``in_region[5:0]``, ``in_data[255:0]``                     slice over its column
+mask load           ``ml_tvalid``, ``ml_tready``, ``ml_tlast``,  west          west
+                    ``ml_tdest[2:0]``, ``ml_tdata[63:0]``
+egress, inks 0-3    ``egN_valid``, ``egN_data[255:0]``,          notch north   south, under column N
+                    ``egN_credit``
+egress, inks 4-7    the same                                     notch west    south, under column
+                                                                               N - 4
+core clock          ``core_clk``                                 notch corner  south, middle
+fabric clock        ``fab_clk``                                  west          west
+resets              ``core_rst_n``, ``fab_rst_n``                west          west
+test control        ``scan_en``, ``test_mode``                   west          west
+partition chains    ``scan_in[15:0]``, ``scan_out[15:0]``        west          north, over the
+                                                                               partition's column
+top's core chains   ``scan_in[17:16]``, ``scan_out[17:16]``      west          north, at the ends
+fabric chain        ``scan_in[18]``, ``scan_out[18]``            west          west
+==================  ===========================================  ============  ======================
 
 Partition (``mpa_ink``):
 
@@ -599,6 +606,7 @@ level          signal layers   supply              cell ceiling  SLVT
 =============  ==============  ==================  ============  ===========
 ``mpa_ink``    M1 to M6        M5, M6              48,000        at most 32%
 ``mpa_top``    M1 to M7        M7 straps, M8, M9   30,000        at most 32%
+``mpa_wide``   M1 to M7        M7 straps, M8, M9   30,000        at most 32%
 =============  ==============  ==================  ============  ===========
 
 The cell ceilings are twice the estimates (24,000 and 15,000 cells).
@@ -1218,4 +1226,10 @@ release    change
            registers its bypass and valid selects at P3 (section Speed grade
            of release 1.4). Function, ports and latencies (8 and 7 cycles)
            do not change.
+1.5        the top is also built as a rectangle, ``mpa_wide``, around release
+           1.4's partition, for a chip with the serializer along the block's
+           south side (section Wide-outline top of release 1.5). Reason: a
+           press chip for narrow webs. Only the outline and the pin edges
+           differ. RTL, function, ports, latencies and the L top do not
+           change.
 =========  ================================================================
