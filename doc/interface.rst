@@ -3,7 +3,9 @@ Interface of the mask allocator
 
 This note gives everything that can be seen at the ports of ``mpa_top`` and
 ``mpa_ink`` and in their registers, closely enough to verify the design from it.
-Times are counted in edges of ``core_clk`` unless a port belongs to ``fab_clk``.
+``mpa_top`` is built in two outlines with the same ports, the L and the
+rectangle ``mpa_wide`` (section Port edges). Times are counted in edges of
+``core_clk`` unless a port belongs to ``fab_clk``.
 
 Parameters
 ----------
@@ -378,6 +380,32 @@ clocks run at 100 MHz, both are 1, and both resets are held high. The top has
 of partition ``i``, chains 16 and 17 hold the top's ``core_clk`` registers and
 chain 18 its ``fab_clk`` registers.
 
+Port edges
+----------
+
+The L stands around the serializer's notch, and ``mpa_wide`` has the
+serializer along its south edge. Both have the same ports, on these edges:
+
+========================================  ================  ==========================
+ports                                     L                 ``mpa_wide``
+========================================  ================  ==========================
+ingress (``in_*``)                        north             north
+mask load (``ml_*``), ``fab_clk``         west              west
+``core_rst_n``, ``fab_rst_n``             west              west
+``scan_en``, ``test_mode``                west              west
+partition chains (``scan_*[15:0]``)       west              north, over the
+                                                            partition's column
+top's core chains (``scan_*[17:16]``)     west              north, at the ends
+fabric chain (``scan_*[18]``)             west              west
+egress of inks 0 to 3 (``egN_*``)         notch north edge  south, under column N
+egress of inks 4 to 7 (``egN_*``)         notch west edge   south, under column N - 4
+``core_clk``                              notch corner      south, middle
+========================================  ================  ==========================
+
+Column N of ``mpa_wide`` holds inks N and N + 4. The order and layers of its
+pins are given in *Specification of the mask allocator*, section Pins of the
+wide top.
+
 Change history
 --------------
 
@@ -408,4 +436,6 @@ release    change
            where it ran at 943 ps, so 16 pixels a cycle is 18.4 Gpixel/s
            per ink. This note counts times in clock edges, so nothing
            else in it changes.
+1.5        no change of function. The top is also built as ``mpa_wide``,
+           with the same ports on other edges (section Port edges).
 =========  ================================================================
