@@ -635,3 +635,69 @@ as listed.
        10 ns, with the reason beside them.
      - the top's constraints in mode ``flow``; sign-off's timing in mode
        ``shift``
+
+Plan review of release 1.5
+--------------------------
+
+The plan for release 1.5, a second top ``mpa_wide`` built from the same RTL
+as a rectangle around release 1.4's partition, was reviewed before its first
+floorplan. Each finding is covered as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 30 16
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-36
+     - The plan kept every test port on the west edge, as in the L. In
+       ``func`` the test ports have 380 ps outside the block. The L's worst
+       flat path is ``scan_out[3]`` at +1.9 ps (top-41), ink 1's chain
+       leaving the partition's north edge and crossing about 241 um of the
+       top to the west edge. In the rectangle the same pins of inks 3 and 7
+       lie at x = 425 to 456 um, 184 to 215 um further on. At 0.456 to
+       0.5 ps/um the chains of inks 3 and 7 come to about -82 to -106 ps and
+       those of inks 2 and 6 to about -25 to -43 ps. The chain inputs are
+       exposed as well, since top-36 missed flat timing by 1.1 ps from
+       ``scan_in[4]``.
+     - serious
+     - Each column's four chains come in and go out on the north edge over
+       that column. ``scan_en``, ``test_mode``, the fabric-clock chain,
+       ``fab_clk``, the resets and the mask-load port stay on the west edge.
+       The longest run from a scan output pin to its port is then about
+       117 um.
+     - flat timing of ``mpa_wide`` in ``func``, with the scan-port paths in
+       its run record; the floorplan check's pin sides
+   * - DR-37
+     - The plan said that every target of release 1.4 holds, and then
+       listed bars without the two hold-cell bars. The reused partition
+       holds 365 hold cells against 150, and its eight copies (2,920)
+       already take almost all of the block's bar of 2,992 (60% of release
+       1.1's 4,987). That leaves the wide top 72 cells where the L top holds
+       1,848 (top-41), and four partitions right under the hub can only add
+       hold repair on their inputs.
+     - serious
+     - Both bars stay open for ``mpa_wide`` in its pending list from the
+       first run, with the block's own figure and cause. The wide top's own
+       hold cells are reported beside the L top's 1,848. No target is
+       relaxed.
+     - the pending list of ``mpa_wide`` and the release's cost table for
+       ``mpa_wide``
+   * - DR-38
+     - Some of the plan's figures did not match the L as built. The notch
+       north edge is 119.2 um long, not 155 um. The plan's rectangle, about
+       97,200 um2, is about 7,100 um2 larger than the L's die without its
+       notch (90,118 um2), where the plan had it smaller. The upper row's
+       egress drop of about 88 um matches ink 1's, while ink 0's is 164 um.
+       A 12 um channel is no whole number of column steps.
+     - minor
+     - The figures are corrected. The channels round down to 11.988 um on
+       the column grid, as in the L, and the outline is derived again from
+       the first floorplan (*Specification of the mask allocator*, section
+       Wide-outline top of release 1.5). The die-area goal of 98,000 um2
+       stands.
+     - the first floorplan's dimensions (wide-1: 502.848 x 185.22 um,
+       93,138 um2) and the sign-off die area of ``mpa_wide``
