@@ -435,6 +435,19 @@ top-egress-picture: flow/mpa_top/egress_picture.tcl
 	@test -s $(EGRESS_IMAGE) || { echo "egress picture: no $(EGRESS_IMAGE)"; exit 1; }
 	@grep '^egress picture' $(TOP_BASE)/logs/picture_egress.log
 
+# PATH CLASSES
+# Worst setup slack at SS and hold slack at FF by class (ingress to each row, limiter
+# loop, mask writes, egress of each row, ports, resets), on a saved stage (TOP_STAGE).
+.PHONY: top-path-classes
+top-path-classes: scripts/top_path_classes.tcl
+	for corner in SS FF; do \
+	  CORNER=$$corner STAGE=$(TOP_STAGE) MODE=func BUILD_DIR=$(TOP_BUILD) $(TOP_PARTITION) \
+	    $(call run_layout,scripts/top_path_classes.tcl,$(TOP_BUILD)/logs/classes_$(TOP_STAGE)_$$corner.log) > /dev/null 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/logs/classes_$(TOP_STAGE)_$$corner.log; exit 1; }; \
+	  $(call check_layout_log,$(TOP_BUILD)/logs/classes_$(TOP_STAGE)_$$corner.log) || exit 1; \
+	done
+	@grep -h -E '^(paths|class)' $(TOP_BUILD)/logs/classes_$(TOP_STAGE)_SS.log $(TOP_BUILD)/logs/classes_$(TOP_STAGE)_FF.log
+
 # KEPT CELLS
 # Worst setup slack at SS and hold slack at FF through the trunk buffers and egress
 # drivers, by master, on a saved stage (TOP_STAGE).
