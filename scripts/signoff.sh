@@ -92,7 +92,7 @@ step ir-wide python3 checks/ir_shares.py build/signoff signoff mpa_wide
 step flat-timing make --no-print-directory -o build/mpa_top/final.def -o build/mpa_ink/final.def top-flat
 step flat-timing-wide make --no-print-directory wide-flat
 step input-arrival make --no-print-directory ink-input-arrival
-step input-arrival-wide make --no-print-directory ink-input-arrival TOP_BUILD=build/mpa_wide ARRIVAL_DIR=build/input_arrival_wide
+step input-arrival-wide make --no-print-directory ink-input-arrival TOP_BUILD=build/mpa_wide ARRIVAL_DIR=build/mpa_wide/input_arrival
 step pin-order make --no-print-directory check-pin-order
 step spare-clocks make --no-print-directory spare-clocks
 step handoff make --no-print-directory handoff

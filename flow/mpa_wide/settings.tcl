@@ -1,8 +1,8 @@
 # MASK-WRITE REGISTERS
 # The quiet runs from the west end would all run east along the strip, whose east-west
-# tracks are the scarce ones. Moved to their sources, the 600 write registers overflowed
-# the global route at every strap pair over the upper row (34 gcells), so placement keeps
-# them beside their partitions and only the 74-bit head bus runs east.
+# tracks are the scarce ones. Moved to their sources, the 592 write registers overflowed
+# the first global route at strap pairs over the upper row (25 gcells, wide-1), so
+# placement keeps them beside their partitions and only the 74-bit head bus runs east.
 set write_registers_at_source false
 
 # SHORT EGRESS DROPS
