@@ -5,6 +5,8 @@
 COSTS_BUILD ?= build
 COSTS_OUT ?= build/costs
 COSTS_SIGNOFF ?= $(COSTS_BUILD)/signoff
+# The top to read, the L or the wide outline (mpa_wide), from its build and sign-off folders
+COSTS_TOP ?= mpa_top
 costs_lefs = $(foreach vt,R L SL,--lef $(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # Sign-off adds the specification's macro power to the Liberty figures: four
@@ -24,7 +26,7 @@ costs: costs-cells costs-chains costs-power costs-goals
 
 costs-cells:
 	@mkdir -p $(COSTS_OUT)
-	for level in mpa_ink mpa_top; do \
+	for level in mpa_ink $(COSTS_TOP); do \
 	  ODB=$(COSTS_BUILD)/$$level/final.odb $(call run_layout,scripts/cell_kinds.tcl,$(COSTS_OUT)/cells_$$level.log) > /dev/null 2>&1 \
 	    || { tail -5 $(COSTS_OUT)/cells_$$level.log; exit 1; }; \
 	  echo "$$level"; grep '^cells:' $(COSTS_OUT)/cells_$$level.log; \
@@ -33,7 +35,7 @@ costs-cells:
 # Top repeaters and partition hold cells, each walked back to the start of its chain
 costs-chains:
 	@mkdir -p $(COSTS_OUT)
-	python3 scripts/repeater_chains.py --def $(COSTS_BUILD)/mpa_top/final.def $(costs_lefs) \
+	python3 scripts/repeater_chains.py --def $(COSTS_BUILD)/$(COSTS_TOP)/final.def $(costs_lefs) \
 	  --lef $(COSTS_BUILD)/mpa_ink/views/mpa_ink.lef --groups 20 --list $(COSTS_OUT)/top_repeaters.tsv \
 	  | tee $(COSTS_OUT)/chains_top.txt
 	python3 scripts/repeater_chains.py --def $(COSTS_BUILD)/mpa_ink/final.def $(costs_lefs) \
@@ -43,11 +45,11 @@ costs-chains:
 costs-power: costs-chains
 	python3 scripts/power_groups.py --instances $(COSTS_SIGNOFF)/mpa_ink/power/instances.tsv \
 	  --stated-mw $(COSTS_STATED_MW) --classes $(COSTS_OUT)/ink_hold.tsv | tee $(COSTS_OUT)/power_ink.txt
-	python3 scripts/power_groups.py --instances $(COSTS_SIGNOFF)/mpa_top/power/instances.tsv \
+	python3 scripts/power_groups.py --instances $(COSTS_SIGNOFF)/$(COSTS_TOP)/power/instances.tsv \
 	  --skip '^u_ink' --classes $(COSTS_OUT)/top_repeaters.tsv | tee $(COSTS_OUT)/power_top.txt
 
 costs-goals: costs-chains
-	python3 scripts/power_goals.py --signoff $(COSTS_SIGNOFF) --stated-mw $(COSTS_STATED_MW) \
+	python3 scripts/power_goals.py --signoff $(COSTS_SIGNOFF) --top $(COSTS_TOP) --stated-mw $(COSTS_STATED_MW) \
 	  --hold-list $(COSTS_OUT)/ink_hold.tsv --repeater-list $(COSTS_OUT)/top_repeaters.tsv \
 	  --hold $(COSTS_HOLD) --repeaters $(COSTS_REPEATERS) --top-cells $(COSTS_TOP_CELLS) \
 	  --partition-spares "$(call costs_rvt,$(COSTS_PARTITION_SPARES))" \
@@ -81,7 +83,7 @@ sizes_tt_lib = $(ASAP7_LEF_DIR)/../lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_22012
 .PHONY: repeater-sizes
 repeater-sizes: scripts/repeater_sizes.tcl scripts/repeater_sizes.py
 	@mkdir -p $(SIZES_OUT)
-	python3 scripts/repeater_sizes.py runs --def $(COSTS_BUILD)/mpa_top/final.def $(costs_lefs) \
+	python3 scripts/repeater_sizes.py runs --def $(COSTS_BUILD)/$(COSTS_TOP)/final.def $(costs_lefs) \
 	  --lef $(COSTS_BUILD)/mpa_ink/views/mpa_ink.lef --rc $(ASAP7_LEF_DIR)/../setRC.tcl --out $(SIZES_OUT)/egress_runs.tsv
 	rm -f $(SIZES_OUT)/sizes.tsv
 	WORK_DIR=$(SIZES_OUT) EGRESS_RUNS=$(SIZES_OUT)/egress_runs.tsv \
@@ -92,19 +94,19 @@ repeater-sizes: scripts/repeater_sizes.tcl scripts/repeater_sizes.py
 	python3 scripts/repeater_sizes.py table --sweep $(SIZES_OUT)/sizes.tsv --runs $(SIZES_OUT)/egress_runs.tsv \
 	  --liberty $(sizes_tt_lib) --slew-limit $(SIZES_SLEW) --repair-factor $(SIZES_REPAIR_FACTOR) \
 	  --trunk-factor $(SIZES_TRUNK_FACTOR) --egress-factor $(SIZES_EGRESS_FACTOR) --out $(SIZES_TABLE) > /dev/null
-	python3 scripts/repeater_sizes.py classes --def $(COSTS_BUILD)/mpa_top/final.def $(costs_lefs) \
+	python3 scripts/repeater_sizes.py classes --def $(COSTS_BUILD)/$(COSTS_TOP)/final.def $(costs_lefs) \
 	  --lef $(COSTS_BUILD)/mpa_ink/views/mpa_ink.lef | tee $(SIZES_OUT)/classes.txt
 
 # INGRESS POWER
 # The in_data ingress from each port through t1_data and px_data to its partition pin,
 # and the switching of the port-driven nets, which no instance carries in sign-off's
 # figure. INGRESS_DEF names the layout that the sign-off run read.
-INGRESS_DEF ?= $(COSTS_BUILD)/mpa_top/final.def
+INGRESS_DEF ?= $(COSTS_BUILD)/$(COSTS_TOP)/final.def
 INGRESS_LABEL ?= $(notdir $(abspath $(COSTS_BUILD)))
 .PHONY: costs-ingress
 costs-ingress:
 	@mkdir -p $(COSTS_OUT)
 	python3 scripts/ingress_power.py --def $(INGRESS_DEF) $(costs_lefs) --lef $(COSTS_BUILD)/mpa_ink/views/mpa_ink.lef \
-	  --spef $(COSTS_SIGNOFF)/mpa_top/parasitics/TT.spef --activity $(COSTS_SIGNOFF)/mpa_top/activity/activity.tcl \
-	  --power-tcl $(COSTS_SIGNOFF)/mpa_top/power/power.tcl --instances $(COSTS_SIGNOFF)/mpa_top/power/instances.tsv \
+	  --spef $(COSTS_SIGNOFF)/$(COSTS_TOP)/parasitics/TT.spef --activity $(COSTS_SIGNOFF)/$(COSTS_TOP)/activity/activity.tcl \
+	  --power-tcl $(COSTS_SIGNOFF)/$(COSTS_TOP)/power/power.tcl --instances $(COSTS_SIGNOFF)/$(COSTS_TOP)/power/instances.tsv \
 	  --label $(INGRESS_LABEL) --bits $(COSTS_OUT)/ingress_bits.tsv | tee $(COSTS_OUT)/ingress.txt

@@ -50,7 +50,8 @@ def spares(text):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--signoff", required=True, help="sign-off folder with mpa_ink and mpa_top runs")
+    parser.add_argument("--signoff", required=True, help="sign-off folder with the partition's and the top's runs")
+    parser.add_argument("--top", default="mpa_top", help="the top's run in that folder")
     parser.add_argument("--hold-list", required=True, help="partition hold cells by class")
     parser.add_argument("--repeater-list", required=True, help="top repeaters by class")
     parser.add_argument("--stated-mw", type=float, required=True)
@@ -63,7 +64,7 @@ def main():
 
     # SIGN-OFF FIGURES
     ink_run = f"{args.signoff}/mpa_ink"
-    top_run = f"{args.signoff}/mpa_top"
+    top_run = f"{args.signoff}/{args.top}"
     ink_total = json.load(open(f"{ink_run}/report.json"))["figures"]["power_mw"]
     block_total = json.load(open(f"{top_run}/report.json"))["figures"]["power_mw"]
     ink_rows = read_instances(f"{ink_run}/power/instances.tsv", None)
