@@ -49,13 +49,16 @@ proc rows_of {name} {
 
 # SIGN-OFF RUNS
 # A run of another layout than the one read here cannot be compared, so it stops the reading.
-proc signoff_run {run design build} {
+# A sign-off run is named after its build folder (mpa_top, or mpa_wide for the same design).
+proc signoff_run {runs build} {
+  set level [file tail $build]
+  set run $runs/$level
   set digest [lindex [exec sha256sum $build/final.def] 0]
-  if {![regexp "\"\[^\"\]*$design/final\\.def\": \"(\[0-9a-f\]+)\"" [read_file $run/report.json] -> taken]} {
-    error "readings: $run/report.json names no final.def of $design"
+  if {![regexp "\"\[^\"\]*$level/final\\.def\": \"(\[0-9a-f\]+)\"" [read_file $run/report.json] -> taken]} {
+    error "readings: $run/report.json names no final.def of $level"
   }
   if {$taken ne $digest} {
-    error "readings: the sign-off run in $run timed another $design layout than $build/final.def"
+    error "readings: the sign-off run in $run timed another $level layout than $build/final.def"
   }
   return $run/parasitics/FF.spef
 }
@@ -316,8 +319,8 @@ if {$reading_level eq "table"} {
   set corners $::env(READINGS_CORNERS)
   set spef $build/final.spef
   if {$::env(SIGNOFF_RUNS) ne ""} {
-    set run $::env(SIGNOFF_RUNS)/$design
-    set spef [signoff_run $run $design $build]
+    set run $::env(SIGNOFF_RUNS)/[file tail $build]
+    set spef [signoff_run $::env(SIGNOFF_RUNS) $build]
   }
   need $build/final.odb $spef $partition_lef $partition_lib
   puts "readings: parasitics $spef"
@@ -382,8 +385,8 @@ if {$reading_level eq "table"} {
   set top_spef $top_build/final.spef
   set partition_spef $partition_build/final.spef
   if {$::env(SIGNOFF_RUNS) ne ""} {
-    set top_spef [signoff_run $::env(SIGNOFF_RUNS)/mpa_top mpa_top $top_build]
-    set partition_spef [signoff_run $::env(SIGNOFF_RUNS)/mpa_ink mpa_ink $partition_build]
+    set top_spef [signoff_run $::env(SIGNOFF_RUNS) $top_build]
+    set partition_spef [signoff_run $::env(SIGNOFF_RUNS) $partition_build]
   }
   need $partition_build/final.v $top_build/final.v $top_spef $partition_spef
   puts "readings: parasitics $top_spef and $partition_spef"
