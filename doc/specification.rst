@@ -1054,14 +1054,14 @@ BUFx5. The lower row's egress drops about 10 um, like ink 2's.
 
 Before the tree is built, ``make wide-egress-hold`` reads each ink's worst
 egress hold at FF on the placed top, less the partition's smallest insertion
-delay at FF (90.9 ps), which a balanced tree gives back. We read wide-1's
+delay at FF (90.9 ps), which a balanced tree gives back. We read wide-2's
 placement, with BUFx3 on the lower row, and top-41 for comparison:
 
 =============  ================  ==================
 layout, inks   run to the port   reading
 =============  ================  ==================
-wide-1, 0-3    88.1 to 88.8 um   -15.5 to -16.0 ps
-wide-1, 4-7    10.1 um           -29.7 to -30.2 ps
+wide-2, 0-3    88.1 to 88.8 um   -15.5 to -16.0 ps
+wide-2, 4-7    10.1 um           -29.7 to -30.2 ps
 top-41, 1      about 88 um       -16.3 ps
 top-41, 2      10.5 um           -30.3 ps
 =============  ================  ==================
@@ -1071,7 +1071,7 @@ it only when clocked one buffer later. The upper row reads like ink 1, and the
 lower row like ink 2, about 14 ps below the upper row. Clocking four
 partitions one buffer later would widen the spread that the flat skew
 counts, which is already 91.6 ps in the L (top-41) against 100 ps. The lower
-row's drops are therefore driven by a delay cell. On wide-1's placed top, at
+row's drops are therefore driven by a delay cell. On wide-2's placed top, at
 FF, the candidates gain over BUFx3:
 
 ===========  ===============

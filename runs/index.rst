@@ -1,8 +1,9 @@
 Runs
 ====
 
-Partition ``mpa_ink``, from the placed layout onwards, and the top ``mpa_top``
-(runs top-01 to top-45). Slacks are the flow's own figures (SS setup, FF hold,
+Partition ``mpa_ink``, from the placed layout onwards, the top ``mpa_top``
+(runs top-01 to top-45) and the wide top ``mpa_wide`` (runs wide-1 to
+wide-3). Slacks are the flow's own figures (SS setup, FF hold,
 functional mode), on extracted parasitics from the final stage on and on
 placement estimates before it, unless a sign-off run is named. In the
 partition TNS was 0 at SS and FF in every run that reached the final stage,
@@ -127,6 +128,10 @@ top-42   on ink-35, setup repair taken back      final         -16.5     7.5    
 top-43   on ink-35, 100 ps egress allowance      final         24.2      6.6       0         --           118254      --
 top-44   on ink-36                               final         21.1      9.8       --        --           118254      --
 top-45   on ink-37                               final         33.6      9.5       --        --           118254      --
+wide-1   first floorplan of the wide top, 1.5    groute        24.6      --        25        --           93138       --
+wide-1a  strip channel 12 um                     groute        23.9      --        34        --           94088       --
+wide-2   write registers left by placement       groute        30.8      --        0         --           93138       --
+wide-3   lower row's egress by HB2xp67           sign-off 1    33.9      7.3       0         0, 0         93138       68.13
 =======  ======================================  ============  ========  ========  ========  ===========  ==========  ==================
 
 Records:
@@ -199,6 +204,10 @@ Records:
 * ``top_1_4.rst``: the top at 869 ps, with the kept cells' slack (DR-32), the
   limiter, hub logic in a channel, setup repair taken back and the ingress
   gate (top-36 to top-45).
+* ``wide_1_5.rst``: the wide top of release 1.5, with the first global
+  route's overflow and the write registers, the lower row's egress hold, the
+  paths by class, the kept cells and the sign-off figures against the L's
+  (wide-1 to wide-3).
 * ``bench_1_3.rst``: the model and bench of release 1.3's ``BALANCE.line``,
   its cases on the RTL of 1.3 and 1.2.1 and on the synthesised partition, and
   the mutants (``so-top-bench``, ``so-ink-gates``, ``mut-ink``, ``mut-top``).

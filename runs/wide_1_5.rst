@@ -1,0 +1,206 @@
+Wide top at 869 ps
+==================
+
+Runs wide-1 to wide-3, the rectangular top ``mpa_wide`` of release 1.5,
+built from main's RTL around eight copies of release 1.4's partition
+(ink-34, unchanged). The outline, pins and decisions are derived in the
+specification (*Specification of the mask allocator*, section Wide-outline
+top of release 1.5). Slacks are the flow's own at SS (setup) and FF (hold),
+on placement estimates before the tree and on extracted parasitics from the
+final stage on, in the functional mode unless the layout's own mode is
+named. Flat timing (``make wide-flat``) reads both levels' netlists and
+extractions as one design, one corner a session.
+
+Runs
+----
+
+Each run is the one before it with one change. The flow is the L's, with the
+wide outline's floorplan, bump die and settings (``flow/mpa_wide.mk``).
+
+=======  ===============================================  =========  ==========  ========
+run      change                                           placed /   overflow    die
+                                                          groute     at groute   (um2)
+                                                          SS (ps)
+=======  ===============================================  =========  ==========  ========
+wide-1   first floorplan, write registers at their        +44.6 /    25          93,138
+         sources as in the L                              +24.6
+wide-1a  strip channel 12 um in place of 10               -- /       34          94,088
+                                                          +23.9
+wide-2   write registers left where placement puts them   +50.6 /    0           93,138
+                                                          +30.8
+wide-3   lower row's egress driven by HB2xp67             +70.9 /    0           93,138
+                                                          -18.8
+=======  ===============================================  =========  ==========  ========
+
+wide-3 was taken through the clock tree, repair, routing and the finishing
+stage (48 s for the whole top flow, 6 threads), and signed off. Its global
+route estimate read -18.8 ps of setup, which the clock stage's repair took up
+(+28.1 ps in the flow on the final top). The -18.8 ps path was not read.
+
+Global route of the first floorplan
+-----------------------------------
+
+wide-1's first global route overflowed in 25 gcells, 22 of them on M6::
+
+    M4              948890        139010           14.65%             1 /  0 /  2
+    M6              641572         92435           14.41%             1 /  0 / 22
+    Total          6382179        674165           10.56%             3 /  0 / 25
+
+The congestion report put every gcell in a vertical line at x = 76.4, 96.3,
+161.3, 206.3 and 241.1 um, from y = 155 to 171 um, just over the upper row's
+north edge. Those are the M7 strap pairs of the grid, whose via stacks down
+to the M2 rails take horizontal tracks in every row. The nets in them were
+the hub's trunks and the mask-write registers' runs. In the L the router's
+592 write registers stand next to their sources in the hub and their quiet
+runs go down the columns on M7. In the strip all of them run east along the
+strip's horizontal tracks from the west end.
+
+A 2 um wider strip channel (wide-1a) gave 34 gcells, since the overflow sits
+where the wires cross the straps and not where the channel is tight. Leaving
+the write registers where global placement puts them, beside their
+partitions (wide-2), cut M4 demand from 139,010 to 94,613 and M6 from 92,435
+to 60,013, and the overflow to 0. Only the 74-bit head bus runs east. The
+placed setup rose from +44.6 to +50.6 ps. The L's 0.27 mW saving from the move
+is given up in the wide top, whose power is held to the same goals below.
+
+Egress hold of the lower row
+----------------------------
+
+The lower row's egress drops 9.9 um to the south edge, as ink 2's does to
+the L's notch. ``make wide-egress-hold`` reads each ink's worst egress hold
+at FF on the placed top, less the partition's smallest insertion delay at FF
+(90.9 ps), which a balanced tree gives back. On wide-2 (BUFx3 on the lower
+row, BUFx5 on the upper row)::
+
+    egress hold: ink 0 worst eg0_data[123]    run   88.1 um, placed slack    74.9 ps, less insertion   -16.0 ps
+    egress hold: ink 4 worst eg4_data[125]    run   10.1 um, placed slack    60.7 ps, less insertion   -30.2 ps
+
+The same reading on top-41 gives ink 1 (88.4 um, met hold with the balanced
+clock) -16.3 ps and ink 2 (10.5 um, met it only when clocked one buffer
+later) -30.3 ps, so the lower row needs about 14 ps. The reading is
+pessimistic as an absolute figure, because the top alone counts its budget
+from a reference register about 12 ps later than flat timing's (*Top at
+869 ps*, section Egress hold readings), so it was used only to compare rows
+and layouts. Swapping the lower row's 1,028 drivers on wide-2's placed top
+gave, at FF, +2.7 ps for BUFx2, +15.3 ps for HB1xp67 and +24.8 ps for
+HB2xp67 over BUFx3. A later clock for four partitions would have widened the
+flat skew, so wide-3 drives the short drops with HB2xp67, a setting of the
+wide outline (``short_drop_fix driver``). The L keeps its clock buffer on
+ink 2, and its layouts are unchanged (``make check-layouts``).
+
+Paths by class
+--------------
+
+``make wide-path-classes`` on wide-3, setup at SS and hold at FF, budgets
+counted from the top's own reference register:
+
+=============  ===========  ===========  ===========  ===========
+class          setup,       setup,       hold,        hold,
+               placed (ps)  final (ps)   placed (ps)  final (ps)
+=============  ===========  ===========  ===========  ===========
+ingress to     196.7        116.0        63.4         29.3
+upper row
+hub to lower   148.9        70.9         77.7         40.6
+row
+coverage to    136.5        200.9        109.4        36.6
+limiter
+thinning       321.7        170.1        73.4         44.7
+mask writes    389.7        334.2        47.1         17.8
+mask credits   232.0        211.3        87.9         39.6
+egress, upper  317.5        251.4        74.8         3.1
+egress, lower  287.3        217.3        85.4         8.6
+egress         121.3        198.5        31.2         24.8
+credits
+ingress ports  70.9         27.6         4.8          18.7
+mask load      184.2        238.9        36.3         10.8
+scan inputs    135.3        45.1         4.2          39.0
+scan outputs   78.0         46.6         111.3        49.6
+resets         729.0        768.6        --           --
+=============  ===========  ===========  ===========  ===========
+
+* Every class meets its budget at placement and at the final stage, so no
+  class needed a fix of its own. The tightest are the ingress ports (the
+  ``in_valid`` enable of the ingress clock gate, +27.6 ps) and the hub's
+  configuration trunk to ink 7 at the far end of the lower row (+70.9 ps).
+* The scan ports stand over their columns (DR-36). The worst scan output is
+  ink 5's chain at +46.6 ps on the final top, against +1.9 ps for
+  ``scan_out[3]`` in the L's flat timing. Flat timing of wide-3 reads the
+  worst setup inside a partition (``cov_value[4]``, +9.5 ps).
+* The resets have no hold check (released through synchronizers).
+* The egress hold is read here from the top's own reference, which is about
+  12 ps later than flat timing's. Flat timing reads the worst egress output
+  at +15.9 ps (``eg2_data[117]``, upper row, ``make top-readings``).
+
+Kept cells
+----------
+
+``make wide-kept-cells`` on wide-3:
+
+=======================  =====  ==============  ==============  ==============
+kept cells               cells  setup SS,       setup SS,       hold FF,
+                                placed (ps)     final (ps)      final (ps)
+=======================  =====  ==============  ==============  ==============
+trunk BUFx12f            158    148.9           70.9            118.5
+trunk BUFx16f            248    148.9           70.9            31.5
+egress BUFx5, upper row  1,028  317.5           251.4           3.1
+egress HB2xp67, lower    1,028  287.3           217.3           8.6
+row
+=======================  =====  ==============  ==============  ==============
+
+The upper row's drops (88 um, 97 um with the 10 % allowance) take BUFx5 by
+the L's table for a drop, the least-energy buffer within 150 ps of slew. Both
+driver kinds keep more than 200 ps of setup at SS and stay RVT. The egress
+hold at FF binds, as in the L.
+
+Clock and power
+---------------
+
+Flat timing of wide-3 reads the core_clk spread over all 27,965 registers of
+both levels at 518.5 to 595.7 ps at SS (77.1 ps) and 265.2 to 323.3 ps at FF
+(58.1 ps). The latest register is a partition's (``u_ink4``), and no spare
+flop lies outside the functional spread at either corner (``make
+top-readings``), so none sits on the latest leaf. The spare flops of the wide
+top are each on a free-running leaf of their own clock (``make
+spare-clocks``, 20 spare flops).
+
+Sign-off
+--------
+
+The first sign-off of wide-3 (``signoff run signoff/mpa_wide.toml``) passed
+every check but ``record``, since ``runs/signoff.csv`` had no row for
+``mpa_wide`` yet::
+
+    PASS  slack        42 of 42 items passed, 931 s
+    PASS  ir           2 of 2 items passed, 1310 s
+    PASS  goals        6 of 6 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL mpa_wide (not signed off): 31 passed; failed: record; not applicable: frozen, antenna
+
+The run was repeated with ``--record`` on the same layout, and the record
+committed.
+
+=============================  ============  ============  ==================
+figure                         top-41 (L)    wide-3        bar
+=============================  ============  ============  ==================
+setup at SS, sign-off          +16.8 ps      +33.9 ps      >= 0
+hold at FF, sign-off           +6.6 ps       +7.3 ps       >= 0
+flat setup at SS, ``func``     +1.9 ps       +9.5 ps       >= 0
+flat hold at FF, ``func``      +8.7 ps       +5.3 ps       >= 0
+flat skew at SS, FF            91.6, 50.4    77.1, 58.1    <= 100 ps
+block power                    345.28 mW     345.47 mW     <= 350.3 mW
+top IR drop                    2.224 %       2.255 %       <= 2.4 %
+with the partition's 0.417 %   2.641 %       2.672 %       <= 3 %
+die                            118,254 um2   93,138 um2    <= 98,000 (wide)
+placed cells, taps and spares  17,163        14,453        <= 18,200
+aside
+repeaters (``costs-chains``)   6,850         4,281         <= 11,000
+hold cells of the top          1,848         1,641         (open, DR-37)
+SLVT                           13.0 %        8.8 %         <= 32 %
+widest channel                 11.988 um     11.988 um     <= 12 um
+input arrivals at or above     640 of 640    640 of 640    all
+the partition's minimums
+=============================  ============  ============  ==================
+
+What was not run on wide-3: an ECO, and a layout of the alternatives that
+were judged on the placed top (the clock lead for the lower row, a longer
+drop by pin offset).
