@@ -49,6 +49,17 @@ check-selftest-top: $(TOP_FLOORPLAN_DEF)
 	grep -q '^floorplan: FAIL macro u_ink5 is R0, not one of MY' $(CHECK_BUILD)/bad_unmirrored.log
 	@echo "selftest: the top's floorplan check fails on an unmirrored ink"
 
+# The wide top's case needs its placement too.
+.PHONY: check-selftest-wide
+check-selftest-wide: $(WIDE_FLOORPLAN_DEF)
+	@mkdir -p $(CHECK_BUILD)
+	DEF=$(WIDE_FLOORPLAN_DEF) BAD_DEF=$(CHECK_BUILD)/west_pin_north.def INK_LEF=$(PARTITION_LEF) \
+	  $(run_floorplan_check) tests/cases/floorplan_west_pin_north.tcl > $(CHECK_BUILD)/west_pin_north.log 2>&1
+	! LEVEL=mpa_wide DEF=$(CHECK_BUILD)/west_pin_north.def EXTRA_LEF=$(PARTITION_LEF) INK_LEF=$(PARTITION_LEF) \
+	  INK_LIB=$(INK_VIEWS)/mpa_ink_SS.lib $(run_floorplan_check) checks/floorplan.tcl > $(CHECK_BUILD)/bad_west_pin.log 2>&1
+	grep -q '^floorplan: FAIL pin scan_en is on the north edge, not the west edge' $(CHECK_BUILD)/bad_west_pin.log
+	@echo "selftest: the wide top's floorplan check fails on a west pin moved north"
+
 # The partition's views with the derate put into their clock-to-output arcs, which the
 # top's constraints then derate a second time.
 DERATED_VIEWS := $(CHECK_BUILD)/derated_views

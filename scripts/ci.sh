@@ -26,6 +26,7 @@ steps=(
   "make place-wide make wide-place"
   "make early-wide signoff run signoff/mpa_wide.toml --early build/mpa_wide/place.def --out build/ci/early-wide"
   "make floorplan-wide make check-floorplan-wide"
+  "make selftest-wide make check-selftest-wide"
 
   "make macros make check-macros"
   "make slvt make check-slvt-ci"
