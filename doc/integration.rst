@@ -47,6 +47,83 @@ has the least margin, +9.1 ps in flat timing, which is the reading that
 holds for the chip. The flow's kept-cell report reads it at -1.2 ps because
 it counts the budget from the top's own registers (section Port budgets).
 
+Wide chip (release 1.5)
+-----------------------
+
+A second chip, for narrow-web presses, takes the block with its serializer
+along the block's whole south side. For it the block is built as a rectangle,
+``mpa_wide``, from the same RTL and around the same eight partitions as the L
+(run ink-34, unchanged). Its top module is ``mpa_top``, so its views carry
+the cell ``mpa_top``, and they are handed off under the name ``mpa_wide``.
+Function, ports, clocks, modes, port budgets and power goals are those of
+release 1.4. The outline and its derivation are in *Specification of the
+mask allocator*, section Wide-outline top of release 1.5. The figures below
+come from the layout of run wide-3 and its sign-off run.
+
+The die is 502.848 x 185.22 um (93,138 um2). The hub takes a strip under the
+north edge, inks 0 to 3 stand in the upper row and inks 4 to 7 in the lower
+row, column k holding inks k and k + 4, all in R0.
+
+=======================  ======  ==================================================
+edge                     layer   ports
+=======================  ======  ==================================================
+north, over column k     M5      the column's scan inputs, ``in_data`` of inks k
+                                 and k + 4, the column's scan outputs
+north, middle            M5      ``in_valid``, ``in_ready``, ``in_cfg``,
+                                 ``in_region[5:0]``
+north, west and east     M5      ``scan_in[16]``, ``scan_out[16]`` (west),
+ends                             ``scan_in[17]``, ``scan_out[17]`` (east)
+west, level with the     M4      ``ml_*``, ``fab_clk``, ``core_rst_n``,
+strip                            ``fab_rst_n``, ``scan_en``, ``test_mode``,
+                                 ``scan_in[18]``, ``scan_out[18]``
+south, under column k    M7      ``egk_*`` (upper row)
+south, under column k    M5      ``eg(k+4)_*`` (lower row)
+south, middle            M5      ``core_clk``, x = 251.484 um
+=======================  ======  ==================================================
+
+Under each column the south edge carries 516 egress pins over about 114 um,
+each ink in the partition's own bit order with its credit input west of its
+outputs. The lower ink's pins stand straight under its partition pins, and
+the upper ink's on the first M7 track at or east of its partition pin that is
+clear of the grid's strap pairs. The position and order of every pin are in
+``doc/pins/mpa_wide.txt``.
+
+The serializer samples the egress next to the clock entry. Flat timing of
+wide-3 across both levels (``make wide-flat``) reads the south edge's ports
+against their budgets as follows:
+
+===================  ================  ==============
+ports                setup at SS       hold at FF
+===================  ================  ==============
+``in_*`` in          58.2 ps           5.3 ps
+``in_ready``         153.4 ps          60.4 ps
+``egN_credit``       229.1 ps          11.4 ps
+``egN_*`` out        196.6 ps          15.9 ps
+``ml_*`` in          238.9 ps          10.8 ps
+``ml_tready``        367.8 ps          68.2 ps
+===================  ================  ==============
+
+The worst egress hold is an upper-row bit (``eg2_data[117]``), whose 88 um
+drop has a BUFx5 driver. The lower row's 10 um drops are driven by HB2xp67
+delay cells, so no partition is clocked through an extra buffer. The
+``core_clk`` skew across both levels is 77.1 ps at SS and 58.1 ps at FF, and
+no spare flop lies outside the functional registers' spread. The whole
+design reads +9.5 ps of setup at SS and +5.3 ps of hold at FF. Sign-off of
+the wide top with the partition's views reads +33.9 ps and +7.3 ps.
+
+The grid is the L's. The block expects the L's bump pitch over the
+rectangle: VDD bumps at x = 15 + 40i and y = 25 + 50j um, VSS bumps at
+x = 40 + 40i and y = 50 + 50j um, each on a 16 um pad, 48 VDD and 36 VSS
+bumps. ``signoff/mpa_wide.bumps.toml`` holds the feed points. Sign-off
+measured the top's drop at 2.255 %, 2.672 % with the partition's 0.417 %,
+against 2.4 % and 3 %. Block power on the sustained workload is 345.47 mW,
+against 350.3 mW.
+
+``make handoff`` writes the wide top's views into ``build/handoff/mpa_wide``
+as ``mpa_wide.gds``, ``mpa_wide.lef`` and so on, in the same kinds as the L's
+(section Hand-off). The LEF is a rectangle with no notch. The partition's
+views are those of the L.
+
 What the block needs from its neighbours
 ----------------------------------------
 
