@@ -47,16 +47,20 @@ command                          what it does
                                  stops at the routed layout)
 ``make top-gds``                 top to its GDS, the partitions' GDS merged in
 ``make top-flat``                flat timing and skew across both levels
+``make wide-NAME``               the wide top ``mpa_wide`` by the top's target
+                                 ``top-NAME`` (``wide-views``, ``wide-gds``,
+                                 ``wide-flat`` and so on), in ``build/mpa_wide``
+                                 from its own floorplan, bump plan and settings
 ``make model-check``             the top's SS timing model timed alone, its
                                  worst slack by interface against flat timing
 ``make model-derate``            the partition views' clock-to-output arc on
                                  the worst path out of a partition, at SS and
                                  FF, against flat timing
 ``make handoff``                 GDS, LEF, Liberty, netlist, SPEF and SDC of
-                                 both levels in ``build/handoff``, read back
+                                 every level in ``build/handoff``, read back
 ``make pin-order``               the committed pin-order files, from the final
                                  layouts
-``make signoff``                 both levels from a clean checkout to GDS, the
+``make signoff``                 every level from a clean checkout to GDS, the
                                  sign-off command on each, and the own checks
                                  (section What make signoff runs)
 ===============================  ================================================
@@ -73,6 +77,18 @@ command                          what it does
                                  hub, egress, outputs to the limiter) on a saved
                                  stage, placement unless ``INK_STAGE`` names
                                  another
+``make top-path-classes``        a top's worst setup slack at SS and hold slack
+                                 at FF by path class (ingress to each row,
+                                 coverage, thinning, mask writes and credits,
+                                 egress of each row, ports, resets) on a saved
+                                 stage, the final layout unless ``TOP_STAGE``
+                                 names another
+``make top-egress-hold``         each ink's worst egress hold at FF on the
+                                 placed top, less the partition's insertion
+                                 delay, before the clock tree is built
+``make top-readings``            the worst egress hold at FF as each timing of
+                                 the top reads it, and the flat clock spread
+                                 with and without the spare flops
 ``make top-kept-cells``          worst setup slack at SS and hold slack at FF
                                  through the top's kept trunk buffers and egress
                                  drivers, by master, on a saved stage, the final
@@ -88,7 +104,10 @@ command                          what it does
                                  nearest free leaf; fails off its chain's clock
 ``make cells``                   placed cells of both levels by kind
 ``make costs``                   cells, repeater chains and power by group of
-                                 a finished build and its sign-off runs
+                                 a finished build and its sign-off runs, of the
+                                 L or of the wide top (``COSTS_TOP=mpa_wide``)
+``make check-layouts``           the partition's and the L top's final DEFs
+                                 against release 1.4's digests
 ``make costs-ingress``           the ``in_data`` ingress from port to partition
                                  pin, and the port-driven nets' switching, from
                                  a sign-off run
@@ -150,36 +169,48 @@ not build counts as failed.
 
 * The partition: ``make ink-final ink-gds ink-views``.
 * The top, on the partition's views: ``make top-final top-gds top-views``.
+* The wide top, on the same views: ``make wide-final wide-gds wide-views``.
+* ``make check-layouts``: the partition and the L top must build to release
+  1.4's final DEFs, byte for byte, since the wide top shares the L's scripts
+  (``archive/release-1.4/final_def.sha256``).
 * The sign-off command on ``signoff/mpa_ink.toml``, then on
-  ``signoff/mpa_top.toml``, one whole run at a time. The partition is signed
+  ``signoff/mpa_top.toml``, then on ``signoff/mpa_wide.toml``, one whole run
+  at a time. The partition is signed
   off on ``build/mpa_ink`` directly, and its ``[frozen]`` table holds its
   ports, pins, pin order and outline to release 1.3's interface extract
   (``archive/release-1.3/mpa_ink_interface.def``), from which the partition's
   power grid script places every signal pin.
 * The own checks on the final layouts, below.
 
-===================  ========================================================
-step                 what it holds
-===================  ========================================================
-``macros``           no withdrawn SRAM shape in either final netlist
-``floorplan-ink``    the partition's final layout against its floorplan and
-                     scan targets
-``floorplan-top``    the same for the top
-``scan-ink``         scan shift simulation through every chain of the
-                     partition
-``scan-top``         the same for the top, with the partition's netlist
-``reset``            four-state reset simulation of the top: no control
-                     output unknown after reset
-``bound``            the bound checks on the RTL
-``slvt``             the SLVT share of each level
-``channels``         the width of every channel between partitions
-``ir``               each level's drop within its share, and both within 3%
-``flat-timing``      ``make top-flat``
-``input-arrival``    ``make ink-input-arrival``
-``pin-order``        the final layouts against the committed pin order
-``spare-clocks``     ``make spare-clocks``
-``handoff``          ``make handoff``, read back
-===================  ========================================================
+======================  ========================================================
+step                    what it holds
+======================  ========================================================
+``macros``              no withdrawn SRAM shape in any final netlist
+``floorplan-ink``       the partition's final layout against its floorplan and
+                        scan targets
+``floorplan-top``       the same for the top
+``floorplan-wide``      the same for the wide top, pin sides included
+``scan-ink``            scan shift simulation through every chain of the
+                        partition
+``scan-top``            the same for the top, with the partition's netlist
+``scan-wide``           the same for the wide top
+``reset``               four-state reset simulation of the top: no control
+                        output unknown after reset
+``bound``               the bound checks on the RTL
+``slvt``                the SLVT share of each level
+``channels``            the width of every channel between partitions
+``channels-wide``       the same in the wide top
+``ir``                  each level's drop within its share, and both within 3%
+``ir-wide``             the same for the partition and the wide top
+``flat-timing``         ``make top-flat``
+``flat-timing-wide``    ``make wide-flat``
+``input-arrival``       ``make ink-input-arrival``
+``input-arrival-wide``  the same in the wide top
+``pin-order``           the final layouts of all three levels against the
+                        committed pin order
+``spare-clocks``        ``make spare-clocks``, all three levels
+``handoff``             ``make handoff``, read back
+======================  ========================================================
 
 The run ends with a line that counts the steps passed and failed. Only a run
 that prints SIGNOFF PASS at every level, with every other step passing, signs
@@ -199,8 +230,10 @@ by side: the top's bench and coverage, the partition's bench, the top's
 mutants, and the make steps in their order. The make steps are the
 partition's flow through global placement (``make ink-ci``) with its
 equivalence proof, floorplan check and early sign-off, the top's synthesis
-and early sign-off, the own checks that need no routed layout with their
-self-tests, and the document check. Routing, the final stages and the ECO
+and early sign-off, the wide top's flow through placement and global route
+with its early sign-off and floorplan check (and its self-test), the own
+checks that need no routed layout with their self-tests, and the document
+check. Routing, the final stages and the ECO
 stages are left out of CI.
 
 Building each release
@@ -208,14 +241,16 @@ Building each release
 
 A release is built from a fresh clone of its commit with no build folder:
 ``make signoff``, then ``make handoff``, then ``signoff run
-signoff/mpa_ink.toml --release`` and ``signoff run signoff/mpa_top.toml
+signoff/mpa_ink.toml --release``, ``signoff run signoff/mpa_top.toml
+--release`` and, from release 1.5 on, ``signoff run signoff/mpa_wide.toml
 --release``, in that order and in one clone. The run record *Release 1.3.1*
 keeps each such run, a section for each release.
 
 =======  ===========  ==================================================================
 release  commit       how it is built
 =======  ===========  ==================================================================
-1.4      main         from a clone of main beside the project's locked limits
+1.5      main         from a clone of main beside the project's locked limits
+1.4      ``300aee8``  from a clone of the commit beside the project's locked limits
 1.3.1    ``e5a274d``  from a clone of the commit made where no locked limits lie beside
                       it (below)
 1.3      ``db1bd0d``  from a clone of the commit, as for release 1.3.1
