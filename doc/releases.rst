@@ -1,13 +1,73 @@
 Release history of the mask allocator
 =====================================
 
-This note holds the full record behind the README: release 1.4's table of
-targets with release 1.3's figures beside it, release 1.3's table in full, the
+This note holds the full record behind the README: release 1.5's wide top
+against the L, release 1.4's table of targets with release 1.3's figures
+beside it, release 1.3's table in full, the
 status in full (RTL changes, what is closed, and every open and weak point
 with its cause), and each release's changes and release run. Every figure
 names its run (the table in ``runs/index.rst``), and each release run is
 recorded in ``runs/release.rst``. How each release is built, and what every
 make target does, is in *Building the mask allocator*.
+
+Release 1.5
+-----------
+
+Release 1.5 adds a second top level, ``mpa_wide``, for a narrow-web press
+chip whose serializer runs along the block's whole south side. It is a
+rectangle built from main's RTL (``mpa_top`` as its top module) around eight
+copies of release 1.4's partition, unchanged (run ink-34). The L top
+``mpa_top`` stays release 1.4's layout (top-41), and main builds and signs
+off all three levels (*Design review*, section Plan review of release 1.5,
+DR-36 to DR-38):
+
+* Limits: ``signoff/mpa_wide.limits.toml`` is release 1.4's top limits with a
+  die-area goal of at most 98,000 um2. The testbench stays locked, and the
+  bench, the second bench and the bound checks run on ``mpa_wide``'s
+  netlists as on the L's.
+* Floorplan: the hub in a strip under the north edge with each ink's ingress
+  slice over its column, columns of inks k and k + 4, partition chains on the
+  north edge over their columns (DR-36), mask load and test ports on the west
+  edge, egress on the south edge under each column, ``core_clk`` at the middle
+  of the south edge (*Specification of the mask allocator*, section
+  Wide-outline top of release 1.5).
+* Flow: the top's stages take an outline's floorplan, bump die and settings.
+  In the wide top the router's write registers stay where placement puts
+  them (the L's move to their sources overflowed the strip's global route),
+  and the lower row's 10 um egress drops are driven by HB2xp67 delay cells
+  for hold at FF, where the L clocks ink 2 one buffer later. The L's
+  settings are unchanged, and ``make check-layouts`` holds the partition and
+  the L top to release 1.4's final DEFs (*Wide top at 869 ps*).
+* Release 1.4's open readings on top-41: flat timing's +9.1 ps is the egress
+  hold that holds for the chip, and the functional registers' spread is
+  87.0 ps at SS beside the 91.6 ps skew (*Integration of the mask
+  allocator*, section Port budgets).
+* The hold-cell bars stay open for ``mpa_wide`` as for the L (DR-37): the
+  wide block holds 4,561 hold cells (91.5 % of release 1.1's 4,987), the wide
+  top's own 1,641 against the L top's 1,848.
+
+========================================  ================  ================  ==========
+target                                    limit             ``mpa_wide``      run
+========================================  ================  ================  ==========
+sign-off                                  PASS              SIGNOFF PASS      wide-3
+setup at SS / hold at FF, top             slack >= 0        +33.9 / +7.3 ps   wide-3
+setup at SS / hold at FF, flat            slack >= 0        +9.5 / +5.3 ps    wide-flat
+core-clock skew across the levels         at most 100 ps    77.1 at SS,       wide-flat
+                                                            58.1 at FF
+partition input arrivals                  at or above the   640 of 640        input-
+                                          minimums                            arrival
+die area                                  at most           93,138 um2        wide-3
+                                          98,000 um2
+top repeaters                             at most 11,000    4,281             wide-3
+top placed cells, no taps/spares          at most 18,200    14,453            wide-3
+block power (top run)                     at most 350.3 mW  345.47 mW         wide-3
+top IR drop, and with the partition       2.4 %, 3 %        2.255 %, 2.672 %  wide-3
+SLVT share of the top                     at most 32 %      8.8 %             check-slvt
+widest channel                            at most 12 um     11.988 um         check-
+                                                                              channels
+block hold cells                          at most 60 % of   4,561, 91.5 %,    wide-3
+                                          release 1.1       open
+========================================  ================  ================  ==========
 
 Release 1.4
 -----------
