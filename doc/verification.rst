@@ -8,6 +8,11 @@ allocator*, not from the RTL. The bench runs in Verilator
 (``--binary --timing``) and in the four-state simulator without changes, and
 each run ends with ``BENCH PASS`` or with ``BENCH FAIL`` and an error.
 
+The wide top ``mpa_wide`` is the same RTL, so sign-off runs the same bench,
+second bench, bound checks and planted faults on it, on its own synthesized
+and final netlists (``signoff/mpa_wide.toml``). Its mutants are drawn from the
+same design and judged by the same bench.
+
 Reference model
 ---------------
 
@@ -700,7 +705,9 @@ waived: each has nothing to judge in this design.
 ==========  ======================  ==================================================
 level       check                   reason given by the report
 ==========  ======================  ==================================================
-both        ``antenna``             the kit has no antenna rules
+all         ``antenna``             the kit has no antenna rules
+mpa_wide    ``frozen``              the configuration freezes nothing: the wide top
+                                    has no earlier interface at its first release
 mpa_ink     ``frozen``              up to release 1.2.1 only: the configuration froze
                                     nothing (the partition's pins could change). Release
                                     1.3 held the ECO to its base. Since release 1.4 it
