@@ -117,7 +117,14 @@ x = 40 + 40i and y = 50 + 50j um, each on a 16 um pad, 48 VDD and 36 VSS
 bumps. ``signoff/mpa_wide.bumps.toml`` holds the feed points. Sign-off
 measured the top's drop at 2.255 %, 2.672 % with the partition's 0.417 %,
 against 2.4 % and 3 %. Block power on the sustained workload is 345.47 mW,
-against 350.3 mW.
+against 350.3 mW, and the top's own cells draw 3.883 mW with the ingress
+wire, against 4.66 mW.
+
+.. image:: images/mpa_wide.png
+   :width: 520
+   :alt: Routed wide top: hub strip under the north edge, inks 0 to 3 above inks 4 to 7
+
+Routed wide top of run wide-3 (``make wide-readme-picture``).
 
 ``make handoff`` writes the wide top's views into ``build/handoff/mpa_wide``
 as ``mpa_wide.gds``, ``mpa_wide.lef`` and so on, in the same kinds as the L's

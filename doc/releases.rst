@@ -61,6 +61,7 @@ die area                                  at most           93,138 um2        wi
 top repeaters                             at most 11,000    4,281             wide-3
 top placed cells, no taps/spares          at most 18,200    14,453            wide-3
 block power (top run)                     at most 350.3 mW  345.47 mW         wide-3
+top's own power, like for like            at most 4.66 mW   3.883 mW          wide-3
 top IR drop, and with the partition       2.4 %, 3 %        2.255 %, 2.672 %  wide-3
 SLVT share of the top                     at most 32 %      8.8 %             check-slvt
 widest channel                            at most 12 um     11.988 um         check-

@@ -11,6 +11,12 @@ final stage on, in the functional mode unless the layout's own mode is
 named. Flat timing (``make wide-flat``) reads both levels' netlists and
 extractions as one design, one corner a session.
 
+.. image:: ../doc/images/mpa_wide.png
+   :width: 520
+   :alt: Routed wide top: hub strip under the north edge, inks 0 to 3 above inks 4 to 7
+
+Routed wide top of run wide-3 (``make wide-readme-picture``).
+
 Runs
 ----
 
@@ -176,8 +182,17 @@ every check but ``record``, since ``runs/signoff.csv`` had no row for
     ERROR record       0 of 1 items passed, 0 s
     SIGNOFF FAIL mpa_wide (not signed off): 31 passed; failed: record; not applicable: frozen, antenna
 
-The run was repeated with ``--record`` on the same layout, and the record
-committed.
+The run was repeated with ``--record`` on the same layout and passed (SIGNOFF
+PASS, 31 checks, 1,766 s), and the record was committed.
+
+The top's own power like for like is sign-off's instances less the eight
+partitions, 3.861 mW (``make costs-power COSTS_TOP=mpa_wide``), with the
+port-driven ``in_data`` nets' 0.022 mW that no instance carries (``make
+costs-ingress COSTS_TOP=mpa_wide``, checked against sign-off's switching of
+the driven nets, 0.1759 against 0.1760 mW). It is 0.19 mW above the L's,
+about what the L saved by moving the write registers to their sources, and
+0.78 mW under its goal. Repeaters draw 1.220 mW of it and hold cells
+0.141 mW.
 
 =============================  ============  ============  ==================
 figure                         top-41 (L)    wide-3        bar
@@ -188,6 +203,8 @@ flat setup at SS, ``func``     +1.9 ps       +9.5 ps       >= 0
 flat hold at FF, ``func``      +8.7 ps       +5.3 ps       >= 0
 flat skew at SS, FF            91.6, 50.4    77.1, 58.1    <= 100 ps
 block power                    345.28 mW     345.47 mW     <= 350.3 mW
+top's own power, with the      3.691 mW      3.883 mW      <= 4.66 mW
+ingress wire
 top IR drop                    2.224 %       2.255 %       <= 2.4 %
 with the partition's 0.417 %   2.641 %       2.672 %       <= 3 %
 die                            118,254 um2   93,138 um2    <= 98,000 (wide)
