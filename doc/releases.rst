@@ -280,7 +280,8 @@ partition write registers of its own in the mask-write router (commit
 ``BALANCE.line`` to the balancer (commit ``dfcab3e``, reason: the release 1.3
 function, reviewed as DR-25 in the review table); release 1.4 registers the
 balancer's read-modify-write selects at P3 (commit ``e1a931a``, reason:
-DR-30 and the placed report of ink-29). The outline is a partition of
+DR-30 and the placed report of ink-29); release 1.5 changes no RTL. The
+outline is a partition of
 114.156 x 66.222 um (rows 36 nm inside its south and north edges), a top
 bounding box of 250.56 x 471.96 um (118,254 um2), and an L-shaped die of
 90,118 um2 once the serializer's 119.232 x 235.98 um notch is taken out.
@@ -300,8 +301,12 @@ Closed
   release 1.3's extract and the top's to release 1.1's.
 * Every power goal of release 1.4 is met and the goals add up (*Power budget
   of release 1.2.1*, section Release 1.4 at 869 ps).
-* Both levels' GDS lie within their outlines on every layer, and the hand-off
-  views of both levels (``make handoff``) read back without a fault.
+* Release 1.5 adds the wide top ``mpa_wide`` around the same partition and
+  passes the sign-off command on it (wide-3), with every bar of release 1.4
+  met there but the two hold-cell bars, and the partition and the L top
+  still build to ink-34's and top-41's DEFs (``make check-layouts``).
+* Every level's GDS lies within its outline on every layer, and the hand-off
+  views of all three levels (``make handoff``) read back without a fault.
 * The partition views' clock-to-output arcs carry no derate, and the top's
   timing applies its 5 % to them exactly once (``runs/model_derate.rst``, on
   release 1.2's layouts; not measured again at 869 ps).
@@ -313,7 +318,9 @@ Open and weak points
   block 4,768, 95.6 % of release 1.1's, against 60 %. Most input cells come in
   pairs, and input minimums high enough to spare them were not delivered by
   the next layout of the top; four attempts are in *Partition at 869 ps*,
-  section Hold cells. Both stand in ``signoff/pending``.
+  section Hold cells. Both stand in ``signoff/pending``, and so do the same
+  two bars for ``mpa_wide``, whose block holds 4,561 (91.5 %): the eight
+  partitions alone take 2,920 of the 2,992 that the bar allows.
 * Flat setup at SS is +1.9 ps at ``scan_out[3]``, and flat skew at SS 91.6 ps
   against 100 ps. In flat timing the earliest flop is a partition's and the
   latest the top's (top-41, ``u_ink6`` at 523.7 ps, a spare flop of the
@@ -323,9 +330,16 @@ Open and weak points
   on another, and setup repair was taken back whole for egress hold that no
   repair can mend (*Top at 869 ps*). The flow's fixes held the runs recorded,
   not every possible layout.
-* The flow's own timing reads ink 6's egress hold at FF at -1.2 ps (views,
-  budget reference picked on the routed wires), where sign-off reads the
-  top's worst hold at +6.6 ps and flat timing the egress at +9.1 ps.
+* The egress hold at FF has the least margin at both tops: +9.1 ps in the
+  L's flat timing (top-41) and +15.9 ps in the wide top's (wide-3). The
+  flow's own timing reads it about 10 ps lower, because the top alone counts
+  the budget from its own registers, and sign-off reads it from the
+  reference's early arrival (*Top at 869 ps*, section Egress hold readings).
+* In the wide top the write registers stand beside their partitions, not at
+  their sources, which costs about 0.19 mW against the L, and the lower
+  row's egress relies on 1,028 HB2xp67 delay cells as drivers. A later clock
+  for the lower row and a longer drop by pin offset were weighed on the
+  placed top only (*Wide top at 869 ps*).
 * The partition's power margin is 0.50 mW; the top's own 0.97 mW.
 * The pins of release 1.3 doubled the partition's hold cells against pins
   placed from the netlist (172 against 412 in one flow); we did not find why.
@@ -344,7 +358,8 @@ Open and weak points
 * The partition's abstract has a 32 nm stub at each end of every M6 supply
   strap, where the drop analysis draws part of its current (``make
   ir-path``).
-* No drop analysis with the chip's own bump map or package was run.
+* No drop analysis with the chip's own bump map or package was run, for
+  either chip.
 
 Release 1.3
 -----------
