@@ -158,6 +158,33 @@ the L's table for a drop, the least-energy buffer within 150 ps of slew. Both
 driver kinds keep more than 200 ps of setup at SS and stay RVT. The egress
 hold at FF binds, as in the L.
 
+Cells by kind
+-------------
+
+Placed cells of each top by the step that put them in (``make costs-cells``,
+``COSTS_TOP=mpa_wide`` for the wide top), fill aside:
+
+=============  ==============  ==============
+kind           top-41 (L)      wide-3
+=============  ==============  ==============
+logic          5,689           5,690
+repeaters      6,850           4,281
+hold cells     1,848           1,641
+egress         2,056           2,056
+clock          353             418
+port buffers   364             364
+spares         185             185
+taps           9,085           7,244
+scan           3               3
+all            26,433          21,882
+=============  ==============  ==============
+
+The wide top needs 2,569 fewer repeaters, since no partition lies more than
+one row from the strip and the write registers' runs are gone, and 207 fewer
+hold cells, although both rows sit close to the hub. Its egress drivers
+take 194.8 um2 against the L's 323.1 um2, because the longest drops are
+88 um where the L's reach 210 um.
+
 Clock and power
 ---------------
 
