@@ -180,8 +180,10 @@ all            26,433          21,882
 =============  ==============  ==============
 
 The wide top needs 2,569 fewer repeaters, since no partition lies more than
-one row from the strip and the write registers' runs are gone, and 207 fewer
-hold cells, although both rows sit close to the hub. Its egress drivers
+one row from the strip: by ``make costs-chains``, the hub's other nets take
+2,111 repeaters on 75 mm of wire against the L's 4,152 on 176 mm, and the
+``px_data`` fan-out 250 against 1,001. It also has 207 fewer hold cells,
+although both rows sit close to the hub. Its egress drivers
 take 194.8 um2 against the L's 323.1 um2, because the longest drops are
 88 um where the L's reach 210 um.
 
