@@ -415,6 +415,22 @@ top-egress-hold: scripts/egress_hold_placed.tcl
 	@$(call check_layout_log,$(TOP_BASE)/logs/egress_hold_place.log)
 	@grep '^egress hold:' $(TOP_BASE)/logs/egress_hold_place.log
 
+# DROP AT PLACEMENT
+# The top's static drop on the placed layout, before routing, with each partition at its
+# power goal and the top's own cells scaled to theirs, fed at the committed bump points.
+# PLACED_DROP_ACTIVITY names a sign-off run's activity file for the top's own cells.
+PLACED_DROP_ACTIVITY ?=
+.PHONY: top-placed-drop
+top-placed-drop: scripts/placed_drop.tcl
+	@test -s $(TOP_BASE)/place.odb || { echo "placed drop: no $(TOP_BASE)/place.odb"; exit 1; }
+	@mkdir -p $(TOP_BASE)/reports
+	MODE=func BUILD_DIR=$(TOP_BASE) PARTITION_MW=43.2 TOP_MW=4.66 BUMPS=$(TOP_BUMPS_COMMITTED) \
+	  ACTIVITY=$(PLACED_DROP_ACTIVITY) $(TOP_PARTITION) \
+	  $(call run_layout,$<,$(TOP_BASE)/logs/placed_drop.log) > /dev/null 2>&1 \
+	  || { tail -20 $(TOP_BASE)/logs/placed_drop.log; exit 1; }
+	@$(call check_layout_log,$(TOP_BASE)/logs/placed_drop.log)
+	@grep '^placed drop:' $(TOP_BASE)/logs/placed_drop.log
+
 # EGRESS PICTURE
 # The southwest arm at placement or on the final layout (EGRESS_PICTURE_STAGE), each far
 # ink's egress nets highlighted. No picture is drawn where the nets highlighted are not
