@@ -158,6 +158,28 @@ the L's table for a drop, the least-energy buffer within 150 ps of slew. Both
 driver kinds keep more than 200 ps of setup at SS and stay RVT. The egress
 hold at FF binds, as in the L.
 
+Drop at placement
+-----------------
+
+``make wide-placed-drop`` solves the top's grid on the placed layout of
+wide-3, with each partition drawing its goal of 43.2 mW and the top's own
+cells their placed power scaled to 4.66 mW, fed at the committed bump
+points. It was written and run after the first sign-off of wide-3, on that
+run's placed database, and on top-41's for comparison:
+
+=========  ===========  ===========  =====================
+layout     VDD, placed  VSS, placed  sign-off, final
+=========  ===========  ===========  =====================
+top-41     1.827 %      1.593 %      2.224 %
+wide-3     1.367 %      1.729 %      2.255 %
+=========  ===========  ===========  =====================
+
+The estimate reads about a quarter low against sign-off, which spreads each
+partition's current over its supply pins where this solve takes it at one
+point. Scaled by the L's ratio, wide-3's placed estimate is 2.10 %, under
+the 2.3 % at which the grid would have been strengthened, and sign-off
+measured 2.255 %. The grid is the L's, unchanged.
+
 Cells by kind
 -------------
 
