@@ -174,9 +174,9 @@ top-41     1.827 %      1.593 %      2.224 %
 wide-3     1.367 %      1.729 %      2.255 %
 =========  ===========  ===========  =====================
 
-The estimate reads about a quarter low against sign-off, which spreads each
-partition's current over its supply pins where this solve takes it at one
-point. Scaled by the L's ratio, wide-3's placed estimate is 2.10 %, under
+The estimate reads about a quarter low against sign-off. Its voltage file
+holds one node for each partition, so the solve seems to draw each
+partition's current at one point; how sign-off spreads it was not read. Scaled by the L's ratio, wide-3's placed estimate is 2.10 %, under
 the 2.3 % at which the grid would have been strengthened, and sign-off
 measured 2.255 %. The grid is the L's, unchanged.
 
