@@ -46,6 +46,13 @@ DR-36 to DR-38):
   wide block holds 4,561 hold cells (91.5 % of release 1.1's 4,987), the wide
   top's own 1,641 against the L top's 1,848.
 
+Release 1.5 is commit ``71a23ee``. In a fresh clone of it, with no build
+folder, ``make signoff`` passed 28 of 28 steps in 4,734 s, with the partition
+and the L top equal to release 1.4's DEFs and the wide top's equal to
+wide-3's, ``make handoff`` passed for all three levels, and the sign-off
+command with ``--release`` passed on each (``runs/release.rst``). The figures
+below are those of that run, which repeats wide-3's sign-off.
+
 ========================================  ================  ================  ==========
 target                                    limit             ``mpa_wide``      run
 ========================================  ================  ================  ==========

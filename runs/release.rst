@@ -1,3 +1,78 @@
+Release 1.5
+===========
+
+Release 1.5 is commit ``71a23ee``: the wide top ``mpa_wide`` (wide-3) beside
+release 1.4's partition (ink-34) and L top (top-41). In a fresh clone of it,
+with no build folder, ``make signoff``, then ``make handoff``, then the
+sign-off command with ``--release`` on each level ran in that order (started
+12:46 UTC on 2026-12-27, ended 14:53). Documents were edited beside it, and
+a few short report runs (``make wide-placed-drop``, ``make top-placed-drop``)
+read the main build's placed databases while it ran.
+
+make signoff
+------------
+
+4,734 s in all, 28 of 28 steps passed. The partition built from its RTL to
+GDS and views in 48 s, the L top in 152 s and the wide top in 140 s.
+``make check-layouts`` found both release 1.4 DEFs equal by digest, and the
+wide top's final DEF equals wide-3's (``db84856e``).
+
+.. code-block:: text
+
+   base: PASS 2 of 2 equal to release 1.4's
+   SIGNOFF PASS mpa_ink: 30 passed; not applicable: antenna, rebuilt, levels, faults [1015 s]
+   SIGNOFF PASS mpa_top: 33 passed; not applicable: antenna [1674 s]
+   SIGNOFF PASS mpa_wide: 32 passed; not applicable: frozen, antenna [1488 s]
+   macros: PASS   floorplan: PASS (all three)   scan: PASS (all three)   reset: PASS   bound: PASS
+   slvt: PASS (4.9 %, 13.0 %, 8.8 %)   channels: PASS (both tops, widest 11.988 um)
+   ir: PASS (2.641 % with the L, 2.672 % with the wide top, of 3.0)
+   flat func SS, L: setup 1.9 ps, skew 91.6 ps    flat func FF, L: hold 8.7 ps, skew 50.4 ps
+   flat func SS, wide: setup 9.5 ps, skew 77.1 ps flat func FF, wide: hold 5.3 ps, skew 58.1 ps
+   input-budgets: PASS 640 arrivals (both tops)
+   pin-order: PASS (all three)   spares: PASS   handoff: PASS mpa_ink, mpa_top, mpa_wide=mpa_top
+   signoff: 28 passed, 0 failed
+
+make handoff
+------------
+
+50 s, PASS for all three levels, every view read back, every GDS inside its
+outline. The wide top's views are ``build/handoff/mpa_wide/mpa_wide.*`` and
+hold the cell ``mpa_top``.
+
+--release
+---------
+
+.. code-block:: text
+
+   SIGNOFF PASS mpa_ink: 30 passed; not applicable: antenna, rebuilt, levels, faults   [575 s]
+   SIGNOFF PASS mpa_top: 33 passed; not applicable: antenna   [1194 s]
+   SIGNOFF PASS mpa_wide: 32 passed; not applicable: frozen, antenna   [1045 s]
+
+The partition and the L top pass with release 1.4's figures, each equal to
+its record (17 of 17 and 18 of 18). The wide top passes with ``levels`` on
+the partition's run, goals 6 of 6 (throughput 16, latency 8, loop 7, die
+area 93,138 um2 of at most 98,000, block power 345.47 mW of at most 350.3,
+14,638 placed cells with the 185 spares of at most 18,385), faults 10 of 10,
+record 18 of 18, coverage 100 % of lines and branches, setup +33.9 ps, hold
++7.3 ps, IR drop 2.255 %. Its ``frozen`` check has nothing to judge, since the
+wide top has no earlier interface.
+
+Mutants by the first bench alone: the partition 29 of 30 and 20 of 20, each
+top 27 of 30 and 19 of 20. The wide top's survivors are the L's four, since
+the design and the draw are the same: the limiter's ``~reset_n`` stuck at 0
+in a row gate's enable, a factor-table row gate's clock inverted,
+``scan_en`` stuck at 0 in a gate's test enable, and (control) the
+balancer's reset inverted in a mask-reader gate's enable. The bench is
+locked, so no test was added.
+
+The hold-cell bars stand open in ``signoff/pending`` under keys of the
+project's own, for both tops: the partition's 365 against 150, the L block's
+4,768 (95.6 %) and the wide block's 4,561 (91.5 %) against 60 % of release
+1.1's 4,987.
+
+Not run for the release: a drop analysis with either chip's bump map or
+package.
+
 Release 1.4
 ===========
 
