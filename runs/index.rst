@@ -154,7 +154,7 @@ Records:
   route overflow, the partition clock rule, cells by kind, and the partition
   area with taps counted (top-25, top-26, top-26a to top-26f, ink-16).
 * ``make_signoff.rst``: ``make signoff`` from a clean checkout, twice.
-* ``release.rst``: releases 1.1, 1.0.1 and 1.0: ``make signoff``, ``make
+* ``release.rst``: every release from 1.0 to 1.5: ``make signoff``, ``make
   handoff`` and the release bars from a fresh clone, and for 1.1 the views
   compared with 1.0.1's.
 * ``bound_checks.rst``: the mask write bound and the per-partition DR-1
