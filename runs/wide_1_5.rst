@@ -204,8 +204,12 @@ all            26,433          21,882
 The wide top needs 2,569 fewer repeaters, since no partition lies more than
 one row from the strip: by ``make costs-chains``, the hub's other nets take
 2,111 repeaters on 75 mm of wire against the L's 4,152 on 176 mm, and the
-``px_data`` fan-out 250 against 1,001. It also has 207 fewer hold cells,
-although both rows sit close to the hub. Its egress drivers
+``px_data`` fan-out 250 against 1,001. It also has 207 fewer hold cells from
+hold repair, although both rows sit close to the hub. The 1,028 HB2xp67
+egress drivers of the lower row are delay cells as well, and they are
+counted with the egress drivers: with them the wide top holds 2,669 delay
+cells against the L's 1,848, and the wide block 5,589 (112.1 % of release
+1.1's 4,987). Its egress drivers
 take 194.8 um2 against the L's 323.1 um2, because the longest drops are
 88 um where the L's reach 210 um.
 
