@@ -41,7 +41,12 @@ wide-3   lower row's egress driven by HB2xp67             +70.9 /    0          
 wide-3 was taken through the clock tree, repair, routing and the finishing
 stage (48 s for the whole top flow, 6 threads), and signed off. Its global
 route estimate read -18.8 ps of setup, which the clock stage's repair took up
-(+28.1 ps in the flow on the final top). The -18.8 ps path was not read.
+(+28.1 ps in the flow on the final top). Read again afterwards from its
+global-route database and guides, the path is the head bus to ink 7's write
+register (``head_data[18]`` to ``mw_data[466]``), 814 ps through nine small
+slew buffers (BUFx3 to BUFx5) along the strip. It is the cost of leaving the
+write registers beside their partitions (wide-2): the busy head bus now runs
+the strip's whole length.
 
 Global route of the first floorplan
 -----------------------------------
