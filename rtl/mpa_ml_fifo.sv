@@ -3,7 +3,8 @@ module mpa_ml_fifo
   import mpa_pkg::*;
 (
   input  logic        fab_clk,
-  input  logic        fabric_reset_n,
+  input  logic        port_reset_n,       // either reset
+  input  logic        pointer_reset_n,    // core reset
   input  logic        test_enable,
 
   input  logic        ml_tvalid,
@@ -53,17 +54,26 @@ module mpa_ml_fifo
     end
   end
 
-  // The ready flag counts on the read pointer as last synchronized, which can only be
-  // behind the true one, so a full FIFO is never written.
+  // The write pointer follows the core reset alone, like the read side, so that the
+  // beats already taken reach their tiles across a fabric reset. Either reset closes
+  // the port and makes the next beat a packet start.
   always_ff @(posedge fab_clk) begin
-    if (!fabric_reset_n) begin
+    if (!pointer_reset_n) begin
       write_pointer <= '0;
       write_gray <= '0;
-      ml_tready <= 1'b0;
-      packet_start <= 1'b1;
     end else begin
       write_pointer <= write_next;
       write_gray <= write_next ^ (write_next >> 1);
+    end
+  end
+
+  // The ready flag counts on the read pointer as last synchronized, which can only be
+  // behind the true one, so a full FIFO is never written.
+  always_ff @(posedge fab_clk) begin
+    if (!port_reset_n) begin
+      ml_tready <= 1'b0;
+      packet_start <= 1'b1;
+    end else begin
       ml_tready <= (write_next - read_pointer_synced) != POINTER_WIDTH'(ML_FIFO_DEPTH);
       if (push) begin
         packet_start <= ml_tlast;
@@ -73,8 +83,8 @@ module mpa_ml_fifo
 
   // STORAGE
   // The row gates are not forced open by the reset, because the rows have none. The read
-  // side runs on for a core edge or two after the write side has entered reset, and an
-  // open gate would overwrite the entries it can still pop with the beat on offer.
+  // side runs on through a fabric reset, and for a core edge or two into a core reset,
+  // and an open gate would overwrite the entries it can still pop with the beat on offer.
   for (genvar entry = 0; entry < ML_FIFO_DEPTH; entry++) begin : g_entry
     logic                   row_clock;
     logic [ENTRY_WIDTH-1:0] row;
@@ -94,9 +104,9 @@ module mpa_ml_fifo
   end
 
   // POINTER SYNCHRONIZERS
-  // The synchronizers have no clear. Both pointers are held at zero through every reset,
-  // so the chains settle by themselves, and an early clear on one side would show that
-  // side a false count while the other side is not yet in reset.
+  // The synchronizers have no clear. Both pointers are held at zero through every core
+  // reset, so the chains settle by themselves, and an early clear on one side would show
+  // that side a false count while the other side is not yet in reset.
   mpa_sync #(
     .WIDTH (POINTER_WIDTH)
   ) u_write_sync (

@@ -4,7 +4,6 @@ module mpa_ml_router
 (
   input  logic        core_clk,
   input  logic        rst_n,
-  input  logic        fifo_rst_n,
   input  logic        test_enable,
 
   input  logic        read_valid,
@@ -22,7 +21,6 @@ module mpa_ml_router
   localparam int CREDIT_WIDTH = 3;    // 0 to MASK_CREDITS
 
   logic                         reset_n;
-  logic                         fifo_reset_n;
 
   logic                         head_clock;
   logic                         head_valid;
@@ -44,10 +42,9 @@ module mpa_ml_router
   logic [7:0][CREDIT_WIDTH-1:0] credit_count;
   logic [7:0][CREDIT_WIDTH-1:0] credit_next;
 
-  // LOCAL RESETS
+  // LOCAL RESET
   always_ff @(posedge core_clk) begin
     reset_n <= rst_n;
-    fifo_reset_n <= fifo_rst_n;
   end
 
   // HEAD ENTRY
@@ -55,7 +52,7 @@ module mpa_ml_router
 
   mpa_clock_gate u_head_gate (
     .clock       (core_clk),
-    .enable      (read_pop | ~fifo_reset_n),
+    .enable      (read_pop | ~reset_n),
     .test_enable (test_enable),
     .gated_clock (head_clock)
   );
@@ -77,7 +74,7 @@ module mpa_ml_router
   assign leave = drop | send;
 
   always_ff @(posedge core_clk) begin
-    if (!fifo_reset_n) begin
+    if (!reset_n) begin
       head_valid <= 1'b0;
       seeking <= 1'b1;
       half_address <= '0;
@@ -97,8 +94,6 @@ module mpa_ml_router
   end
 
   // MASK-WRITE CREDITS
-  // Credits and the write registers follow the core reset alone. A half sent before a
-  // fabric reset still reaches its partition and returns its credit.
   always_comb begin
     for (int ink = 0; ink < INKS; ink++) begin
       credit_next[ink] = credit_count[ink] + CREDIT_WIDTH'(credit_return[ink]);

@@ -6,22 +6,18 @@ module mpa_reset (
   input  logic fab_rst_n,
 
   output logic core_reset_n,          // core reset, core domain
-  output logic core_fifo_reset_n,     // either reset, core domain
-  output logic fabric_fifo_reset_n    // either reset, fabric domain
+  output logic fabric_core_reset_n,   // core reset, fabric domain
+  output logic fabric_port_reset_n    // either reset, fabric domain
 );
 
   logic core_synced_n;
-  logic core_fabric_synced_n;
   logic fabric_synced_n;
   logic fabric_core_synced_n;
 
   logic core_stage_n;
-  logic core_fabric_stage_n;
-  logic core_fabric_reset_n;
   logic fabric_stage_n;
   logic fabric_core_stage_n;
   logic fabric_reset_n;
-  logic fabric_core_reset_n;
 
   // SYNCHRONIZERS
   mpa_sync u_core_sync (
@@ -29,13 +25,6 @@ module mpa_reset (
     .clear_n (core_rst_n),
     .data    (1'b1),
     .synced  (core_synced_n)
-  );
-
-  mpa_sync u_core_fabric_sync (
-    .clock   (core_clk),
-    .clear_n (fab_rst_n),
-    .data    (1'b1),
-    .synced  (core_fabric_synced_n)
   );
 
   mpa_sync u_fabric_sync (
@@ -55,15 +44,12 @@ module mpa_reset (
   // CORE PIPELINE
   // Two plain flops after each synchronizer make the assertion synchronous as well. The
   // partitions and the top's units add one flop of their own, so that every core register
-  // enters and leaves reset on the same edge.
+  // enters and leaves reset on the same edge. The fabric reset does not reach the core
+  // domain, which keeps the mask-load beats that the port has already taken.
   always_ff @(posedge core_clk) begin
     core_stage_n <= core_synced_n;
     core_reset_n <= core_stage_n;
-    core_fabric_stage_n <= core_fabric_synced_n;
-    core_fabric_reset_n <= core_fabric_stage_n;
   end
-
-  assign core_fifo_reset_n = core_reset_n & core_fabric_reset_n;
 
   // FABRIC PIPELINE
   always_ff @(posedge fab_clk) begin
@@ -73,6 +59,6 @@ module mpa_reset (
     fabric_core_reset_n <= fabric_core_stage_n;
   end
 
-  assign fabric_fifo_reset_n = fabric_reset_n & fabric_core_reset_n;
+  assign fabric_port_reset_n = fabric_reset_n & fabric_core_reset_n;
 
 endmodule

@@ -57,8 +57,8 @@ module mpa_top (
 
   logic            test_enable;
   logic            core_reset_n;
-  logic            core_fifo_reset_n;
-  logic            fabric_fifo_reset_n;
+  logic            fabric_core_reset_n;
+  logic            fabric_port_reset_n;
 
   logic            px_valid;
   logic            px_next;
@@ -98,8 +98,8 @@ module mpa_top (
     .core_rst_n          (core_rst_n),
     .fab_rst_n           (fab_rst_n),
     .core_reset_n        (core_reset_n),
-    .core_fifo_reset_n   (core_fifo_reset_n),
-    .fabric_fifo_reset_n (fabric_fifo_reset_n)
+    .fabric_core_reset_n (fabric_core_reset_n),
+    .fabric_port_reset_n (fabric_port_reset_n)
   );
 
   // INGRESS
@@ -141,27 +141,27 @@ module mpa_top (
 
   // MASK LOAD
   mpa_ml_fifo u_ml_fifo (
-    .fab_clk        (fab_clk),
-    .fabric_reset_n (fabric_fifo_reset_n),
-    .test_enable    (test_enable),
-    .ml_tvalid      (ml_tvalid),
-    .ml_tready      (ml_tready),
-    .ml_tlast       (ml_tlast),
-    .ml_tdest       (ml_tdest),
-    .ml_tdata       (ml_tdata),
-    .core_clk       (core_clk),
-    .rst_n          (core_fifo_reset_n),
-    .read_valid     (read_valid),
-    .read_first     (read_first),
-    .read_dest      (read_dest),
-    .read_data      (read_data),
-    .read_pop       (read_pop)
+    .fab_clk         (fab_clk),
+    .port_reset_n    (fabric_port_reset_n),
+    .pointer_reset_n (fabric_core_reset_n),
+    .test_enable     (test_enable),
+    .ml_tvalid       (ml_tvalid),
+    .ml_tready       (ml_tready),
+    .ml_tlast        (ml_tlast),
+    .ml_tdest        (ml_tdest),
+    .ml_tdata        (ml_tdata),
+    .core_clk        (core_clk),
+    .rst_n           (core_reset_n),
+    .read_valid      (read_valid),
+    .read_first      (read_first),
+    .read_dest       (read_dest),
+    .read_data       (read_data),
+    .read_pop        (read_pop)
   );
 
   mpa_ml_router u_ml_router (
     .core_clk    (core_clk),
     .rst_n       (core_reset_n),
-    .fifo_rst_n  (core_fifo_reset_n),
     .test_enable (test_enable),
     .read_valid  (read_valid),
     .read_first  (read_first),

@@ -74,7 +74,7 @@ reason = "FIFO entries, read only after their write pointer has passed its synch
 scheme = "reset"
 from = ["core_rst_n", "fab_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets, each released through a two-flop synchronizer in both domains"
+reason = "asynchronous resets, each released through a two-flop synchronizer: core_rst_n in both domains, fab_rst_n in the fabric domain"
 
 [[crossing]]
 scheme = "other"
