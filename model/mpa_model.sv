@@ -219,8 +219,12 @@ package mpa_model_pkg;
       // credits
       ready = 1;
       for (int i = 0; i < INKS; i++) begin
-        count = credits[i] - ((take && !is_cfg) ? 1 : 0) + credit_q[i];
-        credits[i] = (count > EG_CREDITS) ? EG_CREDITS : count;
+        count = credits[i];
+        if (credit_q[i] && count < EG_CREDITS)
+          count++;
+        if (take && !is_cfg)
+          count--;
+        credits[i] = count;
         credit_q[i] = credit_pins[i];
         if (credits[i] < 1)
           ready = 0;
@@ -632,12 +636,9 @@ package mpa_model_pkg;
       end
     endfunction
 
-    // A fabric reset alone leaves any waiting half in the partition.
+    // A fabric reset alone leaves the core domain running, so every half taken before
+    // it reaches its partition, and a waiting half stays until the next packet's.
     function void mask_fabric_reset();
-      for (int i = 0; i < INKS; i++)
-        if (wait_valid[i])
-          wait_unknown[i] = 1;
-      mask_disturb();
     endfunction
 
     // DIRECTED HELPERS
