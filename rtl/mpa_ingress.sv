@@ -131,17 +131,17 @@ module mpa_ingress
   end
 
   // Both outcomes of the ingress handshake are formed from registers alone, so that the
-  // late input only selects between them. A surplus credit is ignored, so the count never
-  // passes the serializer's depth.
+  // late input only selects between them. A credit is judged against the count before
+  // the take, and one that finds the count at the serializer's depth is ignored.
   always_comb begin
     for (int ink = 0; ink < INKS; ink++) begin
       credit_if_idle[ink] = credit_count[ink];
       if (credit_return[ink] && credit_count[ink] != CREDIT_WIDTH'(EG_CREDITS)) begin
         credit_if_idle[ink] = credit_count[ink] + 1'b1;
       end
-      credit_if_take[ink] = credit_count[ink];
-      if (!credit_return[ink]) begin
-        credit_if_take[ink] = credit_count[ink] - 1'b1;
+      credit_if_take[ink] = credit_count[ink] - 1'b1;
+      if (credit_return[ink] && credit_count[ink] != CREDIT_WIDTH'(EG_CREDITS)) begin
+        credit_if_take[ink] = credit_count[ink];
       end
       held_if_idle[ink] = credit_if_idle[ink] != '0;
       held_if_take[ink] = credit_if_take[ink] != '0;
