@@ -65,7 +65,9 @@
       "+test=credits",
       "+test=core_reset",
       "+test=fab_reset +seed=1",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=packet_reset",
+      "+test=surplus_take"
     ]
   },
   "spec": "doc/specification.rst",

@@ -22,8 +22,9 @@ top_supply_layer = "M6"
 [limits]
 ir_drop_pct = 0.6
 
-# Macro power for the drop analysis
+# Macro power for the drop analysis, at SS like every target
 [power]
+corner = "SS"
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeregfile_64x64 = 1.5
 

@@ -71,6 +71,10 @@ top_supply_layer = "M9"
 [limits]
 ir_drop_pct = 2.4
 
+# The static drop at SS, like every target
+[power]
+corner = "SS"
+
 [[goal]]
 figure = "bench_ink_pixels_per_cycle"
 min = 16.0

@@ -2672,6 +2672,48 @@ module mpa_tb;
     surplus_check();
   endtask
 
+  // A surplus credit counted at the edge that takes a beat, with every credit
+  // home. The credit covers no beat, so the count falls to 15 at that edge and
+  // the stalled serializer then holds sixteen beats, not seventeen.
+  task automatic surplus_at_take();
+    int n;
+    bit quiet;
+    drain();
+    ser_drain = 1000;
+    ser_stall_until = 0;
+    n = 0;
+    do begin
+      cycles(1);
+      n++;
+      quiet = model.running && model.pending.size() == 0;
+      for (int i = 0; i < INKS; i++)
+        if (ser_fill[i] != 0 || model.credits[i] != EG_CREDITS || eg_credit[i])
+          quiet = 0;
+    end while (!quiet && n < 200);
+    if (!quiet)
+      fail("credits not all home before the surplus credit");
+
+    // credit driven at the next falling edge, the first beat at the one after
+    ser_stall_until = edge_no + 200;
+    #1ps;
+    surplus_req = ALL;
+    @(negedge core_clk);
+    #1ps;
+    for (int k = 0; k < 24; k++)
+      pixel(pick(0, 63), halftone(500, 1));
+    cycles(80);
+    ser_stall_until = 0;
+    flush();
+    cycles(40);
+  endtask
+
+  task automatic test_surplus_take();
+    load_all(16, 0);
+    short_lines();
+    for (int k = 0; k < 8; k++)
+      surplus_at_take();
+  endtask
+
   // MASK LOADS ACROSS RESETS
   bit bg_run = 0;
 
@@ -2916,6 +2958,50 @@ module mpa_tb;
     flush();
   endtask
 
+  // PACKETS COMPLETE AT THE PORT BEFORE A FABRIC RESET
+  // The master restarts only a packet in progress, so a packet whose last beat
+  // was taken before fab_rst_n falls must reach its tile in full. Each packet
+  // moves every rank by 128 and then by 64, so the pass of every pixel tells
+  // the three forms of a word apart.
+  task automatic test_packet_reset();
+    int     ink;
+    int     tag;
+    int     lost;
+    longint pause;
+    load_all(8, 0);
+    write_reg(A_TILE, ALL, 0, 9);
+    write_reg(A_LINE, ALL, 0, 7);
+    for (int k = 0; k < 16; k++) begin
+      ink = k % INKS;
+      for (int w = 0; w < 8; w++)
+        intended[ink][w] = intended[ink][w] ^ (k < INKS ? {16{8'h80}} : {16{8'h40}});
+      load(ink, 8);
+      wait_loads_sent();
+      pause = next_edge_ps(1) + longint'(k % 4) * fab_period_ps + pick(1, 300) - now_ps();
+      #(pause * 1ps);
+      reset_pulse(0, 1, 10000);
+      settle_resets();
+      cycles(SETTLE_CYCLES + 8);
+
+      // each word of the packet read once, through all drops
+      write_reg(A_POSITION, ALL, 0, 0);
+      for (int w = 0; w < 8; w++)
+        pixel(pick(0, 63), solid(3), 7001 + 8 * k + w);
+      flush();
+      lost = 0;
+      for (int w = 0; w < 8; w++) begin
+        tag = 7001 + 8 * k + w;
+        if (!tag_beat.exists(tag))
+          fail("packet reset read-back beat not seen");
+        else if (tag_seen[tag * 8 + ink] !== model.plain_egress(ink, intended[ink][w], '1))
+          lost++;
+      end
+      if (lost > 0)
+        fail($sformatf("ink %0d: %0d of 8 words of a packet completed %0d fab_clk cycles before fab_rst_n not written",
+                       ink, lost, k % 4 + 1));
+    end
+  endtask
+
   // RESETS ACROSS THE MASK-LOAD FIFO
   task automatic test_reset_sweep();
     int     ink;
@@ -2996,6 +3082,8 @@ module mpa_tb;
       "credits":     test_credits();
       "fab_reset":   test_fab_reset();
       "reset_sweep": test_reset_sweep();
+      "surplus_take": test_surplus_take();
+      "packet_reset": test_packet_reset();
       default:       fail({"unknown test ", test});
     endcase
     flush();
