@@ -48,10 +48,10 @@ port                  dir  meaning
                            word, the drop level 0 to 3
 ====================  ===  ===================================================
 
-``in_ready`` is high in a cycle only when every ink holds at least one egress
-credit after the edge that starts the cycle, so that the beat that may be
-accepted at the end of the cycle is covered. Configuration beats use no credit,
-but ``in_ready`` is common to both kinds of beat.
+``in_ready`` is high in a cycle exactly when, outside reset, every ink holds at
+least one egress credit after the edge that starts the cycle, so that the beat
+that may be accepted at the end of the cycle is covered. Configuration beats
+use no credit, but ``in_ready`` is common to both kinds of beat.
 
 Configuration beats
 ~~~~~~~~~~~~~~~~~~~
@@ -121,7 +121,8 @@ Position and mask address
 The partition keeps the position (``beat``, ``line``) of the next pixel beat.
 After each pixel beat, ``beat`` steps by one, and when it was equal to
 ``LINE_BEATS`` it returns to 0 and ``line`` steps by one (both wrap at 16 bits).
-A pixel beat with ``beat`` = 0 is a line start.
+The step after a pixel beat uses the ``LINE_BEATS`` in force for that beat. A
+pixel beat with ``beat`` = 0 is a line start.
 
 The beat's mask word address is::
 
@@ -313,9 +314,10 @@ port                 dir  meaning
 
 A packet writes the tile of ink ``tdest`` from word 0 upward, low half first:
 beat ``k`` of the packet is half ``k mod 2`` of word ``k / 2``. Beats from 1,024 on
-are dropped. The first beat after a reset and every beat after a ``tlast`` start
-a packet. After any reset the router drops entries until it sees the start of a
-packet.
+are dropped. ``ml_tdest`` is the same for every beat of a packet. Interleaved
+packets are not supported. The first beat after a reset and every beat after a
+``tlast`` start a packet. After any reset the router drops entries until it sees
+the start of a packet.
 
 Mask write queue in a partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -334,11 +336,23 @@ writes:
   that bank is not read, in arrival order, and returns two credits;
 * ``mw_credit`` is high for one cycle for each credit returned.
 
+A word can first be written at the second edge after the partition takes its
+high half. On lines of two beats or more (``LINE_BEATS`` of 1 or more) the
+pixel beats alternate banks, except where a line ends on bank 0 and the next
+starts there, so a word is written at most three cycles after it can first be
+written. With
+``LINE_BEATS`` 0 every pixel beat reads bank 0, and a write to bank 0 waits for
+a slot without a pixel beat.
+
 A pixel beat that reads a word while a load of that word is in flight gets the
 whole old word or the whole new word; which one is free. Loads are made ahead of
-the pixels that use them. A packet with an odd number of beats leaves its last
-low half waiting until the next half arrives, and that half then returns its
-credit.
+the pixels that use them. A loaded word is read by every pixel beat accepted 40
+or more ``core_clk`` cycles after the handshake of its high half, on lines of
+two beats or more and with no core reset in between. The bound holds with the
+FIFO full and every ink's mask-write credits in use (*Specification of the mask
+allocator*, section Mask load to pixel read). A packet with an odd number of
+beats leaves its last low half waiting until the next half arrives, and that
+half then returns its credit.
 
 Resets
 ------
@@ -355,8 +369,10 @@ reset                  effect
                        ``EG_CREDITS`` and ``MASK_CREDITS``, every partition
                        register goes to its reset value, counts and factors are
                        cleared, and the FIFO's two pointers are cleared.
-                       ``in_ready`` and ``ml_tready`` are low. The fabric master
-                       restarts its packet.
+                       ``in_ready`` and ``ml_tready`` are low. The tiles keep
+                       their words, but a load in flight can be left unwritten,
+                       so the fabric master loads every tile again after a core
+                       reset.
 ``fab_rst_n`` alone    The FIFO is cleared on both sides and ``ml_tready`` is
                        low. Pixel traffic goes on. A half waiting in a
                        partition is replaced by the restarted packet's first
@@ -364,12 +380,19 @@ reset                  effect
 both                   as both of the above
 =====================  ========================================================
 
-``in_ready`` is low from the fourth ``core_clk`` edge after ``core_rst_n`` falls
-and until the reset has passed its synchronizer and pipeline after release.
-Beats accepted in the three cycles before it drops are lost. ``ml_tready`` is
-low while either domain is in reset, or its synchronizers and pipelines have
-not yet seen the release. Egress shows no beat from before the reset once
-``in_ready`` has fallen.
+``in_ready`` is cleared at the fourth ``core_clk`` edge after ``core_rst_n``
+falls. Beats accepted at the first four edges after the fall are lost, as are
+all beats in flight. Egress shows no beat from before the reset once
+``in_ready`` has fallen. ``ml_tready`` can still be high at the first three
+``fab_clk`` edges after either reset falls.
+
+After release, ``in_ready`` can be high from the seventh ``core_clk`` edge after
+``core_rst_n`` rises, and ``ml_tready`` from the sixth ``fab_clk`` edge after the
+later release. Either can come one edge later where a release meets a
+synchronizer's sampling edge.
+
+The serializer must be reset with ``core_rst_n`` (section Egress), and the
+fabric master must be reset with either reset.
 
 Scan
 ----

@@ -214,8 +214,10 @@ processing in a partition. In outline:
   (``mw_*``) under credits (``mw_credit``). The queue pairs the low and the
   high half of a word and writes both macros of the bank in one cycle in which
   that bank is not read, so a pixel beat reads a whole old or a whole new word.
-  A read always wins. Consecutive beats of a line alternate banks, so a write
-  waits at most three cycles, at a line end. A newer low half replaces a waiting
+  A read always wins. Consecutive beats of a line alternate banks, so on lines
+  of two beats or more a write waits at most three cycles, at a line end. With
+  ``LINE_BEATS`` 0 every pixel beat reads bank 0, and a write to bank 0 waits
+  for a slot without a pixel beat. A newer low half replaces a waiting
   one, and a high half without its low half is dropped. Either returns its
   credit, so an unpaired half (a fabric reset after a low half, or a packet of
   odd length) never holds a credit for good.
@@ -230,10 +232,12 @@ processing in a partition. In outline:
   region's counts has bit 15 set, all eight are written back halved, so they
   never wrap and keep their ratios. A 64-bit region-valid vector, cleared by
   reset, makes an unwritten region read as zero. The balancer steps the seven
-  boundaries toward equal pass loading. A boundary moves only while it stays at
-  least one from its neighbours, and no step is taken while the configured
-  boundaries are out of order, so a step always narrows the heavier of the
-  two passes that the boundary separates. With ``BALANCE.line`` set, a step
+  boundaries toward equal pass loading. A boundary moves only while it is at
+  least two from the neighbour that it moves toward, as the boundaries stood
+  before the step, so two boundaries that close on one pass in the same step
+  can meet. No step is taken while the configured boundaries are out of
+  order, so a step always narrows the heavier of the two passes that the
+  boundary separates. With ``BALANCE.line`` set, a step
   waits in the count register until the slot four behind its beat, which
   is then in the port register, and is taken only if that slot is a line
   start, so the boundaries change only between lines.
@@ -252,8 +256,10 @@ carries. The halved counts serve the balancer only.
 Top units
 ---------
 
-* Ingress port and flow control. ``in_ready`` is registered and is high only
-  when every ink holds an egress credit for the beat that may be accepted.
+* Ingress port and flow control. ``in_ready`` is registered and is high in a
+  cycle exactly when, outside reset, every ink holds at least one egress credit
+  after the edge that starts the cycle, which covers the beat that may be
+  accepted at its end.
   Credits are counted per ink (``EG_CREDITS``, 16). The count never exceeds
   ``EG_CREDITS``, and credits are ignored while the core domain is in reset.
 * Configuration decoder. It decodes configuration beats into writes to the
@@ -273,6 +279,59 @@ Top units
   ink with the region it belongs to. From release 1.1 a region whose limit is
   not 0 keeps a factor of at least 1 (*Interface of the mask allocator*,
   section Coverage and the limiter).
+
+Mask load to pixel read
+-----------------------
+
+The interface states that a loaded word is read by every pixel beat accepted
+40 or more ``core_clk`` cycles after the handshake of its high half, on lines of
+two beats or more. We derive the bound for the slowest case, with the FIFO full
+and every ink's mask-write credits in use. Edges are ``core_clk`` edges unless
+they are named ``fab_clk``.
+
+* Halves ahead. The port takes a beat only while the FIFO, as the read pointer
+  last synchronized shows it, has room. With ``ML_FIFO_DEPTH`` 8 the high half
+  has at most seven entries ahead of it in the FIFO and one in the router's
+  head entry. Its own write pointer reaches the core within three edges (two
+  synchronizer stages, one more where it meets a sampling edge), before eight
+  halves can have been sent, so the crossing adds nothing.
+* The handshake. The room that the half takes was made by the pop of the entry
+  eight ahead of it, no earlier than the edge at which the router sent the
+  ninth half ahead (edge ``S``). The pop reaches the port through the read pointer's two
+  synchronizer stages and the ``ml_tready`` register, so the handshake comes
+  at least three ``fab_clk`` cycles after edge ``S``: 3.75 ns, or 4.3 cycles
+  of 0.869 ns.
+* The credit loop. A half sent at edge ``r`` is in the partition's port
+  register at ``r + 1``, completes its word at ``r + 2``, and the word can be
+  written from ``r + 3``. On lines of two beats or more it waits at most three
+  cycles, to ``r + 6``. The queue's credit counter, the ``mw_credit`` register,
+  the router's credit register and its count take the credit back, and a half
+  can use it four edges after the write. With four credits an ink sends at
+  least four halves in every 8 + 3 = 11 cycles.
+* The pixel read. A beat accepted at edge ``s`` reads its word from the macros
+  at edge ``s + 2``, so every beat accepted from one edge before the write on
+  reads the new word.
+
+In the slowest case the ink's four credits were spent at edges ``S - 3`` to
+``S``:
+
+=============================================  ========================
+event                                          edge, at the latest
+=============================================  ========================
+first four halves ahead sent                   ``S + 8`` to ``S + 11``
+next four halves ahead sent                    ``S + 19`` to ``S + 22``
+high half sent                                 ``S + 30``
+word written                                   ``S + 36``
+pixel beats accepted from here on read it      ``S + 35``
+=============================================  ========================
+
+Less the 4.3 cycles from edge ``S`` to the handshake, that is 30.7 cycles. We
+state 40, which leaves margin over the derivation. The figure is derived, not
+measured. A steady load keeps the FIFO full in this case, because the port
+fills it at one beat per 1.25 ns and the router, once credits limit it, drains
+it at no more than four halves per 8 x 0.869 = 7.0 ns. With lines of one beat
+(``LINE_BEATS`` 0) a write to bank 0 waits for a slot without a pixel beat, and
+there is no bound.
 
 Memories
 --------

@@ -59,6 +59,7 @@ egress port register loaded         ``s + 7``
 sampled by the serializer           ``s + 8``
 factor and boundary step in force   slot ``s + 4``
 core registers cleared              fourth edge after ``core_rst_n`` falls
+core running again                  edge at which ``in_ready`` rises
 ==================================  ==========
 
 The mask tiles are kept in the model as a list of forms per word. A load
@@ -235,7 +236,9 @@ within one run.
      - Fabric resets alone in mid-packet while pixel traffic goes on, 64 of
        them with the FIFO full and the fall just before a ``fab_clk`` edge. A
        fabric reset after a low half was sent (six on one ink), packets of odd
-       length, a high half with no low half, then many loads of every ink.
+       length, a high half with no low half (a packet whose ``ml_tdest``
+       changes after its first beat, built so that steering by beat or by
+       packet gives the same tiles), then many loads of every ink.
        Last, pixel beats that read word 0 on every cycle keep bank 0 busy, so
        the mask-write credits of ink 0 run out and a packet start waits in the
        router. A fabric reset must drop it: a later high half for word 0 of
@@ -557,25 +560,6 @@ The interface leaves these open. We chose as follows.
   ``min(EG_CREDITS, count - taken + returned)``. Surplus credits are sent only
   while every credit is home and nothing is accepted, where both readings of
   the clamp agree.
-* ``in_ready`` is high exactly when every ink holds a credit after the edge,
-  outside reset. After the core reset is released it may rise at any edge up
-  to 16 edges later, and the model runs from the edge at which it rises.
-* All core registers clear on the fourth ``core_clk`` edge after
-  ``core_rst_n`` falls, the edge from which ``in_ready`` is low.
-* ``ml_tready`` may stay high for up to three ``fab_clk`` edges after either
-  reset falls, since it is registered. Beats taken then may be lost, and the
-  master restarts its packet.
-* A mask word is certain to hold its new value 400 core cycles after its high
-  half is taken. Until then it may read old or new. The tile keeps its
-  content through either reset; only writes in flight are uncertain.
-* ``ml_tdest`` is read per beat, and the beat index counts from the start of
-  the packet whatever the destination. The one run that changes
-  ``ml_tdest`` within a packet is built so that reading it per packet gives
-  the same tiles.
-* The line wrap compares the position for equality with ``LINE_BEATS``, as the
-  interface states, so a position beyond a shortened line runs on to 65,535
-  before it wraps. The wrap after a beat uses the ``LINE_BEATS`` in force for
-  that beat.
 * ``BALANCE.line`` is read with the pixel beat, like ``enable`` and the
   interval, and again in the slot after it. ``enable`` and the interval are
   read with the beat alone, since a write applies to the beats after its slot
@@ -611,6 +595,9 @@ What the bench does not check
 * That ``ml_tready`` and ``in_ready`` come straight from registers.
 * Scan shift and the scan chains, which are simulated by their own script.
 * The reset value of ``BALANCE.line``, which no port shows (above).
+* The bound of 40 cycles from a mask load to the pixel beats that read it.
+  The model keeps a word old or new for 400 cycles after its high half is
+  taken.
 
 The mutant check of the top (``--only mutants``, with the second bench, run
 ``so-top-mut``) catches 30 of 30 drawn mutants and 20 of 20 in control logic,
