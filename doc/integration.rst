@@ -152,18 +152,24 @@ Upstream of the ingress:
   cleared at the next line start.
 * Configuration travels in the same stream as configuration beats. Each write
   takes effect between the beats around it, as the interface note describes.
-* After ``core_rst_n`` falls, beats accepted in the first three cycles are
-  lost (*Interface of the mask allocator*, section Resets). The upstream should
-  stop before a core reset and start its stream again after it.
+* After ``core_rst_n`` falls, beats accepted at the first four ``core_clk``
+  edges are lost, as are all beats in flight (*Interface of the mask
+  allocator*, section Resets). The upstream should stop before a core reset
+  and start its stream again after it.
 
 Mask loads:
 
-* Loads are made ahead of the pixels that use them. A pixel beat that reads a
-  word while its load is in flight gets the whole old or the whole new word,
-  and which one is not defined.
-* A packet writes one ink's tile from word 0 upward, low half first.
+* Loads are made ahead of the pixels that use them, by at least the bound
+  that *Interface of the mask allocator*, section Mask load, gives. A pixel
+  beat that reads a word while its load is in flight gets the whole old or the
+  whole new word, and which one is not defined.
+* A packet writes one ink's tile from word 0 upward, low half first, with the
+  same ``ml_tdest`` on every beat.
+* The fabric master must be reset with either reset.
 * After ``fab_rst_n`` or ``core_rst_n`` the fabric master restarts the packet
   that was in progress. The block drops entries until the start of a packet.
+* After ``core_rst_n`` the fabric master loads every tile again. The tiles
+  keep their words, but a load in flight can be left unwritten.
 
 Clocks and resets
 -----------------
