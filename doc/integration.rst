@@ -139,9 +139,10 @@ Serializer:
 * It must be reset with ``core_rst_n``. The block resets its egress credit
   counts to ``EG_CREDITS`` (16) and ignores credits while the core domain is
   in reset, so the serializer's buffer must be empty when the reset ends.
-* It returns one credit on ``egN_credit`` for each beat that leaves its buffer,
-  one credit per cycle in which the signal is high. A surplus credit is
-  ignored.
+* It returns exactly one credit on ``egN_credit`` for each beat that leaves
+  its buffer, one credit per cycle in which the signal is high. The block can
+  ignore a surplus credit only while its count is at ``EG_CREDITS``, since one
+  that arrives while beats are out cannot be told from a due one.
 * It samples ``egN_valid`` and ``egN_data`` at every ``core_clk`` edge, within
   the budget at the notch given below.
 
@@ -167,7 +168,10 @@ Mask loads:
   same ``ml_tdest`` on every beat.
 * The fabric master must be reset with either reset.
 * After ``fab_rst_n`` or ``core_rst_n`` the fabric master restarts the packet
-  that was in progress. The block drops entries until the start of a packet.
+  that was in progress from its first beat. After ``fab_rst_n`` alone every
+  beat that the port has taken reaches its tile, those taken at the first
+  three ``fab_clk`` edges after the fall included, and the restarted packet is
+  written again from word 0.
 * After ``core_rst_n`` the fabric master loads every tile again. The tiles
   keep their words, but a load in flight can be left unwritten.
 
@@ -190,10 +194,11 @@ port            edge                    requirement
   that loads the masks, and drives only the write side of the mask-load FIFO
   beside the west edge.
 * Either reset may be asserted alone or with the other, at any time. The
-  minimum length of 10 ns covers both synchronizers of the reset, the two flops
-  that follow each of them, the reset pipeline and the clock-gate latch. The
-  derivation is in *Specification of the mask allocator*, section Minimum
-  reset length.
+  minimum length of 10 ns covers the reset's synchronizers (one in each domain
+  for ``core_rst_n``, one in the fabric domain for ``fab_rst_n``), the two
+  flops that follow each of them, the reset pipeline and the clock-gate
+  latch. The derivation is in *Specification of the mask allocator*, section
+  Minimum reset length.
 * The port budgets below count from the mean clock arrival at the block's
   registers. The block's clock tree is balanced internally, and its insertion
   delay (section Port budgets) is part of the Liberty views, so the chip's

@@ -294,9 +294,10 @@ until the first beat after a reset.
 The top counts credits per ink. A pixel beat takes one credit of every ink when
 it is accepted, and each high cycle of ``egN_credit`` returns one. A pulse in the
 cycle that ends at edge ``e`` is added at edge ``e+1``, so the beat that it covers
-can be accepted at edge ``e+2`` at the earliest. A credit that would raise the
-count above ``EG_CREDITS`` is ignored. Credits that arrive
-while the core domain is in reset are ignored. The serializer must be reset with
+can be accepted at edge ``e+2`` at the earliest. A credit is judged against the
+count before the beat accepted at the same edge, so a credit that finds the
+count at ``EG_CREDITS`` is ignored. Credits that arrive while the core domain is
+in reset are ignored. The serializer must be reset with
 ``core_rst_n``.
 
 Mask load
@@ -316,8 +317,8 @@ A packet writes the tile of ink ``tdest`` from word 0 upward, low half first:
 beat ``k`` of the packet is half ``k mod 2`` of word ``k / 2``. Beats from 1,024 on
 are dropped. ``ml_tdest`` is the same for every beat of a packet. Interleaved
 packets are not supported. The first beat after a reset and every beat after a
-``tlast`` start a packet. After any reset the router drops entries until it sees
-the start of a packet.
+``tlast`` start a packet. After a core reset the router drops entries until it
+sees the start of a packet.
 
 Mask write queue in a partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -368,15 +369,22 @@ reset                  effect
                        beats in flight are dropped, credits go to
                        ``EG_CREDITS`` and ``MASK_CREDITS``, every partition
                        register goes to its reset value, counts and factors are
-                       cleared, and the FIFO's two pointers are cleared.
+                       cleared, and the FIFO's two pointers, the router and
+                       the partitions' write queues are cleared.
                        ``in_ready`` and ``ml_tready`` are low. The tiles keep
                        their words, but a load in flight can be left unwritten,
                        so the fabric master loads every tile again after a core
                        reset.
-``fab_rst_n`` alone    The FIFO is cleared on both sides and ``ml_tready`` is
-                       low. Pixel traffic goes on. A half waiting in a
+``fab_rst_n`` alone    ``ml_tready`` is low, and the next beat taken starts a
+                       packet. The FIFO, the router and the write queues keep
+                       their contents, so every beat taken before ``ml_tready``
+                       falls reaches its tile, and pixel traffic goes on. The
+                       fabric master restarts a packet in progress from its
+                       first beat. The beats of it already taken are written
+                       as they stand, and the router starts the packet's
+                       address again at word 0. A low half left waiting in a
                        partition is replaced by the restarted packet's first
-                       half and returns its credit.
+                       low half and returns its credit.
 both                   as both of the above
 =====================  ========================================================
 
@@ -384,12 +392,14 @@ both                   as both of the above
 falls. Beats accepted at the first four edges after the fall are lost, as are
 all beats in flight. Egress shows no beat from before the reset once
 ``in_ready`` has fallen. ``ml_tready`` can still be high at the first three
-``fab_clk`` edges after either reset falls.
+``fab_clk`` edges after either reset falls. After a fabric reset alone the
+beats taken there reach their tiles like any other. After a core reset they
+are lost with the rest of the FIFO.
 
-After release, ``in_ready`` can be high from the seventh ``core_clk`` edge after
-``core_rst_n`` rises, and ``ml_tready`` from the sixth ``fab_clk`` edge after the
-later release. Either can come one edge later where a release meets a
-synchronizer's sampling edge.
+After release, ``in_ready`` can be high from the seventh ``core_clk`` edge
+after ``core_rst_n`` rises, and ``ml_tready`` from the sixth ``fab_clk`` edge
+after the later release. Either can come one edge later where a release meets
+a synchronizer's sampling edge.
 
 The serializer must be reset with ``core_rst_n`` (section Egress), and the
 fabric master must be reset with either reset.

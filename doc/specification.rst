@@ -63,12 +63,13 @@ Reset structure
 
 ``core_rst_n`` and ``fab_rst_n`` are asynchronous and active low. ASAP7 has no
 scan flop with an asynchronous reset, so every register other than the
-synchronizers uses a synchronous reset. The structure is the same for both
-resets:
+synchronizers uses a synchronous reset. The resets reach the registers as
+follows:
 
-* Each reset is synchronized into its own domain and into the other domain by
-  the wrapper ``mpa_sync``. The synchronizer asserts asynchronously and
-  releases through its two stages.
+* ``core_rst_n`` is synchronized into both domains, and ``fab_rst_n`` into the
+  fabric domain alone, by the wrapper ``mpa_sync``. The synchronizer asserts
+  asynchronously and releases through its two stages. The fabric reset does
+  not reach the core domain.
 * Each synchronizer output passes two ordinary flops in the destination domain
   before any register uses it as a synchronous reset. An asynchronous assertion
   can arrive at any point of a cycle, so without these flops it would reach the
@@ -86,22 +87,26 @@ resets:
   reset is forced open so that those registers see the reset. The force is
   taken from the same reset stage as the registers behind the gate. The
   storage rows of the mask-load FIFO have no reset, and their gates open only
-  for a push, because the read side can still pop for a core edge or two after
-  the write side has entered reset.
+  for a push, because the read side runs on through a fabric reset, and for a
+  core edge or two into a core reset, and can still pop their entries.
 
-``core_rst_n`` clears the core domain and both sides of the mask-load FIFO.
-``fab_rst_n`` clears both sides of the FIFO, after which the router drops
-entries until the start of a packet, and pixel traffic goes on. No port accepts
-a transfer while the logic behind it is in reset (``in_ready`` and
-``ml_tready`` are low, and egress credits are ignored). The outcome of each reset is given in *Interface of the mask
+``core_rst_n`` clears the core domain and both sides of the mask-load FIFO: the
+write pointer through its synchronizer in the fabric domain, the read pointer,
+the router and the partitions' write queues with the rest of the core.
+``fab_rst_n`` clears only ``ml_tready`` and the write side's packet-start flag,
+so the next beat taken starts a packet. Both FIFO pointers, the router and the
+write queues run on, every beat that the port has taken reaches its tile, and
+pixel traffic goes on. No port accepts a transfer while the logic behind it is
+in reset (``in_ready`` and ``ml_tready`` are low, and egress credits are
+ignored). The outcome of each reset is given in *Interface of the mask
 allocator*, section Resets.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
 The minimum length of either reset, alone or with the other, is 10 ns. We
-require the reset to be held until its assertion has reached every register in
-both domains, so that no register depends on a synchronizer stretching a short
+require the reset to be held until its assertion has reached every register
+that it clears, so that no register depends on a synchronizer stretching a short
 pulse. For the bound every stage is counted as a full cycle of its clock,
 including the synchronizer stages (although the synchronizer asserts
 asynchronously) and the clock-gate latch (although it opens in the low phase
@@ -123,8 +128,8 @@ The first edge comes within one period of the fall, so seven edges take at
 most seven periods. The fabric domain has no pipeline stage of its own, but we
 count one to keep both columns alike. The slower domain sets the bound at 8.75 ns, and 10 ns
 (eight ``fab_clk`` cycles, over eleven ``core_clk`` cycles) leaves one
-``fab_clk`` cycle of margin. The same length covers both synchronizers of each
-reset, because they run in parallel.
+``fab_clk`` cycle of margin. The core reset's two synchronizers run in
+parallel, so the same length covers both.
 
 Modes
 ~~~~~
@@ -267,11 +272,13 @@ Top units
 * Mask-load port and router. The AXI4-Stream port runs on ``fab_clk`` into an
   8-entry FIFO (``ML_FIFO_DEPTH``). Each entry carries first-beat, last,
   destination ink and data, so the core side restarts the tile address at every
-  packet. The FIFO is reset as one unit. Both pointers are cleared while
-  either reset is asserted, ``ml_tready`` stays low until both domains are out of
-  reset, and after any reset the router drops entries until the start of a
-  packet. The router sends halves to a partition under that ink's
-  ``MASK_CREDITS`` (4). Each partition has write registers of its own
+  packet. Both pointers, the router and the write queues are cleared by the
+  core reset alone. Either reset clears ``ml_tready``, which stays low until
+  both domains are out of reset, and makes the next beat a packet start. A
+  fabric reset alone therefore keeps every beat already taken, and the
+  master's restarted packet starts again at word 0. After a core reset the
+  router drops entries until the start of a packet. The router sends halves
+  to a partition under that ink's ``MASK_CREDITS`` (4). Each partition has write registers of its own
   (``mw_addr``, ``mw_data``), loaded only with a half sent to it, so that
   the runs to the other partitions do not switch.
 * Area-coverage limiter. It sums the eight ``cov_value`` of a beat, compares
@@ -795,8 +802,8 @@ The only paths between ``core_clk`` and ``fab_clk`` are:
   pointer into ``fab_clk``, each through an ``mpa_sync``
 * the FIFO's data, written on ``fab_clk`` and read on ``core_clk`` only after
   its pointer has passed the synchronizer
-* the reset synchronizers, from the asynchronous reset ports and from the other
-  domain's reset
+* the reset synchronizers, from the asynchronous reset ports: ``core_rst_n``
+  into both domains, ``fab_rst_n`` into the fabric domain
 
 Each is bounded by ``set_max_delay -ignore_clock_latency`` of at most 869 ps
 with ``set_false_path -hold``, each with its reason written beside it. The
@@ -1230,9 +1237,11 @@ Risks
    * - The top's grid against partitions at arbitrary offsets.
      - Vertical M7 straps about every 10 um cross every partition's M6 pins.
    * - Resets of one domain in mid-traffic.
-     - The FIFO resets as one unit, synchronized resets pass two ordinary flops
-       before use, every core register leaves reset on the same edge, and
-       unpaired mask halves return their credits.
+     - A fabric reset closes the mask-load port and leaves the FIFO and the
+       router to the core reset, so every beat taken reaches its tile. A
+       core reset clears both sides of the FIFO. Synchronized resets pass two
+       ordinary flops before use, every core register leaves reset on the
+       same edge, and unpaired mask halves return their credits.
 
 Estimates
 ---------

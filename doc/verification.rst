@@ -65,9 +65,9 @@ core running again                  edge at which ``in_ready`` rises
 The mask tiles are kept in the model as a list of forms per word. A load
 gives no sign at the ports of when it lands, so a word stays "old or new" for
 400 core cycles after its high half is accepted on the mask-load port, and a
-word in flight at a reset stays so until it is loaded again. A beat that reads
-such a word must match one of the forms exactly, which is the check that a
-word is never read half old and half new. Once the egress shows the new form,
+word in flight at a core reset stays so until it is loaded again. A beat that
+reads such a word must match one of the forms exactly, which is the check that
+a word is never read half old and half new. Once the egress shows the new form,
 later reads must show it too. The model refuses to predict such a read while
 the balancer is on or an offset is set, because the rest of the line would
 then depend on which form was read.
@@ -133,7 +133,8 @@ lock,design,bench`` on the top), RTL, one core, at release 1.3's period
 cases, 9.9 s in the run of *Bench of release 1.3*, where ``+test=balance``
 took 0.5 s. On this machine the same run can take up to
 half as long again from one sign-off run to the next, so times compare only
-within one run.
+within one run. ``+test=packet_reset`` and ``+test=surplus_take`` came after
+that run and have no time here.
 
 .. list-table::
    :header-rows: 1
@@ -241,8 +242,9 @@ within one run.
        packet gives the same tiles), then many loads of every ink.
        Last, pixel beats that read word 0 on every cycle keep bank 0 busy, so
        the mask-write credits of ink 0 run out and a packet start waits in the
-       router. A fabric reset must drop it: a later high half for word 0 of
-       ink 0 finds no low half and leaves the word as it was.
+       router. A fabric reset keeps it and the packet behind it, and both are
+       written once the bank is free: a later high half for word 0 of ink 0
+       finds no low half and leaves the word as that packet wrote it.
      - DR-6, R2-3
      - 1.3 s
    * - ``+test=reset_sweep``
@@ -252,6 +254,19 @@ within one run.
        router pops. Every tile reloaded and read afterwards.
      - DR-6, DR-7, R2-4
      - 1.3 s
+   * - ``+test=packet_reset``
+     - Sixteen packets of 16 beats, two to each ink, with ``fab_rst_n``
+       falling 1 to 4 ``fab_clk`` cycles after each packet's ``tlast`` was
+       taken. Every word of each packet is then read once: the packets reach
+       their tiles in full.
+     -
+     -
+   * - ``+test=surplus_take``
+     - With every credit home, a surplus credit counted at the edge of a
+       take, then 24 pixel beats against a stalled serializer, eight times:
+       the serializer holds 16 beats, not 17.
+     - DR-9
+     -
    * - (all)
      - ``in_ready`` in every cycle, egress of every ink against the model,
        serializer overrun, mask-load rules, no unknown control output after
@@ -555,11 +570,6 @@ Points settled for the model
 
 The interface leaves these open. We chose as follows.
 
-* A credit pulse sampled at edge ``e`` is in the count from edge ``e + 1``,
-  through the port register. The count after an edge is
-  ``min(EG_CREDITS, count - taken + returned)``. Surplus credits are sent only
-  while every credit is home and nothing is accepted, where both readings of
-  the clamp agree.
 * ``BALANCE.line`` is read with the pixel beat, like ``enable`` and the
   interval, and again in the slot after it. ``enable`` and the interval are
   read with the beat alone, since a write applies to the beats after its slot
