@@ -341,17 +341,16 @@ A word can first be written at the second edge after the partition takes its
 high half. On lines of two beats or more (``LINE_BEATS`` of 1 or more) the
 pixel beats alternate banks, except where a line ends on bank 0 and the next
 starts there, so a word is written at most three cycles after it can first be
-written. With
-``LINE_BEATS`` 0 every pixel beat reads bank 0, and a write to bank 0 waits for
-a slot without a pixel beat.
+written. With ``LINE_BEATS`` 0 every pixel beat reads bank 0, and a write to
+bank 0 waits for a slot without a pixel beat.
 
 A pixel beat that reads a word while a load of that word is in flight gets the
 whole old word or the whole new word; which one is free. Loads are made ahead of
 the pixels that use them. A loaded word is read by every pixel beat accepted 40
 or more ``core_clk`` cycles after the handshake of its high half, on lines of
-two beats or more and with no core reset in between. The bound holds with the
-FIFO full and every ink's mask-write credits in use (*Specification of the mask
-allocator*, section Mask load to pixel read). A packet with an odd number of
+two beats or more and with no core reset in between. The bound covers the
+slowest case, with the FIFO full and every ink's mask-write credits in use
+(*Specification of the mask allocator*, section Mask load to pixel read). A packet with an odd number of
 beats leaves its last low half waiting until the next half arrives, and that
 half then returns its credit.
 
