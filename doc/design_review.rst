@@ -156,8 +156,11 @@ Second review
      - Once two boundaries had crossed, the balancer's step widened the heavy
        pass, so the error grew.
      - serious
-     - A boundary moves only while it stays at least one from its neighbours,
-       and no step is taken while the configured boundaries are out of order.
+     - A boundary moves only while it is at least two from the neighbour that
+       it moves toward, as the boundaries stood before the step, so two
+       boundaries that close on one pass in the same step can meet but never
+       cross. No step is taken while the configured boundaries are out of
+       order.
      - test=balance
    * - R2-3
      - An unpaired mask half (a fabric reset after a low half, or a packet of
@@ -701,3 +704,66 @@ floorplan. Each finding is covered as listed.
        stands.
      - the first floorplan's dimensions (wide-1: 502.848 x 185.22 um,
        93,138 um2) and the sign-off die area of ``mpa_wide``
+
+Mask-load reset and egress credits, after release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fix of DR-6 reset the FIFO as one unit, so a fabric reset alone cleared
+the FIFO's read side and the router's head in the running core domain, and
+every half that the port had taken and not yet sent was lost (bench run
+``packet_reset``). Now the FIFO's two pointers, the router and the write
+queues follow the core reset alone, and the fabric reset clears only
+``ml_tready`` and the write side's packet-start flag. The ingress also
+counted a surplus credit that came at the edge of a take (bench run
+``surplus_take``); a credit is now judged against the count before the take.
+The change was reviewed by reading the requirements, the plan and the RTL of
+the reset, FIFO, router, ingress and write queue, with each case run in a
+scratch simulation of those units. The review found no case in which a beat
+taken before a fabric reset alone is lost, duplicated or written to another
+word, nor an error of the credit count. Its three findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 30 16
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-39
+     - A core reset while ``fab_clk`` is stopped clears the read pointer but
+       not the write pointer, which is cleared on ``fab_clk``. The read side
+       then sees the old write pointer, reads stale entries again and writes
+       them to their tiles, and when ``fab_clk`` returns the still-high
+       ``ml_tready`` takes beats ahead of the write pointer's clear. The same
+       holds for the design before the change.
+     - serious
+     - Both clocks must run while either reset is low, for at least its
+       minimum length (*Interface of the mask allocator*, section Resets,
+       and the integration notes' clock requirements).
+     - not covered by a test: the bench keeps both clocks running through
+       every reset
+   * - DR-40
+     - The fabric master restarts only its packet in progress after a
+       fabric reset, but must load every tile again after a core reset. A
+       master reset by either cannot tell them apart, and a core reset that
+       falls inside a fabric reset leaves the rule open.
+     - serious
+     - Any reset during which ``core_rst_n`` was low, one inside a fabric
+       reset included, counts as a core reset, and the system that drives
+       the resets tells the master which it was (integration notes, Mask
+       loads).
+     - document only
+   * - DR-41
+     - ``ml_tready`` can be high at the first three ``fab_clk`` edges after
+       ``core_rst_n`` falls, and ``in_ready`` at the first four ``core_clk``
+       edges, while the core side enters reset from its fourth edge. A beat
+       taken there is lost.
+     - minor
+     - Kept, and stated in *Interface of the mask allocator*, section
+       Resets. Both masters are reset with the core reset and send again
+       after it, so no beat that they count on is lost. Clearing either
+       ready flag asynchronously would put the reset's input on an output
+       path.
+     - test=core_reset, test=reset_sweep

@@ -173,7 +173,10 @@ Mask loads:
   three ``fab_clk`` edges after the fall included, and the restarted packet is
   written again from word 0.
 * After ``core_rst_n`` the fabric master loads every tile again. The tiles
-  keep their words, but a load in flight can be left unwritten.
+  keep their words, but a load in flight can be left unwritten. Any reset
+  during which ``core_rst_n`` was low counts as a core reset, one that falls
+  inside a fabric reset included, so the system that drives the resets must
+  tell the master which of the two it was.
 
 Clocks and resets
 -----------------
@@ -193,6 +196,8 @@ port            edge                    requirement
   to the eight partitions and the hub. ``fab_clk`` is the clock of the fabric
   that loads the masks, and drives only the write side of the mask-load FIFO
   beside the west edge.
+* Both clocks must run for at least the minimum length while either reset
+  is low, since a core reset clears the FIFO's write pointer on ``fab_clk``.
 * Either reset may be asserted alone or with the other, at any time. The
   minimum length of 10 ns covers the reset's synchronizers (one in each domain
   for ``core_rst_n``, one in the fabric domain for ``fab_rst_n``), the two

@@ -359,7 +359,9 @@ Resets
 
 ``core_rst_n`` and ``fab_rst_n`` are asynchronous and active low. The minimum
 length of either reset, alone or with the other, is 10 ns: eight ``fab_clk``
-cycles, and more than ten ``core_clk`` cycles.
+cycles, and more than ten ``core_clk`` cycles. Both clocks must run for at
+least that long while either reset is low, because a core reset clears the
+FIFO's write pointer on ``fab_clk``.
 
 =====================  ========================================================
 reset                  effect

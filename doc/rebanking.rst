@@ -37,8 +37,9 @@ Writes
 Mask loads arrive as 64-bit halves. The partition's write queue pairs the low
 and the high half of a word and writes both macros of its bank in one cycle in
 which that bank is not read. A pixel beat therefore reads either the whole old
-word or the whole new word, never a mix. A read always wins, and along a line a
-write waits at most three cycles. The pairing rules for unpaired halves and
+word or the whole new word, never a mix. A read always wins. On lines of two beats or
+more a write waits at most three cycles, and with one-beat lines a write to
+bank 0 waits for a slot without a pixel beat. The pairing rules for unpaired halves and
 credits are given in *Interface of the mask allocator*, section Mask write
 queue in a partition.
 
