@@ -142,7 +142,8 @@ if {$mode eq "flow"} {
 
 # RESETS
 # Both resets are asynchronous to both clocks. Each is asserted at once and released through a
-# two-flop synchronizer in each domain, so its paths get a bound of one core period and no hold check.
+# two-flop synchronizer, core_rst_n in each domain and fab_rst_n in the fabric domain, so their
+# paths get a bound of one core period and no hold check.
 set_max_delay $core_period_func -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs ;# released through synchronizers
 
