@@ -20,11 +20,11 @@ FIRST_BUMP = {"VDD": (15.0, 25.0), "VSS": (40.0, 50.0)}
 PAD = 16.0
 
 # M9 STRAPS
-# From flow/mpa_top/pdn.tcl: 2.0 um wide, one of each net every 10 um, VDD on
-# multiples of 10 um and VSS halfway between.
-STRAP_PITCH = 10.0
-STRAP_PHASE = {"VDD": 0.0, "VSS": 5.0}
-STRAP_WIDTH = 2.0
+# From the mesh settings of flow/mpa_top/setup.tcl: 1.9 um wide, one of each net
+# every 6 um, VDD on multiples of 6 um and VSS halfway between.
+STRAP_PITCH = 6.0
+STRAP_PHASE = {"VDD": 0.0, "VSS": 3.0}
+STRAP_WIDTH = 1.9
 
 # The analysis feeds each point through a 1.6 um square, so points 2 um apart along
 # every strap of the net under the pad cover the pad's contact to that strap.
@@ -72,12 +72,19 @@ def feed_points(net):
 
 
 def main():
-    global DIE_WIDTH, DIE_HEIGHT, NOTCH_X, NOTCH_Y
+    global DIE_WIDTH, DIE_HEIGHT, NOTCH_X, NOTCH_Y, STRAP_PITCH, STRAP_WIDTH
     parser = argparse.ArgumentParser()
     parser.add_argument("out", nargs="?")
     parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--rectangle", action="store_true")
+    parser.add_argument("--strap-pitch", type=float)
+    parser.add_argument("--strap-width", type=float)
     args = parser.parse_args()
+    if args.strap_pitch:
+        STRAP_PITCH = args.strap_pitch
+        STRAP_PHASE["VSS"] = STRAP_PITCH / 2
+    if args.strap_width:
+        STRAP_WIDTH = args.strap_width
     if args.die:
         DIE_WIDTH, DIE_HEIGHT = args.die
     if args.rectangle:

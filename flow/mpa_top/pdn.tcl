@@ -17,13 +17,14 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M7 -width $strap_width -pitch $strap_pitch -offset $strap_offset
 
 # M8 and M9 are as thin as M7 (0.4 ohm a square), and each bump feeds its pad through
-# them alone. At 1.6 um every 20 um per net the top dropped 4.7%, so both layers take
-# the widest strap that the kit allows, one of each net every 10 um: VSS on 5 um plus
-# multiples of 10 um, VDD on multiples of 10 um. flow/mpa_top/bumps.py places the bump
-# feed points on these straps. Offsets count from the core, which starts 0.54 um above
-# the south edge, so on the die the M8 straps lie 0.54 um north of these figures.
-add_pdn_stripe -grid top -layer M8 -width 2.0 -pitch 10.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 2.0 -pitch 10.0 -offset 5.0
+# them alone. At 1.6 um every 20 um per net the top dropped 4.7%, and at 2.0 um every
+# 10 um it read 2.2% at TT, which is over the top's share at SS, so both layers take the
+# mesh settings of the setup: each net every 6 um, about two thirds of both layers.
+# flow/mpa_top/bumps.py places the bump feed points on these straps. Offsets count from
+# the core, which starts 0.54 um above the south edge, so on the die the M8 straps lie
+# 0.54 um north of the M9 figures.
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 2}]
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 2}]
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M7 M8}
 

@@ -67,6 +67,13 @@ set strap_width 0.64
 set strap_pitch 10.0
 set strap_offset 2.0
 
+# M8 AND M9 MESH
+# One strap of each net every 6 um on both layers, VDD on multiples of 6 um and VSS
+# halfway between. Straps 1 um wide or more need 1 um between them, so 1.9 um leaves
+# 0.1 um to spare.
+set mesh_width 1.9
+set mesh_pitch 6.0
+
 # OUTLINE SETTINGS
 # The L's values. A derivative outline sets its own in a file named by TOP_SETTINGS.
 # The router's write registers for each partition stand next to their sources, so that
