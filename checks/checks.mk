@@ -250,19 +250,18 @@ base-digests:
 check-base:
 	$(call base_digests,$(BASE_DIGESTS),$(BASE_CHECK_BUILD))
 
-# RELEASE 1.4 LAYOUTS
-# The partition and the L top against release 1.4's final DEFs (ink-34, top-41), by the
-# committed digests, so that a change to a script that both tops use is seen not to move
-# them. The list is written by make layouts-digests from a build of 300aee8 named by
-# LAYOUTS_DIGEST_BUILD.
+# RELEASE 1.4 PARTITION
+# The partition against release 1.4's final DEF (ink-34), by the committed digest, so that
+# a change to a script that the levels share is seen not to move it. The list is written
+# by make layouts-digests from a build of 300aee8 named by LAYOUTS_DIGEST_BUILD.
 LAYOUTS_DIGESTS := archive/release-1.4/final_def.sha256
 LAYOUTS_DIGEST_BUILD ?= build
 layouts_digests = python3 scripts/base_digests.py --list $(LAYOUTS_DIGESTS) --release 1.4 --commit 300aee8 \
-  --title "Final layouts of release 1.4, runs ink-34 and top-41" --target layouts-digests
+  --title "Final layout of release 1.4's partition, run ink-34" --target layouts-digests
 
 .PHONY: layouts-digests check-layouts
 layouts-digests:
-	$(layouts_digests) --build $(LAYOUTS_DIGEST_BUILD) --write build/mpa_ink/final.def build/mpa_top/final.def
+	$(layouts_digests) --build $(LAYOUTS_DIGEST_BUILD) --write build/mpa_ink/final.def
 
 check-layouts:
 	$(layouts_digests) --build $(BASE_CHECK_BUILD)

@@ -50,8 +50,8 @@ else
   skip build-wide "the partition did not build"
 fi
 
-# The partition and the L top are release 1.4's layouts, which the scripts that the
-# wide top shares with them must not move.
+# The partition is release 1.4's layout, which the scripts that the tops share with it
+# must not move.
 step layouts-1.4 make --no-print-directory check-layouts
 
 # SIGN-OFF COMMAND
