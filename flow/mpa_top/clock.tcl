@@ -118,6 +118,59 @@ foreach inst [$block getInsts] {
     -location [list [expr {$x / double($units)}] [expr {$y / double($units) + 1.0}]]
   puts "clock: $name clocked one buffer later"
 }
+
+# LARGE CLOCK BUFFERS BETWEEN THE STRAPS
+# The root buffer landed at the east end of a channel row, 8.3 um along the 18 nm M1 rail
+# from the channel's only VSS strap, and dropped 9.3 mV at SS from the top's own power
+# alone. The root buffer of each clock goes midway between the nearest VSS and VDD M7
+# straps that reach its row, so that both rails feed it from 2.5 um. Moving every
+# BUFx12f of the trees as well cost the top 62 ps of setup (top-50).
+set straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M7"} continue
+      lappend straps [list $net_name [expr {([$sbox xMin] + [$sbox xMax]) / 2}] [$sbox yMin] [$sbox yMax]]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "BUFx12f_ASAP7_75t_R"} continue
+  set input [[$inst findITerm A] getNet]
+  if {$input eq "NULL" || [llength [$input getBTerms]] == 0} continue
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set row_box ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax]} {
+      set row_box $box
+      break
+    }
+  }
+  if {$row_box eq ""} continue
+  set best ""
+  foreach vss $straps {
+    lassign $vss net_vss x_vss low_vss high_vss
+    if {$net_vss ne "VSS" || $y < $low_vss || $y > $high_vss} continue
+    if {$x_vss < [$row_box xMin] || $x_vss > [$row_box xMax]} continue
+    foreach vdd $straps {
+      lassign $vdd net_vdd x_vdd low_vdd high_vdd
+      if {$net_vdd ne "VDD" || $y < $low_vdd || $y > $high_vdd} continue
+      if {$x_vdd < [$row_box xMin] || $x_vdd > [$row_box xMax]} continue
+      if {abs($x_vdd - $x_vss) > $strap_pitch * $units} continue
+      set middle [expr {($x_vss + $x_vdd) / 2 - $width / 2}]
+      set distance [expr {abs($middle - $x)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $middle]
+      }
+    }
+  }
+  if {$best eq ""} continue
+  $inst setLocation [expr {int([lindex $best 1])}] $y
+  puts [format "clock: %s moved %.1f um to lie between the straps" [$inst getName] \
+    [expr {[lindex $best 0] / double($units)}]]
+}
 detailed_placement
 estimate_parasitics -placement
 
