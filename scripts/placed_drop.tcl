@@ -1,12 +1,17 @@
-# Static drop of the top's grid on the placed layout, before routing. Every partition
-# draws its power goal and the top's own cells the workload power of a sign-off run,
-# scaled to the top's own goal, fed at the bump points of the committed plan (BUMPS).
+# Static drop of the top's grid at SS on the placed layout, before routing, or on a later
+# stage (DROP_STAGE). Every partition draws its power goal and the top's own cells the
+# workload power of a sign-off run, scaled to the top's own goal, fed at the bump points
+# of the committed plan (BUMPS).
 source flow/mpa_top/setup.tcl
 set_thread_count 4
-read_kit TT
+read_kit SS
 read_lef $partition_lef
-read_liberty [string map {_SS.lib _TT.lib} $partition_lib]
-load_stage place
+read_liberty $partition_lib
+set stage place
+if {[info exists ::env(DROP_STAGE)] && $::env(DROP_STAGE) ne ""} {
+  set stage $::env(DROP_STAGE)
+}
+load_stage $stage
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
@@ -54,7 +59,7 @@ puts [format "placed drop: %d partitions at %.2f mW, top's own cells %.3f mW sca
 set channel [open $::env(BUMPS)]
 set plan [read $channel]
 close $channel
-set supply 0.7
+set supply 0.63
 foreach net {VDD VSS} {
   if {![regexp "sources\\.$net = \\\[(.*?)\\n\\\]" $plan -> list]} {
     error "placed drop: no $net sources in $::env(BUMPS)"
@@ -72,16 +77,19 @@ foreach net {VDD VSS} {
   }
   analyze_power_grid -net $net -vsrc $file -voltage_file $build/reports/placed_drop_$net.csv
   set worst 0.0
+  set where ""
   set channel [open $build/reports/placed_drop_$net.csv]
   gets $channel
   while {[gets $channel line] >= 0} {
-    set voltage [lindex [split $line ,] end]
+    set fields [split $line ,]
+    set voltage [lindex $fields end]
     set drop [expr {$net eq "VDD" ? $supply - $voltage : $voltage}]
     if {$drop > $worst} {
       set worst $drop
+      set where [lrange $fields 0 end-1]
     }
   }
   close $channel
-  puts [format "placed drop: %s worst %.2f mV, %.3f %% of %.2f V, from %d feed points" \
-    $net [expr {$worst * 1e3}] [expr {100 * $worst / $supply}] $supply $points]
+  puts [format "placed drop: %s worst %.2f mV, %.3f %% of %.2f V, from %d feed points, at %s" \
+    $net [expr {$worst * 1e3}] [expr {100 * $worst / $supply}] $supply $points $where]
 }
