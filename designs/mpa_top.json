@@ -57,11 +57,9 @@
       "+test=workload",
       "+test=mask",
       "+test=config +seed=1",
-      "+test=config +seed=2",
       "+test=offset",
       "+test=limiter",
       "+test=balance",
-      "+test=wrap",
       "+test=credits",
       "+test=core_reset",
       "+test=fab_reset +seed=1",

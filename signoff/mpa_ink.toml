@@ -117,12 +117,16 @@ model = ["rtl/sim/fakeregfile_64x64.v"]
 # Bound checks of the partition's clock gates, mask macro enables and mask
 # write waits, in the top's second bench. They reach inside the design, so
 # they run in a bench of their own, on the RTL only.
+# The second seed of the configuration run and the count-wrap run stand here
+# too, because the design's bench holds twelve runs at most and the mask-load
+# and credit runs take two of them.
 [[extra_bench]]
 top = "mpa_tb"
 files = ["rtl/mpa_sync.sv", "rtl/mpa_reset.sv", "rtl/mpa_ingress.sv", "rtl/mpa_ml_fifo.sv",
          "rtl/mpa_ml_router.sv", "rtl/mpa_limiter.sv", "rtl/mpa_top.sv", "model/mpa_model.sv",
          "tb/mpa_checks.sv", "tb/mpa_tb.sv"]
-plusargs = ["+test=mask +test_pins", "+test=config +seed=1 +test_pins", "+test=core_reset +test_pins", "+test=write_wait"]
+plusargs = ["+test=mask +test_pins", "+test=config +seed=1 +test_pins", "+test=core_reset +test_pins", "+test=write_wait",
+            "+test=config +seed=2 +test_pins", "+test=wrap"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

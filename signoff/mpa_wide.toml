@@ -48,10 +48,14 @@ model = ["rtl/sim/fakeregfile_64x64.v"]
 # Bound checks of the clock gates, the mask macro enables and the mask write
 # waits. They reach inside the design, so they run in a bench of their own, on
 # the RTL only.
+# The second seed of the configuration run and the count-wrap run stand here
+# too, because the design's bench holds twelve runs at most and the mask-load
+# and credit runs take two of them.
 [[extra_bench]]
 top = "mpa_tb"
 files = ["model/mpa_model.sv", "tb/mpa_checks.sv", "tb/mpa_tb.sv"]
-plusargs = ["+test=mask +test_pins", "+test=config +seed=1 +test_pins", "+test=core_reset +test_pins", "+test=write_wait"]
+plusargs = ["+test=mask +test_pins", "+test=config +seed=1 +test_pins", "+test=core_reset +test_pins", "+test=write_wait",
+            "+test=config +seed=2 +test_pins", "+test=wrap"]
 
 # Clock-domain crossings
 [[crossing]]
