@@ -152,11 +152,11 @@ foreach inst [$block getInsts] {
   set best ""
   foreach vss $straps {
     lassign $vss net_vss x_vss low_vss high_vss
-    if {$net_vss ne "VSS" || $y < $low_vss || $y > $high_vss} continue
+    if {$net_vss ne "VSS" || $low_vss > [$row_box yMax] || $high_vss < [$row_box yMin]} continue
     if {$x_vss < [$row_box xMin] || $x_vss > [$row_box xMax]} continue
     foreach vdd $straps {
       lassign $vdd net_vdd x_vdd low_vdd high_vdd
-      if {$net_vdd ne "VDD" || $y < $low_vdd || $y > $high_vdd} continue
+      if {$net_vdd ne "VDD" || $low_vdd > [$row_box yMax] || $high_vdd < [$row_box yMin]} continue
       if {$x_vdd < [$row_box xMin] || $x_vdd > [$row_box xMax]} continue
       if {abs($x_vdd - $x_vss) > $strap_pitch * $units} continue
       set middle [expr {($x_vss + $x_vdd) / 2 - $width / 2}]
