@@ -9,7 +9,7 @@ mpa_ink,excepted_endpoints,0
 mpa_ink,exceptions,2
 mpa_ink,hold_slack_ns,0.006109
 mpa_ink,period_ns,0.869
-mpa_ink,power_mw,42.7013
+mpa_ink,power_mw,42.3452
 mpa_ink,setup_slack_ns,0.020345
 mpa_ink,synth_cells,12376
 mpa_ink,timed_endpoints,14516
