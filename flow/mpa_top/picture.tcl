@@ -18,6 +18,10 @@ if {$stage eq "groute"} {
   set display {}
 }
 
+# The M8 and M9 mesh covers two thirds of the die and would hide everything under it.
+lappend display -display_option {Layers/M8 false} -display_option {Layers/M9 false} \
+  -display_option {Layers/V8 false} -display_option {Layers/V7 false}
+
 # The README's picture is drawn coarser.
 if {[info exists ::env(RESOLUTION)]} {
   set resolution $::env(RESOLUTION)
