@@ -17,19 +17,19 @@ mpa_ink,wire_length_um,96603.4
 mpa_top,bench_ink_pixels_per_cycle,16
 mpa_top,bench_latency_cycles,8
 mpa_top,bench_loop_cycles,7
-mpa_top,cell_area_um2,2827.95
+mpa_top,cell_area_um2,2864.68
 mpa_top,core_area_um2,117984
 mpa_top,die_area_um2,118254
-mpa_top,excepted_endpoints,336
+mpa_top,excepted_endpoints,328
 mpa_top,exceptions,10
-mpa_top,hold_slack_ns,0.006647
+mpa_top,hold_slack_ns,0.009777
 mpa_top,max_delays_ns,0.869
 mpa_top,period_ns,0.869
-mpa_top,power_mw,345.28
-mpa_top,setup_slack_ns,0.016764
-mpa_top,synth_cells,5685
-mpa_top,timed_endpoints,17534
-mpa_top,wire_length_um,551668
+mpa_top,power_mw,341.864
+mpa_top,setup_slack_ns,0.019031
+mpa_top,synth_cells,5710
+mpa_top,timed_endpoints,17516
+mpa_top,wire_length_um,547695
 mpa_wide,bench_ink_pixels_per_cycle,16
 mpa_wide,bench_latency_cycles,8
 mpa_wide,bench_loop_cycles,7
