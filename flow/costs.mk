@@ -100,13 +100,14 @@ repeater-sizes: scripts/repeater_sizes.tcl scripts/repeater_sizes.py
 # INGRESS POWER
 # The in_data ingress from each port through t1_data and px_data to its partition pin,
 # and the switching of the port-driven nets, which no instance carries in sign-off's
-# figure. INGRESS_DEF names the layout that the sign-off run read.
+# figure, at the power corner of sign-off (SS, 0.63 V). INGRESS_DEF names the layout that
+# the sign-off run read.
 INGRESS_DEF ?= $(COSTS_BUILD)/$(COSTS_TOP)/final.def
 INGRESS_LABEL ?= $(notdir $(abspath $(COSTS_BUILD)))
 .PHONY: costs-ingress
 costs-ingress:
 	@mkdir -p $(COSTS_OUT)
 	python3 scripts/ingress_power.py --def $(INGRESS_DEF) $(costs_lefs) --lef $(COSTS_BUILD)/mpa_ink/views/mpa_ink.lef \
-	  --spef $(COSTS_SIGNOFF)/$(COSTS_TOP)/parasitics/TT.spef --activity $(COSTS_SIGNOFF)/$(COSTS_TOP)/activity/activity.tcl \
+	  --spef $(COSTS_SIGNOFF)/$(COSTS_TOP)/parasitics/SS.spef --vdd 0.63 --activity $(COSTS_SIGNOFF)/$(COSTS_TOP)/activity/activity.tcl \
 	  --power-tcl $(COSTS_SIGNOFF)/$(COSTS_TOP)/power/power.tcl --instances $(COSTS_SIGNOFF)/$(COSTS_TOP)/power/instances.tsv \
 	  --label $(INGRESS_LABEL) --bits $(COSTS_OUT)/ingress_bits.tsv | tee $(COSTS_OUT)/ingress.txt
