@@ -649,11 +649,14 @@ Power grid
 * The top's grid is M8 and M9 over vertical M7 straps, a pair about every
   10 um, taking about 13% of M7. The M7 straps cross every M6 supply pin of
   every partition, wherever the partition is placed.
-* M8 and M9 have the resistance of M7 (0.4 ohm a square), so both take the
-  widest strap the kit allows, 2.0 um, one of each net every 10 um. Each
-  supply bump lands on a 16 um pad that covers two M9 straps of its net. The
-  bump plan and its feed points are given in *Integration of the mask
-  allocator*, section Supply.
+* M8 and M9 have the resistance of M7 (0.4 ohm a square), so both carry one
+  strap of each net every 6 um, 1.9 um wide, about two thirds of each layer.
+  Straps of 1 um or more need 1 um between them, and 1.9 um leaves 1.1 um.
+  With 2.0 um every 10 um the top dropped 2.224% at TT (top-41), which comes
+  to about 2.7% at SS, over the top's 2.4%. Each supply bump lands on a
+  16 um pad that covers two or three M9 straps of its net. The bump plan and
+  its feed points are given in *Integration of the mask allocator*, section
+  Supply.
 * M6 and M8 are both horizontal. Without the M7 straps an M8 pattern would land
   on VDD in one partition and on VSS or a gap in the next, because the
   partitions' offsets in the top are not a multiple of its pitch.
@@ -1104,7 +1107,7 @@ buffer (section Egress drops of the wide top). ``fab_clk`` enters on the west
 edge beside the mask-load FIFO, and its tree stays local.
 
 The grid is the L's: M7 strap pairs 0.64 um wide every 10 um, under M8 and M9
-straps 2.0 um wide, one of each net every 10 um. The bumps keep the L's pitch
+straps 1.9 um wide, one of each net every 6 um. The bumps keep the L's pitch
 over the rectangle, one of each rail every 40 um across and 50 um up, with
 the two rails staggered. That gives 48 VDD and 36 VSS bumps. The partition is
 unchanged, so the split of the IR limit stays as in section Power grid, 2.4%

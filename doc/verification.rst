@@ -134,7 +134,10 @@ cases, 9.9 s in the run of *Bench of release 1.3*, where ``+test=balance``
 took 0.5 s. On this machine the same run can take up to
 half as long again from one sign-off run to the next, so times compare only
 within one run. ``+test=packet_reset`` and ``+test=surplus_take`` came after
-that run and have no time here.
+that run and have no time here. The sign-off command allows the design's
+bench twelve runs, so since these two came ``+test=config +seed=2`` and
+``+test=wrap`` run in the second bench, which every sign-off run but a
+release's also runs.
 
 .. list-table::
    :header-rows: 1
@@ -157,7 +160,7 @@ that run and have no time here.
        old or wholly new. A packet of 1,030 beats: beats from 1,024 on dropped.
      - DR-1, DR-11
      - 0.6 s
-   * - ``+test=config +seed=1``, ``+seed=2``
+   * - ``+test=config +seed=1``, ``+seed=2`` (second bench)
      - Random writes of every register and field, invalid addresses, ink
        masks and top writes, with unused bits set, between back-to-back
        pixel beats (from release 1.3 a random ``BALANCE`` write sets
@@ -209,7 +212,7 @@ that run and have no time here.
        ``+line_case=NAME`` runs alone.
      - DR-10, R2-2, 1.3
      - 0.3 s; 0.5 s with the 1.3 cases
-   * - ``+test=wrap``
+   * - ``+test=wrap`` (second bench)
      - One region past 65,536 drops in pass 7, then 9,600 in pass 6. Halving
        leaves pass 7 the larger, wrapping would leave it the smaller, and the
        first steps of the balancer show which.
@@ -435,9 +438,10 @@ it although their registers have none, and the check would have to leave them
 out for a design that drops it there. The gates of the FIFO rows run on
 ``fab_clk`` and are not held to it, since they open only for a push.
 
-The second bench has four runs: ``+test=mask``, ``+test=config +seed=1`` and
-``+test=core_reset``, each with ``+test_pins``, and ``+test=write_wait``,
-which only this bench runs. It loads tiles while lines of three beats
+The second bench has six runs: ``+test=mask``, ``+test=config +seed=1`` and
+``+test=core_reset``, each with ``+test_pins``, ``+test=write_wait``, which
+only this bench runs, and ``+test=config +seed=2`` with ``+test_pins`` and
+``+test=wrap``, which the design's bench no longer fits. It loads tiles while lines of three beats
 (``LINE_BEATS`` 2, ``TILE`` 3) are read back to back, in packets of three words
 that rewrite words 0 to 2 as they are, so that words 2 and 0, both on bank 0,
 reach a partition one after the other. In the other runs no word waits more
@@ -447,7 +451,7 @@ RTL, the four runs take 2.5 s, 6.5 s, 1.1 s and 1.3 s of CPU. All twelve runs
 of the bench also pass with the checkers and ``+test_pins``.
 
 ``make check-bound`` (``scripts/bound_check.sh``) runs the second bench's
-four runs in the simulator with ``+bound_figures`` and the core period of the
+first four runs in the simulator with ``+bound_figures`` and the core period of the
 top's design description, outside the sign-off command, and fails on any
 failed assertion. With that plusarg every partition's
 checker prints its words written and its longest wait when the run ends, and
