@@ -33,16 +33,16 @@ mpa_top,wire_length_um,547695
 mpa_wide,bench_ink_pixels_per_cycle,16
 mpa_wide,bench_latency_cycles,8
 mpa_wide,bench_loop_cycles,7
-mpa_wide,cell_area_um2,2392.39
+mpa_wide,cell_area_um2,2338.01
 mpa_wide,core_area_um2,92594.4
 mpa_wide,die_area_um2,93137.5
-mpa_wide,excepted_endpoints,336
+mpa_wide,excepted_endpoints,328
 mpa_wide,exceptions,10
-mpa_wide,hold_slack_ns,0.007349
+mpa_wide,hold_slack_ns,0.006087
 mpa_wide,max_delays_ns,0.869
 mpa_wide,period_ns,0.869
-mpa_wide,power_mw,345.471
-mpa_wide,setup_slack_ns,0.033866
-mpa_wide,synth_cells,5685
-mpa_wide,timed_endpoints,17534
-mpa_wide,wire_length_um,319761
+mpa_wide,power_mw,341.895
+mpa_wide,setup_slack_ns,0.037033
+mpa_wide,synth_cells,5710
+mpa_wide,timed_endpoints,17516
+mpa_wide,wire_length_um,323697
