@@ -2,8 +2,8 @@ Runs
 ====
 
 Partition ``mpa_ink``, from the placed layout onwards, the top ``mpa_top``
-(runs top-01 to top-45) and the wide top ``mpa_wide`` (runs wide-1 to
-wide-3). Slacks are the flow's own figures (SS setup, FF hold,
+(runs top-01 to top-51) and the wide top ``mpa_wide`` (runs wide-1 to
+wide-6). Slacks are the flow's own figures (SS setup, FF hold,
 functional mode), on extracted parasitics from the final stage on and on
 placement estimates before it, unless a sign-off run is named. In the
 partition TNS was 0 at SS and FF in every run that reached the final stage,
@@ -128,10 +128,19 @@ top-42   on ink-35, setup repair taken back      final         -16.5     7.5    
 top-43   on ink-35, 100 ps egress allowance      final         24.2      6.6       0         --           118254      --
 top-44   on ink-36                               final         21.1      9.8       --        --           118254      --
 top-45   on ink-37                               final         33.6      9.5       --        --           118254      --
+top-46   repaired RTL, 1.6                       final         22.1      12.5      --        --           118254      --
+top-47   M8, M9 2.0 um every 6 um                placed        --        --        --        --           118254      --
+top-48   M8, M9 1.5 um every 5 um                placed        --        --        --        --           118254      --
+top-49   M8, M9 1.9 um every 6 um                final         42.4      9.1       --        --           118254      --
+top-50   every tree BUFx12f between straps       final         -19.3     9.2       --        --           118254      --
+top-51   root buffers between straps, 1.6        sign-off 1    19.0      9.8       1         0, 0         118254      53.69
 wide-1   first floorplan of the wide top, 1.5    groute        24.6      --        25        --           93138       --
 wide-1a  strip channel 12 um                     groute        23.9      --        34        --           94088       --
 wide-2   write registers left by placement       groute        30.8      --        0         --           93138       --
 wide-3   lower row's egress by HB2xp67           sign-off 1    33.9      7.3       0         0, 0         93138       68.13
+wide-4   M8, M9 1.9 um every 6 um, 1.6 RTL       final         36.3      5.5       --        --           93138       --
+wide-5   fab_clk's root between straps           final         28.6      5.8       --        --           93138       --
+wide-6   core_clk's root too, 1.6                sign-off 1    37.0      6.1       4         0, 0         93138       67.84
 =======  ======================================  ============  ========  ========  ========  ===========  ==========  ==================
 
 Records:
@@ -204,6 +213,10 @@ Records:
 * ``top_1_4.rst``: the top at 869 ps, with the kept cells' slack (DR-32), the
   limiter, hub logic in a channel, setup repair taken back and the ingress
   gate (top-36 to top-45).
+* ``tops_1_6.rst``: both tops laid out again for release 1.6 with the
+  repaired RTL, the denser M8 and M9 mesh and the root buffers between the
+  straps, and every level's sign-off at SS (top-46 to top-51, wide-4 to
+  wide-6, ink-34 at SS).
 * ``wide_1_5.rst``: the wide top of release 1.5, with the first global
   route's overflow and the write registers, the lower row's egress hold, the
   paths by class, the kept cells and the sign-off figures against the L's
