@@ -106,8 +106,8 @@ command                          what it does
 ``make costs``                   cells, repeater chains and power by group of
                                  a finished build and its sign-off runs, of the
                                  L or of the wide top (``COSTS_TOP=mpa_wide``)
-``make check-layouts``           the partition's and the L top's final DEFs
-                                 against release 1.4's digests
+``make check-layouts``           the partition's final DEF against release
+                                 1.4's digest
 ``make costs-ingress``           the ``in_data`` ingress from port to partition
                                  pin, and the port-driven nets' switching, from
                                  a sign-off run
@@ -170,8 +170,8 @@ not build counts as failed.
 * The partition: ``make ink-final ink-gds ink-views``.
 * The top, on the partition's views: ``make top-final top-gds top-views``.
 * The wide top, on the same views: ``make wide-final wide-gds wide-views``.
-* ``make check-layouts``: the partition and the L top must build to release
-  1.4's final DEFs, byte for byte, since the wide top shares the L's scripts
+* ``make check-layouts``: the partition must build to release 1.4's final
+  DEF, byte for byte, since the tops' scripts and settings change around it
   (``archive/release-1.4/final_def.sha256``).
 * The sign-off command on ``signoff/mpa_ink.toml``, then on
   ``signoff/mpa_top.toml``, then on ``signoff/mpa_wide.toml``, one whole run

@@ -11,6 +11,32 @@ with them inside. The behaviour at the ports is defined in *Interface of the
 mask allocator*, and the plan behind it in *Specification of the mask
 allocator*.
 
+Release 1.6
+-----------
+
+Release 1.6 repairs two faults of the top and lays out both tops again
+around release 1.4's partition (run ink-34, unchanged). The views handed off
+are those of ink-34, the L top of run top-51 and the wide top of run wide-6.
+For chip integration the following changed:
+
+* After ``fab_rst_n`` alone every beat that the mask-load port has taken
+  reaches its tile, and only a packet in progress is sent again (section
+  What the block needs from its neighbours). Before, the beats still in the
+  FIFO were lost.
+* A surplus egress credit is ignored only while the count stands at
+  ``EG_CREDITS``, so the serializer returns exactly one credit per beat.
+* Both clocks must run through a reset for at least its minimum length, and
+  the fabric master must learn from the system whether a reset was a core
+  reset (section Clocks and resets).
+* The top's M8 and M9 straps are 1.9 um wide, one of each net every 6 um, so
+  the M9 supply pins lie on a new pattern (section Supply). The bump plan is
+  unchanged.
+* Power and the static drop are given at SS, 0.63 V and 100 C, like every
+  other figure (section Supply).
+
+Function, ports, pins, pin order, outlines, clocks, modes and port budgets
+are those of release 1.4 and 1.5.
+
 Release 1.4
 -----------
 
@@ -58,7 +84,7 @@ the cell ``mpa_top``, and they are handed off under the name ``mpa_wide``.
 Function, ports, clocks, modes, port budgets and power goals are those of
 release 1.4. The outline and its derivation are in *Specification of the
 mask allocator*, section Wide-outline top of release 1.5. The figures below
-come from the layout of run wide-3 and its sign-off run.
+come from the layout of run wide-6 and its sign-off run (release 1.6).
 
 The die is 502.848 x 185.22 um (93,138 um2). The hub takes a strip under the
 north edge, inks 0 to 3 stand in the upper row and inks 4 to 7 in the lower
@@ -89,42 +115,42 @@ clear of the grid's strap pairs. The position and order of every pin are in
 ``doc/pins/mpa_wide.txt``.
 
 The serializer samples the egress next to the clock entry. Flat timing of
-wide-3 across both levels (``make wide-flat``) reads the south edge's ports
+wide-6 across both levels (``make wide-flat``) reads the south edge's ports
 against their budgets as follows:
 
 ===================  ================  ==============
 ports                setup at SS       hold at FF
 ===================  ================  ==============
-``in_*`` in          58.2 ps           5.3 ps
-``in_ready``         153.4 ps          60.4 ps
-``egN_credit``       229.1 ps          11.4 ps
-``egN_*`` out        196.6 ps          15.9 ps
-``ml_*`` in          238.9 ps          10.8 ps
-``ml_tready``        367.8 ps          68.2 ps
+``in_*`` in          61.3 ps           6.3 ps
+``in_ready``         155.5 ps          70.7 ps
+``egN_credit``       236.6 ps          6.7 ps
+``egN_*`` out        196.6 ps          23.1 ps
+``ml_*`` in          199.2 ps          13.2 ps
+``ml_tready``        375.8 ps          62.5 ps
 ===================  ================  ==============
 
-The worst egress hold is an upper-row bit (``eg2_data[117]``), whose 88 um
-drop has a BUFx5 driver. The lower row's 10 um drops are driven by HB2xp67
-delay cells, so no partition is clocked through an extra buffer. The
-``core_clk`` skew across both levels is 77.1 ps at SS and 58.1 ps at FF, and
-no spare flop lies outside the functional registers' spread. The whole
-design reads +9.5 ps of setup at SS and +5.3 ps of hold at FF. Sign-off of
-the wide top with the partition's views reads +33.9 ps and +7.3 ps.
+The lower row's 10 um drops are driven by HB2xp67 delay cells, so no
+partition is clocked through an extra buffer. The ``core_clk`` skew across
+both levels is 81.9 ps at SS and 46.9 ps at FF. The whole design reads
++9.5 ps of setup at SS, on a path inside a partition, and +3.4 ps of hold at
+FF, on a scan link of the top's limiter. Sign-off of the wide top with the
+partition's views reads +37.0 ps of setup at SS and +6.1 ps of hold at FF.
 
 The grid is the L's. The block expects the L's bump pitch over the
 rectangle: VDD bumps at x = 15 + 40i and y = 25 + 50j um, VSS bumps at
 x = 40 + 40i and y = 50 + 50j um, each on a 16 um pad, 48 VDD and 36 VSS
-bumps. ``signoff/mpa_wide.bumps.toml`` holds the feed points. Sign-off
-measured the top's drop at 2.255 %, 2.672 % with the partition's 0.417 %,
-against 2.4 % and 3 %. Block power on the sustained workload is 345.47 mW,
-against 350.3 mW, and the top's own cells draw 3.883 mW with the ingress
-wire, against 4.66 mW.
+bumps. ``signoff/mpa_wide.bumps.toml`` holds the feed points. At SS sign-off
+measured the top's drop at 2.157 %, 2.672 % with the partition's 0.515 %,
+against 2.4 % and 3 %. Block power on
+the sustained workload is 341.89 mW, against 350.3 mW, and the top's own
+cells draw 3.150 mW with the ingress wire, against 4.66 mW.
 
 .. image:: images/mpa_wide.png
    :width: 520
    :alt: Routed wide top: hub strip under the north edge, inks 0 to 3 above inks 4 to 7
 
-Routed wide top of run wide-3 (``make wide-readme-picture``).
+Routed wide top of run wide-6 (``make wide-readme-picture``, drawn without
+the M8 and M9 mesh).
 
 ``make handoff`` writes the wide top's views into ``build/handoff/mpa_wide``
 as ``mpa_wide.gds``, ``mpa_wide.lef`` and so on, in the same kinds as the L's
@@ -225,15 +251,15 @@ Every register is on a scan chain except the two stages of each synchronizer,
 and every chain holds one clock domain, so the chains need no lockup latch.
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The kit's scan flop
 has only an inverted output, so a chain may invert. The lengths are those of
-the layouts handed off (ink-34 in top-41):
+the layouts handed off (ink-34 in top-51; the wide top's are the same):
 
 ==========  ============  ==============================================  ===========
 chains      clock         registers                                       flops
 ==========  ============  ==============================================  ===========
 0 to 15     ``core_clk``  two per partition, 2i and 2i+1 for ink i        1,596 and
                                                                           1,637
-16, 17      ``core_clk``  the top's core registers                        1,045 and
-                                                                          1,044
+16, 17      ``core_clk``  the top's core registers                        1,043 and
+                                                                          1,043
 18          ``fab_clk``   the top's fabric registers                      562
 ==========  ============  ==============================================  ===========
 
@@ -257,44 +283,28 @@ hub. Each ink's egress leaves its partition's port register and crosses the
 top through buffers only, down the channels to the notch. The credits come in
 through a port register near the notch, and the mask-load port lands in the
 FIFO's write side beside the west edge. Flat timing of both levels
-(``make top-flat``, top-41 layout) gives these worst slacks against the
+(``make top-flat``, top-51 layout) gives these worst slacks against the
 budgets:
 
 ===================  ================  ==============
 ports                setup at SS       hold at FF
 ===================  ================  ==============
-``in_*`` in          55.4 ps           13.3 ps
-``in_ready``         47.4 ps           129.7 ps
-``egN_credit``       221.1 ps          13.8 ps
-``egN_*`` out        166.4 ps          9.1 ps
-``ml_*`` in          241.3 ps          12.3 ps
-``ml_tready``        436.8 ps          34.8 ps
+``in_*`` in          62.2 ps           15.6 ps
+``in_ready``         93.1 ps           121.2 ps
+``egN_credit``       194.9 ps          22.4 ps
+``egN_*`` out        209.2 ps          12.5 ps
+``ml_*`` in          248.9 ps          15.2 ps
+``ml_tready``        438.1 ps          33.8 ps
 ===================  ================  ==============
 
-Over the whole design the same run reads +1.9 ps of setup at SS, at
-``scan_out[3]`` against its functional budget, and +8.7 ps of hold at FF.
-The ``core_clk`` skew across both levels is 91.6 ps at SS and 50.4 ps at FF,
-against the specification's 100 ps. It counts every flop on ``core_clk``,
-the 88 spare flops of both levels included, and at SS its latest flop is a
-spare. The functional registers alone spread as follows (late arrivals,
-``make top-readings`` on top-41 and ink-34):
-
-======  ====================================  ====================================  ==========  ===========
-corner  earliest register                     latest register                       functional  with the
-                                                                                    skew        spare flops
-======  ====================================  ====================================  ==========  ===========
-SS      ``u_ink6/u_mask_reader.p2_rank[47]``  ``u_ink2/u_mask_reader.p2_rank[67]``  87.0 ps     91.6 ps
-        at 523.7 ps                           at 610.7 ps
-FF      ``u_ink6/u_packer.history[261]``      ``u_ink2/u_mask_reader.p2_rank[67]``  50.4 ps     50.4 ps
-        at 270.5 ps                           at 320.9 ps
-======  ====================================  ====================================  ==========  ===========
-
-At SS eight spare flops arrive after the latest functional register, those
-of the hub and ingress clusters on ``clknet_leaf_53_core_clk``, the latest
-at 615.3 ps. A fix that uses one of them adds up to 4.6 ps to the
-functional spread and leaves 8.4 ps of the 100 ps. At FF every spare flop
-arrives within the functional spread (the latest at 320.7 ps), and a used
-spare adds nothing.
+Over the whole design the same run reads +9.5 ps of setup at SS, on a path
+inside a partition, and +11.1 ps of hold at FF. The ``core_clk`` skew across
+both levels is 90.4 ps at SS and 55.3 ps at FF, against the specification's
+100 ps. It counts every flop on ``core_clk``, the spare flops of both levels
+included. The spread of the functional registers alone and the spare flops'
+place in it were read on top-41 of release 1.4 (``make top-readings``),
+where they were 87.0 ps at SS against 91.6 ps with the spares, and were not
+read again on top-51.
 
 Sign-off times each level on its own extraction, the top with the
 partition's views:
@@ -305,12 +315,13 @@ level                setup at SS  hold                clock skew  clock latency
 ===================  ===========  ==================  ==========  =============
 partition, ink-34    +20.3 ps     +6.1 ps at TT,      51.7 ps     244.8 ps
                                   +6.8 ps at FF
-top, top-41          +16.8 ps     +6.6 ps at FF       51.0 ps     549.6 ps
+top, top-51          +19.0 ps     +9.8 ps at FF       34.6 ps     542.9 ps
 ===================  ===========  ==================  ==========  =============
 
-The skew at the top's port registers is 18.9 ps.
+The skew at the top's port registers is 15.9 ps (top-51).
 
-The egress hold at FF has the least margin. Three timings of top-41 read it
+On top-51 flat timing reads the egress hold at FF at +12.5 ps. On release
+1.4's top-41, where it had the least margin, three timings read it
 differently at ink 6's ``eg6_data[165]``: the kept-cell report (``make
 top-kept-cells``) at -1.2 ps, sign-off's timing of the top at +33.4 ps and
 flat timing at +9.1 ps. ``make top-readings`` traces that path in each,
@@ -422,37 +433,41 @@ view, and the top's flow repairs hold against those arcs; flat timing then
 reads every partition input at both corners (``make top-flat``,
 ``make ink-input-arrival``).
 
-On top-41 ``make ink-input-arrival`` found all 640 arrivals at or above the
+On top-51 ``make ink-input-arrival`` found all 640 arrivals at or above the
 minimums. The earliest arrival of each input over the eight copies:
 
 =================  ==========  ==========
 partition input    earliest    earliest
                    at FF       at SS
 =================  ==========  ==========
-``px_data``        57.5 ps     125.2 ps
-``px_valid``       79.1 ps     166.6 ps
-``px_next``        103.8 ps    214.8 ps
-``px_region``      111.3 ps    210.9 ps
-``cfg_valid``      58.9 ps     135.2 ps
-``cfg_addr``       102.5 ps    206.0 ps
-``cfg_data``       90.5 ps     179.2 ps
-``mw_valid``       75.9 ps     158.7 ps
-``mw_addr``        76.6 ps     166.5 ps
-``mw_data``        71.8 ps     161.6 ps
-``thin_valid``     86.2 ps     184.0 ps
-``thin_factor``    93.6 ps     194.5 ps
-``thin_region``    110.4 ps    210.2 ps
-``rst_n``          103.8 ps    211.0 ps
-``scan_in``        27.9 ps     58.4 ps
+``px_data``        56.0 ps     134.1 ps
+``px_valid``       87.0 ps     193.2 ps
+``px_next``        88.0 ps     186.6 ps
+``px_region``      86.2 ps     182.7 ps
+``cfg_valid``      48.3 ps     109.6 ps
+``cfg_addr``       103.1 ps    215.6 ps
+``cfg_data``       93.4 ps     198.4 ps
+``mw_valid``       68.2 ps     156.3 ps
+``mw_addr``        71.4 ps     166.1 ps
+``mw_data``        75.8 ps     172.9 ps
+``thin_valid``     80.9 ps     175.0 ps
+``thin_factor``    85.6 ps     181.2 ps
+``thin_region``    107.8 ps    208.5 ps
+``rst_n``          96.3 ps     194.8 ps
+``scan_in``        26.7 ps     55.7 ps
 =================  ==========  ==========
 
-The least margin is 21.8 ps at FF (``mw_data``) and 35.2 ps at SS
-(``px_data``). With these minimums the partition of release 1.4 (ink-34)
-holds 365 hold cells against the specification's bar of 150, and the block
-4,768, 95.6 % of release 1.1's 4,987 against the bar of 60 %. Both bars stand
-open. Minimums derived again from one layout of the top spared the cells,
-but the next layout of the top missed them (*Partition at 869 ps*, section
-Hold cells).
+The least margin is 18.3 ps at FF and 39.6 ps at SS, both at ``cfg_valid``.
+On the wide top (wide-6) six of the 640 arrivals lie under the minimums, at
+FF in both modes: ``mw_addr[4]`` at 48.30 ps and ``mw_data[36]`` at 49.97 ps
+into ink 1 and ``mw_data[40]`` at 49.73 ps into ink 4, whose write registers
+stand beside them, against 50 ps. The wide top's flat timing holds there,
+and the miss stands open in ``signoff/pending``. With these minimums the
+partition of release 1.4 (ink-34) holds 365 hold cells against the
+specification's bar of 150, and the block 4,528 (top-51), 90.8 % of release
+1.1's 4,987 against the bar of 60 %. Both bars stand open. Minimums derived
+again from one layout of the top spared the cells, but the next layout of
+the top missed them (*Partition at 869 ps*, section Hold cells).
 
 Partition spare cells
 ---------------------
@@ -819,49 +834,53 @@ Weak points:
 Supply
 ------
 
-``VDD`` and ``VSS`` are pins on the block's M9 straps, 2.0 um wide, which run
-north to south over the whole block, one of each net every 10 um (VDD on
-multiples of 10 um, VSS 5 um beside), and stop at the notch. M8 carries the
-same pattern east to west, 0.54 um further north (VDD at y = 10.54 um and every
-10 um on). The grid's rail and strap ends on the edges are pins too, on M1, M2
+``VDD`` and ``VSS`` are pins on the block's M9 straps, 1.9 um wide, which run
+north to south over the whole block, one of each net every 6 um (VDD on
+multiples of 6 um, VSS 3 um beside), and stop at the notch. M8 carries the
+same pattern east to west, 0.54 um further north (VDD at y = 6.54 um and every
+6 um on). The grid's rail and strap ends on the edges are pins too, on M1, M2
 and M8.
 
 The block expects one bump of each rail every 40 um across and 50 um up, the
 rails staggered by half a step each way: VDD bumps at x = 15 + 40i and
 y = 25 + 50j um, VSS bumps at x = 40 + 40i and y = 50 + 50j um, each on a
 16 um pad, none over the notch (39 VDD and 42 VSS bumps). Every pad covers two
-M9 straps of its own net. The IR analysis feeds each pad at points 2 um apart
-along both straps, taken as ideal sources, so the drop in the package and the
+or three M9 straps of its own net. The IR analysis feeds each pad at points
+2 um apart along each of them, taken as ideal sources, so the drop in the package and the
 bumps comes on top. ``flow/mpa_top/bumps.py`` writes these points into
 ``signoff/mpa_top.bumps.toml``, and a chip whose bump map differs must run the
 drop analysis again.
 
-Power on the sustained workload, from the sign-off runs of release 1.3
-(ink-28, top-34 and top-35) and of release 1.4 (ink-34, top-41), against the
-goals of the grade (*Power budget of release 1.2.1*, section Release 1.4 at
-869 ps):
+Power on the sustained workload, from the sign-off runs of release 1.4
+(ink-34, top-41, at TT) and of release 1.6 (ink-34, top-51, at SS, the
+corner of every target), against the goals of the grade (*Power budget of
+release 1.2.1*, section Release 1.4 at 869 ps):
 
 =====================================  ===========  ===========  ===========
-power                                  release 1.3  release 1.4  goal
+power                                  release 1.4  release 1.6  goal
+                                       (TT)         (SS)
 =====================================  ===========  ===========  ===========
-partition                              40.544 mW    42.701 mW    43.2 mW
-top's own cells, with the ingress      3.437 mW     3.691 mW     4.66 mW
+partition                              42.701 mW    42.345 mW    43.2 mW
+top's own cells, with the ingress      3.691 mW     3.120 mW     4.66 mW
 wire
-block (top run)                        327.77 mW    345.28 mW    350.3 mW
+block (top run)                        345.28 mW    341.86 mW    350.3 mW
 =====================================  ===========  ===========  ===========
 
-Sign-off counts the top's own cells at 3.670 mW. The second row adds the
-switching of the port-driven ``in_data`` nets, which no instance carries. The
-block's figure is eight partitions and the top's own cells as sign-off counts
-them.
+At SS sign-off counts the top's own cells at 3.103 mW. The second row adds
+the switching of the port-driven ``in_data`` nets (0.017 mW at SS, ``make
+costs-ingress``), which no instance carries. The block's figure is eight
+partitions and the top's own cells as sign-off counts them. The partition's
+figure at SS lies below its figure at TT: its logic switches at 0.63 V, and
+the macros' stated power is the same at both.
 
 The static IR limit of 3% per rail is shared between the levels: 0.6% inside
 each partition, from its M6 pins, and 2.4% in the top, from the bump feed
-points to the partition pins. Release 1.4 keeps release 1.3's grid at both
-levels. Sign-off measured 0.417 % in the partition (run ink-34) and 2.224 %
-in the top (run top-41), 2.641 % in all, each partition drawing the
-42.701 mW of its own sign-off run. Release 1.3 measured 2.50 % in all. No
-drop analysis was run with the chip's own bump map or package.
+points to the partition pins. At SS sign-off measured 0.515 % in the
+partition (run ink-34) and 2.195 % in the L top (run top-51), 2.710 % in
+all, each partition drawing the 42.345 mW of its own sign-off run; the wide
+top measured 2.157 %, 2.672 % in all (run wide-6). The worst node of either top lies on a
+partition's supply pin. No drop analysis was run with the chip's own bump
+map or package.
 
 Hand-off
 --------
@@ -887,9 +906,17 @@ file                       contents
 ``LEVEL_pins.txt``         the pin order, as in the committed files below
 =========================  ================================================================
 
-Release 1.4's views come from the final layouts of ink-34 and top-41, the
-layouts that passed sign-off at ``a2888c4``. No ECO stage takes part in the
-hand-off. Against release 1.3's views:
+Release 1.6's views come from the final layouts of ink-34, top-51 and
+wide-6, which passed sign-off in runs at ``97f8a58`` to ``35f7537`` on
+layouts built at ``9ea2cae``. No ECO stage takes part in the
+hand-off. The partition's views are release 1.4's. Both tops' views are new,
+since both tops were laid out again: the GDS, the netlists, the SPEF and the
+Liberty views hold other cells and wires, and the LEF's supply pins follow
+the new M8 and M9 mesh. Each top's size, signal pins and pin order are
+unchanged.
+
+Release 1.4's views came from the final layouts of ink-34 and top-41, the
+layouts that passed sign-off at ``a2888c4``. Against release 1.3's views:
 
 * Every view of both levels is new, since both levels were laid out again.
   The GDS, the netlists and the SPEF hold other cells and wires, and the
@@ -1069,10 +1096,10 @@ cluster        near                       clock         centre (um)   inverters 
 =============  =========================  ============  ============  =========  =======  =====  ====  =====  =====
 
 The limiter and credit clusters sit in channels between partitions, because
-the centres of that logic fall on partitions there. On top-41 the chains'
-nearest-neighbour split put the limiter's four spare flops on chain 16, the
-hub's, ingress's and credit's twelve on chain 17, and the four ``fab_clk``
-flops on chain 18. ``make cells`` counts the 185 cells as their own kind,
+the centres of that logic fall on partitions there. On top-51 the chains'
+nearest-neighbour split put the hub's and ingress's eight spare flops on
+chain 16, the limiter's and credit's eight on chain 17, and the four
+``fab_clk`` flops on chain 18. ``make cells`` counts the 185 cells as their own kind,
 ``spare``. As in the partition, sign-off's structure check flags none of
 them.
 
@@ -1087,38 +1114,38 @@ than chain 18's; ``make spare-clocks`` fails on a copy of top-32 with
 clock (top-33) sign-off's equivalence check left three mask-load spares'
 next states undecided, so the top keeps its spare flops free-running, where
 each can serve any fix as it stands. ``make spare-clocks`` gives them from the
-final layout of run top-41, with the columns of the partition's table:
+final layout of run top-51, with the columns of the partition's table:
 
 ==========================  ===========================  ============  ============  =====  ============  ===========================  =============
 flop                        clock leaf                   clock gate    clock         chain  chain clock   nearest free leaf            distance (um)
 ==========================  ===========================  ============  ============  =====  ============  ===========================  =============
-``spare_credit_flop_0``     ``clknet_leaf_16_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_16_core_clk``  1.1
-``spare_credit_flop_1``     ``clknet_leaf_16_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_16_core_clk``  1.1
-``spare_credit_flop_2``     ``clknet_leaf_39_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_39_core_clk``  0.7
-``spare_credit_flop_3``     ``clknet_leaf_39_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_39_core_clk``  1.4
-``spare_hub_flop_0``        ``clknet_leaf_53_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_53_core_clk``  48.6
-``spare_hub_flop_1``        ``clknet_leaf_53_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_53_core_clk``  50.0
-``spare_hub_flop_2``        ``clknet_leaf_53_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_53_core_clk``  51.4
-``spare_hub_flop_3``        ``clknet_leaf_53_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_51_core_clk``  50.5
-``spare_ingress_flop_0``    ``clknet_leaf_53_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_53_core_clk``  49.5
-``spare_ingress_flop_1``    ``clknet_leaf_53_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_51_core_clk``  49.1
-``spare_ingress_flop_2``    ``clknet_leaf_53_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_51_core_clk``  47.7
-``spare_ingress_flop_3``    ``clknet_leaf_53_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_51_core_clk``  48.1
-``spare_limiter_flop_0``    ``clknet_leaf_20_core_clk``  free-running  ``core_clk``  16     ``core_clk``  ``clknet_leaf_20_core_clk``  10.2
-``spare_limiter_flop_1``    ``clknet_leaf_20_core_clk``  free-running  ``core_clk``  16     ``core_clk``  ``clknet_leaf_20_core_clk``  11.6
-``spare_limiter_flop_2``    ``clknet_leaf_20_core_clk``  free-running  ``core_clk``  16     ``core_clk``  ``clknet_leaf_20_core_clk``  12.9
-``spare_limiter_flop_3``    ``clknet_leaf_20_core_clk``  free-running  ``core_clk``  16     ``core_clk``  ``clknet_leaf_20_core_clk``  15.5
-``spare_mask_load_flop_0``  ``clknet_leaf_11_fab_clk``   free-running  ``fab_clk``   18     ``fab_clk``   ``clknet_leaf_11_fab_clk``   25.0
-``spare_mask_load_flop_1``  ``clknet_leaf_11_fab_clk``   free-running  ``fab_clk``   18     ``fab_clk``   ``clknet_leaf_11_fab_clk``   26.0
-``spare_mask_load_flop_2``  ``clknet_leaf_11_fab_clk``   free-running  ``fab_clk``   18     ``fab_clk``   ``clknet_leaf_11_fab_clk``   28.3
-``spare_mask_load_flop_3``  ``clknet_leaf_11_fab_clk``   free-running  ``fab_clk``   18     ``fab_clk``   ``clknet_leaf_11_fab_clk``   29.3
+``spare_credit_flop_0``     ``clknet_leaf_48_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_48_core_clk``  1.7
+``spare_credit_flop_1``     ``clknet_leaf_48_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_48_core_clk``  0.9
+``spare_credit_flop_2``     ``clknet_leaf_48_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_48_core_clk``  0.8
+``spare_credit_flop_3``     ``clknet_leaf_48_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_48_core_clk``  1.8
+``spare_hub_flop_0``        ``clknet_leaf_42_core_clk``  free-running  ``core_clk``  16     ``core_clk``  ``clknet_leaf_42_core_clk``  13.1
+``spare_hub_flop_1``        ``clknet_leaf_42_core_clk``  free-running  ``core_clk``  16     ``core_clk``  ``clknet_leaf_42_core_clk``  13.9
+``spare_hub_flop_2``        ``clknet_leaf_42_core_clk``  free-running  ``core_clk``  16     ``core_clk``  ``clknet_leaf_42_core_clk``  15.3
+``spare_hub_flop_3``        ``clknet_leaf_42_core_clk``  free-running  ``core_clk``  16     ``core_clk``  ``clknet_leaf_42_core_clk``  16.5
+``spare_ingress_flop_0``    ``clknet_leaf_42_core_clk``  free-running  ``core_clk``  16     ``core_clk``  ``clknet_leaf_42_core_clk``  7.5
+``spare_ingress_flop_1``    ``clknet_leaf_42_core_clk``  free-running  ``core_clk``  16     ``core_clk``  ``clknet_leaf_42_core_clk``  7.2
+``spare_ingress_flop_2``    ``clknet_leaf_42_core_clk``  free-running  ``core_clk``  16     ``core_clk``  ``clknet_leaf_42_core_clk``  6.7
+``spare_ingress_flop_3``    ``clknet_leaf_42_core_clk``  free-running  ``core_clk``  16     ``core_clk``  ``clknet_leaf_42_core_clk``  4.3
+``spare_limiter_flop_0``    ``clknet_leaf_52_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_52_core_clk``  6.8
+``spare_limiter_flop_1``    ``clknet_leaf_52_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_52_core_clk``  8.1
+``spare_limiter_flop_2``    ``clknet_leaf_52_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_52_core_clk``  9.5
+``spare_limiter_flop_3``    ``clknet_leaf_52_core_clk``  free-running  ``core_clk``  17     ``core_clk``  ``clknet_leaf_52_core_clk``  10.9
+``spare_mask_load_flop_0``  ``clknet_leaf_9_fab_clk``    free-running  ``fab_clk``   18     ``fab_clk``   ``clknet_leaf_9_fab_clk``    26.6
+``spare_mask_load_flop_1``  ``clknet_leaf_9_fab_clk``    free-running  ``fab_clk``   18     ``fab_clk``   ``clknet_leaf_9_fab_clk``    26.7
+``spare_mask_load_flop_2``  ``clknet_leaf_9_fab_clk``    free-running  ``fab_clk``   18     ``fab_clk``   ``clknet_leaf_9_fab_clk``    32.3
+``spare_mask_load_flop_3``  ``clknet_leaf_9_fab_clk``    free-running  ``fab_clk``   18     ``fab_clk``   ``clknet_leaf_9_fab_clk``    32.3
 ==========================  ===========================  ============  ============  =====  ============  ===========================  =============
 
 The nearest free leaf counts no spare flop, so it can name another leaf than
-the flop's own. The nearest functional register on a free leaf lies 47.7 to
-51.4 um from the hub's and ingress's flops, 25.0 to 29.3 um from the
-mask-load flops, 10.2 to 15.5 um from the limiter's and within 1.4 um from
-the credit cluster's.
+the flop's own. The nearest functional register on a free leaf lies 13.1 to
+16.5 um from the hub's flops, 4.3 to 7.5 um from the ingress's, 26.6 to
+32.3 um from the mask-load flops, 6.8 to 10.9 um from the limiter's and
+within 1.8 um from the credit cluster's.
 
 Release 1.1 ECO
 ---------------

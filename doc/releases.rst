@@ -1,14 +1,69 @@
 Release history of the mask allocator
 =====================================
 
-This note holds the full record behind the README: release 1.5's wide top
-against the L, release 1.4's table of targets with release 1.3's figures
+This note holds the full record behind the README: release 1.6's sign-off of
+every level at SS, release 1.5's wide top against the L, release 1.4's table of targets with release 1.3's figures
 beside it, release 1.3's table in full, the
 status in full (RTL changes, what is closed, and every open and weak point
 with its cause), and each release's changes and release run. Every figure
 names its run (the table in ``runs/index.rst``), and each release run is
 recorded in ``runs/release.rst``. How each release is built, and what every
 make target does, is in *Building the mask allocator*.
+
+Release 1.6
+-----------
+
+Release 1.6 repairs two faults of the top's RTL and judges the static drop and
+the power at SS, 0.63 V and 100 C, like every other target. Both tops are laid
+out again around release 1.4's partition (ink-34, unchanged), and every level
+is signed off again (*Both tops at SS*):
+
+* Mask load: a fabric reset alone clears only ``ml_tready`` and the write
+  side's packet-start flag. The FIFO's pointers, the router and the write
+  queues follow the core reset alone, so every beat that the port has taken
+  reaches its tile (bench run ``packet_reset``; review rows DR-39 to DR-41).
+* Egress credits: a credit is judged against the count before the beat taken
+  at the same edge, so a surplus credit with every credit home is ignored
+  (bench run ``surplus_take``).
+* Bench: the design's bench holds the two new runs; the second configuration
+  seed and the count-wrap run move to the second bench, because the design's
+  bench holds twelve runs at most.
+* Top grid: M8 and M9 straps 1.9 um wide, one of each net every 6 um, in place
+  of 2.0 um every 10 um, and each clock's root buffer between the nearest VSS
+  and VDD M7 straps of its row (*Specification of the mask allocator*,
+  section Power grid).
+
+The figures below come from one whole sign-off run of each level with
+``--record``, from main's build (layouts built at ``9ea2cae``, runs at
+``97f8a58`` to ``35f7537``), and from ``make
+signoff``'s own steps on the same layouts (*Both tops at SS*). No
+fresh-clone release run was made for release 1.6.
+
+========================================  ================  ================  ================
+target                                    limit             ``mpa_top``       ``mpa_wide``
+========================================  ================  ================  ================
+sign-off, top                             PASS              SIGNOFF PASS      SIGNOFF PASS
+                                                            (top-51)          (wide-6)
+sign-off, partition                       PASS              SIGNOFF PASS      the same
+                                                            (ink-34)          partition
+setup at SS / hold at FF, top             slack >= 0        +19.0 / +9.8 ps   +37.0 / +6.1 ps
+setup at SS / hold at FF, flat            slack >= 0        +9.5 / +11.1 ps   +9.5 / +3.4 ps
+core-clock skew across the levels         at most 100 ps    90.4 at SS,       81.9 at SS,
+                                                            55.3 at FF        46.9 at FF
+partition input arrivals                  at or above the   640 of 640        634 of 640
+                                          minimums                            (open)
+top IR drop at SS, and with the           2.4 %, 3 %        2.195 %,          2.157 %,
+partition                                                   2.710 %           2.672 %
+block power at SS (top run)               at most 350.3 mW  341.86 mW         341.89 mW
+top's own power at SS, like for like      at most 4.66 mW   3.120 mW          3.150 mW
+partition power and drop at SS            43.2 mW, 0.6 %    42.345 mW,        the same
+                                                            0.515 %           partition
+top repeaters                             at most 11,000    7,007             4,245
+top placed cells, no taps/spares          at most 18,200    17,089            14,756
+SLVT share of the top                     at most 32 %      11.2 %            8.9 %
+block hold cells                          60 % of 4,987     4,528, 90.8 %     4,930, 98.9 %
+                                                            (open)            (open)
+========================================  ================  ================  ================
 
 Release 1.5
 -----------
@@ -287,7 +342,11 @@ partition write registers of its own in the mask-write router (commit
 ``BALANCE.line`` to the balancer (commit ``dfcab3e``, reason: the release 1.3
 function, reviewed as DR-25 in the review table); release 1.4 registers the
 balancer's read-modify-write selects at P3 (commit ``e1a931a``, reason:
-DR-30 and the placed report of ink-29); release 1.5 changes no RTL. The
+DR-30 and the placed report of ink-29); release 1.5 changes no RTL; release
+1.6 keeps the mask-load FIFO's pointers and the router's head through a fabric
+reset (commit ``8447fcc``, reason: the failing bench run ``packet_reset``) and
+ignores a surplus credit at a take (commit ``e188126``, reason: the failing
+bench run ``surplus_take``). The
 outline is a partition of
 114.156 x 66.222 um (rows 36 nm inside its south and north edges), a top
 bounding box of 250.56 x 471.96 um (118,254 um2), and an L-shaped die of
@@ -297,7 +356,7 @@ Closed
 ~~~~~~
 
 * Specification, interface note and review table (``doc/``), reference model
-  and testbench (twelve runs), a second bench of four runs with bound checks
+  and testbench (twelve runs), a second bench of six runs with bound checks
   on every clock gate, on each mask macro of each partition and on the mask
   write waits, and the RTL of both levels, all at 869 ps since release 1.4.
   Coverage is 100 % of lines and branches. Mutants at a release count the
@@ -312,6 +371,10 @@ Closed
   passes the sign-off command on it (wide-3), with every bar of release 1.4
   met there but the two hold-cell bars, and the partition and the L top
   still build to ink-34's and top-41's DEFs (``make check-layouts``).
+* Release 1.6 repairs the mask-load FIFO's fabric reset and the count of a
+  surplus credit at a take, and signs off every level with the drop and the
+  power at SS: the partition (ink-34, 0.515 %), the L top (top-51, 2.195 %)
+  and the wide top (wide-6, 2.157 %).
 * Every level's GDS lies within its outline on every layer, and the hand-off
   views of all three levels (``make handoff``) read back without a fault.
 * The partition views' clock-to-output arcs carry no derate, and the top's
@@ -322,24 +385,29 @@ Open and weak points
 ~~~~~~~~~~~~~~~~~~~~
 
 * Open: the partition holds 365 hold cells against the bar of 150, and the
-  block 4,768, 95.6 % of release 1.1's, against 60 %. Most input cells come in
-  pairs, and input minimums high enough to spare them were not delivered by
-  the next layout of the top; four attempts are in *Partition at 869 ps*,
-  section Hold cells. Both stand in ``signoff/pending``, and so do the same
-  two bars for ``mpa_wide``, whose block holds 4,561 (91.5 %): the eight
-  partitions alone take 2,920 of the 2,992 that the bar allows.
-* Flat setup at SS is +1.9 ps at ``scan_out[3]``, and flat skew at SS 91.6 ps
-  against 100 ps. In flat timing the earliest flop is a partition's and the
-  latest the top's (top-41, ``u_ink6`` at 523.7 ps, a spare flop of the
-  hub at 615.3 ps).
+  L block 4,528 (top-51), 90.8 % of release 1.1's, against 60 %. Most input
+  cells come in pairs, and input minimums high enough to spare them were not
+  delivered by the next layout of the top; four attempts are in *Partition
+  at 869 ps*, section Hold cells. Both stand in ``signoff/pending``, and so
+  do the same two bars for ``mpa_wide``, whose block holds 4,930 (98.9 %,
+  wide-6): the eight partitions alone take 2,920 of the 2,992 that the bar
+  allows.
+* Open: six of the wide top's 640 partition input arrivals lie up to 1.7 ps
+  under the partition's minimum of 50 ps at FF (wide-6, mask writes into
+  inks 1 and 4, whose write registers stand beside them). The top's flow
+  times the partition by its view, whose hold arcs ask less than the
+  budget, so no repair sees these ends; flat timing holds there (+3.4 ps).
+* Release 1.6 was signed off from main's build, one whole run a level, and
+  not from a fresh clone.
+* Flat skew at SS is 90.4 ps in the L (top-51) against 100 ps, and the wide
+  top's flat hold at FF +3.4 ps (wide-6).
 * The top's layout moved a lot between near-identical inputs at 869 ps: the
   tree came out 120 ps deeper on one netlist, hub logic landed in a channel
   on another, and setup repair was taken back whole for egress hold that no
   repair can mend (*Top at 869 ps*). The flow's fixes held the runs recorded,
   not every possible layout.
-* The egress hold at FF has the least margin at both tops: +9.1 ps in the
-  L's flat timing (top-41) and +15.9 ps in the wide top's (wide-3). The
-  flow's own timing reads it about 10 ps lower, because the top alone counts
+* The egress hold at FF reads +12.5 ps in the L's flat timing (top-51) and
+  +23.1 ps in the wide top's (wide-6). The flow's own timing reads it about 10 ps lower, because the top alone counts
   the budget from its own registers, and sign-off reads it from the
   reference's early arrival (*Top at 869 ps*, section Egress hold readings).
 * In the wide top the write registers stand beside their partitions, not at
@@ -353,9 +421,11 @@ Open and weak points
 * Release 1.3's metal-only ECO stage is kept but not run; it applies only to
   release 1.2.1's routed partition, and a later fix replaces its edits.
 * Mutants at a release, by the first bench alone: partition 29 of 30 and 20
-  of 20, top 27 of 30 and 19 of 20, one fewer than release 1.3.1's top; with
-  the second bench both levels catch all. The bench is locked for this
-  release, so the survivors (``runs/release.rst``) got no new test.
+  of 20, top 27 of 30 and 19 of 20 (ink-34 and top-51 at release 1.6); with
+  the second bench both levels catch all. Since release 1.6 the second bench
+  also holds the second configuration seed and the count-wrap run, which the
+  design's bench of twelve runs no longer fits. The bench is locked, so the
+  survivors (``runs/release.rst``) got no new test.
 * Bit 14 of the balancer's count is out of every run's reach, and the top's
   spare cells are untested in use.
 * ``line`` is read twice for a step, with the beat and one slot later, so a
