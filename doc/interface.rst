@@ -348,11 +348,13 @@ A pixel beat that reads a word while a load of that word is in flight gets the
 whole old word or the whole new word; which one is free. Loads are made ahead of
 the pixels that use them. A loaded word is read by every pixel beat accepted 40
 or more ``core_clk`` cycles after the handshake of its high half, on lines of
-two beats or more and with no core reset in between. The bound covers the
+two beats or more in every partition and with no core reset in between. The
+router serves the halves in arrival order, so a write that waits in one
+partition holds up every load behind it, to any ink. The bound covers the
 slowest case, with the FIFO full and every ink's mask-write credits in use
-(*Specification of the mask allocator*, section Mask load to pixel read). A packet with an odd number of
-beats leaves its last low half waiting until the next half arrives, and that
-half then returns its credit.
+(*Specification of the mask allocator*, section Mask load to pixel read). A
+packet with an odd number of beats leaves its last low half waiting until the
+next half arrives, and that half then returns its credit.
 
 Resets
 ------

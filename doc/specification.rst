@@ -292,7 +292,7 @@ Mask load to pixel read
 
 The interface states that a loaded word is read by every pixel beat accepted
 40 or more ``core_clk`` cycles after the handshake of its high half, on lines of
-two beats or more. We derive the bound for the slowest case, with the FIFO full
+two beats or more in every partition. We derive the bound for the slowest case, with the FIFO full
 and every ink's mask-write credits in use. Edges are ``core_clk`` edges unless
 they are named ``fab_clk``.
 
@@ -310,8 +310,8 @@ they are named ``fab_clk``.
   of 0.869 ns.
 * The credit loop. A half sent at edge ``r`` is in the partition's port
   register at ``r + 1``, completes its word at ``r + 2``, and the word can be
-  written from ``r + 3``. On lines of two beats or more it waits at most three
-  cycles, to ``r + 6``. The queue's credit counter, the ``mw_credit`` register,
+  written from ``r + 3``. With lines of two beats or more in its partition it
+  waits at most three cycles, to ``r + 6``. The queue's credit counter, the ``mw_credit`` register,
   the router's credit register and its count take the credit back, and a half
   can use it four edges after the write. With four credits an ink sends at
   least four halves in every 8 + 3 = 11 cycles.
@@ -336,9 +336,15 @@ Less the 4.3 cycles from edge ``S`` to the handshake, that is 30.7 cycles. We
 state 40, which leaves margin over the derivation. The figure is derived, not
 measured. A steady load keeps the FIFO full in this case, because the port
 fills it at one beat per 1.25 ns and the router, once credits limit it, drains
-it at no more than four halves per 8 x 0.869 = 7.0 ns. With lines of one beat
-(``LINE_BEATS`` 0) a write to bank 0 waits for a slot without a pixel beat, and
-there is no bound.
+it at no more than four halves per 8 x 0.869 = 7.0 ns.
+
+With lines of one beat (``LINE_BEATS`` 0) in any partition, a write to bank 0
+there waits for a slot without a pixel beat, which pixel beats at full rate
+never leave. While it waits, that ink's mask-write credits stay spent and the
+router's head holds the ink's next half. The router serves the halves in
+arrival order, so no load behind a write waiting there has a bound, whichever
+ink it writes and whatever that ink's lines are. The waiting writes complete
+once the pixel beats pause.
 
 Memories
 --------
