@@ -1,8 +1,8 @@
 Release history of the mask allocator
 =====================================
 
-This note holds the full record behind the README: release 1.6's sign-off of
-every level at SS, release 1.5's wide top against the L, release 1.4's table of targets with release 1.3's figures
+This note holds the full record behind the README: release 1.6's sign-off
+runs of every level at SS, release 1.5's wide top against the L, release 1.4's table of targets with release 1.3's figures
 beside it, release 1.3's table in full, the
 status in full (RTL changes, what is closed, and every open and weak point
 with its cause), and each release's changes and release run. Every figure
@@ -16,7 +16,9 @@ Release 1.6
 Release 1.6 repairs two faults of the top's RTL and judges the static drop and
 the power at SS, 0.63 V and 100 C, like every other target. Both tops are laid
 out again around release 1.4's partition (ink-34, unchanged), and every level
-is signed off again (*Both tops at SS*):
+passes the sign-off command again (*Both tops at SS*). Release 1.6 is not
+signed off: the two hold-cell bars for each top and one own check on the wide
+top stay open (Open and weak points, below). The changes:
 
 * Mask load: a fabric reset alone clears only ``ml_tready`` and the write
   side's packet-start flag. The FIFO's pointers, the router and the write
@@ -105,8 +107,9 @@ Release 1.5 is commit ``71a23ee``. In a fresh clone of it, with no build
 folder, ``make signoff`` passed 28 of 28 steps in 4,734 s, with the partition
 and the L top equal to release 1.4's DEFs and the wide top's equal to
 wide-3's, ``make handoff`` passed for all three levels, and the sign-off
-command with ``--release`` passed on each (``runs/release.rst``). The figures
-below are those of that run, which repeats wide-3's sign-off.
+command with ``--release`` passed on each (``runs/release.rst``). The
+hold-cell bars stood open at both tops, so release 1.5 is not signed off. The
+figures below are those of that run, which repeats wide-3's sign-off.
 
 ========================================  ================  ================  ==========
 target                                    limit             ``mpa_wide``      run
@@ -169,7 +172,7 @@ folder, ``make signoff`` passed 19 of 19 steps in 2,915 s, ``make handoff``
 passed, and the sign-off command with ``--release`` passed on both levels,
 with both final DEFs equal to those of ink-34 and top-41 (``runs/release.rst``).
 The partition's and the block's hold-cell bars stay open in
-``signoff/pending``.
+``signoff/pending``, so release 1.4 is not signed off.
 
 Targets of release 1.4
 ----------------------
@@ -372,8 +375,8 @@ Closed
   met there but the two hold-cell bars, and the partition and the L top
   still build to ink-34's and top-41's DEFs (``make check-layouts``).
 * Release 1.6 repairs the mask-load FIFO's fabric reset and the count of a
-  surplus credit at a take, and signs off every level with the drop and the
-  power at SS: the partition (ink-34, 0.515 %), the L top (top-51, 2.195 %)
+  surplus credit at a take, and passes the sign-off command at every level
+  with the drop and the power at SS: the partition (ink-34, 0.515 %), the L top (top-51, 2.195 %)
   and the wide top (wide-6, 2.157 %).
 * Every level's GDS lies within its outline on every layer, and the hand-off
   views of all three levels (``make handoff``) read back without a fault.
@@ -397,8 +400,8 @@ Open and weak points
   inks 1 and 4, whose write registers stand beside them). The top's flow
   times the partition by its view, whose hold arcs ask less than the
   budget, so no repair sees these ends; flat timing holds there (+3.4 ps).
-* Release 1.6 was signed off from main's build, one whole run a level, and
-  not from a fresh clone.
+* Release 1.6's sign-off runs were made from main's build, one whole run a
+  level, and not from a fresh clone.
 * Flat skew at SS is 90.4 ps in the L (top-51) against 100 ps, and the wide
   top's flat hold at FF +3.4 ps (wide-6).
 * The top's layout moved a lot between near-identical inputs at 869 ps: the

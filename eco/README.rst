@@ -32,7 +32,7 @@ resized. The stage consists of:
   ``[frozen]`` table against the routed partition in ``build/mpa_ink`` and the goals of a
   metal-only change.
 
-Since release 1.4 both levels are laid out again from main's RTL and signed off directly.
+Since release 1.4 both levels are laid out again from main's RTL and go to the sign-off command directly.
 The stage is kept for later fixes, and neither ``make signoff``, the hand-off nor CI runs
 it. As it stands it holds release 1.3's change, made on release 1.2.1's routed partition.
 Its edits name nets of that layout, so they do not apply to the partition that main builds,
