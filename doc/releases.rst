@@ -163,7 +163,7 @@ review*, section Plan review of release 1.4, DR-30 to DR-35):
   routed wires. The trunks and egress drivers keep their sizes and RVT after
   their slack was measured at 869 ps (DR-32). The spare latency cycle and the
   loop's spare cycle stay unspent (DR-33, DR-34) (*Top at 869 ps*).
-* ``make signoff`` builds and signs off release 1.4 alone. The partition's
+* ``make signoff`` builds and checks release 1.4 alone. The partition's
   metal-only ECO stage of release 1.3 stays for later fixes and is not part of
   it.
 
