@@ -186,6 +186,10 @@ check-selftest: build/mpa_ink/place.def build/mpa_ink/place.v
 	grep -q '^reset: FAIL [1-9][0-9]* of [0-9]* samples unknown' $(CHECK_BUILD)/bad_reset.log
 	! bash scripts/bound_check.sh tests/cases/faults/mask_read_idle.patch > $(CHECK_BUILD)/bad_bound.log 2>&1
 	grep -q 'failed (exit 1): .*tb/mpa_checks.sv:[0-9]*: ink 0: macros read with no pixel beat due' $(CHECK_BUILD)/bad_bound.log
+	! bash scripts/bench_run.sh --top mpa_load_tb --patch tests/cases/faults/router_valid_widened.patch +test=blocked_load \
+	  > $(CHECK_BUILD)/bad_load_bench.log 2>&1
+	grep -q '^MISS .*: ink 2: the mask-load port took [0-9]* beats while every pixel beat read bank 0, expected 13' \
+	  $(CHECK_BUILD)/bad_load_bench.log
 	python3 tests/cases/scan_link_cut.py build/mpa_ink/place.v $(CHECK_BUILD)/scan_cut.v > $(CHECK_BUILD)/scan_cut.log
 	! WORK_NAME=cut-trace bash scripts/scan_shift.sh mpa_ink $(CHECK_BUILD)/scan_cut.v > $(CHECK_BUILD)/bad_scan_trace.log 2>&1
 	grep -q '^scan: FAIL chain [01] has 0 next links' $(CHECK_BUILD)/bad_scan_trace.log

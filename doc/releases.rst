@@ -361,10 +361,12 @@ Closed
 * Specification, interface note and review table (``doc/``), reference model
   and testbench (twelve runs), a second bench of six runs with bound checks
   on every clock gate, on each mask macro of each partition and on the mask
-  write waits, and the RTL of both levels, all at 869 ps since release 1.4.
-  Coverage is 100 % of lines and branches. Mutants at a release count the
-  first bench alone (``runs/mutant_survivors.rst``). The top's faults check
-  plants ten faults from ``tests/cases/faults`` and catches all.
+  write waits, a load bench of one run on the mask-load port's credit loop
+  (*Verification*, section Load bench), and the RTL of both levels, all at
+  869 ps since release 1.4. Coverage is 100 % of lines and branches. Mutants
+  at a release count the first bench alone (``runs/mutant_survivors.rst``).
+  The top's faults check plants eleven faults from ``tests/cases/faults`` and
+  catches all.
 * Release 1.4 lays out both levels again at 869 ps and passes the sign-off
   command at both (ink-34, top-41), with the partition's interface held to
   release 1.3's extract and the top's to release 1.1's.

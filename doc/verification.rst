@@ -9,7 +9,7 @@ allocator*, not from the RTL. The bench runs in Verilator
 each run ends with ``BENCH PASS`` or with ``BENCH FAIL`` and an error.
 
 The wide top ``mpa_wide`` is the same RTL, so sign-off runs the same bench,
-second bench, bound checks and planted faults on it, on its own synthesized
+second bench, load bench, bound checks and planted faults on it, on its own synthesized
 and final netlists (``signoff/mpa_wide.toml``). Its mutants are drawn from the
 same design and judged by the same bench.
 
@@ -549,6 +549,61 @@ A tenth fault, ``limit_floor_removed``, takes the 1.1 floor out of the
 limiter again. Sign-off plants it and expects ``bash scripts/bench_run.sh
 +test=limiter`` to fail with ``limit 1, total 17: ink 0 thinned by factor 0,
 expected 1``, which it does, and the run passes without it.
+
+Load bench
+----------
+
+``mpa_load_tb`` (``tb/mpa_load_tb.sv``) is a third bench of the top, for the
+mask-load port's credit loop. Like the first it drives ``mpa_top`` at its
+ports only and judges ``in_ready`` and every egress beat in every cycle against
+the same model. Its one run, ``+test=blocked_load``, follows *Interface of
+the mask allocator*, section Mask write queue in a partition: with
+``LINE_BEATS`` 0 every pixel beat reads bank 0, and a write to bank 0 waits
+for a slot without a pixel beat.
+
+* Every tile is loaded with the ingress idle, ink 2 with 64 words first and
+  the other seven inks with 65 words each, so that the halves sent to other
+  partitions after ink 2's last one are not a multiple of eight.
+* Every ink is set to ``TILE`` 9 and ``LINE_BEATS`` 0, so that every pixel
+  beat reads word 0. While the beats run back to back, a packet reloads ink 2's
+  words 0 to 63, word 0 as it is. Words 0 and 1 then hold the ink's four
+  mask-write credits, word 0 waiting for its bank and word 1 behind it, so the
+  router sends the ink nothing more. The port must take exactly 13 beats in
+  the 400 cycles that follow: four for the credits, one for the router's head
+  entry and eight for the FIFO (``MASK_CREDITS`` 4, ``ML_FIFO_DEPTH`` 8, as in
+  *Specification of the mask allocator*, section Mask load to pixel read). The
+  bench also fails if a slot in that time held no pixel beat.
+* The beats then pause, the load completes, and lines of 64 beats read every
+  word of every tile, which the model judges.
+
+Both top configurations run it as a second ``[[extra_bench]]``, on the RTL,
+so it counts for coverage and mutants but not at a release, and CI runs it in
+the bench step. In the simulator (``bash scripts/bench_run.sh --top
+mpa_load_tb +test=blocked_load``) the run takes under 2 s and prints
+``load behind a waiting write: 13 beats taken in 400 edges of pixel beats``.
+
+An eleventh fault, ``router_valid_widened``, widens the router's
+``mw_valid[ink] <= send & head_dest == 3'(ink)`` to ``send | head_dest ==
+3'(ink)``: every partition then takes a half while the router sends to any
+ink, and the ink of the head entry takes one in every cycle in which that
+entry waits, each time the half that its write registers still hold. Such a
+half is dropped or replaces its own copy, and returns a credit that the
+router never spent. On the patch, the twelve runs of the first bench,
+``+test=config +seed=2``, ``+test=wrap`` and ``+test=write_wait`` in the
+simulator (``scripts/bench_run.sh --patch``) and ``make check-bound``'s four
+runs with the checkers all pass. In those runs a word waits at most three
+cycles, so by our reading the surplus credits move only the cycles in which
+the port takes beats, which no bench predicts, and the queue never holds
+more than its two entries. In the load bench
+the port takes all 128 beats of the reload (``ink 2: the mask-load port took
+128 beats while every pixel beat read bank 0, expected 13``), and the queue,
+past its two entries, loses words that the read-back then shows. Sign-off
+plants it with that command and expects ``ink 2: the mask-load port took``,
+and ``make check-selftest``, a CI step, runs the same command on the patch
+and greps for the whole message. Three other forms of the same line were
+tried on the load bench by hand and not kept as patches: ``send`` alone (the
+port took 11 beats), ``head_dest == 3'(ink)`` alone (128) and ``send &
+head_dest != 3'(ink)`` (the load never completes); all three failed it.
 
 Reset check
 -----------

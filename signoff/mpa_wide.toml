@@ -57,6 +57,13 @@ files = ["model/mpa_model.sv", "tb/mpa_checks.sv", "tb/mpa_tb.sv"]
 plusargs = ["+test=mask +test_pins", "+test=config +seed=1 +test_pins", "+test=core_reset +test_pins", "+test=write_wait",
             "+test=config +seed=2 +test_pins", "+test=wrap"]
 
+# The mask-load port's credit loop, at the ports: a load behind a write that waits
+# for its bank, with one-beat lines read back to back
+[[extra_bench]]
+top = "mpa_load_tb"
+files = ["model/mpa_model.sv", "tb/mpa_load_tb.sv"]
+plusargs = ["+test=blocked_load"]
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
@@ -142,3 +149,12 @@ says = "ink 0: word 0 written, word 2 has waited longest"
 patch = "tests/cases/faults/limit_floor_removed.patch"
 command = "bash scripts/bench_run.sh +test=limiter"
 says = "limit 1, total 17: ink 0 thinned by factor 0, expected 1"
+
+# The router's mw_valid raised for every partition while it sends to any ink, and for
+# the ink of its head entry while that waits: the spurious halves return credits, so
+# a load behind a write that waits for its bank takes beats that the ink's credits
+# would have held back, in the run of the load bench
+[[fault]]
+patch = "tests/cases/faults/router_valid_widened.patch"
+command = "bash scripts/bench_run.sh --top mpa_load_tb +test=blocked_load"
+says = "ink 2: the mask-load port took"
