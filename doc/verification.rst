@@ -577,8 +577,10 @@ for a slot without a pixel beat.
   word of every tile, which the model judges.
 
 Both top configurations run it as a second ``[[extra_bench]]``, on the RTL,
-so it counts for coverage and mutants but not at a release, and CI runs it in
-the bench step. In the simulator (``bash scripts/bench_run.sh --top
+so it counts for coverage and mutants but not at a release; the sign-off
+command's bench check runs the design's bench alone. CI runs it in the
+coverage and mutant checks of its ``bench-top`` and ``mutants-top`` steps. In
+the simulator (``bash scripts/bench_run.sh --top
 mpa_load_tb +test=blocked_load``) the run takes under 2 s and prints
 ``load behind a waiting write: 13 beats taken in 400 edges of pixel beats``.
 
